@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, working
+concrete cases by hand. Each fault below was shown by a failing case; the fix is in
+the specification, and the last column names the testbench run or flow run that
+covers it. DR-12 to DR-16 come from a second review of the plan against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Three engines end a row in the same cycle. With a serial controller of 1+1+4+1
+       cycles and one ``qp_`` port the third quantizer left 9 cycles after the last
+       bin, and 10 with four engines.
+     - serious
+     - The controller judges one row end a cycle, lowest slice first, in two stages;
+       the *k*-th coincident quantizer leaves 4 + *k* cycles after the bin.
+     - run ``coincident`` (all engines end together with a drain tick); the RTL
+       assertion of the 8-cycle bound for each slice in every run
+   * - DR-2
+     - An all-zero row writes no record, and a full last word gives no sign that the
+       row is over. The engine never codes the last bin and reconstruction waits.
+     - serious
+     - A row descriptor for each engine on the store bus (committed beats, row end,
+       first row of frame). The engine codes zero groups up to the committed count.
+     - run ``sparse`` (all-zero row, all-zero first row of a frame, exactly full
+       last word, long sparse row)
+   * - DR-3
+     - A dense row at one beat a cycle writes a word every cycle into a single-port
+       store; the engine's first read waited for the whole burst, or a bus word was
+       lost.
+     - serious
+     - The west side issues no store command in one cycle of four, so the engine
+       reads at least once in four cycles and a bus word never meets a busy port.
+     - run ``dense`` (one slice at full beat rate, engine wait measured)
+   * - DR-4
+     - With bypass bins credited apart from context bins, a group of 16 levels of
+       +-1 gave a bin-rate figure of at most 828 against a bound of 900.
+     - serious
+     - The figure counts the fewest cycles of the row's real bin order; each level's
+       bypass bins follow its own context-coded bins.
+     - run ``throughput`` (``FIGURE bin_rate_pm``, held to 900 by the limits)
+   * - DR-5
+     - 32-bit records gave 1,024 levels a row, about 2% of a 1080p block row, so the
+       rows that overflow could mostly not be re-encoded.
+     - serious
+     - 16-bit records with escapes, 2,048 a store. A larger row codes, is counted,
+       and is not re-encoded.
+     - run ``reencode`` (a row of exactly 2,048 records re-encodes, a larger one
+       is counted in ``BIG_ROWS``)
+   * - DR-6
+     - An idle engine with its clock gate closed got no edge during ``rst_n`` and kept
+       its pointers and coder state.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable; the minimum reset
+       length counts synchronizer, latch and applying edges.
+     - run ``reset_core`` (reset with every engine idle and gated, then a row); the
+       four-state reset simulation
+   * - DR-7
+     - After ``rst_n`` alone a toggle-based crossing took the settings again or not
+       depending on the parity of earlier updates.
+     - serious
+     - Four-phase handshake, a committed copy frozen until acknowledged, and a
+       ``need`` level from the core after its reset; settings act at frame starts.
+     - run ``reset_apb`` (each reset alone after odd and even commits, and in each
+       phase of the transfer)
+   * - DR-8
+     - Frames 0 and 1 read history words that nothing wrote; gate simulation starts
+       memories at random.
+     - serious
+     - Valid flags for each slice and frame slot, cleared by ``rst_n`` and by a
+       geometry change; without history the slice quantizer is used.
+     - run ``settings``; the gate-level runs of sign-off from random starts
+   * - DR-9
+     - While F stayed above the mark every later row met the re-encode rule and was
+       re-encoded at double step.
+     - moderate
+     - Re-encode only when F was at or below the mark before the row.
+     - run ``reencode`` (a re-encoded row still over the mark; the next rows are
+       not re-encoded)
+   * - DR-10
+     - With 50 um bumps a resistor mesh of the core with the SRAMs' current gave 2.4%
+       to 5.1% static drop, over 3% at 80 of 100 alignments.
+     - serious
+     - The integration notes fix the block's origin so that bumps of both rails lie
+       over the SRAM row; straps may be denser there within the 20% share.
+     - sign-off's drop check at the stated alignment, and a run at the worst
+       alignment, both recorded in runs/
+   * - DR-11
+     - The engine-count rule could pick four engines, whose nine SRAMs need about
+       200 um of row in a core about 185 um wide.
+     - serious
+     - The count is the one nearest 50,000 cells among those whose SRAM row fits the
+       core width.
+     - the first synthesis's cell count by unit and the fit, recorded in runs/
+   * - DR-12
+     - A row overflows at its last bin. If ``qp_`` leaves 5 cycles later,
+       reconstruction starts the next row before ``rq_`` has replaced the reference;
+       the engine can also overtake the requantizer and code old levels.
+     - serious
+     - No ``qp_`` on a re-encode verdict. The engine reads a word only after the
+       requantizer has written it back, and holds the row's terminating bin until
+       ``rq_last`` is accepted; ``qp_`` follows within 8 cycles of that bin.
+     - run ``reencode`` (``qp_`` for the slice's next row only after ``rq_last``);
+       the 8-cycle assertion
+   * - DR-13
+     - Two slices end together with F = 900 and a mark of 1000, rows of 200 and 150
+       bits. Counting the discarded 200 bits kept slice 1 from re-encoding and left F
+       200 bits too high for good.
+     - serious
+     - Row ends are judged one a cycle in slice order; a re-encode verdict leaves F
+       unchanged and only the second pass's bits are added.
+     - runs ``coincident`` and ``workload`` (the bench's own buffer model checks every
+       quantizer)
+   * - DR-14
+     - After reset nobody sent the first quantizer, and a commit at a frame boundary
+       reached only rows already quantized under the old settings.
+     - serious
+     - The first quantizer of each slice is sent when the first settings arrive. A
+       slice switches to a pending set at its last row end of a frame, before its
+       next quantizer is computed.
+     - every run (the bench waits for the first quantizers); run ``settings``
+   * - DR-15
+     - After ``rst_n`` alone a frame start could be taken before the settings came
+       back, and a reset shorter than one ``pclk`` period went unseen by the APB
+       side.
+     - serious
+     - ``lv_ready`` stays low until a complete set has arrived, and the core holds
+       ``need`` high from its reset until then, so the APB side needs no sight of
+       the core's reset.
+     - run ``reset_core`` (an ``lv_`` beat offered in the first cycle after reset)
+   * - DR-16
+     - Slices advance independently. A new geometry taken at slice 0's frame start
+       was applied to slice 2 still coding the old frame.
+     - serious
+     - The core keeps the active and the pending set and switches each slice at its
+       own frame boundary; another set is taken only when every slice has switched.
+       History validity is kept for each slice.
+     - run ``settings`` (slices staggered across a commit with a geometry change)

@@ -1,0 +1,127 @@
+Storksbill-EC interface
+=======================
+
+This is what integration and verification see of ``sbec``: its ports, its
+registers, and the outcome wherever two requests meet on one address or resource.
+Formats of the level beats, records, payloads and the rate-control rules are in the
+specification (Storksbill-EC specification, sections "Level beats" to "Merge").
+
+Ports
+-----
+
+All ports but ``pclk``, ``presetn`` and ``apb_*`` are on ``clk``. Every
+valid/ready port follows the AXI rule: a transfer happens in a cycle with both high,
+a source never drops ``valid`` or changes its data before the transfer, and
+``ready`` may wait for ``valid``.
+
+==================  =====  ======  ==========================================================
+port                dir    width   meaning
+==================  =====  ======  ==========================================================
+``clk``             in     1       core clock, 1.25 ns
+``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles
+``pclk``            in     1       APB clock, 10 ns, asynchronous to ``clk``
+``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles
+``lv_valid``        in     1       level beat valid
+``lv_ready``        out    1       level beat accepted
+``lv_data``         in     128     four levels, slice, flags, beat and row index
+``qp_valid``        out    1       next row's quantizer valid
+``qp_ready``        in     1       quantizer accepted
+``qp_value``        out    8       quantizer, 0 to 51
+``qp_slice``        out    2       slice of that row
+``rq_valid``        out    1       re-quantized beat valid
+``rq_ready``        in     1       beat accepted
+``rq_data``         out    64      four re-quantized levels, lane 0 in [15:0]
+``rq_last``         out    1       last beat of the row
+``rq_slice``        out    2       slice of the row
+``bs_tvalid``       out    1       AXI4-Stream payload word valid
+``bs_tready``       in     1       word accepted
+``bs_tdata``        out    64      payload bytes, first byte in [7:0]
+``bs_tkeep``        out    8       valid bytes of the word
+``bs_tlast``        out    1       last word of a row payload
+``bs_tid``          out    2       slice
+``bs_tuser``        out    2       [0] payload discarded, re-encoded payload follows; [1] first row of the slice in a frame
+``apb_psel``        in     1       APB select
+``apb_penable``     in     1       APB access phase
+``apb_pwrite``      in     1       APB write
+``apb_paddr``       in     12      byte address, bits [1:0] ignored
+``apb_pwdata``      in     32      write data
+``apb_prdata``      out    32      read data
+``apb_pready``      out    1       high but while ``presetn`` is in effect
+``apb_pslverr``     out    1       error response
+``apb_irq``         out    1       interrupt, level, on ``pclk``
+``scan_en``         in     1       scan shift enable
+``scan_in``         in     16      chain inputs
+``scan_out``        out    16      chain outputs, low until the chains are stitched
+==================  =====  ======  ==========================================================
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. Reads of unused bits and addresses return
+0, writes to them and to read-only registers are ignored, and only a refused commit
+gives ``apb_pslverr``. Every access takes two ``pclk`` cycles (no wait state).
+
+Settings (staging set, read back as written, fields clipped where used):
+
+=======  ==============  ==========  =========  ==============================================
+addr     name            bits        reset      meaning
+=======  ==============  ==========  =========  ==============================================
+0x020    ``SLICES``      [2:0]       3          active slices, 1 to ``NUM_ENGINES`` (0 is 1)
+0x024    ``ROWS``        [8:0]       16         rows per slice in a frame, 1 to 256 (0 is 1)
+0x028    ``BEATS``       [14:0]      480        beats per row, 1 to 16384 (0 is 16384)
+0x02C    ``ROW_TIME``    [23:0]      0          ``clk`` cycles per row time, 0 stops the drain
+0x030    ``DRAIN``       [23:0]      0          bits drained each row time
+0x034    ``MARK``        [23:0]      0xFFFFFF   overflow mark in bits
+0x038    ``ROW_TARGET``  [15:0]      1024       target payload bytes per row (0 is 1)
+0x03C    ``QP_LIMITS``   [5:0]       0          ``QP_MIN``
+                         [13:8]      51         ``QP_MAX`` (values above 51 are 51)
+0x040    ``SLICE_QP``    [5:0]       26         slice 0 quantizer; [13:8], [21:16], [29:24] slices 1 to 3
+=======  ==============  ==========  =========  ==============================================
+
+Control and status:
+
+=======  ==================  ======  ===================================================
+addr     name                access  meaning
+=======  ==================  ======  ===================================================
+0x000    ``ID``              RO      0x5BEC0001 with ``NUM_ENGINES`` in [11:8]
+0x004    ``CTRL``            W       [0] ``COMMIT``: send the staging set; [1] ``SNAP``: take a status snapshot. Read as 0.
+0x008    ``STATUS``          RO      [0] ``BUSY``: a settings transfer is outstanding; [1] ``SNAP_BUSY``
+0x00C    ``IRQ_STATUS``      W1C     [0] ``ORDER_ERR``, [1] ``REENCODE``, [2] ``STILL_OVER``, [3] ``BIG_ROW``
+0x010    ``IRQ_ENABLE``      RW      [3:0], reset 0
+0x100    ``SNAP_ROWS``       RO      [15:0] rows accepted
+0x104    ``SNAP_REENCODES``  RO      [15:0] re-encode verdicts
+0x108    ``SNAP_STILL_OVER`` RO      [15:0] re-encoded rows still over the mark
+0x10C    ``SNAP_BIG_ROWS``   RO      [15:0] rows over the mark that could not be re-encoded
+0x110    ``SNAP_ERR_COUNT``  RO      [15:0] beats with an order error
+0x114    ``SNAP_FULLNESS``   RO      [23:0] buffer fullness F in bits
+=======  ==================  ======  ===================================================
+
+The counters are 16 bits, wrap, and are cleared by ``rst_n``. The snapshot registers
+keep the values of the last snapshot, and are cleared by ``presetn``.
+
+Interrupt. The core keeps one sticky flag for each ``IRQ_STATUS`` event, which reaches
+the APB side through a synchronizer. ``IRQ_STATUS`` shows the flag or'ed with the APB
+side's own sticky copy. A snapshot moves the core's flags into the APB copy and clears
+them in the core; a write of 1 then clears the APB copy. ``apb_irq`` is the OR of
+``IRQ_STATUS & IRQ_ENABLE``, registered.
+
+Requests that meet
+------------------
+
+* ``COMMIT`` while ``STATUS.BUSY``: refused with ``apb_pslverr``; nothing changes.
+* ``COMMIT`` and a write to a settings register in one access: impossible (one
+  address an access). The committed copy is the staging set as it stood before the
+  ``COMMIT`` write.
+* ``SNAP`` while ``SNAP_BUSY``: ignored.
+* A core event and a snapshot capture in the same cycle: the event's flag is set in the
+  core after the capture and so shows in the next snapshot; the counter's captured
+  value includes the event.
+* A drain tick and a row-end judgement in the same cycle: the drain comes first.
+* Row ends of several slices in one cycle: judged one a cycle, lowest slice first.
+* Two re-encode verdicts: the requantizer serves them in verdict order; the second
+  engine waits.
+* Store port: a bus command (intake or requantizer) wins over the engine's read; the
+  west side never issues in the reserved slot, so the engine reads at least once in
+  four cycles.
+* Settings transfer and ``rst_n`` or ``presetn`` in any phase: exactly one complete
+  transfer follows once both domains are out of reset.

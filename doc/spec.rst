@@ -1,0 +1,576 @@
+Storksbill-EC specification
+===========================
+
+Storksbill-EC is the rate controller and slice entropy coder of one encoder core.
+Reconstruction hands it quantized levels one block row at a time. It codes each
+slice's rows into arithmetic-coded payloads, keeps a virtual channel-buffer model,
+and returns the quantizer of each slice's next row. A row that pushes the buffer
+model past its overflow mark is re-quantized at double step, re-coded and sent back
+upstream, so reconstruction rebuilds the same reference as the decoder.
+
+The block is one flat level, ``sbec``, on ASAP7 with M1 to M7, clocked at 1.25 ns.
+Ports, registers and everything seen at them are in "Storksbill-EC interface". This document defines the
+function, the bit-exact formats and the micro-architecture that the RTL, the
+reference model and the testbench share.
+
+Parameters
+----------
+
+=================  ======  ==========================================================
+name               value   meaning
+=================  ======  ==========================================================
+``NUM_ENGINES``    3       slice engines, 2 to 4 in the RTL, one slice an engine
+``STORE_WORDS``    256     128-bit words of each engine's row store
+``MAX_BEATS``      16384   beats of a row
+``MAX_ROWS``       256     rows of a frame over all slices (slices x rows per slice)
+``NUM_CTX``        60      contexts of each engine
+``FIFO_WORDS``     8       64-bit words of each engine's output FIFO
+=================  ======  ==========================================================
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) clocks the whole core. ``pclk`` (10 ns, asynchronous) clocks the
+APB bank and the APB side of the two crossings. Every flop has a synchronous reset
+or none. ``rst_n`` and ``presetn`` are active low and each passes a 2-flop reset
+synchronizer of its own domain; the synchronized reset is ORed into every clock-gate
+enable, so gated flops see it.
+
+Minimum reset lengths:
+
+* ``rst_n`` low for at least 8 ``clk`` cycles (2 synchronizer edges, 1 gate latch edge
+  and 1 applying edge, with margin for the settings handshake described below).
+* ``presetn`` low for at least 4 ``pclk`` cycles.
+
+The two resets are independent. What each does alone:
+
+* ``rst_n`` clears the core: intake, stores' pointers, engines, controller (fullness,
+  history valid flags, counters), requantizer, merge, the core's settings and the
+  core side of both crossings. Data in flight is lost. ``lv_ready``, ``rq_valid``,
+  ``qp_valid`` and ``bs_tvalid`` are low from the first reset edge. After reset the
+  core asks for settings (see Settings crossing). ``lv_ready`` stays low until a
+  complete set has arrived. The first quantizer of each active slice is then sent
+  on ``qp_``.
+* ``presetn`` clears the APB bank: staging and committed settings return to their
+  defaults, status holding registers clear, the interrupt is deasserted. Once out of
+  reset the APB side sends the default committed set to the core as a new commit,
+  which takes effect slice by slice at frame boundaries. The core keeps coding.
+  No APB transfer is accepted (``apb_pready`` low) while ``presetn`` is synchronized
+  low.
+
+Data path overview
+------------------
+
+#. ``u_intake`` takes one ``lv_`` beat a cycle, drops zero levels, packs the rest into
+   16-bit records, eight to a 128-bit word, and writes the words of slice *s* into
+   engine *s*'s row store. It also sends each engine a row descriptor.
+#. Each engine ``g_eng[i].u_eng`` reads its store, binarizes the row in coding groups
+   of 16 levels, codes the bins with its arithmetic coder and packs the bytes into
+   64-bit words in an 8-word FIFO.
+#. At the row's last bin the engine knows the payload length. The rate controller
+   ``u_rc`` judges the row (accept or re-encode), updates the buffer model and sends
+   the slice's next quantizer on ``qp_``.
+#. On a re-encode verdict ``u_rq`` re-quantizes the row's records in the store in
+   place, sends the dense row on ``rq_``, and the engine codes the row again from
+   its context checkpoint.
+#. ``u_merge`` serves the engines' FIFOs round-robin onto the ``bs_`` AXI4-Stream.
+
+Level beats
+-----------
+
+``lv_data`` fields:
+
+=========  ===============  =========================================================
+bits       name             meaning
+=========  ===============  =========================================================
+[15:0]     level 0          signed, two's complement, first in intake order
+[31:16]    level 1
+[47:32]    level 2
+[63:48]    level 3          last of the beat
+[65:64]    slice            0 to SLICES-1
+[66]       frame_start      first beat of the slice's first row in a frame
+[67]       row_start        first beat of a row
+[68]       row_end          last beat of a row (may equal the first)
+[82:69]    beat             beat index within the row
+[90:83]    row              row index within the slice's frame
+[127:91]   reserved         ignored
+=========  ===============  =========================================================
+
+Level *j* of a row is lane ``j mod 4`` of beat ``j div 4``. A row of *B* beats has
+4*B* levels. Beats of different slices may interleave freely; the beats of one row
+come in order. ``frame_start`` is only meaningful with ``row_start``.
+
+The intake checks ``beat`` and ``row`` against its own count of the slice's beats
+and rows. A mismatch, a ``row_end`` beat at another index than ``BEATS``-1, or a beat
+of a slice not below ``SLICES`` sets ``STATUS.ORDER_ERR`` and counts in
+``ERR_COUNT``; the beat is still coded as given (a beat of a slice at or above
+``SLICES`` goes to engine ``slice mod NUM_ENGINES``). The row count of a slice is set to 0
+by ``frame_start`` and advances at each ``row_end``.
+
+Flow control at the intake. ``lv_ready`` is low:
+
+* while the core is in reset or has no settings,
+* for a ``row_start`` beat of slice *s* while slice *s*'s previous row has no accept
+  verdict yet (reconstruction needs that row's ``qp_`` result before it can send
+  the next row, so a well-behaved source is never held here),
+* while the intake has a word or descriptor that it cannot issue (store full, bus
+  slot reserved, flush after ``row_end``).
+
+Records
+-------
+
+Nonzero levels are kept as 16-bit records in intake order. Each level of the row,
+zero or not, is accounted for by a run of zeros that precedes a record, by a
+record, or by the zeros after the last record up to the row's beat count.
+
+===========  ====================================================================
+form         layout
+===========  ====================================================================
+pad          ``16'h0000``: no meaning, fills the last word of a row
+short        [15] = 0, [14:11] run *r* (0 to 15), [10:0] level *v*, signed, nonzero,
+             -1024 to 1023. Means *r* zeros, then *v*.
+long         two records. First: [15] = 1, [14:0] run *r* (0 to 32767). Second: the
+             level *v*, 16 bits two's complement, zero allowed. Means *r* zeros, then *v*.
+===========  ====================================================================
+
+The intake writes a short record where it fits (*r* <= 15 and *v* in range and
+*v* != 0), else a long pair. When a zero level makes the pending run reach 32768,
+the intake writes the long pair (32767, 0) for it and the run restarts at 0. A long
+pair may straddle two words. Zeros after the last record of a row are not recorded.
+
+Records fill a word from [15:0] upward (record *k* of a word in bits
+[16*k*+15:16*k*]). Every row starts with a new word. At ``row_end`` the last,
+partial word is written with pad records in its free slots. A row of only zeros
+writes no word, unless a run reaches 32,768 zeros and so writes the pair (32767, 0).
+
+Row store
+---------
+
+Each engine's ``u_store`` holds 256 words of 128 bits in two ``fakeram_256x64``
+(low half ``u_ram_lo``, high half ``u_ram_hi``, same address), used as a circular
+buffer. Pointers are 9 bits (one wrap bit) per engine:
+
+* ``wr_ptr``: next word that the intake writes,
+* ``row_ptr``: first word of the row being coded,
+* ``rd_ptr``: next word that the engine reads,
+* ``free_ptr``: first word not yet released. It equals ``row_ptr`` except while a
+  too-large row is written (below).
+
+The intake may write word ``wr_ptr`` while ``wr_ptr - free_ptr < 256``. A row's
+words are released at its accept verdict (``free_ptr`` and ``row_ptr`` move to the
+row's end). When the intake needs a word while the store is full and the full row
+is the one being coded, the row is marked not re-encodable and ``free_ptr`` follows
+``rd_ptr`` from then on, so the intake waits on the engine's reads. Such a row codes
+correctly and is counted in ``BIG_ROWS``. A row of up to 2,048 records (256 words)
+is always re-encodable.
+
+Port and arbitration. The store has one port. Each cycle it serves one of: a command
+from the store bus (intake write, requantizer write, requantizer read), or the
+engine's read. A bus command always wins. The west side issues no command to any
+engine in the cycle where the 2-bit slot counter (free-running, reset to 0) is 3, so
+each engine gets at least one access in every four cycles and a bus command never
+meets a busy port. The column register of the bus holds the word for its one cycle
+of flight (the skid that keeps every word).
+
+Read latency is 2 cycles: the address is registered at the macro inputs, the
+macro's output is registered next to the macro.
+
+Store bus
+---------
+
+The west side (intake and requantizer) drives one store command bus east along
+the SRAM row, with one register stage at each engine column: a command issued in
+cycle *t* for engine *e* reaches *e*'s store port in cycle *t* + 1 + *e*. The
+requantizer's commands take precedence over the intake's. Fields:
+
+==============  ======  ==========================================================
+field           width   meaning
+==============  ======  ==========================================================
+``valid``       1
+``engine``      2       destination
+``op``          2       0 write word, 1 read word (requantizer), 2 row descriptor
+``src``         1       0 intake, 1 requantizer
+``addr``        8       word address (write and read)
+``data``        128     word, or descriptor in [17:0]
+==============  ======  ==========================================================
+
+Row descriptor (``op`` = 2), sent for an engine when its committed beat count
+changes, in a cycle where the bus carries no word, and always after the words that
+it covers:
+
+==========  ======================================================================
+bits        meaning
+==========  ======================================================================
+[14:0]      committed beats of the open row: all records of beats below this count
+            are in written words
+[15]        row_end: every beat of the row is committed and its last word written
+[16]        frame_first: this row is the slice's first row in a frame
+[17]        row_open: a row has started (set with the first descriptor of a row)
+==========  ======================================================================
+
+Read data for the requantizer returns west on a store read bus (``valid``,
+``engine``, 128-bit ``data``) with one register stage per column, in order.
+
+Coding groups and bins
+----------------------
+
+A row of *B* beats is coded in groups of 16 levels: group *g* holds levels 16*g* to
+16*g*+*n*-1 with *n* = min(16, 4*B* - 16*g*). For each group, in order:
+
+#. ``cgf`` (context-coded): 1 if a level of the group is nonzero. Context
+   ``CGF + p``, where *p* is the previous group's ``cgf`` in this row (0 for the
+   first group).
+#. If ``cgf`` = 1, for each position *i* = 0 .. *n*-1 with level *l*:
+
+   a. ``sig`` = (*l* != 0), context-coded with context ``SIG + 3*i + c``, where *c*
+      is the number of nonzero levels at positions *i*-1 and *i*-2 of this group
+      (positions below 0 count as zero). ``sig`` is not coded at *i* = *n*-1 if
+      no earlier level of the group is nonzero (it is then 1).
+   b. If *l* != 0: ``gt1`` = (|*l*| > 1), context ``GT1 + 4*h + min(o, 3)``, where
+      *h* = 1 if an earlier level of the group has |*l*| > 1 and *o* is the
+      number of earlier levels of the group with |*l*| = 1.
+   c. If ``gt1``: ``gt2`` = (|*l*| > 2), context ``GT2 + t``, where *t* = 1 if an
+      earlier level of the group has |*l*| > 2.
+   d. If ``gt2``: the remainder |*l*| - 3 as a 0th-order Exp-Golomb code in bypass
+      bins: while the value *x* >= 2^*k* (starting at *k* = 0), a bin 1, *x* -= 2^*k*,
+      *k* += 1; then a bin 0; then the *k* low bits of *x*, most significant first.
+   e. If *l* != 0: the sign in a bypass bin, 1 for negative.
+
+After the last group the row ends with the terminating bin 1, the coder's flush, a
+stop bit 1 and zero bits to the next byte boundary.
+
+Contexts
+--------
+
+=========  ========  ========
+class      indices   count
+=========  ========  ========
+``CGF``    0-1       2
+``SIG``    2-49      48
+``GT1``    50-57     8
+``GT2``    58-59     2
+=========  ========  ========
+
+A context is a 6-bit state *s* (0 to 62) and an MPS bit. At the slice's first row in
+a frame (``frame_first``), every context is initialized from the slice quantizer
+*Q* = ``SLICE_QP[s]`` of the slice's active settings::
+
+    pre = clip(1, 126, ((m * clip(0, 51, Q)) >> 4) + n)     (>> is arithmetic)
+    if pre <= 63: state = 63 - pre, mps = 0
+    else:         state = pre - 64, mps = 1
+
+==============  ====  ====
+class           m     n
+==============  ====  ====
+``CGF``         -10   90
+``SIG``, c = 0  -8    64
+``SIG``, c = 1  -6    72
+``SIG``, c = 2  -4    80
+``GT1``         -4    62
+``GT2``         -2    56
+==============  ====  ====
+
+Contexts carry over from row to row within a slice. At the start of every row the
+engine copies the context file into its checkpoint; a re-encode restores it.
+
+Arithmetic coder
+----------------
+
+The coder is a binary arithmetic coder with a 9-bit range, defined here by its
+exact arithmetic. Byte output uses a buffered byte and a count of pending 0xFF
+bytes to resolve carries. At the start of every row::
+
+    low = 0; range = 510; bits_left = 23; buffered = 0xFF; pending = 0
+
+Context-coded bin *b* with context (*s*, *mps*)::
+
+    lps = RANGE_LPS[s][(range >> 6) & 3]
+    range = range - lps
+    if b != mps:
+        low = low + range; range = lps
+        if s == 0: mps = 1 - mps
+        s = NEXT_LPS[s]
+    else:
+        s = NEXT_MPS[s]
+    renormalize
+
+Bypass bins *b1 .. bk* (k = 1 to 4, *v* their value with *b1* most significant)::
+
+    low = (low << k) + range * v; bits_left -= k
+
+Terminating bin 1::
+
+    range = range - 2; low = low + range; range = 2; renormalize
+
+Renormalize: while ``range < 256``: ``range <<= 1``, ``low <<= 1``,
+``bits_left -= 1``. The table guarantees that an MPS needs at most one shift.
+
+After every bin or group of bypass bins, while ``bits_left < 12``, one byte leaves
+the coder::
+
+    lead = low >> (24 - bits_left); bits_left += 8
+    low = low & ((1 << (32 - bits_left)) - 1)
+    if lead == 0xFF: pending += 1
+    elif pending > 0:
+        carry = lead >> 8
+        emit(buffered + carry)          (low 8 bits)
+        emit((0xFF + carry) & 0xFF) pending - 1 times
+        buffered = lead & 0xFF; pending = 1
+    else:
+        buffered = lead; pending = 1
+
+Flush, after the terminating bin::
+
+    if (low >> (32 - bits_left)) != 0:
+        emit(buffered + 1); emit(0x00) pending - 1 times
+        low = low - (1 << (32 - bits_left))
+    else:
+        if pending > 0: emit(buffered)
+        emit(0xFF) pending - 1 times
+    put the 24 - bits_left low bits of (low >> 8), most significant first
+    put a 1, then 0s to the byte boundary
+
+The row's payload is every emitted byte in order. Its length in bytes is known at the
+terminating bin::
+
+    bytes = emitted + pending + ceil((25 - bits_left) / 8)
+
+and the row's bit count for the buffer model is 8 x ``bytes``.
+
+Tables, with p(s) = 0.5 * a^s and a = (0.01875 / 0.5)^(1/63), and
+round(x) = floor(x + 0.5):
+
+* ``RANGE_LPS[s][q]`` = max(6, round(p(s) * (256 + 64*q))), for s = 0 .. 62.
+* ``NEXT_MPS[s]`` = min(s + 1, 62).
+* ``NEXT_LPS[s]`` = clip(0, 62, round(log(p'/0.5) / log(a))) with
+  p' = a*p(s) + (1 - a).
+
+rtl/sbec_tables_pkg.sv holds these tables and is written by model/gen_tables.py.
+
+Cycle rule and the bin-rate figure
+----------------------------------
+
+An engine codes in one cycle one context-coded (or terminating) bin followed by up
+to four bypass bins that follow it in bin order, or up to four bypass bins alone.
+The bins of a row, split greedily this way, give the row's fewest cycles *N_r*. The
+throughput run prints ``FIGURE bin_rate_pm`` = floor(1000 * sum(*N_r*) / sum(*C_r*)),
+where *C_r* is the number of ``clk`` cycles from the row's first ``lv_`` beat
+(handshake) to the ``qp_`` handshake for the slice's next row. The limits require
+at least 900.
+
+Packer and output words
+-----------------------
+
+Payload bytes fill 64-bit words from [7:0] upward. Each FIFO entry is a word with
+``tkeep``, ``tlast`` and ``tuser``: ``tlast`` on the row's last word, ``tkeep`` all
+ones except on the last word, where it marks the valid low bytes (contiguous from
+byte 0). ``tuser[1]`` = 1 on every word of a slice's first row in a frame.
+``tuser[0]`` = 1 on the last word of a payload that the controller has sent back for
+re-encoding; the re-encoded payload of the same row follows on the same ``bs_tid``.
+The packer holds a row's last word until the verdict. The FIFO holds 8 words; the
+engine stalls when it is full.
+
+Rate controller
+---------------
+
+The controller keeps the buffer fullness F in bits (24 bits, saturating at
+2^24-1), reset to 0.
+
+Row-end events. Each engine reports its row end with the payload's bit count, the
+row's ``frame_first`` flag, whether the row is re-encodable, and whether this is a
+re-encoded pass. Events wait in a register per slice. Each cycle the controller
+judges one event: the lowest-numbered slice that has one. The same cycle applies the
+drain when the row timer ticks, before the event. For the event of bit count *b*::
+
+    F0 = max(0, F - DRAIN) if the timer ticks this cycle, else F
+    reencode = first pass and re-encodable and F0 <= MARK and F0 + b > MARK
+    if reencode: F = F0                      (the discarded payload is not counted)
+    else:        F = min(2^24 - 1, F0 + b)
+
+A first-pass row with F0 <= MARK and F0 + b > MARK that is not re-encodable counts in
+``BIG_ROWS`` and is accepted. A re-encoded pass with F0 + b > MARK counts in
+``STILL_OVER``.
+
+The row timer counts ``clk`` cycles and ticks every ``ROW_TIME`` cycles, the first
+tick ``ROW_TIME`` cycles after the cycle in which the first settings after ``rst_n``
+arrive, and afresh whenever a new ``ROW_TIME`` takes effect. ``ROW_TIME`` = 0 stops
+the drain.
+
+Latency. With the terminating bin coded in cycle *t*, the engine's ``end_valid`` is
+high in *t* + 1, the controller's input register holds the event in *t* + 2 (the judge
+cycle, in which F is updated), the judge register in *t* + 3, the selected and clamped
+quantizer in *t* + 4, and the port register raises ``qp_valid`` in *t* + 5 when the
+4-entry queue is empty and ``qp_ready`` is high (the queue falls through). The *k*-th of
+coincident row ends is judged *k* - 1 cycles later and its ``qp_valid`` rises in
+*t* + 4 + *k*, at most *t* + 8. An RTL assertion holds this for every slice. The first
+quantizers after ``rst_n`` enter the same pipeline as if judged in the cycle in which the
+settings take effect (``qp_valid`` 3 cycles later).
+
+History. ``u_rc.u_ram`` (``fakeram_256x64``) keeps, for each row of the frame, one
+64-bit word: bits [31:0] for frame slot 0 and [63:32] for slot 1, each
+``{10'b0, qp[5:0], bytes[15:0]}`` (payload bytes, saturating at 65535). Slice *s*'s
+row *r* is at address (*s* x ``ROWS`` + *r*) mod 256. A slice's frames alternate
+between slot 0 and slot 1, starting with slot 0 after ``rst_n``. Valid flags
+``V[s][k]`` for each slice and slot are flops: set when the slice's last row of a
+frame in slot *k* is accepted, cleared by ``rst_n``, by the capture of settings whose
+geometry (``SLICES``, ``ROWS``, ``BEATS``) differs from the active one, and again
+when each slice switches to such settings.
+
+Next quantizer. While a row of slice *s* codes, the controller reads the history word
+of the slice's next row *r'* (the next row index, or 0 in the next frame) and reduces
+it::
+
+    L(x) = 6 * msb(x) + FRAC[f], FRAC = {0, 2, 4, 5}, x >= 1
+           f = the two bits of x just below its msb, missing bits read as 0
+           (L(1) = 0, L(2) = 6, L(3) = 10, L(4) = 12)
+    cx_k = qp_k + L(max(1, bytes_k)) for each valid slot k
+    cx   = the single valid cx_k, or (cx_0 + cx_1 + 1) >> 1 when both are valid
+    base = cx - L(ROW_TARGET)        if any slot is valid
+    base = SLICE_QP[s]               otherwise
+
+At the accept of the row, with F the new fullness::
+
+    phi = 0 if F <= MARK/2, 1 if F <= MARK/2 + MARK/4, 3 if F <= MARK, else 6
+    qp  = clip(QP_MIN, QP_MAX, base + phi)                (MARK/2 = MARK >> 1)
+
+The accepted row's entry (its qp and bytes) is written to its own slot at the accept,
+and the next quantizer is computed after that write, after the valid flag of a
+completed frame is set and after a settings switch. With ``ROWS`` = 1 the next row's
+word is the one being written, and the controller forwards the new entry.
+A re-encoded row's entry holds qp + 6 and the re-encoded bytes. ``qp`` results leave
+in judge order through a 4-entry queue; the judge waits while the queue is full.
+
+First quantizers. When the first settings after ``rst_n`` arrive, the controller sends
+one ``qp_`` result for each slice 0 .. ``SLICES``-1 in slice order, each
+clip(``QP_MIN``, ``QP_MAX``, ``SLICE_QP[s]``). A slice that becomes active by a
+change of ``SLICES`` gets its first quantizer the same way when the change takes
+effect.
+
+Frame boundaries. The controller counts each slice's rows. An accepted row with
+index ``ROWS``-1, or the row before a row with ``frame_first``, ends the slice's
+frame: the slot flips and, if a new set is pending, the slice switches to it before
+its next quantizer is computed. A row with ``frame_first`` sets the row count to 0.
+
+Re-encode
+---------
+
+A re-encode verdict sends no ``qp_`` result. The requantizer serves one row at a
+time, in the order of the verdicts. For the row of slice *s* it:
+
+#. reads the row's words from the store, from its first word for the row's word
+   count,
+#. replaces each level *v* of a record by sign(*v*) * ((|*v*| + 1) >> 1); a short
+   record stays short, a long pair stays a long pair, runs and pads are unchanged
+   (no nonzero level becomes zero),
+#. writes each word back to its own address,
+#. sends the row dense on ``rq_``: one beat of four levels (``rq_data``, lane 0 in
+   [15:0]) for each of the row's beats, in intake order, zeros regenerated,
+   ``rq_slice`` = *s*, ``rq_last`` on the last beat.
+
+Meanwhile the engine restores its context checkpoint, restarts its coder and codes
+the row again. It reads a word only after the requantizer has written it back, and
+codes the terminating bin only after the row's ``rq_last`` beat has been accepted.
+``qp_`` then follows within 8 cycles of that bin. The packer marks the first pass's
+last word with ``tuser[0]``. A re-encoded row is never re-encoded again.
+
+Merge
+-----
+
+``u_merge`` serves the engines' FIFOs round-robin, one word a cycle, starting after
+the engine last served. ``bs_tid`` is the engine (slice). Words of different slices
+may interleave; the words of one slice come in order. ``bs_tvalid`` never falls
+without a handshake and ``bs_tdata`` is stable while ``bs_tvalid`` is high and
+``bs_tready`` low.
+
+Settings and status crossings
+-----------------------------
+
+The APB bank keeps a staging set that software writes, and a committed copy. Writing
+``CTRL.COMMIT`` copies the staging set into the committed copy and starts a transfer
+to the core, unless a transfer is outstanding, in which case the write ends with
+``apb_pslverr`` and changes nothing. The committed copy stays frozen until the core
+acknowledges it.
+
+The transfer is a four-phase handshake: the APB side raises ``req`` with the committed
+copy stable; the core, through a 2-flop synchronizer, captures the copy and raises
+``ack``; the APB side drops ``req``; the core drops ``ack``. The core also drives a
+level ``need`` that is high from its reset until a set has arrived; the APB side
+starts a transfer of the committed copy whenever it sees ``need`` high and no
+transfer is outstanding. After ``presetn`` the APB side starts a transfer of its
+(default) committed copy. Each side waits for the other's level, so a reset of
+either side in any phase ends in one complete transfer once both are out of reset.
+
+The core captures a set only when no earlier set is still pending. The first set
+after ``rst_n`` takes effect at once for every slice. Any later set is pending: each
+slice switches to it at its own frame boundary, and slices not active under the old
+set switch at once. ``SLICES``, ``ROW_TIME``, ``DRAIN`` and ``MARK`` take effect
+when the last slice switches. Only then can the core capture another set.
+
+Status counters live in the core. The APB side reads them as a snapshot: a read of
+``SNAP`` requests one by a four-phase handshake, and the counters registers then
+show the values at the capture. ``STATUS.SNAP_BUSY`` is high until the snapshot has
+arrived.
+
+Scan and clock gating
+---------------------
+
+Every flop is on one of 16 scan chains after the floorplan (``scan_in[i]`` to
+``scan_out[i]``), with no chain crossing between ``clk`` and ``pclk``. The RTL
+declares the scan ports with the outputs tied low. Clock gates are the kit's ICG
+behind ``sbec_icg`` with the test enable tied to ``scan_en``: one for each engine's
+datapath (enabled while the engine has work or is in reset), one for each
+engine's context checkpoint (enabled at row start and in reset), one for the
+controller's history registers. Synthesis infers further gates for register
+enables.
+
+Engine boundary
+---------------
+
+``sbec_engine`` (one per slice, parameter ``ENGINE``) holds the column's stage
+registers of both store buses, its ``u_store`` and the whole coding pipeline. The
+top chains the columns west to east. Its ports, besides ``clk``, the synchronized
+core reset ``rst`` (active high) and ``scan_en``:
+
+=====================  ====  ======  ==============================================================
+port                   dir   width   meaning
+=====================  ====  ======  ==============================================================
+``cmd_in_*``           in            store command bus from the west neighbour (fields as above)
+``cmd_out_*``          out           the same, registered, to the east neighbour
+``rd_in_valid``        in    1       store read bus from the east neighbour
+``rd_in_data``         in    128
+``rd_out_valid``       out   1       registered, to the west neighbour, with this store's own read data
+``rd_out_data``        out   128
+``free_ptr``           out   9       registered ``free_ptr`` of the store, for the intake's space check
+``end_valid``          out   1       row end, one cycle, registered in the cycle after the terminating bin
+``end_bytes``          out   20      payload bytes of the row
+``end_first``          out   1       the row is the slice's first in a frame
+``end_second``         out   1       the row was coded a second time (re-encode)
+``end_fits``           out   1       the row is re-encodable
+``end_addr``           out   8       first word of the row
+``end_words``          out   9       words of the row, 0 to 256
+``end_beats``          out   15      beats of the row
+``verdict_valid``      in    1       the controller's verdict on the last row end
+``verdict_reencode``   in    1       1: re-encode, 0: accept
+``rq_done``            in    1       the requantizer's ``rq_last`` beat of this engine's row was accepted
+``slice_qp``           in    6       active ``SLICE_QP`` of this slice, for context initialization
+``fifo_valid``         out   1       output FIFO head
+``fifo_data``          out   64
+``fifo_keep``          out   8
+``fifo_last``          out   1
+``fifo_user``          out   2
+``fifo_pop``           in    1
+``last_bin``           out   1       the terminating bin is coded this cycle
+=====================  ====  ======  ==============================================================
+
+The descriptor gains bit [18] ``big``: the store is full with the open row, which is
+then not re-encodable, and ``free_ptr`` follows ``rd_ptr``. The requantizer reads one
+engine's store at a time; a read of engine *e*'s store returns west 2*e* + 4 cycles
+after issue.
+
+Limits of this design
+---------------------
+
+* A row of more than 2,048 records codes correctly but is never re-encoded; it
+  counts in ``BIG_ROWS``, and the controller answers with higher quantizers.
+* During a change of geometry no history is used until each slice has coded a frame
+  on the new settings.

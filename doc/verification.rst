@@ -1,0 +1,73 @@
+Storksbill-EC verification plan
+===============================
+
+The block is verified against a bit-exact reference model in Python (model/) and a
+self-checking SystemVerilog testbench (tb/) written from the specification. The model
+writes the testbench's cases into tests/cases/ with a committed generator; its own
+decoder decodes every payload back to levels, which the model's tests check.
+
+Case files
+----------
+
+A case is a text file, one item a line, read by the testbench with ``$fscanf``.
+Fields are separated by one space, numbers are hexadecimal without prefix unless
+stated, and ``#`` starts a comment line.
+
+==========================================  ====================================================
+line                                        meaning
+==========================================  ====================================================
+``set ADDR DATA``                           APB write of a settings register (byte address)
+``commit``                                  APB write of ``CTRL.COMMIT``; the lines before it are the set
+``row S N B F R``                           a row of slice S (decimal): its sequence number N in
+                                            the slice (decimal, from 0), B beats (decimal),
+                                            F = 1 for a slice's first row in a frame, R = 1 if the
+                                            controller must send it back for re-encoding
+``lv DATA``                                 one ``lv_data`` beat of the row (32 hex digits), B lines
+``bs DATA KEEP LAST USER``                  one expected payload word of the row's first pass
+                                            (16, 2, 1 and 1 hex digits)
+``rbs DATA KEEP LAST USER``                 one expected word of the re-encoded pass (R = 1)
+``rq DATA LAST``                            one expected ``rq_`` beat (16 and 1 hex digits, R = 1)
+``bytes N M``                               payload bytes of the first pass N and of the second M
+                                            (0 without re-encode), decimal
+``cycles N``                                the row's fewest cycles by the cycle rule, decimal
+``end``                                     end of the row
+==========================================  ====================================================
+
+Rows of one slice stand in their order of coding; rows of different slices may stand in
+any order. The testbench sends a slice's row only after the ``qp_`` result for it,
+interleaves beats of the slices that have a row ready, and checks every ``bs_`` word,
+``rq_`` beat and ``qp_`` result. The expected verdicts hold for every order of row ends
+that this pacing allows: the generator keeps each row's fullness before its judgement
+away from the mark by more than any other slice's rows can move it.
+
+Quantizer check. The testbench keeps its own model of the buffer and the history
+(Storksbill-EC specification, section Rate controller), fed with the payload bytes of
+the case and the judge cycle that each ``qp_`` result shows (judge cycle = ``qp_valid``
+cycle - 3 with ``qp_ready`` high and an empty queue), and the row timer started at the
+first settings (the first ``qp_valid`` after ``rst_n`` rises 3 cycles after the cycle in
+which the settings take effect, and the first drain tick comes ``ROW_TIME`` cycles after
+that cycle).
+
+Runs
+----
+
+=================  =============================================================================
+run                what it covers
+=================  =============================================================================
+``workload``       sustained mixed stream over all slices with one re-encode; power activity
+``throughput``     dense rows on every slice; prints ``FIGURE bin_rate_pm``
+``coincident``     every engine ends a row in the same cycle as a drain tick (DR-1)
+``sparse``         all-zero row, all-zero first row of a frame, exactly full last word,
+                   long sparse row (DR-2)
+``dense``          dense rows of one slice at full beat rate, engine wait measured (DR-3)
+``reencode``       a row of exactly 2,048 records re-encodes, a larger row does not and is
+                   counted, a re-encoded row still over the mark (DR-5, DR-9)
+``reset_core``     ``rst_n`` alone mid-traffic with engines idle and gated, an access in the first
+                   cycle after reset, minimum length (DR-6)
+``reset_apb``      ``presetn`` alone after odd and even numbers of commits and in each phase of
+                   the transfer, both resets together (DR-7)
+``settings``       commits at frame boundaries, per-slice switching, history valid flags,
+                   first quantizers (DR-8)
+``backpressure``   random ``bs_tready``, ``rq_ready`` and ``qp_ready``
+``random``         random rows, levels and gaps
+=================  =============================================================================
