@@ -1,0 +1,154 @@
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+import gen_cases  # noqa: E402
+from sbec_model.decoder import decode_row  # noqa: E402
+from sbec_model.syntax import init_contexts  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent.parent / "tests" / "cases"
+REG_SLICE_QP = 0x040
+
+
+def to_signed(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def halve(level):
+    magnitude = (abs(level) + 1) >> 1
+    return -magnitude if level < 0 else magnitude
+
+
+def payload_of(test, words, first_row, discarded):
+    payload = bytearray()
+    for index, (data, keep, last, user) in enumerate(words):
+        final = index == len(words) - 1
+        test.assertEqual(last, int(final))
+        test.assertEqual(user >> 1, int(first_row))
+        test.assertEqual(user & 1, int(final and discarded))
+        if not final:
+            test.assertEqual(keep, 0xFF)
+        test.assertIn(keep, (0x01, 0x03, 0x07, 0x0F, 0x1F, 0x3F, 0x7F, 0xFF))
+        for byte in range(bin(keep).count("1")):
+            payload.append((data >> (8 * byte)) & 0xFF)
+    return bytes(payload)
+
+
+class CaseFiles(unittest.TestCase):
+    def test_files_are_current(self):
+        for run in gen_cases.RUNS:
+            case = run()
+            path = CASES / f"{case.name}.txt"
+            self.assertTrue(path.exists(), f"{path} missing")
+            self.assertEqual(path.read_text(), case.text(), f"{path} is not the generator's output")
+
+    def test_order_dependent_verdict_is_refused(self):
+        mark = gen_cases.run_workload().block.controller.globals.mark
+        with self.assertRaises(AssertionError):
+            gen_cases.workload_case(mark - 200).check()
+        with self.assertRaises(AssertionError):
+            gen_cases.workload_case(mark + 400).check()
+
+    def test_payloads_decode(self):
+        names = [run.__name__[4:] for run in gen_cases.RUNS]
+        for name in names:
+            with self.subTest(run=name):
+                self.check_file(CASES / f"{name}.txt")
+
+    def check_file(self, path):
+        lines = [line.split() for line in path.read_text().splitlines() if line and not line.startswith("#")]
+        staging = {}
+        committed = []
+        active = {}
+        pending = {}
+        contexts = {}
+        row_count = {}
+        sequence = {}
+        seen_since_commit = {}
+        index = 0
+        rows = 0
+        while index < len(lines):
+            fields = lines[index]
+            index += 1
+            if fields[0] == "set":
+                staging[int(fields[1], 16)] = int(fields[2], 16)
+                continue
+            if fields[0] == "commit":
+                committed.append(dict(staging))
+                if len(committed) == 1:
+                    for slice_index in range(4):
+                        active[slice_index] = committed[0]
+                else:
+                    for slice_index in range(4):
+                        pending[slice_index] = committed[-1]
+                        seen_since_commit[slice_index] = False
+                continue
+            self.assertEqual(fields[0], "row")
+            rows += 1
+            slice_index, number, beats, first, reencode = (int(value) for value in fields[1:])
+            self.assertEqual(number, sequence.get(slice_index, 0))
+            sequence[slice_index] = number + 1
+            if first and pending.get(slice_index) is not None and seen_since_commit[slice_index]:
+                active[slice_index] = pending.pop(slice_index)
+            if slice_index in pending:
+                seen_since_commit[slice_index] = True
+            if first:
+                row_count[slice_index] = 0
+                qp = (active[slice_index][REG_SLICE_QP] >> (8 * slice_index)) & 0x3F
+                contexts[slice_index] = init_contexts(qp)
+            row = row_count[slice_index]
+            row_count[slice_index] = row + 1
+
+            levels = []
+            for beat in range(beats):
+                kind, value = lines[index]
+                index += 1
+                self.assertEqual(kind, "lv")
+                word = int(value, 16)
+                self.assertEqual(len(value), 32)
+                for lane in range(4):
+                    levels.append(to_signed((word >> (16 * lane)) & 0xFFFF))
+                self.assertEqual((word >> 64) & 3, slice_index)
+                self.assertEqual((word >> 66) & 1, int(first and beat == 0))
+                self.assertEqual((word >> 67) & 1, int(beat == 0))
+                self.assertEqual((word >> 68) & 1, int(beat == beats - 1))
+                self.assertEqual((word >> 69) & 0x3FFF, beat)
+                self.assertEqual((word >> 83) & 0xFF, row)
+                self.assertEqual(word >> 91, 0)
+            words = {"bs": [], "rbs": [], "rq": []}
+            while lines[index][0] in words:
+                kind = lines[index][0]
+                words[kind].append([int(value, 16) for value in lines[index][1:]])
+                index += 1
+            first_payload = payload_of(self, words["bs"], first, reencode)
+            decoded, after = decode_row(first_payload, contexts[slice_index], beats)
+            self.assertEqual(decoded, levels)
+            self.assertEqual(lines[index][0], "bytes")
+            first_bytes, second_bytes = int(lines[index][1]), int(lines[index][2])
+            self.assertEqual(first_bytes, len(first_payload))
+            if reencode:
+                requantized = [halve(level) for level in levels]
+                second_payload = payload_of(self, words["rbs"], first, False)
+                decoded, after = decode_row(second_payload, contexts[slice_index], beats)
+                self.assertEqual(decoded, requantized)
+                self.assertEqual(second_bytes, len(second_payload))
+                self.assertEqual(len(words["rq"]), beats)
+                for beat, (data, last) in enumerate(words["rq"]):
+                    lanes = [to_signed((data >> (16 * lane)) & 0xFFFF) for lane in range(4)]
+                    self.assertEqual(lanes, requantized[4 * beat:4 * beat + 4])
+                    self.assertEqual(last, int(beat == beats - 1))
+            else:
+                self.assertEqual(second_bytes, 0)
+                self.assertEqual(words["rbs"] + words["rq"], [])
+            contexts[slice_index] = after
+            self.assertEqual(lines[index + 1][0], "cycles")
+            self.assertGreater(int(lines[index + 1][1]), 0)
+            self.assertEqual(lines[index + 2], ["end"])
+            index += 3
+        self.assertGreater(rows, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
