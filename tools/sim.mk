@@ -1,0 +1,60 @@
+# TESTBENCH RUNS
+# Every bench run in Verilator (as sign-off builds it) and in Poppy, from the project root.
+SIM_DIR := build/tb
+SIM_TESTS := workload throughput coincident sparse dense reencode reset_core reset_apb settings backpressure random
+SIM_PERIOD := 1.25
+SIM_SEED := 1
+SIM_PKGS := rtl/sbec_pkg.sv rtl/sbec_tables_pkg.sv
+SIM_RTL := $(SIM_PKGS) $(filter-out $(SIM_PKGS),$(sort $(wildcard rtl/*.sv)))
+SIM_BENCH := tb/sbec_tb_pkg.sv tb/sbec_tb.sv
+
+# Own models of the SRAM macro and the clock-gate cell; sign-off brings its own.
+SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+SIM_FILES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+
+.PHONY: sim sim-verilator sim-poppy sim-build
+sim: sim-verilator sim-poppy
+
+# VERILATOR
+$(SIM_DIR)/verilator/Vsbec_tb: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/verilator
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module sbec_tb -Mdir $(SIM_DIR)/verilator -o Vsbec_tb $(SIM_FILES) \
+	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
+
+sim-build: $(SIM_DIR)/verilator/Vsbec_tb
+
+sim-verilator-%: $(SIM_DIR)/verilator/Vsbec_tb
+	@/usr/bin/time -f "%e s" -o $(SIM_DIR)/verilator/$*.time \
+	  $(SIM_DIR)/verilator/Vsbec_tb +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_DIR)/verilator/$*.log 2>&1; \
+	last=$$(tail -n 1 $(SIM_DIR)/verilator/$*.log); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(SIM_DIR)/verilator/$*.log; then \
+	  echo "verilator $*: pass in $$(cat $(SIM_DIR)/verilator/$*.time)"; \
+	else \
+	  echo "verilator $*: FAIL (see $(SIM_DIR)/verilator/$*.log)"; grep -m 5 "BENCH FAIL" $(SIM_DIR)/verilator/$*.log; exit 1; \
+	fi
+
+sim-verilator:
+	@$(MAKE) --no-print-directory -k $(addprefix sim-verilator-,$(SIM_TESTS))
+
+# POPPY
+$(SIM_DIR)/poppy/files.f: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/poppy
+	@printf '%s\n' $(SIM_FILES) > $@
+
+sim-poppy-%: $(SIM_DIR)/poppy/files.f
+	@$(POPPY) sim -f $(SIM_DIR)/poppy/files.f --top sbec_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
+	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$*.log 2>&1; \
+	status=$$?; last=$$(tail -n 1 $(SIM_DIR)/poppy/$*.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy/$*.log; then \
+	  echo "poppy $*: pass"; \
+	else \
+	  echo "poppy $*: FAIL (see $(SIM_DIR)/poppy/$*.log)"; grep -m 5 -e "BENCH FAIL" -e "rror" $(SIM_DIR)/poppy/$*.log; exit 1; \
+	fi
+
+sim-poppy:
+	@$(MAKE) --no-print-directory -k $(addprefix sim-poppy-,$(SIM_TESTS))
