@@ -1,0 +1,46 @@
+# DESIGN
+DESIGN_NAME = sbec
+PLATFORM = asap7
+
+# SYNTHESIS
+SYNTH_KEEP_MODULES = sbec_engine sbec_intake sbec_rq sbec_rc sbec_merge sbec_apb sbec_cfg sbec_west
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+# DFFHQx4 and the negative-edge, set-reset and latch cells have no scan twin; scan flops come in after the floorplan.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_VT = LVT RVT
+ROUTE_VT = LVT RVT SLVT
+
+# FLOORPLAN
+PLACE_SITE = asap7sc7p5t
+CORE_UTILIZATION = 56
+CORE_ASPECT_RATIO = 1.5
+CORE_MARGIN_X = 1.728
+CORE_MARGIN_Y = 2.16
+MACRO_MASTER = fakeram_256x64
+MACRO_CHANNEL = 10
+MACRO_HALO = 1.08 0.54
+MACRO_MOUTH = 6
+TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+TAPCELL_DISTANCE = 25
+IO_PLACER_H = M4
+IO_PLACER_V = M5
+
+# POWER GRID
+PDN_STRAP_SHARE = 20
+PDN_M5_PITCH = 5.4
+# M6 straps sit on rails of their own net, narrow enough to clear the other net's rails, so every via stack to M1 stays open.
+PDN_M6_WIDTH = 0.288
+PDN_M6_PITCH = 6.48
+PDN_M7_WIDTH = 0.544
+PDN_M7_PITCH = 10.88
+
+# PLACEMENT AND SCAN
+PLACE_DENSITY = 0.62
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+ASYNC_INPUTS = rst_n presetn
+SCAN_CHAINS = 16
+SCAN_PCLK_CHAINS = 1
+SCAN_CELL_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
+SCAN_EN_FANOUT = 24

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import sys
+from pathlib import Path
+
+from settings import lef_sizes, netlist_cells, read_settings
+
+SITE_W = 0.054
+ROW_H = 0.270
+M4_PITCH = 0.048
+M4_OFFSET = 0.012
+
+WEST_PORTS = ["lv_", "qp_", "rq_"]
+EAST_PORTS = ["bs_"]
+NORTH_WEST_PORTS = ["apb_"]
+NORTH_MIDDLE_PORTS = ["clk", "rst_n", "pclk", "presetn"]
+NORTH_EAST_PORTS = ["scan_"]
+
+
+def snap(value, grid, origin=0.0):
+    return origin + round((value - origin) / grid) * grid
+
+
+def snap_up(value, grid, origin=0.0):
+    return origin + math.ceil((value - origin) / grid - 1e-9) * grid
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    sizes = lef_sizes(args.lef)
+    macro_master = settings["MACRO_MASTER"]
+    cells = netlist_cells(args.netlist, settings["DESIGN_NAME"])
+
+    # AREA
+    missing = sorted({master for master, _ in cells if master not in sizes})
+    if missing:
+        sys.exit(f"floorplan: no LEF size for {', '.join(missing)}")
+    macros = [name for master, name in cells if master == macro_master]
+    others = [name for master, name in cells if master != macro_master and sizes[master][1] > ROW_H * 1.5]
+    if others:
+        sys.exit(f"floorplan: unexpected blocks {others[:5]}")
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in cells if master != macro_master)
+    macro_w, macro_h = sizes[macro_master]
+    macro_area = len(macros) * macro_w * macro_h
+    utilization = float(settings["CORE_UTILIZATION"]) / 100
+    aspect = float(settings["CORE_ASPECT_RATIO"])
+    target = (cell_area + macro_area) / utilization
+
+    # OUTLINE
+    # Rows and sites fix the grid; of the four neighbouring sizes the one nearest the target area is taken.
+    width0 = math.sqrt(target * aspect)
+    choices = []
+    for width in (math.floor(width0 / SITE_W) * SITE_W, math.ceil(width0 / SITE_W) * SITE_W):
+        for height in (math.floor(width / aspect / ROW_H) * ROW_H, math.ceil(width / aspect / ROW_H) * ROW_H):
+            choices.append((abs(width * height - target), width, height))
+    _, core_w, core_h = min(choices)
+    margin_x = float(settings["CORE_MARGIN_X"])
+    margin_y = float(settings["CORE_MARGIN_Y"])
+    core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
+    die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+
+    # SRAM ROW
+    # West to east: the controller's SRAM with its pins east, then each engine's pair back to back (pins west, pins east).
+    # Every pin edge then faces one channel, shared with at most one other pin edge.
+    engines = (len(macros) - 1) // 2
+    if len(macros) != 2 * engines + 1 or engines < 1:
+        sys.exit(f"floorplan: {len(macros)} SRAMs do not make 2N+1")
+    channel = float(settings["MACRO_CHANNEL"])
+    row_length = len(macros) * macro_w + (engines + 1) * channel
+    if row_length > core_w:
+        sys.exit(f"floorplan: SRAM row of {row_length:.1f} um does not fit the core width {core_w:.1f} um")
+    slots = [(core[0], core[1], "MY")]
+    channels = []
+    x = core[0] + macro_w
+    for _ in range(engines):
+        start = x
+        x = snap_up(x + channel, SITE_W, core[0])
+        channels.append((start, x))
+        slots.append((x, core[1], "R0"))
+        slots.append((x + macro_w, core[1], "MY"))
+        x += 2 * macro_w
+    channels.append((x, snap_up(x + channel, SITE_W, core[0])))
+    row_top = core[1] + macro_h
+
+    mouth = float(settings["MACRO_MOUTH"])
+    blockages = [(left, core[1], right, row_top + mouth) for left, right in channels]
+    halo_x, halo_y = (float(value) for value in settings["MACRO_HALO"].split())
+
+    # PINS
+    # West and east pins stand above the SRAM row; north pins are split round the middle.
+    pin_low = snap_up(row_top + 2.0, M4_PITCH, M4_OFFSET)
+    pin_high = snap(core[3] - 1.0, M4_PITCH, M4_OFFSET)
+    spans = {
+        "west": (pin_low, pin_high),
+        "east": (core[1] + 2.0, pin_high),
+        "north_west": (core[0] + 0.10 * core_w, core[0] + 0.46 * core_w),
+        "north_middle": (core[0] + 0.48 * core_w, core[0] + 0.52 * core_w),
+        "north_east": (core[0] + 0.54 * core_w, core[0] + 0.80 * core_w),
+    }
+
+    summary = {
+        "cell_area_um2": round(cell_area, 3),
+        "macro_area_um2": round(macro_area, 3),
+        "target_core_area_um2": round(target, 3),
+        "die": [round(value, 3) for value in die],
+        "core": [round(value, 3) for value in core],
+        "core_area_um2": round(core_w * core_h, 3),
+        "utilization_pct": round(100 * (cell_area + macro_area) / (core_w * core_h), 2),
+        "engines": engines,
+        "macros": [[round(x, 3), round(y, 3), orient] for x, y, orient in slots],
+        "channels": [[round(left, 3), round(right, 3)] for left, right in channels],
+        "blockages": [[round(value, 3) for value in box] for box in blockages],
+        "halo": [halo_x, halo_y],
+        "pin_spans": {key: [round(low, 3), round(high, 3)] for key, (low, high) in spans.items()},
+    }
+    Path(args.json).write_text(json.dumps(summary, indent=2) + "\n")
+
+    tcl = []
+    tcl.append(f"initialize_floorplan -site {settings['PLACE_SITE']} "
+               f"-die_area {{{die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f}}} "
+               f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}")
+    tcl.append("")
+    tcl.append("# SRAM ROW, WEST TO EAST")
+    tcl.append("set sram_slots {")
+    for x, y, orient in slots:
+        tcl.append(f"  {{{x:.3f} {y:.3f} {orient}}}")
+    tcl.append("}")
+    tcl.append(f"set sram_halo {{{halo_x} {halo_y}}}")
+    tcl.append("")
+    tcl.append("# CHANNEL MOUTHS")
+    tcl.append("set channel_blockages {")
+    for box in blockages:
+        tcl.append("  {" + " ".join(f"{value:.3f}" for value in box) + "}")
+    tcl.append("}")
+    tcl.append("")
+    tcl.append("# PIN GROUPS: EDGE, LAYER, PORT PREFIXES, SPAN")
+    tcl.append("set pin_groups {")
+    for edge, layer, prefixes, span in (
+            ("west", settings["IO_PLACER_H"], WEST_PORTS, spans["west"]),
+            ("east", settings["IO_PLACER_H"], EAST_PORTS, spans["east"]),
+            ("north", settings["IO_PLACER_V"], NORTH_WEST_PORTS, spans["north_west"]),
+            ("north", settings["IO_PLACER_V"], NORTH_MIDDLE_PORTS, spans["north_middle"]),
+            ("north", settings["IO_PLACER_V"], NORTH_EAST_PORTS, spans["north_east"])):
+        tcl.append(f"  {{{edge} {layer} {{{' '.join(prefixes)}}} {span[0]:.3f} {span[1]:.3f}}}")
+    tcl.append("}")
+    Path(args.tcl).write_text("\n".join(tcl) + "\n")
+
+    print(f"floorplan: cells {cell_area:.1f} um2, {len(macros)} SRAMs {macro_area:.1f} um2, "
+          f"core {core_w:.3f} x {core_h:.3f} um ({core_w * core_h:.1f} um2), "
+          f"die {die[2]:.3f} x {die[3]:.3f} um, utilization {summary['utilization_pct']}%")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,115 @@
+source $env(FLOW_DIR)/read_design.tcl
+read_db $env(IN_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 rails under the rows, M5 stitches north-south, M6 straps east-west and M7 straps north-south.
+# Stacks from M7 straight to M1 would need M6 pads beside the M6 straps, which the spacing rules refuse, so
+# the rails reach M5 first, below the M6 straps. The M5 stitches are narrow and take few signal tracks.
+# Each M6 strap is centred on a rail of its own net; a second set halves the M6 pitch over the SRAM row.
+set core_area [$block getCoreArea]
+set core_y [expr {[$core_area yMin] / double($dbu)}]
+set sram_top [expr {$core_y + 42.0}]
+set m6_width $env(PDN_M6_WIDTH)
+set m6_pitch $env(PDN_M6_PITCH)
+set m6_offset [expr {2 * 0.54 - $m6_width / 2}]
+set m6_spacing [expr {3 * 0.27 - $m6_width}]
+set m6_sram_straps [expr {int(($sram_top - $core_y - $m6_offset - $m6_pitch / 2) / $m6_pitch) + 1}]
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $env(PDN_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset [expr {$m6_offset + $m6_pitch / 2}] -number_of_straps $m6_sram_straps
+add_pdn_stripe -grid core -layer M7 -width $env(PDN_M7_WIDTH) -spacing 0.096 -pitch $env(PDN_M7_PITCH) -offset 2.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 straps need a cut pitch above the default, or V6 spacing fails.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAM GRID
+# Local M5 straps cross the SRAMs' M4 supply stripes and reach the M6 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $env(MACRO_MASTER) -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# SUPPLY CHECK
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} { error "$unconnected supply pins unconnected" }
+
+# STRAP TRACK SHARE
+# A track is taken where a strap, widened by the layer's spacing and half a wire, covers its centre line.
+proc strap_share {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set core [$block getCoreArea]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
+    set tracks [lmap t [$grid getGridY] { expr {$t >= [$core yMin] && $t <= [$core yMax] ? $t : [continue]} }]
+  } else {
+    set tracks [lmap t [$grid getGridX] { expr {$t >= [$core xMin] && $t <= [$core xMax] ? $t : [continue]} }]
+  }
+  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {$horizontal} {
+          lappend spans [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+        } else {
+          lappend spans [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+        }
+      }
+    }
+  }
+  set taken 0
+  foreach track $tracks {
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} { incr taken; break }
+    }
+  }
+  set share [expr {100.0 * $taken / [llength $tracks]}]
+  puts [format "STRAPS %s: %d of %d tracks, %.1f%%" $layer_name $taken [llength $tracks] $share]
+  return $share
+}
+foreach layer {M6 M7} {
+  if {[strap_share $layer] > $env(PDN_STRAP_SHARE)} {
+    error "straps take more than $env(PDN_STRAP_SHARE)% of $layer tracks"
+  }
+}
+
+# NOTHING ABOVE M7
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > 7} { error "$net has a shape above M7" }
+    }
+  }
+}
+
+write_db $env(OUT_DIR)/pdn.odb
+write_def $env(OUT_DIR)/pdn.def

@@ -1,0 +1,8 @@
+# A deliberately wrong floorplan: settings as the flow's, with the top routing layer raised to M8.
+DESIGN_NAME = sbec
+CORE_UTILIZATION = 56
+MACRO_MASTER = fakeram_256x64
+IO_PLACER_H = M4
+IO_PLACER_V = M5
+MAX_ROUTING_LAYER = M8
+SCAN_CHAINS = 16
