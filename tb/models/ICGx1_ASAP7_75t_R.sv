@@ -1,0 +1,17 @@
+// Behavioural latch-based clock gate for simulation outside sign-off.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input logic ENA,
+  input logic SE,
+  input logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
