@@ -1,0 +1,305 @@
+// Binary arithmetic coder: context bin loop, bypass bins and the low register.
+module sbec_coder
+  import sbec_tables_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         pass_start,
+  input  logic         stall,
+  input  logic         hold_terminate,
+
+  // ITEMS
+  input  logic         item_valid,
+  input  logic         item_context_coded,
+  input  logic [5:0]   item_context,
+  input  logic         item_bin,
+  input  logic [2:0]   item_bypass_count,
+  input  logic [3:0]   item_bypass_value,
+  input  logic         item_terminate,
+  output logic         item_take,
+
+  // CONTEXT FILE
+  output logic [5:0]   read_index,
+  input  logic [6:0]   read_state,
+  output logic         write_enable,
+  output logic [5:0]   write_index,
+  output logic [6:0]   write_state,
+
+  // ROW END
+  output logic         last_bin,
+  output logic [19:0]  row_bytes,
+
+  // BITS OUT
+  output logic         chunk_valid,
+  output logic [13:0]  chunk_bits,
+  output logic [3:0]   chunk_shift,
+  output logic         chunk_terminate,
+  output logic         busy
+);
+
+  // CURRENT ITEM
+  logic        current_valid;
+  logic        current_context_coded;
+  logic [5:0]  current_context;
+  logic        current_bin;
+  logic [2:0]  current_bypass_count;
+  logic [3:0]  current_bypass_value;
+  logic        current_terminate;
+  logic [5:0]  state;
+  logic        mps;
+  logic [7:0]  lps_candidate [4];
+  logic [7:0]  read_candidate [4];
+  logic [7:0]  forward_candidate [4];
+  logic [8:0]  mps_candidate [4];
+
+  // BIN LOOP
+  logic        run;
+  logic        consume;
+  logic        current_take;
+  logic [8:0]  range;
+  logic [7:0]  lps_range;
+  logic [8:0]  mps_range;
+  logic        is_lps;
+  logic [2:0]  lps_shift;
+  logic [8:0]  lps_normalized;
+  logic [8:0]  range_next;
+  logic [8:0]  add_next;
+  logic [2:0]  shift_next;
+  logic [5:0]  state_next;
+  logic        mps_next;
+  logic        forward;
+
+  // LOW PIPELINE
+  logic        add_valid;
+  logic [8:0]  add_value;
+  logic [2:0]  add_shift;
+  logic [2:0]  add_bypass_count;
+  logic [3:0]  add_bypass_value;
+  logic        add_terminate;
+  logic [3:0]  add_total_shift;
+  logic [19:0] add_term;
+  logic        sum_valid;
+  logic [19:0] sum_term;
+  logic [3:0]  sum_shift;
+  logic        sum_terminate;
+  logic [8:0]  low;
+  logic [20:0] low_next;
+  logic [22:0] shift_total;
+
+  assign run = ~stall;
+  assign consume = run & current_valid & ~(current_terminate & hold_terminate);
+  assign current_take = ~current_valid | consume;
+  assign item_take = current_take;
+
+  // READ AHEAD
+  // The next item's context is read while this one codes; when both use the
+  // same context the state written now is forwarded instead.
+  assign read_index = item_context;
+  assign forward = consume & current_context_coded & item_context_coded & (item_context == current_context);
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      current_valid <= 1'b0;
+    end else if (current_take) begin
+      current_valid <= item_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_take) begin
+      current_context_coded <= item_context_coded;
+      current_context <= item_context;
+      current_bin <= item_bin;
+      current_bypass_count <= item_bypass_count;
+      current_bypass_value <= item_bypass_value;
+      current_terminate <= item_terminate;
+      if (forward) begin
+        state <= state_next;
+        mps <= mps_next;
+      end else begin
+        state <= read_state[5:0];
+        mps <= read_state[6];
+      end
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        lps_candidate[quarter] <= forward ? forward_candidate[quarter] : read_candidate[quarter];
+      end
+    end
+  end
+
+  // LPS RANGES AHEAD
+  // The four LPS ranges of the next item's state are looked up before its
+  // cycle, so the loop only selects one by range[7:6].
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      read_candidate[quarter] = range_lps(read_state[5:0], 2'(quarter));
+      if (is_lps) begin
+        forward_candidate[quarter] = range_lps(next_lps(state), 2'(quarter));
+      end else begin
+        forward_candidate[quarter] = range_lps(next_mps(state), 2'(quarter));
+      end
+    end
+  end
+
+  // RANGE SUBDIVISION
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      mps_candidate[quarter] = range - {1'b0, lps_candidate[quarter]};
+    end
+  end
+
+  assign lps_range = lps_candidate[range[7:6]];
+  assign mps_range = mps_candidate[range[7:6]];
+  assign is_lps = current_bin != mps;
+
+  always_comb begin
+    lps_shift = 3'd6;
+    for (int bit_index = 2; bit_index < 8; bit_index++) begin
+      if (lps_range[bit_index]) begin
+        lps_shift = 3'(8 - bit_index);
+      end
+    end
+  end
+
+  assign lps_normalized = {1'b0, lps_range} << lps_shift;
+
+  always_comb begin
+    range_next = range;
+    add_next = 9'd0;
+    shift_next = 3'd0;
+    if (current_terminate) begin
+      range_next = 9'd256;
+      add_next = range - 9'd2;
+      shift_next = 3'd7;
+    end else if (current_context_coded) begin
+      if (is_lps) begin
+        range_next = lps_normalized;
+        add_next = mps_range;
+        shift_next = lps_shift;
+      end else if (mps_range[8]) begin
+        range_next = mps_range;
+      end else begin
+        range_next = {mps_range[7:0], 1'b0};
+        shift_next = 3'd1;
+      end
+    end
+  end
+
+  // STATE UPDATE
+  always_comb begin
+    if (is_lps) begin
+      state_next = next_lps(state);
+      mps_next = (state == 6'd0) ? ~mps : mps;
+    end else begin
+      state_next = next_mps(state);
+      mps_next = mps;
+    end
+  end
+
+  assign write_enable = consume & current_context_coded;
+  assign write_index = current_context;
+  assign write_state = {mps_next, state_next};
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      range <= 9'd510;
+    end else if (consume) begin
+      range <= range_next;
+    end
+  end
+
+  assign last_bin = consume & current_terminate;
+
+  // LOW ADDEND
+  // The range register already holds this item's renormalized range, which
+  // weights its bypass bins.
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      add_valid <= 1'b0;
+    end else if (run) begin
+      add_valid <= consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      add_value <= add_next;
+      add_shift <= shift_next;
+      add_bypass_count <= current_bypass_count;
+      add_bypass_value <= current_bypass_value;
+      add_terminate <= current_terminate;
+    end
+  end
+
+  assign add_total_shift = {1'b0, add_shift} + {1'b0, add_bypass_count};
+  assign add_term = ({11'd0, add_value} << add_total_shift) + ({11'd0, range} * {16'd0, add_bypass_value});
+
+  // Bits of the row so far: every renormalization shift and bypass bin.
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      shift_total <= '0;
+    end else if (run & add_valid) begin
+      shift_total <= shift_total + {19'd0, add_total_shift};
+    end
+  end
+
+  // Bytes = ceil((shifts + 2) / 8) with the terminating bin's 7 shifts.
+  always_ff @(posedge clk) begin
+    if (last_bin) begin
+      row_bytes <= 20'((shift_total + (add_valid ? {19'd0, add_total_shift} : 23'd0) + 23'd16) >> 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      sum_valid <= 1'b0;
+    end else if (run) begin
+      sum_valid <= add_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      sum_term <= add_term;
+      sum_shift <= add_total_shift;
+      sum_terminate <= add_terminate;
+    end
+  end
+
+  // LOW WINDOW
+  // Low keeps its 9 lowest bits; everything above leaves as a chunk with at
+  // most one carry bit, resolved further down.
+  assign low_next = ({12'd0, low} << sum_shift) + {1'b0, sum_term};
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      low <= '0;
+    end else if (run & sum_valid) begin
+      low <= low_next[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      chunk_valid <= 1'b0;
+    end else if (run) begin
+      chunk_valid <= sum_valid;
+    end
+  end
+
+  // After the terminating bin the last low bit and the stop bit follow.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (sum_terminate) begin
+        chunk_bits <= {low_next[20:9], low_next[8], 1'b1};
+        chunk_shift <= sum_shift + 4'd2;
+      end else begin
+        chunk_bits <= {2'b00, low_next[20:9]};
+        chunk_shift <= sum_shift;
+      end
+      chunk_terminate <= sum_terminate;
+    end
+  end
+
+  assign busy = current_valid | add_valid | sum_valid | chunk_valid;
+
+endmodule
