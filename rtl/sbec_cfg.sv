@@ -1,0 +1,223 @@
+// Core side of the settings and status crossings, with the active and pending settings.
+module sbec_cfg
+  import sbec_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // settings crossing
+  input  logic set_req,
+  input  settings_t committed,
+  output logic set_ack,
+  output logic set_need,
+
+  // status crossing
+  input  logic snap_req,
+  output logic snap_ack,
+  output logic [SNAP_W-1:0] snap_data,
+  output logic [NUM_EVENTS-1:0] snap_flags,
+  output logic [NUM_EVENTS-1:0] core_flags,
+
+  // core events
+  input  logic event_accept,
+  input  logic event_reencode,
+  input  logic event_still_over,
+  input  logic event_big_row,
+  input  logic event_order_error,
+  input  logic [FULL_W-1:0] fullness,
+
+  // slice switching
+  input  logic [NUM_ENGINES-1:0] frame_end,
+
+  // settings to the core
+  output logic have_settings,
+  output settings_t active,
+  output settings_t pending,
+  output logic pending_valid,
+  output logic [NUM_ENGINES-1:0] switched,
+  output logic first_set,
+  output logic [NUM_ENGINES-1:0] first_qp_mask,
+  output logic geometry_clear,
+  output logic pending_new_geometry,
+  output logic [6:0] active_target_log,
+  output logic [6:0] pending_target_log,
+  output logic [FULL_W-1:0] mark_half,
+  output logic [FULL_W-1:0] mark_three_quarters,
+  output logic [FULL_W-1:0] pending_mark_half,
+  output logic [FULL_W-1:0] pending_mark_three_quarters
+);
+
+  // SYNCHRONIZERS
+  logic req_sync;
+  logic snap_req_sync;
+
+  sbec_sync #(.WIDTH(1)) u_sync_set_req (
+    .clk(clk),
+    .rst(rst),
+    .async_in(set_req),
+    .sync_out(req_sync)
+  );
+
+  sbec_sync #(.WIDTH(1)) u_sync_snap_req (
+    .clk(clk),
+    .rst(rst),
+    .async_in(snap_req),
+    .sync_out(snap_req_sync)
+  );
+
+  // SETTINGS CAPTURE
+  settings_t active_raw;
+  settings_t pending_raw;
+  settings_t committed_clip;
+  logic capture;
+  logic [NUM_ENGINES-1:0] switched_next;
+  logic all_switched;
+  logic [NUM_ENGINES-1:0] inactive_now;
+  logic [NUM_ENGINES-1:0] inactive_next;
+
+  assign active = settings_clip(active_raw);
+  assign pending = settings_clip(pending_raw);
+  assign committed_clip = settings_clip(committed);
+  assign capture = req_sync && !set_ack && !pending_valid;
+  assign switched_next = switched | (pending_valid ? frame_end : '0);
+  assign all_switched = pending_valid && (&switched_next);
+
+  always_comb begin
+    for (int s = 0; s < NUM_ENGINES; s++) begin
+      inactive_now[s] = 3'(s) >= active.slices;
+      inactive_next[s] = 3'(s) >= pending.slices;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_raw <= SETTINGS_RESET;
+      pending_raw <= SETTINGS_RESET;
+      pending_valid <= 1'b0;
+      switched <= '0;
+      have_settings <= 1'b0;
+      set_ack <= 1'b0;
+      set_need <= 1'b1;
+      first_set <= 1'b0;
+      first_qp_mask <= '0;
+      geometry_clear <= 1'b0;
+    end else begin
+      first_set <= 1'b0;
+      first_qp_mask <= '0;
+      geometry_clear <= 1'b0;
+      if (!req_sync) begin
+        set_ack <= 1'b0;
+      end
+      if (capture) begin
+        set_ack <= 1'b1;
+        set_need <= 1'b0;
+        if (!have_settings) begin
+          active_raw <= committed;
+          have_settings <= 1'b1;
+          first_set <= 1'b1;
+          for (int s = 0; s < NUM_ENGINES; s++) begin
+            first_qp_mask[s] <= 3'(s) < committed_clip.slices;
+          end
+        end else begin
+          pending_raw <= committed;
+          pending_valid <= 1'b1;
+          switched <= inactive_now;
+          geometry_clear <= committed_clip.slices != active.slices
+                         || committed_clip.rows != active.rows
+                         || committed_clip.beats != active.beats;
+        end
+      end else if (all_switched) begin
+        active_raw <= pending_raw;
+        pending_valid <= 1'b0;
+        switched <= '0;
+        first_qp_mask <= inactive_now & ~inactive_next;
+      end else if (pending_valid) begin
+        switched <= switched_next;
+      end
+    end
+  end
+
+  assign pending_new_geometry = pending.slices != active.slices
+                             || pending.rows != active.rows
+                             || pending.beats != active.beats;
+
+  // DERIVED FIGURES
+  // Kept in step with the sets they come from, so no user sees a stale value after a switch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_target_log <= log_sixths(SETTINGS_RESET.row_target);
+      pending_target_log <= log_sixths(SETTINGS_RESET.row_target);
+      mark_half <= SETTINGS_RESET.mark >> 1;
+      mark_three_quarters <= (SETTINGS_RESET.mark >> 1) + (SETTINGS_RESET.mark >> 2);
+      pending_mark_half <= SETTINGS_RESET.mark >> 1;
+      pending_mark_three_quarters <= (SETTINGS_RESET.mark >> 1) + (SETTINGS_RESET.mark >> 2);
+    end else if (capture && !have_settings) begin
+      active_target_log <= log_sixths(committed_clip.row_target);
+      mark_half <= committed.mark >> 1;
+      mark_three_quarters <= (committed.mark >> 1) + (committed.mark >> 2);
+    end else if (capture) begin
+      pending_target_log <= log_sixths(committed_clip.row_target);
+      pending_mark_half <= committed.mark >> 1;
+      pending_mark_three_quarters <= (committed.mark >> 1) + (committed.mark >> 2);
+    end else if (all_switched) begin
+      active_target_log <= pending_target_log;
+      mark_half <= pending_mark_half;
+      mark_three_quarters <= pending_mark_three_quarters;
+    end
+  end
+
+  // STATUS COUNTERS
+  logic [15:0] count_rows;
+  logic [15:0] count_reencodes;
+  logic [15:0] count_still_over;
+  logic [15:0] count_big_rows;
+  logic [15:0] count_errors;
+  logic [15:0] next_rows;
+  logic [15:0] next_reencodes;
+  logic [15:0] next_still_over;
+  logic [15:0] next_big_rows;
+  logic [15:0] next_errors;
+  logic [NUM_EVENTS-1:0] event_bits;
+  logic snap_capture;
+
+  assign next_rows = count_rows + 16'(event_accept);
+  assign next_reencodes = count_reencodes + 16'(event_reencode);
+  assign next_still_over = count_still_over + 16'(event_still_over);
+  assign next_big_rows = count_big_rows + 16'(event_big_row);
+  assign next_errors = count_errors + 16'(event_order_error);
+  assign event_bits = {event_big_row, event_still_over, event_reencode, event_order_error};
+  assign snap_capture = snap_req_sync && !snap_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_rows <= '0;
+      count_reencodes <= '0;
+      count_still_over <= '0;
+      count_big_rows <= '0;
+      count_errors <= '0;
+      core_flags <= '0;
+      snap_ack <= 1'b0;
+      snap_data <= '0;
+      snap_flags <= '0;
+    end else begin
+      count_rows <= next_rows;
+      count_reencodes <= next_reencodes;
+      count_still_over <= next_still_over;
+      count_big_rows <= next_big_rows;
+      count_errors <= next_errors;
+      if (!snap_req_sync) begin
+        snap_ack <= 1'b0;
+      end
+      // a capture takes this cycle's counts, and its flags go to the next snapshot
+      if (snap_capture) begin
+        snap_ack <= 1'b1;
+        snap_data <= {next_rows, next_reencodes, next_still_over, next_big_rows, next_errors, fullness};
+        snap_flags <= core_flags;
+        core_flags <= event_bits;
+      end else begin
+        core_flags <= core_flags | event_bits;
+      end
+    end
+  end
+
+endmodule
