@@ -44,6 +44,13 @@ module sbec_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  logic clk_skew;
+  logic pclk_skew;
+  always @(clk)
+    clk_skew <= #(period_ns / 4.0) clk;
+  always @(pclk)
+    pclk_skew <= #2.5 pclk;
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -85,41 +92,77 @@ module sbec_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // PIN DRIVE
+  // Inputs reach the block a quarter period after the edge that the bench drives them
+  // on, so no simulator orders the bench's updates before the block's own registers.
+  logic rst_n_pin;
+  logic presetn_pin;
+  logic lv_valid_pin;
+  logic [127:0] lv_data_pin;
+  logic qp_ready_pin;
+  logic rq_ready_pin;
+  logic bs_tready_pin;
+  logic apb_psel_pin;
+  logic apb_penable_pin;
+  logic apb_pwrite_pin;
+  logic [11:0] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+  logic scan_en_pin;
+  logic [15:0] scan_in_pin;
+  always @(clk_skew) begin
+    rst_n_pin = rst_n;
+    lv_valid_pin = lv_valid;
+    lv_data_pin = lv_data;
+    qp_ready_pin = qp_ready;
+    rq_ready_pin = rq_ready;
+    bs_tready_pin = bs_tready;
+    scan_en_pin = scan_en;
+    scan_in_pin = scan_in;
+  end
+  always @(pclk_skew) begin
+    presetn_pin = presetn;
+    apb_psel_pin = apb_psel;
+    apb_penable_pin = apb_penable;
+    apb_pwrite_pin = apb_pwrite;
+    apb_paddr_pin = apb_paddr;
+    apb_pwdata_pin = apb_pwdata;
+  end
+
   sbec dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_pin),
     .pclk(pclk),
-    .presetn(presetn),
-    .lv_valid(lv_valid),
+    .presetn(presetn_pin),
+    .lv_valid(lv_valid_pin),
     .lv_ready(lv_ready),
-    .lv_data(lv_data),
+    .lv_data(lv_data_pin),
     .qp_valid(qp_valid),
-    .qp_ready(qp_ready),
+    .qp_ready(qp_ready_pin),
     .qp_value(qp_value),
     .qp_slice(qp_slice),
     .rq_valid(rq_valid),
-    .rq_ready(rq_ready),
+    .rq_ready(rq_ready_pin),
     .rq_data(rq_data),
     .rq_last(rq_last),
     .rq_slice(rq_slice),
     .bs_tvalid(bs_tvalid),
-    .bs_tready(bs_tready),
+    .bs_tready(bs_tready_pin),
     .bs_tdata(bs_tdata),
     .bs_tkeep(bs_tkeep),
     .bs_tlast(bs_tlast),
     .bs_tid(bs_tid),
     .bs_tuser(bs_tuser),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
+    .apb_psel(apb_psel_pin),
+    .apb_penable(apb_penable_pin),
+    .apb_pwrite(apb_pwrite_pin),
+    .apb_paddr(apb_paddr_pin),
+    .apb_pwdata(apb_pwdata_pin),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .apb_irq(apb_irq),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .scan_en(scan_en_pin),
+    .scan_in(scan_in_pin),
     .scan_out(scan_out)
   );
 
@@ -855,7 +898,7 @@ module sbec_tb;
       rq_hs = 0;
       bs_hs = 0;
     end
-    if (!rst_n) begin
+    if (!rst_n_pin) begin
       if (!core_in_reset) begin
         model_core_reset();
         flush_rows();
@@ -889,7 +932,7 @@ module sbec_tb;
     end
 
     // valid held until the transfer, data stable
-    if (core_quiet == 0 && rst_n) begin
+    if (core_quiet == 0 && rst_n_pin) begin
       if (qp_valid_d && !qp_ready_d && (!qp_valid || {qp_slice, qp_value} != qp_d))
         fail($sformatf("qp_ valid dropped or data changed before the transfer (%h to %b %h)", qp_d, qp_valid, {qp_slice, qp_value}));
       if (rq_valid_d && !rq_ready_d && (!rq_valid || {rq_slice, rq_last, rq_data} != rq_d))
@@ -968,7 +1011,7 @@ module sbec_tb;
     end
 
     // QUANTIZER RESULTS
-    if (qp_valid && rst_n && core_quiet == 0 && (!qp_valid_d || (qp_valid_d && qp_ready_d))) begin
+    if (qp_valid && rst_n_pin && core_quiet == 0 && (!qp_valid_d || (qp_valid_d && qp_ready_d))) begin
       longint hi;
       hi = cycle - 3;
       qp_appear = cycle;
@@ -1129,13 +1172,13 @@ module sbec_tb;
       while (flying[s].size() != 0 && row_done(flying[s][0]))
         void'(flying[s].pop_front());
 
-    qp_valid_d <= qp_valid && rst_n && core_quiet == 0;
+    qp_valid_d <= qp_valid && rst_n_pin && core_quiet == 0;
     qp_ready_d <= qp_ready;
     qp_d <= {qp_slice, qp_value};
-    rq_valid_d <= rq_valid && rst_n && core_quiet == 0;
+    rq_valid_d <= rq_valid && rst_n_pin && core_quiet == 0;
     rq_ready_d <= rq_ready;
     rq_d <= {rq_slice, rq_last, rq_data};
-    bs_valid_d <= bs_tvalid && rst_n && core_quiet == 0;
+    bs_valid_d <= bs_tvalid && rst_n_pin && core_quiet == 0;
     bs_ready_d <= bs_tready;
     bs_d <= {bs_tid, bs_tuser, bs_tlast, bs_tkeep, bs_tdata};
 
@@ -1155,7 +1198,7 @@ module sbec_tb;
   always @(posedge pclk) begin
     if (apb_quiet > 0 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready %b while presetn is in effect", apb_pready));
-    if (!presetn) begin
+    if (!presetn_pin) begin
       apb_reset_edges++;
       if (apb_reset_edges >= 3) begin
         apb_quiet = 2;
