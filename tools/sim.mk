@@ -31,7 +31,7 @@ sim-verilator-%: $(SIM_DIR)/verilator/Vsbec_tb
 	@/usr/bin/time -f "%e s" -o $(SIM_DIR)/verilator/$*.time \
 	  $(SIM_DIR)/verilator/Vsbec_tb +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/verilator/$*.log 2>&1; \
-	last=$$(tail -n 1 $(SIM_DIR)/verilator/$*.log); \
+	last=$$(grep -v "^- " $(SIM_DIR)/verilator/$*.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(SIM_DIR)/verilator/$*.log; then \
 	  echo "verilator $*: pass in $$(cat $(SIM_DIR)/verilator/$*.time)"; \
 	else \
