@@ -46,8 +46,12 @@ The two resets are independent. What each does alone:
 
 * ``rst_n`` clears the core: intake, stores' pointers, engines, controller (fullness,
   history valid flags, counters), requantizer, merge, the core's settings and the
-  core side of both crossings. Data in flight is lost. ``lv_ready``, ``rq_valid``,
-  ``qp_valid`` and ``bs_tvalid`` are low from the first reset edge. After reset the
+  core side of both crossings. Data in flight is lost. The core is in reset from the
+  first ``clk`` edge at which the synchronized reset applies (the third edge with
+  ``rst_n`` low) until 2 edges after ``rst_n`` rises; ``lv_ready``, ``rq_valid``,
+  ``qp_valid`` and ``bs_tvalid`` are low throughout. A transfer in the two edges
+  before is taken by logic that the reset then clears, so it is lost like any data
+  in flight. After reset the
   core asks for settings (see Settings crossing). ``lv_ready`` stays low until a
   complete set has arrived. The first quantizer of each active slice is then sent
   on ``qp_``.
@@ -55,8 +59,8 @@ The two resets are independent. What each does alone:
   defaults, status holding registers clear, the interrupt is deasserted. Once out of
   reset the APB side sends the default committed set to the core as a new commit,
   which takes effect slice by slice at frame boundaries. The core keeps coding.
-  No APB transfer is accepted (``apb_pready`` low) while ``presetn`` is synchronized
-  low.
+  No APB transfer completes (``apb_pready`` low) from the first ``pclk`` edge at which
+  the synchronized reset applies until 2 edges after ``presetn`` rises.
 
 Data path overview
 ------------------
@@ -270,7 +274,8 @@ class           m     n
 ``GT2``         -2    56
 ==============  ====  ====
 
-Contexts carry over from row to row within a slice. At the start of every row the
+``rst_n`` sets every context to state 0 and MPS 0, so a row coded after reset without
+``frame_first`` starts from those states. Contexts carry over from row to row within a slice. At the start of every row the
 engine copies the context file into its checkpoint; a re-encode restores it.
 
 Arithmetic coder

@@ -58,19 +58,19 @@ module sbec
   );
 
   // PORTS IN RESET
-  // The raw resets gate the handshake outputs so that no transfer is offered from the first
-  // edge of a reset, two edges before the synchronized reset reaches the registers.
+  // The handshake outputs come straight from their registers, which the synchronized
+  // reset clears; the raw resets reach no output, so no path runs from a reset pin to a port.
   logic lv_ready_q;
   logic qp_valid_q;
   logic rq_valid_q;
   logic bs_tvalid_q;
   logic apb_pready_q;
 
-  assign lv_ready = lv_ready_q && rst_n;
-  assign qp_valid = qp_valid_q && rst_n;
-  assign rq_valid = rq_valid_q && rst_n;
-  assign bs_tvalid = bs_tvalid_q && rst_n;
-  assign apb_pready = apb_pready_q && presetn;
+  assign lv_ready = lv_ready_q;
+  assign qp_valid = qp_valid_q;
+  assign rq_valid = rq_valid_q;
+  assign bs_tvalid = bs_tvalid_q;
+  assign apb_pready = apb_pready_q;
 
   // SCAN
   // chains are stitched after placement

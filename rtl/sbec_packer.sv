@@ -64,7 +64,11 @@ module sbec_packer (
       if (fill == 4'd8 || fill == 4'd0) begin
         word <= {56'd0, byte_data};
       end else begin
-        word[8 * fill[2:0] +: 8] <= byte_data;
+        for (int lane = 1; lane < 8; lane++) begin
+          if (fill[2:0] == 3'(lane)) begin
+            word[8 * lane +: 8] <= byte_data;
+          end
+        end
       end
     end
   end

@@ -48,6 +48,7 @@ module sbec_rc
 
   localparam int N = NUM_ENGINES;
   localparam int QUEUE_DEPTH = 4;
+  localparam logic [2:0] PHI_STEP [4] = '{3'd0, 3'd1, 3'd3, 3'd6};  // fullness steps
   localparam logic [FULL_W-1:0] FULL_MAX = '1;
 
   // SLICE SETTINGS VIEWS
@@ -407,12 +408,13 @@ module sbec_rc
   assign event_big_row = judge_hold_valid && hold_big_row;
 
   // QUANTIZER SELECTION
-  logic [2:0] phi;
+  // The four fullness steps are added and clipped in parallel with the fullness compares,
+  // so the select stage ends in a 4:1 mux rather than a compare, an add and a clip in series.
+  logic [1:0] step;
   logic signed [9:0] base;
-  logic signed [9:0] qp_raw;
-  logic signed [9:0] qp_floor;
   logic signed [9:0] qp_low;
   logic signed [9:0] qp_high;
+  logic [5:0] step_qp [4];
   logic [5:0] qp_clip;
 
   logic [FULL_W-1:0] phi_half;
@@ -426,30 +428,33 @@ module sbec_rc
   assign phi_mark = restart_late ? pending.mark : active.mark;
 
   always_comb begin
-    base = '0;
     if (hold_full <= phi_half) begin
-      phi = 3'd0;
+      step = 2'd0;
     end else if (hold_full <= phi_three_quarters) begin
-      phi = 3'd1;
+      step = 2'd1;
     end else if (hold_full <= phi_mark) begin
-      phi = 3'd3;
+      step = 2'd2;
     end else begin
-      phi = 3'd6;
+      step = 2'd3;
     end
-    if (hold_first) begin
-      qp_raw = 10'(hold_slice_qp);
+  end
+
+  always_comb begin
+    if (!hold_first && hold_valid_after != 2'b00) begin
+      base = 10'(hold_cx) - 10'(hold_target_log);
     end else begin
-      if (hold_valid_after != 2'b00) begin
-        base = 10'(hold_cx) - 10'(hold_target_log);
-      end else begin
-        base = 10'(hold_slice_qp);
-      end
-      qp_raw = base + 10'(phi);
+      base = 10'(hold_slice_qp);
     end
     qp_low = 10'(hold_qp_min);
     qp_high = 10'(hold_qp_max);
-    qp_floor = (qp_raw < qp_low) ? qp_low : qp_raw;
-    qp_clip = (qp_floor > qp_high) ? hold_qp_max : qp_floor[5:0];
+    for (int k = 0; k < 4; k++) begin
+      logic signed [9:0] raw;
+      logic signed [9:0] raised;
+      raw = hold_first ? base : base + 10'(PHI_STEP[k]);
+      raised = (raw < qp_low) ? qp_low : raw;
+      step_qp[k] = (raised > qp_high) ? hold_qp_max : raised[5:0];
+    end
+    qp_clip = step_qp[step];
   end
 
   // CLAMP REGISTER

@@ -201,8 +201,13 @@ module sbec_rq
         half <= !half;
         pair_open <= lane_pair_open;
         for (int k = 0; k < 4; k++) begin
-          word[64 * 32'(half) + 16 * k +: 16] <= lane_out[k];
-          word_role[4 * 32'(half) + k] <= lane_role[k];
+          if (half) begin
+            word[64 + 16 * k +: 16] <= lane_out[k];
+            word_role[4 + k] <= lane_role[k];
+          end else begin
+            word[16 * k +: 16] <= lane_out[k];
+            word_role[k] <= lane_role[k];
+          end
         end
         if (half) begin
           word_valid <= 1'b1;
@@ -311,8 +316,12 @@ module sbec_rq
       end else begin
         item_take = 1'b1;
         if (item_has_level) begin
-          beat_next[position[1:0]] = item_level;
-          emit_data[16 * position[1:0] +: 16] = item_level;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (position[1:0] == 2'(lane)) begin
+              beat_next[lane] = item_level;
+              emit_data[16 * lane +: 16] = item_level;
+            end
+          end
           emit = position == 3'd3;
           fill_next = position[1:0] + 2'd1;
         end else begin

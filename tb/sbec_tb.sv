@@ -893,6 +893,10 @@ module sbec_tb;
     if (core_quiet > 0) begin
       if (lv_ready !== 1'b0 || qp_valid !== 1'b0 || rq_valid !== 1'b0 || bs_tvalid !== 1'b0)
         fail($sformatf("port active during core reset: lv_ready %b qp_valid %b rq_valid %b bs_tvalid %b", lv_ready, qp_valid, rq_valid, bs_tvalid));
+    end
+
+    // transfers in the reset synchronizer's two cycles are lost with the reset
+    if (core_quiet > 0 || !rst_n_pin) begin
       lv_hs = 0;
       qp_hs = 0;
       rq_hs = 0;
