@@ -14,7 +14,7 @@ vt_libs = $(foreach vt,$(1),$(wildcard $(KIT)/lib/asap7sc7p5t_*_$(vt)_$(2)_nldm_
 SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place check-floorplan early equivalence ci clean-flow
+.PHONY: all kit synth floorplan pdn place check-floorplan early equivalence ci clean-flow picture
 all: place
 
 include tools/flow.mk
@@ -66,3 +66,9 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD) $(KIT)
+
+# LAYOUT PICTURE
+picture: $(BUILD)/place/place.def
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/place/place.def IMAGE=$(realpath $(BUILD))/place/place.png \
+	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	cp $(BUILD)/place/place.png doc/images/sbec_placed.png
