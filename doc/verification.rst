@@ -63,11 +63,13 @@ run                what it covers
 ``reencode``       a row of exactly 2,048 records re-encodes, a larger row does not and is
                    counted, a re-encoded row still over the mark (DR-5, DR-9)
 ``reset_core``     ``rst_n`` alone mid-traffic with engines idle and gated, an access in the first
-                   cycle after reset, minimum length (DR-6)
+                   cycle after reset, minimum length, a ``COMMIT`` refused while ``STATUS.BUSY``,
+                   rows without ``frame_start`` after reset (DR-6)
 ``reset_apb``      ``presetn`` alone after odd and even numbers of commits and in each phase of
                    the transfer, both resets together (DR-7)
 ``settings``       commits at frame boundaries, per-slice switching, history valid flags,
-                   first quantizers (DR-8)
-``backpressure``   random ``bs_tready``, ``rq_ready`` and ``qp_ready``
+                   first quantizers, one row a frame with payloads of 4 to 4,542 bytes (DR-8)
+``backpressure``   random ``bs_tready``, ``rq_ready`` and ``qp_ready``, re-encodes of rows inside
+                   a frame on slices 1 and 2
 ``random``         random rows, levels and gaps
 =================  =============================================================================

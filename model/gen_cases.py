@@ -211,6 +211,28 @@ def large_levels(rng, beats):
     return [signed(rng, rng.randint(300, 32767)) if rng.random() < 0.9 else 0 for _ in range(4 * beats)]
 
 
+def large_levels_with_ones(rng, beats):
+    """Large levels; every other coding group opens with two unit levels."""
+    levels = large_levels(rng, beats)
+    for start in range(0, len(levels) - 1, 32):
+        levels[start] = signed(rng, 1)
+        levels[start + 1] = signed(rng, 1)
+    return levels
+
+
+# Large levels of each row in one-row frames, about three payload bytes a level. The order
+# keeps every quantizer inside its limits, so the payload size shows in each result.
+SIZED_COUNTS = (40, 1280, 2, 640, 1, 80, 20, 160, 3, 320, 0, 1000, 5, 8)
+SIZED_START = (0, 10, 8)
+
+
+def sized_levels(rng, beats, count):
+    levels = [0] * (4 * beats)
+    for position in rng.sample(range(len(levels)), count):
+        levels[position] = signed(rng, rng.randint(300, 32767))
+    return levels
+
+
 def short_record_levels(rng, beats, records):
     """A row of exactly the given number of nonzero levels, each a short record."""
     total = 4 * beats
@@ -302,7 +324,8 @@ def run_throughput():
     rng = random.Random(202)
     beats = 60
     case = Case("throughput", "dense rows on every slice",
-                base_registers(3, 5, beats, {REG_ROW_TARGET: 600, REG_SLICE_QP: slice_qps(18, 26, 34, 0)}))
+                base_registers(3, 5, beats, {REG_MARK: 0x100000, REG_ROW_TARGET: 600,
+                                             REG_SLICE_QP: slice_qps(18, 26, 34, 0)}))
     for _ in range(5):
         for slice_index in range(3):
             case.row(slice_index, dense_levels(rng, beats, zero=0.08))
@@ -361,7 +384,8 @@ def run_dense():
     rng = random.Random(505)
     beats = 128
     case = Case("dense", "dense rows of one slice at full beat rate",
-                base_registers(1, 4, beats, {REG_ROW_TARGET: 1500, REG_SLICE_QP: slice_qps(12, 0, 0, 0)}))
+                base_registers(1, 4, beats, {REG_MARK: 0x101F00, REG_ROW_TARGET: 1500,
+                                             REG_SLICE_QP: slice_qps(12, 0, 0, 0)}))
     for index in range(8):
         levels = dense_levels(rng, beats, zero=0.05 if index % 2 else 0.15)
         case.row(0, levels)
@@ -447,15 +471,29 @@ def run_settings():
     source = mixed_levels
     frame_rows(case, rng, 2, source)
     case.comment("new target, limits and slice quantizers; each slice switches after its next frame")
+    case.comment("slice 2 codes sparse rows, so it starts its next frame before the others switch")
     case.commit({REG_ROW_TARGET: 30, REG_QP_LIMITS: qp_limits(5, 40), REG_SLICE_QP: slice_qps(24, 32, 18, 0)})
-    frame_rows(case, rng, 2, source)
+    for _ in range(2):
+        for slice_index in (2, 2, 0, 1, 0, 1):
+            levels = sparse_levels(rng, 40, 6) if slice_index == 2 else dense_levels(rng, 40)
+            case.row(slice_index, levels)
     case.comment("new geometry; history is not used until each slice has coded a frame on it")
     case.commit({REG_ROWS: 3, REG_BEATS: 24, REG_ROW_TARGET: 25})
     frame_rows(case, rng, 1, source)
     frame_rows(case, rng, 3, source)
-    case.check()
     for slice_index in range(3):
         assert case.block.controller.active[slice_index].rows == 3
+
+    case.comment("one row a frame, payloads from 4 to 4,542 bytes")
+    case.commit({REG_ROWS: 1, REG_BEATS: 320, REG_ROW_TARGET: 150, REG_QP_LIMITS: qp_limits(0, 51)})
+    frame_rows(case, rng, 1, source)
+    for frame in range(len(SIZED_COUNTS)):
+        for slice_index in range(3):
+            count = SIZED_COUNTS[(frame + SIZED_START[slice_index]) % len(SIZED_COUNTS)]
+            case.row(slice_index, sized_levels(rng, 320, count))
+    case.check()
+    for slice_index in range(3):
+        assert case.block.controller.active[slice_index].rows == 1
     return case
 
 
@@ -464,17 +502,21 @@ def run_backpressure():
 
     def build(mark):
         rng = random.Random(1010)
-        case = Case("backpressure", "mixed rows with two re-encodes, for random ready on every output",
+        case = Case("backpressure", "mixed rows with re-encodes on slices 1 and 2, for random ready on "
+                    "every output",
                     base_registers(3, 2, beats, {REG_MARK: mark, REG_ROW_TARGET: 80,
                                                    REG_SLICE_QP: slice_qps(25, 35, 15, 0)}))
         frame_rows(case, rng, 2, lambda rng, beats: mixed_levels(rng, beats)
                    if rng.random() < 0.6 else dense_levels(rng, beats))
+        case.comment("re-encodes of second rows, so the engines restore their checkpoints")
         case.commit({REG_ROW_TARGET: 70})
-        case.row(1, large_levels(rng, beats), tag="reencode")
-        for slice_index in (0, 2, 0, 1, 2):
-            case.row(slice_index, sparse_levels(rng, beats, 1, 3))
+        case.row(1, [0] * (4 * beats))
+        case.row(1, large_levels_with_ones(rng, beats), tag="reencode")
+        for slice_index in (0, 2, 0, 2):
+            case.row(slice_index, [0] * (4 * beats))
         case.commit({REG_QP_LIMITS: qp_limits(2, 50)})
-        case.row(2, large_levels(rng, beats), tag="still_over")
+        case.row(2, [0] * (4 * beats))
+        case.row(2, large_levels_with_ones(rng, beats), tag="still_over")
         for slice_index in (0, 1, 0, 1):
             case.row(slice_index, sparse_levels(rng, beats, 1, 2))
         return case
@@ -493,7 +535,7 @@ def run_random():
     rng = random.Random(1111)
     beats = 45
     case = Case("random", "random rows and levels",
-                base_registers(3, 3, beats, {REG_ROW_TARGET: rng.randint(20, 400),
+                base_registers(3, 3, beats, {REG_MARK: 0x10A5A4, REG_ROW_TARGET: rng.randint(20, 400),
                                                REG_QP_LIMITS: qp_limits(rng.randint(0, 10), rng.randint(40, 51)),
                                                REG_SLICE_QP: slice_qps(*[rng.randint(0, 51) for _ in range(4)])}))
     sources = (dense_levels, mixed_levels, large_levels,

@@ -366,6 +366,10 @@ module sbec_tb;
   int in_beat [4];
   int in_row [4];
 
+  // context states of each slice after its last accepted row
+  int ctx_state [4][CONTEXTS];
+  int ctx_mps [4][CONTEXTS];
+
   function automatic int log_size(int x);
     int msb;
     int two;
@@ -421,6 +425,10 @@ module sbec_tb;
       rowcnt[s] = 0;
       in_beat[s] = 0;
       in_row[s] = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        ctx_state[s][c] = 0;
+        ctx_mps[s][c] = 0;
+      end
     end
     first_q.delete();
     cnt_rows = 0;
@@ -665,8 +673,6 @@ module sbec_tb;
 
   // ROWS
   tb_coder coder;
-  int ctx_state [4][CONTEXTS];
-  int ctx_mps [4][CONTEXTS];
   tb_row todo [4][$];
   tb_row flying [4][$];
   tb_row open_row [4];
@@ -1619,6 +1625,51 @@ module sbec_tb;
     end
     snapshot_check("reset_core after the sweep");
     readback_check("reset_core", committed);
+    refused_commit(set_a);
+  endtask
+
+  // A COMMIT while a transfer waits on a pending set is refused; rst_n then takes the waiting set.
+  task automatic refused_commit(regs_t base);
+    logic [31:0] st;
+    logic [31:0] rdata;
+    bit err;
+    regs_t waiting;
+
+    // the core holds this set pending, as no row ends a frame
+    write_set(variant(base, 4));
+    apb_commit();
+    wait_not_busy(400);
+    model_capture(decode(committed, engines));
+
+    // this transfer waits for the pending set to take effect
+    waiting = variant(base, 6);
+    write_set(waiting);
+    apb_commit();
+    repeat (20) @(posedge pclk);
+    apb_read(A_STATUS, st);
+    if (!st[0])
+      fail("refused commit: STATUS.BUSY low while the core holds a pending set");
+
+    write_set(variant(base, 9));
+    apb_access(1, A_CTRL, 32'h1, rdata, err);
+    if (!err)
+      fail("COMMIT while STATUS.BUSY completed without apb_pslverr");
+    apb_read(A_STATUS, st);
+    if (!st[0])
+      fail("refused commit: STATUS.BUSY fell after the refused COMMIT");
+    readback_check("refused commit", staging);
+
+    // the waiting set, not the staging set, reaches the core after rst_n
+    expect_core_set(decode(waiting, engines));
+    core_reset(8);
+    wait_settled(4000);
+    wait_not_busy(400);
+
+    // rows that start a slice without frame_first code from the reset context states
+    for (int s = 0; s < g_set.slices; s++)
+      todo[s].push_back(row_generated(s, act[s].beats, 0, 0, 45));
+    wait_idle(20);
+    snapshot_check("reset_core after the refused commit");
   endtask
 
   tb_row held [4][$];

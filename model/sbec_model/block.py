@@ -1,7 +1,7 @@
 """Whole-block transaction model: engines, requantizer and rate controller."""
 from .engine import StoredRow, code_row, levels_to_beats, payload_words, requantize_levels
 from .ratecontrol import NUM_ENGINES, RateController
-from .syntax import copy_contexts, init_contexts
+from .syntax import copy_contexts, init_contexts, reset_contexts
 
 
 class RowResult:
@@ -44,7 +44,7 @@ class Block:
     def __init__(self, settings, num_engines=NUM_ENGINES):
         self.num_engines = num_engines
         self.controller = RateController(settings, num_engines)
-        self.contexts = [None] * num_engines
+        self.contexts = [reset_contexts() for _ in range(num_engines)]
         self.sequence = [0] * num_engines
 
     def commit(self, settings):
@@ -65,7 +65,7 @@ class Block:
         if frame_first:
             row = 0
         active = self.controller.active[slice_index]
-        if frame_first or self.contexts[slice_index] is None:
+        if frame_first:
             checkpoint = init_contexts(active.slice_qp(slice_index))
         else:
             checkpoint = copy_contexts(self.contexts[slice_index])

@@ -48,6 +48,10 @@ def init_contexts(slice_qp):
     return contexts
 
 
+def reset_contexts():
+    return [[0, 0] for _ in range(NUM_CTX)]
+
+
 def copy_contexts(contexts):
     return [list(pair) for pair in contexts]
 

@@ -7,11 +7,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from sbec_model.block import Block  # noqa: E402
 from sbec_model.decoder import decode_row  # noqa: E402
-from sbec_model.engine import requantize_levels  # noqa: E402
+from sbec_model.engine import code_row, requantize_levels  # noqa: E402
 from sbec_model.ratecontrol import (REG_BEATS, REG_MARK, REG_QP_LIMITS, REG_ROW_TARGET, REG_ROWS,  # noqa: E402
                                     REG_SLICE_QP, REG_SLICES, RateController, Settings, log_size, phi,
                                     reencode_rule)
-from sbec_model.syntax import init_contexts  # noqa: E402
+from sbec_model.syntax import init_contexts, reset_contexts  # noqa: E402
 
 
 def settings(**fields):
@@ -194,6 +194,15 @@ class Reencode(unittest.TestCase):
         decoded, _ = decode_row(result.second.payload, init_contexts(33), 40)
         self.assertEqual(decoded, requantize_levels(levels))
         self.assertEqual([w[3] for w in result.second_words], [2] * len(result.second_words))
+
+    def test_row_after_reset_without_frame_first(self):
+        levels = [1, 0, -3, 0] * 20 + [0, 2, 0, 0] * 20
+        block = Block(settings(slices=1, rows=4, slice_qp=40))
+        result = block.code(0, levels, frame_first=False)
+        self.assertFalse(result.frame_first)
+        decoded, _ = decode_row(result.first.payload, reset_contexts(), 40)
+        self.assertEqual(decoded, levels)
+        self.assertNotEqual(result.first.payload, code_row(levels, init_contexts(40)).payload)
 
 
 if __name__ == "__main__":
