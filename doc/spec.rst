@@ -579,3 +579,6 @@ Limits of this design
   counts in ``BIG_ROWS``, and the controller answers with higher quantizers.
 * During a change of geometry no history is used until each slice has coded a frame
   on the new settings.
+* Three ``SIG`` contexts can never be selected (position 0 with *c* = 1 or 2, position 1
+  with *c* = 2), so their flops in each engine serve nothing. Dropping them renumbers
+  the contexts and waits for the next change of the syntax.
