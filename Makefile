@@ -57,7 +57,7 @@ early: $(BUILD)/place/place.def
 # CONTINUOUS INTEGRATION
 ci:
 	python3 scripts/run_steps.py \
-	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench" \
+	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
