@@ -71,3 +71,56 @@ equivalence: $(BUILD)/place/place.def
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed 's#@LIBS@#$(subst $(space),$(comma) ,$(foreach lib,$(ROUTE_LIBS),'$(realpath $(lib))'))#' tools/eqcheck.job > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+corner_env = $(pnr_env) LAYOUT_HOOKS=tools/layout_hooks.tcl FAST_LIB_FILES="$(FAST_LIBS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+# CLOCK TREE AND REPAIR
+$(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.def
+	@python3 flow/stamp.py $@ $(BUILD)/place/place.odb flow/cts.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl flow/cell_v1.py $(SDC_FUNC) \
+	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+
+$(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
+	$(PYTHON_EXE) flow/cell_v1.py --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds --out $(BUILD)/cts/cell_v1.tcl
+	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl V1_CORNER_SPACING=$(V1_CORNER_SPACING) IN_DB=$(BUILD)/place/place.odb OUT_DIR=$(BUILD)/cts SLVT_CELLS="$(SLVT_CELLS)" PORT_BUFFER=$(PORT_BUFFER) \
+	  CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
+	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SCAN_EN_FANOUT=$(SCAN_EN_FANOUT) \
+	  $(PNR) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null
+	! grep -E $(PNR_FAILURES) $(BUILD)/cts/cts.log
+	grep -E '^(TIMING|VT|CELLS|SRAM CLOCK|CLOCK)' $(BUILD)/cts/cts.log
+
+# ROUTING
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/cts.def
+	@python3 flow/stamp.py $@ $(BUILD)/cts/cts.odb flow/route.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl $(SDC_FUNC) \
+	  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+
+$(BUILD)/route/route.def: $(BUILD)/route/inputs.sha
+	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl IN_DB=$(BUILD)/cts/cts.odb OUT_DIR=$(BUILD)/route CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) V1_CORNER_SPACING=$(V1_CORNER_SPACING) \
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(PNR) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
+	! grep -E $(PNR_FAILURES) $(BUILD)/route/route.log
+	grep -E '^(TIMING|VT|ANTENNAS|ROUTE)' $(BUILD)/route/route.log
+
+# FILLERS AND THE FINAL DATABASE
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/route/route.def
+	@python3 flow/stamp.py $@ $(BUILD)/route/route.odb flow/fill.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl "FILL_CELLS=$(FILL_CELLS)"
+
+$(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/inputs.sha
+	$(corner_env) IN_DB=$(BUILD)/route/route.odb OUT_DIR=$(BUILD)/final FILL_CELLS="$(FILL_CELLS)" \
+	  $(PNR) -log $(BUILD)/final/fill.log flow/fill.tcl > /dev/null
+	! grep -E $(PNR_FAILURES) $(BUILD)/final/fill.log
+	grep -E '^(ROWS|ROUTE|VT)' $(BUILD)/final/fill.log
+
+# HAND-OFF VIEWS
+# One layout session for each corner; the views' SDC drops set_driving_cell.
+$(BUILD)/views/views.done: $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl $(SDC_FUNC)
+	mkdir -p $(BUILD)/views
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(BUILD)/views/views_func.sdc
+	$(foreach corner,slow:SS typical:TT fast:FF,\
+	  $(pnr_env) LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
+	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_SDC=$(BUILD)/views/views_func.sdc \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
+	  $(PNR) -log $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log flow/views.tcl > /dev/null && \
+	  ! grep -E $(PNR_FAILURES) $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log &&) true
+	cp $(BUILD)/final/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).gds $(BUILD)/views/
+	ls $(BUILD)/views
+	touch $@
