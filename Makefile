@@ -13,8 +13,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 vt_libs = $(foreach vt,$(1),$(wildcard $(KIT)/lib/asap7sc7p5t_*_$(vt)_$(2)_nldm_*.lib))
 SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
+FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place check-floorplan early equivalence ci clean-flow picture
+.PHONY: all kit synth floorplan pdn place cts route fill gds views signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route
 all: place
 
 include tools/flow.mk
@@ -26,6 +27,11 @@ synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan/floorplan.def
 pdn: $(BUILD)/pdn/pdn.def
 place: $(BUILD)/place/place.def
+cts: $(BUILD)/cts/cts.def
+route: $(BUILD)/route/route.def
+fill: $(BUILD)/final/$(DESIGN_NAME).def
+gds: $(BUILD)/final/$(DESIGN_NAME).gds
+views: $(BUILD)/views/views.done
 
 comma := ,
 empty :=
@@ -72,3 +78,41 @@ picture: $(BUILD)/place/place.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/place/place.def IMAGE=$(realpath $(BUILD))/place/place.png \
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	cp $(BUILD)/place/place.png doc/images/sbec_placed.png
+
+# GDS
+GDS_LEFS = $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
+$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/$(DESIGN_NAME).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds \
+	  --black-box $(MACRO_MASTER) --out $@
+
+# CLOCK TREE REPORTS
+# One timer session for each mode and corner on the final DEF and the views' SPEF.
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
+CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/clocks/$(mode)_$(corner).tsv))
+$(BUILD)/clocks/%.tsv: $(BUILD)/views/views.done flow/clock_report.tcl
+	mkdir -p $(@D)
+	KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DEF=$(BUILD)/final/$(DESIGN_NAME).def SPEF=$(BUILD)/views/$(DESIGN_NAME).spef \
+	  LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(call corner_tag,$(word 2,$(subst _, ,$*)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
+	  SDC_FILE=constraints/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc REPORT=$@ \
+	  openroad -no_splash -exit flow/clock_report.tcl > $(@:.tsv=.log) 2>&1 || (tail $(@:.tsv=.log); exit 1)
+
+check-clocks: $(CLOCK_REPORTS)
+	python3 scripts/check_clock_tree.py --sdc func:$(SDC_FUNC) shift:$(SDC_SHIFT) \
+	  --report $(foreach report,$(CLOCK_REPORTS),$(subst _,:,$(basename $(notdir $(report)))):$(report))
+
+# SIGN-OFF
+# The command runs first; the project's own checks run after it whatever its verdict, and each miss fails the target.
+SIGNOFF_OUT := build/signoff/full
+signoff: $(BUILD)/views/views.done
+	python3 scripts/run_steps.py \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)" \
+	  "clock_trees=$(MAKE) check-clocks" \
+	  "vt_share=python3 scripts/check_vt_share.py --def $(BUILD)/final/$(DESIGN_NAME).def --max-pct $(SLVT_MAX_PCT)" \
+	  "straps=$(PYTHON_EXE) scripts/check_straps.py --def $(BUILD)/final/$(DESIGN_NAME).def --gds $(BUILD)/final/$(DESIGN_NAME).gds \
+	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)"
+
+# ROUTED LAYOUT PICTURE
+picture-route: $(BUILD)/route/route.def
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/route/route.def IMAGE=$(realpath $(BUILD))/route/route.png \
+	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/route/picture.log 2>&1

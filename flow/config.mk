@@ -44,3 +44,27 @@ SCAN_PCLK_CHAINS = 1
 SCAN_CELL_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 SCAN_EN_FANOUT = 24
+
+# CLOCK TREE AND REPAIR
+# Timing repair alone may use SLVT cells; the tree and limit repair keep to LVT and RVT.
+SLVT_CELLS = *_ASAP7_75t_SL
+PORT_BUFFER = BUFx4_ASAP7_75t_R
+CTS_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW = 40
+SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+SETUP_MARGIN = 10
+# The SRAM inputs' 50 ps of hold comes from their Liberty view at both corners; the margin is kept in hand for extraction.
+HOLD_MARGIN = 15
+
+# ROUTING
+# Corner-to-corner spacing of V1 cuts without an M2 end cap, from the kit's DRC deck (V1.S.3).
+V1_CORNER_SPACING = 0.030
+
+# FILL AND GDS
+# Fillers come in each threshold flavour, so the filler beside a cell can continue its implant.
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# SIGN-OFF
+SLVT_MAX_PCT = 32

@@ -1,5 +1,9 @@
-include = "signoff/sbec.limits.toml"
+include = ["signoff/sbec.limits.toml", "signoff/sbec_bumps_$bumps.toml"]
 design = "design.json"
+
+# Bump alignment: "aligned" as the integration notes fix it, "worst" for the drop at the worst alignment.
+[vars]
+bumps = "aligned"
 
 [files]
 synth = "build/sbec/synth/synth.v"
@@ -58,6 +62,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains after placement; the RTL ties scan_out low"
 
+# INPUTS THAT THE SPECIFICATION IGNORES
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses, so the byte offset is ignored (Storksbill-EC interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31 and 30, and writes to unused bits are ignored (Storksbill-EC interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["lv_data[91]", "lv_data[92]", "lv_data[93]", "lv_data[94]", "lv_data[95]", "lv_data[96]", "lv_data[97]", "lv_data[98]", "lv_data[99]", "lv_data[100]", "lv_data[101]", "lv_data[102]", "lv_data[103]", "lv_data[104]", "lv_data[105]", "lv_data[106]", "lv_data[107]", "lv_data[108]", "lv_data[109]", "lv_data[110]", "lv_data[111]", "lv_data[112]", "lv_data[113]", "lv_data[114]", "lv_data[115]", "lv_data[116]", "lv_data[117]", "lv_data[118]", "lv_data[119]", "lv_data[120]", "lv_data[121]", "lv_data[122]", "lv_data[123]", "lv_data[124]", "lv_data[125]", "lv_data[126]", "lv_data[127]"]
+reason = "bits 127 to 91 of a level beat are reserved and ignored (Storksbill-EC specification, Level beats)"
+
 # CROSSINGS
 # Settings transfer: the APB side's request and the core's acknowledge and need levels, each through sbec_sync.
 [[crossing]]
@@ -82,18 +102,3 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous board resets, each into its domain's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every flop loads its scan input, so the raw resets reach no flop's captured data"
-
-# POWER
-# Feed points on the M7 straps at the assumed 50 um bump pitch, VDD and VSS offset by half a pitch, over the SRAM row.
-# The integration notes fix the block's origin against the bump grid; these points follow that alignment.
-[power]
-mode = "func"
-workload = "test=workload"
-sources.VDD = [["M7", 15.520, 12.0], ["M7", 59.040, 12.0], ["M7", 113.440, 12.0], ["M7", 157.000, 12.0]]
-sources.VSS = [["M7", 36.640, 37.0], ["M7", 90.960, 37.0], ["M7", 134.480, 37.0]]

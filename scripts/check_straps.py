@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# GDS layer numbers of the layers that the reduced stack removes.
+ABOVE_M7_GDS = {"V7": 75, "M8": 80, "V8": 85, "M9": 90, "V9": 95, "Pad": 96}
+ABOVE_M7_DEF = ("V7", "M8", "V8", "M9", "V9", "Pad")
+
+
+def lef_layer(tech, name):
+    block = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}", tech, re.MULTILINE | re.DOTALL)
+    if not block:
+        sys.exit(f"straps: no layer {name} in the technology LEF")
+    body = block.group(1)
+    direction = re.search(r"DIRECTION\s+(\w+)", body).group(1)
+    width = float(re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.MULTILINE).group(1))
+    spacing = float(re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.MULTILINE).group(1))
+    return direction, width, spacing
+
+
+def core_box(text):
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.MULTILINE)
+    if not rows:
+        sys.exit("straps: no rows in the DEF")
+    heights = sorted({int(y) for _, y, *_ in rows})
+    height = min(b - a for a, b in zip(heights, heights[1:]))
+    x_low = min(int(x) for x, *_ in rows)
+    x_high = max(int(x) + int(count) * int(step) for x, _, count, _, step, _ in rows)
+    return x_low, heights[0], x_high, heights[-1] + height
+
+
+def tracks(text, layer, axis, low, high):
+    found = []
+    for start, count, step in re.findall(rf"^TRACKS {axis} (\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text, re.MULTILINE):
+        found += [int(start) + index * int(step) for index in range(int(count))]
+    return sorted(track for track in set(found) if low <= track <= high)
+
+
+def strap_spans(text, layer, horizontal, reach):
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        sys.exit("straps: no SPECIALNETS in the DEF")
+    spans = []
+    pattern = rf"(?:ROUTED|NEW) {layer} (\d+)(?: \+ SHAPE \w+)? \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
+    for width, x1, y1, x2, y2 in re.findall(pattern, section.group(1)):
+        half = int(width) / 2
+        if horizontal:
+            if y2 != "*" and y2 != y1:
+                continue
+            spans.append((int(y1) - half - reach, int(y1) + half + reach))
+        else:
+            if x2 != "*" and x2 != x1:
+                continue
+            spans.append((int(x1) - half - reach, int(x1) + half + reach))
+    return spans
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--gds", required=True, type=Path)
+    parser.add_argument("--tech-lef", required=True, type=Path)
+    parser.add_argument("--layers", nargs="+", default=["M6", "M7"])
+    parser.add_argument("--max-pct", required=True, type=float)
+    args = parser.parse_args()
+
+    text = args.def_file.read_text()
+    tech = args.tech_lef.read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x_low, y_low, x_high, y_high = core_box(text)
+    failures = []
+
+    # STRAP TRACK SHARE
+    # A track is taken where a strap, widened by the layer's spacing and half a wire, covers its centre line.
+    for layer in args.layers:
+        direction, width, spacing = lef_layer(tech, layer)
+        horizontal = direction == "HORIZONTAL"
+        reach = (spacing + width / 2) * dbu
+        centres = tracks(text, layer, "Y" if horizontal else "X", y_low if horizontal else x_low,
+                         y_high if horizontal else x_high)
+        if not centres:
+            sys.exit(f"straps: no {layer} tracks in the core")
+        spans = strap_spans(text, layer, horizontal, reach)
+        if not spans:
+            sys.exit(f"straps: no {layer} straps found")
+        taken = sum(1 for track in centres if any(low < track < high for low, high in spans))
+        share = 100.0 * taken / len(centres)
+        print(f"{layer}: {len(spans)} straps take {taken} of {len(centres)} tracks, {share:.1f}% (limit {args.max_pct:.0f}%)")
+        if share > args.max_pct:
+            failures.append(f"{layer} straps take {share:.1f}% of the tracks")
+
+    # NOTHING ABOVE M7
+    above = []
+    for layer in ABOVE_M7_DEF:
+        hits = len(re.findall(rf"(?:ROUTED|NEW|LAYER) {layer}\b", text))
+        if hits:
+            above.append(f"DEF has {hits} shapes or pins on {layer}")
+    layout = db.Layout()
+    layout.read(str(args.gds))
+    top = layout.top_cell()
+    for info_index in layout.layer_indexes():
+        info = layout.get_info(info_index)
+        for name, number in ABOVE_M7_GDS.items():
+            if info.layer == number and not top.bbox_per_layer(info_index).empty():
+                above.append(f"GDS has shapes on {name} ({info.layer}/{info.datatype})")
+    print(f"layers above M7: {len(above)} faults in the DEF and GDS")
+    failures += above
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("PASS strap shares and top layer")
+
+
+if __name__ == "__main__":
+    main()
