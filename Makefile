@@ -20,6 +20,7 @@ all: place
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/netlist_sim.mk
 
 # STAGES
 kit: $(KIT)/kit.done
@@ -110,7 +111,9 @@ signoff: $(BUILD)/views/views.done
 	  "clock_trees=$(MAKE) check-clocks" \
 	  "vt_share=python3 scripts/check_vt_share.py --def $(BUILD)/final/$(DESIGN_NAME).def --max-pct $(SLVT_MAX_PCT)" \
 	  "straps=$(PYTHON_EXE) scripts/check_straps.py --def $(BUILD)/final/$(DESIGN_NAME).def --gds $(BUILD)/final/$(DESIGN_NAME).gds \
-	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)"
+	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)" \
+	  "scan_sim=$(MAKE) scan-sim" \
+	  "reset_sim=$(MAKE) reset-sim"
 
 # ROUTED LAYOUT PICTURE
 picture-route: $(BUILD)/route/route.def

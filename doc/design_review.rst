@@ -5,7 +5,7 @@ The plan was reviewed before design work by engineers who had no part in it, wor
 concrete cases by hand. Each fault below was shown by a failing case; the fix is in
 the specification, and the last column names the testbench run or flow run that
 covers it. DR-12 to DR-16 come from a second review of the plan against the
-requirements.
+requirements, and DR-17 from the reset simulation of the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,13 @@ requirements.
        own frame boundary; another set is taken only when every slice has switched.
        History validity is kept for each slice.
      - run ``settings`` (slices staggered across a commit with a geometry change)
+   * - DR-17
+     - Both resets asserted together at their minimum lengths: the core leaves reset
+       about 17 ns before the APB side's reset applies, samples the APB side's
+       uninitialized request and committed copy, and takes them as its first set
+       (found by the four-state reset simulation of the final netlist).
+     - serious
+     - The core takes a request only while ``presetn``, synchronized into ``clk``, is
+       high.
+     - the four-state reset simulation (resets together, APB first, and a reset that
+       no edge sees, which must fail)

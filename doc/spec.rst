@@ -505,6 +505,11 @@ transfer is outstanding. After ``presetn`` the APB side starts a transfer of its
 (default) committed copy. Each side waits for the other's level, so a reset of
 either side in any phase ends in one complete transfer once both are out of reset.
 
+The core takes a request (settings or snapshot) only while ``presetn``, through a
+synchronizer of its own in the ``clk`` domain, is high. The APB side's handshake flops
+hold no meaning until its own reset has applied, which after a common power-on reset
+comes up to three ``pclk`` edges after the core has left reset.
+
 The core captures a set only when no earlier set is still pending. The first set
 after ``rst_n`` takes effect at once for every slice. Any later set is pending: each
 slice switches to it at its own frame boundary, and slices not active under the old

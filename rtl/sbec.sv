@@ -137,6 +137,7 @@ module sbec
   sbec_cfg u_cfg (
     .clk(clk),
     .rst(rst),
+    .apb_reset_n(presetn),
     .set_req(set_req),
     .committed(committed),
     .set_ack(set_ack),

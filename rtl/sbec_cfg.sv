@@ -6,6 +6,7 @@ module sbec_cfg
   input  logic rst,
 
   // settings crossing
+  input  logic apb_reset_n,                  // raw APB reset
   input  logic set_req,
   input  settings_t committed,
   output logic set_ack,
@@ -58,6 +59,17 @@ module sbec_cfg
     .sync_out(req_sync)
   );
 
+  // The APB side's handshake state means nothing until its own reset has applied, which
+  // can come well after the core leaves reset; requests count only while presetn is high.
+  logic apb_alive;
+
+  sbec_sync #(.WIDTH(1)) u_sync_apb_alive (
+    .clk(clk),
+    .rst(rst),
+    .async_in(apb_reset_n),
+    .sync_out(apb_alive)
+  );
+
   sbec_sync #(.WIDTH(1)) u_sync_snap_req (
     .clk(clk),
     .rst(rst),
@@ -78,7 +90,7 @@ module sbec_cfg
   assign active = settings_clip(active_raw);
   assign pending = settings_clip(pending_raw);
   assign committed_clip = settings_clip(committed);
-  assign capture = req_sync && !set_ack && !pending_valid;
+  assign capture = req_sync && apb_alive && !set_ack && !pending_valid;
   assign switched_next = switched | (pending_valid ? frame_end : '0);
   assign all_switched = pending_valid && (&switched_next);
 
@@ -186,7 +198,7 @@ module sbec_cfg
   assign next_big_rows = count_big_rows + 16'(event_big_row);
   assign next_errors = count_errors + 16'(event_order_error);
   assign event_bits = {event_big_row, event_still_over, event_reencode, event_order_error};
-  assign snap_capture = snap_req_sync && !snap_ack;
+  assign snap_capture = snap_req_sync && apb_alive && !snap_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
