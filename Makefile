@@ -78,7 +78,6 @@ clean-flow:
 picture: $(BUILD)/place/place.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/place/place.def IMAGE=$(realpath $(BUILD))/place/place.png \
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-	cp $(BUILD)/place/place.png doc/images/sbec_placed.png
 
 # GDS
 GDS_LEFS = $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
@@ -119,3 +118,4 @@ signoff: $(BUILD)/views/views.done
 picture-route: $(BUILD)/route/route.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/route/route.def IMAGE=$(realpath $(BUILD))/route/route.png \
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
+	cp $(BUILD)/route/route.png doc/images/sbec_routed.png

@@ -11,4 +11,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 600 $env(IMAGE)
+save_image -area $area -width 420 $env(IMAGE)
