@@ -42,8 +42,7 @@ $(BUILD)/pdn/inputs.sha: FORCE $(BUILD)/floorplan/floorplan.def
 
 $(BUILD)/pdn/pdn.def: $(BUILD)/pdn/inputs.sha
 	$(pnr_env) IN_DB=$(BUILD)/floorplan/floorplan.odb OUT_DIR=$(BUILD)/pdn \
-	  PDN_STRAP_SHARE=$(PDN_STRAP_SHARE) PDN_M6_WIDTH=$(PDN_M6_WIDTH) PDN_M7_WIDTH=$(PDN_M7_WIDTH) \
-	  PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH) PDN_M7_PITCH=$(PDN_M7_PITCH) \
+	  $(foreach name,$(filter PDN_%,$(.VARIABLES)),$(name)="$($(name))") \
 	  $(PNR) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(BUILD)/pdn/pdn.log
 
