@@ -64,6 +64,12 @@ these points; the drop at the worst alignment is reported in runs/ for informati
 The block's drop and the chip's share one 3% budget, so the chip must hold its own
 drop to what remains.
 
+The M6 and M7 strap pitches divide the bump pitch, and a strap of each net runs
+through every row and column of that net's bumps, so the current of a bump spreads
+in four directions from its feed point. A change of the bump grid therefore needs
+the grid settings (``PDN_BUMP_PITCH``, ``PDN_VDD_BUMP`` and ``PDN_VSS_BUMP``) and
+the feed points in signoff/ to follow it.
+
 SRAMs
 -----
 

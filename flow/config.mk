@@ -16,6 +16,8 @@ CORE_UTILIZATION = 56
 CORE_ASPECT_RATIO = 1.5
 CORE_MARGIN_X = 1.728
 CORE_MARGIN_Y = 2.16
+# Core outline fixed at RTL freeze (commit 570678e), from the 56% sizing of that netlist.
+CORE_SIZE = 188.838 125.820
 MACRO_MASTER = fakeram_256x64
 MACRO_CHANNEL = 10
 MACRO_HALO = 1.08 0.54
@@ -27,12 +29,21 @@ IO_PLACER_V = M5
 
 # POWER GRID
 PDN_STRAP_SHARE = 20
+# Chip bumps in block coordinates, as the integration notes fix them.
+PDN_BUMP_PITCH = 50
+PDN_VDD_BUMP = 15 12
+PDN_VSS_BUMP = 40 37
 PDN_M5_PITCH = 5.4
-# M6 straps sit on rails of their own net, narrow enough to clear the other net's rails, so every via stack to M1 stays open.
-PDN_M6_WIDTH = 0.288
-PDN_M6_PITCH = 6.48
+# Straps of each net per bump pitch, odd counts.
+PDN_M6_SRAM_LINES = 15
+PDN_M6_LINES = 5
+PDN_M7_LINES = 7
+PDN_M6_SRAM_WIDTH = 0.544
+PDN_M6_VDD_WIDTH = 0.288
+PDN_M6_VSS_WIDTH = 0.544
 PDN_M7_WIDTH = 0.544
-PDN_M7_PITCH = 10.88
+PDN_SRAM_M5_WIDTH = 0.408
+PDN_SRAM_M5_PITCH = 1.08
 
 # PLACEMENT AND SCAN
 PLACE_DENSITY = 0.62

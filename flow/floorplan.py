@@ -64,6 +64,9 @@ def main():
         for height in (math.floor(width / aspect / ROW_H) * ROW_H, math.ceil(width / aspect / ROW_H) * ROW_H):
             choices.append((abs(width * height - target), width, height))
     _, core_w, core_h = min(choices)
+    # The outline is fixed at RTL freeze; later netlists keep it and only the utilization moves.
+    if settings.get("CORE_SIZE"):
+        core_w, core_h = (float(value) for value in settings["CORE_SIZE"].split())
     margin_x = float(settings["CORE_MARGIN_X"])
     margin_y = float(settings["CORE_MARGIN_Y"])
     core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)

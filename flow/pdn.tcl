@@ -13,22 +13,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 rails under the rows, M5 stitches north-south, M6 straps east-west and M7 straps north-south.
 # Stacks from M7 straight to M1 would need M6 pads beside the M6 straps, which the spacing rules refuse, so
 # the rails reach M5 first, below the M6 straps. The M5 stitches are narrow and take few signal tracks.
-# Each M6 strap is centred on a rail of its own net; a second set halves the M6 pitch over the SRAM row.
 set core_area [$block getCoreArea]
+set core_x [expr {[$core_area xMin] / double($dbu)}]
 set core_y [expr {[$core_area yMin] / double($dbu)}]
 set sram_top [expr {$core_y + 42.0}]
-set m6_width $env(PDN_M6_WIDTH)
-set m6_pitch $env(PDN_M6_PITCH)
-set m6_offset [expr {2 * 0.54 - $m6_width / 2}]
-set m6_spacing [expr {3 * 0.27 - $m6_width}]
-set m6_sram_straps [expr {int(($sram_top - $core_y - $m6_offset - $m6_pitch / 2) / $m6_pitch) + 1}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
-  -offset [expr {$m6_offset + $m6_pitch / 2}] -number_of_straps $m6_sram_straps
-add_pdn_stripe -grid core -layer M7 -width $env(PDN_M7_WIDTH) -spacing 0.096 -pitch $env(PDN_M7_PITCH) -offset 2.0
+
+# STRAPS ON THE BUMP LATTICE
+# Each net is fed at single points on M7, and the whole current of a bump first crosses the straps next to it.
+# So every M6 and M7 pitch divides the bump pitch, and a strap of each net runs through every row and column
+# of its own bumps. An odd count per pitch puts the VSS lines halfway between the VDD lines.
+# M6 is densest over the SRAM row, where most of the current is drawn.
+# VSS has fewer bumps in the block than VDD, so its M6 straps north of the SRAM row are wider.
+proc first_line {origin pitch low} {
+  expr {$origin - floor(($origin - $low) / $pitch) * $pitch}
+}
+set bump_pitch [expr {double($env(PDN_BUMP_PITCH))}]
+set sram_pitch [expr {$bump_pitch / $env(PDN_M6_SRAM_LINES)}]
+set m6_pitch [expr {$bump_pitch / $env(PDN_M6_LINES)}]
+set m7_pitch [expr {$bump_pitch / $env(PDN_M7_LINES)}]
+foreach net {VDD VSS} {
+  lassign $env(PDN_${net}_BUMP) bump_x bump_y
+  set sram_first [first_line $bump_y $sram_pitch [expr {$core_y + 0.4}]]
+  set sram_straps [expr {int(($sram_top - $sram_first) / $sram_pitch) + 1}]
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $env(PDN_M6_SRAM_WIDTH) -pitch $sram_pitch \
+    -offset [expr {$sram_first - $core_y}] -number_of_straps $sram_straps
+  set m6_first [first_line $bump_y $m6_pitch [expr {$sram_first + ($sram_straps - 0.5) * $sram_pitch}]]
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $env(PDN_M6_${net}_WIDTH) -pitch $m6_pitch \
+    -offset [expr {$m6_first - $core_y}]
+  set m7_first [first_line $bump_x $m7_pitch [expr {$core_x + 0.4}]]
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $env(PDN_M7_WIDTH) -pitch $m7_pitch \
+    -offset [expr {$m7_first - $core_x}]
+}
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Vias between M6 and M7 straps need a cut pitch above the default, or V6 spacing fails.
@@ -36,8 +54,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM GRID
 # Local M5 straps cross the SRAMs' M4 supply stripes and reach the M6 straps above.
+# No signal crosses the SRAMs on M5, so the straps are wide and close.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $env(MACRO_MASTER) -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width $env(PDN_SRAM_M5_WIDTH) -spacing 0.072 -pitch $env(PDN_SRAM_M5_PITCH) -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

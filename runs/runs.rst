@@ -40,3 +40,27 @@ placement parasitics until the clock tree exists.
      - not routed
      - not routed
      - 14,639 (62% of the core)
+   * - `full pass 1 <first_full_pass.rst>`_
+     - 40f81d5
+     - sign-off, GDS
+     - +76.9 / 0 (SS, extracted)
+     - 11.2 (FF)
+     - 0
+     - 72 (V1.S.3), then 0
+     - 10,060 (63.5% of the core)
+   * - `full pass 2, reset fix <first_full_pass.rst>`_
+     - 570678e
+     - sign-off, GDS
+     - +79.6 / 0
+     - 12.0 (FF)
+     - 0
+     - 0
+     - 9,962
+   * - `full pass 3, grid on the bump lattice <first_full_pass.rst>`_
+     - this grid change
+     - sign-off, GDS
+     - +92.8 / 0
+     - 10.8 (FF)
+     - 0
+     - 0
+     - 9,973 (63.0% of the core); drop VDD 2.34%, VSS 2.79%

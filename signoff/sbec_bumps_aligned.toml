@@ -2,5 +2,5 @@
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [["M7", 15.248, 12.000], ["M7", 69.648, 12.000], ["M7", 113.168, 12.000], ["M7", 167.568, 12.000], ["M7", 15.248, 62.000], ["M7", 69.648, 62.000], ["M7", 113.168, 62.000], ["M7", 167.568, 62.000], ["M7", 15.248, 112.000], ["M7", 69.648, 112.000], ["M7", 113.168, 112.000], ["M7", 167.568, 112.000]]
-sources.VSS = [["M7", 36.368, 37.000], ["M7", 90.768, 37.000], ["M7", 145.168, 37.000], ["M7", 188.688, 37.000], ["M7", 36.368, 87.000], ["M7", 90.768, 87.000], ["M7", 145.168, 87.000], ["M7", 188.688, 87.000]]
+sources.VDD = [["M7", 15.000, 12.000], ["M7", 65.001, 12.000], ["M7", 115.002, 12.000], ["M7", 165.003, 12.000], ["M7", 15.000, 62.000], ["M7", 65.001, 62.000], ["M7", 115.002, 62.000], ["M7", 165.003, 62.000], ["M7", 15.000, 112.000], ["M7", 65.001, 112.000], ["M7", 115.002, 112.000], ["M7", 165.003, 112.000]]
+sources.VSS = [["M7", 40.001, 37.000], ["M7", 90.002, 37.000], ["M7", 140.003, 37.000], ["M7", 190.004, 37.000], ["M7", 40.001, 87.000], ["M7", 90.002, 87.000], ["M7", 140.003, 87.000], ["M7", 190.004, 87.000]]

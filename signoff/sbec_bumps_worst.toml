@@ -2,5 +2,5 @@
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [["M7", 15.248, 48.000], ["M7", 69.648, 48.000], ["M7", 113.168, 48.000], ["M7", 167.568, 48.000], ["M7", 15.248, 98.000], ["M7", 69.648, 98.000], ["M7", 113.168, 98.000], ["M7", 167.568, 98.000]]
-sources.VSS = [["M7", 36.368, 23.000], ["M7", 90.768, 23.000], ["M7", 145.168, 23.000], ["M7", 188.688, 23.000], ["M7", 36.368, 73.000], ["M7", 90.768, 73.000], ["M7", 145.168, 73.000], ["M7", 188.688, 73.000], ["M7", 36.368, 123.000], ["M7", 90.768, 123.000], ["M7", 145.168, 123.000], ["M7", 188.688, 123.000]]
+sources.VDD = [["M7", 15.000, 48.000], ["M7", 65.001, 48.000], ["M7", 115.002, 48.000], ["M7", 165.003, 48.000], ["M7", 15.000, 98.000], ["M7", 65.001, 98.000], ["M7", 115.002, 98.000], ["M7", 165.003, 98.000]]
+sources.VSS = [["M7", 40.001, 23.000], ["M7", 90.002, 23.000], ["M7", 140.003, 23.000], ["M7", 190.004, 23.000], ["M7", 40.001, 73.000], ["M7", 90.002, 73.000], ["M7", 140.003, 73.000], ["M7", 190.004, 73.000], ["M7", 40.001, 123.000], ["M7", 90.002, 123.000], ["M7", 140.003, 123.000], ["M7", 190.004, 123.000]]
