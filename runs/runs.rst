@@ -5,6 +5,10 @@ One row a run that decided something; the record of each is in this folder. Slac
 at SS (0.63 V, 100 C) with 40 ps setup uncertainty and 5% derates, ideal clocks and
 placement parasitics until the clock tree exists.
 
+RTL freeze: commit 570678e, after the first full pass. The core outline is fixed at
+188.838 x 125.820 um (die 192.294 x 130.140 um); later RTL changes need a reason
+from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
