@@ -89,3 +89,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_bin_rate_pm"
 min = 900
+
+# Outline fixed at RTL freeze: the 56% core of 188.838 x 125.820 um inside a 1.5:1 die.
+[[goal]]
+figure = "die_area_um2"
+max = 25405
