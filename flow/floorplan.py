@@ -70,7 +70,17 @@ def main():
     margin_x = float(settings["CORE_MARGIN_X"])
     margin_y = float(settings["CORE_MARGIN_Y"])
     core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
-    die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+
+    # DIE
+    # The die, which is the outline that the chip sees, keeps the aspect ratio. Its height is the core's
+    # plus both margins, and the width left over goes to the east margin, so the core origin and the
+    # bump lattice stay where the integration notes put them.
+    die_aspect = float(settings["DIE_ASPECT_RATIO"])
+    die_h = core[3] + margin_y
+    die_w = snap(die_aspect * die_h, SITE_W)
+    if die_w - core[2] < margin_x - 1e-9:
+        sys.exit(f"floorplan: a {die_aspect}:1 die of height {die_h:.3f} um leaves less than the east margin")
+    die = (0.0, 0.0, die_w, die_h)
 
     # SRAM ROW
     # West to east: the controller's SRAM with its pins east, then each engine's pair back to back (pins west, pins east).

@@ -12,6 +12,8 @@ WEST = ("lv_", "qp_", "rq_")
 EAST = ("bs_",)
 NORTH = ("apb_", "scan_", "clk", "rst_n", "pclk", "presetn")
 LAYER_ABOVE_TOP = re.compile(r"^(M([89]|\d\d)|Pad|V([789]|\d\d))$")
+SITE_W = 0.054
+ROW_H = 0.270
 FIRST_STAGE = re.compile(r"u_(sync|rst)_[^.]*\..*stage1\b")
 
 
@@ -153,6 +155,15 @@ def main():
     placed = Def(args.placed)
     die = placed.die
     core = placed.core()
+
+    # DIE ASPECT
+    # The die must be the aspect ratio's rectangle to within one site in x and one row in y.
+    aspect = float(settings["DIE_ASPECT_RATIO"])
+    die_w = (die[2] - die[0]) / placed.units
+    die_h = (die[3] - die[1]) / placed.units
+    print(f"die {die_w:.3f} x {die_h:.3f} um, {die_w / die_h:.4f}:1 (target {aspect}:1)")
+    if abs(die_w - aspect * die_h) > SITE_W + 1e-6 or abs(die_h - die_w / aspect) > ROW_H + 1e-6:
+        fail("outline", f"die {die_w:.3f} x {die_h:.3f} um is {die_w / die_h:.4f}:1, not {aspect}:1")
 
     # MACROS
     macro_master = settings["MACRO_MASTER"]

@@ -1,6 +1,7 @@
 # A deliberately wrong floorplan: settings as the flow's, with the top routing layer raised to M8.
 DESIGN_NAME = sbec
 CORE_UTILIZATION = 56
+DIE_ASPECT_RATIO = 1.5
 MACRO_MASTER = fakeram_256x64
 IO_PLACER_H = M4
 IO_PLACER_V = M5
