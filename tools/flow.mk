@@ -110,13 +110,14 @@ $(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/inputs.sha
 	grep -E '^(ROWS|ROUTE|VT)' $(BUILD)/final/fill.log
 
 # HAND-OFF VIEWS
-# One layout session for each corner; the views' SDC drops set_driving_cell.
-$(BUILD)/views/views.done: $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl $(SDC_FUNC)
+# One layout session for each corner; the views' SDCs of both modes drop set_driving_cell.
+$(BUILD)/views/views.done: $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(BUILD)/views
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(BUILD)/views/views_func.sdc
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(BUILD)/views/$(DESIGN_NAME)_func.sdc
+	grep -v '^set_driving_cell' $(SDC_SHIFT) > $(BUILD)/views/$(DESIGN_NAME)_shift.sdc
 	$(foreach corner,slow:SS typical:TT fast:FF,\
 	  $(pnr_env) LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
-	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_SDC=$(BUILD)/views/views_func.sdc \
+	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_SDC=$(BUILD)/views/$(DESIGN_NAME)_func.sdc \
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
 	  $(PNR) -log $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log flow/views.tcl > /dev/null && \
 	  ! grep -E $(PNR_FAILURES) $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log &&) true
