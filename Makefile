@@ -15,7 +15,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units
 all: place
 
 include tools/flow.mk
@@ -64,7 +64,7 @@ early: $(BUILD)/place/place.def
 # CONTINUOUS INTEGRATION
 ci:
 	python3 scripts/run_steps.py \
-	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants" \
+	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
@@ -101,6 +101,30 @@ check-clocks: $(CLOCK_REPORTS)
 	python3 scripts/check_clock_tree.py --sdc func:$(SDC_FUNC) shift:$(SDC_SHIFT) \
 	  --report $(foreach report,$(CLOCK_REPORTS),$(subst _,:,$(basename $(notdir $(report)))):$(report))
 
+# VIEWS READ BACK AT THE TOP
+# The hand-off views as chip integration reads them: a top with the block as its only instance, the abstract, the timing
+# model of one corner and the views' functional SDC. Port slack is held against sign-off's, setup at SS and hold at FF.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_CHECK_DIR = $(BUILD)/views_check
+PORT_DRIVER = $(word 3,$(shell grep -m1 '^set_driving_cell' $(SDC_FUNC)))
+views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.py scripts/compare_port_slack.py
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/views_wrapper.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --module $(DESIGN_NAME) \
+	  --top $(DESIGN_NAME)_top --instance u_$(DESIGN_NAME) --out $(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v
+	$(foreach corner,slow:SS fast:FF,\
+	  KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DESIGN_NAME=$(DESIGN_NAME) VIEWS_DIR=$(VIEWS_DIR) \
+	  LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
+	  VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner))).lib VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  WRAPPER=$(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v PORT_DRIVER=$(PORT_DRIVER) \
+	  REPORT=$(VIEWS_CHECK_DIR)/ports_$(firstword $(subst :, ,$(corner))).tsv \
+	  openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log 2>&1 && \
+	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log &&) true
+	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib \
+	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
+	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
+	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
+	cat $(VIEWS_CHECK_DIR)/setup_SS.txt $(VIEWS_CHECK_DIR)/hold_FF.txt; [ $$setup -eq 0 ] && [ $$hold -eq 0 ]
+
 # SIGN-OFF
 # The command runs first; the project's own checks run after it whatever its verdict, and each miss fails the target.
 SIGNOFF_OUT := build/signoff/full
@@ -112,7 +136,15 @@ signoff: $(BUILD)/views/views.done
 	  "straps=$(PYTHON_EXE) scripts/check_straps.py --def $(BUILD)/final/$(DESIGN_NAME).def --gds $(BUILD)/final/$(DESIGN_NAME).gds \
 	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)" \
 	  "scan_sim=$(MAKE) scan-sim" \
-	  "reset_sim=$(MAKE) reset-sim"
+	  "reset_sim=$(MAKE) reset-sim" \
+	  "views_check=$(MAKE) views-check"
+
+# PLACEMENT PICTURE BY UNIT
+picture-units: $(BUILD)/final/$(DESIGN_NAME).def
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/final/$(DESIGN_NAME).def IMAGE=$(realpath $(BUILD))/final/units.png \
+	  openroad -no_splash -exit -gui flow/picture_units.tcl > $(BUILD)/final/picture_units.log 2>&1
+	grep '^UNIT' $(BUILD)/final/picture_units.log
+	cp $(BUILD)/final/units.png doc/images/sbec_units.png
 
 # ROUTED LAYOUT PICTURE
 picture-route: $(BUILD)/route/route.def

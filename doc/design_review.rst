@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working
-concrete cases by hand. Each fault below was shown by a failing case; the fix is in
-the specification, and the last column names the testbench run or flow run that
-covers it. DR-12 to DR-16 come from a second review of the plan against the
-requirements, and DR-17 from the reset simulation of the first layout.
+Before design work, the plan was broken down by working concrete cases through it step
+by step: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each fault below
+was shown by a failing case; the fix is in the specification, and the last column
+names the testbench run or flow run that covers it. DR-12 to DR-16 come from a second
+pass of the plan against the requirements, and DR-17 from the reset simulation of the
+first layout.
 
 .. list-table::
    :header-rows: 1
