@@ -69,6 +69,7 @@
       "+test=sparse",
       "+test=dense",
       "+test=reencode",
+      "+test=fullness",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=settings",

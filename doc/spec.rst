@@ -114,9 +114,11 @@ by ``frame_start`` and advances at each ``row_end``.
 Flow control at the intake. ``lv_ready`` is low:
 
 * while the core is in reset or has no settings,
-* for a ``row_start`` beat of slice *s* while slice *s*'s previous row has no accept
-  verdict yet (reconstruction needs that row's ``qp_`` result before it can send
-  the next row, so a well-behaved source is never held here),
+* after a ``row_start`` beat of slice *s* arrives while slice *s*'s previous row has no
+  accept verdict yet. The beat is taken into the intake's two-beat input buffer and
+  held there, at most one more beat of any slice is taken, and ``lv_ready`` then stays
+  low for every slice until the verdict. Reconstruction needs that row's ``qp_`` result
+  before it can send the next row, so a well-behaved source is never held here,
 * while the intake has a word or descriptor that it cannot issue (store full, bus
   slot reserved, flush after ``row_end``).
 
@@ -584,6 +586,9 @@ Limits of this design
   counts in ``BIG_ROWS``, and the controller answers with higher quantizers.
 * During a change of geometry no history is used until each slice has coded a frame
   on the new settings.
+* A source that sends a slice's next row before that slice's quantizer holds up the
+  beats of every slice until the verdict, since the waiting ``row_start`` beat stays at
+  the head of the intake's input buffer.
 * Three ``SIG`` contexts can never be selected (position 0 with *c* = 1 or 2, position 1
   with *c* = 2), so their flops in each engine serve nothing. Dropping them renumbers
   the contexts and waits for the next change of the syntax.

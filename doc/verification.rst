@@ -62,6 +62,8 @@ run                what it covers
 ``dense``          dense rows of one slice at full beat rate, engine wait measured (DR-3)
 ``reencode``       a row of exactly 2,048 records re-encodes, a larger row does not and is
                    counted, a re-encoded row still over the mark (DR-5, DR-9)
+``fullness``       one slice whose fullness after a row lands exactly on ``MARK``/2,
+                   ``MARK``/2 + ``MARK``/4 and ``MARK``, each checked in the next quantizer
 ``reset_core``     ``rst_n`` alone mid-traffic with engines idle and gated, an access in the first
                    cycle after reset, minimum length, a ``COMMIT`` refused while ``STATUS.BUSY``,
                    rows without ``frame_start`` after reset (DR-6)
@@ -73,3 +75,37 @@ run                what it covers
                    a frame on slices 1 and 2
 ``random``         random rows, levels and gaps
 =================  =============================================================================
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
+benches must catch 26 and 14 of them. The ``fullness`` run was added for mutant 2
+(bit 0 of the judged fullness inverted in every cycle), which shows only when the
+fullness after an accept lands exactly on a step of the next quantizer. With it the
+benches catch 26 of 30 and 18 of 20. These survive:
+
+=======  =======================================  ==============================================
+mutant   change                                   why no test catches it
+=======  =======================================  ==============================================
+14       reset value of one ``SIG`` context       the context is one of the three that the
+         inverted                                 selection never reaches (specification,
+                                                  Limits of this design)
+20       bit 1 of the store slot counter          equivalent: the counter then reads 2, 1, 0, 3
+         inverted where it is read                instead of 0, 1, 2, 3, so the reserved slot
+                                                  falls in the same cycle. A cycle-by-cycle trace
+                                                  of every output in all runs showed no difference
+30       the first cycle of a history read        no input reaches it: a slice's history read is
+         dropped from the slice's busy term       granted within 6 cycles of its verdict, and its
+                                                  next row end comes at least 18 cycles after the
+                                                  verdict, even with rows sent ahead of their
+                                                  quantizer
+31       bit 16 of the grouper's zero gap         needs a gap of 65,536 zero levels inside one
+         stuck at 0                               row, which the long-pair split of the records
+                                                  never gives
+101      restored context value inverted          not analysed; control logic passes at 18 of 20
+105      a pass start dropped from the coder's    not analysed; control logic passes at 18 of 20
+         current-bin valid
+=======  =======================================  ==============================================
+
+Since nothing fails under the bars, ``signoff/pending`` holds no row for these.

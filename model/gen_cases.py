@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Write the testbench's case files into tests/cases."""
+import copy
 import itertools
 import random
 import sys
@@ -253,6 +254,19 @@ def short_record_levels(rng, beats, records):
     return levels
 
 
+def levels_of_size(case, slice_index, rng, payload_bytes):
+    """Sparse levels whose payload, coded from the slice's present contexts, has the given length."""
+    beats = case.beats(slice_index)
+    count = 1
+    for _ in range(2000):
+        levels = sparse_levels(rng, beats, count, 6)
+        size = len(copy.deepcopy(case.block).code(slice_index, levels).first.payload)
+        if size == payload_bytes:
+            return levels
+        count = max(0, min(4 * beats, count + (1 if size < payload_bytes else -1)))
+    raise AssertionError(f"{case.name}: no row of {payload_bytes} payload bytes")
+
+
 # MARK CALIBRATION
 def calibrate(build, formula):
     mark = FULL_MARK
@@ -434,6 +448,30 @@ def run_reencode():
     return case
 
 
+def run_fullness():
+    rng = random.Random(1212)
+    beats = 16
+    first = sparse_levels(rng, beats, 24, 6)
+    extra = {REG_SLICE_QP: slice_qps(20, 0, 0, 0)}
+    size = len(Case("fullness", "probe", base_registers(1, 16, beats, extra)).row(0, first).first.payload)
+
+    # With four rows of one payload length and MARK at 32 times that length, the fullness
+    # after rows 2, 3 and 4 sits on the three steps of the next quantizer.
+    mark = 32 * size
+    case = Case("fullness", "fullness after a row exactly on MARK/2, MARK/2 + MARK/4 and MARK",
+                base_registers(1, 16, beats, {**extra, REG_MARK: mark}))
+    case.comment(f"every row has {size} payload bytes, MARK is {mark} bits")
+    case.row(0, first)
+    steps = []
+    for _ in range(3):
+        result = case.row(0, levels_of_size(case, 0, rng, size))
+        steps.append((case.block.controller.fullness, result.qp))
+    case.check()
+    assert [fullness for fullness, _ in steps] == [mark >> 1, (mark >> 1) + (mark >> 2), mark]
+    assert [qp for _, qp in steps] == [20, 21, 23]
+    return case
+
+
 def frame_rows(case, rng, frames, source):
     slices = case.block.controller.globals.slices
     for frame in range(frames):
@@ -548,7 +586,7 @@ def run_random():
     return case
 
 
-RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode,
+RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random)
 
 

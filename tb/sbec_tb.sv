@@ -1829,7 +1829,7 @@ module sbec_tb;
         "throughput": run_throughput();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
-        "workload", "coincident", "sparse", "dense", "reencode", "settings", "backpressure", "random":
+        "workload", "coincident", "sparse", "dense", "reencode", "fullness", "settings", "backpressure", "random":
           run_plain(test_name);
         default: fail({"unknown test ", test_name});
       endcase
