@@ -127,10 +127,12 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 
 # SIGN-OFF
 # The command runs first; the project's own checks run after it whatever its verdict, and each miss fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_ARGS :=
 signoff: $(BUILD)/views/views.done
 	python3 scripts/run_steps.py \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)" \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)" \
 	  "clock_trees=$(MAKE) check-clocks" \
 	  "vt_share=python3 scripts/check_vt_share.py --def $(BUILD)/final/$(DESIGN_NAME).def --max-pct $(SLVT_MAX_PCT)" \
 	  "straps=$(PYTHON_EXE) scripts/check_straps.py --def $(BUILD)/final/$(DESIGN_NAME).def --gds $(BUILD)/final/$(DESIGN_NAME).gds \
