@@ -6,8 +6,8 @@ at SS (0.63 V, 100 C) with 40 ps setup uncertainty and 5% derates, ideal clocks 
 placement parasitics until the clock tree exists.
 
 RTL freeze: commit 570678e, after the first full pass. The core outline is fixed at
-188.838 x 125.820 um (die 192.294 x 130.140 um); later RTL changes need a reason
-from a report, a review or a failing test.
+188.838 x 125.820 um; later RTL changes need a reason from a report, a review or a
+failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +61,34 @@ from a report, a review or a failing test.
      - 0
      - 9,962
    * - `full pass 3, grid on the bump lattice <first_full_pass.rst>`_
-     - this grid change
+     - 8985a4d
      - sign-off, GDS
      - +92.8 / 0
      - 10.8 (FF)
      - 0
      - 0
      - 9,973 (63.0% of the core); drop VDD 2.34%, VSS 2.79%
+   * - `1.5:1 die <closure.rst>`_
+     - 4728059
+     - sign-off, GDS
+     - +157.1 / 0
+     - 4.6 (FF)
+     - 0
+     - 0
+     - 10,017 (63.2% of the core); die 195.210 x 130.140 um; mutants 25 of 30
+   * - `engine column fences <unit_placement.rst>`_
+     - 4728059 and a trial fence script, not kept
+     - clock tree, stopped (DPL-0033)
+     - -14.0 / -221.6 (placement)
+     - 7.3 (placement)
+     - not routed
+     - not routed
+     - wire +19% at placement
+   * - `closing run <closure.rst>`_
+     - 306e986
+     - sign-off, GDS, views; SIGNOFF PASS
+     - +157.1 / 0
+     - 4.6 (FF)
+     - 0
+     - 0
+     - 10,017 (63.2% of the core); mutants 26 of 30
