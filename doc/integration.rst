@@ -9,8 +9,11 @@ port list of "Storksbill-EC interface".
 Outline and pins
 ----------------
 
-The outline is a 1.5:1 landscape rectangle, sized from the trial netlist at 56%
-utilization and fixed at RTL freeze. The figures of the current run are in the README.
+The die is a 1.5:1 landscape rectangle of 195.210 x 130.140 um (25,404.6 um2), with
+its origin at the south-west corner. The core, sized at RTL freeze for 56%
+utilization, is 188.838 x 125.820 um at (1.728, 2.160) um; the margins are 2.16 um
+north and south, 1.728 um west and 4.644 um east. The specification's floorplan
+section derives these sizes.
 
 * West edge, M4: ``lv_``, ``qp_`` and ``rq_``, ordered by bus bit. Reconstruction sits
   next to this edge, which its 440 ps budgets assume.
@@ -61,8 +64,14 @@ at block coordinates (15 + 50 *i*, 12 + 50 *j*) um and its ``VSS`` bumps at
 (40 + 50 *i*, 37 + 50 *j*) um. The first rows of both rails (*y* = 12 and 37 um) then
 lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid at
 these points; the drop at the worst alignment is reported in runs/ for information.
-The block's drop and the chip's share one 3% budget, so the chip must hold its own
-drop to what remains.
+
+The block holds its static drop against these feed points to the specification's 3%
+of the supply on each rail. In the closing sign-off run (run record "Closing run") the drop is
+2.33% on ``VDD`` and 2.77% on ``VSS``, so the margin to 3% is 0.67% of the supply
+(4.7 mV) on ``VDD`` and 0.23% (1.6 mV) on ``VSS``. At the worst alignment of the same
+grid the drop is 6.65% and 3.20%, over the limit, which is why the origin is fixed.
+These figures rest on the SRAMs' 3 mW each, an estimate. The chip's own drop up to
+the bumps comes on top of the block's and is not part of them.
 
 The M6 and M7 strap pitches divide the bump pitch, and a strap of each net runs
 through every row and column of that net's bumps, so the current of a bump spreads
@@ -76,6 +85,84 @@ SRAMs
 The kit gives the SRAMs a typical timing view only. Sign-off derates them by 10%,
 and every figure that rests on them (timing through the macros, their power at 3 mW
 each) is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout into ``build/sbec/views``. Each
+timing model comes from a layout session with only its own corner loaded.
+
+==============  ====================  ==================  ======  ==========================================
+view            file                  corner              mode    rests on
+==============  ====================  ==================  ======  ==========================================
+layout          ``sbec.gds``          n/a                 n/a     the block's own shapes; the SRAMs are
+                                                                  empty cells, since the kit has no layout
+                                                                  for them, so the chip merges their layout
+abstract        ``sbec.lef``          n/a                 n/a     pins on M4 (west, east) and M5 (north);
+                                                                  every layer that the block uses is
+                                                                  blocked over the whole outline
+netlist         ``sbec.v``            n/a                 n/a     the final netlist with scan chains, taps
+                                                                  and fillers
+parasitics      ``sbec.spef``         SS, TT, FF          n/a     one extraction with the kit's single set
+                                                                  of RC rules, read at every corner
+timing model    ``sbec_slow.lib``     SS, 0.63 V, 100 C   func    propagated clocks and 5% derates; arcs
+                                                                  through the SRAMs rest on their
+                                                                  typical-only view derated 10%, so they
+                                                                  are estimates
+timing model    ``sbec_typical.lib``  TT, 0.70 V, 25 C    func    as at SS
+timing model    ``sbec_fast.lib``     FF, 0.77 V, 0 C     func    as at SS
+constraints     ``sbec_func.sdc``     every corner        func    ``constraints/sbec_func.sdc`` without
+                                                                  ``set_driving_cell``
+constraints     ``sbec_shift.sdc``    every corner        shift   ``constraints/sbec_shift.sdc`` without
+                                                                  ``set_driving_cell``
+timed SDC       ``sbec.sdc``          SS                  func    the functional SDC as the block's timer
+                                                                  read it, with port budgets referenced to
+                                                                  the block's registers; block level only
+==============  ====================  ==================  ======  ==========================================
+
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models were written with propagated clocks, so every arc holds the block's clock
+insertion, and the clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+tables (``clk`` 168 to 228 ps and ``pclk`` 81 to 99 ps at SS). With ideal clocks at the
+top the timer takes the insertion out again (for setup the largest at launch and the
+smallest at capture), so the ports count from the block's registers, as their budgets do.
+``make views-check`` reads the views this way and holds every port against sign-off.
+
+* A top-level reading gives the ports more slack than the block has: at SS up to 55 ps
+  of setup on the ``clk`` ports, and at FF 29 to 35 ps of hold on the ``clk`` inputs,
+  where sign-off has as little as 4.6 ps. A top-level hold fix must keep that margin.
+* The models hold the block's 5% derates. A top-level derate must leave the model's own
+  arcs out (``set_timing_derate -cell_delay 1.0`` on the model's cell).
+* The views' SDCs leave out the port driver. Sign-off assumes a BUFx4 at every input.
+* ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``.
+  The models cannot hold that bound and read it about 105 to 175 ps better than
+  sign-off, so the chip's reset paths are timed from the sign-off figures instead.
+* The views' SDCs take their port references from the sign-off installation's
+  ``sdc.tcl``, which must be present where they are read. Before a clock tree it returns
+  the clock alone.
+
+Hand-over
+~~~~~~~~~
+
+==============================  ===============================================================
+item                            path
+==============================  ===============================================================
+stack-reduction script          ``flow/kit.py``
+constraints                     ``constraints/sbec_func.sdc``, ``constraints/sbec_shift.sdc``
+floorplan and pin order         ``flow/floorplan.py``, ``flow/floorplan.tcl``, settings in
+                                ``flow/config.mk``
+sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec.limits.toml``, the bump
+                                alignments and ``pending``)
+routed database's build         ``Makefile``, ``tools/flow.mk`` and the stage scripts in
+                                ``flow/``; ``make views`` builds the kit, synthesis, floorplan,
+                                power grid, placement, clock tree, routing, fill, GDS and
+                                views in turn, ``make views-check`` reads the views back and
+                                ``make signoff`` runs sign-off
+README                          ``README.md``, with ``tools/README.rst`` for the tool of each
+                                step
+==============================  ===============================================================
 
 Scan
 ----

@@ -232,12 +232,12 @@ A row of *B* beats is coded in groups of 16 levels: group *g* holds levels 16*g*
       is the number of nonzero levels at positions *i*-1 and *i*-2 of this group
       (positions below 0 count as zero). ``sig`` is not coded at *i* = *n*-1 if
       no earlier level of the group is nonzero (it is then 1).
-   b. If *l* != 0: ``gt1`` = (|*l*| > 1), context ``GT1 + 4*h + min(o, 3)``, where
-      *h* = 1 if an earlier level of the group has |*l*| > 1 and *o* is the
-      number of earlier levels of the group with |*l*| = 1.
-   c. If ``gt1``: ``gt2`` = (|*l*| > 2), context ``GT2 + t``, where *t* = 1 if an
-      earlier level of the group has |*l*| > 2.
-   d. If ``gt2``: the remainder |*l*| - 3 as a 0th-order Exp-Golomb code in bypass
+   b. If *l* != 0: ``gt1`` = (abs(*l*) > 1), context ``GT1 + 4*h + min(o, 3)``, where
+      *h* = 1 if an earlier level of the group has abs(*l*) > 1 and *o* is the
+      number of earlier levels of the group with abs(*l*) = 1.
+   c. If ``gt1``: ``gt2`` = (abs(*l*) > 2), context ``GT2 + t``, where *t* = 1 if an
+      earlier level of the group has abs(*l*) > 2.
+   d. If ``gt2``: the remainder abs(*l*) - 3 as a 0th-order Exp-Golomb code in bypass
       bins: while the value *x* >= 2^*k* (starting at *k* = 0), a bin 1, *x* -= 2^*k*,
       *k* += 1; then a bin 0; then the *k* low bits of *x*, most significant first.
    e. If *l* != 0: the sign in a bypass bin, 1 for negative.
@@ -466,7 +466,7 @@ time, in the order of the verdicts. For the row of slice *s* it:
 
 #. reads the row's words from the store, from its first word for the row's word
    count,
-#. replaces each level *v* of a record by sign(*v*) * ((|*v*| + 1) >> 1); a short
+#. replaces each level *v* of a record by sign(*v*) * ((abs(*v*) + 1) >> 1); a short
    record stays short, a long pair stays a long pair, runs and pads are unchanged
    (no nonzero level becomes zero),
 #. writes each word back to its own address,
@@ -578,6 +578,95 @@ The descriptor gains bit [18] ``big``: the store is full with the open row, whic
 then not re-encodable, and ``free_ptr`` follows ``rd_ptr``. The requantizer reads one
 engine's store at a time; a read of engine *e*'s store returns west 2*e* + 4 cycles
 after issue.
+
+Floorplan
+---------
+
+Outline. The core holds the RTL-freeze netlist's standard cells (8,394.6 um2 at
+synthesis) and the seven SRAMs (7 x 702.2 = 4,915.7 um2) at 56% utilization, which
+asks for 23,768 um2. At a 1.5:1 aspect ratio, rounded to whole sites (0.054 um) and
+rows (0.270 um), the core is 3,497 sites by 466 rows, 188.838 x 125.820 um, at 56.02%.
+It was fixed at RTL freeze and later netlists keep it. The die is the outline that the
+chip sees, so it is the 1.5:1 rectangle: its height is the core's plus 2.16 um (8 rows)
+north and south, 130.140 um, and its width is 1.5 times that, 195.210 um, or
+25,404.6 um2. The west margin is 1.728 um (32 sites) and the east margin takes the rest,
+4.644 um, so the core's origin stays at (1.728, 2.160) um, where the integration notes
+fix the bump grid.
+
+SRAM row. The SRAMs stand in one row on the core's south edge, each 16.72 x 42.0 um
+with its pins on one long edge. Each engine's pair stands back to back, so every pin
+edge faces a channel shared with at most one other pin edge:
+
+===================================  ===========  ===========  ==========
+SRAM                                 x (um)       orientation  pins face
+===================================  ===========  ===========  ==========
+``u_rc.u_ram``                       1.728        MY           east
+``g_eng[0]`` low, high               28.458       R0, MY       west, east
+``g_eng[1]`` low, high               71.928       R0, MY       west, east
+``g_eng[2]`` low, high               115.398      R0, MY       west, east
+===================================  ===========  ===========  ==========
+
+The high half of each pair starts 16.72 um after the low half. The four channels are
+10.03 um wide (ending at x = 28.458, 71.928, 115.398 and 158.868 um), each with a soft
+placement blockage from the core's south edge to 6 um above the row (y = 50.16 um),
+so that the placer leaves the SRAM pins' routing room. Every SRAM has a 1.08 x 0.54 um
+halo. The row ends at x = 158.868 um, and the 31.7 um east of it are standard-cell rows
+down to the south edge.
+
+Pins. West and east pins are on M4 and north pins on M5, ordered by bus bit. The west
+pins (``lv_``, ``qp_``, ``rq_``) lie between y = 46.2 and 127.0 um, above the SRAM row.
+The east pins (``bs_``) lie between y = 4.2 and 127.0 um. On the north edge ``apb_``
+lies between x = 20.6 and 88.6 um, the clocks and resets between 92.4 and 99.9 um, and
+``scan_`` between 103.7 and 152.8 um.
+
+Units. Placement is timing-driven and the units are not fenced. The picture shows
+where each unit lies on the final layout: engine 0 green, engine 1 yellow, engine 2
+cyan, intake and requantizer magenta, controller red, merge dark green, APB bank and
+core settings purple.
+
+.. image:: images/sbec_units.png
+   :width: 100%
+
+=========================================  ======  ================  =======
+unit                                       cells   x mean, 10-90%    y mean
+                                                   (um)              (um)
+=========================================  ======  ================  =======
+engine 0 (pair at x = 28.5 to 61.9 um)     11,024  122, 73 to 163    91
+engine 1 (pair at x = 71.9 to 105.4 um)    10,860  115, 80 to 167    88
+engine 2 (pair at x = 115.4 to 148.8 um)   10,771  158, 117 to 183   64
+intake, requantizer and store bus head     8,955   40, 7 to 75       78
+rate controller                            4,391   29, 11 to 58      86
+merge                                      606     182, 170 to 190   62
+APB bank and core settings                 3,518   41, 21 to 62      116
+=========================================  ======  ================  =======
+
+The west units (about 17,000 cells) need more room than a strip beside the
+controller's SRAM gives, so they fill the west third of the core, over engine 0's pair.
+The engines' coding logic sits east of their pairs: engine 2 over its own pair and the
+south-east corner, engines 0 and 1 over the middle of the core. On average a unit's
+cells lie 77 um (engine 0), 27 um (engine 1) and 26 um (engine 2) east of its pair's
+centre. Each store stays with its pair: the SRAMs' read data registers stand 3 to 7 um north
+of the row on average, beside their SRAMs' pins, and the mean of each ``u_store`` lies
+within 21 um of its pair's centre. The long wires are therefore the registered
+store read path into the engines, and the block meets timing with this placement. Fencing each engine to the column over its pair was
+tried and left out (run record "Unit placement and engine columns").
+
+Power grid. M1 rails under the rows, M5 stitches (0.12 um at 5.4 um) that bring the
+rails up below the M6 straps, M6 straps east-west and M7 straps north-south. The M6
+and M7 pitches divide the 50 um bump pitch, and a strap of each net runs through every
+row and column of that net's bumps, so every feed point is a strap crossing. Over the
+SRAM row M6 has 15 straps of each net per bump pitch (0.544 um), elsewhere 5 (VDD
+0.288 um, VSS 0.544 um, since VSS has fewer bumps in the block); M7 has 7 of each net
+per pitch (0.544 um). A local M5 grid (0.408 um at 1.08 um) crosses the SRAMs' M4 supply
+stripes and reaches M6. The straps take at most 20% of the M6 and of the M7 tracks.
+
+Clock trees. ``clk`` and ``pclk`` each get a tree built with M5 wire estimates, a
+BUFx12f root and LVT buffers (BUFx4, BUFx8, BUFx12f), with gated branches behind the
+ICGs of "Scan and clock gating". The SRAMs' clock pins are taken off the net while the
+tree is built, and each SRAM then gets a leaf buffer of its own beside its pin, fed
+from the net above the nearest register leaf, so the SRAMs see a register leaf's
+latency. The trees are measured at every corner and mode after routing (insertion
+delay, skew and slew at every clock pin).
 
 Limits of this design
 ---------------------
