@@ -11,45 +11,55 @@ flat block, `sbec`, on ASAP7 with signals on M2 to M7 and nothing above M7, at
 ![routed layout](doc/images/sbec_routed.png)
 
 Routed layout: the SRAM row along the south edge (rate controller's, then each
-engine's pair back to back), the three engines above their pairs, signals on M2 to M7.
+engine's pair back to back), signals on M2 to M7. The specification's floorplan
+section has a picture of where each unit lies.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run reads SIGNOFF OPEN, with the
-mutants check one mutant short and listed in `signoff/pending`. Every other check
-passes in both modes at SS, TT and FF, and the project's own checks pass. The RTL is
-frozen at commit 570678e; the core outline is fixed at 188.838 x 125.820 um (die
-192.294 x 130.140 um). Figures below come from the full sign-off run recorded in
-`runs/signoff.csv` unless the row says otherwise; runs/ has the records.
+The design is **signed off**: `make signoff` from a clean clone with an empty `build/`
+gave `SIGNOFF PASS sbec: 28 passed` and every project check passed (clock trees, SLVT
+share, strap shares and top layer, scan shift through all 16 chains, four-state reset,
+views read back). The figures below come from that run at commit 306e986, recorded in
+`runs/signoff.csv` and described in the run record "Closing run", unless the row names another
+run. The RTL is frozen at commit 570678e. The core is fixed at 188.838 x 125.820 um and
+the die is 195.210 x 130.140 um (1.5:1).
+
+Nothing is open in `signoff/pending`. Four of the 30 drawn mutants and two of the 20 in
+control logic survive, within the bars; the verification plan lists them with their
+reasons. Open beyond sign-off: DRC ran on sign-off's sampled windows only, every
+figure that rests on the SRAMs' typical-only view is an estimate, and the hold margin
+at the scan inputs is only 4.6 ps above the uncertainty. The same layout passed the
+release bars (`signoff run signoff/sbec.toml --release`, SIGNOFF PASS, 29 checks), and
+the release notes in `doc/` hand it over as release 1.0.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1.25 ns, 40 ps setup uncertainty, 5% derate | setup slack +92.8 ps (routed, extracted) | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty | +10.8 ps worst (FF) | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.25 ns, 40 ps setup uncertainty, 5% derate | setup slack +157.1 ps (routed, extracted) | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | +4.6 ps worst (FF, a scan input) | sign-off slack |
 | APB clock | 10 ns, asynchronous | met | sign-off slack |
-| scan shift | 10 ns on both clocks | met in mode `shift` | sign-off slack |
-| port budgets | 440 ps west, 625 ps east, 4.5 ns APB | met, port skew 8.9 ps | sign-off sdc, clocks |
+| scan shift | 10 ns on both clocks | met in mode `shift`, worst +340.5 ps at SS | sign-off slack |
+| port budgets | 440 ps west, 625 ps east, 4.5 ns APB | met, port register skew 16.8 ps | sign-off sdc, clocks |
 | cells | about 50,000 | 51,781 at synthesis, 3 engines | sign-off size |
-| SRAMs | 7 | 7 `fakeram_256x64` | runs/trial_synthesis.rst |
-| outline | 1.5:1 landscape, 56% | core 188.838 x 125.820 um, 56.0% at the floorplan | `make check-floorplan` |
+| SRAMs | 7 | 7 `fakeram_256x64` | run record "Trial synthesis and the engine count" |
+| outline | 1.5:1 landscape, 56%, die area at most 25,405 um2 | die 195.210 x 130.140 um (1.5000:1, 25,404.6 um2), core 188.838 x 125.820 um, 56.0% at the floorplan | sign-off goals, `make check-floorplan` |
 | pins | west, east, north as planned; SRAMs south | checked | `make check-floorplan` |
-| SLVT share | at most 32% of cells | 2.6% | `make signoff` |
+| SLVT share | at most 32% of cells | 3.9% | `make signoff` |
 | M6 / M7 strap tracks | at most 20% each | 19.6% / 17.9% | `make signoff` |
 | layers | signals M2 to M7, nothing above M7 | no shape above M7 | sign-off routing, `make signoff` |
-| static IR drop | 3% per rail, bumps as the integration notes fix them | VDD 2.34%, VSS 2.79% (6.67% / 3.21% at the worst alignment, for information) | sign-off ir; runs/first_full_pass.rst |
+| static IR drop | 3% per rail, bumps as the integration notes fix them | VDD 2.33%, VSS 2.77% (6.65% / 3.20% at the worst alignment, for information) | sign-off ir; run record "Closing run" |
 | DRC, LVS, routing | clean | clean (DRC on the sampled windows) | sign-off drc, lvs, routing |
-| clock trees | skew and insertion | skew 21.9 ps at the registers (sign-off); tree skew 39.0 ps, insertion 278 ps at SS | `make check-clocks` |
-| scan | 16 chains, no crossing of domains | 15 on clk (975-976 flops), 1 on pclk (471), each shifted through | `make scan-sim` |
+| clock trees | skew and insertion | tree skew 47.1 ps, insertion 263.6 ps at SS (clk) | `make check-clocks` |
+| scan | 16 chains, no crossing of domains | 15 on clk (976 flops), 1 on pclk (471), each shifted through | `make scan-sim` |
 | reset | no control output unknown after reset | none, both resets alone and together | `make reset-sim` |
+| hand-off views | read back as integration reads them | port slack within the model's clock-tree spread of sign-off at SS and FF | `make views-check`, run record "Hand-off views read back at the top" |
 | bin rate | at least 900 per mille | 945 | sign-off bench |
 | quantizer latency | at most 8 cycles after a row's last bin | RTL assertion holds in every run | sign-off bench |
-| power | 3 mW an SRAM (estimate) | 44.8 mW on the workload at TT, estimate (typical-only SRAM views) | sign-off power |
+| power | 3 mW an SRAM (estimate) | 44.5 mW on the workload at TT, estimate (typical-only SRAM views) | sign-off power |
 | coverage | 90% lines and branches | 98.3% lines, 96.5% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 18 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off mutants |
 
 Figures through the SRAMs (timing, power and drop) rest on a typical-only view that
-sign-off derates by 10%, so they are estimates. Open items stand in
-`signoff/pending`, each with its figure.
+sign-off derates by 10%, so they are estimates.
 
 ## Layout of the repository
 
@@ -71,20 +81,26 @@ sign-off derates by 10%, so they are estimates. Open items stand in
 
 The project needs the machine's EDA installation: the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD for the picture, Verilator, and the ASAP7 platform under
-`$FLOW_HOME`. `build/` may be a link to a cache folder.
+`tools/README.rst` (which also gives their versions and the tool of each step),
+OpenROAD for the pictures, the clock reports and the views read-back, Verilator, and
+the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the flow through
-placement with scan, the equivalence proof of the placed netlist against the RTL, the
-early sign-off on the placed layout, the floorplan and scan check, and the model's
-tests, and prints a line `N passed, M failed`.
+It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
+flow through placement with scan, the equivalence proof of the placed netlist against
+the RTL, the early sign-off on the placed layout, the floorplan and scan check, and the
+model's tests, and prints a line `N passed, M failed`. From a clean clone it takes
+434 s (about 7 minutes) on 15 cores, with an empty `HOME`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
-shares and top layer, scan shift and four-state reset simulations). Other targets:
+shares and top layer, scan shift and four-state reset simulations, views read back).
+From a clean clone it took 22 min 13 s, 15 min of it in the sign-off command
+(run record "Closing run"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
+after a change that moves the main figures. Other targets:
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`,
-`make fill`, `make gds`, `make views`, `make picture`, `make picture-route`, `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
+`make fill`, `make gds`, `make views`, `make views-check`, `make picture`, `make picture-route`,
+`make picture-units`, `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
