@@ -1,0 +1,105 @@
+Storksbill-EC release 1.0
+=========================
+
+Release 1.0 hands ``sbec`` to chip integration. It is taken from the closing sign-off
+run at commit 306e986: ``make signoff`` from a clean clone with an empty ``build/``,
+which gave ``SIGNOFF PASS sbec: 28 passed`` and passed every check of the project's
+own (run record "Closing run"). The views and the database below are that run's.
+
+Verdict
+-------
+
+Sign-off of the closing run::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release bars, ``signoff run signoff/sbec.toml --release`` on the same layout and
+the recorded figures (report marked ``"release": true``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release bar failed.
+
+Targets
+-------
+
+=====================================  ==========================================  ==========================================  =========================
+target                                 required                                    release 1.0                                 run
+=====================================  ==========================================  ==========================================  =========================
+core clock at SS, 0.63 V, 100 C        1.25 ns, 40 ps setup uncertainty, 5%        setup slack +157.1 ps                       sign-off slack
+hold at SS and FF                      8 ps uncertainty                            +4.6 ps (FF, ``scan_in[0]``)                sign-off slack
+APB clock                              10 ns, asynchronous                         met                                         sign-off slack
+scan shift                             10 ns on both clocks                        met, worst +340.5 ps at SS                  sign-off slack
+port budgets                           440 ps west, 625 ps east, 4.5 ns APB        met, port register skew 16.8 ps             sign-off sdc, clocks
+cells                                  about 50,000                                51,781 at synthesis, 3 engines              sign-off size
+SRAMs                                  7                                           7 ``fakeram_256x64``                        sign-off macros
+outline                                1.5:1, 56%, die at most 25,405 um2          195.210 x 130.140 um, 25,404.6 um2,         sign-off goals,
+                                                                                   56.0% at the floorplan                      ``make check-floorplan``
+pins and SRAM row                      as the plan places them                     checked                                     ``make check-floorplan``
+SLVT share                             at most 32% of cells                        3.9%                                        ``make signoff``
+M6 / M7 strap tracks                   at most 20% each                            19.6% / 17.9%                               ``make signoff``
+layers                                 signals M2 to M7, nothing above M7          no shape above M7                           sign-off routing,
+                                                                                                                               ``make signoff``
+static IR drop                         3% per rail                                 VDD 2.33%, VSS 2.77%, estimate              sign-off ir
+DRC, LVS, routing                      clean                                       clean, DRC on the sampled windows           sign-off drc, lvs, routing
+clock trees                            within 5% skew, bounded insertion           skew 47.1 ps, insertion 263.6 ps (SS)       ``make check-clocks``
+scan                                   16 chains, none across domains              15 on ``clk``, 1 on ``pclk``, all shifted   ``make scan-sim``
+reset                                  no control output unknown after reset       none                                        ``make reset-sim``
+bin rate                               at least 900 per mille                      945                                         sign-off bench
+quantizer latency                      at most 8 cycles after a row's last bin     held by an RTL assertion in every run       sign-off bench
+power                                  3 mW an SRAM                                44.5 mW on the workload at TT, estimate     sign-off power
+coverage                               90% lines and branches                      98.3% lines, 96.5% branches                 sign-off coverage
+mutants                                26 of 30, 14 of 20 control                  26 of 30, 18 of 20                          sign-off mutants
+views                                  read back as integration reads them         within tolerance at SS and FF               ``make views-check``
+=====================================  ==========================================  ==========================================  =========================
+
+Open items
+----------
+
+``signoff/pending`` is empty. What stays open or was not run:
+
+* DRC ran on sign-off's sample of 56 of the die's 280 windows, as its rule is; the rest
+  of the die was not checked.
+* The SRAMs have a typical-only timing view, derated 10% by sign-off. Timing through
+  them, their power and the static drop are estimates, and the views' arcs through the
+  SRAMs are too.
+* At the worst alignment of the assumed 50 um bump grid the drop is over 3%
+  (6.65% on ``VDD``, 3.20% on ``VSS``). The integration notes fix the origin
+  against the bumps; the bump pitch itself is an assumption.
+* Four mutants of 30 and two of 20 survive within the bars; the verification plan
+  gives the reasons of four and leaves the two control survivors unanalysed.
+* The hold margin at the scan inputs is 4.6 ps above the 8 ps uncertainty, and a
+  top-level reading of the views sees up to 33 ps more there than sign-off.
+* Three ``SIG`` contexts are never selected, and a source that sends a slice's next
+  row before its quantizer stalls every slice until the verdict (specification,
+  Limits of this design).
+
+Clean rebuild
+-------------
+
+The closing run rebuilt every stage from an empty ``build/`` on 15 cores (6 threads
+for the layout stages). Wall times, from the stage outputs' times and the run's own
+log:
+
+=========================================  ============
+stage                                      wall time
+=========================================  ============
+technology without M8 and M9               1 s
+synthesis                                  14 s
+floorplan                                  1 s
+power grid                                 1 s
+placement with scan                        12 s
+clock trees and repair                     25 s
+routing                                    20 s
+fill                                       3 s
+GDS                                        8 s
+views, three corners                       20 s
+sign-off command                           895 s
+clock tree reports and check               275 s
+SLVT share, straps                         12 s
+scan shift and reset simulations           24 s
+views read back                            17 s
+whole ``make signoff``                     22 min 13 s
+=========================================  ============
+
