@@ -607,9 +607,9 @@ SRAM                                 x (um)       orientation  pins face
 ===================================  ===========  ===========  ==========
 
 The high half of each pair starts 16.72 um after the low half. The four channels are
-10.03 um wide (ending at x = 28.458, 71.928, 115.398 and 158.868 um), each with a soft
-placement blockage from the core's south edge to 6 um above the row (y = 50.16 um),
-so that the placer leaves the SRAM pins' routing room. Every SRAM has a 1.08 x 0.54 um
+10.01 to 10.03 um wide (ending at x = 28.458, 71.928, 115.398 and 158.868 um), each
+with a soft placement blockage from the core's south edge to 6 um above the row
+(y = 50.16 um), so that the placer leaves the SRAM pins' routing room. Every SRAM has a 1.08 x 0.54 um
 halo. The row ends at x = 158.868 um, and the 31.7 um east of it are standard-cell rows
 down to the south edge.
 
