@@ -103,3 +103,15 @@ views read back                            17 s
 whole ``make signoff``                     22 min 13 s
 =========================================  ============
 
+
+A second clean rebuild, from a fresh clone of the release notes' commit (d0911c3) with
+an empty ``build/``, ran ``make signoff`` without recording. It gave the same figures,
+with the record check comparing them against runs/signoff.csv, and every project check
+passed, in 20 min 11 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cycles=11206 bench_bin_rate_pm=945 synth_cells=51781 die_area_um2=25405 core_area_um2=23760
+      cell_area_um2=10017 wire_length_um=3.4781e+05 power_mw=44.457 period_ns=1.25 setup_slack_ns=0.15712
+      hold_slack_ns=0.004554 timed_endpoints=66856 exceptions=14 excepted_endpoints=1956 max_delays_ns=1.25
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    7 passed, 0 failed
