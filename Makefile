@@ -15,7 +15,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -140,6 +140,15 @@ signoff: $(BUILD)/views/views.done
 	  "scan_sim=$(MAKE) scan-sim" \
 	  "reset_sim=$(MAKE) reset-sim" \
 	  "views_check=$(MAKE) views-check"
+
+# UNITS AND WIRE AT A STAGE
+# Each unit's spread and the store read wires, on the database of STAGE (place, cts, route or final).
+STAGE := place
+STAGE_DEF = $(if $(filter final,$(STAGE)),$(BUILD)/final/$(DESIGN_NAME).def,$(BUILD)/$(STAGE)/$(STAGE).def)
+unit-report: $(STAGE_DEF) flow/unit_stats.tcl flow/unit_report.tcl
+	KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DEF=$(STAGE_DEF) openroad -no_splash -exit flow/unit_stats.tcl > $(BUILD)/$(STAGE)/units.log 2>&1 \
+	  || (tail $(BUILD)/$(STAGE)/units.log; exit 1)
+	grep -E '^(UNIT|WIRE)' $(BUILD)/$(STAGE)/units.log | tee $(BUILD)/$(STAGE)/units.rpt
 
 # PLACEMENT PICTURE BY UNIT
 picture-units: $(BUILD)/final/$(DESIGN_NAME).def

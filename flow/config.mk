@@ -22,6 +22,10 @@ DIE_ASPECT_RATIO = 1.5
 CORE_SIZE = 188.838 125.820
 MACRO_MASTER = fakeram_256x64
 MACRO_CHANNEL = 10
+# Engine pairs stand face to face (one channel between the halves), centred in um from the core's west edge.
+# The centres pack the three pairs against the east edge, so the free width lies west of engine 0 for the west units.
+SRAM_PAIR_PINS = inward
+SRAM_PAIR_CENTRES = 74.748 120.378 166.008
 MACRO_HALO = 1.08 0.54
 MACRO_MOUTH = 6
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

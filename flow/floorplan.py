@@ -83,39 +83,84 @@ def main():
     die = (0.0, 0.0, die_w, die_h)
 
     # SRAM ROW
-    # West to east: the controller's SRAM with its pins east, then each engine's pair back to back (pins west, pins east).
-    # Every pin edge then faces one channel, shared with at most one other pin edge.
+    # West to east: the controller's SRAM with its pins east, then each engine's pair. A pair stands back to back
+    # (pins outward) or face to face (pins inward, one channel between its halves), centred as near its engine's
+    # column centre as the channels allow. Every pin edge faces a channel of its own width, shared with at most one
+    # other pin edge.
     engines = (len(macros) - 1) // 2
     if len(macros) != 2 * engines + 1 or engines < 1:
         sys.exit(f"floorplan: {len(macros)} SRAMs do not make 2N+1")
     channel = float(settings["MACRO_CHANNEL"])
-    row_length = len(macros) * macro_w + (engines + 1) * channel
-    if row_length > core_w:
-        sys.exit(f"floorplan: SRAM row of {row_length:.1f} um does not fit the core width {core_w:.1f} um")
+    halo_x, halo_y = (float(value) for value in settings["MACRO_HALO"].split())
+    facing = settings["SRAM_PAIR_PINS"]
+    if facing not in ("outward", "inward"):
+        sys.exit(f"floorplan: SRAM_PAIR_PINS is {facing}, not outward or inward")
+    centres = [core[0] + float(value) for value in settings["SRAM_PAIR_CENTRES"].split()]
+    if len(centres) != engines:
+        sys.exit(f"floorplan: {len(centres)} pair centres for {engines} engines")
+    inner = channel if facing == "inward" else 0.0
+    pair_w = 2 * macro_w + inner
+    # Nearest clearances: a pin edge needs a channel, an edge without pins only both halos.
+    outer = channel if facing == "outward" else 2 * halo_x
     slots = [(core[0], core[1], "MY")]
-    channels = []
-    x = core[0] + macro_w
-    for _ in range(engines):
-        start = x
-        x = snap_up(x + channel, SITE_W, core[0])
-        channels.append((start, x))
-        slots.append((x, core[1], "R0"))
-        slots.append((x + macro_w, core[1], "MY"))
-        x += 2 * macro_w
-    channels.append((x, snap_up(x + channel, SITE_W, core[0])))
+    lefts = []
+    low = core[0] + macro_w + channel
+    for centre in centres:
+        left = max(snap(centre - pair_w / 2, SITE_W, core[0]), snap_up(low, SITE_W, core[0]))
+        lefts.append(left)
+        low = left + pair_w + outer
+    high = core[2] - (channel if facing == "outward" else halo_x)
+    for index in reversed(range(engines)):
+        right_edge = lefts[index] + pair_w
+        if right_edge > high + 1e-9:
+            lefts[index] -= snap_up(right_edge - high, SITE_W)
+        high = lefts[index] - outer
+    if lefts[0] < core[0] + macro_w + channel - 1e-9:
+        sys.exit(f"floorplan: the SRAM row does not fit the core width {core_w:.1f} um")
+    for left in lefts:
+        if facing == "outward":
+            slots.append((left, core[1], "R0"))
+            slots.append((left + macro_w, core[1], "MY"))
+        else:
+            slots.append((left, core[1], "MY"))
+            slots.append((snap_up(left + macro_w + channel, SITE_W, core[0]), core[1], "R0"))
     row_top = core[1] + macro_h
+
+    # Channels: the width in front of every pin edge, joined where two edges share one.
+    fronts = []
+    for x, _, orient in slots:
+        if orient == "MY":
+            fronts.append([x + macro_w, min(snap_up(x + macro_w + channel, SITE_W, core[0]), core[2])])
+        else:
+            fronts.append([core[0] + math.floor((x - channel - core[0]) / SITE_W + 1e-9) * SITE_W, x])
+    fronts.sort()
+    channels = []
+    for left, right in fronts:
+        if channels and left <= channels[-1][1] + 1e-9:
+            channels[-1][1] = max(channels[-1][1], right)
+        else:
+            channels.append([left, right])
+    # A channel ends at the SRAMs on either side, and between two facing edges it is the whole gap.
+    for box in channels:
+        for x, _, orient in slots:
+            right_edge = x + macro_w
+            if box[0] < right_edge <= box[1] or (orient == "MY" and 0 < box[0] - right_edge < channel + 1e-9):
+                box[0] = right_edge
+            if box[0] <= x < box[1] or (orient == "R0" and 0 < x - box[1] < channel + 1e-9):
+                box[1] = x
+    channels = [tuple(box) for box in channels]
 
     mouth = float(settings["MACRO_MOUTH"])
     blockages = [(left, core[1], right, row_top + mouth) for left, right in channels]
-    halo_x, halo_y = (float(value) for value in settings["MACRO_HALO"].split())
 
     # PINS
-    # West and east pins stand above the SRAM row; north pins are split round the middle.
+    # West pins stand above the SRAM row, and so do east pins where an SRAM reaches the east edge.
+    # North pins are split round the middle.
     pin_low = snap_up(row_top + 2.0, M4_PITCH, M4_OFFSET)
     pin_high = snap(core[3] - 1.0, M4_PITCH, M4_OFFSET)
     spans = {
         "west": (pin_low, pin_high),
-        "east": (core[1] + 2.0, pin_high),
+        "east": (pin_low if slots[-1][0] + macro_w + channel + halo_x > core[2] - 1e-9 else core[1] + 2.0, pin_high),
         "north_west": (core[0] + 0.10 * core_w, core[0] + 0.46 * core_w),
         "north_middle": (core[0] + 0.48 * core_w, core[0] + 0.52 * core_w),
         "north_east": (core[0] + 0.54 * core_w, core[0] + 0.80 * core_w),
@@ -131,6 +176,7 @@ def main():
         "utilization_pct": round(100 * (cell_area + macro_area) / (core_w * core_h), 2),
         "engines": engines,
         "macros": [[round(x, 3), round(y, 3), orient] for x, y, orient in slots],
+        "pairs": [[round(left, 3), round(left + pair_w, 3)] for left in lefts],
         "channels": [[round(left, 3), round(right, 3)] for left, right in channels],
         "blockages": [[round(value, 3) for value in box] for box in blockages],
         "halo": [halo_x, halo_y],

@@ -13,16 +13,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 
 # UNITS BY HIGHLIGHT GROUP
-# Names are glob patterns; the two characters around an engine index are the DEF's escaped brackets.
-set unit_groups {
-  {0 {g_eng??0??.*}}
-  {1 {g_eng??1??.*}}
-  {2 {g_eng??2??.*}}
-  {3 {u_intake.* u_rq.* u_west.*}}
-  {4 {u_rc.*}}
-  {5 {u_merge.*}}
-  {6 {u_apb.* u_cfg.*}}
-}
+source [file join [file dirname [info script]] unit_report.tcl]
 foreach unit $unit_groups {
   lassign $unit group patterns
   foreach pattern $patterns {
@@ -30,33 +21,7 @@ foreach unit $unit_groups {
   }
 }
 
-# WHERE EACH UNIT LIES
-# Cell origins of each unit in um: the count, the mean and the 10th to 90th percentile in x, and the mean in y.
-set spread {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  foreach unit $unit_groups {
-    lassign $unit group patterns
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lassign [$inst getLocation] x y
-        dict lappend spread $group [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        break
-      }
-    }
-  }
-}
-foreach unit $unit_groups {
-  lassign $unit group patterns
-  set points [dict get $spread $group]
-  set count [llength $points]
-  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
-  set mean_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
-  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
-  puts [format "UNIT %s: %d cells, x mean %.1f, x 10-90%% %.1f to %.1f, y mean %.1f um" $patterns $count \
-    $mean_x [lindex $xs [expr {$count / 10}]] [lindex $xs [expr {9 * $count / 10}]] $mean_y]
-}
+report_units
 gui::clear_selections
 
 set die [[ord::get_db_block] getDieArea]

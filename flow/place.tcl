@@ -149,3 +149,7 @@ if {$unconstrained} { error "constraints leave endpoints or ports unconstrained,
 write_verilog $env(OUT_DIR)/place.v
 write_db $env(OUT_DIR)/place.odb
 write_def $env(OUT_DIR)/place.def
+
+# CONGESTION ESTIMATE
+# A global route of the placed database, for judging the floorplan; the stage's outputs are already written.
+global_route -congestion_report_file $env(OUT_DIR)/congestion.rpt -verbose

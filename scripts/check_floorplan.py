@@ -175,13 +175,16 @@ def main():
         match = re.match(r"g_eng\[(\d+)\]\..*u_ram_(lo|hi)\.", name)
         return 1 + 2 * int(match.group(1)) + (match.group(2) == "hi") if match else None
 
+    # Back to back, the low half's pins face west (N) and the high half's east (FN); face to face, the other way.
+    inward = settings.get("SRAM_PAIR_PINS") == "inward"
     expected_orient = {}
     for name in macros:
         position = rank(name)
         if position is None:
             fail("macro", f"{name} belongs to no known unit")
             continue
-        expected_orient[name] = "N" if position % 2 else "FN"
+        low_half = position % 2 == 1
+        expected_orient[name] = "N" if position and low_half != inward else "FN"
     ordered = sorted((comp["at"][0], name) for name, comp in macros.items() if comp["at"])
     if [name for _, name in ordered] != sorted(expected_orient, key=rank):
         fail("macro", "SRAMs are not in the order controller, then engines' low and high halves, west to east")
@@ -194,6 +197,28 @@ def main():
             fail("macro", f"{name} is {comp['orient']}, not {expected_orient[name]}")
         if core and comp["at"][1] != core[1]:
             fail("macro", f"{name} stands at y {comp['at'][1] / units}, off the south row at {core[1] / units}")
+
+    # ENGINES OVER THEIR PAIRS
+    # The mean x of each engine's cell origins must lie within its own SRAM pair's x span.
+    pair_span = defaultdict(list)
+    for name, comp in macros.items():
+        match = re.match(r"g_eng\[(\d+)\]\.", name)
+        if match and comp["at"]:
+            pair_span[int(match.group(1))] += [comp["at"][0], comp["at"][0] + macro_width]
+    engine_x = defaultdict(list)
+    for name, comp in placed.components.items():
+        match = re.match(r"g_eng\[(\d+)\]\.", name)
+        if match and comp["master"] != macro_master and comp["at"]:
+            engine_x[int(match.group(1))].append(comp["at"][0])
+    for engine in sorted(set(engine_x) | set(pair_span)):
+        if not engine_x[engine] or len(pair_span[engine]) != 4:
+            fail("units", f"engine {engine} has {len(engine_x[engine])} placed cells and {len(pair_span[engine]) // 2} SRAMs")
+            continue
+        mean = sum(engine_x[engine]) / len(engine_x[engine]) / units
+        low, high = min(pair_span[engine]) / units, max(pair_span[engine]) / units
+        print(f"engine {engine}: cell mean x {mean:.1f} um, SRAM pair {low:.1f} to {high:.1f} um")
+        if not low <= mean <= high:
+            fail("units", f"engine {engine} cell mean x {mean:.1f} um lies outside its SRAM pair at {low:.1f} to {high:.1f} um")
 
     # KEEP-OUTS
     for name, comp in macros.items():

@@ -6,12 +6,19 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 60000 ) ;
 ROW ROW_0 asap7sc7p5t 1728 2160 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1728 55080 FS DO 1000 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 7 ;
     - u_rc.u_ram.u_macro fakeram_256x64 + FIXED ( 1728 4320 ) N ;
     - u_apb.u_sync_set_ack.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 40000 55080 ) FS ;
     - f_core SDFHx1_ASAP7_75t_R + PLACED ( 30000 55080 ) FS ;
     - f_spare DFFHQNx1_ASAP7_75t_R + PLACED ( 20000 55080 ) FS ;
+    - g_eng\[0\].u_eng.u_store.u_ram_lo.u_macro fakeram_256x64 + FIXED ( 20000 2160 ) N + HALO 1080 540 1080 540 ;
+    - g_eng\[0\].u_eng.u_store.u_ram_hi.u_macro fakeram_256x64 + FIXED ( 36720 2160 ) FN + HALO 1080 540 1080 540 ;
+    - g_eng\[0\].u_eng.u_far INVx1_ASAP7_75t_R + PLACED ( 58000 55080 ) FS ;
 END COMPONENTS
+BLOCKAGES 2 ;
+    - PLACEMENT + SOFT RECT ( 10000 2160 ) ( 20000 50160 ) ;
+    - PLACEMENT + SOFT RECT ( 53440 2160 ) ( 60000 50160 ) ;
+END BLOCKAGES
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -200 ) ( 12 200 ) + PLACED ( 30000 59800 ) N ;
