@@ -74,6 +74,8 @@ SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 SETUP_MARGIN = 10
 # The SRAM inputs' 50 ps of hold comes from their Liberty view at both corners; the margin is kept in hand for extraction.
 HOLD_MARGIN = 15
+# Paths from the input ports get one more hold pass to this margin (port_hold.tcl).
+PORT_HOLD_MARGIN = 30
 
 # ROUTING
 # Corner-to-corner spacing of V1 cuts without an M2 end cap, from the kit's DRC deck (V1.S.3).

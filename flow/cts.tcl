@@ -129,6 +129,7 @@ repair_design
 unset_dont_use $env(SLVT_CELLS)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(FLOW_DIR)/port_hold.tcl
 detailed_placement
 source $env(CELL_V1)
 source $env(FLOW_DIR)/grid_vias.tcl

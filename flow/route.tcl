@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(FLOW_DIR)/port_hold.tcl
 detailed_placement
 source $env(CELL_V1)
 source $env(FLOW_DIR)/grid_vias.tcl
