@@ -75,26 +75,26 @@ corner_env = $(pnr_env) LAYOUT_HOOKS=tools/layout_hooks.tcl FAST_LIB_FILES="$(FA
 
 # CLOCK TREE AND REPAIR
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.def
-	@python3 flow/stamp.py $@ $(BUILD)/place/place.odb flow/cts.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl flow/cell_v1.py $(SDC_FUNC) \
-	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+	@python3 flow/stamp.py $@ $(BUILD)/place/place.odb flow/cts.tcl flow/port_hold.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl flow/cell_v1.py $(SDC_FUNC) \
+	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 	$(PYTHON_EXE) flow/cell_v1.py --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds --out $(BUILD)/cts/cell_v1.tcl
 	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl V1_CORNER_SPACING=$(V1_CORNER_SPACING) IN_DB=$(BUILD)/place/place.odb OUT_DIR=$(BUILD)/cts SLVT_CELLS="$(SLVT_CELLS)" PORT_BUFFER=$(PORT_BUFFER) \
 	  CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
-	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SCAN_EN_FANOUT=$(SCAN_EN_FANOUT) \
+	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) SCAN_EN_FANOUT=$(SCAN_EN_FANOUT) \
 	  $(PNR) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(BUILD)/cts/cts.log
 	grep -E '^(TIMING|VT|CELLS|SRAM CLOCK|CLOCK)' $(BUILD)/cts/cts.log
 
 # ROUTING
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/cts.def
-	@python3 flow/stamp.py $@ $(BUILD)/cts/cts.odb flow/route.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl $(SDC_FUNC) \
-	  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+	@python3 flow/stamp.py $@ $(BUILD)/cts/cts.odb flow/route.tcl flow/port_hold.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl $(SDC_FUNC) \
+	  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
 
 $(BUILD)/route/route.def: $(BUILD)/route/inputs.sha
 	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl IN_DB=$(BUILD)/cts/cts.odb OUT_DIR=$(BUILD)/route CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) V1_CORNER_SPACING=$(V1_CORNER_SPACING) \
-	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	  $(PNR) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(BUILD)/route/route.log
 	grep -E '^(TIMING|VT|ANTENNAS|ROUTE)' $(BUILD)/route/route.log
