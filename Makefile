@@ -103,7 +103,8 @@ check-clocks: $(CLOCK_REPORTS)
 
 # VIEWS READ BACK AT THE TOP
 # The hand-off views as chip integration reads them: a top with the block as its only instance, the abstract, the timing
-# model of one corner and the views' functional SDC. Port slack is held against sign-off's, setup at SS and hold at FF.
+# model of one corner and the views' functional SDC, with propagated clocks and the port budgets counted from the
+# registers' mean clock arrival that the views give. Port slack is held against sign-off's, setup at SS and hold at FF.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 PORT_DRIVER = $(word 3,$(shell grep -m1 '^set_driving_cell' $(SDC_FUNC)))
@@ -115,13 +116,14 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 	  KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DESIGN_NAME=$(DESIGN_NAME) VIEWS_DIR=$(VIEWS_DIR) \
 	  LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
 	  VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner))).lib VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  VIEW_REFERENCE=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner)))_reference.tsv \
 	  WRAPPER=$(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v PORT_DRIVER=$(PORT_DRIVER) \
 	  REPORT=$(VIEWS_CHECK_DIR)/ports_$(firstword $(subst :, ,$(corner))).tsv \
 	  openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log 2>&1 && \
 	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log &&) true
-	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib \
+	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_slow_reference.tsv \
 	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
-	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
+	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_fast_reference.tsv \
 	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
 	cat $(VIEWS_CHECK_DIR)/setup_SS.txt $(VIEWS_CHECK_DIR)/hold_FF.txt; [ $$setup -eq 0 ] && [ $$hold -eq 0 ]
 

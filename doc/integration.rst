@@ -23,8 +23,8 @@ section derives these sizes.
 * South edge: no pins. The SRAM row lies flush with the core's south edge.
 
 Every port budget counts from the mean clock arrival at the block's registers, so
-the core's clock tree must deliver ``clk`` to the block's pin with the latency that the
-block's timing views give.
+the core's registers on the far side of each port must be clocked that much after the
+block's clock pin (section "Reading the timing models").
 
 Clocks and resets
 -----------------
@@ -105,12 +105,18 @@ netlist         ``sbec.v``            n/a                 n/a     the final netl
                                                                   and fillers
 parasitics      ``sbec.spef``         SS, TT, FF          n/a     one extraction with the kit's single set
                                                                   of RC rules, read at every corner
-timing model    ``sbec_slow.lib``     SS, 0.63 V, 100 C   func    propagated clocks and 5% derates; arcs
-                                                                  through the SRAMs rest on their
+timing model    ``sbec_slow.lib``     SS, 0.63 V, 100 C   func    propagated clocks; setup and hold arcs
+                                                                  with the 5% derates, clock-to-output
+                                                                  arcs and clock tree tables nominal;
+                                                                  arcs through the SRAMs rest on their
                                                                   typical-only view derated 10%, so they
                                                                   are estimates
 timing model    ``sbec_typical.lib``  TT, 0.70 V, 25 C    func    as at SS
 timing model    ``sbec_fast.lib``     FF, 0.77 V, 0 C     func    as at SS
+reference       ``*_reference.tsv``   SS, TT, FF          func    one beside each timing model, with the
+                                                                  registers' mean clock arrival after the
+                                                                  clock pin (late, early and midway),
+                                                                  measured in the model's own session
 constraints     ``sbec_func.sdc``     every corner        func    ``constraints/sbec_func.sdc`` without
                                                                   ``set_driving_cell``
 constraints     ``sbec_shift.sdc``    every corner        shift   ``constraints/sbec_shift.sdc`` without
@@ -124,18 +130,49 @@ Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models were written with propagated clocks, so every arc holds the block's clock
-insertion, and the clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
-tables (``clk`` 168 to 228 ps and ``pclk`` 81 to 99 ps at SS). With ideal clocks at the
-top the timer takes the insertion out again (for setup the largest at launch and the
-smallest at capture), so the ports count from the block's registers, as their budgets do.
-``make views-check`` reads the views this way and holds every port against sign-off.
+insertion from its clock pin, with the pin's slew as a table axis. The clock pins also
+carry ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, the nominal arrival of
+the block's earliest and latest register. Every port budget counts from the registers'
+mean clock arrival, at its late figure in setup and its early figure in hold. The views
+give it for each corner in ``sbec_<corner>_reference.tsv``, in ps after the clock pin at
+a sharp edge. The release 1.0 closing layout (commit 306e986) gives:
 
-* A top-level reading gives the ports more slack than the block has: at SS up to 55 ps
-  of setup on the ``clk`` ports, and at FF 29 to 35 ps of hold on the ``clk`` inputs,
-  where sign-off has as little as 4.6 ps. A top-level hold fix must keep that margin.
-* The models hold the block's 5% derates. A top-level derate must leave the model's own
-  arcs out (``set_timing_derate -cell_delay 1.0`` on the model's cell).
+========  ======  ============  ============  =====  =================
+clock     corner  late (setup)  early (hold)  mean   clock tree tables
+========  ======  ============  ============  =====  =================
+``clk``   SS      213.9         175.7         194.8  168.0 to 228.1
+``clk``   TT      156.9         130.1         143.5  126.2 to 167.9
+``clk``   FF      125.4         104.7         115.0  102.1 to 134.7
+``pclk``  SS      100.2         80.7          90.4   81.1 to 99.3
+``pclk``  TT      74.9          61.2          68.1   61.4 to 74.3
+``pclk``  FF      61.0          50.4          55.7   50.4 to 60.6
+========  ======  ============  ============  =====  =================
+
+Integration clocks the model as follows.
+
+* Time the block with propagated clocks, so that the arcs add the block's insertion to
+  the core's arrival at its clock pin. With ideal clocks OpenSTA takes the insertion out
+  with the clock tree tables at their extremes, the earliest register at a capture and
+  the latest at a launch in setup, which reads the ``clk`` inputs up to 46 ps better than
+  the budgets at SS and 30 ps better in hold at FF.
+* Clock the core's registers on the far side of each port at the block's clock pin
+  arrival plus the late figure for setup and the early figure for hold. That is where the
+  budgets of "Storksbill-EC interface" count from.
+* A top-level check of the budgets alone sets each port delay against the block's clock
+  pin (``-reference_pin`` on the instance's ``clk`` or ``pclk``), adds the late figure
+  to an input's ``-max`` delay and the early figure to its ``-min`` delay, and takes them
+  off an output's. ``make views-check`` reads the views so, and the run record "Hand-off
+  views read back at the top" gives what it reads against sign-off.
+* The figures hold for a sharp edge at the clock pin. A slower edge delays the block's
+  registers alike, by as much as the clock tree tables rise along their slew axis
+  (``clk`` at SS 168.0 ps at a sharp edge, 176.9 ps at 40 ps), and the figures move with
+  them.
+* Apply the core's 5% derates to the model as to any cell. Its clock-to-output arcs and
+  clock tree tables are nominal, and its setup and hold arcs already hold the block's
+  derates, which a cell delay derate leaves alone.
 * The views' SDCs leave out the port driver. Sign-off assumes a BUFx4 at every input.
+  At the top that driver sees the model's pin capacitance as one lump, which reads the
+  inputs up to 3.4 ps better than the block with its port nets.
 * ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``.
   The models cannot hold that bound and read it about 105 to 175 ps better than
   sign-off, so the chip's reset paths are timed from the sign-off figures instead.

@@ -1,19 +1,17 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-# A view's slack may exceed sign-off's by the model's clock spread and this allowance. With ideal
-# clocks the timer takes the block's insertion out of the model's arcs at its extremes (for setup
-# the largest at launch and the smallest at capture), while sign-off counts every port budget from
-# one register near the mean arrival, so a port can read better by up to the spread between the
-# model's max_clock_tree_path and min_clock_tree_path tables. The allowance covers the clock port's
-# driver, which sign-off adds and an ideal clock lacks (about 10 ps at SS), and the interpolation
-# in the model's slew and load tables.
-ALLOWANCE_PS = 10.0
-SIDES = {"setup": ("max", 2), "hold": ("min", 3)}
+# A port that reads more slack at the top than at sign-off is optimistic for integration. Both sides count the
+# budgets from the registers' mean clock arrival, so what remains is the model's own error and the difference
+# between the views' parasitics and sign-off's own extraction.
+OPTIMISTIC_LIMIT_PS = 10.0
+PESSIMISTIC_NOTE_PS = 10.0
+SIDES = {"setup": ("max", 2, "late_ps"), "hold": ("min", 3, "early_ps")}
+REFERENCE_HEADER = ["clock", "registers", "mean_ps", "late_ps", "early_ps"]
+LISTED = 5
 
 
 def fail(message):
@@ -53,6 +51,24 @@ def view_report(path):
     return clocks, ports
 
 
+def reference_file(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != REFERENCE_HEADER:
+        fail(f"unread header in {path}")
+    clocks = {}
+    for count, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        where = f"{path}:{count}"
+        if len(fields) != len(REFERENCE_HEADER):
+            fail(f"unread line at {where}: {line!r}")
+        clocks[fields[0]] = {key: number(value, where) for key, value in zip(REFERENCE_HEADER[1:], fields[1:])}
+    if not clocks:
+        fail(f"{path} gives no clock")
+    return clocks
+
+
 def signoff_report(path, side):
     if not path.is_file():
         fail(f"{path} is missing")
@@ -76,34 +92,10 @@ def signoff_report(path, side):
                 worst.setdefault(pin, []).append(slack)
     if not ports:
         fail(f"{path} lists no ports")
-    # Sign-off keeps the worst path of each endpoint, so an input's figure is the worst of those paths
-    # that start at it. A path hidden behind a worse one at its endpoint can only be tighter, so
-    # a view figure above this one is above the true worst as well.
+    # Sign-off keeps the worst path of each endpoint, so an input's figure is the worst of those paths that start
+    # at it. A path hidden behind a worse one at its endpoint can only be tighter, so a view figure above this one
+    # is above the true worst as well. A view figure below it need not be pessimistic.
     return ports, {pin: min(slacks) for pin, slacks in worst.items() if pin in ports}
-
-
-def clock_spread(liberty, pin):
-    if not liberty.is_file():
-        fail(f"{liberty} is missing")
-    text = liberty.read_text()
-    match = re.search(rf'\bpin\("?{re.escape(pin)}"?\)\s*\{{', text)
-    if not match:
-        fail(f"no pin {pin} in {liberty}")
-    depth = 0
-    for index in range(match.end() - 1, len(text)):
-        depth += {"{": 1, "}": -1}.get(text[index], 0)
-        if depth == 0:
-            break
-    body = text[match.end():index]
-    tables = {}
-    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-        found = re.search(rf"timing_type\s*:\s*{kind}\s*;.*?cell_rise\s*\([^)]*\)\s*\{{\s*values\s*\(\s*\"([^\"]+)\"", body, re.DOTALL)
-        if not found:
-            fail(f"pin {pin} of {liberty} has no {kind} table")
-        tables[kind] = [number(value, f"{kind} of {pin}") for value in found.group(1).split(",")]
-    if len(tables["min_clock_tree_path"]) != len(tables["max_clock_tree_path"]):
-        fail(f"the clock tree path tables of {pin} differ in size")
-    return max(late - early for early, late in zip(tables["min_clock_tree_path"], tables["max_clock_tree_path"]))
 
 
 def group(name):
@@ -113,23 +105,26 @@ def group(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True, type=Path, help="port report of flow/views_check.tcl")
-    parser.add_argument("--liberty", required=True, type=Path, help="the view's Liberty, for its clock tree path tables")
+    parser.add_argument("--reference", required=True, type=Path, help="the views' clock reference of the same corner")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--check", choices=sorted(SIDES), default="setup")
     parser.add_argument("--async-inputs", nargs="*", default=[], help="ports bounded only by set_max_delay -ignore_clock_latency")
     args = parser.parse_args()
 
     clocks, view = view_report(args.view)
+    reference = reference_file(args.reference)
     signoff_ports, signoff = signoff_report(args.signoff, args.check)
     column = SIDES[args.check][1]
-    tolerance = {clock: clock_spread(args.liberty, source) + ALLOWANCE_PS for clock, source in clocks.items()}
     problems = []
 
+    for clock in sorted(set(clocks) - set(reference)):
+        problems.append(f"clock {clock}: no reference in {args.reference}")
     for name in sorted(set(view) ^ set(signoff_ports)):
         side = "the view" if name not in view else "sign-off"
         problems.append(f"{name}: missing from {side}")
 
-    rows = defaultdict(lambda: {"view": None, "signoff": None, "compared": 0, "timed": 0})
+    rows = defaultdict(lambda: {"view": None, "signoff": None, "compared": 0, "timed": 0, "high": None, "low": None})
+    differences = []
     untimed = []
     skipped = []
     for name, record in sorted(view.items()):
@@ -147,8 +142,8 @@ def main():
         if slack is None:
             problems.append(f"{name}: sign-off times it ({theirs:.1f} ps) and the view does not")
             continue
-        if clock not in tolerance:
-            problems.append(f"{name}: clock {clock} has no source in the view report")
+        if clock not in reference:
+            problems.append(f"{name}: clock {clock} has no reference")
             continue
         row = rows[(group(name), direction, clock)]
         row["timed"] += 1
@@ -156,32 +151,53 @@ def main():
             if direction == "output":
                 problems.append(f"{name}: the view times it ({slack:.1f} ps) and sign-off has no figure")
             continue
+        difference = slack - theirs
+        differences.append((difference, name, direction, clock, slack, theirs))
         row["view"] = slack if row["view"] is None else min(row["view"], slack)
         row["signoff"] = theirs if row["signoff"] is None else min(row["signoff"], theirs)
+        row["high"] = difference if row["high"] is None else max(row["high"], difference)
+        row["low"] = difference if row["low"] is None else min(row["low"], difference)
         row["compared"] += 1
-        if slack - theirs > tolerance[clock]:
-            problems.append(f"{name}: view {slack:.1f} ps, sign-off {theirs:.1f} ps, {slack - theirs:+.1f} ps over a tolerance of {tolerance[clock]:.1f} ps")
+        if difference > OPTIMISTIC_LIMIT_PS:
+            problems.append(f"{name}: view {slack:.1f} ps, sign-off {theirs:.1f} ps, {difference:+.1f} ps optimistic, over {OPTIMISTIC_LIMIT_PS:.0f} ps")
 
+    side_key = SIDES[args.check][2]
     print(f"{args.check} slack in ps, view {args.view} against sign-off {args.signoff}")
-    for clock in sorted(tolerance):
-        print(f"tolerance {clock}: {tolerance[clock]:.1f} ps (clock tree path spread and {ALLOWANCE_PS:.0f} ps)")
+    for clock in sorted(clocks):
+        if clock in reference:
+            figures = reference[clock]
+            print(f"reference {clock}: {figures[side_key]:.2f} ps after the clock pin ({side_key[:-3]} mean of {figures['registers']:.0f} registers; mid mean {figures['mean_ps']:.2f} ps)")
+    print(f"limit: a port more than {OPTIMISTIC_LIMIT_PS:.0f} ps optimistic fails; one more than {PESSIMISTIC_NOTE_PS:.0f} ps pessimistic is listed")
     print()
-    header = f"{'group':<6} {'direction':<9} {'clock':<5} {'ports':>7} {'view':>8} {'sign-off':>8} {'difference':>10}  result"
+    header = f"{'group':<6} {'direction':<9} {'clock':<5} {'ports':>7} {'view':>8} {'sign-off':>8} {'difference':>10} {'port min':>8} {'port max':>8}  result"
     print(header)
     print("-" * len(header))
     for (prefix, direction, clock), row in sorted(rows.items()):
         ports = f"{row['compared']}/{row['timed']}"
         if row["signoff"] is None:
             problems.append(f"group {prefix} {direction} {clock}: no sign-off figure")
-            print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {'':>8} {'none':>8} {'':>10}  MISSING")
+            print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {'':>8} {'none':>8} {'':>10} {'':>8} {'':>8}  MISSING")
             continue
         difference = row["view"] - row["signoff"]
-        result = "FAIL" if difference > tolerance[clock] else "ok"
-        if result == "FAIL":
-            problems.append(f"group {prefix} {direction} {clock}: {difference:+.1f} ps over a tolerance of {tolerance[clock]:.1f} ps")
-        print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {row['view']:>8.1f} {row['signoff']:>8.1f} {difference:>+10.1f}  {result}")
+        result = "FAIL" if difference > OPTIMISTIC_LIMIT_PS or row["high"] > OPTIMISTIC_LIMIT_PS else "ok"
+        if difference > OPTIMISTIC_LIMIT_PS:
+            problems.append(f"group {prefix} {direction} {clock}: worst view {difference:+.1f} ps over sign-off's worst")
+        print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {row['view']:>8.1f} {row['signoff']:>8.1f} {difference:>+10.1f} {row['low']:>+8.1f} {row['high']:>+8.1f}  {result}")
     print()
     print("ports: compared of those the view times. An input that starts no endpoint's worst path at sign-off has no figure there.")
+    print("port min, port max: the most pessimistic and the most optimistic port of the group, view less sign-off.")
+    differences.sort()
+    print()
+    print("most optimistic ports:")
+    for difference, name, direction, clock, slack, theirs in reversed(differences[-LISTED:]):
+        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} sign-off {theirs:8.1f} {difference:+7.1f}")
+    pessimistic = [entry for entry in differences if entry[0] < -PESSIMISTIC_NOTE_PS]
+    print(f"ports more than {PESSIMISTIC_NOTE_PS:.0f} ps pessimistic: {len(pessimistic)}")
+    for difference, name, direction, clock, slack, theirs in pessimistic[:LISTED]:
+        hidden = ", sign-off's figure may not be the port's worst path" if direction == "input" else ""
+        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} sign-off {theirs:8.1f} {difference:+7.1f}{hidden}")
+    if len(pessimistic) > LISTED:
+        print(f"  ... and {len(pessimistic) - LISTED} more")
     if untimed:
         print(f"{len(untimed)} ports untimed on both sides: {' '.join(untimed[:6])}{' ...' if len(untimed) > 6 else ''}")
     for name, slack, theirs in skipped:

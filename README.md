@@ -51,7 +51,7 @@ the release notes in `doc/` hand it over as release 1.0.
 | clock trees | skew and insertion | tree skew 47.1 ps, insertion 263.6 ps at SS (clk) | `make check-clocks` |
 | scan | 16 chains, no crossing of domains | 15 on clk (976 flops), 1 on pclk (471), each shifted through | `make scan-sim` |
 | reset | no control output unknown after reset | none, both resets alone and together | `make reset-sim` |
-| hand-off views | read back as integration reads them | port slack within the model's clock-tree spread of sign-off at SS and FF | `make views-check`, run record "Hand-off views read back at the top" |
+| hand-off views | read back as integration reads them | budgets counted from the registers' mean clock arrival; no port more than 10 ps better than sign-off (worst +9.3 ps setup at SS, +5.0 ps hold at FF) | `make views-check`, run record "Hand-off views read back at the top" |
 | bin rate | at least 900 per mille | 945 | sign-off bench |
 | quantizer latency | at most 8 cycles after a row's last bin | RTL assertion holds in every run | sign-off bench |
 | power | 3 mW an SRAM (estimate) | 44.5 mW on the workload at TT, estimate (typical-only SRAM views) | sign-off power |
