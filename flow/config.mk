@@ -26,6 +26,9 @@ MACRO_CHANNEL = 10
 # The centres pack the three pairs against the east edge, so the free width lies west of engine 0 for the west units.
 SRAM_PAIR_PINS = inward
 SRAM_PAIR_CENTRES = 74.748 120.378 166.008
+# The controller's SRAM faces its logic in the west strip and stands under the VSS bump column at x = 40 um.
+SRAM_CONTROLLER_PINS = west
+SRAM_CONTROLLER_CENTRE = 38.272
 MACRO_HALO = 1.08 0.54
 MACRO_MOUTH = 6
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

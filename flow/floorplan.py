@@ -83,10 +83,10 @@ def main():
     die = (0.0, 0.0, die_w, die_h)
 
     # SRAM ROW
-    # West to east: the controller's SRAM with its pins east, then each engine's pair. A pair stands back to back
-    # (pins outward) or face to face (pins inward, one channel between its halves), centred as near its engine's
-    # column centre as the channels allow. Every pin edge faces a channel of its own width, shared with at most one
-    # other pin edge.
+    # West to east: the controller's SRAM, then each engine's pair. A pair stands back to back
+    # (pins outward) or face to face (pins inward, one channel between its halves). Each SRAM or pair is centred as
+    # near its given centre as the channels allow. Every pin edge faces a channel of its own width, shared with at
+    # most one other pin edge.
     engines = (len(macros) - 1) // 2
     if len(macros) != 2 * engines + 1 or engines < 1:
         sys.exit(f"floorplan: {len(macros)} SRAMs do not make 2N+1")
@@ -102,9 +102,15 @@ def main():
     pair_w = 2 * macro_w + inner
     # Nearest clearances: a pin edge needs a channel, an edge without pins only both halos.
     outer = channel if facing == "outward" else 2 * halo_x
-    slots = [(core[0], core[1], "MY")]
+    # The controller's SRAM faces east or west; a channel separates it from engine 0's pair where either edge has pins.
+    controller_pins = settings["SRAM_CONTROLLER_PINS"]
+    if controller_pins not in ("east", "west"):
+        sys.exit(f"floorplan: SRAM_CONTROLLER_PINS is {controller_pins}, not east or west")
+    controller_low = core[0] if controller_pins == "east" else snap_up(core[0] + channel, SITE_W, core[0])
+    between = channel if controller_pins == "east" or facing == "outward" else 2 * halo_x
+    controller = max(controller_low, snap(core[0] + float(settings["SRAM_CONTROLLER_CENTRE"]) - macro_w / 2, SITE_W, core[0]))
     lefts = []
-    low = core[0] + macro_w + channel
+    low = controller + macro_w + between
     for centre in centres:
         left = max(snap(centre - pair_w / 2, SITE_W, core[0]), snap_up(low, SITE_W, core[0]))
         lefts.append(left)
@@ -115,8 +121,10 @@ def main():
         if right_edge > high + 1e-9:
             lefts[index] -= snap_up(right_edge - high, SITE_W)
         high = lefts[index] - outer
-    if lefts[0] < core[0] + macro_w + channel - 1e-9:
+    controller = min(controller, core[0] + math.floor((lefts[0] - between - macro_w - core[0]) / SITE_W + 1e-9) * SITE_W)
+    if controller < controller_low - 1e-9:
         sys.exit(f"floorplan: the SRAM row does not fit the core width {core_w:.1f} um")
+    slots = [(controller, core[1], "MY" if controller_pins == "east" else "R0")]
     for left in lefts:
         if facing == "outward":
             slots.append((left, core[1], "R0"))

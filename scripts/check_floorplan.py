@@ -176,6 +176,7 @@ def main():
         return 1 + 2 * int(match.group(1)) + (match.group(2) == "hi") if match else None
 
     # Back to back, the low half's pins face west (N) and the high half's east (FN); face to face, the other way.
+    # The controller's SRAM faces as its setting says.
     inward = settings.get("SRAM_PAIR_PINS") == "inward"
     expected_orient = {}
     for name in macros:
@@ -184,7 +185,10 @@ def main():
             fail("macro", f"{name} belongs to no known unit")
             continue
         low_half = position % 2 == 1
-        expected_orient[name] = "N" if position and low_half != inward else "FN"
+        if position:
+            expected_orient[name] = "N" if low_half != inward else "FN"
+        else:
+            expected_orient[name] = "N" if settings.get("SRAM_CONTROLLER_PINS") == "west" else "FN"
     ordered = sorted((comp["at"][0], name) for name, comp in macros.items() if comp["at"])
     if [name for _, name in ordered] != sorted(expected_orient, key=rank):
         fail("macro", "SRAMs are not in the order controller, then engines' low and high halves, west to east")
