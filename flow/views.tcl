@@ -18,11 +18,7 @@ read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The slow session extracts them once, and the other corners read its SPEF.
-if {$env(VIEW_CORNER) eq "slow"} {
-  extract_parasitics -ext_model_file $env(KIT_DIR)/rcx_patterns.rules
-  write_spef $env(OUT_DIR)/$env(DESIGN_NAME).spef
-}
+# One extraction of the final layout serves every corner.
 read_spef $env(OUT_DIR)/$env(DESIGN_NAME).spef
 
 # CLOCK REFERENCE
