@@ -7,7 +7,9 @@ placement parasitics until the clock tree exists.
 
 RTL freeze: commit 570678e, after the first full pass. The core outline is fixed at
 188.838 x 125.820 um; later RTL changes need a reason from a report, a review or a
-failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059.
+failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059. For release
+1.1 the SRAM row moved under the engines (commits d2b99c0 and 7d04e85); the RTL did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,43 @@ failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059.
      - 0
      - 0
      - 10,017 (63.2% of the core); mutants 26 of 30
+   * - `macro arrangements A, B, C <macro_placement.rst>`_
+     - d2b99c0 with the arrangement's settings
+     - placement with scan
+     - -46.5 / -176.4 (A), -29.7 / -389.6 (B), -46.8 / -1,128.6 (C)
+     - 15.3, 14.5, 15.9
+     - 0 (global route of the placed database)
+     - not routed
+     - pin half-perimeter 296,808, 297,292, 298,403 um
+   * - `face-to-face row B, trial sign-off <macro_placement.rst>`_
+     - 6881d34
+     - sign-off, GDS, views; all but record passed
+     - +99.6 / 0
+     - 12.0 (FF); ports 15.1
+     - 0
+     - 0
+     - 10,037; wire 346,669 um; drop VSS 2.91%
+   * - `controller's SRAM at the bump column, D and E <macro_placement.rst>`_
+     - 6881d34 and the working tree of 7d04e85
+     - routed; sign-off power and drop only
+     - -83.6 / -3,929 and -30.0 / -408.0 (placement)
+     - 15.6, 15.4 (placement)
+     - 0
+     - 0
+     - wire 348,326 and 344,436 um; drop 2.30% and 2.29%
+   * - `closing run 1.1, first attempt <closure_1_1.rst>`_
+     - 7d04e85
+     - sign-off, GDS, views; views check failed (+12.0 ps)
+     - +70.1 / 0
+     - 10.5 (FF); ports 15.5
+     - 0
+     - 0
+     - 9,995 (63.2% of the core)
+   * - `closing run 1.1 <closure_1_1.rst>`_
+     - 18d2bf3
+     - sign-off, GDS, views; SIGNOFF PASS, every project check passed
+     - +70.1 / 0
+     - 10.5 (FF); ports 15.5
+     - 0
+     - 0
+     - 9,995 (63.2% of the core); wire 344,436 um; drop 2.29% / 1.75%

@@ -9,12 +9,13 @@ setup and hold slack of every port and hold them against the sign-off run of the
 mode and corner, setup at SS and hold at FF.
 
 For release 1.1 the top counts every port budget from the same clock reference as
-sign-off. The figures below are from the release 1.0 closing layout, commit 306e986. We
-wrote its views again with the new ``make views`` and read them against that layout's own
-sign-off run. A later run on the new layout will refresh them. The slow model came out
-byte for byte as before, and the 1.0 check reads the rewritten models to the same figures
-as in 1.0. The three views sessions take 28 s and the check 13 s. In a build folder that
-holds only the final layout, make must be kept from rebuilding it::
+sign-off, and the views take their parasitics from the same extractor as sign-off. We
+worked the method out on the release 1.0 closing layout (commit 306e986), rewriting its
+views and reading them against that layout's own sign-off run; those figures follow
+first. The section "Release 1.1 closing layout" gives the figures of the closing run at
+commit 18d2bf3, where the check runs as the last step of ``make signoff``. The three
+views sessions and the extraction take about 40 s and the check 14 s. In a build folder
+that holds only the final layout, make must be kept from rebuilding it::
 
     make -o build/sbec/final/sbec.def -o build/sbec/final/sbec.gds views views-check \
       SIGNOFF_OUT=build/signoff/full THREADS=4
@@ -95,8 +96,8 @@ Among the 2,833 registers within 1 ps of the mean at SS they run from 211.5 to 2
 Sign-off's own pick, ``g_eng[0].u_eng.u_fifo.entry[6][63]``, has 214.3 ps in the views
 session, against the late mean of 213.9 ps.
 
-Reference per clock and corner
-------------------------------
+Reference per clock and corner, release 1.0 layout
+--------------------------------------------------
 
 In ps after the block's clock pin, with the pin undriven.
 
@@ -116,13 +117,15 @@ its reference at SS as 219.8 ps from the clock edge. That holds the clock port's
 the slower first stage behind it (22.4 ps, the same for every register, in the block
 session described below) and 2.6 ps from sign-off's own extraction.
 
-Setup at SS
------------
+Setup at SS, release 1.0 layout
+-------------------------------
 
 Slack in ps, the worst of each group over the ports that have a figure on both sides.
 Sign-off records the worst path of each endpoint only, so an input whose paths are
-nowhere the worst at their endpoints has no sign-off figure. The last column gives the
-range of the port-by-port differences in release 1.1.
+nowhere the worst at their endpoints has no sign-off figure. The columns 1.0 and 1.1
+give the view under the release 1.0 check and under the new one, with the views' own
+extraction; the last column gives the range of the port-by-port differences under the
+new check.
 
 =========  =========  =====  =====  ========  ======  ======  ======  ======  ===============
 group      direction  clock  ports  sign-off  1.0     diff.   1.1     diff.   ports (1.1)
@@ -153,8 +156,8 @@ port                direction  view    sign-off  1.1 diff.  1.0 diff.
 ``apb_prdata[30]``  output     5285.9  5294.5    -8.6       +3.6
 ==================  =========  ======  ========  =========  =========
 
-Hold at FF
-----------
+Hold at FF, release 1.0 layout
+------------------------------
 
 =========  =========  =====  =====  ========  =====  ======  =====  ======  ===============
 group      direction  clock  ports  sign-off  1.0    diff.   1.1    diff.   ports (1.1)
@@ -180,6 +183,53 @@ The most optimistic ports are ``scan_in[9]`` (+5.0 ps, +35.0 ps in 1.0), ``scan_
 ``scan_out[0]`` at -4.1 ps. The scan inputs, where sign-off has 4.6 ps of hold, now read
 7.8 ps at the top instead of 37.8 ps.
 
+Release 1.1 closing layout
+--------------------------
+
+The first closing attempt (commit 7d04e85) failed the check at ``scan_in[2]``, +12.0 ps
+at SS. Timed in a block session, that path read 297.3 ps on the views' SPEF and 286.8
+ps on sign-off's: the layout tool's extraction gave the port's 1.55 kohm net a 69.7 ps
+edge at the delay cell behind it, and sign-off's gave 81.0 ps. The views now extract in
+OpenRCX from the final DEF with the platform's cut resistances, as sign-off does, which
+gives 80.9 ps and 289.8 ps (run record "Closing run, release 1.1"). The closing run
+(commit 18d2bf3) then passed. Its references, in ps after the clock pin:
+
+========  ======  ============  ============  ======  ==============
+clock     corner  late (setup)  early (hold)  mean    tree tables
+========  ======  ============  ============  ======  ==============
+``clk``   SS      226.16        187.08        206.62  183.4 to 234.9
+``clk``   FF      132.24        111.28        121.76  108.4 to 138.4
+``pclk``  SS      129.46        106.77        118.11  106.4 to 127.3
+``pclk``  FF      79.77         67.04         73.41   66.7 to 79.4
+========  ======  ============  ============  ======  ==============
+
+Worst of each group, view less sign-off, in ps:
+
+=========  =========  =====  ==============  ==============
+group      direction  clock  setup at SS     hold at FF
+=========  =========  =====  ==============  ==============
+``apb_``   input      pclk   +6.3            +0.8
+``apb_``   output     pclk   +0.0            -0.3
+``bs_``    input      clk    +4.3            +0.6
+``bs_``    output     clk    +0.0            +0.3
+``lv_``    input      clk    -13.2           +1.0
+``lv_``    output     clk    +0.7            -0.1
+``qp_``    input      clk    +3.3            +0.9
+``qp_``    output     clk    +0.3            +0.2
+``rq_``    input      clk    -45.7           +1.3
+``rq_``    output     clk    +0.2            +0.2
+``scan_``  input      clk    -2.5            +5.2
+``scan_``  input      pclk   +3.9            +0.7
+``scan_``  output     clk    +1.2            +0.0
+``scan_``  output     pclk   +2.1            -1.3
+=========  =========  =====  ==============  ==============
+
+The most optimistic ports are ``scan_in[9]`` (+8.1 ps), ``scan_in[10]`` (+7.2 ps) and
+``scan_in[8]`` (+6.8 ps) at SS, and ``scan_in[2]`` (+5.4 ps) and ``scan_in[1]`` (+5.2 ps)
+at FF. Every output now reads within 1.6 ps of sign-off at SS and 1.3 ps at FF. The 83
+ports more than 10 ps pessimistic at SS and 3 at FF are inputs whose sign-off figure is
+another path of the port, as below.
+
 What remains
 ------------
 
@@ -201,10 +251,12 @@ block less sign-off, worst input    +8.5             +3.8
 
 The model's own error is therefore within 3.4 ps. On inputs the top's BUFx4 drives the
 model's pin capacitance as one lump, where the block has the port net's resistance
-(``scan_in[11]`` 14.6 ps at the top, 17.2 ps in the block). The larger part comes from
-the parasitics. The views carry the layout tool's extraction, and sign-off extracts its
-own. ``scan_in[11]`` reads 374.8 ps at the top, 374.0 ps in the block on the views' SPEF,
-and 365.4 ps at sign-off.
+(``scan_in[11]`` 14.6 ps at the top, 17.2 ps in the block). On the 1.0 layout the larger
+part came from the parasitics, since the views then carried the layout tool's
+extraction: ``scan_in[11]`` read 374.8 ps at the top, 374.0 ps in the block on the views'
+SPEF, and 365.4 ps at sign-off. With the views extracted as sign-off extracts, the
+worst input on the 1.1 layout reads +8.1 ps, of which the lumped pin accounts for up to
+3.4 ps.
 
 Every port more than 10 ps pessimistic is an input: 77 ``lv_`` and 9 ``apb_`` inputs at
 SS, 3 ``apb_`` inputs at FF. For these sign-off's figure is not the port's worst path but
