@@ -7,7 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each fault
 was shown by a failing case; the fix is in the specification, and the last column
 names the testbench run or flow run that covers it. DR-12 to DR-16 come from a second
 pass of the plan against the requirements, and DR-17 from the reset simulation of the
-first layout.
+first layout. DR-18 and DR-19 come from a review of the release 1.1 floorplan, in which
+the SRAM row moved. That review recomputed the row's positions, channels, pin spans,
+taps and the drop argument and found the row itself sound.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,22 @@ first layout.
        high.
      - the four-state reset simulation (resets together, APB first, and a reset that
        no edge sees, which must fail)
+   * - DR-18
+     - The floorplan section's unit table still gave the 1.0 placement: engine 0's
+       mean at x = 122 um, 23.8 um east of its new pair, and the means of engines 0
+       and 1 both over engine 1's pair, against a text that puts each pair under its
+       engine.
+     - moderate
+     - The unit table, its text and the picture are taken from the 1.1 closing
+       layout.
+     - ``make check-floorplan`` (each engine's mean over its own pair, in CI); the
+       run record "Closing run, release 1.1"
+   * - DR-19
+     - The integration notes quoted the 1.0 drop, and the worst alignment moved the
+       bumps only north. With the controller's SRAM centred on the ``VSS`` column
+       (x = 40 um), a 25 um shift east takes that column off it, which was never run.
+     - minor
+     - The drop is run on the 1.1 layout at the fixed alignment, 36 um north and 25 um
+       east, and the notes quote it.
+     - sign-off's drop check, and ``-D bumps=worst`` and ``-D bumps=east`` runs
+       recorded in runs/

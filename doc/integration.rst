@@ -17,7 +17,8 @@ section derives these sizes.
 
 * West edge, M4: ``lv_``, ``qp_`` and ``rq_``, ordered by bus bit. Reconstruction sits
   next to this edge, which its 440 ps budgets assume.
-* East edge, M4: ``bs_``. The stream DMA sits across the core, with 625 ps budgets.
+* East edge, M4: ``bs_``, between *y* = 46.2 and 127.0 um, above the SRAM row. The
+  stream DMA sits across the core, with 625 ps budgets.
 * North edge, M5: ``apb_`` to the west, ``clk``, ``rst_n``, ``pclk`` and ``presetn``
   near the middle, ``scan_`` to the east.
 * South edge: no pins. The SRAM row lies flush with the core's south edge.
@@ -66,12 +67,14 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the closing sign-off run (run record "Closing run") the drop is
-2.33% on ``VDD`` and 2.77% on ``VSS``, so the margin to 3% is 0.67% of the supply
-(4.7 mV) on ``VDD`` and 0.23% (1.6 mV) on ``VSS``. At the worst alignment of the same
-grid the drop is 6.65% and 3.20%, over the limit, which is why the origin is fixed.
-These figures rest on the SRAMs' 3 mW each, an estimate. The chip's own drop up to
-the bumps comes on top of the block's and is not part of them.
+of the supply on each rail. In the release 1.1 closing run (run record "Closing run,
+release 1.1") the drop is 2.29% on ``VDD`` and 1.75% on ``VSS``, so the margin to 3% is
+0.71% of the supply (5.0 mV) on ``VDD`` and 1.25% (8.8 mV) on ``VSS``. With the bump grid
+moved 36 um north the drop is 6.81% on ``VDD`` and 2.12% on ``VSS``, over the limit on
+``VDD``, which is why the origin is fixed. Moved 25 um east it is 1.79% and 2.27%. Both
+are for information (run record "Closing run, release 1.1").
+These figures rest on the SRAMs' 3 mW each, an estimate. The chip's own drop up to the
+bumps comes on top of the block's and is not part of them.
 
 The M6 and M7 strap pitches divide the bump pitch, and a strap of each net runs
 through every row and column of that net's bumps, so the current of a bump spreads
@@ -82,9 +85,29 @@ the feed points in signoff/ to follow it.
 SRAMs
 -----
 
-The kit gives the SRAMs a typical timing view only. Sign-off derates them by 10%,
-and every figure that rests on them (timing through the macros, their power at 3 mW
-each) is an estimate.
+The seven ``fakeram_256x64`` stand in one row on the core's south edge, from *y* =
+2.16 to 44.16 um. Each engine's pair stands face to face and the pairs are packed
+against the east edge. The controller's SRAM stands under the ``VSS`` bump column at
+*x* = 40 um. Positions are of the SRAM's lower left corner in block coordinates; R0
+has its pins on the west edge and MY on the east edge.
+
+===================================  ===========  ===========
+SRAM                                 x (um)       orientation
+===================================  ===========  ===========
+``u_rc.u_ram.u_macro``               31.644       R0
+``g_eng[0].u_eng.u_store.u_ram_lo``  54.756       MY
+``g_eng[0].u_eng.u_store.u_ram_hi``  81.486       R0
+``g_eng[1].u_eng.u_store.u_ram_lo``  100.386      MY
+``g_eng[1].u_eng.u_store.u_ram_hi``  127.116      R0
+``g_eng[2].u_eng.u_store.u_ram_lo``  146.016      MY
+``g_eng[2].u_eng.u_store.u_ram_hi``  172.746      R0
+===================================  ===========  ===========
+
+The engine SRAMs' instance names end in ``.u_macro`` like the controller's. The GDS
+holds them as empty cells, so the chip merges their layout at these places. The kit
+gives the SRAMs a typical timing view only. Sign-off derates them by 10%, and every
+figure that rests on them (timing through the macros, their power at 3 mW each, the
+static drop) is an estimate.
 
 Hand-off views
 --------------
@@ -103,8 +126,10 @@ abstract        ``sbec.lef``          n/a                 n/a     pins on M4 (we
                                                                   blocked over the whole outline
 netlist         ``sbec.v``            n/a                 n/a     the final netlist with scan chains, taps
                                                                   and fillers
-parasitics      ``sbec.spef``         SS, TT, FF          n/a     one extraction with the kit's single set
-                                                                  of RC rules, read at every corner
+parasitics      ``sbec.spef``         SS, TT, FF          n/a     one OpenRCX extraction with the kit's
+                                                                  single set of RC rules and the
+                                                                  platform's cut resistances, as sign-off
+                                                                  extracts, read at every corner
 timing model    ``sbec_slow.lib``     SS, 0.63 V, 100 C   func    propagated clocks; setup and hold arcs
                                                                   with the 5% derates, clock-to-output
                                                                   arcs and clock tree tables nominal;
@@ -135,17 +160,17 @@ carry ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, the nominal ar
 the block's earliest and latest register. Every port budget counts from the registers'
 mean clock arrival, at its late figure in setup and its early figure in hold. The views
 give it for each corner in ``sbec_<corner>_reference.tsv``, in ps after the clock pin at
-a sharp edge. The release 1.0 closing layout (commit 306e986) gives:
+a sharp edge. The release 1.1 closing layout (commit 18d2bf3) gives:
 
 ========  ======  ============  ============  =====  =================
 clock     corner  late (setup)  early (hold)  mean   clock tree tables
 ========  ======  ============  ============  =====  =================
-``clk``   SS      213.9         175.7         194.8  168.0 to 228.1
-``clk``   TT      156.9         130.1         143.5  126.2 to 167.9
-``clk``   FF      125.4         104.7         115.0  102.1 to 134.7
-``pclk``  SS      100.2         80.7          90.4   81.1 to 99.3
-``pclk``  TT      74.9          61.2          68.1   61.4 to 74.3
-``pclk``  FF      61.0          50.4          55.7   50.4 to 60.6
+``clk``   SS      226.2         187.1         206.6  183.4 to 234.9
+``clk``   TT      166.0         138.6         152.3  136.0 to 173.1
+``clk``   FF      132.2         111.3         121.8  108.4 to 138.4
+``pclk``  SS      129.5         106.8         118.1  106.4 to 127.3
+``pclk``  TT      97.4          81.2          89.3   80.7 to 96.3
+``pclk``  FF      79.8          67.0          73.4   66.7 to 79.4
 ========  ======  ============  ============  =====  =================
 
 Integration clocks the model as follows.

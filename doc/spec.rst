@@ -594,30 +594,36 @@ north and south, 130.140 um, and its width is 1.5 times that, 195.210 um, or
 fix the bump grid.
 
 SRAM row. The SRAMs stand in one row on the core's south edge, each 16.72 x 42.0 um
-with its pins on one long edge. Each engine's pair stands back to back, so every pin
-edge faces a channel shared with at most one other pin edge:
+with its pins on one long edge. Each engine's pair stands face to face, so its two
+halves share one channel, and the three pairs are packed against the east edge, under
+the columns where the engines' logic is placed. The free width lies west of engine 0,
+where the west units need it. The controller's SRAM stands in that west strip, centred
+under the ``VSS`` bump column at x = 40 um, with its pins facing west towards its own
+logic. Every pin edge faces a channel shared with at most one other pin edge:
 
 ===================================  ===========  ===========  ==========
 SRAM                                 x (um)       orientation  pins face
 ===================================  ===========  ===========  ==========
-``u_rc.u_ram``                       1.728        MY           east
-``g_eng[0]`` low, high               28.458       R0, MY       west, east
-``g_eng[1]`` low, high               71.928       R0, MY       west, east
-``g_eng[2]`` low, high               115.398      R0, MY       west, east
+``u_rc.u_ram``                       31.644       R0           west
+``g_eng[0]`` low, high               54.756       MY, R0       east, west
+``g_eng[1]`` low, high               100.386      MY, R0       east, west
+``g_eng[2]`` low, high               146.016      MY, R0       east, west
 ===================================  ===========  ===========  ==========
 
-The high half of each pair starts 16.72 um after the low half. The four channels are
-10.01 to 10.03 um wide (ending at x = 28.458, 71.928, 115.398 and 158.868 um), each
-with a soft placement blockage from the core's south edge to 6 um above the row
-(y = 50.16 um), so that the placer leaves the SRAM pins' routing room. Every SRAM has a 1.08 x 0.54 um
-halo. The row ends at x = 158.868 um, and the 31.7 um east of it are standard-cell rows
-down to the south edge.
+The high half of each pair starts 26.73 um after the low half. The four channels are
+10.01 to 10.04 um wide (x = 21.600 to 31.644, 71.476 to 81.486, 117.106 to 127.116 and
+162.736 to 172.746 um), each with a soft placement blockage from the core's south edge
+to 6 um above the row (y = 50.16 um), so that the placer leaves the SRAM pins' routing
+room. Every SRAM has a 1.08 x 0.54 um halo. Standard-cell rows reach the south edge
+west of the controller's channel (x = 1.7 to 21.6 um) and in the 6.4 um between the
+controller's SRAM and engine 0's pair. The arrangement was chosen from five compared at
+placement (run record "Macro placement by data flow").
 
 Pins. West and east pins are on M4 and north pins on M5, ordered by bus bit. The west
-pins (``lv_``, ``qp_``, ``rq_``) lie between y = 46.2 and 127.0 um, above the SRAM row.
-The east pins (``bs_``) lie between y = 4.2 and 127.0 um. On the north edge ``apb_``
-lies between x = 20.6 and 88.6 um, the clocks and resets between 92.4 and 99.9 um, and
-``scan_`` between 103.7 and 152.8 um.
+pins (``lv_``, ``qp_``, ``rq_``) and the east pins (``bs_``) lie between y = 46.2 and
+127.0 um, above the SRAM row. On the north edge ``apb_`` lies between x = 20.6 and
+88.6 um, the clocks and resets between 92.4 and 99.9 um, and ``scan_`` between 103.7
+and 152.8 um.
 
 Units. Placement is timing-driven and the units are not fenced. The picture shows
 where each unit lies on the final layout: engine 0 green, engine 1 yellow, engine 2
@@ -631,25 +637,28 @@ core settings purple.
 unit                                       cells   x mean, 10-90%    y mean
                                                    (um)              (um)
 =========================================  ======  ================  =======
-engine 0 (pair at x = 28.5 to 61.9 um)     11,024  122, 73 to 163    91
-engine 1 (pair at x = 71.9 to 105.4 um)    10,860  115, 80 to 167    88
-engine 2 (pair at x = 115.4 to 148.8 um)   10,771  158, 117 to 183   64
-intake, requantizer and store bus head     8,955   40, 7 to 75       78
-rate controller                            4,391   29, 11 to 58      86
-merge                                      606     182, 170 to 190   62
-APB bank and core settings                 3,518   41, 21 to 62      116
+engine 0 (pair at x = 54.8 to 98.2 um)     11,027  94, 62 to 159     93
+engine 1 (pair at x = 100.4 to 143.8 um)   10,833  104, 50 to 162    94
+engine 2 (pair at x = 146.0 to 189.5 um)   10,763  151, 132 to 179   81
+intake, requantizer and store bus head     9,119   41, 5 to 92       64
+rate controller (SRAM x = 31.6 to 48.4)    4,407   16, 7 to 26       61
+merge                                      604     182, 172 to 190   93
+APB bank and core settings                 3,503   25, 12 to 38      110
 =========================================  ======  ================  =======
 
-The west units (about 17,000 cells) need more room than a strip beside the
-controller's SRAM gives, so they fill the west third of the core, over engine 0's pair.
-The engines' coding logic sits east of their pairs: engine 2 over its own pair and the
-south-east corner, engines 0 and 1 over the middle of the core. On average a unit's
-cells lie 77 um (engine 0), 27 um (engine 1) and 26 um (engine 2) east of its pair's
-centre. Each store stays with its pair: the SRAMs' read data registers stand 3 to 7 um north
-of the row on average, beside their SRAMs' pins, and the mean of each ``u_store`` lies
-within 21 um of its pair's centre. The long wires are therefore the registered
-store read path into the engines, and the block meets timing with this placement. Fencing each engine to the column over its pair was
-tried and left out (run record "Unit placement and engine columns").
+Every engine's cell mean lies over its own pair, 17.0 um east of the pair's centre for
+engine 0 and 17.8 and 16.7 um west of it for engines 1 and 2, and the floorplan check
+holds it there. The engines do not form clean columns: each context file with its
+checkpoint copy is held to the rest of its engine by few nets, and the placer puts it
+where room is left (engine 1's in the north-west). The stores sit above their own
+channels: the read data registers stand 9 to 14 um north of the row on average, and the
+mean of each ``u_store`` lies within 8 um of its pair's centre for engines 0 and 1 and
+23 um west of it for engine 2. The controller's logic fills the west strip beside the
+``lv_`` pins, facing its SRAM's pins across their channel, and the merge sits at the
+east edge beside the ``bs_`` pins. In release 1.0 the pairs stood at the west end of
+the row and every engine's logic lay east of its pair (run record "Macro placement by
+data flow"). Fencing each engine to its column was tried in 1.0 and left out (run record
+"Unit placement and engine columns").
 
 Power grid. M1 rails under the rows, M5 stitches (0.12 um at 5.4 um) that bring the
 rails up below the M6 straps, M6 straps east-west and M7 straps north-south. The M6
