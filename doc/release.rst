@@ -1,5 +1,140 @@
-Storksbill-EC release 1.0
-=========================
+Storksbill-EC releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 hands ``sbec`` to chip integration with the same RTL (frozen at commit
+570678e), core and die as release 1.0, and a new SRAM row. It is taken from the
+closing sign-off run at commit 18d2bf3: ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone with an empty ``build/``, which gave ``SIGNOFF PASS sbec: 28 passed`` and
+passed every check of the project's own (run record "Closing run, release 1.1"). The
+views and the database below are that run's.
+
+What changed against release 1.0:
+
+* Each engine's SRAM pair stands face to face under the engine's logic, packed against
+  the east edge, and the controller's SRAM stands under the ``VSS`` bump column at
+  x = 40 um, facing its logic. Every engine's cell mean lies over its own pair, and the
+  floorplan check holds it there (run record "Macro placement by data flow"). The SRAM
+  positions are in the integration notes.
+* Every port has at least 15.5 ps of hold at FF in both modes (4.6 ps in 1.0).
+* The views give the registers' mean clock arrival for each corner and take their
+  parasitics as sign-off extracts them, so a top that clocks the model as the
+  integration notes say reads every port within 10 ps of sign-off (worst +8.1 ps).
+
+Verdict
+~~~~~~~
+
+Sign-off of the closing run::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release bars, ``signoff run signoff/sbec.toml --release`` on the same layout and
+the recorded figures::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release bar failed.
+
+Targets
+~~~~~~~
+
+=====================================  ==========================================  ==========================================  =========================
+target                                 required                                    release 1.1                                 run
+=====================================  ==========================================  ==========================================  =========================
+core clock at SS, 0.63 V, 100 C        1.25 ns, 40 ps setup uncertainty, 5%        setup slack +70.1 ps                        sign-off slack
+hold at SS and FF                      8 ps uncertainty                            +10.5 ps (FF, an SRAM input); ports         sign-off slack
+                                                                                   +15.5 ps or more
+APB clock                              10 ns, asynchronous                         met                                         sign-off slack
+scan shift                             10 ns on both clocks                        met, worst +301.7 ps at SS                  sign-off slack
+port budgets                           440 ps west, 625 ps east, 4.5 ns APB        met, port register skew 13.6 ps             sign-off sdc, clocks
+cells                                  about 50,000                                51,781 at synthesis, 3 engines              sign-off size
+SRAMs                                  7                                           7 ``fakeram_256x64``                        sign-off macros
+outline                                1.5:1, 56%, die at most 25,405 um2          195.210 x 130.140 um, 25,404.6 um2,         sign-off goals,
+                                                                                   56.0% at the floorplan                      ``make check-floorplan``
+pins and SRAM row                      as the plan places them                     checked; each engine over its own pair      ``make check-floorplan``
+SLVT share                             at most 32% of cells                        2.2%                                        ``make signoff``
+M6 / M7 strap tracks                   at most 20% each                            19.6% / 17.9%                               ``make signoff``
+layers                                 signals M2 to M7, nothing above M7          no shape above M7                           sign-off routing,
+                                                                                                                               ``make signoff``
+static IR drop                         3% per rail                                 VDD 2.29%, VSS 1.75%, estimate              sign-off ir
+DRC, LVS, routing                      clean                                       clean, DRC on the sampled windows           sign-off drc, lvs, routing
+clock trees                            within 5% skew, bounded insertion           skew 39.2 ps, insertion 269.4 ps (SS)       ``make check-clocks``
+scan                                   16 chains, none across domains              15 on ``clk``, 1 on ``pclk``, all shifted   ``make scan-sim``
+reset                                  no control output unknown after reset       none                                        ``make reset-sim``
+bin rate                               at least 900 per mille                      945                                         sign-off bench
+quantizer latency                      at most 8 cycles after a row's last bin     held by an RTL assertion in every run       sign-off bench
+power                                  3 mW an SRAM                                44.4 mW on the workload at TT, estimate     sign-off power
+coverage                               90% lines and branches                      98.3% lines, 96.5% branches                 sign-off coverage
+mutants                                26 of 30, 14 of 20 control                  26 of 30, 18 of 20                          sign-off mutants
+views                                  read back as integration reads them         every port within 10 ps of sign-off         ``make views-check``
+=====================================  ==========================================  ==========================================  =========================
+
+Against release 1.0 the routed wire fell 1.0% (344,436 against 347,814 um), the power
+0.04 mW (44.41 against 44.46 mW, estimates) and the drop on ``VSS`` 1.02% of the supply;
+setup slack fell from +157.1 to +70.1 ps, at a logic path inside engine 0 (run record
+"Closing run, release 1.1").
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. What stays open or was not run:
+
+* DRC ran on sign-off's sample of the die's windows, as its rule is; the rest of the
+  die was not checked.
+* The SRAMs have a typical-only timing view, derated 10% by sign-off. Timing through
+  them, their power and the static drop are estimates, and the views' arcs through the
+  SRAMs are too.
+* The engines' logic does not form columns. Each engine's mean lies 4 to 5 um inside
+  its pair's edge, and each context file is placed where room is left.
+* The views read the scan inputs up to 8.1 ps better than sign-off at SS. A top-level
+  hold or setup fix on those ports should keep that margin.
+* The bump pitch is an assumption. With the bump grid 36 um north of the fixed
+  alignment the drop on ``VDD`` is 6.81%, over 3%, so the integration notes fix the
+  origin against the bumps.
+* Four mutants of 30 and two of 20 survive within the bars; the verification plan
+  gives the reasons of four and leaves the two control survivors unanalysed.
+* Three ``SIG`` contexts are never selected, and a source that sends a slice's next
+  row before its quantizer stalls every slice until the verdict (specification,
+  Limits of this design).
+
+Clean rebuild
+~~~~~~~~~~~~~
+
+The closing run rebuilt every stage from an empty ``build/`` on 15 cores (6 threads
+for the layout stages). Wall times, from the stage outputs' times and the run's own
+log:
+
+=========================================  ============
+stage                                      wall time
+=========================================  ============
+technology without M8 and M9               2 s
+synthesis                                  14 s
+floorplan                                  2 s
+power grid                                 1 s
+placement with scan                        11 s
+congestion estimate, clock trees, repair   29 s
+routing                                    16 s
+fill                                       5 s
+GDS                                        7 s
+views: extraction, three corners           46 s
+sign-off command                           770 s
+clock tree reports and check               228 s
+SLVT share, straps                         10 s
+scan shift and reset simulations           21 s
+views read back                            14 s
+whole ``make signoff``                     19 min 34 s
+=========================================  ============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d0911c3; its closing run was at commit 306e986. A checkout of
+that commit builds and signs off on its own, with its own floorplan and views:
+``git checkout d0911c3`` and ``make signoff`` in an empty ``build/``. Its notes
+follow as they were written.
 
 Release 1.0 hands ``sbec`` to chip integration. It is taken from the closing sign-off
 run at commit 306e986: ``make signoff`` from a clean clone with an empty ``build/``,
@@ -7,7 +142,7 @@ which gave ``SIGNOFF PASS sbec: 28 passed`` and passed every check of the projec
 own (run record "Closing run"). The views and the database below are that run's.
 
 Verdict
--------
+~~~~~~~
 
 Sign-off of the closing run::
 
@@ -22,7 +157,7 @@ the recorded figures (report marked ``"release": true``)::
 No release bar failed.
 
 Targets
--------
+~~~~~~~
 
 =====================================  ==========================================  ==========================================  =========================
 target                                 required                                    release 1.0                                 run
@@ -55,7 +190,7 @@ views                                  read back as integration reads them      
 =====================================  ==========================================  ==========================================  =========================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. What stays open or was not run:
 
@@ -76,7 +211,7 @@ Open items
   Limits of this design).
 
 Clean rebuild
--------------
+~~~~~~~~~~~~~
 
 The closing run rebuilt every stage from an empty ``build/`` on 15 cores (6 threads
 for the layout stages). Wall times, from the stage outputs' times and the run's own
