@@ -30,7 +30,7 @@ commit 570678e. The core is fixed at 188.838 x 125.820 um and the die is 195.210
 Release 1.1 moved the SRAMs so that every engine's logic lies over its own pair (run
 record "Macro placement by data flow"), gave the ports at least 15.5 ps of hold at FF,
 and made the hand-off views read the ports as sign-off does, within 10 ps. Release 1.0
-stays at commit d0911c3 (closing run 306e986); `doc/release.rst` gives both.
+stays at commit d0911c3 (closing run 306e986); the release notes give both.
 
 Nothing is open in `signoff/pending`. Four of the 30 drawn mutants and two of the 20 in
 control logic survive, within the bars; the verification plan lists them with their
