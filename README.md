@@ -102,7 +102,7 @@ It runs the sign-off command's lock, design, bench, mutants and coverage checks,
 flow through placement with scan, the equivalence proof of the placed netlist against
 the RTL, the early sign-off on the placed layout, the floorplan and scan check, and the
 model's tests, and prints a line `N passed, M failed`. From a clean clone it takes
-434 s (about 7 minutes) on 15 cores, with an empty `HOME`.
+371 s (about 6 minutes) on 15 cores, with an empty `HOME` (at commit 08ca6f2).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
