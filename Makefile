@@ -122,9 +122,9 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 	  openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log 2>&1 && \
 	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log &&) true
 	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_slow_reference.tsv \
-	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
+	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_setup_SS.tsv > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
 	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_fast_reference.tsv \
-	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
+	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_hold_FF.tsv > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
 	cat $(VIEWS_CHECK_DIR)/setup_SS.txt $(VIEWS_CHECK_DIR)/hold_FF.txt; [ $$setup -eq 0 ] && [ $$hold -eq 0 ]
 
 # SIGN-OFF

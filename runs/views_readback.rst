@@ -224,7 +224,10 @@ group      direction  clock  setup at SS     hold at FF
 ``scan_``  output     pclk   +2.1            -1.3
 =========  =========  =====  ==============  ==============
 
-The most optimistic ports are ``scan_in[9]`` (+8.1 ps), ``scan_in[10]`` (+7.2 ps) and
+Every compared port is listed with its view and sign-off figures in the tables
+``views_ports_setup_SS.tsv`` and ``views_ports_hold_FF.tsv`` beside this record, which
+the comparison script writes with ``--ports`` (``make views-check`` now writes them on
+every run). The most optimistic ports are ``scan_in[9]`` (+8.1 ps), ``scan_in[10]`` (+7.2 ps) and
 ``scan_in[8]`` (+6.8 ps) at SS, and ``scan_in[2]`` (+5.4 ps) and ``scan_in[1]`` (+5.2 ps)
 at FF. Every output now reads within 1.6 ps of sign-off at SS and 1.3 ps at FF. The 83
 ports more than 10 ps pessimistic at SS and 3 at FF are inputs whose sign-off figure is

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--check", choices=sorted(SIDES), default="setup")
     parser.add_argument("--async-inputs", nargs="*", default=[], help="ports bounded only by set_max_delay -ignore_clock_latency")
+    parser.add_argument("--ports", type=Path, help="a table of every compared port to write")
     args = parser.parse_args()
 
     clocks, view = view_report(args.view)
@@ -187,6 +188,12 @@ def main():
     print("ports: compared of those the view times. An input that starts no endpoint's worst path at sign-off has no figure there.")
     print("port min, port max: the most pessimistic and the most optimistic port of the group, view less sign-off.")
     differences.sort()
+    if args.ports:
+        lines = [f"# {args.check} slack in ps of every compared port; the difference is the view less sign-off",
+                 "port\tdirection\tclock\tview_ps\tsignoff_ps\tdifference_ps"]
+        for difference, name, direction, clock, slack, theirs in sorted(differences, key=lambda entry: entry[1]):
+            lines.append(f"{name}\t{direction}\t{clock}\t{slack:.1f}\t{theirs:.1f}\t{difference:+.1f}")
+        args.ports.write_text("\n".join(lines) + "\n")
     print()
     print("most optimistic ports:")
     for difference, name, direction, clock, slack, theirs in reversed(differences[-LISTED:]):
