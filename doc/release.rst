@@ -133,8 +133,10 @@ Release 1.0
 
 Release 1.0 is commit d0911c3; its closing run was at commit 306e986. A checkout of
 that commit builds and signs off on its own, with its own floorplan and views:
-``git checkout d0911c3`` and ``make signoff`` in an empty ``build/``. Its notes
-follow as they were written.
+``git checkout d0911c3`` and ``make signoff`` in an empty ``build/``. Once release 1.1
+was committed, a fresh clone at d0911c3 ran exactly that on this machine and gave the
+1.0 figures again (``PASS  record  17 of 17``, ``SIGNOFF PASS sbec: 29 passed``), with
+all 7 project steps passing, in 16 min 33 s. Its notes follow as they were written.
 
 Release 1.0 hands ``sbec`` to chip integration. It is taken from the closing sign-off
 run at commit 306e986: ``make signoff`` from a clean clone with an empty ``build/``,
