@@ -20,6 +20,7 @@
     "rtl/sbec_rc.sv",
     "rtl/sbec_recdec.sv",
     "rtl/sbec_rq.sv",
+    "rtl/sbec_revision.sv",
     "rtl/sbec_rst_sync.sv",
     "rtl/sbec_sram.sv",
     "rtl/sbec_store.sv",

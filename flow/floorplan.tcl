@@ -104,6 +104,14 @@ foreach group $pin_groups {
   puts "PINS $edge $layer $prefixes: $count on tracks $first to [expr {$index - $step}] every $step"
 }
 
+# REVISION TIE CELLS
+# The ID register's revision bits stay one tie cell each, where a metal change can reconnect them.
+set revision_ties [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match *u_revision.*u_tie [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $revision_ties] != 8} { error "found [llength $revision_ties] revision tie cells, not 8" }
+foreach inst $revision_ties { $inst setDoNotTouch 1 }
+
 # RESULT
 report_design_area
 write_db $env(OUT_DIR)/floorplan.odb

@@ -52,7 +52,14 @@ module sbec_apb
   localparam logic [9:0] ADDR_SNAP_ERR_COUNT = 10'h044;
   localparam logic [9:0] ADDR_SNAP_FULLNESS = 10'h045;
 
-  localparam logic [31:0] ID_VALUE = 32'h5BEC0001 | (32'(NUM_ENGINES) << 8);
+  localparam logic [23:0] ID_UPPER = 24'h5BEC00 | (24'(NUM_ENGINES));
+
+  // REVISION
+  logic [7:0] revision;
+
+  sbec_revision #(.VALUE(REVISION)) u_revision (
+    .revision(revision)
+  );
 
   // SYNCHRONIZERS
   logic ack_sync;
@@ -240,7 +247,7 @@ module sbec_apb
   always_comb begin
     read_value = '0;
     case (word_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_UPPER, revision};
       ADDR_STATUS: read_value = {30'd0, snap_busy, busy};
       ADDR_IRQ_STATUS: read_value = 32'(irq_status);
       ADDR_IRQ_ENABLE: read_value = 32'(irq_enable);
