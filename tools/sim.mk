@@ -8,8 +8,8 @@ SIM_PKGS := rtl/sbec_pkg.sv rtl/sbec_tables_pkg.sv
 SIM_RTL := $(SIM_PKGS) $(filter-out $(SIM_PKGS),$(sort $(wildcard rtl/*.sv)))
 SIM_BENCH := tb/sbec_tb_pkg.sv tb/sbec_tb.sv
 
-# Own models of the SRAM macro and the clock-gate cell; sign-off brings its own.
-SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+# Own models of the SRAM macro, the clock-gate cell and the tie cells; sign-off brings its own.
+SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv $(wildcard sim/models/*.sv)
 SIM_FILES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 VERILATOR ?= verilator
