@@ -83,7 +83,7 @@ Control and status:
 =======  ==================  ======  ===================================================
 addr     name                access  meaning
 =======  ==================  ======  ===================================================
-0x000    ``ID``              RO      0x5BEC0001 with ``NUM_ENGINES`` in [11:8]
+0x000    ``ID``              RO      [31:12] 0x5BEC0, [11:8] ``NUM_ENGINES``, [7:0] revision (below)
 0x004    ``CTRL``            W       [0] ``COMMIT``: send the staging set; [1] ``SNAP``: take a status snapshot. Read as 0.
 0x008    ``STATUS``          RO      [0] ``BUSY``: a settings transfer is outstanding; [1] ``SNAP_BUSY``
 0x00C    ``IRQ_STATUS``      W1C     [0] ``ORDER_ERR``, [1] ``REENCODE``, [2] ``STILL_OVER``, [3] ``BIG_ROW``
@@ -99,11 +99,36 @@ addr     name                access  meaning
 The counters are 16 bits, wrap, and are cleared by ``rst_n``. The snapshot registers
 keep the values of the last snapshot, and are cleared by ``presetn``.
 
-Interrupt. The core keeps one sticky flag for each ``IRQ_STATUS`` event, which reaches
-the APB side through a synchronizer. ``IRQ_STATUS`` shows the flag or'ed with the APB
-side's own sticky copy. A snapshot moves the core's flags into the APB copy and clears
-them in the core; a write of 1 then clears the APB copy. ``apb_irq`` is the OR of
-``IRQ_STATUS & IRQ_ENABLE``, registered.
+Revisions. ``ID[7:0]`` tells software which interrupt behaviour it has. Releases 1.0
+to 1.2 read 0x01. Revision 2 is release 1.2 with its first metal-only change (ECO 1),
+and reads 0x02. The field is built from one tie cell a bit, so that a metal change can
+set it.
+
+Interrupt, revision 0x01. The core keeps one sticky flag for each ``IRQ_STATUS``
+event, which reaches the APB side through a synchronizer. ``IRQ_STATUS`` shows the
+flag or'ed with the APB side's own sticky copy. A snapshot moves the core's flags into
+the APB copy and clears them in the core. A write of 1 clears only the APB copy, so an
+event flag that the core still holds stays set, with ``apb_irq``, until a ``SNAP``
+completes. A driver clears a bit by a write of 1 followed by ``SNAP``, then a second
+write of 1 once ``SNAP_BUSY`` is low.
+
+Interrupt, revision 0x02. ``IRQ_STATUS`` is held on the APB side alone. The core
+collects its events and sends them across as a set by a four-phase handshake, one set
+at a time (specification, section "Interrupt events"). A set arrives in one ``pclk``
+cycle and sets its bits in ``IRQ_STATUS``.
+
+* A write of 1 clears its bits in the ``pclk`` cycle of the write's access phase.
+  ``apb_irq`` falls at the next ``pclk`` edge, unless another enabled bit is set, and
+  a read in the next access returns the cleared value. Writes of 0 change nothing.
+* An event shows in ``IRQ_STATUS`` at most 3 ``pclk`` cycles after the core sends its
+  set, and the core sends 1 ``clk`` cycle after the event when the crossing is idle. An
+  event raised while a set is in flight goes in the next set, at most 9 ``pclk`` cycles
+  plus 6 ``clk`` cycles after the event. ``apb_irq`` follows 1 ``pclk`` cycle later.
+* No event raised after a write of 1 is lost, because the write never reaches the core
+  and clears only what has already arrived. An event that was raised before the write
+  but had not yet arrived sets its bit again after the write.
+* ``SNAP`` no longer touches ``IRQ_STATUS``. A snapshot in flight carries only the
+  counters.
 
 Requests that meet
 ------------------
@@ -113,6 +138,18 @@ Requests that meet
   address an access). The committed copy is the staging set as it stood before the
   ``COMMIT`` write.
 * ``SNAP`` while ``SNAP_BUSY``: ignored.
+* Revision 0x02, a write of 1 to ``IRQ_STATUS`` and an arriving event set in the same
+  ``pclk`` cycle: the set wins, and its bits stay set.
+* Revision 0x02, a core event in the ``clk`` cycle in which the core sends a set: the
+  event goes in the next set.
+* Revision 0x02, ``rst_n`` alone: events that have not arrived on the APB side are
+  dropped, as the core's counters are. A set in flight when ``rst_n`` is asserted may
+  arrive or not. ``IRQ_STATUS`` keeps what has arrived, and the core sends again only
+  once the APB side's acknowledge has fallen.
+* Revision 0x02, ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq``
+  clear. Events raised in the core before or during the APB reset that have not
+  arrived are sent after it ends, and a set that had arrived but was not yet
+  acknowledged arrives again.
 * A core event and a snapshot capture in the same cycle: the event's flag is set in the
   core after the capture and so shows in the next snapshot; the counter's captured
   value includes the event.

@@ -523,6 +523,54 @@ Status counters live in the core. The APB side reads them as a snapshot: a read 
 show the values at the capture. ``STATUS.SNAP_BUSY`` is high until the snapshot has
 arrived.
 
+Interrupt events
+----------------
+
+The core raises four events (order error, re-encode verdict, re-encode that still
+overflows, row too large to re-encode), at most one of each kind a cycle.
+
+Revision 0x01 (releases 1.0 to 1.2) keeps a sticky flag for each event in the core.
+The flags reach the APB side through a 2-flop synchronizer as levels, and a snapshot
+capture moves them into the APB side's copy and clears them in the core.
+``IRQ_STATUS`` reads the synchronized flags or'ed with the copy, and a write of 1
+clears the copy only. A flag that the core still holds therefore stays set after the
+write, with ``apb_irq``, until the next snapshot.
+
+Revision 0x02 (ECO 1) holds ``IRQ_STATUS`` on the APB side alone and sends events to
+it by a four-phase handshake, as the settings transfer does:
+
+* The core ORs each cycle's events into ``core_flags``. When ``core_flags`` is not
+  zero, the APB side's reset is over (``presetn`` through the core's own
+  synchronizer), ``irq_req`` is low and the synchronized ``irq_ack`` is low, the core
+  sends: it copies ``core_flags`` into ``irq_data``, raises ``irq_req`` and clears
+  ``core_flags`` to that cycle's events.
+* The APB side sees ``irq_req`` through a 2-flop synchronizer. In the cycle in which it
+  is high and ``irq_ack`` low, ``irq_data`` is ORed into ``IRQ_STATUS``, and
+  ``irq_ack`` rises at the same edge.
+* The core drops ``irq_req`` when it sees ``irq_ack``, and the APB side drops
+  ``irq_ack`` when it sees ``irq_req`` low. The core sends the next set once it sees
+  ``irq_ack`` low.
+* ``irq_data`` changes only when the core sends, which is never while the handshake
+  is open, so the APB side samples a stable word.
+* In ``IRQ_STATUS`` an arriving set wins over a write of 1 in the same cycle.
+
+Event latency follows from the synchronizers. With the crossing idle the core sends 1
+``clk`` cycle after the event, and the set arrives at the third ``pclk`` edge after
+``irq_req`` rises, so ``IRQ_STATUS`` shows it within 1 ``clk`` and 3 ``pclk`` cycles.
+An event raised in the cycle of a send waits for the whole handshake: 3 ``pclk``
+cycles for the set to arrive, 3 ``clk`` cycles for ``irq_req`` to fall, 3 ``pclk``
+cycles for ``irq_ack`` to fall and 3 ``clk`` cycles for the next send, then 3 ``pclk``
+cycles for its own set, so within 9 ``pclk`` and 6 ``clk`` cycles in all.
+
+Resets. A core reset clears ``core_flags``, ``irq_data`` and ``irq_req``, so events
+that have not yet arrived are dropped, as the counters are. A set whose ``irq_req``
+is cut by the reset may or may not arrive, and the core sends again only after it has
+seen ``irq_ack`` low. An APB reset clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack``
+and its synchronizer. The core does not send while the APB side is in reset, so events
+wait in ``core_flags`` and arrive after it. A set that had arrived but whose
+``irq_req`` was still high arrives a second time. The reset lengths of the interface
+(``rst_n`` 8 ``clk`` cycles, ``presetn`` 4 ``pclk`` cycles) cover both synchronizers.
+
 Scan and clock gating
 ---------------------
 
