@@ -18,7 +18,7 @@ a source never drops ``valid`` or changes its data before the transfer, and
 port                dir    width   meaning
 ==================  =====  ======  ==========================================================
 ``clk``             in     1       core clock, 1.25 ns
-``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles
+``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles (32 in revision 0x02)
 ``pclk``            in     1       APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles
 ``lv_valid``        in     1       level beat valid
@@ -120,10 +120,12 @@ cycle and sets its bits in ``IRQ_STATUS``.
 * A write of 1 clears its bits in the ``pclk`` cycle of the write's access phase.
   ``apb_irq`` falls at the next ``pclk`` edge, unless another enabled bit is set, and
   a read in the next access returns the cleared value. Writes of 0 change nothing.
-* An event shows in ``IRQ_STATUS`` at most 3 ``pclk`` cycles after the core sends its
-  set, and the core sends 1 ``clk`` cycle after the event when the crossing is idle. An
-  event raised while a set is in flight goes in the next set, at most 9 ``pclk`` cycles
-  plus 6 ``clk`` cycles after the event. ``apb_irq`` follows 1 ``pclk`` cycle later.
+* With the crossing idle, an event shows in ``IRQ_STATUS`` within 1 ``clk`` and 4
+  ``pclk`` cycles. An event raised while a set is in flight goes in the next set, within
+  12 ``pclk`` and 8 ``clk`` cycles. ``apb_irq`` follows 1 ``pclk`` cycle later. The
+  specification derives both bounds, and the tighter ones that hold in simulation.
+* ``rst_n`` must last at least 32 ``clk`` cycles, with ``pclk`` running, so that the
+  APB side has seen the core's request fall before the core sends again.
 * No event raised after a write of 1 is lost, because the write never reaches the core
   and clears only what has already arrived. An event that was raised before the write
   but had not yet arrived sets its bit again after the write.
@@ -148,11 +150,11 @@ Requests that meet
   once the APB side's acknowledge has fallen.
 * Revision 0x02, ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq``
   clear. Events raised in the core before or during the APB reset that have not
-  arrived are sent after it ends, and a set that had arrived but was not yet
-  acknowledged arrives again.
-* A core event and a snapshot capture in the same cycle: the event's flag is set in the
-  core after the capture and so shows in the next snapshot; the counter's captured
-  value includes the event.
+  arrived are sent after it ends. A set that had arrived, but whose acknowledge the
+  core had not yet seen when the APB reset began, arrives again.
+* A core event and a snapshot capture in the same cycle: the counter's captured value
+  includes the event. In revision 0x01 the event's flag is set in the core after the
+  capture and so shows in the next snapshot.
 * A drain tick and a row-end judgement in the same cycle: the drain comes first.
 * Row ends of several slices in one cycle: judged one a cycle, lowest slice first.
 * Two re-encode verdicts: the requantizer serves them in verdict order; the second

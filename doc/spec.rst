@@ -560,16 +560,26 @@ Event latency follows from the synchronizers. With the crossing idle the core se
 An event raised in the cycle of a send waits for the whole handshake: 3 ``pclk``
 cycles for the set to arrive, 3 ``clk`` cycles for ``irq_req`` to fall, 3 ``pclk``
 cycles for ``irq_ack`` to fall and 3 ``clk`` cycles for the next send, then 3 ``pclk``
-cycles for its own set, so within 9 ``pclk`` and 6 ``clk`` cycles in all.
+cycles for its own set, so within 9 ``pclk`` and 6 ``clk`` cycles in all. These are
+the bounds in simulation. In silicon a first synchronizer stage can miss an edge, so
+each crossing can take one edge more, and the bounds are 1 ``clk`` and 4 ``pclk``
+cycles, and 12 ``pclk`` and 8 ``clk`` cycles.
 
-Resets. A core reset clears ``core_flags``, ``irq_data`` and ``irq_req``, so events
-that have not yet arrived are dropped, as the counters are. A set whose ``irq_req``
-is cut by the reset may or may not arrive, and the core sends again only after it has
-seen ``irq_ack`` low. An APB reset clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack``
-and its synchronizer. The core does not send while the APB side is in reset, so events
-wait in ``core_flags`` and arrive after it. A set that had arrived but whose
-``irq_req`` was still high arrives a second time. The reset lengths of the interface
-(``rst_n`` 8 ``clk`` cycles, ``presetn`` 4 ``pclk`` cycles) cover both synchronizers.
+Resets. A core reset clears ``core_flags`` and ``irq_req``, so events that have not
+yet arrived are dropped, as the counters are. ``irq_data`` has no reset, because the
+APB side may be taking it when ``rst_n`` arrives. It changes only when the core sends,
+and the APB side reads it only on a request. A set whose ``irq_req`` is cut by the
+reset may or may not arrive. The core's request must stay low until the APB side has
+seen it fall and dropped ``irq_ack``, at most 3 ``pclk`` edges (4 with a missed edge),
+or a set sent just after the reset meets the acknowledge of the old one and is lost.
+Revision 0x02 therefore needs ``rst_n`` for at least 32 ``clk`` cycles (40 ns, four
+``pclk`` periods) with ``pclk`` running, against 8 in revision 0x01.
+
+An APB reset clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack`` and its synchronizer.
+The core does not send while the APB side is in reset, so events wait in
+``core_flags`` and arrive after it. A set that had arrived, but whose acknowledge the
+core had not yet seen when the APB reset began, arrives a second time. ``presetn`` of
+4 ``pclk`` cycles covers the APB side's synchronizer.
 
 Scan and clock gating
 ---------------------

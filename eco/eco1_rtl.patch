@@ -145,7 +145,7 @@
      end else begin
        count_rows <= next_rows;
        count_reencodes <= next_reencodes;
-@@ -220,14 +230,36 @@
+@@ -220,16 +230,41 @@
        if (!snap_req_sync) begin
          snap_ack <= 1'b0;
        end
@@ -158,10 +158,10 @@
 -        core_flags <= event_bits;
 -      end else begin
 -        core_flags <= core_flags | event_bits;
-+      end
-+    end
-+  end
-+
+       end
+     end
+   end
+ 
 +  // EVENT CROSSING
 +  // Events wait in core_flags until the APB side is idle, then go over as one set, held in irq_data
 +  // from the request until the next one. An event in the cycle of a send stays for the next set.
@@ -173,20 +173,25 @@
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      core_flags <= '0;
-+      irq_data <= '0;
 +      irq_req <= 1'b0;
 +    end else begin
 +      core_flags <= (irq_send ? '0 : core_flags) | event_bits;
 +      if (irq_send) begin
-+        irq_data <= core_flags;
-+      end
-+      if (irq_send) begin
 +        irq_req <= 1'b1;
 +      end else if (irq_ack_sync) begin
 +        irq_req <= 1'b0;
-       end
-     end
-   end
++      end
++    end
++  end
++
++  // No reset: the APB side may be taking the word when rst_n arrives, and reads it only on a request.
++  always_ff @(posedge clk) begin
++    if (irq_send) begin
++      irq_data <= core_flags;
++    end
++  end
++
+ endmodule
 --- a/rtl/sbec_pkg.sv
 +++ b/rtl/sbec_pkg.sv
 @@ -3,7 +3,7 @@
