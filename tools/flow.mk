@@ -127,3 +127,39 @@ $(BUILD)/views/views.done: $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DE
 	cp $(BUILD)/final/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).gds $(BUILD)/views/
 	ls $(BUILD)/views
 	touch $@
+
+# ECO SYNTHESIS
+# The patched RTL is mapped onto the spare cells' masters alone, with no inferred clock gates.
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+ECO_DONT_USE = $(shell python3 scripts/eco_cells.py --except $(ECO_MAP_CELLS) -- $(SYNTH_LIBS))
+
+$(ECO)/synth/inputs.sha: FORCE $(ECO)/design.json $(KIT)/kit.done
+	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/config.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
+
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
+	rm -rf $(ECO)/synth/stages
+	SYNTH_OUT=$(ECO)/synth THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS=$(KIT)/lib/$(MACRO_MASTER).lib \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" CLOCK_GATE_CELL= SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+	  DESIGN_NAME=$(DESIGN_NAME) SYNTH_FILES="$(ECO_RTL_FILES)" SIGNOFF_SDC_DIR=/opt/signoff SDC_FILE=$(SDC_FUNC) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+
+# ECO PROOF
+# The edited netlist against the resynthesized one, before any wire moves; scan outputs are off both.
+ECO_PROVE_DIR = $(realpath $(ECO))/prove
+$(ECO)/prove/pass: $(ECO)/map/edits.tcl
+	rm -rf $(ECO)/prove && mkdir -p $(ECO)/prove/in
+	python3 tools/strip_scan_out.py $(ECO)/synth/synth.v $(ECO_PROVE_DIR)/in/golden.v
+	python3 tools/strip_scan_out.py $(ECO)/map/$(DESIGN_NAME).v $(ECO_PROVE_DIR)/in/eco.v
+	cd $(ECO_PROVE_DIR) && $(EQUIV_TOOL) in/golden.v in/eco.v --top $(DESIGN_NAME) \
+	  $(foreach lib,$(ROUTE_LIBS),--lib $(realpath $(lib))) --const scan_en=0 --clock clk --clock pclk \
+	  --threads $(THREADS) --wall 1200 --report report.json --log eqcheck.log > run.log 2>&1; status=$$?; tail -4 run.log; exit $$status
+	touch $@
+
+# ECO LAYOUT
+# The frozen release's routed database with the edits; only the touched nets are routed again.
+$(ECO)/final/$(DESIGN_NAME).def: $(ECO)/prove/pass flow/eco.tcl
+	mkdir -p $(ECO)/final
+	$(corner_env) IN_DB=$(ECO_BASE)/final/$(DESIGN_NAME).odb OUT_DIR=$(ECO)/final ECO_EDITS=$(ECO)/map/edits.tcl CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+	  $(PNR) -log $(ECO)/final/eco.log flow/eco.tcl > /dev/null
+	! grep -E $(PNR_FAILURES) $(ECO)/final/eco.log
+	grep -E '^(ECO|TIMING|VT|ROUTE)' $(ECO)/final/eco.log

@@ -13,7 +13,10 @@ set_dont_use $env(DONT_USE_CELLS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits 4
+# An ECO's netlist infers no gates, because its new registers must land on spare flops.
+if {$env(CLOCK_GATE_CELL) ne ""} {
+  set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits 4
+}
 set_keep_hierarchy -across $env(SYNTH_KEEP_MODULES)
 
 # DESIGN
