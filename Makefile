@@ -1,6 +1,8 @@
 include flow/config.mk
 
 BUILD := build/$(DESIGN_NAME)
+ECO_BASE := build/$(DESIGN_NAME)
+ECO := build/eco1
 KIT := build/kit
 THREADS := 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -15,7 +17,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -132,7 +134,15 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS :=
-signoff: $(BUILD)/views/views.done
+signoff:
+	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "eco1=$(MAKE) signoff-eco1"
+
+# One database's sign-off and own checks; the ECO's runs on its own database, configuration and folder.
+signoff-eco1: $(ECO)/final/$(DESIGN_NAME).def
+	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 \
+	  -o $(ECO)/final/$(DESIGN_NAME).def signoff-one
+
+signoff-one: $(BUILD)/views/views.done
 	python3 scripts/run_steps.py \
 	  "signoff=signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)" \
 	  "clock_trees=$(MAKE) check-clocks" \
@@ -164,3 +174,32 @@ picture-route: $(BUILD)/route/route.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/route/route.def IMAGE=$(realpath $(BUILD))/route/route.png \
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 	cp $(BUILD)/route/route.png doc/images/sbec_routed.png
+
+# ECO 1
+# The frozen release's database, patched by a script; its RTL and test changes are patches applied to a copy.
+ECO_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_tests.patch)
+
+$(ECO)/source.sha: FORCE
+	@python3 flow/stamp.py $@ scripts/eco_source.py $(ECO_PATCHES) $(shell git ls-files rtl tb tests sim design.json 2>/dev/null || find rtl tb tests sim design.json -type f)
+
+$(ECO)/design.json: $(ECO)/source.sha
+	python3 scripts/eco_source.py --out $(ECO)/src $(ECO_PATCHES)
+
+eco1-source: $(ECO)/design.json
+eco1-synth: $(ECO)/synth/synth.v
+eco1-map: $(ECO)/map/edits.tcl
+eco1-layout: $(ECO)/final/$(DESIGN_NAME).def
+
+# CHANGE ONTO SPARE CELLS
+# The resynthesized netlist against the routed one; new logic on spare cells and freed flops, edits by pin.
+ECO_MAP_ARGS = --macros $(MACRO_MASTER) --physical-masters $(TAP_CELL_NAME) $(FILL_CELLS) \
+  --spare-masters $(SPARE_MASTERS) --spare-flop $(SPARE_FLOP) --inverter $(SPARE_INVERTER) \
+  --tie-high $(SPARE_TIE_HIGH) --tie-low $(SPARE_TIE_LOW) --programmable '$(ECO_PROGRAMMABLE)' --reuse-freed
+$(ECO)/map/edits.tcl: $(ECO)/synth/synth.v $(ECO_BASE)/final/$(DESIGN_NAME).def scripts/eco_map.py
+	mkdir -p $(ECO)/map
+	python3 scripts/eco_map.py --routed $(ECO_BASE)/final/$(DESIGN_NAME).v --resynthesized $(ECO)/synth/synth.v \
+	  --placed-def $(ECO_BASE)/final/$(DESIGN_NAME).def --liberty $(SYNTH_LIBS) $(call vt_libs,SLVT,SS) $(KIT)/lib/$(MACRO_MASTER).lib \
+	  $(ECO_MAP_ARGS) --tcl $@.new --report $(ECO)/map/report.json --netlist-out $(ECO)/map/$(DESIGN_NAME).v > $(ECO)/map/map.log 2>&1 \
+	  || (tail -30 $(ECO)/map/map.log; exit 1)
+	grep -E '^(BIT|FIX|USE|ECO MAP)' $(ECO)/map/map.log
+	mv $@.new $@
