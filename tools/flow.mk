@@ -48,16 +48,18 @@ $(BUILD)/pdn/pdn.def: $(BUILD)/pdn/inputs.sha
 
 # PLACEMENT AND SCAN
 $(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/pdn.def
-	@python3 flow/stamp.py $@ $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/read_design.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT)
+	@python3 flow/stamp.py $@ $(BUILD)/pdn/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/read_design.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT)
 
 $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 	$(pnr_env) IN_DB=$(BUILD)/pdn/pdn.odb OUT_DIR=$(BUILD)/place SDC_SHIFT=$(SDC_SHIFT) \
 	  PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_PCLK_CHAINS=$(SCAN_PCLK_CHAINS) SCAN_CELL_MAP="$(SCAN_CELL_MAP)" \
 	  SCAN_EN_BUFFER=$(SCAN_EN_BUFFER) SCAN_EN_FANOUT=$(SCAN_EN_FANOUT) ASYNC_INPUTS="$(ASYNC_INPUTS)" \
+	  $(foreach name,$(filter SPARE_%,$(.VARIABLES)),$(name)="$($(name))") \
 	  $(PNR) -log $(BUILD)/place/place.log flow/place.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(BUILD)/place/place.log
 	grep -A3 '^TIMING' $(BUILD)/place/place.log
+	grep '^SPARES' $(BUILD)/place/place.log
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one level below.
@@ -134,7 +136,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_DONT_USE = $(shell python3 scripts/eco_cells.py --except $(ECO_MAP_CELLS) -- $(SYNTH_LIBS))
 
 $(ECO)/synth/inputs.sha: FORCE $(ECO)/design.json $(KIT)/kit.done
-	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/config.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
+	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/config.mk flow/eco.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
 
 $(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
 	rm -rf $(ECO)/synth/stages
