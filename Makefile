@@ -17,7 +17,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout check-clocks check-floorplan early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -71,6 +71,7 @@ ci:
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
 	  "floorplan_check=$(MAKE) check-floorplan" \
+	  "spares_check=$(MAKE) check-spares" \
 	  "model_tests=python3 -m unittest discover -s model/tests"
 
 clean-flow:
@@ -161,6 +162,14 @@ unit-report: $(STAGE_DEF) flow/unit_stats.tcl flow/unit_report.tcl
 	KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DEF=$(STAGE_DEF) openroad -no_splash -exit flow/unit_stats.tcl > $(BUILD)/$(STAGE)/units.log 2>&1 \
 	  || (tail $(BUILD)/$(STAGE)/units.log; exit 1)
 	grep -E '^(UNIT|WIRE)' $(BUILD)/$(STAGE)/units.log | tee $(BUILD)/$(STAGE)/units.rpt
+
+# SPARE CELLS CHECK
+# The spares of the DEF of STAGE (place by default, final for the routed one), then the bad case, which must fail.
+SPARE_CHECK_LEFS = $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
+check-spares: $(STAGE_DEF) scripts/check_spares.py
+	python3 scripts/check_spares.py --config flow/config.mk --def $(STAGE_DEF) --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)
+	python3 scripts/check_spares.py --config tests/cases/spares/config.mk --def tests/cases/spares/placed.def --sdc $(SDC_FUNC) \
+	  --lef $(SPARE_CHECK_LEFS) --expect-failures tests/cases/spares/expected.txt
 
 # PLACEMENT PICTURE BY UNIT
 picture-units: $(BUILD)/final/$(DESIGN_NAME).def

@@ -735,6 +735,84 @@ from the net above the nearest register leaf, so the SRAMs see a register leaf's
 latency. The trees are measured at every corner and mode after routing (insertion
 delay, skew and slew at every clock pin).
 
+Spare cells
+~~~~~~~~~~~
+
+We place groups of spare cells after global placement, so that later fixes need only
+metal and via changes. Each group is fixed before detailed placement, which places the
+logic around it.
+
+Mix. Each group holds 13 gates and ties and two or four flops, all RVT like most of the
+logic:
+
+* two INVx1, two NAND2x1 and two NOR2x1, from which any small function can be built;
+* one AOI21x1, one OAI21x1 and one AOI22x1 (with the two inverters, the AOI22 makes a
+  2:1 multiplexer);
+* one XOR2x1, for the coders' arithmetic;
+* one BUFx4, the design's own repair buffer (758 in the placed netlist against 29
+  BUFx2), because it drives the detour of a fix to its group with a quarter of an
+  INVx1's added delay;
+* one TIEHIx1, itself a spare, and the TIELOx1 that every gate input and flop D of the
+  group is tied to;
+* two SDFHx1 on each clock that has at least 10 registers in the tile, or on ``clk``
+  where no clock does.
+
+Every spare output is left open. The gates and their tie net are ``dont_touch``, so repair
+leaves them alone. A group is packed into two abutting rows, about 3.6 um wide with two
+flops and 4.9 um with four, which lets it stand in the 4.2 um of rows between the
+controller's SRAM and engine 0's pair.
+
+Tiles. The core is cut into 9 x 6 tiles of 20.98 x 20.97 um, and each group stands on
+free sites as near its tile's centre as it can within the tile. No point is then further
+than 14.8 um from its tile's centre, or 21 um along the routing. A fix that reaches a spare
+at that distance and comes back adds about 42 um of wire, or 7.3 fF at the kit's
+0.173 fF/um. That costs an INVx1 spare about 47 ps at SS and the BUFx4 about 12 ps, both
+within the +70.1 ps of setup slack that release 1.1 closed with. Halving the tile's area
+would halve the added wire and double the groups. Adding half a group's width to the tile's
+half-diagonal gives the 18 um limit that ``make check-spares`` holds for every kind.
+
+A tile whose only free rows lie in an SRAM channel puts its group in the channel, under
+the soft blockage, since the placer moves store registers and their inverters there
+(30 to 60 cells in each channel), which would otherwise be up to 52 um from a spare. Six
+tiles over the SRAM pairs have no free rows wide enough and get no group.
+
+Flops. A spare flop's CLK joins the clock's port net before the tree is built, so the
+tree builder balances it with the other sinks. Its D is tied low and its SE is on
+``scan_en``. The flops are not ``dont_touch``, because that would stop the tree builder at
+their clock pins. The stitcher then puts them on the chains of their own clock by
+location, like every other flop, and they join the scan-enable tree. The ``pclk`` flops
+stand in the four north-west tiles that hold the APB bank. Two of these hold only the
+bank's read-data and staging registers by the ``apb_`` pins, 12 and 24 ``pclk`` registers
+among 428 and 255 on ``clk``. A rule by share, such as a tenth of the tile's registers,
+would have left those registers up to 50 um from a ``pclk`` spare.
+
+Figures from the placement run on commit c97a1b9 with the spare cells added:
+
+=========================================  ==============================================
+item                                       placed
+=========================================  ==============================================
+groups                                     48 (8 of them in SRAM channels), 6 tiles empty
+spare cells                                728, 1.35% of the 53,785 logic cells
+gates and ties                             96 INVx1, 96 NAND2x1, 96 NOR2x1, 48 each of
+                                           AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx4,
+                                           TIEHIx1 and TIELOx1
+flops                                      96 on ``clk``, 8 on ``pclk``
+area                                       94.6 um2, 0.40% of the core; utilization at
+                                           detailed placement 62.2% (61.8% without)
+clock sinks                                ``clk`` 14,640 registers + 96 (0.7%), ``pclk``
+                                           471 + 8 (1.7%)
+scan chains                                15 ``clk`` chains of 982 or 983 flops (976
+                                           without), the ``pclk`` chain 479 (471)
+worst distance to a spare gate of a kind   15.0 to 16.2 um (limit 18 um)
+worst distance to a spare flop of a clock  15.1 um on ``clk``, 14.7 um on ``pclk``
+=========================================  ==============================================
+
+The spares left the placed timing and the congestion estimate almost as they were:
+setup WNS -30.0 ps and TNS -409.6 ps against -408.0 ps without, hold WNS +15.4 ps in
+both, and global-route wire 459,927 um against 458,401 um with no overflow after the
+extra iterations. The tightest area, over engine 2's low SRAM near the channel mouth, went
+from 113% to 119% of what detailed routing can fill.
+
 Limits of this design
 ---------------------
 

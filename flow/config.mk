@@ -65,6 +65,22 @@ SCAN_CELL_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 SCAN_EN_FANOUT = 24
 
+# SPARE CELLS
+# Tiles of at most 21 x 21 um put every point within 15 um of its tile's centre.
+SPARE_TILE = 21 21
+# BUFx4 in place of BUFx2: it is the design's own repair buffer and drives an ECO's detour to the group.
+SPARE_GROUP = INVx1_ASAP7_75t_R:2 BUFx4_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1
+SPARE_TIE = TIELOx1_ASAP7_75t_R
+# Two rows keep a group within the 4.2 um of rows between the controller's SRAM and engine 0's pair.
+SPARE_GROUP_ROWS = 2
+SPARE_FLOP = SDFHx1_ASAP7_75t_R
+# Flops of each clock that has at least SPARE_FLOP_MIN_REGISTERS registers in the tile.
+SPARE_FLOPS = 2
+SPARE_FLOP_MIN_REGISTERS = 10
+# Half a tile's diagonal and half a group's width, in um.
+SPARE_MAX_DISTANCE = 18
+SPARE_FLOP_MAX_DISTANCE = 18
+
 # CLOCK TREE AND REPAIR
 # Timing repair alone may use SLVT cells; the tree and limit repair keep to LVT and RVT.
 SLVT_CELLS = *_ASAP7_75t_SL

@@ -18,8 +18,12 @@ source $env(FLOW_DIR)/scan_swap.tcl
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed 1
 
-# SCAN CHAINS
+# SPARE CELLS
+# Spares go in ahead of the chains, so their flops are stitched and join the scan-enable tree.
 unset_dont_touch [get_nets scan_en]
+source $env(FLOW_DIR)/spares.tcl
+
+# SCAN CHAINS
 source $env(FLOW_DIR)/scan_stitch.tcl
 
 # SCAN ENABLE TREE

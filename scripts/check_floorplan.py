@@ -33,12 +33,13 @@ class Def:
         self.components = {}
         for body in self.section("COMPONENTS"):
             match = re.match(r"-\s+(\S+)\s+(\S+)", body)
-            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
             halo = re.search(r"\+ HALO (-?\d+) (-?\d+) (-?\d+) (-?\d+)", body)
             self.components[clean(match.group(1))] = {
                 "master": match.group(2),
-                "at": (int(place.group(1)), int(place.group(2))) if place else None,
-                "orient": place.group(3) if place else None,
+                "status": place.group(1) if place else None,
+                "at": (int(place.group(2)), int(place.group(3))) if place else None,
+                "orient": place.group(4) if place else None,
                 "halo": [int(value) for value in halo.groups()] if halo else None,
             }
         self.pins = {}
@@ -47,7 +48,9 @@ class Def:
             layer = re.search(r"\+ LAYER (\S+)", body)
             place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", body)
             net = re.search(r"\+ NET (\S+)", body)
+            direction = re.search(r"\+ DIRECTION (\S+)", body)
             self.pins[name] = {
+                "direction": direction.group(1) if direction else None,
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(1)), int(place.group(2))) if place else None,
                 "net": clean(net.group(1)) if net else None,
@@ -112,6 +115,27 @@ def lef_info(paths):
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes, directions, classes, layers
+
+
+def finish(check, failures, expect_failures):
+    """Print the failures, and exit non-zero unless they are none, or exactly those of the bad case's file."""
+    for kind, text in failures:
+        print(f"FAIL {kind}: {text}", flush=True)
+    if expect_failures:
+        expected = {line.strip() for line in Path(expect_failures).read_text().splitlines()
+                    if line.strip() and not line.startswith("#")}
+        seen = {f"{kind}: {text}" for kind, text in failures}
+        if seen != expected:
+            for line in sorted(expected - seen):
+                print(f"MISSING expected failure: {line}")
+            for line in sorted(seen - expected):
+                print(f"UNEXPECTED failure: {line}")
+            sys.exit(f"{check}: the bad case did not fail as expected")
+        print(f"{check}: the bad case fails as expected ({len(failures)} failures)")
+        return
+    if failures:
+        sys.exit(f"{check}: {len(failures)} failures")
+    print(f"{check}: passed")
 
 
 def main():
@@ -379,23 +403,7 @@ def main():
     if missing:
         fail("scan", f"{len(missing)} flops are on no chain, such as {sorted(missing)[0]}")
 
-    for kind, text in failures:
-        print(f"FAIL {kind}: {text}")
-    if args.expect_failures:
-        expected = {line.strip() for line in Path(args.expect_failures).read_text().splitlines()
-                    if line.strip() and not line.startswith("#")}
-        seen = {f"{kind}: {text}" for kind, text in failures}
-        if seen != expected:
-            for line in sorted(expected - seen):
-                print(f"MISSING expected failure: {line}")
-            for line in sorted(seen - expected):
-                print(f"UNEXPECTED failure: {line}")
-            sys.exit("floorplan check: the bad case did not fail as expected")
-        print(f"floorplan check: the bad case fails as expected ({len(failures)} failures)")
-        return
-    if failures:
-        sys.exit(f"floorplan check: {len(failures)} failures")
-    print("floorplan check: passed")
+    finish("floorplan check", failures, args.expect_failures)
 
 
 if __name__ == "__main__":

@@ -77,7 +77,7 @@ sign-off derates by 10%, so they are estimates.
 | `rtl/` | SystemVerilog RTL, one module per file; `sbec_pkg.sv` sets `NUM_ENGINES` |
 | `model/` | bit-exact reference model, decoder, its tests and the case generator |
 | `tb/` | self-checking testbench |
-| `tests/cases/` | testbench cases written by `model/gen_cases.py`, and the floorplan check's bad case |
+| `tests/cases/` | testbench cases written by `model/gen_cases.py`, and the bad cases of the floorplan and spare-cell checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts (kit, floorplan, grid, placement, scan) |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence job, and which tool runs each step (`tools/README.rst`) |
@@ -100,8 +100,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
 flow through placement with scan, the equivalence proof of the placed netlist against
-the RTL, the early sign-off on the placed layout, the floorplan and scan check, and the
-model's tests, and prints a line `N passed, M failed`. From a clean clone it takes
+the RTL, the early sign-off on the placed layout, the floorplan and scan check, the spare-cell
+check, and the model's tests, and prints a line `N passed, M failed`. From a clean clone it takes
 371 s (about 6 minutes) on 15 cores, with an empty `HOME` (at commit 08ca6f2).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
@@ -112,4 +112,4 @@ From a clean clone it took 19 min 34 s, 13 min of it in the sign-off command
 after a change that moves the main figures. Other targets:
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`,
 `make fill`, `make gds`, `make views`, `make views-check`, `make picture`, `make picture-route`,
-`make picture-units`, `make unit-report STAGE=place` (each unit's spread and the SRAM and store wires at a stage), `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
+`make picture-units`, `make check-spares` (the spare cells' count, ties and distances on the placed DEF, `STAGE=final` for the routed one), `make unit-report STAGE=place` (each unit's spread and the SRAM and store wires at a stage), `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
