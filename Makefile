@@ -1,4 +1,5 @@
 include flow/config.mk
+include flow/eco.mk
 
 BUILD := build/$(DESIGN_NAME)
 ECO_BASE := build/$(DESIGN_NAME)
@@ -140,8 +141,11 @@ signoff:
 
 # One database's sign-off and own checks; the ECO's runs on its own database, configuration and folder.
 signoff-eco1: $(ECO)/final/$(DESIGN_NAME).def
-	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 \
+	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 SPARES_STEP= \
 	  -o $(ECO)/final/$(DESIGN_NAME).def signoff-one
+
+# The spare distribution holds on the release; an ECO uses spares, and its map report lists them.
+SPARES_STEP = "spares=$(MAKE) check-spares STAGE=final"
 
 signoff-one: $(BUILD)/views/views.done
 	python3 scripts/run_steps.py \
@@ -152,7 +156,8 @@ signoff-one: $(BUILD)/views/views.done
 	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)" \
 	  "scan_sim=$(MAKE) scan-sim" \
 	  "reset_sim=$(MAKE) reset-sim" \
-	  "views_check=$(MAKE) views-check"
+	  "views_check=$(MAKE) views-check" \
+	  $(SPARES_STEP)
 
 # UNITS AND WIRE AT A STAGE
 # Each unit's spread and the store read wires, on the database of STAGE (place, cts, route or final).
