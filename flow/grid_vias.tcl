@@ -76,6 +76,19 @@ proc grid_via_conflicts {cuts spacing} {
   return $conflicts
 }
 
+proc on_fixed_cell {inst x} {
+  set box [$inst getBBox]
+  set x2 [expr {$x + [$box getDX]}]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![$other isFixed] || $other eq $inst || [[$other getMaster] isBlock]} continue
+    set obox [$other getBBox]
+    if {[$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin] && [$obox xMin] < $x2 && [$obox xMax] > $x} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clear_grid_vias {spacing_um rounds} {
   set block [ord::get_db_block]
   set spacing [expr {round($spacing_um * [$block getDbUnitsPerMicron])}]
@@ -86,13 +99,21 @@ proc clear_grid_vias {spacing_um rounds} {
     puts "GRID VIAS round $round: [llength $conflicts] cells within $spacing_um um of a grid V1 cut"
     if {![llength $conflicts]} { return 0 }
     # The moved cells hold their new places while the legalizer makes room around them.
+    # A step onto a fixed cell (a tap or a spare) is tried the other way; failing both, the legalizer moves it.
     set moved {}
     foreach conflict $conflicts {
       lassign $conflict inst side
       set box [$inst getBBox]
-      $inst setLocation [expr {[$box xMin] + 2 * $round * $side * $site_width}] [$box yMin]
-      $inst setPlacementStatus FIRM
-      lappend moved $inst
+      set x [$box xMin]
+      foreach direction [list $side [expr {-$side}]] {
+        set step [expr {2 * $round * $direction * $site_width}]
+        if {![on_fixed_cell $inst [expr {$x + $step}]]} {
+          $inst setLocation [expr {$x + $step}] [$box yMin]
+          $inst setPlacementStatus FIRM
+          lappend moved $inst
+          break
+        }
+      }
     }
     detailed_placement
     foreach inst $moved {
