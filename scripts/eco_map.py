@@ -1138,9 +1138,9 @@ def write_netlist(netlist, original, commands, new_nets, path):
             sys.exit(f"eco_map: cannot find {inst} in {netlist.path}")
         groups = defaultdict(dict)
         for pin, net in pins.items():
-            match = re.match(r"(.+)\[(\d+)\]$", pin)
-            if match:
-                groups[match.group(1)][int(match.group(2))] = net
+            bus = re.match(r"(.+)\[(\d+)\]$", pin)
+            if bus:
+                groups[bus.group(1)][int(bus.group(2))] = net
             else:
                 groups[pin] = net
         parts = []
