@@ -9,7 +9,10 @@ names the testbench run or flow run that covers it. DR-12 to DR-16 come from a s
 pass of the plan against the requirements, and DR-17 from the reset simulation of the
 first layout. DR-18 and DR-19 come from a review of the release 1.1 floorplan, in which
 the SRAM row moved. That review recomputed the row's positions, channels, pin spans,
-taps and the drop argument and found the row itself sound.
+taps and the drop argument and found the row itself sound. DR-20 to DR-27 come from a
+review of ECO 1 (interrupt events as sets by a four-phase handshake, revision 0x02),
+made from the specification change and the ECO plan alone, without the RTL patch or the
+spare positions.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,80 @@ taps and the drop argument and found the row itself sound.
        east, and the notes quote it.
      - sign-off's drop check, and ``-D bumps=worst`` and ``-D bumps=east`` runs
        recorded in runs/
+   * - DR-20
+     - ``rst_n`` alone at 8 ``clk`` cycles, asserted while a set is on its way. The
+       reset clears ``irq_req`` before the APB side has taken it, and the next set,
+       sent after the reset, is acknowledged by the stale acknowledge of the first and
+       is lost (8 ``clk`` cycles are shorter than the 2 ``pclk`` cycles of the APB
+       side's synchronizer).
+     - serious
+     - In revision 0x02 ``rst_n`` must last at least 32 ``clk`` cycles, which covers
+       2 ``pclk`` edges, one capture window and the 3 ``clk`` edges in which the core
+       sees the stale acknowledge fall. The interface and the integration notes say
+       so.
+     - run ``irq_clear`` of the ECO bench (``rst_n`` of 32 cycles asserted in each
+       of 96 ``clk`` cycles of a crossing, with a second event waiting and a row
+       offered through the reset; every later event must arrive exactly once)
+   * - DR-21
+     - ``irq_data`` cleared by ``rst_n`` within a flop window of the APB side's take:
+       the bits of one set can resolve apart.
+     - moderate
+     - ``irq_data`` has no reset. It changes only at a send and is read only behind
+       the request.
+     - the RTL patch (no reset term on ``irq_data``); no run can show it at the ports,
+       since a set cut by the reset may arrive as 0000
+   * - DR-22
+     - The APB side needs three new ``pclk`` flops (two synchronizer stages and the
+       acknowledge), and spare flops follow the clock of their tile's registers, so
+       the die may hold none on ``pclk``.
+     - serious
+     - The spare groups give each clock with at least 10 registers in a tile its own
+       two flops, which puts 8 ``pclk`` spare flops in the north-west tiles beside the
+       APB registers. Flops that the change frees may be taken too, only where their
+       clock matches.
+     - the ECO's map report (clock and distance of each flop used) and sign-off's
+       crossing check of the ECO layout
+   * - DR-23
+     - No spare flop has a reset pin, so a new register with an asynchronous reset has
+       no spare of its kind.
+     - moderate
+     - The new registers reset synchronously from the block's synchronized resets, as
+       every register of the design does, so the resynthesized netlist maps onto
+       plain flops and gates.
+     - the ECO's equivalence proof (edited netlist against the resynthesized one) and
+       sign-off's ``equiv`` check of the ECO layout
+   * - DR-24
+     - The latency bounds counted synchronizer edges that a first stage can miss: an
+       ``irq_req`` edge inside the capture window arrives one ``pclk`` edge late.
+     - minor
+     - The specification gives the bounds in simulation (1 ``clk`` + 3 ``pclk`` idle,
+       9 ``pclk`` + 6 ``clk`` with a set in flight) and the interface adds one
+       destination edge for each crossing in silicon.
+     - run ``irq_clear`` (bounds measured at all 8 ``clk`` phases of a ``pclk``
+       cycle); missed edges are not simulated
+   * - DR-25
+     - ``irq_data`` to ``IRQ_STATUS`` is four ``clk`` to ``pclk`` paths with no
+       synchronizer of their own, undeclared, and the handshake needs them settled
+       before ``irq_req`` arrives.
+     - minor
+     - The ECO's sign-off configuration declares them as data qualified by the
+       request's synchronizer. The constraints already bound every path between the
+       two clocks to one ``clk`` period (1.25 ns, datapath only), so the word settles
+       long before the request's second stage takes it.
+     - sign-off's crossing check and timing of the ECO layout
+   * - DR-26
+     - Scan capture changes: spare flops captured 0 in release 1.2, and after the ECO
+       about ten capture functional values, two of them across clocks.
+     - minor
+     - Capture patterns must be made again on the ECO layout with both new first
+       stages masked. The integration notes say so.
+     - not covered: the flow makes no capture patterns, and only the chains' shift is
+       simulated (DR-26 stays open)
+   * - DR-27
+     - Two statements were wrong for revision 0x02: a core event meeting a snapshot
+       capture "shows in the next snapshot", and a set acknowledged by ``presetn``
+       "arrives again" although its acknowledge rises with its arrival.
+     - minor
+     - The first is limited to revision 0x01; the second names a set whose
+       acknowledge the core had not yet seen.
+     - the interface, "Requests that meet"; run ``irq_clear`` (``presetn`` sweep)

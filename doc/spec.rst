@@ -39,7 +39,9 @@ enable, so gated flops see it.
 Minimum reset lengths:
 
 * ``rst_n`` low for at least 8 ``clk`` cycles (2 synchronizer edges, 1 gate latch edge
-  and 1 applying edge, with margin for the settings handshake described below).
+  and 1 applying edge, with margin for the settings handshake described below). In
+  revision 0x02 the minimum is 32 ``clk`` cycles, so that an acknowledge of a set that
+  the reset cut has fallen before the core sends again (see "Interrupt events").
 * ``presetn`` low for at least 4 ``pclk`` cycles.
 
 The two resets are independent. What each does alone:
