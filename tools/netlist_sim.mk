@@ -70,14 +70,16 @@ scan-sim-cut: scan-sim-chains
 # FOUR-STATE RESET
 # Both resets at their minimum length: together from time 0, and with rst_n asserted after the
 # APB side has taken its reset. A rst_n pulse that no clk edge sees must leave outputs unknown.
+# The least rst_n of the revision built: 8 clk cycles, 32 from revision 0x02.
+RESET_SIM_RST_CYCLES ?= 8
 reset-sim:
 	@$(MAKE) --no-print-directory -k reset-sim-together reset-sim-apb-first reset-sim-short
 
 reset-sim-together: $(NETLIST_SIM_DIR)/cells.v
-	$(call netlist_sim,reset_together,sbec_reset_tb,$(NETLIST_SIM_NETLIST),+rst_cycles=8 +presetn_cycles=4,)
+	$(call netlist_sim,reset_together,sbec_reset_tb,$(NETLIST_SIM_NETLIST),+rst_cycles=$(RESET_SIM_RST_CYCLES) +presetn_cycles=4,)
 
 reset-sim-apb-first: $(NETLIST_SIM_DIR)/cells.v
-	$(call netlist_sim,reset_apb_first,sbec_reset_tb,$(NETLIST_SIM_NETLIST),+rst_cycles=8 +presetn_cycles=4 +rst_start_ns=40,)
+	$(call netlist_sim,reset_apb_first,sbec_reset_tb,$(NETLIST_SIM_NETLIST),+rst_cycles=$(RESET_SIM_RST_CYCLES) +presetn_cycles=4 +rst_start_ns=40,)
 
 reset-sim-short: $(NETLIST_SIM_DIR)/cells.v
 	$(call netlist_sim,reset_short,sbec_reset_tb,$(NETLIST_SIM_NETLIST),+rst_cycles=0 +presetn_cycles=4 +rst_start_ns=39.9,control output unknown after reset)
