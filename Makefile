@@ -68,6 +68,7 @@ early: $(BUILD)/place/place.def
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
+	  "eco1_bench=$(MAKE) eco1-source && signoff run signoff/sbec_eco1.toml --only design,bench --out build/signoff/ci_eco1" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
@@ -141,7 +142,7 @@ signoff:
 
 # One database's sign-off and own checks; the ECO's runs on its own database, configuration and folder.
 signoff-eco1: $(ECO)/final/$(DESIGN_NAME).def
-	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 SPARES_STEP= \
+	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 SPARES_STEP= RESET_SIM_RST_CYCLES=32 \
 	  -o $(ECO)/final/$(DESIGN_NAME).def signoff-one
 
 # The spare distribution holds on the release; an ECO uses spares, and its map report lists them.

@@ -215,8 +215,11 @@ stack-reduction script          ``flow/kit.py``
 constraints                     ``constraints/sbec_func.sdc``, ``constraints/sbec_shift.sdc``
 floorplan and pin order         ``flow/floorplan.py``, ``flow/floorplan.tcl``, settings in
                                 ``flow/config.mk``
-sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec.limits.toml``, the bump
+sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec_eco1.toml``,
+                                ``sbec_common.toml``, ``sbec.limits.toml``, the bump
                                 alignments and ``pending``)
+metal change ECO 1              ``eco/`` (RTL and testbench patches), ``flow/eco.tcl``,
+                                ``flow/eco.mk``, ``scripts/eco_map.py``; ``make eco1-layout``
 routed database's build         ``Makefile``, ``tools/flow.mk`` and the stage scripts in
                                 ``flow/``; ``make views`` builds the kit, synthesis, floorplan,
                                 power grid, placement, clock tree, routing, fill, GDS and
@@ -225,6 +228,40 @@ routed database's build         ``Makefile``, ``tools/flow.mk`` and the stage sc
 README                          ``README.md``, with ``tools/README.rst`` for the tool of each
                                 step
 ==============================  ===============================================================
+
+Spare cells and metal changes
+-----------------------------
+
+Release 1.2 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
+tile of the core except six tiles over the SRAM pairs, which have no free rows. A group
+holds two INVx1, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, XOR2x1,
+BUFx4, TIEHIx1 and TIELOx1, and two SDFHx1 flops for each clock with at least 10
+registers in the tile. The four north-west tiles beside the APB registers hold the eight
+``pclk`` spare flops. Every logic cell lies within 18 um of a spare of each kind. Spare
+inputs are tied low by the group's TIELOx1, and spare outputs are open. The spare flops
+are on their clock's tree and scan chains, with D tied low. The instances are named
+``spare_<column>_<row>_<kind>_<index>``, and the specification's floorplan section
+derives the mix and the spacing.
+
+A fix after tape-out is made as a metal change on the release's routed database:
+
+* The change is written as a patch to the RTL, with the revision field set to the next
+  value, and as a patch to the testbench that adds a case that fails on the release.
+  Both go in ``eco/``. Make applies them to a copy under ``build/``.
+* The patched RTL is synthesized onto the spare cells' masters, the new gates and flops
+  are mapped onto spare cells and onto flops that the change frees, and only the
+  touched nets are routed again. Cells, places and the base layers stay as released.
+* The change has its own sign-off configuration with the same limits, a ``[frozen]``
+  table against the release and its own goals (``signoff/sbec_eco1.toml`` for ECO 1).
+* A request for a metal change therefore states the failing case at the ports, the
+  required behaviour and the layers that the mask set may change (M1 to M7 and V1 to
+  V6 here). A change that needs more spares than a region holds is reported as short,
+  and is then made on all layers of the same database with no start cell moved.
+
+Revision field. ``ID[7:0]`` comes from eight tie cells, one a bit, in
+``u_apb.u_revision.g_bit[i]`` (a TIEHIx1 for a 1 and a TIELOx1 for a 0), which
+synthesis and the layout keep. A metal change swaps the loads of two bits' ties to set a
+new value, with no cell added. Release 1.2 reads 0x01, and ECO 1 reads 0x02.
 
 Scan
 ----

@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -75,7 +75,8 @@
-       "+test=reset_apb",
-       "+test=settings",
-       "+test=backpressure",
--      "+test=random"
-+      "+test=random",
-+      "+test=irq_clear"
-     ]
-   },
-   "spec": "doc/spec.rst",
 --- a/tb/sbec_tb.sv
 +++ b/tb/sbec_tb.sv
 @@ -13,6 +13,7 @@

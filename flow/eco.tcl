@@ -29,9 +29,12 @@ proc eco_connect {inst_name pin net_name} {
   if {$iterm eq "NULL"} { error "no pin $inst_name/$pin" }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "no net $net_name" }
+  # Spare cells and their tie nets are dont_touch from placement; a cell or tie net that the change takes is freed.
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
+    $old setDoNotTouch 0
     $iterm disconnect
   }
   $iterm connect $net
@@ -62,7 +65,14 @@ if {$cells_after != $cells_before} { error "the ECO changed the cell count from 
 puts "ECO CELLS $cells_after, none added"
 
 # TIMING ON EXTRACTED WIRES
+# One extraction, read into each corner, as after routing.
 extract_parasitics -ext_model_file $env(KIT_DIR)/rcx_patterns.rules
+write_spef $env(OUT_DIR)/$env(DESIGN_NAME).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $env(OUT_DIR)/$env(DESIGN_NAME).spef
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $env(OUT_DIR)/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $env(OUT_DIR)/hold_paths.rpt
 report_corners eco
 report_vt_share
 

@@ -1071,7 +1071,86 @@ class Eco:
                 take(name, self.args.spare_flop, place.get(name, (0, 0)), lambda e, c=clock: e["clock"] == c)
         for name, cell in sorted(self.new_gates.items()):
             take(name, cell, place.get(name, (0, 0)))
+        if not short:
+            self.refine(chosen, free, place)
         return chosen, short
+
+    def refine(self, chosen, free, place):
+        """Moves and swaps of new gates among the spares of their master while the wire cost falls.
+
+        The nearest free spare, taken gate by gate, strings a deep cone over several groups. A net
+        costs its half perimeter plus its square over 20 um, so long wires, which set the delay of
+        the small spare cells, count most."""
+        model = Model(self.old, self.cells, self.args.programmable, self.variables)
+        nets_of = defaultdict(set)
+        members = defaultdict(set)
+        for name in chosen:
+            for pin, net in self.old.insts[name][1].items():
+                if net in ("", None) or net.startswith("eco1_tie_net"):
+                    continue
+                nets_of[name].add(net)
+        for net in set().union(*nets_of.values()) if nets_of else set():
+            for other, _ in [model.driver[net]] if net in model.driver else []:
+                members[net].add(other)
+            for other, _ in model.loads.get(net, []):
+                members[net].add(other)
+
+        def where(name):
+            if name in chosen:
+                return chosen[name][0]["place"]
+            if name in self.places:
+                return self.places[name][:2]
+            return None
+
+        def cost(net):
+            points = [p for p in (where(m) for m in members[net]) if p is not None]
+            if len(points) < 2:
+                return 0.0
+            span = (max(p[0] for p in points) - min(p[0] for p in points)) + (max(p[1] for p in points) - min(p[1] for p in points))
+            return span + span * span / 20.0
+
+        def local(names):
+            return sum(cost(net) for net in set().union(*(nets_of[n] for n in names)))
+
+        gates = sorted(n for n in chosen if n in self.new_gates)
+        for round_number in range(20):
+            gain = 0.0
+            for name in gates:
+                cell = self.new_gates[name]
+                before = local([name])
+                entry = chosen[name][0]
+                best = (0.0, None, None)
+                for candidate in list(free.get(cell, [])):
+                    chosen[name] = (candidate, 0.0)
+                    delta = local([name]) - before
+                    if delta < best[0] - 1e-6:
+                        best = (delta, candidate, None)
+                chosen[name] = (entry, 0.0)
+                for other in gates:
+                    if other == name or self.new_gates[other] != cell:
+                        continue
+                    pair_before = local([name, other])
+                    other_entry = chosen[other][0]
+                    chosen[name], chosen[other] = (other_entry, 0.0), (entry, 0.0)
+                    delta = local([name, other]) - pair_before
+                    chosen[name], chosen[other] = (entry, 0.0), (other_entry, 0.0)
+                    if delta < best[0] - 1e-6:
+                        best = (delta, None, other)
+                delta, candidate, other = best
+                if candidate is not None:
+                    free[cell].remove(candidate)
+                    free[cell].append(entry)
+                    chosen[name] = (candidate, 0.0)
+                elif other is not None:
+                    other_entry = chosen[other][0]
+                    chosen[name], chosen[other] = (other_entry, 0.0), (entry, 0.0)
+                gain -= delta
+            print(f"REFINE round {round_number + 1}: wire cost lower by {gain:.1f}")
+            if gain < 1.0:
+                break
+        for name in chosen:
+            entry = chosen[name][0]
+            chosen[name] = (entry, math.dist(entry["place"], place.get(name, entry["place"])))
 
     # OUTPUT
     def write(self, chosen):
