@@ -18,7 +18,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout eco1-bench eco1-case-on-release check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -68,7 +68,8 @@ early: $(BUILD)/place/place.def
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
-	  "eco1_bench=$(MAKE) eco1-source && signoff run signoff/sbec_eco1.toml --only design,bench --out build/signoff/ci_eco1" \
+	  "eco1_bench=$(MAKE) eco1-source && signoff run signoff/sbec_eco1.toml --only design,bench --out build/signoff/ci_eco1 && $(MAKE) eco1-bench" \
+	  "eco1_case_on_release=$(MAKE) eco1-case-on-release" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
