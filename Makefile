@@ -209,7 +209,7 @@ eco1-layout: $(ECO)/final/$(DESIGN_NAME).def
 # CHANGE ONTO SPARE CELLS
 # The resynthesized netlist against the routed one; new logic on spare cells and freed flops, edits by pin.
 ECO_MAP_ARGS = --macros $(MACRO_MASTER) --physical-masters $(TAP_CELL_NAME) $(FILL_CELLS) \
-  --spare-masters $(SPARE_MASTERS) --spare-flop $(SPARE_FLOP) --inverter $(SPARE_INVERTER) \
+  --spare-masters $(SPARE_MASTERS) --spare-flop $(SPARE_FLOP) --inverter $(SPARE_INVERTER) --buffer $(SPARE_BUFFER) \
   --tie-high $(SPARE_TIE_HIGH) --tie-low $(SPARE_TIE_LOW) --programmable '$(ECO_PROGRAMMABLE)' --reuse-freed
 $(ECO)/map/edits.tcl: $(ECO)/synth/synth.v $(ECO_BASE)/final/$(DESIGN_NAME).def scripts/eco_map.py
 	mkdir -p $(ECO)/map
@@ -217,5 +217,5 @@ $(ECO)/map/edits.tcl: $(ECO)/synth/synth.v $(ECO_BASE)/final/$(DESIGN_NAME).def 
 	  --placed-def $(ECO_BASE)/final/$(DESIGN_NAME).def --liberty $(SYNTH_LIBS) $(call vt_libs,SLVT,SS) $(KIT)/lib/$(MACRO_MASTER).lib \
 	  $(ECO_MAP_ARGS) --tcl $@.new --report $(ECO)/map/report.json --netlist-out $(ECO)/map/$(DESIGN_NAME).v > $(ECO)/map/map.log 2>&1 \
 	  || (tail -30 $(ECO)/map/map.log; exit 1)
-	grep -E '^(BIT|FIX|USE|ECO MAP)' $(ECO)/map/map.log
+	grep -E '^(BIT|FIX|USE|PORT|BUFFER|ECO MAP)' $(ECO)/map/map.log
 	mv $@.new $@

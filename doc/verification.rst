@@ -76,6 +76,55 @@ run                what it covers
 ``random``         random rows, levels and gaps
 =================  =============================================================================
 
+ECO 1 (revision 0x02)
+---------------------
+
+ECO 1's test patch (``eco/eco1_tests.patch``) applies to the bench in the ECO's copy.
+Every ``rst_n`` pulse of the bench lasts 32 ``clk`` cycles, as revision 0x02 asks, and
+``ID[7:0]`` must read 0x02. The twelve runs above pass in the copy with the patched bench. The bench
+takes at most twelve runs, so the new run stands as a bench of its own in the ECO's
+sign-off configuration, and CI runs it in the simulator beside the sign-off bench.
+
+=================  =============================================================================
+run                what it covers
+=================  =============================================================================
+``irq_clear``      the failing case of release 1.2 (``IRQ_ENABLE`` = 1, one beat with a wrong
+                   ``beat`` index, a write of 1 to ``IRQ_STATUS``, which must then read 0 with
+                   ``apb_irq`` low), an event after the write, writes of 0 and of other bits,
+                   an event at each of the 8 ``clk`` phases of a ``pclk`` cycle against the
+                   idle bound, 96 second events while a set is in flight against the busy
+                   bound, writes steered to the cycle before, of and after an arriving set,
+                   ``SNAP`` with the flag set and in flight, ``rst_n`` alone in each of 96
+                   cycles of a crossing, ``presetn`` alone across a set's crossing, and both
+                   resets (DR-20, DR-24, DR-27)
+=================  =============================================================================
+
+On release 1.2's RTL the same bench fails, and its first failure is the failing case::
+
+    BENCH FAIL cycle 327: irq_clear, one order error: IRQ_STATUS 0001 in the access after a write of 0001, expected 0000
+    BENCH FAIL cycle 327: irq_clear, one order error: apb_irq still high at the pclk edge after the write of 0001
+
+``make eco1-case-on-release`` runs that and fails if the run passes or if its first
+failure is another; it failed as it should when given the ECO's RTL. Of 23 single-edit
+faults put by hand into the ECO's RTL, 18 failed ``irq_clear``. What the run does not
+reach:
+
+* The specification gives no delay from a level beat to the event it raises. The bench
+  allows 3 ``clk`` cycles and the RTL takes 2, so a one-cycle slip there passes.
+* The clocks keep a fixed 8:1 ratio and phase, so only 8 relative phases occur.
+  Near-coincident edges and missed synchronizer edges, and so the silicon bounds, are
+  not simulated.
+* A one-cycle slip on the core side of the handshake cannot be told at the ports with
+  ``pclk`` at 8 ``clk`` cycles, nor can an unreset acknowledge synchronizer.
+* Only ``ORDER_ERR`` is raised in the run; the other three bits are checked for value at
+  the end of the case runs. ``apb_irq`` held high by another enabled bit is not tested.
+* A write of 1 meeting an arriving set in its cycle is covered by the three steered
+  writes only.
+* The 8-cycle ``rst_n`` of revision 0x01 lost no event in a trial, so the bench does not
+  show why revision 0x02 asks for 32 (DR-20 rests on the review's case).
+* The netlist reset simulation runs with 32-cycle ``rst_n`` on the ECO's layout; scan
+  capture is not simulated (DR-26).
+
 Mutants
 -------
 

@@ -1073,6 +1073,7 @@ class Eco:
             take(name, cell, place.get(name, (0, 0)))
         if not short:
             self.refine(chosen, free, place)
+        self.free = free
         return chosen, short
 
     def refine(self, chosen, free, place):
@@ -1192,6 +1193,139 @@ class Eco:
     def original_pins(self, name):
         return self.original[name][1]
 
+    def buffer_nets(self, commands, new_nets, chosen, buffer_master):
+        """Port nets and long nets of the change behind buffers.
+
+        A new load on an input port's net moves behind the port's own buffer. A net that an old
+        cell below x1 strength drives to new loads more than OLD_REACH um away, or that a spare gate
+        drives over more than NEW_REACH um or to NEW_FANOUT loads and more, gets a free spare buffer
+        within BUFFER_REACH um of a spare driver or twice that of an old one, the widest nets first, since such drivers were sized for their old loads or
+        are x1. Tie nets, clock nets and scan paths are left alone."""
+        old_reach, new_reach, new_fanout, buffer_reach = 15.0, 45.0, 5, 15.0
+        used = {entry["name"] for entry, _ in chosen.values()}
+        final = {name: dict(pins) for name, (cell, pins) in self.original.items()}
+        for inst, pin, net in commands:
+            final[inst][pin] = net
+        members = defaultdict(list)
+        for name, pins in final.items():
+            for pin, net in pins.items():
+                members[net].append((name, pin))
+        port_nets = {self.old.net(port) for port in self.old.inputs}
+
+        def output(name, pin):
+            return self.cells[self.original[name][0]]["pins"].get(pin) == "output"
+
+        def at(name):
+            return self.places[name][:2] if name in self.places else None
+
+        def reach(a, b):
+            return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+        changed = {}
+        for index, (inst, pin, net) in enumerate(commands):
+            if net in port_nets and inst in used and not output(inst, pin):
+                buffers = [(n, p) for n, p in members[net]
+                           if self.original[n][0].startswith("BUF") and not output(n, p)]
+                if buffers:
+                    name = min(buffers, key=lambda item: reach(at(item[0]) or (0, 0), at(inst) or (0, 0)))[0]
+                    target = next(v for p, v in final[name].items() if output(name, p))
+                    changed[index] = target
+                    print(f"PORT {net}: {inst}/{pin} behind the port buffer {name}")
+        for index, target in changed.items():
+            inst, pin, net = commands[index]
+            commands[index] = (inst, pin, target)
+            members[net].remove((inst, pin))
+            members[target].append((inst, pin))
+            final[inst][pin] = target
+
+        # Old drivers below x1 first: their nets carry the worst edges.
+        added = []
+        touched = {net for _, _, net in commands}
+
+        def weak_old_driver(net):
+            drivers = [n for n, p in members[net] if output(n, p)]
+            return len(drivers) == 1 and drivers[0] not in used and drivers[0] in self.original \
+                and re.search(r"xp\d+_", self.original[drivers[0]][0]) is not None
+
+        def far(net):
+            points = [at(n) for n, _ in members[net] if at(n)]
+            return max((reach(a, b) for a in points for b in points), default=0.0)
+
+        for net in sorted(touched, key=lambda n: (not weak_old_driver(n), -far(n) if weak_old_driver(n) else 0, n)):
+            if net in port_nets or "tie" in net or net in ("1'b0", "1'b1"):
+                continue
+            drivers = [(n, p) for n, p in members[net] if output(n, p)]
+            loads = [(n, p) for n, p in members[net] if not output(n, p)]
+            if len(drivers) != 1 or not loads or at(drivers[0][0]) is None:
+                continue
+            driver = drivers[0][0]
+            origin = at(driver)
+            if any(p in ("SI", "CLK", "SE") for _, p in loads) and driver in used:
+                loads = [(n, p) for n, p in loads if p not in ("SI", "CLK", "SE")]
+            if not loads or any(p in ("CLK", "GCLK") for _, p in drivers):
+                continue
+            if driver in used:
+                points = [origin] + [at(n) for n, _ in loads if at(n)]
+                span = (max(x for x, _ in points) - min(x for x, _ in points)) + (max(y for _, y in points) - min(y for _, y in points))
+                if span <= new_reach and len(loads) < new_fanout:
+                    continue
+                moved = loads
+            else:
+                if not re.search(r"xp\d+_", self.original[driver][0]):
+                    continue
+                if not any(n in used and at(n) and reach(origin, at(n)) > old_reach for n, _ in loads):
+                    continue
+                moved = [(n, p) for n, p in loads if n in used]
+            # Failing a free buffer, two free inverters in series serve.
+            limit = buffer_reach if driver in used else 2 * buffer_reach
+            # An XOR2 spare whose other input stays on its group's tie-low net passes its input on.
+            passing = [buffer_master] + [m for m in self.free if re.match(r"XOR2x", m)]
+            pool = [e for m in passing for e in self.free.get(m, []) if reach(e["place"], origin) <= limit]
+            # A NAND2 or NOR2 with both inputs on one net inverts as well.
+            inverting = [self.args.inverter] + [m for m in self.free if re.match(r"(NAND2|NOR2)x", m)]
+            inverters = sorted((e for m in inverting for e in self.free.get(m, []) if reach(e["place"], origin) <= limit),
+                               key=lambda e: reach(e["place"], origin))
+            if not pool and len(inverters) < 2:
+                print(f"BUFFER {net}: no free {buffer_master} or inverter pair within {limit:.0f} um of {driver}")
+                continue
+            buffered = f"eco1_buffered_{len(added)}"
+            new_nets.append(buffered)
+            if not pool:
+                first, second = inverters[:2]
+                for entry in (first, second):
+                    self.free[entry["cell"]].remove(entry)
+                middle = f"{buffered}_inverted"
+                new_nets.append(middle)
+                for index, (inst, pin, value) in enumerate(commands):
+                    if value == net and (inst, pin) in moved:
+                        commands[index] = (inst, pin, buffered)
+                for inst, pin in moved:
+                    if not any(c[0] == inst and c[1] == pin for c in commands):
+                        commands.append((inst, pin, buffered))
+                for entry, source, sink in ((first, net, middle), (second, middle, buffered)):
+                    for pin, direction in self.cells[entry["cell"]]["pins"].items():
+                        commands.append((entry["name"], pin, sink if direction == "output" else source))
+                added.append({"net": net, "driver": driver, "buffer": f"{first['name']} {second['name']}", "loads": len(moved),
+                              "distance_um": round(reach(first["place"], origin), 1)})
+                print(f"BUFFER {net}: inverters {first['name']} and {second['name']} at {reach(first['place'], origin):.1f} um "
+                      f"from {driver} drive {len(moved)} loads")
+                continue
+            entry = min(pool, key=lambda e: (reach(e["place"], origin), e["cell"] != buffer_master))
+            self.free[entry["cell"]].remove(entry)
+            for index, (inst, pin, value) in enumerate(commands):
+                if value == net and (inst, pin) in moved:
+                    commands[index] = (inst, pin, buffered)
+            for inst, pin in moved:
+                if not any(c[0] == inst and c[1] == pin for c in commands):
+                    commands.append((inst, pin, buffered))
+            pins = self.cells[entry["cell"]]["pins"]
+            commands.append((entry["name"], next(p for p, d in pins.items() if d != "output"), net))
+            commands.append((entry["name"], next(p for p, d in pins.items() if d == "output"), buffered))
+            added.append({"net": net, "driver": driver, "buffer": entry["name"], "loads": len(moved),
+                          "distance_um": round(reach(entry["place"], origin), 1)})
+            print(f"BUFFER {net}: {entry['name']} at {reach(entry['place'], origin):.1f} um from {driver} drives {len(moved)} loads")
+        return added
+
 
 def verilog_name(name, escaped):
     if name in ("1'b0", "1'b1"):
@@ -1249,6 +1383,7 @@ def main():
     parser.add_argument("--spare-masters", nargs="+", required=True)
     parser.add_argument("--spare-flop", required=True)
     parser.add_argument("--inverter", required=True)
+    parser.add_argument("--buffer", required=True, help="spare master that drives long nets of the change")
     parser.add_argument("--tie-high", required=True)
     parser.add_argument("--tie-low", required=True)
     parser.add_argument("--programmable", nargs="*", default=[], help="regexes whose group names a metal-programmable tie bit")
@@ -1280,6 +1415,7 @@ def main():
             print(f"SHORT {name}: no free {cell}")
         sys.exit(f"eco_map: the free cells cannot hold the change ({len(short)} short)")
     commands, new_nets = eco.write(chosen)
+    report["buffers"] = eco.buffer_nets(commands, new_nets, chosen, args.buffer)
     report["new_nets"] = new_nets
     report["edits"] = commands
     for name, (entry, distance) in sorted(chosen.items()):

@@ -20,12 +20,12 @@ files = ["build/eco1/src/tb/sbec_tb_pkg.sv", "build/eco1/src/tb/sbec_tb.sv"]
 plusargs = ["+test=irq_clear"]
 
 # METAL-ONLY CHANGE
-# Release 1.2's routed database is the start: every cell, place, port, pin and clock-tree sink stays, and only
-# metal and via shapes change.
+# Release 1.2's routed database is the start: every cell, place, port, pin and clock-tree sink stays, and the
+# base layers with them, so the change is on metal and vias alone (M1 to M7, V1 to V6). The change reroutes nets
+# on every metal layer, so no layer is listed as unchanged.
 [frozen]
 start = "build/sbec/final/sbec.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "ECO 1 reconnects spare cells and cells that the change frees, on metal and vias alone"
 
 # No cell is added, removed or moved; the change lives on cells that were already placed.
