@@ -1305,7 +1305,8 @@ class Eco:
                 for entry, source, sink in ((first, net, middle), (second, middle, buffered)):
                     for pin, direction in self.cells[entry["cell"]]["pins"].items():
                         commands.append((entry["name"], pin, sink if direction == "output" else source))
-                added.append({"net": net, "driver": driver, "buffer": f"{first['name']} {second['name']}", "loads": len(moved),
+                added.append({"net": net, "driver": driver, "buffer": f"{first['name']} {second['name']}",
+                              "master": f"{first['cell']} {second['cell']}", "loads": len(moved),
                               "distance_um": round(reach(first["place"], origin), 1)})
                 print(f"BUFFER {net}: inverters {first['name']} and {second['name']} at {reach(first['place'], origin):.1f} um "
                       f"from {driver} drive {len(moved)} loads")
@@ -1321,7 +1322,7 @@ class Eco:
             pins = self.cells[entry["cell"]]["pins"]
             commands.append((entry["name"], next(p for p, d in pins.items() if d != "output"), net))
             commands.append((entry["name"], next(p for p, d in pins.items() if d == "output"), buffered))
-            added.append({"net": net, "driver": driver, "buffer": entry["name"], "loads": len(moved),
+            added.append({"net": net, "driver": driver, "buffer": entry["name"], "master": entry["cell"], "loads": len(moved),
                           "distance_um": round(reach(entry["place"], origin), 1)})
             print(f"BUFFER {net}: {entry['name']} at {reach(entry['place'], origin):.1f} um from {driver} drives {len(moved)} loads")
         return added
