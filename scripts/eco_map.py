@@ -1225,7 +1225,7 @@ class Eco:
         for index, (inst, pin, net) in enumerate(commands):
             if net in port_nets and inst in used and not output(inst, pin):
                 buffers = [(n, p) for n, p in members[net]
-                           if self.original[n][0].startswith("BUF") and not output(n, p)]
+                           if re.match(r"(BUF|HB)", self.original[n][0]) and not output(n, p)]
                 if buffers:
                     name = min(buffers, key=lambda item: reach(at(item[0]) or (0, 0), at(inst) or (0, 0)))[0]
                     target = next(v for p, v in final[name].items() if output(name, p))
