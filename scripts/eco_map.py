@@ -1245,7 +1245,8 @@ class Eco:
         def weak_old_driver(net):
             drivers = [n for n, p in members[net] if output(n, p)]
             return len(drivers) == 1 and drivers[0] not in used and drivers[0] in self.original \
-                and re.search(r"xp\d+_", self.original[drivers[0]][0]) is not None
+                and re.search(r"xp\d+_", self.original[drivers[0]][0]) is not None \
+                and not re.match(r"(BUF|HB)", self.original[drivers[0]][0])
 
         def far(net):
             points = [at(n) for n, _ in members[net] if at(n)]
@@ -1271,7 +1272,7 @@ class Eco:
                     continue
                 moved = loads
             else:
-                if not re.search(r"xp\d+_", self.original[driver][0]):
+                if not re.search(r"xp\d+_", self.original[driver][0]) or re.match(r"(BUF|HB)", self.original[driver][0]):
                     continue
                 if not any(n in used and at(n) and reach(origin, at(n)) > old_reach for n, _ in loads):
                     continue
