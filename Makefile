@@ -18,7 +18,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout eco1-bench eco1-case-on-release check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout eco1-bench eco1-case-on-release eco1-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -205,6 +205,16 @@ eco1-source: $(ECO)/design.json
 eco1-synth: $(ECO)/synth/synth.v
 eco1-map: $(ECO)/map/edits.tcl
 eco1-layout: $(ECO)/final/$(DESIGN_NAME).def
+
+# TIMING OF THE NEW PATHS
+# The worst setup and hold paths through the cells that the ECO took, at SS and FF, on its final database.
+eco1-paths: $(ECO)/final/$(DESIGN_NAME).def
+	python3 -c 'import json; print("\n".join(v["cell"] for v in json.load(open("$(ECO)/map/report.json"))["chosen"].values()))' > $(ECO)/map/cells.txt
+	python3 -c 'import json; print("\n".join(c for b in json.load(open("$(ECO)/map/report.json"))["buffers"] for c in b["buffer"].split()))' >> $(ECO)/map/cells.txt
+	$(corner_env) IN_DB=$(ECO)/final/$(DESIGN_NAME).odb SPEF=$(ECO)/final/$(DESIGN_NAME).spef ECO_CELLS=$(ECO)/map/cells.txt \
+	  $(PNR) -log $(ECO)/final/paths.log flow/eco_paths.tcl > /dev/null
+	! grep -E $(PNR_FAILURES) $(ECO)/final/paths.log
+	grep -A9 -E '^(ECO PATHS|min_delay|max_delay)' $(ECO)/final/paths.log | grep -v '^--' | head -60
 
 # CHANGE ONTO SPARE CELLS
 # The resynthesized netlist against the routed one; new logic on spare cells and freed flops, edits by pin.
