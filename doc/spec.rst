@@ -697,28 +697,29 @@ core settings purple.
 unit                                       cells   x mean, 10-90%    y mean
                                                    (um)              (um)
 =========================================  ======  ================  =======
-engine 0 (pair at x = 54.8 to 98.2 um)     11,027  94, 62 to 159     93
-engine 1 (pair at x = 100.4 to 143.8 um)   10,833  104, 50 to 162    94
-engine 2 (pair at x = 146.0 to 189.5 um)   10,763  151, 132 to 179   81
-intake, requantizer and store bus head     9,119   41, 5 to 92       64
-rate controller (SRAM x = 31.6 to 48.4)    4,407   16, 7 to 26       61
-merge                                      604     182, 172 to 190   93
-APB bank and core settings                 3,503   25, 12 to 38      110
+engine 0 (pair at x = 54.8 to 98.2 um)     11,059  85, 49 to 126     95
+engine 1 (pair at x = 100.4 to 143.8 um)   10,921  114, 75 to 166    91
+engine 2 (pair at x = 146.0 to 189.5 um)   10,904  155, 136 to 182   80
+intake, requantizer and store bus head     9,342   40, 6 to 84       65
+rate controller (SRAM x = 31.6 to 48.4)    4,537   16, 6 to 28       55
+merge                                      601     183, 177 to 190   97
+APB bank and core settings                 3,565   24, 12 to 36      109
 =========================================  ======  ================  =======
 
-Every engine's cell mean lies over its own pair, 17.0 um east of the pair's centre for
-engine 0 and 17.8 and 16.7 um west of it for engines 1 and 2, and the floorplan check
-holds it there. The engines do not form clean columns: each context file with its
-checkpoint copy is held to the rest of its engine by few nets, and the placer puts it
-where room is left (engine 1's in the north-west). The stores sit above their own
-channels: the read data registers stand 9 to 14 um north of the row on average, and the
-mean of each ``u_store`` lies within 8 um of its pair's centre for engines 0 and 1 and
-23 um west of it for engine 2. The controller's logic fills the west strip beside the
-``lv_`` pins, facing its SRAM's pins across their channel, and the merge sits at the
-east edge beside the ``bs_`` pins. In release 1.0 the pairs stood at the west end of
-the row and every engine's logic lay east of its pair (run record "Macro placement by
-data flow"). Fencing each engine to its column was tried in 1.0 and left out (run record
-"Unit placement and engine columns").
+The table is taken from the release 1.2 closing layout (``make unit-report
+STAGE=final``). Every engine's cell mean lies over its own pair, 8.2 um east of the
+pair's centre for engine 0 and 7.9 and 12.9 um west of it for engines 1 and 2, and the
+floorplan check holds it there. The engines pull alike on the shared units, so a first
+spread can put an engine over another's pair; placement therefore shifts each engine's
+cells as one over its own pair between two spreads (run record "Release 1.2: spare cells
+and the revision field"). The engines do not form clean columns: each context file with
+its checkpoint copy is held to the rest of its engine by few nets, and the placer puts
+it where room is left. The controller's logic fills the west strip beside the ``lv_``
+pins, facing its SRAM's pins across their channel, and the merge sits at the east edge
+beside the ``bs_`` pins. In release 1.0 the pairs stood at the west end of the row and
+every engine's logic lay east of its pair (run record "Macro placement by data flow").
+Fencing each engine to its column was tried in 1.0 and left out (run record "Unit
+placement and engine columns").
 
 Power grid. M1 rails under the rows, M5 stitches (0.12 um at 5.4 um) that bring the
 rails up below the M6 straps, M6 straps east-west and M7 straps north-south. The M6
@@ -788,32 +789,36 @@ bank's read-data and staging registers by the ``apb_`` pins, 12 and 24 ``pclk`` 
 among 428 and 255 on ``clk``. A rule by share, such as a tenth of the tile's registers,
 would have left those registers up to 50 um from a ``pclk`` spare.
 
-Figures from the placement run on commit c97a1b9 with the spare cells added:
+Figures from the release 1.2 closing run (run record "Release 1.2: spare cells and the
+revision field"):
 
 =========================================  ==============================================
 item                                       placed
 =========================================  ==============================================
 groups                                     48 (8 of them in SRAM channels), 6 tiles empty
-spare cells                                728, 1.35% of the 53,785 logic cells
+spare cells                                728, 1.37% of the 52,972 logic cells of global
+                                           placement
 gates and ties                             96 INVx1, 96 NAND2x1, 96 NOR2x1, 48 each of
                                            AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx4,
                                            TIEHIx1 and TIELOx1
 flops                                      96 on ``clk``, 8 on ``pclk``
 area                                       94.6 um2, 0.40% of the core; utilization at
-                                           detailed placement 62.2% (61.8% without)
+                                           detailed placement 62.2%
 clock sinks                                ``clk`` 14,640 registers + 96 (0.7%), ``pclk``
                                            471 + 8 (1.7%)
 scan chains                                15 ``clk`` chains of 982 or 983 flops (976
                                            without), the ``pclk`` chain 479 (471)
-worst distance to a spare gate of a kind   15.0 to 16.2 um (limit 18 um)
-worst distance to a spare flop of a clock  15.1 um on ``clk``, 14.7 um on ``pclk``
+worst distance to a spare gate of a kind   14.9 to 16.1 um (limit 18 um)
+worst distance to a spare flop of a clock  14.8 um on ``clk``, 15.5 um on ``pclk``
 =========================================  ==============================================
 
-The spares left the placed timing and the congestion estimate almost as they were:
-setup WNS -30.0 ps and TNS -409.6 ps against -408.0 ps without, hold WNS +15.4 ps in
-both, and global-route wire 459,927 um against 458,401 um with no overflow after the
-extra iterations. The tightest area, over engine 2's low SRAM near the channel mouth, went
-from 113% to 119% of what detailed routing can fill.
+Placed with and without the spares on the same netlist (the revision field's, before the
+engines' start positions), the spares left the placed timing and the congestion estimate
+almost as they were: setup WNS -30.0 ps and TNS -409.6 ps against -408.0 ps without,
+hold WNS +15.4 ps in both, and global-route wire 459,927 um against 458,401 um with no
+overflow. The tightest area, over engine 2's low SRAM near the channel mouth, went from
+113% to 119% of what detailed routing can fill. On the closing layout insertion and skew
+of ``clk`` at SS are 269.1 ps and 42.2 ps, against 269.4 ps and 39.2 ps in release 1.1.
 
 Limits of this design
 ---------------------
