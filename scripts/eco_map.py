@@ -1261,8 +1261,10 @@ class Eco:
                 continue
             driver = drivers[0][0]
             origin = at(driver)
-            if any(p in ("SI", "CLK", "SE") for _, p in loads) and driver in used:
-                loads = [(n, p) for n, p in loads if p not in ("SI", "CLK", "SE")]
+            # A spare flop's output carries its scan chain, directly or through a hold buffer, which stays.
+            if driver in used and self.cells[self.original[driver][0]]["kind"] == "flop":
+                loads = [(n, p) for n, p in loads
+                         if p not in ("SI", "CLK", "SE") and not re.match(r"(BUF|HB)", self.original[n][0])]
             if not loads or any(p in ("CLK", "GCLK") for _, p in drivers):
                 continue
             if driver in used:
