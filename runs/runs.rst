@@ -134,3 +134,27 @@ change.
      - 0
      - 0
      - 9,995 (63.2% of the core); wire 344,436 um; drop 2.29% / 1.75%
+   * - `release 1.2 spares and placement <release_1_2.rst>`_
+     - 9697597
+     - placement to views; engines held over their pairs, spares placed
+     - +59.2 / 0 (routed, layout tool)
+     - 12.5 (FF)
+     - 0
+     - 0
+     - 61,902 cells with 728 spares
+   * - `ECO 1 <eco1.rst>`_
+     - 88bbd98
+     - ECO layout on 1.2; sign-off PASS; scan shift and views read-back failed
+     - +68.3 / 0
+     - 12.1 (FF)
+     - 0
+     - 0
+     - no cell added; 107 spares and 1 freed flop; 193 nets rerouted
+   * - `closing runs 1.2 and ECO 1 <closure_1_2.rst>`_
+     - 88bbd98
+     - sign-off, GDS, views for both; release 1.2 SIGNOFF PASS, every project check passed
+     - +68.3 / 0
+     - 12.1 (FF); ports 15.7
+     - 0
+     - 0
+     - 10,157 (63.9% of the core); wire 358,433 um; drop 2.30% / 1.83%

@@ -1,16 +1,31 @@
 name,figure,value
 sbec,bench_bin_rate_pm,945
 sbec,bench_cycles,11206
-sbec,cell_area_um2,9994.82
+sbec,cell_area_um2,10157.2
 sbec,core_area_um2,23759.6
 sbec,die_area_um2,25404.6
 sbec,excepted_endpoints,1956
 sbec,exceptions,14
-sbec,hold_slack_ns,0.010537
+sbec,hold_slack_ns,0.012051
 sbec,max_delays_ns,1.25
 sbec,period_ns,1.25
-sbec,power_mw,44.4142
-sbec,setup_slack_ns,0.070088
-sbec,synth_cells,51781
-sbec,timed_endpoints,66856
-sbec,wire_length_um,344436
+sbec,power_mw,45.1165
+sbec,setup_slack_ns,0.068291
+sbec,synth_cells,51858
+sbec,timed_endpoints,67064
+sbec,wire_length_um,358433
+sbec_eco1,bench_bin_rate_pm,945
+sbec_eco1,bench_cycles,11206
+sbec_eco1,cell_area_um2,10157.2
+sbec_eco1,core_area_um2,23759.6
+sbec_eco1,die_area_um2,25404.6
+sbec_eco1,excepted_endpoints,1960
+sbec_eco1,exceptions,14
+sbec_eco1,hold_slack_ns,0.012085
+sbec_eco1,max_delays_ns,1.25
+sbec_eco1,period_ns,1.25
+sbec_eco1,power_mw,45.1418
+sbec_eco1,setup_slack_ns,0.068291
+sbec_eco1,synth_cells,98215
+sbec_eco1,timed_endpoints,67082
+sbec_eco1,wire_length_um,362927
