@@ -160,18 +160,18 @@ carry ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, the nominal ar
 the block's earliest and latest register. Every port budget counts from the registers'
 mean clock arrival, at its late figure in setup and its early figure in hold. The views
 give it for each corner in ``sbec_<corner>_reference.tsv``, in ps after the clock pin at
-a sharp edge. The release 1.1 closing layout (commit 18d2bf3) gives:
+a sharp edge. The release 1.2 closing layout (commit 88bbd98) gives:
 
-========  ======  ============  ============  =====  =================
-clock     corner  late (setup)  early (hold)  mean   clock tree tables
-========  ======  ============  ============  =====  =================
-``clk``   SS      226.2         187.1         206.6  183.4 to 234.9
-``clk``   TT      166.0         138.6         152.3  136.0 to 173.1
-``clk``   FF      132.2         111.3         121.8  108.4 to 138.4
-``pclk``  SS      129.5         106.8         118.1  106.4 to 127.3
-``pclk``  TT      97.4          81.2          89.3   80.7 to 96.3
-``pclk``  FF      79.8          67.0          73.4   66.7 to 79.4
-========  ======  ============  ============  =====  =================
+========  ======  ============  ============  =====
+clock     corner  late (setup)  early (hold)  mean
+========  ======  ============  ============  =====
+``clk``   SS      219.9         181.9         200.9
+``clk``   TT      161.7         135.1         148.4
+``clk``   FF      129.6         109.2         119.4
+``pclk``  SS      127.8         105.6         116.7
+``pclk``  TT      95.6          80.0          87.8
+``pclk``  FF      78.0          65.7          71.8
+========  ======  ============  ============  =====
 
 Integration clocks the model as follows.
 
@@ -190,7 +190,7 @@ Integration clocks the model as follows.
   views read back at the top" gives what it reads against sign-off.
 * The figures hold for a sharp edge at the clock pin. A slower edge delays the block's
   registers alike, by as much as the clock tree tables rise along their slew axis
-  (``clk`` at SS 168.0 ps at a sharp edge, 176.9 ps at 40 ps), and the figures move with
+  (release 1.1, ``clk`` at SS: 168.0 ps at a sharp edge, 176.9 ps at 40 ps), and the figures move with
   them.
 * Apply the core's 5% derates to the model as to any cell. Its clock-to-output arcs and
   clock tree tables are nominal, and its setup and hold arcs already hold the block's

@@ -1,6 +1,97 @@
 Storksbill-EC releases
 ======================
 
+Release 1.2, and its metal revision 0x02 (open)
+-----------------------------------------------
+
+Release 1.2 hands ``sbec`` to chip integration with spare cells for metal-only changes
+and a revision field that a metal change can set. It is taken from the closing run at
+commit 88bbd98: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty
+``build/``, which rebuilt release 1.2 and signed it off with every project check passing,
+then made ECO 1 on 1.2's routed database (run record "Closing runs, release 1.2 and ECO
+1"). ECO 1 makes a write of 1 to ``IRQ_STATUS`` clear the bit and reads 0x02 in
+``ID[7:0]``. Its layout passed sign-off, but the scan shift check and the views read-back
+failed on it, so the metal revision is not released. Release 1.1 stays buildable at its
+commit 18d2bf3.
+
+What changed against release 1.1:
+
+* ``ID[7:0]`` comes from eight tie cells behind a kept wrapper; release 1.2 reads 0x01,
+  as 1.1 did.
+* 48 groups of spare cells (728 cells, 94.6 um2, 0.40% of the core), every logic cell
+  within 18 um of each kind, with eight ``pclk`` spare flops beside the APB bank
+  (specification, "Spare cells"; integration notes, "Spare cells and metal changes").
+* Placement holds each engine over its own SRAM pair by a shift between two spreads,
+  after the revision field's netlist change let engines 1 and 2 swap pairs.
+* Revision 0x02 (ECO 1): ``IRQ_STATUS`` lives on the APB side alone, events cross as
+  sets by a four-phase handshake, and a write of 1 clears (interface, "Interrupt,
+  revision 0x02"). ``rst_n`` must last 32 ``clk`` cycles in that revision. The change
+  uses 107 spare cells and one freed flop in 13 groups of the north-west, adds no cell
+  and moves none.
+
+Software tells the revisions apart by ``ID[7:0]``: 0x01 needs a ``SNAP`` after a write
+of 1 to clear an event the core still holds, 0x02 does not.
+
+Verdict
+~~~~~~~
+
+Release 1.2, sign-off of the closing run::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 8 project steps passed (clock trees, SLVT share, straps, scan shift, reset, views
+read back, spare cells). The release bars, ``signoff run signoff/sbec.toml --release`` on
+the same layout::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Metal revision 0x02 (ECO 1), sign-off of the same run on its own configuration::
+
+    SIGNOFF PASS sbec_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Project steps: clock trees, SLVT share, straps and reset passed; scan shift and the views
+read-back failed (run record "ECO 1: IRQ_STATUS cleared by a write of 1, on metal
+only"). Its release bars were not run.
+
+Targets of release 1.2 that moved against 1.1 (the rest as in 1.1):
+
+=================================  ===============================  ==========================
+target                             release 1.2                      release 1.1
+=================================  ===============================  ==========================
+setup slack at SS                  +68.3 ps                         +70.1 ps
+hold slack at FF                   +12.1 ps; ports +15.7 ps         +10.5 ps; ports +15.5 ps
+scan shift at SS                   +262.5 ps                        +301.7 ps
+cells at synthesis                 51,858 and 728 spare cells       51,781
+static drop VDD / VSS              2.30% / 1.83%                    2.29% / 1.75%
+clock tree skew / insertion (SS)   42.2 / 269.1 ps                  39.2 / 269.4 ps
+power on the workload at TT        45.1 mW (estimate)               44.4 mW (estimate)
+routed wire                        358,433 um                       344,436 um
+views, worst optimistic port       +7.4 ps                          +8.1 ps
+=================================  ===============================  ==========================
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. What stays open or was not run:
+
+* ECO 1's scan capture patterns were not made again (DR-26); only shift was simulated.
+* The equivalence checker could not decide the ECO's edited netlist; sign-off's
+  equivalence checks stand as its proof.
+* The north-west groups are nearly used up by ECO 1 (no inverter, NAND2 or BUFx4 left in
+  the four groups beside the APB bank), so a second change there will reach further.
+* Near-coincident clock edges and missed synchronizer edges of the new crossing were not
+  simulated.
+* DRC ran on sign-off's sample of the die's windows, as its rule is.
+* Figures through the SRAMs rest on their typical-only view and are estimates.
+* Routed wire rose 4.1% against 1.1, most of it from the engines' new positions.
+* Four mutants of 30 and two of 20 survive within the bars; the two control survivors
+  (101 and 105) are not analysed.
+* Three ``SIG`` contexts are never selected, and a source that sends a slice's next row
+  before its quantizer stalls every slice until the verdict (specification, Limits of
+  this design).
+
+
 Release 1.1
 -----------
 

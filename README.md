@@ -10,62 +10,85 @@ flat block, `sbec`, on ASAP7 with signals on M2 to M7 and nothing above M7, at
 
 ![routed layout](doc/images/sbec_routed.png)
 
-Routed layout: the SRAM row along the south edge (the rate controller's under the
-`VSS` bump column at x = 40 um, then each engine's pair face to face, packed against the
-east edge under its engine), signals on M2 to M7. The specification's floorplan section
-has a picture of where each unit lies.
+Routed layout of release 1.2: the SRAM row along the south edge (the rate controller's
+under the `VSS` bump column at x = 40 um, then each engine's pair face to face, packed
+against the east edge under its engine), signals on M2 to M7. The specification's
+floorplan section has a picture of where each unit lies.
 
 ## Status
 
-The design is **signed off** as release 1.1: `make signoff` from a clean clone with an
-empty `build/` gave `SIGNOFF PASS sbec: 28 passed` and every project check passed (clock
-trees, SLVT share, strap shares and top layer, scan shift through all 16 chains,
-four-state reset, views read back). The figures below come from that run at commit
-18d2bf3, recorded in `runs/signoff.csv` and described in the run record "Closing run,
-release 1.1", unless the row names another run. The same layout passed the release bars
-(`signoff run signoff/sbec.toml --release`, SIGNOFF PASS, 29 checks, record 17 of 17). The RTL is frozen at
-commit 570678e. The core is fixed at 188.838 x 125.820 um and the die is 195.210 x
-130.140 um (1.5:1).
+Release 1.2 is **signed off**; its metal revision 0x02 (ECO 1) passes sign-off but two
+of the project's own checks fail on it, so it is **open**. One `make signoff
+SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit 88bbd98
+rebuilt release 1.2 and signed it off (`SIGNOFF PASS sbec: 28 passed`) with every project
+check passing (clock trees, SLVT share, strap shares and top layer, scan shift through
+all 16 chains, four-state reset, views read back, spare cells). The release bars on the same layout (`signoff run signoff/sbec.toml --release`) gave `SIGNOFF PASS sbec: 29 passed` with the record 17 of 17. It then
+made ECO 1 on 1.2's routed database and signed that off too (`SIGNOFF PASS sbec_eco1: 29
+passed`, frozen against 1.2 with no cell added, removed or moved), but the scan shift
+check and the views read-back failed on the ECO layout (run record "Closing runs,
+release 1.2 and ECO 1"). The figures below are release 1.2's from that run unless the
+row names another run. The RTL of release 1.2 differs from the 1.1 freeze (570678e)
+only in the revision field (d0dabea). The core is fixed at 188.838 x 125.820 um and the
+die is 195.210 x 130.140 um (1.5:1).
 
-Release 1.1 moved the SRAMs so that every engine's logic lies over its own pair (run
-record "Macro placement by data flow"), gave the ports at least 15.5 ps of hold at FF,
-and made the hand-off views read the ports as sign-off does, within 10 ps. Release 1.0
-stays at commit d0911c3 (closing run 306e986); the release notes give both.
+What release 1.2 adds (run record "Release 1.2: spare cells and the revision field"):
 
-Nothing is open in `signoff/pending`. Four of the 30 drawn mutants and two of the 20 in
-control logic survive, within the bars; the verification plan lists them with their
-reasons. Open beyond sign-off: DRC ran on sign-off's sampled windows only, every figure
-that rests on the SRAMs' typical-only view is an estimate, the engines' logic does not
-form clean columns (each engine's mean is 4 to 5 um inside its pair's edge), and the
-views read the scan inputs up to 8.1 ps better than sign-off.
+* 48 groups of spare cells, 728 cells (1.37% of the logic cells, 94.6 um2, 0.40% of the
+  core), every logic cell within 18 um of each kind; `make check-spares` holds it.
+* `ID[7:0]` from one tie cell a bit, so that a metal change can set the revision.
+* Each engine is placed over its own SRAM pair by a shift between two spreads.
+
+ECO 1 (run record "ECO 1: IRQ_STATUS cleared by a write of 1, on metal only") makes a
+write of 1 clear `IRQ_STATUS`, which in release 1.2 cleared only the APB side's copy. It
+is a patch in `eco/`, resynthesized onto the spare masters, mapped onto 107 spare cells
+and one freed flop in 13 north-west groups, with no cell added, removed or moved, and
+193 nets routed again. `ID[7:0]` reads 0x02. The ECO's bench (the failing case, which
+fails on 1.2's RTL, and the event sequences) passes on the patched RTL.
+Release 1.1 stays at commit 18d2bf3 and 1.0 at d0911c3; the release notes give all.
+
+Nothing is open in `signoff/pending`. Open: on ECO 1's closing layout the scan shift
+check failed (an XOR2 spare used as a buffer inside a chain; fixed in the map after the
+closing run, and the scan simulation passes on the layout made so, which was not signed
+off again) and the views read `apb_paddr[9]` 13.5 ps better than sign-off, over the
+10 ps tolerance (`apb_pwdata[3]` at +14.8 ps on the later layout); ECO 1's scan capture
+patterns were not made again; the equivalence checker could not decide the ECO's
+edited netlist, so sign-off's equivalence checks are its proof; the north-west spare
+groups are nearly used up; DRC ran on sign-off's sampled windows only; every figure
+that rests on the SRAMs' typical-only view is an estimate; routed wire rose 4.1% against
+1.1; the views read the scan inputs a few ps better than sign-off; control mutant
+survivors 101 and 105 are not analysed.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1.25 ns, 40 ps setup uncertainty, 5% derate | setup slack +70.1 ps (routed, extracted) | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty | +10.5 ps worst (FF, an SRAM input); every port +15.5 ps or more | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.25 ns, 40 ps setup uncertainty, 5% derate | setup slack +68.3 ps (routed, extracted) | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | +12.1 ps worst (FF, a scan input of the controller); every port +15.7 ps or more | sign-off slack |
 | APB clock | 10 ns, asynchronous | met | sign-off slack |
-| scan shift | 10 ns on both clocks | met in mode `shift`, worst +301.7 ps at SS | sign-off slack |
-| port budgets | 440 ps west, 625 ps east, 4.5 ns APB | met, port register skew 13.6 ps | sign-off sdc, clocks |
-| cells | about 50,000 | 51,781 at synthesis, 3 engines | sign-off size |
+| scan shift | 10 ns on both clocks | met in mode `shift`, worst +262.5 ps at SS | sign-off slack |
+| port budgets | 440 ps west, 625 ps east, 4.5 ns APB | met, port register skew 9.4 ps | sign-off sdc, clocks |
+| cells | about 50,000 | 51,858 at synthesis, 3 engines, and 728 spare cells placed | sign-off size, `make check-spares` |
 | SRAMs | 7 | 7 `fakeram_256x64` | run record "Trial synthesis and the engine count" |
 | outline | 1.5:1 landscape, 56%, die area at most 25,405 um2 | die 195.210 x 130.140 um (1.5000:1, 25,404.6 um2), core 188.838 x 125.820 um, 56.0% at the floorplan | sign-off goals, `make check-floorplan` |
 | pins | west, east, north as planned; SRAMs south | checked | `make check-floorplan` |
-| engines over their SRAM pairs | each engine's cell mean within its pair | 93.5, 104.3 and 151.0 um in pairs from 54.8, 100.4 and 146.0 um (43.4 um wide) | `make check-floorplan` (placement), `make unit-report` |
+| engines over their SRAM pairs | each engine's cell mean within its pair | 84.7, 114.2 and 154.8 um in pairs from 54.8, 100.4 and 146.0 um (43.4 um wide) | `make check-floorplan` (placement), `make unit-report` |
 | SLVT share | at most 32% of cells | 2.2% | `make signoff` |
 | M6 / M7 strap tracks | at most 20% each | 19.6% / 17.9% | `make signoff` |
 | layers | signals M2 to M7, nothing above M7 | no shape above M7 | sign-off routing, `make signoff` |
-| static IR drop | 3% per rail, bumps as the integration notes fix them | VDD 2.29%, VSS 1.75% (6.81% / 2.12% with the bumps 36 um north, 1.79% / 2.27% 25 um east, for information) | sign-off ir; run record "Closing run, release 1.1" |
+| static IR drop | 3% per rail, bumps as the integration notes fix them | VDD 2.30%, VSS 1.83% (release 1.1 at the worst alignments, for information: 6.81% / 2.12% with the bumps 36 um north, 1.79% / 2.27% 25 um east) | sign-off ir; run record "Closing run, release 1.1" |
 | DRC, LVS, routing | clean | clean (DRC on the sampled windows) | sign-off drc, lvs, routing |
-| clock trees | skew and insertion | tree skew 39.2 ps, insertion 269.4 ps at SS (clk) | `make check-clocks` |
-| scan | 16 chains, no crossing of domains | 15 on clk (976 flops), 1 on pclk (471), each shifted through | `make scan-sim` |
+| clock trees | skew and insertion | tree skew 42.2 ps, insertion 269.1 ps at SS (clk, 14,743 sinks with 96 spare flops) | `make check-clocks` |
+| scan | 16 chains, no crossing of domains | 15 on clk (982 or 983 flops), 1 on pclk (479), each shifted through | `make scan-sim` |
 | reset | no control output unknown after reset | none, both resets alone and together | `make reset-sim` |
-| hand-off views | read back as integration reads them | budgets counted from the registers' mean clock arrival; no port more than 10 ps better than sign-off (worst +8.1 ps setup at SS, +5.4 ps hold at FF) | `make views-check`, run record "Hand-off views read back at the top" |
+| hand-off views | read back as integration reads them | budgets counted from the registers' mean clock arrival; no port more than 10 ps better than sign-off (worst +7.4 ps setup at SS, +7.0 ps hold at FF) | `make views-check`, run record "Hand-off views read back at the top" |
 | bin rate | at least 900 per mille | 945 | sign-off bench |
 | quantizer latency | at most 8 cycles after a row's last bin | RTL assertion holds in every run | sign-off bench |
-| power | 3 mW an SRAM (estimate) | 44.4 mW on the workload at TT, estimate (typical-only SRAM views) | sign-off power |
-| wire | (no target) | 344,436 um routed, 1.0% below release 1.0 | sign-off routing |
+| power | 3 mW an SRAM (estimate) | 45.1 mW on the workload at TT, estimate (typical-only SRAM views); clock 4.7 mW | sign-off power |
+| wire | (no target) | 358,433 um routed, 4.1% above release 1.1 | sign-off routing |
 | coverage | 90% lines and branches | 98.3% lines, 96.5% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off mutants |
+| spare cells | every logic cell within 18 um of each kind | 48 groups, 728 cells, worst distance 16.1 um (gates), 15.5 um (`pclk` flops) | `make check-spares` |
+| ECO 1 on metal only | no cell added, removed or moved; base layers kept | 0 / 0 / 0, 193 nets rerouted, 107 spares and 1 freed flop | sign-off frozen and goals on `signoff/sbec_eco1.toml` |
+| ECO 1 function | a write of 1 clears `IRQ_STATUS`, no event lost | `irq_clear` passes on the patch, fails on 1.2 at the failing case; sign-off equiv and rtl pass on the ECO layout | `make eco1-bench`, `make eco1-case-on-release`, sign-off |
+| ECO 1 project checks | as for the release | clock trees, SLVT share, straps and reset pass; scan shift and views read-back fail | `make signoff` (ECO part) |
 
 Figures through the SRAMs (timing, power and drop) rest on a typical-only view that
 sign-off derates by 10%, so they are estimates.
@@ -77,6 +100,7 @@ sign-off derates by 10%, so they are estimates.
 | `rtl/` | SystemVerilog RTL, one module per file; `sbec_pkg.sv` sets `NUM_ENGINES` |
 | `model/` | bit-exact reference model, decoder, its tests and the case generator |
 | `tb/` | self-checking testbench |
+| `eco/` | ECO 1's RTL and testbench patches, applied to a copy under `build/eco1` |
 | `tests/cases/` | testbench cases written by `model/gen_cases.py`, and the bad cases of the floorplan and spare-cell checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts (kit, floorplan, grid, placement, scan) |
@@ -98,18 +122,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
-flow through placement with scan, the equivalence proof of the placed netlist against
-the RTL, the early sign-off on the placed layout, the floorplan and scan check, the spare-cell
-check, and the model's tests, and prints a line `N passed, M failed`. From a clean clone it takes
-371 s (about 6 minutes) on 15 cores, with an empty `HOME` (at commit 08ca6f2).
+It runs the sign-off command's lock, design, bench, mutants and coverage checks,
+ECO 1's bench (sign-off's design and bench checks on the patched copy, and its interrupt
+run in the simulator), the failing case on release 1.2's RTL, the flow through placement
+with scan, the equivalence proof of the placed netlist against the RTL, the early
+sign-off on the placed layout, the floorplan and scan check, the spare-cell check, and
+the model's tests, and prints a line `N passed, M failed`. From a clean clone with an
+empty `HOME` it passed 9 of 9 in 705 s on 15 cores (at commit 88bbd98).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
-shares and top layer, scan shift and four-state reset simulations, views read back).
-From a clean clone it took 19 min 34 s, 13 min of it in the sign-off command
-(run record "Closing run, release 1.1"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
+shares and top layer, scan shift and four-state reset simulations, views read back, spare
+cells), then does the same for ECO 1 on its own database and configuration. From a clean
+clone it took 51 min 54 s (run record "Closing runs, release 1.2 and ECO 1"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
 after a change that moves the main figures. Other targets:
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`,
 `make fill`, `make gds`, `make views`, `make views-check`, `make picture`, `make picture-route`,
-`make picture-units`, `make check-spares` (the spare cells' count, ties and distances on the placed DEF, `STAGE=final` for the routed one), `make unit-report STAGE=place` (each unit's spread and the SRAM and store wires at a stage), `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
+`make picture-units`, `make eco1-layout` (ECO 1 from the patches in `eco/` on the release's routed database), `make eco1-paths` (its new paths at SS and FF), `make check-spares` (the spare cells' count, ties and distances on the placed DEF, `STAGE=final` for the routed one), `make unit-report STAGE=place` (each unit's spread and the SRAM and store wires at a stage), `make -f tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases.py` (rewrites the cases).
