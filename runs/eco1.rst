@@ -175,10 +175,15 @@ Two of the project's own checks failed on that layout:
   tree, ``make scan-sim`` passed (16 chains traced, every chain shifted through, and the
   cut chain failing as it must); that layout was not signed off again.
 * ``views_check``: the views read ``apb_paddr[9]`` 13.5 ps better than sign-off in
-  setup at SS (4,508.6 against 4,495.1 ps of slack), over the 10 ps tolerance. The port's
-  path now runs through five spare gates 20 to 60 um apart; on the later layout the worst
-  port is ``apb_pwdata[3]`` at +14.8 ps. The port has 4.5 ns of slack, but the check
-  stands failed.
+  setup at SS (4,508.6 against 4,495.1 ps of slack), over the 10 ps tolerance; on the
+  later layout the worst port is ``apb_pwdata[3]`` at +14.8 ps. Both ports now reach
+  spare gates over nets that the change extended. Timed in openroad on the same DEF
+  and SDC, once with the views' parasitics and once with sign-off's, the path from
+  ``apb_pwdata[3]`` differs at its port buffer: the buffer's output net, which now runs
+  to ``spare_1_5_nand2_0``, reads 3.4 fF in the views' extraction and 5.1 fF in
+  sign-off's, and the buffer 74.5 ps against 87.4 ps. The path ends 17.7 ps apart
+  (5,314.7 against 5,297.0 ps). The ports have over 4 ns of slack, but the check stands
+  failed, and the extraction difference on the ECO's nets was not resolved.
 
 So ECO 1 is not signed off as a hand-off: its ``--release`` run was not made.
 
