@@ -113,7 +113,7 @@ $(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/inputs.sha
 
 # HAND-OFF VIEWS
 # One extraction in openroad, then one layout session for each corner; the views' SDCs of both modes drop set_driving_cell.
-$(BUILD)/views/views.done: $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl flow/views_extract.tcl flow/via_resistance.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(BUILD)/views/views.done: $(BUILD)/final/layout.sha $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl flow/views_extract.tcl flow/via_resistance.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(BUILD)/views
 	KIT_DIR=$(KIT) FLOW_DIR=flow MACRO_MASTER=$(MACRO_MASTER) DEF=$(BUILD)/final/$(DESIGN_NAME).def SPEF=$(BUILD)/views/$(DESIGN_NAME).spef \
 	  openroad -no_splash -exit flow/views_extract.tcl > $(BUILD)/views/extract.log 2>&1 || (tail $(BUILD)/views/extract.log; exit 1)
