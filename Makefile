@@ -87,8 +87,13 @@ picture: $(BUILD)/place/place.def
 
 # GDS
 GDS_LEFS = $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
-$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/$(DESIGN_NAME).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# The final layout's content. The GDS and the views follow it, not the DEF's date, which the ECO's sign-off holds
+# out of make's view so that the release's fill stage is not built under the ECO's folder.
+$(BUILD)/final/layout.sha: FORCE $(BUILD)/final/$(DESIGN_NAME).def
+	@python3 flow/stamp.py $@ $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).odb $(BUILD)/final/$(DESIGN_NAME).v
+
+$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/layout.sha flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN_NAME).def --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEFS) --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds \
 	  --black-box $(MACRO_MASTER) --out $@
 

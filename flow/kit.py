@@ -104,6 +104,9 @@ def main():
     (out / "lef").mkdir(parents=True, exist_ok=True)
 
     reduce_tech(platform / "lef" / "asap7_tech_1x_201209.lef", out / "lef" / "tech_m7.lef")
+    # Extraction reads the whole stack: with it cut at M7, the pattern rules, which know nine metals, gave the
+    # same wires 1 to 4% less capacitance than sign-off's extraction of the same layout.
+    shutil.copyfile(platform / "lef" / "asap7_tech_1x_201209.lef", out / "lef" / "tech_extract.lef")
     for vt in ("L", "R", "SL"):
         shutil.copyfile(platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef",
                         out / "lef" / f"cells_{vt.lower()}vt.lef")

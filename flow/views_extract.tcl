@@ -1,4 +1,5 @@
-read_lef $env(KIT_DIR)/lef/tech_m7.lef
+# The whole metal stack, which sign-off's extraction reads too; the block routes on M2 to M7 alone.
+read_lef $env(KIT_DIR)/lef/tech_extract.lef
 foreach vt {lvt rvt slvt} {
   read_lef $env(KIT_DIR)/lef/cells_$vt.lef
 }
