@@ -101,13 +101,12 @@ ends the incremental route, and routes detail. It fails if the cell count change
 writes the database, DEF, netlist and parasitics; the GDS is streamed again from the
 DEF.
 
-The closing run's ECO touched 183 nets (the map's edits, 312 pin edits in the final
-version); sign-off counts 193 nets rerouted, the other ten being neighbours that the
-router moved. Cells, places, base layers, ports, pins, pin order, outline and the clock
+The closing run's ECO touched 183 nets (the map's edits, 311 pin edits); sign-off counts
+187 nets rerouted, the other four being neighbours that the router moved. Cells, places, base layers, ports, pins, pin order, outline and the clock
 tree's cells and sinks are unchanged against release 1.2 (sign-off ``frozen``, 7 of 7,
 ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` all 0). The
-routed wire grew from 358,433 to 362,927 um (+1.3%) and the workload power from 45.12 to
-45.14 mW.
+routed wire grew from 358,433 to 362,920 um (+1.3%) and the workload power from 45.12 to
+45.14 mW (clock power 4.68 to 4.69 mW).
 
 Worst paths through the cells that the change took (``make eco1-paths``, on the closing
 run's ECO layout, layout tool's timer with per-corner parasitics):
@@ -154,8 +153,8 @@ How it got there
 Closing run
 -----------
 
-The closing run at commit 88bbd98 (run record "Closing runs, release 1.2 and ECO 1")
-signed off ECO 1's layout with the same limits::
+The closing run at commit 1bf090f (run record "Closing runs, release 1.2 and ECO 1")
+signed off ECO 1's layout with the same limits, and every project check passed on it::
 
     PASS  frozen       7 of 7 items passed
     PASS  crossings    7 of 7 items passed
@@ -165,27 +164,37 @@ signed off ECO 1's layout with the same limits::
     PASS  goals        6 of 6 items passed
     SIGNOFF PASS sbec_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Two of the project's own checks failed on that layout:
+    PASS clock_trees, vt_share, straps, scan_sim, reset_sim, views_check
+
+Its ``--release`` run on that layout::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first attempt, at commit 88bbd98, signed the ECO layout off too, but two of the
+project's checks failed on it:
 
 * ``scan_sim``: the map had put an XOR2 spare as a buffer between a spare flop and the
   hold buffer that leads to the next flop's scan input, and the chain tracer, which
   follows buffers only, stopped there (``SCAN FAULT ...: SI comes from
   spare_3_5_xor2_0.Y, not a scan flop``). The map now leaves a spare flop's hold and
-  scan buffers on its chain (commit after 88bbd98). On the layout made so in the working
-  tree, ``make scan-sim`` passed (16 chains traced, every chain shifted through, and the
-  cut chain failing as it must); that layout was not signed off again.
+  scan buffers on its chain (commit b9135c0); the cells taken are the same.
 * ``views_check``: the views read ``apb_paddr[9]`` 13.5 ps better than sign-off in
-  setup at SS (4,508.6 against 4,495.1 ps of slack), over the 10 ps tolerance; on the
-  later layout the worst port is ``apb_pwdata[3]`` at +14.8 ps. Both ports now reach
-  spare gates over nets that the change extended. Timed in openroad on the same DEF
-  and SDC, once with the views' parasitics and once with sign-off's, the path from
-  ``apb_pwdata[3]`` differs at its port buffer: the buffer's output net, which now runs
-  to ``spare_1_5_nand2_0``, reads 3.4 fF in the views' extraction and 5.1 fF in
-  sign-off's, and the buffer 74.5 ps against 87.4 ps. The path ends 17.7 ps apart
-  (5,314.7 against 5,297.0 ps). The ports have over 4 ns of slack, but the check stands
-  failed, and the extraction difference on the ECO's nets was not resolved.
-
-So ECO 1 is not signed off as a hand-off: its ``--release`` run was not made.
+  setup at SS (4,508.6 against 4,495.1 ps of slack), over the 10 ps tolerance. The
+  change put that port's path through five spare gates, so it has more wire than it had
+  in 1.2, where it read +7.4 ps. Timed in the layout tool on the same database and SDC,
+  once with the views' parasitics and once with sign-off's, the path read 4,512.3 and
+  4,502.3 ps: every net on it had 1 to 4% less capacitance in the views' extraction
+  (``u_apb._1641_``: 16.96 against 17.16 fF). Both extract in OpenRCX with the same
+  rules and cut resistances; the views read the technology LEF cut at M7, and sign-off
+  the kit's whole one. Extracted on the whole stack, the views' parasitics gave 4,502.3
+  ps, the same as sign-off's, and the views now extract so (commit 1bf090f).
+* A rerun of the views check in the working tree first failed at ``apb_pwdata[3]``
+  (+14.8 ps). That was a stale build, not the layout: the ECO's sign-off keeps its DEF's
+  date out of make's view, so the views and the GDS had not been built again after the
+  map fix. The GDS and the views now follow a stamp of the final layout's content.
+  The 3.4 against 5.1 fF on ``apb_pwdata[3]``'s buffer net that the first version of this
+  record gave came from that stale comparison, and was wrong.
 
 Not checked
 -----------

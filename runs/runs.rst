@@ -142,7 +142,7 @@ change.
      - 0
      - 0
      - 61,902 cells with 728 spares
-   * - `ECO 1 <eco1.rst>`_
+   * - `ECO 1, first attempt <eco1.rst>`_
      - 88bbd98
      - ECO layout on 1.2; sign-off PASS; scan shift and views read-back failed
      - +68.3 / 0
@@ -150,7 +150,15 @@ change.
      - 0
      - 0
      - no cell added; 107 spares and 1 freed flop; 193 nets rerouted
-   * - `closing runs 1.2 and ECO 1 <closure_1_2.rst>`_
+   * - `ECO 1 <eco1.rst>`_
+     - 1bf090f
+     - ECO layout on 1.2; sign-off PASS, every project check passed
+     - +68.3 / 0
+     - 12.1 (FF)
+     - 0
+     - 0
+     - no cell added; 107 spares and 1 freed flop; 187 nets rerouted; wire 362,920 um
+   * - `closing runs 1.2 and ECO 1, first attempt <closure_1_2.rst>`_
      - 88bbd98
      - sign-off, GDS, views for both; release 1.2 SIGNOFF PASS, every project check passed
      - +68.3 / 0
@@ -158,3 +166,11 @@ change.
      - 0
      - 0
      - 10,157 (63.9% of the core); wire 358,433 um; drop 2.30% / 1.83%
+   * - `closing runs 1.2 and ECO 1 <closure_1_2.rst>`_
+     - 1bf090f
+     - sign-off, GDS, views for both; SIGNOFF PASS for both, every project check passed on both
+     - +68.3 / 0
+     - 12.1 (FF); ports 15.7
+     - 0
+     - 0
+     - 10,157 (63.9% of the core); wire 358,433 um (ECO 362,920 um); drop 2.30% / 1.83%

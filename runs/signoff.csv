@@ -21,11 +21,11 @@ sbec_eco1,core_area_um2,23759.6
 sbec_eco1,die_area_um2,25404.6
 sbec_eco1,excepted_endpoints,1960
 sbec_eco1,exceptions,14
-sbec_eco1,hold_slack_ns,0.012085
+sbec_eco1,hold_slack_ns,0.012113
 sbec_eco1,max_delays_ns,1.25
 sbec_eco1,period_ns,1.25
-sbec_eco1,power_mw,45.1418
+sbec_eco1,power_mw,45.1417
 sbec_eco1,setup_slack_ns,0.068291
 sbec_eco1,synth_cells,98215
 sbec_eco1,timed_endpoints,67082
-sbec_eco1,wire_length_um,362927
+sbec_eco1,wire_length_um,362920

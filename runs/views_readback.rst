@@ -233,6 +233,34 @@ at FF. Every output now reads within 1.6 ps of sign-off at SS and 1.3 ps at FF. 
 ports more than 10 ps pessimistic at SS and 3 at FF are inputs whose sign-off figure is
 another path of the port, as below.
 
+Release 1.2 and ECO 1 closing layouts
+-------------------------------------
+
+On ECO 1's first closing layout (commit 88bbd98) the check failed at ``apb_paddr[9]``,
++13.5 ps at SS. That port's path now runs through five spare gates. Timed in the layout
+tool on the same database, with the views' parasitics and then with sign-off's, it read
+4,512.3 and 4,502.3 ps of slack: every net on it had 1 to 4% less capacitance in the
+views' extraction. Both extract in OpenRCX with the same rules and cut resistances, but
+the views read the technology LEF cut at M7 and sign-off the kit's whole one; extracted
+on the whole stack, the views' parasitics gave 4,502.3 ps, as sign-off's did. The views
+now extract on the whole stack (commit 1bf090f). The check was not loosened.
+
+The closing run at commit 1bf090f (run record "Closing runs, release 1.2 and ECO 1"),
+worst port of each side, view less sign-off:
+
+===========  ===================================  ===================================
+layout       setup at SS                          hold at FF
+===========  ===================================  ===================================
+release 1.2  +3.9 ps (``scan_in[11]``)            +7.4 ps (``scan_in[1]``)
+ECO 1        +3.5 ps (``apb_paddr[9]``)           +7.6 ps (``scan_in[1]``)
+===========  ===================================  ===================================
+
+On release 1.2 the ``clk`` inputs of the west and east groups read 3.6 to 3.7 ps better
+than sign-off at SS (4.5 to 4.8 ps with the cut stack); on ECO 1's layout the same ports
+read within 0.1 ps, because sign-off itself gives them 3.7 ps more slack there
+(``lv_valid``: 391.7 against 388.0 ps) while the views read 391.7 and 391.8 ps. Why
+sign-off's figure for those ports moved with a change in the north-west was not traced.
+
 What remains
 ------------
 
