@@ -127,8 +127,9 @@ abstract        ``sbec.lef``          n/a                 n/a     pins on M4 (we
 netlist         ``sbec.v``            n/a                 n/a     the final netlist with scan chains, taps
                                                                   and fillers
 parasitics      ``sbec.spef``         SS, TT, FF          n/a     one OpenRCX extraction with the kit's
-                                                                  single set of RC rules and the
-                                                                  platform's cut resistances, as sign-off
+                                                                  single set of RC rules, the
+                                                                  platform's cut resistances and the
+                                                                  whole metal stack, as sign-off
                                                                   extracts, read at every corner
 timing model    ``sbec_slow.lib``     SS, 0.63 V, 100 C   func    propagated clocks; setup and hold arcs
                                                                   with the 5% derates, clock-to-output

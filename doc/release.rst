@@ -1,17 +1,17 @@
 Storksbill-EC releases
 ======================
 
-Release 1.2, and its metal revision 0x02 (open)
------------------------------------------------
+Release 1.2, and its metal revision 0x02
+----------------------------------------
 
 Release 1.2 hands ``sbec`` to chip integration with spare cells for metal-only changes
-and a revision field that a metal change can set. It is taken from the closing run at
-commit 88bbd98: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty
-``build/``, which rebuilt release 1.2 and signed it off with every project check passing,
-then made ECO 1 on 1.2's routed database (run record "Closing runs, release 1.2 and ECO
-1"). ECO 1 makes a write of 1 to ``IRQ_STATUS`` clear the bit and reads 0x02 in
-``ID[7:0]``. Its layout passed sign-off, but the scan shift check and the views read-back
-failed on it, so the metal revision is not released. Release 1.1 stays buildable at its
+and a revision field that a metal change can set; its metal revision 0x02 (ECO 1) makes
+a write of 1 to ``IRQ_STATUS`` clear the bit and reads 0x02 in ``ID[7:0]``. Both are
+taken from the closing run at commit 1bf090f: ``make signoff SIGNOFF_ARGS=--record`` from
+a clean clone with an empty ``build/``, which rebuilt release 1.2 and signed it off with
+every project check passing, then made ECO 1 on 1.2's routed database and signed that
+off with every project check passing (run record "Closing runs, release 1.2 and ECO 1").
+The views and the databases below are that run's. Release 1.1 stays buildable at its
 commit 18d2bf3.
 
 What changed against release 1.1:
@@ -23,11 +23,13 @@ What changed against release 1.1:
   (specification, "Spare cells"; integration notes, "Spare cells and metal changes").
 * Placement holds each engine over its own SRAM pair by a shift between two spreads,
   after the revision field's netlist change let engines 1 and 2 swap pairs.
+* The views' parasitics are extracted on the kit's whole metal stack, as sign-off
+  extracts; with the stack cut at M7 they read 1 to 4% less capacitance.
 * Revision 0x02 (ECO 1): ``IRQ_STATUS`` lives on the APB side alone, events cross as
   sets by a four-phase handshake, and a write of 1 clears (interface, "Interrupt,
   revision 0x02"). ``rst_n`` must last 32 ``clk`` cycles in that revision. The change
-  uses 107 spare cells and one freed flop in 13 groups of the north-west, adds no cell
-  and moves none.
+  uses 107 spare cells and one freed flop in 13 groups of the north-west, adds, removes,
+  moves and resizes no cell, and routes 187 nets again.
 
 Software tells the revisions apart by ``ID[7:0]``: 0x01 needs a ``SNAP`` after a write
 of 1 to clear an event the core still holds, 0x02 does not.
@@ -50,9 +52,16 @@ Metal revision 0x02 (ECO 1), sign-off of the same run on its own configuration::
 
     SIGNOFF PASS sbec_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Project steps: clock trees, SLVT share, straps and reset passed; scan shift and the views
-read-back failed (run record "ECO 1: IRQ_STATUS cleared by a write of 1, on metal
-only"). Its release bars were not run.
+All 7 project steps passed on it (clock trees, SLVT share, straps, scan shift, reset with
+a 32-cycle ``rst_n``, views read back). The release bars, ``signoff run
+signoff/sbec_eco1.toml --release`` on the same layout::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first closing attempt at commit 88bbd98 failed the scan shift check and the views
+read-back on the ECO layout; both causes are fixed (run record "ECO 1: IRQ_STATUS
+cleared by a write of 1, on metal only").
 
 Targets of release 1.2 that moved against 1.1 (the rest as in 1.1):
 
@@ -67,8 +76,12 @@ static drop VDD / VSS              2.30% / 1.83%                    2.29% / 1.75
 clock tree skew / insertion (SS)   42.2 / 269.1 ps                  39.2 / 269.4 ps
 power on the workload at TT        45.1 mW (estimate)               44.4 mW (estimate)
 routed wire                        358,433 um                       344,436 um
-views, worst optimistic port       +7.4 ps                          +8.1 ps
+views, worst optimistic port       +3.9 ps (setup), +7.4 ps (hold)  +8.1 ps
 =================================  ===============================  ==========================
+
+Revision 0x02 against release 1.2: routed wire 362,920 um (+1.3%), power 45.14 mW
+(45.12), hold +12.1 ps, setup +68.3 ps, views within +3.5 ps (setup) and +7.6 ps (hold).
+The new paths have +400.0 ps of setup at SS (``clk``) and +18.1 ps of hold at FF.
 
 Open items
 ~~~~~~~~~~
@@ -87,6 +100,7 @@ Open items
 * Routed wire rose 4.1% against 1.1, most of it from the engines' new positions.
 * Four mutants of 30 and two of 20 survive within the bars; the two control survivors
   (101 and 105) are not analysed.
+* Engine 1's context file sits in the north-west, west of its SRAM pair.
 * Three ``SIG`` contexts are never selected, and a source that sends a slice's next row
   before its quantizer stalls every slice until the verdict (specification, Limits of
   this design).

@@ -17,19 +17,18 @@ floorplan section has a picture of where each unit lies.
 
 ## Status
 
-Release 1.2 is **signed off**; its metal revision 0x02 (ECO 1) passes sign-off but two
-of the project's own checks fail on it, so it is **open**. One `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit 88bbd98
+Release 1.2 and its metal revision 0x02 (ECO 1) are **signed off**. One `make signoff
+SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit 1bf090f
 rebuilt release 1.2 and signed it off (`SIGNOFF PASS sbec: 28 passed`) with every project
 check passing (clock trees, SLVT share, strap shares and top layer, scan shift through
-all 16 chains, four-state reset, views read back, spare cells). The release bars on the same layout (`signoff run signoff/sbec.toml --release`) gave `SIGNOFF PASS sbec: 29 passed` with the record 17 of 17. It then
-made ECO 1 on 1.2's routed database and signed that off too (`SIGNOFF PASS sbec_eco1: 29
-passed`, frozen against 1.2 with no cell added, removed or moved), but the scan shift
-check and the views read-back failed on the ECO layout (run record "Closing runs,
-release 1.2 and ECO 1"). The figures below are release 1.2's from that run unless the
-row names another run. The RTL of release 1.2 differs from the 1.1 freeze (570678e)
-only in the revision field (d0dabea). The core is fixed at 188.838 x 125.820 um and the
-die is 195.210 x 130.140 um (1.5:1).
+all 16 chains, four-state reset, views read back, spare cells). It then made ECO 1 on
+1.2's routed database and signed that off (`SIGNOFF PASS sbec_eco1: 29 passed`, frozen
+against 1.2 with no cell added, removed, moved or resized) with every project check
+passing on it too (run record "Closing runs, release 1.2 and ECO 1"). The release bars
+on the same layouts gave `SIGNOFF PASS sbec: 29 passed` and `SIGNOFF PASS sbec_eco1: 30 passed`, each with the record 17 of 17. The figures below are release 1.2's from that
+run unless the row names another run. The RTL of release 1.2 differs from the 1.1 freeze
+(570678e) only in the revision field (d0dabea). The core is fixed at 188.838 x 125.820 um
+and the die is 195.210 x 130.140 um (1.5:1).
 
 What release 1.2 adds (run record "Release 1.2: spare cells and the revision field"):
 
@@ -42,21 +41,17 @@ ECO 1 (run record "ECO 1: IRQ_STATUS cleared by a write of 1, on metal only") ma
 write of 1 clear `IRQ_STATUS`, which in release 1.2 cleared only the APB side's copy. It
 is a patch in `eco/`, resynthesized onto the spare masters, mapped onto 107 spare cells
 and one freed flop in 13 north-west groups, with no cell added, removed or moved, and
-193 nets routed again. `ID[7:0]` reads 0x02. The ECO's bench (the failing case, which
+187 nets routed again. `ID[7:0]` reads 0x02. The ECO's bench (the failing case, which
 fails on 1.2's RTL, and the event sequences) passes on the patched RTL.
 Release 1.1 stays at commit 18d2bf3 and 1.0 at d0911c3; the release notes give all.
 
-Nothing is open in `signoff/pending`. Open: on ECO 1's closing layout the scan shift
-check failed (an XOR2 spare used as a buffer inside a chain; fixed in the map after the
-closing run, and the scan simulation passes on the layout made so, which was not signed
-off again) and the views read `apb_paddr[9]` 13.5 ps better than sign-off, over the
-10 ps tolerance (`apb_pwdata[3]` at +14.8 ps on the later layout); ECO 1's scan capture
-patterns were not made again; the equivalence checker could not decide the ECO's
-edited netlist, so sign-off's equivalence checks are its proof; the north-west spare
-groups are nearly used up; DRC ran on sign-off's sampled windows only; every figure
-that rests on the SRAMs' typical-only view is an estimate; routed wire rose 4.1% against
-1.1; the views read the scan inputs a few ps better than sign-off; control mutant
-survivors 101 and 105 are not analysed.
+Nothing is open in `signoff/pending`. Open: ECO 1's scan capture patterns were not made
+again; the equivalence checker could not decide the ECO's edited netlist, so sign-off's
+equivalence checks are its proof; the north-west spare groups are nearly used up; DRC
+ran on sign-off's sampled windows only; every figure that rests on the SRAMs' typical-only
+view is an estimate; routed wire rose 4.1% against 1.1; the views read the scan inputs up
+to 7.6 ps better than sign-off in hold; control mutant survivors 101 and 105 are not
+analysed; engine 1's context file sits west of its SRAM pair.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -78,7 +73,7 @@ survivors 101 and 105 are not analysed.
 | clock trees | skew and insertion | tree skew 42.2 ps, insertion 269.1 ps at SS (clk, 14,743 sinks with 96 spare flops) | `make check-clocks` |
 | scan | 16 chains, no crossing of domains | 15 on clk (982 or 983 flops), 1 on pclk (479), each shifted through | `make scan-sim` |
 | reset | no control output unknown after reset | none, both resets alone and together | `make reset-sim` |
-| hand-off views | read back as integration reads them | budgets counted from the registers' mean clock arrival; no port more than 10 ps better than sign-off (worst +7.4 ps setup at SS, +7.0 ps hold at FF) | `make views-check`, run record "Hand-off views read back at the top" |
+| hand-off views | read back as integration reads them | budgets counted from the registers' mean clock arrival; no port more than 10 ps better than sign-off (worst +3.9 ps setup at SS, +7.4 ps hold at FF; ECO 1: +3.5 ps, +7.6 ps) | `make views-check`, run record "Hand-off views read back at the top" |
 | bin rate | at least 900 per mille | 945 | sign-off bench |
 | quantizer latency | at most 8 cycles after a row's last bin | RTL assertion holds in every run | sign-off bench |
 | power | 3 mW an SRAM (estimate) | 45.1 mW on the workload at TT, estimate (typical-only SRAM views); clock 4.7 mW | sign-off power |
@@ -86,9 +81,9 @@ survivors 101 and 105 are not analysed.
 | coverage | 90% lines and branches | 98.3% lines, 96.5% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off mutants |
 | spare cells | every logic cell within 18 um of each kind | 48 groups, 728 cells, worst distance 16.1 um (gates), 15.5 um (`pclk` flops) | `make check-spares` |
-| ECO 1 on metal only | no cell added, removed or moved; base layers kept | 0 / 0 / 0, 193 nets rerouted, 107 spares and 1 freed flop | sign-off frozen and goals on `signoff/sbec_eco1.toml` |
+| ECO 1 on metal only | no cell added, removed or moved; base layers kept | 0 / 0 / 0, 187 nets rerouted, 107 spares and 1 freed flop; wire 362,920 um, power 45.1 mW | sign-off frozen and goals on `signoff/sbec_eco1.toml` |
 | ECO 1 function | a write of 1 clears `IRQ_STATUS`, no event lost | `irq_clear` passes on the patch, fails on 1.2 at the failing case; sign-off equiv and rtl pass on the ECO layout | `make eco1-bench`, `make eco1-case-on-release`, sign-off |
-| ECO 1 project checks | as for the release | clock trees, SLVT share, straps and reset pass; scan shift and views read-back fail | `make signoff` (ECO part) |
+| ECO 1 project checks | as for the release | clock trees, SLVT share, straps, scan shift, reset (32-cycle `rst_n`) and views read-back pass | `make signoff` (ECO part) |
 
 Figures through the SRAMs (timing, power and drop) rest on a typical-only view that
 sign-off derates by 10%, so they are estimates.
@@ -134,7 +129,7 @@ empty `HOME` it passed 9 of 9 in 503 s on 15 cores (at commit d413fee).
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
 shares and top layer, scan shift and four-state reset simulations, views read back, spare
 cells), then does the same for ECO 1 on its own database and configuration. From a clean
-clone it took 51 min 54 s (run record "Closing runs, release 1.2 and ECO 1"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
+clone it took 48 min 36 s at commit 1bf090f (run record "Closing runs, release 1.2 and ECO 1"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
 after a change that moves the main figures. Other targets:
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`,
 `make fill`, `make gds`, `make views`, `make views-check`, `make picture`, `make picture-route`,
