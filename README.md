@@ -123,7 +123,7 @@ run in the simulator), the failing case on release 1.2's RTL, the flow through p
 with scan, the equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed layout, the floorplan and scan check, the spare-cell check, and
 the model's tests, and prints a line `N passed, M failed`. From a clean clone with an
-empty `HOME` it passed 9 of 9 in 503 s on 15 cores (at commit d413fee).
+empty `HOME` it passed 9 of 9 in 494 s on 15 cores (at commit d9802c2).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
