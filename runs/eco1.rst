@@ -182,10 +182,11 @@ project's checks failed on it:
 * ``views_check``: the views read ``apb_paddr[9]`` 13.5 ps better than sign-off in
   setup at SS (4,508.6 against 4,495.1 ps of slack), over the 10 ps tolerance. The
   change put that port's path through five spare gates, so it has more wire than it had
-  in 1.2, where it read +7.4 ps. Timed in the layout tool on the same database and SDC,
-  once with the views' parasitics and once with sign-off's, the path read 4,512.3 and
-  4,502.3 ps: every net on it had 1 to 4% less capacitance in the views' extraction
-  (``u_apb._1641_``: 16.96 against 17.16 fF). Both extract in OpenRCX with the same
+  in 1.2, where it read +7.4 ps. Timed in the layout tool on the ECO layout after the
+  scan fix (the same cells; sign-off 4,499.7 ps there), once with the views' parasitics
+  and once with sign-off's, the path read 4,512.3 and 4,502.3 ps: every net on it had 1
+  to 4% less capacitance in the views' extraction (the net that ``u_apb._1641_`` drives:
+  16.96 against 17.16 fF). Both extract in OpenRCX with the same
   rules and cut resistances; the views read the technology LEF cut at M7, and sign-off
   the kit's whole one. Extracted on the whole stack, the views' parasitics gave 4,502.3
   ps, the same as sign-off's, and the views now extract so (commit 1bf090f).
