@@ -18,7 +18,7 @@ a source never drops ``valid`` or changes its data before the transfer, and
 port                dir    width   meaning
 ==================  =====  ======  ==========================================================
 ``clk``             in     1       core clock, 1.25 ns
-``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles (32 in revision 0x02)
+``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles (revisions below)
 ``pclk``            in     1       APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles
 ``lv_valid``        in     1       level beat valid
@@ -99,20 +99,19 @@ addr     name                access  meaning
 The counters are 16 bits, wrap, and are cleared by ``rst_n``. The snapshot registers
 keep the values of the last snapshot, and are cleared by ``presetn``.
 
-Revisions. ``ID[7:0]`` tells software which interrupt behaviour it has. Releases 1.0
-to 1.2 read 0x01. Revision 2 is release 1.2 with its first metal-only change (ECO 1),
-and reads 0x02. The field is built from one tie cell a bit, so that a metal change can
-set it.
+Revisions. ``ID[7:0]`` tells software which interrupt behaviour it has. The field is
+built from one tie cell a bit, so that a metal change can set it.
 
-Interrupt, revision 0x01. The core keeps one sticky flag for each ``IRQ_STATUS``
-event, which reaches the APB side through a synchronizer. ``IRQ_STATUS`` shows the
-flag or'ed with the APB side's own sticky copy. A snapshot moves the core's flags into
-the APB copy and clears them in the core. A write of 1 clears only the APB copy, so an
-event flag that the core still holds stays set, with ``apb_irq``, until a ``SNAP``
-completes. A driver clears a bit by a write of 1 followed by ``SNAP``, then a second
-write of 1 once ``SNAP_BUSY`` is low.
+========  ==================================  ============================  =====================
+revision  build                               ``IRQ_STATUS``                ``rst_n`` at least
+========  ==================================  ============================  =====================
+0x01      releases 1.0, 1.1 and 1.2           core flags or'ed in, cleared  8 ``clk`` cycles
+                                              by a write of 1 and ``SNAP``
+0x02      release 1.2 with ECO 1 (metal only)  APB side alone                32 ``clk`` cycles
+0x03      release 1.3                         APB side alone                8 ``clk`` cycles
+========  ==================================  ============================  =====================
 
-Interrupt, revision 0x02. ``IRQ_STATUS`` is held on the APB side alone. The core
+Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set
 at a time (specification, section "Interrupt events"). A set arrives in one ``pclk``
 cycle and sets its bits in ``IRQ_STATUS``.
@@ -124,13 +123,26 @@ cycle and sets its bits in ``IRQ_STATUS``.
   ``pclk`` cycles. An event raised while a set is in flight goes in the next set, within
   12 ``pclk`` and 8 ``clk`` cycles. ``apb_irq`` follows 1 ``pclk`` cycle later. The
   specification derives both bounds, and the tighter ones that hold in simulation.
-* ``rst_n`` must last at least 32 ``clk`` cycles, with ``pclk`` running, so that the
-  APB side has seen the core's request fall before the core sends again.
 * No event raised after a write of 1 is lost, because the write never reaches the core
   and clears only what has already arrived. An event that was raised before the write
   but had not yet arrived sets its bit again after the write.
-* ``SNAP`` no longer touches ``IRQ_STATUS``. A snapshot in flight carries only the
+* ``SNAP`` does not touch ``IRQ_STATUS``. A snapshot in flight carries only the
   counters.
+
+Interrupt, revision 0x02. As 0x03, except that ``rst_n`` also clears the core's side
+of the handshake. ``rst_n`` must then last at least 32 ``clk`` cycles, with ``pclk``
+running, so that the APB side has seen the core's request fall before the core sends
+again. A set in flight when ``rst_n`` is asserted may arrive or not, and a set that had
+arrived but whose acknowledge the core had not seen when ``presetn`` was asserted
+arrives again after it.
+
+Interrupt, revision 0x01. The core keeps one sticky flag for each ``IRQ_STATUS``
+event, which reaches the APB side through a synchronizer. ``IRQ_STATUS`` shows the
+flag or'ed with the APB side's own sticky copy. A snapshot moves the core's flags into
+the APB copy and clears them in the core. A write of 1 clears only the APB copy, so an
+event flag that the core still holds stays set, with ``apb_irq``, until a ``SNAP``
+completes. A driver clears a bit by a write of 1 followed by ``SNAP``, then a second
+write of 1 once ``SNAP_BUSY`` is low.
 
 Requests that meet
 ------------------
@@ -140,21 +152,19 @@ Requests that meet
   address an access). The committed copy is the staging set as it stood before the
   ``COMMIT`` write.
 * ``SNAP`` while ``SNAP_BUSY``: ignored.
-* Revision 0x02, a write of 1 to ``IRQ_STATUS`` and an arriving event set in the same
-  ``pclk`` cycle: the set wins, and its bits stay set.
-* Revision 0x02, a core event in the ``clk`` cycle in which the core sends a set: the
-  event goes in the next set.
-* Revision 0x02, ``rst_n`` alone: events that have not arrived on the APB side are
-  dropped, as the core's counters are. A set in flight when ``rst_n`` is asserted may
-  arrive or not. ``IRQ_STATUS`` keeps what has arrived, and the core sends again only
-  once the APB side's acknowledge has fallen.
-* Revision 0x02, ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq``
-  clear. Events raised in the core before or during the APB reset that have not
-  arrived are sent after it ends. A set that had arrived, but whose acknowledge the
-  core had not yet seen when the APB reset began, arrives again.
+* A write of 1 to ``IRQ_STATUS`` and an arriving event set in the same ``pclk``
+  cycle: the set wins, and its bits stay set.
+* A core event in the ``clk`` cycle in which the core sends a set: the event goes in
+  the next set.
+* ``rst_n`` alone: events that the core has not yet sent are dropped, as the core's
+  counters are. A set that the core has sent arrives exactly once, whether ``rst_n``
+  is asserted before, during or after the handshake, and ``IRQ_STATUS`` keeps what has
+  arrived.
+* ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq`` clear, and a set
+  in flight is dropped with them. Events that the core holds, or raises during the APB
+  reset, are sent after it ends.
 * A core event and a snapshot capture in the same cycle: the counter's captured value
-  includes the event. In revision 0x01 the event's flag is set in the core after the
-  capture and so shows in the next snapshot.
+  includes the event.
 * A drain tick and a row-end judgement in the same cycle: the drain comes first.
 * Row ends of several slices in one cycle: judged one a cycle, lowest slice first.
 * Two re-encode verdicts: the requantizer serves them in verdict order; the second

@@ -38,11 +38,26 @@ enable, so gated flops see it.
 
 Minimum reset lengths:
 
-* ``rst_n`` low for at least 8 ``clk`` cycles (2 synchronizer edges, 1 gate latch edge
-  and 1 applying edge, with margin for the settings handshake described below). In
-  revision 0x02 the minimum is 32 ``clk`` cycles, so that an acknowledge of a set that
-  the reset cut has fallen before the core sends again (see "Interrupt events").
+* ``rst_n`` low for at least 8 ``clk`` cycles.
 * ``presetn`` low for at least 4 ``pclk`` cycles.
+
+Each minimum counts what the reset must clear. Every register with a reset takes it at
+one applying edge once the synchronized reset is high, and a gated register takes it one
+edge after its gate's latch has opened, so a reset needs 2 synchronizer edges, 1 latch
+edge and 1 applying edge, 4 edges of its own clock. No pipeline needs more, because each
+stage's valid bit is reset and the data behind it is not read until a valid bit is set.
+The crossings need nothing further. The settings and snapshot handshakes restart from
+whatever phase either side's reset leaves them in (see "Settings and status crossings"),
+and the event handshake is not cleared by ``rst_n`` at all (see "Interrupt events"). The
+minimums double the 4 edges to allow for a first synchronizer stage that misses an edge
+and for a reset that is released close to a clock edge.
+
+``presetn`` also reaches the core through a reset synchronizer of its own
+(``u_cfg.u_sync_apb_reset``), which takes 2 ``clk`` edges. Four ``pclk`` cycles are at
+least 32 ``clk`` cycles, so this adds nothing to the ``presetn`` minimum.
+
+Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
+needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01 and 0x03 need 8.
 
 The two resets are independent. What each does alone:
 
@@ -530,22 +545,14 @@ Interrupt events
 
 The core raises four events (order error, re-encode verdict, re-encode that still
 overflows, row too large to re-encode), at most one of each kind a cycle.
-
-Revision 0x01 (releases 1.0 to 1.2) keeps a sticky flag for each event in the core.
-The flags reach the APB side through a 2-flop synchronizer as levels, and a snapshot
-capture moves them into the APB side's copy and clears them in the core.
-``IRQ_STATUS`` reads the synchronized flags or'ed with the copy, and a write of 1
-clears the copy only. A flag that the core still holds therefore stays set after the
-write, with ``apb_irq``, until the next snapshot.
-
-Revision 0x02 (ECO 1) holds ``IRQ_STATUS`` on the APB side alone and sends events to
-it by a four-phase handshake, as the settings transfer does:
+``IRQ_STATUS`` is held on the APB side alone, and the core sends its events to it as
+sets by a four-phase handshake:
 
 * The core ORs each cycle's events into ``core_flags``. When ``core_flags`` is not
-  zero, the APB side's reset is over (``presetn`` through the core's own
-  synchronizer), ``irq_req`` is low and the synchronized ``irq_ack`` is low, the core
-  sends: it copies ``core_flags`` into ``irq_data``, raises ``irq_req`` and clears
-  ``core_flags`` to that cycle's events.
+  zero, the core is out of reset, the APB side's reset is over (``presetn`` through the
+  core's own reset synchronizer), ``irq_req`` is low and the synchronized ``irq_ack``
+  is low, the core sends: it copies ``core_flags`` into ``irq_data``, raises
+  ``irq_req`` and clears ``core_flags`` to that cycle's events.
 * The APB side sees ``irq_req`` through a 2-flop synchronizer. In the cycle in which it
   is high and ``irq_ack`` low, ``irq_data`` is ORed into ``IRQ_STATUS``, and
   ``irq_ack`` rises at the same edge.
@@ -567,21 +574,35 @@ the bounds in simulation. In silicon a first synchronizer stage can miss an edge
 each crossing can take one edge more, and the bounds are 1 ``clk`` and 4 ``pclk``
 cycles, and 12 ``pclk`` and 8 ``clk`` cycles.
 
-Resets. A core reset clears ``core_flags`` and ``irq_req``, so events that have not
-yet arrived are dropped, as the counters are. ``irq_data`` has no reset, because the
-APB side may be taking it when ``rst_n`` arrives. It changes only when the core sends,
-and the APB side reads it only on a request. A set whose ``irq_req`` is cut by the
-reset may or may not arrive. The core's request must stay low until the APB side has
-seen it fall and dropped ``irq_ack``, at most 3 ``pclk`` edges (4 with a missed edge),
-or a set sent just after the reset meets the acknowledge of the old one and is lost.
-Revision 0x02 therefore needs ``rst_n`` for at least 32 ``clk`` cycles (40 ns, four
-``pclk`` periods) with ``pclk`` running, against 8 in revision 0x01.
+Resets. The handshake belongs to the APB reset. ``irq_req`` and the core's
+synchronizer of ``irq_ack`` are cleared by ``presetn`` as the core sees it, not by
+``rst_n``, so the core never forgets a set that it has sent.
 
-An APB reset clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack`` and its synchronizer.
-The core does not send while the APB side is in reset, so events wait in
-``core_flags`` and arrive after it. A set that had arrived, but whose acknowledge the
-core had not yet seen when the APB reset began, arrives a second time. ``presetn`` of
-4 ``pclk`` cycles covers the APB side's synchronizer.
+* ``rst_n`` alone clears ``core_flags``, so events that the core has not yet sent are
+  dropped, as the counters are. A set already sent arrives exactly once: the core
+  keeps ``irq_req`` and ``irq_data`` through its reset, drops ``irq_req`` when it sees
+  the acknowledge, during the reset or after it, and sends again only once it has seen
+  the acknowledge fall. A core reset of any length therefore loses no set that was
+  sent and sends none twice, and the event crossing sets no minimum on ``rst_n``.
+* ``presetn`` alone clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack`` and the APB
+  side's synchronizer. Two ``clk`` edges after ``presetn`` falls the core clears
+  ``irq_req`` and its synchronizer of ``irq_ack``, well before the APB side's own
+  reset applies (2 ``pclk`` edges), so a set in flight is dropped with the rest of
+  ``IRQ_STATUS``. The core keeps ``core_flags`` and does not send while the APB side
+  is in reset. Events that it held, or raised during the APB reset, arrive after it.
+  The core may send up to 2 ``pclk`` edges before the APB side's reset ends, while the
+  APB side's synchronizer is still held clear, and the APB side then takes the set
+  after its reset.
+* Both resets together, as at power-on, clear the whole crossing. ``irq_data`` has no
+  reset and is read only on a request, so it needs none.
+
+Earlier revisions. Revision 0x01 (releases 1.0 to 1.2) kept a sticky flag for each event
+in the core, synchronized to the APB side as a level, and a write of 1 did not clear a
+flag that the core still held until a snapshot moved it. Revision 0x02 (ECO 1) brought
+the handshake above, but cleared ``irq_req`` and the core's synchronizer of ``irq_ack``
+with ``rst_n``. After a short core reset the core could then send while the APB side was
+still taking or acknowledging the set that the reset had cut, and the new set was lost,
+so 0x02 needs ``rst_n`` for 32 ``clk`` cycles (design review DR-20).
 
 Scan and clock gating
 ---------------------

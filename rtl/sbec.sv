@@ -84,8 +84,9 @@ module sbec
   logic snap_req;
   logic snap_ack;
   logic [SNAP_W-1:0] snap_data;
-  logic [NUM_EVENTS-1:0] snap_flags;
-  logic [NUM_EVENTS-1:0] core_flags;
+  logic irq_req;
+  logic irq_ack;
+  logic [NUM_EVENTS-1:0] irq_data;
 
   sbec_apb u_apb (
     .pclk(pclk),
@@ -106,8 +107,9 @@ module sbec
     .snap_req(snap_req),
     .snap_ack(snap_ack),
     .snap_data(snap_data),
-    .snap_flags(snap_flags),
-    .core_flags(core_flags)
+    .irq_req(irq_req),
+    .irq_ack(irq_ack),
+    .irq_data(irq_data)
   );
 
   // SETTINGS AND STATUS
@@ -145,8 +147,9 @@ module sbec
     .snap_req(snap_req),
     .snap_ack(snap_ack),
     .snap_data(snap_data),
-    .snap_flags(snap_flags),
-    .core_flags(core_flags),
+    .irq_req(irq_req),
+    .irq_ack(irq_ack),
+    .irq_data(irq_data),
     .event_accept(event_accept),
     .event_reencode(event_reencode),
     .event_still_over(event_still_over),

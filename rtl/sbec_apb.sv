@@ -26,8 +26,11 @@ module sbec_apb
   output logic snap_req,
   input  logic snap_ack,
   input  logic [SNAP_W-1:0] snap_data,
-  input  logic [NUM_EVENTS-1:0] snap_flags,
-  input  logic [NUM_EVENTS-1:0] core_flags
+
+  // event crossing
+  input  logic irq_req,
+  output logic irq_ack,
+  input  logic [NUM_EVENTS-1:0] irq_data
 );
 
   // ADDRESSES
@@ -65,7 +68,7 @@ module sbec_apb
   logic ack_sync;
   logic need_sync;
   logic snap_ack_sync;
-  logic [NUM_EVENTS-1:0] flags_sync;
+  logic irq_req_sync;
 
   sbec_sync #(.WIDTH(1)) u_sync_set_ack (
     .clk(pclk),
@@ -88,11 +91,11 @@ module sbec_apb
     .sync_out(snap_ack_sync)
   );
 
-  sbec_sync #(.WIDTH(NUM_EVENTS)) u_sync_flags (
+  sbec_sync #(.WIDTH(1)) u_sync_irq_req (
     .clk(pclk),
     .rst(prst),
-    .async_in(core_flags),
-    .sync_out(flags_sync)
+    .async_in(irq_req),
+    .sync_out(irq_req_sync)
   );
 
   // ACCESS DECODE
@@ -223,17 +226,23 @@ module sbec_apb
   logic [NUM_EVENTS-1:0] irq_enable;
   logic [NUM_EVENTS-1:0] irq_status;
   logic [NUM_EVENTS-1:0] irq_clear;
+  logic irq_arrived;
 
-  assign irq_status = flags_sync | irq_copy;
+  // Events arrive as sets from the core's four-phase handshake. An event that arrives in the
+  // cycle of a write of 1 to its bit is kept, so the write clears only what was already shown.
+  assign irq_arrived = irq_req_sync && !irq_ack;
+  assign irq_status = irq_copy;
   assign irq_clear = (write_access && word_addr == ADDR_IRQ_STATUS) ? apb_pwdata[NUM_EVENTS-1:0] : '0;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
       irq_copy <= '0;
       irq_enable <= '0;
+      irq_ack <= 1'b0;
       apb_irq <= 1'b0;
     end else begin
-      irq_copy <= (irq_copy & ~irq_clear) | (snap_arrived ? snap_flags : '0);
+      irq_copy <= (irq_copy & ~irq_clear) | (irq_arrived ? irq_data : '0);
+      irq_ack <= irq_req_sync;
       if (write_access && word_addr == ADDR_IRQ_ENABLE) begin
         irq_enable <= apb_pwdata[NUM_EVENTS-1:0];
       end

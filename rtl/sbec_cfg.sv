@@ -16,8 +16,11 @@ module sbec_cfg
   input  logic snap_req,
   output logic snap_ack,
   output logic [SNAP_W-1:0] snap_data,
-  output logic [NUM_EVENTS-1:0] snap_flags,
-  output logic [NUM_EVENTS-1:0] core_flags,
+
+  // event crossing
+  output logic irq_req,
+  input  logic irq_ack,
+  output logic [NUM_EVENTS-1:0] irq_data,
 
   // core events
   input  logic event_accept,
@@ -61,20 +64,32 @@ module sbec_cfg
 
   // The APB side's handshake state means nothing until its own reset has applied, which
   // can come well after the core leaves reset; requests count only while presetn is high.
+  // The same reset, seen in this domain, clears the core side of the event crossing.
+  logic apb_reset;
   logic apb_alive;
 
-  sbec_sync #(.WIDTH(1)) u_sync_apb_alive (
+  sbec_rst_sync u_sync_apb_reset (
     .clk(clk),
-    .rst(rst),
-    .async_in(apb_reset_n),
-    .sync_out(apb_alive)
+    .reset_n(apb_reset_n),
+    .reset(apb_reset)
   );
+
+  assign apb_alive = !apb_reset;
 
   sbec_sync #(.WIDTH(1)) u_sync_snap_req (
     .clk(clk),
     .rst(rst),
     .async_in(snap_req),
     .sync_out(snap_req_sync)
+  );
+
+  logic irq_ack_sync;
+
+  sbec_sync #(.WIDTH(1)) u_sync_irq_ack (
+    .clk(clk),
+    .rst(apb_reset),
+    .async_in(irq_ack),
+    .sync_out(irq_ack_sync)
   );
 
   // SETTINGS CAPTURE
@@ -207,10 +222,8 @@ module sbec_cfg
       count_still_over <= '0;
       count_big_rows <= '0;
       count_errors <= '0;
-      core_flags <= '0;
       snap_ack <= 1'b0;
       snap_data <= '0;
-      snap_flags <= '0;
     end else begin
       count_rows <= next_rows;
       count_reencodes <= next_reencodes;
@@ -220,15 +233,46 @@ module sbec_cfg
       if (!snap_req_sync) begin
         snap_ack <= 1'b0;
       end
-      // a capture takes this cycle's counts, and its flags go to the next snapshot
+      // a capture takes this cycle's counts
       if (snap_capture) begin
         snap_ack <= 1'b1;
         snap_data <= {next_rows, next_reencodes, next_still_over, next_big_rows, next_errors, fullness};
-        snap_flags <= core_flags;
-        core_flags <= event_bits;
-      end else begin
-        core_flags <= core_flags | event_bits;
       end
+    end
+  end
+
+  // EVENT CROSSING
+  // Events wait in core_flags until the APB side is idle, then go over as one set, held in irq_data
+  // from the request until the next one. An event in the cycle of a send stays for the next set.
+  logic [NUM_EVENTS-1:0] core_flags;
+  logic irq_send;
+
+  assign irq_send = apb_alive && !irq_req && !irq_ack_sync && (|core_flags);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_flags <= '0;
+    end else begin
+      core_flags <= (irq_send ? '0 : core_flags) | event_bits;
+    end
+  end
+
+  // The handshake belongs to the APB reset. A core reset leaves an open request to finish, so the
+  // core never sends again before the APB side has taken or dropped the last set.
+  always_ff @(posedge clk) begin
+    if (apb_reset) begin
+      irq_req <= 1'b0;
+    end else if (irq_send && !rst) begin
+      irq_req <= 1'b1;
+    end else if (irq_ack_sync) begin
+      irq_req <= 1'b0;
+    end
+  end
+
+  // No reset: the word changes only when the core sends, and the APB side reads it only on a request.
+  always_ff @(posedge clk) begin
+    if (irq_send && !rst) begin
+      irq_data <= core_flags;
     end
   end
 
