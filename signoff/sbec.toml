@@ -19,13 +19,13 @@ reason = "four-phase handshakes of the settings transfer and the status snapshot
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.core_flags"]
-reason = "sticky event flags, each a level that stays set until a snapshot clears it"
+from = ["u_cfg.irq_req", "u_apb.irq_ack"]
+reason = "four-phase handshake of the event sets, each level through a two-flop synchronizer"
 
-# Settings words and snapshot counters are held stable while their handshake is open and captured on its synchronized edge.
+# Settings words, snapshot counters and event sets are held stable while their handshake is open and captured on its synchronized edge.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.committed*", "u_cfg.snap*"]
+from = ["u_apb.committed*", "u_cfg.snap*", "u_cfg.irq_data*"]
 reason = "words held by the sending side from request to acknowledge and captured on the synchronized request"
 
 # Resets enter only their own two-flop reset synchronizers.
