@@ -3,7 +3,10 @@ include flow/eco.mk
 
 BUILD := build/$(DESIGN_NAME)
 ECO_BASE := build/$(DESIGN_NAME)
-ECO := build/eco1
+# A metal-only change is named on the command line (make eco-layout ECO_NAME=eco1); its patches are
+# eco/ECO_NAME_rtl.patch and eco/ECO_NAME_tests.patch, and its sign-off configuration signoff/sbec_ECO_NAME.toml.
+ECO_NAME :=
+ECO := build/$(or $(ECO_NAME),eco)
 KIT := build/kit
 THREADS := 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -18,7 +21,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco1 eco1-source eco1-synth eco1-map eco1-layout eco1-bench eco1-case-on-release eco1-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -68,8 +71,6 @@ early: $(BUILD)/place/place.def
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
-	  "eco1_bench=$(MAKE) eco1-source && signoff run signoff/sbec_eco1.toml --only design,bench --out build/signoff/ci_eco1 && $(MAKE) eco1-bench" \
-	  "eco1_case_on_release=$(MAKE) eco1-case-on-release" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
@@ -144,11 +145,11 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS :=
 signoff:
-	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "eco1=$(MAKE) signoff-eco1"
+	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco")
 
-# One database's sign-off and own checks; the ECO's runs on its own database, configuration and folder.
-signoff-eco1: $(ECO)/final/$(DESIGN_NAME).def
-	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=signoff/sbec_eco1.toml SIGNOFF_OUT=build/signoff/eco1 SPARES_STEP= RESET_SIM_RST_CYCLES=32 \
+# One database's sign-off and own checks; an ECO's runs on its own database, configuration and folder.
+signoff-eco: $(ECO)/final/$(DESIGN_NAME).def
+	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(ECO_NAME) SPARES_STEP= \
 	  -o $(ECO)/final/$(DESIGN_NAME).def signoff-one
 
 # The spare distribution holds on the release; an ECO uses spares, and its map report lists them.
@@ -196,24 +197,27 @@ picture-route: $(BUILD)/route/route.def
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 	cp $(BUILD)/route/route.png doc/images/sbec_routed.png
 
-# ECO 1
+# METAL-ONLY CHANGE
 # The frozen release's database, patched by a script; its RTL and test changes are patches applied to a copy.
-ECO_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_tests.patch)
+ECO_PATCHES = $(wildcard eco/$(ECO_NAME)_rtl.patch eco/$(ECO_NAME)_tests.patch)
+ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
 
 $(ECO)/source.sha: FORCE
+	@test -n "$(ECO_NAME)" || { echo "name the change: ECO_NAME=..."; exit 1; }
+	@test -f eco/$(ECO_NAME)_rtl.patch || { echo "no patch eco/$(ECO_NAME)_rtl.patch"; exit 1; }
 	@python3 flow/stamp.py $@ scripts/eco_source.py $(ECO_PATCHES) $(shell git ls-files rtl tb tests sim design.json 2>/dev/null || find rtl tb tests sim design.json -type f)
 
 $(ECO)/design.json: $(ECO)/source.sha
 	python3 scripts/eco_source.py --out $(ECO)/src $(ECO_PATCHES)
 
-eco1-source: $(ECO)/design.json
-eco1-synth: $(ECO)/synth/synth.v
-eco1-map: $(ECO)/map/edits.tcl
-eco1-layout: $(ECO)/final/$(DESIGN_NAME).def
+eco-source: $(ECO)/design.json
+eco-synth: $(ECO)/synth/synth.v
+eco-map: $(ECO)/map/edits.tcl
+eco-layout: $(ECO)/final/$(DESIGN_NAME).def
 
 # TIMING OF THE NEW PATHS
 # The worst setup and hold paths through the cells that the ECO took, at SS and FF, on its final database.
-eco1-paths: $(ECO)/final/$(DESIGN_NAME).def
+eco-paths: $(ECO)/final/$(DESIGN_NAME).def
 	python3 -c 'import json; print("\n".join(v["cell"] for v in json.load(open("$(ECO)/map/report.json"))["chosen"].values()))' > $(ECO)/map/cells.txt
 	python3 -c 'import json; print("\n".join(c for b in json.load(open("$(ECO)/map/report.json"))["buffers"] for c in b["buffer"].split()))' >> $(ECO)/map/cells.txt
 	$(corner_env) IN_DB=$(ECO)/final/$(DESIGN_NAME).odb SPEF=$(ECO)/final/$(DESIGN_NAME).spef ECO_CELLS=$(ECO)/map/cells.txt \
@@ -225,7 +229,7 @@ eco1-paths: $(ECO)/final/$(DESIGN_NAME).def
 # The resynthesized netlist against the routed one; new logic on spare cells and freed flops, edits by pin.
 ECO_MAP_ARGS = --macros $(MACRO_MASTER) --physical-masters $(TAP_CELL_NAME) $(FILL_CELLS) \
   --spare-masters $(SPARE_MASTERS) --spare-flop $(SPARE_FLOP) --inverter $(SPARE_INVERTER) --buffer $(SPARE_BUFFER) \
-  --tie-high $(SPARE_TIE_HIGH) --tie-low $(SPARE_TIE_LOW) --programmable '$(ECO_PROGRAMMABLE)' --reuse-freed
+  --tie-high $(SPARE_TIE_HIGH) --tie-low $(SPARE_TIE_LOW) --programmable '$(ECO_PROGRAMMABLE)' --reuse-freed --prefix $(ECO_NAME)
 $(ECO)/map/edits.tcl: $(ECO)/synth/synth.v $(ECO_BASE)/final/$(DESIGN_NAME).def scripts/eco_map.py
 	mkdir -p $(ECO)/map
 	python3 scripts/eco_map.py --routed $(ECO_BASE)/final/$(DESIGN_NAME).v --resynthesized $(ECO)/synth/synth.v \

@@ -18,6 +18,8 @@ SCAN_ENABLE = "scan_en"
 
 
 # LIBERTY
+PREFIX = "eco"
+
 def liberty_cells(paths, wanted, macros):
     """Pin directions and output functions of the wanted cells."""
     cells = {}
@@ -257,8 +259,8 @@ def read_verilog(path):
 
 
 def register_key(name):
-    if name.startswith("eco1_flop_"):
-        name = name[len("eco1_flop_"):]
+    if name.startswith(PREFIX + "_flop_"):
+        name = name[len(PREFIX + "_flop_"):]
     return name.split("$")[0]
 
 
@@ -609,7 +611,7 @@ class Eco:
                 if source is None:
                     continue
                 cell, pins = self.old.insts[source[0]]
-                if self.cells[cell]["kind"] != "logic" or source[0].startswith("eco1_"):
+                if self.cells[cell]["kind"] != "logic" or source[0].startswith(PREFIX + "_"):
                     continue
                 for pin, other in pins.items():
                     if self.cells[cell]["pins"].get(pin) != "output" and other not in seen and other not in self.barred \
@@ -783,8 +785,8 @@ class Eco:
 
     def add_gate(self, cell, inputs, out_pin):
         self.counter += 1
-        name = f"eco1_cell_{self.counter}"
-        net = f"eco1_net_{self.counter}"
+        name = f"{PREFIX}_cell_{self.counter}"
+        net = f"{PREFIX}_net_{self.counter}"
         pins = dict(inputs)
         pins[out_pin] = net
         self.old.insts[name] = [cell, pins]
@@ -792,22 +794,22 @@ class Eco:
         return net
 
     def flop_net(self, key):
-        name = f"eco1_flop_{key}"
+        name = f"{PREFIX}_flop_{key}"
         if name not in self.old.insts:
             new_name = self.n.flops[key]
             clock = self.clock_root(self.n, self.new.insts[new_name][1]["CLK"])
-            net = f"eco1_q_{key}"
+            net = f"{PREFIX}_q_{key}"
             self.old.insts[name] = [self.args.spare_flop, {"QN": net}]
             self.new_flops[name] = (key, clock)
             self.r.flops[key] = name
         return self.old.insts[name][1]["QN"]
 
     def tie_net(self, level):
-        name = f"eco1_tie_{level}"
+        name = f"{PREFIX}_tie_{level}"
         if name not in self.old.insts:
             cell = self.args.tie_high if level else self.args.tie_low
             pin = "H" if level else "L"
-            self.old.insts[name] = [cell, {pin: f"eco1_tie_net_{level}"}]
+            self.old.insts[name] = [cell, {pin: f"{PREFIX}_tie_net_{level}"}]
             self.new_gates[name] = cell
         return list(self.old.insts[name][1].values())[0]
 
@@ -893,7 +895,7 @@ class Eco:
 
     def fix(self, key):
         target = self.n_points[key]
-        if key[0] == "flop" and (key[1] not in self.r.flops or self.r.flops[key[1]].startswith("eco1_flop_")):
+        if key[0] == "flop" and (key[1] not in self.r.flops or self.r.flops[key[1]].startswith(PREFIX + "_flop_")):
             # a new register: its D takes the new netlist's function whole
             self.flop_net(key[1])
             new_pins = self.new.insts[self.n.flops[key[1]]][1]
@@ -947,7 +949,7 @@ class Eco:
         loads = list(self.r.loads.get(net, []))
         for name, pin in loads:
             self.old.insts[name][1][pin] = result
-            if not name.startswith("eco1_"):
+            if not name.startswith(PREFIX + "_"):
                 self.edits.append((name, pin, result))
         self.say(f"FIX {key}: {len(loads)} loads of {net} (level {level}) onto {result} (cost {plan[0]})")
         return True
@@ -978,7 +980,7 @@ class Eco:
         if self.args.reuse_freed:
             live = set(self.n_points)
             for key, name in r.flops.items():
-                if name.startswith("eco1_") or key in self.n.flops or any(re.match(p, name) for p in self.args.spare_pattern):
+                if name.startswith(PREFIX + "_") or key in self.n.flops or any(re.match(p, name) for p in self.args.spare_pattern):
                     continue
                 cell, pins = self.old.insts[name]
                 if r.enable_of(name)[1]:
@@ -1049,7 +1051,7 @@ class Eco:
         for name, (key, clock) in self.new_flops.items():
             match = re.match(r"(.*)\.stage1$", key)
             if match:
-                pairs[name] = f"eco1_flop_{match.group(1)}.stage2"
+                pairs[name] = f"{PREFIX}_flop_{match.group(1)}.stage2"
         for first, second in sorted(pairs.items()):
             clock = self.new_flops[first][1]
             where = place.get(first, (0, 0))
@@ -1087,7 +1089,7 @@ class Eco:
         members = defaultdict(set)
         for name in chosen:
             for pin, net in self.old.insts[name][1].items():
-                if net in ("", None) or net.startswith("eco1_tie_net"):
+                if net in ("", None) or net.startswith(PREFIX + "_tie_net"):
                     continue
                 nets_of[name].add(net)
         for net in set().union(*nets_of.values()) if nets_of else set():
@@ -1165,14 +1167,14 @@ class Eco:
             net_rename[self.old.insts[name][1]["QN"]] = self.original_pins(spare)["QN"]
         for name in self.new_gates:
             for pin, net in self.old.insts[name][1].items():
-                if self.cells[self.old.insts[name][0]]["pins"].get(pin) == "output" and net.startswith("eco1_tie_net"):
-                    net_rename[net] = self.original_pins(rename[name]).get(pin) or f"eco1_net_{rename[name]}"
+                if self.cells[self.old.insts[name][0]]["pins"].get(pin) == "output" and net.startswith(PREFIX + "_tie_net"):
+                    net_rename[net] = self.original_pins(rename[name]).get(pin) or f"{PREFIX}_net_{rename[name]}"
         commands = []
         new_nets = set()
 
         def net_of(net):
             net = net_rename.get(net, net)
-            if net.startswith("eco1_"):
+            if net.startswith(PREFIX + "_"):
                 new_nets.add(net)
             return net
 
@@ -1291,7 +1293,7 @@ class Eco:
             if not pool and len(inverters) < 2:
                 print(f"BUFFER {net}: no free {buffer_master} or inverter pair within {limit:.0f} um of {driver}")
                 continue
-            buffered = f"eco1_buffered_{len(added)}"
+            buffered = f"{PREFIX}_buffered_{len(added)}"
             new_nets.append(buffered)
             if not pool:
                 first, second = inverters[:2]
@@ -1400,7 +1402,10 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist-out", required=True, help="the routed netlist with the edits, for the proof")
+    parser.add_argument("--prefix", default="eco", help="names of the cells and nets that the change adds")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     eco = Eco(args)
     eco.original = {name: [cell, dict(pins)] for name, (cell, pins) in eco.old.insts.items()}

@@ -2,6 +2,7 @@
 """Table of the cells that an ECO took, from its map report."""
 import argparse
 import json
+import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
@@ -11,7 +12,7 @@ args = parser.parse_args()
 report = json.load(open(args.report))
 rows = []
 for new, entry in report["chosen"].items():
-    role = new.replace("eco1_flop_", "").replace("eco1_cell_", "gate ")
+    role = re.sub(r"^\w+?_cell_", "gate ", re.sub(r"^\w+?_flop_", "", new))
     rows.append((entry["cell"], entry["master"], "freed flop" if entry["freed"] else "spare", role, entry["distance_um"]))
 for entry in report.get("buffers", []):
     for cell, master in zip(entry["buffer"].split(), entry["master"].split()):
