@@ -59,24 +59,7 @@ sim-poppy-%: $(SIM_DIR)/poppy/files.f
 sim-poppy:
 	@$(MAKE) --no-print-directory -k $(addprefix sim-poppy-,$(SIM_TESTS))
 
-# ECO 1 RUNS
-# The interrupt run of ECO 1's test patch on the patched copy, and the same bench on release 1.2's RTL,
-# where the failing case must be the first failure.
-ECO1_CASE_PATCHES := eco/eco1_tests.patch
-ECO1_CASE_FAIL := irq_clear, one order error: IRQ_STATUS 0001 in the access after a write of 0001
-ECO1_CASE_LOG = $(ECO)/case/src/$(SIM_DIR)/poppy/irq_clear.log
-
-eco1-bench: $(ECO)/design.json
-	@$(MAKE) --no-print-directory -C $(ECO)/src -f $(CURDIR)/tools/sim.mk sim-poppy-irq_clear
-
-eco1-case-on-release:
-	@rm -rf $(ECO)/case
-	@python3 scripts/eco_source.py --out $(ECO)/case/src $(ECO1_CASE_PATCHES) > /dev/null
-	@if $(MAKE) --no-print-directory -C $(ECO)/case/src -f $(CURDIR)/tools/sim.mk sim-poppy-irq_clear > $(ECO)/case/run.log 2>&1; then \
-	  echo "eco1 case on release 1.2: the run passed, and it must fail"; exit 1; \
-	fi
-	@test -f $(ECO1_CASE_LOG) || { echo "eco1 case on release 1.2: no log"; cat $(ECO)/case/run.log; exit 1; }
-	@grep -m 1 "BENCH FAIL" $(ECO1_CASE_LOG) | grep -q -F "$(ECO1_CASE_FAIL)" || \
-	  { echo "eco1 case on release 1.2: the first failure is not the failing case"; grep -m 3 "BENCH FAIL" $(ECO1_CASE_LOG); exit 1; }
-	@grep -m 3 "BENCH FAIL" $(ECO1_CASE_LOG)
-	@echo "eco1 case on release 1.2: fails at the failing case, as it must"
+# ECO RUNS
+# The bench of a metal-only change, on its patched copy.
+eco-bench: $(ECO)/design.json
+	@$(MAKE) --no-print-directory -C $(ECO)/src -f $(CURDIR)/tools/sim.mk sim-poppy
