@@ -32,9 +32,25 @@ Clocks and resets
 
 * ``clk``: 1.25 ns. ``pclk``: 10 ns, asynchronous to ``clk``. No phase relation is
   assumed.
-* ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 4
-  ``pclk`` cycles. Both may be asserted and released asynchronously; each passes a
-  2-flop synchronizer inside the block.
+* ``rst_n`` and ``presetn`` may be asserted and released asynchronously; each passes a
+  2-flop synchronizer inside the block. Their minimum lengths depend on the revision
+  that ``ID[7:0]`` reads:
+
+  ========  ==============================  ===================  ====================
+  revision  build                           ``rst_n`` at least   ``presetn`` at least
+  ========  ==============================  ===================  ====================
+  0x01      releases 1.0 to 1.2             8 ``clk`` cycles     4 ``pclk`` cycles
+  0x02      release 1.2 with ECO 1          32 ``clk`` cycles,   4 ``pclk`` cycles
+                                            with ``pclk``
+                                            running
+  0x03      release 1.3                     8 ``clk`` cycles     4 ``pclk`` cycles
+  ========  ==============================  ===================  ====================
+
+  A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
+  which serves every revision.
+* At power-on both resets must be asserted, with both clocks running. In revision 0x03
+  the core's side of the event crossing is cleared by ``presetn``, so ``rst_n`` alone
+  does not initialize it.
 * The resets are independent. After ``rst_n`` alone the block fetches the committed
   settings itself and sends the first quantizer of every active slice on ``qp_``;
   reconstruction must wait for it before sending the first row.
@@ -216,11 +232,11 @@ stack-reduction script          ``flow/kit.py``
 constraints                     ``constraints/sbec_func.sdc``, ``constraints/sbec_shift.sdc``
 floorplan and pin order         ``flow/floorplan.py``, ``flow/floorplan.tcl``, settings in
                                 ``flow/config.mk``
-sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec_eco1.toml``,
-                                ``sbec_common.toml``, ``sbec.limits.toml``, the bump
-                                alignments and ``pending``)
-metal change ECO 1              ``eco/`` (RTL and testbench patches), ``flow/eco.tcl``,
-                                ``flow/eco.mk``, ``scripts/eco_map.py``; ``make eco1-layout``
+sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec_common.toml``,
+                                ``sbec.limits.toml``, the bump alignments and ``pending``)
+metal-change stage              ``flow/eco.tcl``, ``flow/eco.mk``, ``scripts/eco_map.py``;
+                                ``make eco-layout ECO_NAME=...`` (section "Spare cells and
+                                metal changes")
 routed database's build         ``Makefile``, ``tools/flow.mk`` and the stage scripts in
                                 ``flow/``; ``make views`` builds the kit, synthesis, floorplan,
                                 power grid, placement, clock tree, routing, fill, GDS and
@@ -233,7 +249,7 @@ README                          ``README.md``, with ``tools/README.rst`` for the
 Spare cells and metal changes
 -----------------------------
 
-Release 1.2 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
+Release 1.3 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
 tile of the core except six tiles over the SRAM pairs, which have no free rows. A group
 holds two INVx1, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, XOR2x1,
 BUFx4, TIEHIx1 and TIELOx1, and two SDFHx1 flops for each clock with at least 10
@@ -244,25 +260,35 @@ are on their clock's tree and scan chains, with D tied low. The instances are na
 ``spare_<column>_<row>_<kind>_<index>``, and the specification's floorplan section
 derives the mix and the spacing.
 
-A fix after tape-out is made as a metal change on the release's routed database:
+A fix after tape-out is made as a metal change on the release's routed database. The
+release's RTL, scripts and database stay as they are, and the change is brought to the
+ECO stage under a name of its own (``eco1``, ``eco2`` and so on):
 
-* The change is written as a patch to the RTL, with the revision field set to the next
-  value, and as a patch to the testbench that adds a case that fails on the release.
-  Both go in ``eco/``. Make applies them to a copy under ``build/``.
-* The patched RTL is synthesized onto the spare cells' masters, the new gates and flops
-  are mapped onto spare cells and onto flops that the change frees, and only the
-  touched nets are routed again. Cells, places and the base layers stay as released.
-* The change has its own sign-off configuration with the same limits, a ``[frozen]``
-  table against the release and its own goals (``signoff/sbec_eco1.toml`` for ECO 1).
+* The change is written as a patch to the RTL, ``eco/NAME_rtl.patch``, with the revision
+  field set to the next value, and as a patch to the testbench,
+  ``eco/NAME_tests.patch``, that adds a case that fails on the release. Make applies
+  both to a copy under ``build/NAME``.
+* ``make eco-layout ECO_NAME=NAME`` synthesizes the patched RTL onto the spare cells'
+  masters, maps the new gates and flops onto spare cells and onto flops that the change
+  frees (the new instances are named after ``NAME``), and routes only the touched nets
+  again. Cells, places and the base layers stay as released. ``make eco-bench`` runs the
+  patched bench, and ``make eco-paths`` reports the new paths.
+* The change has its own sign-off configuration, ``signoff/sbec_NAME.toml``, with the
+  same limits, a ``[frozen]`` table against the release, its own goals and crossing
+  entries that name the spare flops the map chose. ``make signoff ECO_NAME=NAME`` signs
+  off the release and the change in one run.
 * A request for a metal change therefore states the failing case at the ports, the
   required behaviour and the layers that the mask set may change (M1 to M7 and V1 to
   V6 here). A change that needs more spares than a region holds is reported as short,
   and is then made on all layers of the same database with no start cell moved.
 
+ECO 1 (revision 0x02) was made this way on release 1.2. Its patches and configuration
+belong to that release and are built from its commit; release 1.3 has ECO 1 in its RTL.
+
 Revision field. ``ID[7:0]`` comes from eight tie cells, one a bit, in
 ``u_apb.u_revision.g_bit[i]`` (a TIEHIx1 for a 1 and a TIELOx1 for a 0), which
 synthesis and the layout keep. A metal change swaps the loads of two bits' ties to set a
-new value, with no cell added. Release 1.2 reads 0x01, and ECO 1 reads 0x02.
+new value, with no cell added. Release 1.3 reads 0x03.
 
 Scan
 ----
@@ -271,3 +297,27 @@ Every flop is on one of 16 chains (``scan_in[i]`` to ``scan_out[i]``), 15 on ``c
 and 1 on ``pclk``. Shift runs with ``scan_en`` high and both clocks at 10 ns. The
 scan flops have only an inverted output, so each chain inverts at every flop; a
 pattern shifted through a chain of *n* flops comes out inverted when *n* is odd.
+
+Capture patterns. In a capture cycle in which both clocks pulse, a register that takes
+its input from the other clock's domain captures a value that depends on the order of
+the two edges, so pattern generation must mask it. These are the first stages of the
+synchronizers between ``clk`` and ``pclk``:
+
+===========  ==========================================================================
+domain       registers
+===========  ==========================================================================
+``clk``      ``u_cfg.u_sync_set_req.stage1``, ``u_cfg.u_sync_snap_req.stage1``,
+             ``u_cfg.u_sync_irq_ack.stage1``
+``pclk``     ``u_apb.u_sync_set_ack.stage1``, ``u_apb.u_sync_set_need.stage1``,
+             ``u_apb.u_sync_snap_ack.stage1``, ``u_apb.u_sync_irq_req.stage1``
+===========  ==========================================================================
+
+The pattern ``*.u_sync_*.stage1`` matches all seven, and the reset synchronizers'
+first stages (``u_rst_core.stage1``, ``u_rst_apb.stage1`` and
+``u_cfg.u_sync_apb_reset.stage1``), whose inputs are the reset ports, as well. The
+words that a handshake qualifies (``u_apb.committed*`` into the core's settings,
+``u_cfg.snap_data*`` into ``u_apb.snap_*`` and ``u_cfg.irq_data*`` into
+``u_apb.irq_copy*``) also cross the clocks. They are taken only while the receiving second stage is high,
+so a pattern that loads that stage high, and lets the sending side change the word in
+the same capture, must mask them as well. Patterns that pulse one clock a capture need
+no mask. The flow makes no capture patterns, and none were run on this layout.
