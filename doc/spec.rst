@@ -841,6 +841,19 @@ overflow. The tightest area, over engine 2's low SRAM near the channel mouth, we
 113% to 119% of what detailed routing can fill. On the closing layout insertion and skew
 of ``clk`` at SS are 269.1 ps and 42.2 ps, against 269.4 ps and 39.2 ps in release 1.1.
 
+After ECO 1. ECO 1 took 107 spare cells in 13 groups of the north-west, and left the
+four groups beside the APB bank with no INVx1, NAND2x1 or BUFx4 (run record "ECO 1:
+IRQ_STATUS cleared by a write of 1, on metal only"). We keep the rule for release 1.3,
+for three reasons. The change fitted in the groups within reach of its pins, the nearest
+three columns of tiles, and no gate or flop went short; the missing BUFx4 were replaced
+by XOR2x1 with one input on the tie net. Most of the 84 gates came from the map, which
+copies each differing register's cone from a netlist on five small masters and shares no
+terms between cones, not from the logic of the change. And denser groups over the bank
+would serve only changes there. Doubling the groups in the four tiles beside the bank
+would cost 4 groups, about 8 um2 and 60 cells, and a change of ECO 1's size would still
+reach the next column of tiles. Release 1.3 folds ECO 1 into its RTL, which restores
+every spare, and its groups are placed by the rule above.
+
 Limits of this design
 ---------------------
 
