@@ -49,8 +49,8 @@ Clocks and resets
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
   which serves every revision.
 * At power-on both resets must be asserted, with both clocks running. In revision 0x03
-  the core's side of the event crossing is cleared by ``presetn``, so ``rst_n`` alone
-  does not initialize it.
+  the core's side of the snapshot and event crossings is cleared by ``presetn``, so
+  ``rst_n`` alone does not initialize it, and ``clk`` must run while ``presetn`` is low.
 * The resets are independent. After ``rst_n`` alone the block fetches the committed
   settings itself and sends the first quantizer of every active slice on ``qp_``;
   reconstruction must wait for it before sending the first row.

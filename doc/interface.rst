@@ -20,7 +20,7 @@ port                dir    width   meaning
 ``clk``             in     1       core clock, 1.25 ns
 ``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles (revisions below)
 ``pclk``            in     1       APB clock, 10 ns, asynchronous to ``clk``
-``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles
+``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles with ``clk`` running
 ``lv_valid``        in     1       level beat valid
 ``lv_ready``        out    1       level beat accepted
 ``lv_data``         in     128     four levels, slice, flags, beat and row index
@@ -160,9 +160,16 @@ Requests that meet
   counters are. A set that the core has sent arrives exactly once, whether ``rst_n``
   is asserted before, during or after the handshake, and ``IRQ_STATUS`` keeps what has
   arrived.
-* ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq`` clear, and a set
-  in flight is dropped with them. Events that the core holds, or raises during the APB
-  reset, are sent after it ends.
+* ``presetn`` alone: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq`` clear from the
+  first ``pclk`` edge at which the synchronized reset applies. A set that arrives before
+  that edge may raise ``apb_irq`` until then, and a set still in flight is dropped.
+  Events that the core holds when it sees the reset (2 ``clk`` edges after ``presetn``
+  falls), or raises during it, are sent after it ends. ``clk`` must run while
+  ``presetn`` is low; with ``clk`` stopped, a set that had arrived before the reset
+  arrives again after it.
+* ``SNAP`` and ``rst_n``: a snapshot that the core has captured arrives with the counts
+  of its capture; a request that the core sees during its reset is captured after it,
+  with the cleared counters.
 * A core event and a snapshot capture in the same cycle: the counter's captured value
   includes the event.
 * A drain tick and a row-end judgement in the same cycle: the drain comes first.

@@ -46,15 +46,19 @@ one applying edge once the synchronized reset is high, and a gated register take
 edge after its gate's latch has opened, so a reset needs 2 synchronizer edges, 1 latch
 edge and 1 applying edge, 4 edges of its own clock. No pipeline needs more, because each
 stage's valid bit is reset and the data behind it is not read until a valid bit is set.
-The crossings need nothing further. The settings and snapshot handshakes restart from
-whatever phase either side's reset leaves them in (see "Settings and status crossings"),
-and the event handshake is not cleared by ``rst_n`` at all (see "Interrupt events"). The
-minimums double the 4 edges to allow for a first synchronizer stage that misses an edge
-and for a reset that is released close to a clock edge.
+The crossings need nothing further. The settings handshake restarts from whatever phase
+either side's reset leaves it in (see "Settings and status crossings"), and ``rst_n``
+does not clear the snapshot and event handshakes at all, which belong to the APB reset
+(see "Settings and status crossings" and "Interrupt events"). The minimums double the 4
+edges to allow for a first synchronizer stage that misses an edge and for a reset that
+is released close to a clock edge.
 
 ``presetn`` also reaches the core through a reset synchronizer of its own
-(``u_cfg.u_sync_apb_reset``), which takes 2 ``clk`` edges. Four ``pclk`` cycles are at
-least 32 ``clk`` cycles, so this adds nothing to the ``presetn`` minimum.
+(``u_cfg.u_sync_apb_reset``), which takes 2 ``clk`` edges and clears the core's side of
+the snapshot and event handshakes. Four ``pclk`` cycles are at least 32 ``clk`` cycles,
+so this adds nothing to the ``presetn`` minimum, but ``clk`` must run while ``presetn``
+is low. With ``clk`` stopped through ``presetn`` the core keeps an open request, and a
+set that had already arrived before the reset arrives again after it.
 
 Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
 needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01 and 0x03 need 8.
@@ -63,7 +67,8 @@ The two resets are independent. What each does alone:
 
 * ``rst_n`` clears the core: intake, stores' pointers, engines, controller (fullness,
   history valid flags, counters), requantizer, merge, the core's settings and the
-  core side of both crossings. Data in flight is lost. The core is in reset from the
+  core side of the settings crossing. Data in flight is lost. A snapshot or an event
+  set that the core has already sent still arrives. The core is in reset from the
   first ``clk`` edge at which the synchronized reset applies (the third edge with
   ``rst_n`` low) until 2 edges after ``rst_n`` rises; ``lv_ready``, ``rq_valid``,
   ``qp_valid`` and ``bs_tvalid`` are low throughout. A transfer in the two edges
@@ -540,6 +545,16 @@ Status counters live in the core. The APB side reads them as a snapshot: a read 
 show the values at the capture. ``STATUS.SNAP_BUSY`` is high until the snapshot has
 arrived.
 
+The snapshot handshake belongs to the APB reset, as the event handshake does. The core's
+``snap_ack`` and its synchronizer of ``snap_req`` are cleared by ``presetn`` through
+``u_cfg.u_sync_apb_reset``, not by ``rst_n``, and ``snap_data`` has no reset. A core
+reset therefore never changes the word while the APB side may still take it on an
+acknowledge that its synchronizer shows late. A snapshot that the core captured before
+``rst_n`` arrives with the counts of its capture. A request that the core sees during its
+reset waits, and is captured after it with the cleared counters. ``snap_data`` is unknown
+from power-on until the first capture, and the APB side reads it only behind the
+acknowledge.
+
 Interrupt events
 ----------------
 
@@ -585,11 +600,16 @@ synchronizer of ``irq_ack`` are cleared by ``presetn`` as the core sees it, not 
   the acknowledge fall. A core reset of any length therefore loses no set that was
   sent and sends none twice, and the event crossing sets no minimum on ``rst_n``.
 * ``presetn`` alone clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq_ack`` and the APB
-  side's synchronizer. Two ``clk`` edges after ``presetn`` falls the core clears
-  ``irq_req`` and its synchronizer of ``irq_ack``, well before the APB side's own
-  reset applies (2 ``pclk`` edges), so a set in flight is dropped with the rest of
-  ``IRQ_STATUS``. The core keeps ``core_flags`` and does not send while the APB side
-  is in reset. Events that it held, or raised during the APB reset, arrive after it.
+  side's synchronizer from the first ``pclk`` edge at which the APB side's synchronized
+  reset applies (the third edge with ``presetn`` low). Before that edge a set in flight
+  can still arrive and raise ``apb_irq``, for at most 2 ``pclk`` cycles. Two ``clk``
+  edges after ``presetn`` falls the core clears ``irq_req`` and its synchronizer of
+  ``irq_ack``, well before the APB side's own reset applies, so a set still in flight
+  then is dropped with the rest of ``IRQ_STATUS``. The core keeps ``core_flags`` and
+  does not send while it sees the APB side in reset. Events that it holds when it sees
+  the reset, or raises during it, arrive after it. An event held when ``presetn``
+  falls can still be sent in the 2 ``clk`` edges before the core sees the reset, and is
+  then dropped with that set.
   The core may send up to 2 ``pclk`` edges before the APB side's reset ends, while the
   APB side's synchronizer is still held clear, and the APB side then takes the set
   after its reset.

@@ -78,7 +78,7 @@ module sbec_cfg
 
   sbec_sync #(.WIDTH(1)) u_sync_snap_req (
     .clk(clk),
-    .rst(rst),
+    .rst(apb_reset),
     .async_in(snap_req),
     .sync_out(snap_req_sync)
   );
@@ -213,7 +213,7 @@ module sbec_cfg
   assign next_big_rows = count_big_rows + 16'(event_big_row);
   assign next_errors = count_errors + 16'(event_order_error);
   assign event_bits = {event_big_row, event_still_over, event_reencode, event_order_error};
-  assign snap_capture = snap_req_sync && apb_alive && !snap_ack;
+  assign snap_capture = snap_req_sync && apb_alive && !snap_ack && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,22 +222,31 @@ module sbec_cfg
       count_still_over <= '0;
       count_big_rows <= '0;
       count_errors <= '0;
-      snap_ack <= 1'b0;
-      snap_data <= '0;
     end else begin
       count_rows <= next_rows;
       count_reencodes <= next_reencodes;
       count_still_over <= next_still_over;
       count_big_rows <= next_big_rows;
       count_errors <= next_errors;
-      if (!snap_req_sync) begin
-        snap_ack <= 1'b0;
-      end
-      // a capture takes this cycle's counts
-      if (snap_capture) begin
-        snap_ack <= 1'b1;
-        snap_data <= {next_rows, next_reencodes, next_still_over, next_big_rows, next_errors, fullness};
-      end
+    end
+  end
+
+  // As the event handshake, the snapshot handshake belongs to the APB reset: a core reset would
+  // otherwise change the word while the APB side may still be taking it on a stale acknowledge.
+  always_ff @(posedge clk) begin
+    if (apb_reset) begin
+      snap_ack <= 1'b0;
+    end else if (snap_capture) begin
+      snap_ack <= 1'b1;
+    end else if (!snap_req_sync) begin
+      snap_ack <= 1'b0;
+    end
+  end
+
+  // No reset: a capture takes this cycle's counts, and the APB side reads the word only behind the acknowledge.
+  always_ff @(posedge clk) begin
+    if (snap_capture) begin
+      snap_data <= {next_rows, next_reencodes, next_still_over, next_big_rows, next_errors, fullness};
     end
   end
 
