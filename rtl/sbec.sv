@@ -394,9 +394,11 @@ module sbec
     );
 
     // quantizer within 8 cycles of an accepted row's last bin while qp_ready is high
+    // A core reset in the window discards the row's quantizer, so such a window is not checked.
     property p_qp_latency;
       @(posedge clk) disable iff (rst)
-      $past(last_bin[i], 8) |->
+      $past(last_bin[i], 8) && !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4)
+                                 || $past(rst, 5) || $past(rst, 6) || $past(rst, 7) || $past(rst, 8)) |->
         ((qp_valid && qp_slice == 2'(i)) || !qp_ready || (verdict_valid[i] && verdict_reencode[i]))
         || $past(((qp_valid && qp_slice == 2'(i)) || !qp_ready || (verdict_valid[i] && verdict_reencode[i])), 1)
         || $past(((qp_valid && qp_slice == 2'(i)) || !qp_ready || (verdict_valid[i] && verdict_reencode[i])), 2)
