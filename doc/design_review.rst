@@ -246,8 +246,12 @@ spare positions.
      - Scan capture changes: spare flops captured 0 in release 1.2, and after the ECO
        about ten capture functional values, two of them across clocks.
      - minor
-     - Capture patterns must be made again on the ECO layout with both new first
-       stages masked. The integration notes say so.
+     - Capture patterns must be made again on the ECO layout with the new first
+       stages masked. The integration notes ("Scan", capture patterns) list every first
+       synchronizer stage between ``clk`` and ``pclk`` by instance name, with the
+       pattern ``*.u_sync_*.stage1``, and the handshake-qualified words that a pattern
+       must also mask when it loads their second stage high. Release 1.3 has the same
+       seven first stages in its RTL.
      - not covered: the flow makes no capture patterns, and only the chains' shift is
        simulated (DR-26 stays open)
    * - DR-27

@@ -8,6 +8,8 @@ module sbec_tb;
   string case_path;
   int unsigned seed;
   real period_ns;
+  real pclk_ns;
+  bit drift;
   int errors;
   bit backpressure;
   bit oldest_first;
@@ -24,6 +26,9 @@ module sbec_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns))
+      pclk_ns = 10.0;
+    drift = pclk_ns != 8.0 * period_ns;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
   end
@@ -39,10 +44,11 @@ module sbec_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // APB clock starts at an odd offset, asynchronous to clk.
+  // APB clock starts at an odd offset, asynchronous to clk. With +pclk_ns away from 8
+  // clk periods the phase of the two clocks drifts through the run.
   initial begin
     #3.7;
-    forever #5.0 pclk = ~pclk;
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
   end
 
   logic clk_skew;
@@ -365,6 +371,9 @@ module sbec_tb;
 
   // intake order check
   realtime error_beat_time [$];         // lv_ transfers with an order error
+  longint bad_cycle [$];                // and their clk edges
+  tb_row bad_row [$];                   // and their rows
+  tb_row beat_row;
   int in_beat [4];
   int in_row [4];
 
@@ -667,6 +676,10 @@ module sbec_tb;
       cnt_err++;
       flag_order = 1;
       error_beat_time.push_back($realtime);
+      if (irq_log) begin
+        bad_cycle.push_back(cycle);
+        bad_row.push_back(beat_row);
+      end
     end
     in_beat[s] = want_beat + 1;
     in_row[s] = want_row;
@@ -852,6 +865,7 @@ module sbec_tb;
       return;
     end
     r.verdict = 2;
+    r.t_verdict = $realtime;
     if (!model_reencode(r, r.t_last + 3, cycle))
       fail($sformatf("%s: slice %0d row %0d sent back for re-encoding, rate controller does not re-encode it (%0d bytes, fits %0d)", where, r.slice, r.id, r.bytes1, r.fits));
     if (r.nominal && !r.src.reencode)
@@ -967,10 +981,13 @@ module sbec_tb;
         r.t_first = cycle;
       end
       r.t_last = cycle;
+      beat_row = r;
       model_beat(lv_data);
       r.beats_sent++;
-      if (r.beats_sent == r.beats)
+      if (r.beats_sent == r.beats) begin
         open_row[r.slice] = null;
+        r.t_end = $realtime;
+      end
       lv_hold = 0;
       last_progress = cycle;
     end
@@ -1096,6 +1113,7 @@ module sbec_tb;
           judge_lo = qp_lo;
           r.accepted = 1;
           r.t_qp = cycle;
+          r.t_accept = $realtime;
           if (pass == 1)
             r.verdict = 1;
           if (pass == 1 && r.words1_seen == r.words1.size() && !r.last1_plain)
@@ -1134,6 +1152,7 @@ module sbec_tb;
         else if ({rq_last, rq_data} != r.rq[r.rq_seen])
           fail($sformatf("rq_ slice %0d row %0d beat %0d: expected %h last %0d, seen %h last %0d", s, r.id, r.rq_seen, r.rq[r.rq_seen][63:0], r.rq[r.rq_seen][64], rq_data, rq_last));
         r.rq_seen++;
+        r.t_last_rq = $realtime;
         rq_cur = rq_last ? -1 : s;
       end
     end
@@ -1227,13 +1246,16 @@ module sbec_tb;
   end
 
   // APB MASTER
+  // One process drives the bus and serves every caller's access in turn, so the access is
+  // built once and not at each of its calls.
   bit apb_busy;
+  apb_request apb_queue [$];
+  event apb_posted;
+  event apb_served;
 
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata, output bit err);
+  task automatic apb_serve(apb_request q);
     int waits;
     bit in_reset;
-    while (apb_busy)
-      @(posedge pclk);
     apb_busy = 1;
     in_reset = !presetn || apb_quiet > 0 || apb_reset_edges > 0;
 
@@ -1245,9 +1267,9 @@ module sbec_tb;
     // setup phase
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
+    apb_pwrite <= q.write;
+    apb_paddr <= q.addr;
+    apb_pwdata <= q.wdata;
     @(posedge pclk);
 
     // access phase
@@ -1257,23 +1279,48 @@ module sbec_tb;
     while (apb_pready !== 1'b1) begin
       waits++;
       if (waits > 200) begin
-        fail($sformatf("APB access to %h never completed", addr));
+        fail($sformatf("APB access to %h never completed", q.addr));
         break;
       end
       @(posedge pclk);
     end
     if (waits > 0 && !in_reset)
-      fail($sformatf("APB access to %h took %0d wait states outside reset", addr, waits));
-    rdata = apb_prdata;
-    err = apb_pslverr;
+      fail($sformatf("APB access to %h took %0d wait states outside reset", q.addr, waits));
+    q.rdata = apb_prdata;
+    q.err = apb_pslverr;
     if (trace)
-      $display("APB %s %h data %h err %0d waits %0d (pclk %0d)", write ? "write" : "read", addr, write ? wdata : rdata, err, waits, pcycle);
-    if (!write && $isunknown(rdata))
-      fail($sformatf("unknown apb_prdata from %h", addr));
+      $display("APB %s %h data %h err %0d waits %0d (pclk %0d)", q.write ? "write" : "read", q.addr, q.write ? q.wdata : q.rdata, q.err, waits, pcycle);
+    if (!q.write && $isunknown(q.rdata))
+      fail($sformatf("unknown apb_prdata from %h", q.addr));
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwdata <= {$urandom};
     apb_busy = 0;
+  endtask
+
+  initial
+    forever begin
+      apb_request q;
+      while (apb_queue.size() == 0)
+        @(apb_posted);
+      q = apb_queue.pop_front();
+      apb_serve(q);
+      q.done = 1;
+      -> apb_served;
+    end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata, output bit err);
+    apb_request q;
+    q = new;
+    q.write = write;
+    q.addr = addr;
+    q.wdata = wdata;
+    apb_queue.push_back(q);
+    -> apb_posted;
+    while (!q.done)
+      @(apb_served);
+    rdata = q.rdata;
+    err = q.err;
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -1321,11 +1368,16 @@ module sbec_tb;
   endtask
 
   // RESETS
+  realtime core_reset_fall;
+  realtime core_reset_rise;
+
   task automatic core_reset(int length);
     @(posedge clk);
     rst_n <= 1'b0;
+    core_reset_fall = $realtime;
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
+    core_reset_rise = $realtime;
   endtask
 
   task automatic apb_reset(int length);
@@ -1808,7 +1860,6 @@ module sbec_tb;
   // The specification gives no delay from an lv_ transfer to the order-error event that
   // it raises, so the event bounds below allow the intake this many clk cycles.
   localparam int INTAKE_CYCLES = 3;
-  localparam real PCLK_NS = 10.0;
 
   realtime edge_time [$];               // every pclk edge
   bit irq_after [$];                    // apb_irq 1 ns after each edge
@@ -1840,16 +1891,171 @@ module sbec_tb;
   endfunction
 
   function automatic real idle_bound();
-    return (INTAKE_CYCLES + 1) * period_ns + 3 * PCLK_NS;
+    return (INTAKE_CYCLES + 1) * period_ns + 3 * pclk_ns;
   endfunction
 
   function automatic real flight_bound();
-    return (INTAKE_CYCLES + 6) * period_ns + 9 * PCLK_NS;
+    return (INTAKE_CYCLES + 6) * period_ns + 9 * pclk_ns;
   endfunction
 
   // From one set's arrival to the next: irq_req falls, irq_ack falls, the next send and its set.
   function automatic real handshake_bound();
-    return 6 * period_ns + 6 * PCLK_NS;
+    return 6 * period_ns + 6 * pclk_ns;
+  endfunction
+
+  // Bounds in silicon, where each first synchronizer stage may miss an edge.
+  function automatic real idle_bound_silicon();
+    return (INTAKE_CYCLES + 1) * period_ns + 4 * pclk_ns;
+  endfunction
+
+  function automatic real flight_bound_silicon();
+    return (INTAKE_CYCLES + 8) * period_ns + 12 * pclk_ns;
+  endfunction
+
+  // CROSSING MODEL
+  // One copy for each delay from a bad beat to core_flags, which is not specified. The
+  // copies run from power-on; the bench keeps the one that has matched apb_irq at every pclk
+  // edge, and from then on every edge of apb_irq and every IRQ_STATUS read must match it.
+  // Only order errors feed it, so it is set aside where other events are raised.
+  irq_xing xing [4];
+  irq_xing xm;
+  int bad_next [4];
+  bit xm_check;
+  bit xm_muted;
+  int xm_edges;
+  string xm_where;
+  realtime clk_edge_at = -1.0;
+  realtime pclk_edge_at = -1.0;
+  bit tie_seen;
+  bit phase_bin [int];                  // pclk edges by their distance after a clk edge, in 10 ps
+
+  initial
+    for (int m = 0; m < 4; m++)
+      xing[m] = new(m + 1);
+
+  // The model orders the two clocks by time, so an edge of one at the very time of the other
+  // would leave it guessing what the block's flops took.
+  function automatic void tie_check(string what);
+    if (!tie_seen && irq_log) begin
+      tie_seen = 1;
+      fail($sformatf("%s at %0.3f ns meets a clk edge; the crossing model cannot order them, choose another +pclk_ns", what, $realtime));
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (irq_log) begin
+      clk_edge_at = $realtime;
+      if (pclk_edge_at == $realtime)
+        tie_check("pclk edge");
+      for (int m = 0; m < 4; m++) begin
+        int due [$];
+        due.delete();
+        while (bad_next[m] < bad_cycle.size() && bad_cycle[bad_next[m]] + xing[m].delay <= cycle) begin
+          if (bad_cycle[bad_next[m]] + xing[m].delay == cycle)
+            due.push_back(bad_next[m]);
+          bad_next[m]++;
+        end
+        xing[m].clk_edge(cycle, $realtime, rst_n_pin === 1'b1, presetn_pin === 1'b1, due);
+      end
+    end
+
+  always @(presetn_pin)
+    if (irq_log && clk_edge_at == $realtime)
+      tie_check("presetn");
+
+  always @(posedge pclk)
+    if (irq_log) begin
+      bit write;
+      logic [3:0] clear;
+      bit enable_write;
+      bit model_irq [4];
+      int n;
+      pclk_edge_at = $realtime;
+      if (clk_edge_at == $realtime)
+        tie_check("pclk edge");
+      if (clk_edge_at >= 0)
+        phase_bin[int'($floor(($realtime - clk_edge_at) * 100.0))] = 1;
+      write = apb_psel_pin === 1'b1 && apb_penable_pin === 1'b1 && apb_pwrite_pin === 1'b1 && apb_pready === 1'b1;
+      clear = (write && apb_paddr_pin[11:2] == A_IRQ_STATUS[11:2]) ? apb_pwdata_pin[3:0] : 4'b0;
+      enable_write = write && apb_paddr_pin[11:2] == A_IRQ_ENABLE[11:2];
+      for (int m = 0; m < 4; m++) begin
+        xing[m].pclk_edge(presetn_pin === 1'b1, clear, enable_write, apb_pwdata_pin[3:0]);
+        model_irq[m] = xing[m].irq;
+      end
+      n = xm_edges;
+      xm_edges++;
+      #1;
+      if (!$isunknown(apb_irq))
+        for (int m = 0; m < 4; m++)
+          if (apb_irq !== model_irq[m]) begin
+            if (xing[m].consistent)
+              xing[m].first_mismatch = n;
+            xing[m].consistent = 0;
+            if (xing[m] == xm && xm_check && !xm_muted) begin
+              xm_muted = 1;
+              fail($sformatf("%s, %s: apb_irq %b at pclk edge %0d, the crossing model gives %b (%s)", test_name, xm_where, apb_irq, n, model_irq[m], xm_state()));
+            end
+          end
+    end
+
+  function automatic string xm_state();
+    xing_set last;
+    string text;
+    if (xm == null)
+      return "no model";
+    text = $sformatf("IRQ_STATUS %b, core_flags %b, irq_req %b, irq_ack %b", xm.status, xm.flags, xm.req, xm.ack);
+    if (xm.sets.size() != 0) begin
+      last = xm.sets[xm.sets.size() - 1];
+      text = {text, $sformatf(", last set sent at clk edge %0d, arrived %0d times", last.cycle, last.arrivals)};
+    end
+    return text;
+  endfunction
+
+  // More order errors on an idle crossing, phase after phase, while more than one copy
+  // explains every edge. On a drifting pclk eight phases may not tell two delays apart.
+  task automatic xm_more_events();
+    int consistent;
+    for (int k = 0; k < 64; k++) begin
+      consistent = 0;
+      for (int m = 0; m < 4; m++)
+        consistent += xing[m].consistent;
+      if (consistent <= 1)
+        return;
+      one_event($sformatf("idle crossing to tell the delays apart, phase %0d", k % 8), k % 8);
+      clear_check($sformatf("idle crossing to tell the delays apart, phase %0d", k % 8), 4'b0001);
+    end
+  endtask
+
+  // Keeps the one copy that explains every edge so far.
+  task automatic xm_calibrate();
+    int found [$];
+    xm_more_events();
+    for (int m = 0; m < 4; m++)
+      if (xing[m].consistent)
+        found.push_back(m);
+    if (found.size() != 1) begin
+      string text;
+      text = "";
+      for (int m = 0; m < 4; m++)
+        text = {text, $sformatf(" delay %0d: first mismatch at pclk edge %0d;", xing[m].delay, xing[m].first_mismatch)};
+      fail($sformatf("crossing model: %0d delays from a bad beat to core_flags explain apb_irq, expected one;%s", found.size(), text));
+      xm = null;
+      xm_check = 0;
+      return;
+    end
+    xm = xing[found[0]];
+    xm_check = 1;
+    xm_muted = 0;
+    $display("%s: the crossing model matches apb_irq with order errors in core_flags %0d clk edges after their beat", test_name, xm.delay);
+  endtask
+
+  // An IRQ_STATUS read returns the value before its setup edge or before its access edge.
+  function automatic void xm_read_check(string where, logic [3:0] bits, int at);
+    if (xm == null || !xm_check || at < 2)
+      return;
+    if (bits !== xm.status_after[at - 2] && bits !== xm.status_after[at - 1])
+      fail($sformatf("%s: IRQ_STATUS %b, the crossing model gives %b before the read's setup edge and %b before its access edge",
+                     where, bits, xm.status_after[at - 2], xm.status_after[at - 1]));
   endfunction
 
   // Returns between 1 and 1.5 ns after pclk edge n, once apb_irq of that edge is logged.
@@ -1869,7 +2075,7 @@ module sbec_tb;
     #0.5;
     at = edge_now();
     if (err)
-      fail($sformatf("irq_clear: apb_pslverr on an access to %h", addr));
+      fail($sformatf("%s: apb_pslverr on an access to %h", test_name, addr));
   endtask
 
   task automatic irq_read(output logic [3:0] bits, output int at);
@@ -1877,7 +2083,8 @@ module sbec_tb;
     access_at(0, A_IRQ_STATUS, 32'h0, v, at);
     bits = v[3:0];
     if (v[31:4] !== 28'h0)
-      fail($sformatf("irq_clear: IRQ_STATUS reads %h, unused bits set", v));
+      fail($sformatf("%s: IRQ_STATUS reads %h, unused bits set", test_name, v));
+    xm_read_check({test_name, ", ", xm_where}, bits, at);
   endtask
 
   task automatic expect_status(string where, logic [3:0] want);
@@ -1885,7 +2092,7 @@ module sbec_tb;
     int at;
     irq_read(bits, at);
     if (bits !== want)
-      fail($sformatf("irq_clear, %s: IRQ_STATUS %b, expected %b", where, bits, want));
+      fail($sformatf("%s, %s: IRQ_STATUS %b, expected %b", test_name, where, bits, want));
   endtask
 
   // Write of 1: apb_irq falls at the next pclk edge, and the next access reads 0.
@@ -1897,12 +2104,12 @@ module sbec_tb;
     access_at(1, A_IRQ_STATUS, {28'h0, data}, v, at);
     irq_read(bits, read_at);
     if (bits !== 4'b0)
-      fail($sformatf("irq_clear, %s: IRQ_STATUS %b in the access after a write of %b, expected 0000", where, bits, data));
+      fail($sformatf("%s, %s: IRQ_STATUS %b in the access after a write of %b, expected 0000", test_name, where, bits, data));
     to_edge(at + 1);
     if (irq_after[at - 1] && !irq_after[at])
-      fail($sformatf("irq_clear, %s: apb_irq fell at the edge of the write of %b, not at the next edge", where, data));
+      fail($sformatf("%s, %s: apb_irq fell at the edge of the write of %b, not at the next edge", test_name, where, data));
     if (irq_after[at + 1] !== 1'b0)
-      fail($sformatf("irq_clear, %s: apb_irq still high at the pclk edge after the write of %b", where, data));
+      fail($sformatf("%s, %s: apb_irq still high at the pclk edge after the write of %b", test_name, where, data));
   endtask
 
   // Waits for idle rows and an idle crossing; returns 1.5 ns after pclk edge 'start', 'phase' clk edges on.
@@ -1917,6 +2124,8 @@ module sbec_tb;
     end
   endtask
 
+  tb_row last_bad_row;
+
   // Next row of slice 0, with a wrong beat index at beat 'first' and, unless negative, at beat 'second'.
   task automatic push_bad_row(int first, int second, int density);
     tb_row r;
@@ -1925,8 +2134,17 @@ module sbec_tb;
     if (second >= 0)
       r.lv[second][82:69] = 14'(second + 100);
     error_mark = error_beat_time.size();
+    last_bad_row = r;
     todo[0].push_back(r);
   endtask
+
+  // Index of the first counted order error of row r, or the number of order errors when it has none.
+  function automatic int bad_index(tb_row r);
+    foreach (bad_row[i])
+      if (bad_row[i] == r)
+        return i;
+    return bad_row.size();
+  endfunction
 
   // Transfer times of the first 'count' of the row's 'total' bad beats.
   task automatic bad_beat_times(int count, int total);
@@ -1938,7 +2156,7 @@ module sbec_tb;
     end
     #0.1;
     if (error_beat_time.size() < error_mark + count || error_beat_time.size() > error_mark + total)
-      fail($sformatf("irq_clear: %0d order errors counted for a row of %0d bad beats", error_beat_time.size() - error_mark, total));
+      fail($sformatf("%s: %0d order errors counted for a row of %0d bad beats", test_name, error_beat_time.size() - error_mark, total));
     beat_time.delete();
     for (int i = error_mark; i < error_beat_time.size() && i < error_mark + count; i++)
       beat_time.push_back(error_beat_time[i]);
@@ -1962,15 +2180,15 @@ module sbec_tb;
   function automatic realtime arrival_delay(string where, realtime t, int arrival, real bound);
     realtime delay;
     if (arrival < 0) begin
-      fail($sformatf("irq_clear, %s: the order error at %0.3f ns never showed in IRQ_STATUS", where, t));
+      fail($sformatf("%s, %s: the order error at %0.3f ns never showed in IRQ_STATUS", test_name, where, t));
       return 0;
     end
     delay = edge_time[arrival] - t;
     if (delay <= 0)
-      fail($sformatf("irq_clear, %s: IRQ_STATUS set at %0.3f ns, before the order error at %0.3f ns", where, edge_time[arrival], t));
+      fail($sformatf("%s, %s: IRQ_STATUS set at %0.3f ns, before the order error at %0.3f ns", test_name, where, edge_time[arrival], t));
     else if (delay > bound)
-      fail($sformatf("irq_clear, %s: the order error at %0.3f ns showed in IRQ_STATUS at %0.3f ns, %0.3f ns later, above the bound of %0.3f ns",
-                     where, t, edge_time[arrival], delay, bound));
+      fail($sformatf("%s, %s: the order error at %0.3f ns showed in IRQ_STATUS at %0.3f ns, %0.3f ns later, above the bound of %0.3f ns",
+                     test_name, where, t, edge_time[arrival], delay, bound));
     return delay;
   endfunction
 
@@ -1979,6 +2197,8 @@ module sbec_tb;
     realtime delay;
     int phase;
     delay = arrival_delay(where, t, (rise < 0) ? -1 : rise - 1, idle_bound());
+    if (drift)
+      void'(arrival_delay({where, ", silicon bound"}, t, (rise < 0) ? -1 : rise - 1, idle_bound_silicon()));
     if (delay > latest_idle)
       latest_idle = delay;
     phase = int'((t - edge_time[edge_at(t)]) / period_ns - 0.5) % 8;
@@ -2001,7 +2221,7 @@ module sbec_tb;
     to_edge(last);
     for (int k = first; k <= last; k++)
       if (irq_after[k] !== level) begin
-        fail($sformatf("irq_clear, %s: apb_irq %b at pclk edge %0d, expected %b throughout", where, irq_after[k], k - first, level));
+        fail($sformatf("%s, %s: apb_irq %b at pclk edge %0d, expected %b throughout", test_name, where, irq_after[k], k - first, level));
         return;
       end
   endtask
@@ -2019,7 +2239,7 @@ module sbec_tb;
     logic [31:0] v;
     apb_read(A_IRQ_ENABLE, v);
     if (v !== want)
-      fail($sformatf("irq_clear, %s: IRQ_ENABLE %h, expected %h", where, v, want));
+      fail($sformatf("%s, %s: IRQ_ENABLE %h, expected %h", test_name, where, v, want));
   endtask
 
   // Back to the default set in force at once, after presetn has sent it as a new commit.
@@ -2030,6 +2250,750 @@ module sbec_tb;
     expect_core_set(dset);
     core_reset(8);
     wait_settled(4000);
+  endtask
+
+  // CASE OUTCOMES
+  // Fate of an order error in the crossing model, by its index among the bad beats.
+  localparam int FATE_NONE = 0;         // not in core_flags yet
+  localparam int FATE_DROPPED = 1;      // cleared in core_flags by rst_n
+  localparam int FATE_HELD = 2;         // still in core_flags
+  localparam int FATE_CUT = 3;          // its set was in flight when the core saw presetn
+  localparam int FATE_LOST = 4;         // its set never arrived
+  localparam int FATE_TWICE = 5;        // its set arrived more than once
+  localparam int FATE_ONCE = 6;         // its set arrived once
+
+  int xm_set_mark;
+  bit absorb_on;
+  bit absorb_busy;
+  int absorb_rises [$];
+
+  // Starts a case: its label for the model's messages and its place in the records.
+  task automatic xm_case(string where);
+    xm_where = where;
+    xm_muted = 0;
+    if (xm != null)
+      xm_set_mark = xm.sets.size();
+  endtask
+
+  function automatic int xm_fate(int id);
+    xing_event e;
+    xing_set st;
+    if (xm == null || !xm.events.exists(id))
+      return FATE_NONE;
+    e = xm.events[id];
+    if (e.dropped)
+      return FATE_DROPPED;
+    if (e.set_no < 0)
+      return FATE_HELD;
+    st = xm.sets[e.set_no];
+    if (st.cut)
+      return FATE_CUT;
+    if (st.arrivals == 0)
+      return FATE_LOST;
+    if (st.arrivals > 1)
+      return FATE_TWICE;
+    return FATE_ONCE;
+  endfunction
+
+  function automatic string fate_text(int fate);
+    case (fate)
+      FATE_NONE: return "not in core_flags";
+      FATE_DROPPED: return "dropped in core_flags by rst_n";
+      FATE_HELD: return "held in core_flags";
+      FATE_CUT: return "in flight when the core saw presetn";
+      FATE_LOST: return "sent and never arrived";
+      FATE_TWICE: return "arrived more than once";
+      default: return "arrived once";
+    endcase
+  endfunction
+
+  // The pclk edge at which the set carrying order error 'id' arrived, or -1.
+  function automatic int xm_arrival(int id);
+    if (xm == null || !xm.events.exists(id) || xm.events[id].set_no < 0)
+      return -1;
+    return xm.sets[xm.events[id].set_no].first_edge;
+  endfunction
+
+  // The specification's outcome for every set of the case, once its handshake is over: a set
+  // arrives exactly once unless presetn cut it, and a cut set never arrives after that reset.
+  function automatic void xm_sets_check(string where);
+    int last_reset;
+    if (xm == null)
+      return;
+    last_reset = (xm.prst_last.size() != 0) ? xm.prst_last[xm.prst_last.size() - 1] : -1;
+    for (int i = xm_set_mark; i < xm.sets.size(); i++) begin
+      xing_set st;
+      st = xm.sets[i];
+      if (!st.cut && st.arrivals != 1)
+        fail($sformatf("%s: the set sent at clk edge %0d arrived %0d times in the crossing model, the specification has it arrive once",
+                       where, st.cycle, st.arrivals));
+      if (st.cut && st.last_edge > last_reset)
+        fail($sformatf("%s: the set cut by presetn arrived at pclk edge %0d in the crossing model, after the APB reset ended at edge %0d",
+                       where, st.last_edge, last_reset));
+    end
+  endfunction
+
+  // Arrival of order error 'id' against the bound of its crossing: idle when its set went at
+  // once, in flight otherwise. An event raised before the end of an APB reset is timed from
+  // that end, with the idle bound if its own set waited for the reset or went while the reset
+  // still held the synchronizer clear. On a drifting pclk the silicon bounds are checked too.
+  function automatic void arrival_bound(string where, int id);
+    xing_set st;
+    int arrival;
+    int reset_end;
+    bit busy;
+    realtime from;
+    arrival = xm_arrival(id);
+    if (arrival < 0)
+      return;
+    st = xm.sets[xm.events[id].set_no];
+    busy = st.cycle > xm.events[id].cycle + 1;
+    from = error_beat_time[id];
+    reset_end = (xm.prst_last.size() != 0) ? xm.prst_last[xm.prst_last.size() - 1] : -1;
+    if (reset_end >= 0 && reset_end < arrival && edge_time[reset_end] > from) begin
+      from = edge_time[reset_end];
+      if (xm.events[id].held || st.time_sent < edge_time[reset_end])
+        busy = 0;
+    end
+    void'(arrival_delay(where, from, arrival, busy ? flight_bound() : idle_bound()));
+    if (drift)
+      void'(arrival_delay({where, ", silicon bound"}, from, arrival, busy ? flight_bound_silicon() : idle_bound_silicon()));
+  endfunction
+
+  // Clears ORDER_ERR at every rise of apb_irq while absorb_on is set, so that each arrival shows.
+  task automatic absorber();
+    int k;
+    int w;
+    logic [31:0] v;
+    absorb_busy = 1;
+    k = edge_now() + 1;
+    while (absorb_on) begin
+      to_edge(k);
+      if (k > 0 && irq_after[k] && !irq_after[k - 1]) begin
+        absorb_rises.push_back(k);
+        // a set that arrives in the cycle of the write keeps its bit, and counts again
+        for (int tries = 0; tries < 4; tries++) begin
+          access_at(1, A_IRQ_STATUS, 32'h1, v, w);
+          to_edge(w + 1);
+          if (!irq_after[w + 1])
+            break;
+          absorb_rises.push_back(w + 1);
+        end
+        k = w + 1;
+      end
+      k++;
+    end
+    absorb_busy = 0;
+  endtask
+
+  task automatic absorb_start();
+    absorb_rises.delete();
+    absorb_on = 1;
+    fork
+      absorber();
+    join_none
+    #0;
+  endtask
+
+  task automatic absorb_stop();
+    absorb_on = 0;
+    while (absorb_busy)
+      @(posedge pclk);
+  endtask
+
+  // Waits until the crossing model is idle with every counted order error taken, then 'quiet' more pclk edges.
+  task automatic crossing_idle(string where, int quiet);
+    int waited;
+    int still;
+    waited = 0;
+    still = 0;
+    while (still < quiet) begin
+      @(posedge pclk);
+      waited++;
+      if (xm == null || (xm.idle() && bad_next[xm.delay - 1] == bad_cycle.size()))
+        still++;
+      else
+        still = 0;
+      if (waited > 2000) begin
+        fail($sformatf("%s: the event crossing did not go idle (%s)", where, xm_state()));
+        return;
+      end
+    end
+  endtask
+
+
+  // EVERY EVENT
+  // Payload bytes of a row's first and re-encoded passes from the coder's present context
+  // state. The coder is left in the state after the re-encoded pass.
+  function automatic void row_bytes(tb_row r, output int bytes1, output int bytes2, output bit fits);
+    int lev [$];
+    int rq_lev [$];
+    int start_state [CONTEXTS];
+    int start_mps [CONTEXTS];
+    foreach (r.lv[b])
+      for (int l = 0; l < 4; l++)
+        lev.push_back(int'($signed(r.lv[b][16*l +: 16])));
+    fits = store_words(lev) <= 256;
+    start_state = coder.state;
+    start_mps = coder.mps;
+    coder.code_row(lev);
+    bytes1 = coder.bytes.size();
+    foreach (lev[i])
+      rq_lev.push_back(requant(lev[i]));
+    coder.state = start_state;
+    coder.mps = start_mps;
+    coder.code_row(rq_lev);
+    bytes2 = coder.bytes.size();
+  endfunction
+
+  // One slice of 640-beat rows, two to a frame, with the given MARK, in force at once after rst_n.
+  task automatic event_settings(int qp, int mark);
+    regs_t r;
+    default_regs(r);
+    r[0] = 32'd1;
+    r[1] = 32'd2;
+    r[2] = 32'd640;
+    r[5] = 32'(mark);
+    r[8] = 32'(qp);
+    write_set(r);
+    apb_commit();
+    wait_not_busy(400);
+    wait_idle(20);
+    expect_core_set(decode(committed, engines));
+    core_reset(8);
+    wait_settled(4000);
+  endtask
+
+  // The set of one event: its edge, bits, apb_irq, and its time against the event's evidence
+  // at the ports. No delay from a row to its event is given, so the set must come after
+  // 'after' and within the idle bound of 'evidence', which the event precedes.
+  task automatic event_arrival(string where, logic [3:0] want, realtime after, output int arrival);
+    int rise;
+    await_irq(edge_now(), 4000, rise);
+    arrival = (rise < 0) ? -1 : rise - 1;
+    if (arrival < 0) begin
+      fail($sformatf("%s, %s: no set arrived", test_name, where));
+      return;
+    end
+    if (edge_time[arrival] <= after)
+      fail($sformatf("%s, %s: the set arrived at %0.3f ns, before the row had given cause at %0.3f ns", test_name, where, edge_time[arrival], after));
+    expect_status(where, want);
+  endtask
+
+  function automatic void evidence_bound(string where, int arrival, realtime evidence);
+    if (arrival < 0)
+      return;
+    if (evidence == 0)
+      fail($sformatf("%s, %s: the ports never showed the row's outcome", test_name, where));
+    else if (edge_time[arrival] > evidence + idle_bound())
+      fail($sformatf("irq_clear, %s: the set arrived %0.3f ns after the ports showed its cause, above the bound of %0.3f ns",
+                     where, edge_time[arrival] - evidence, idle_bound()));
+    else if (drift && edge_time[arrival] > evidence + idle_bound_silicon())
+      fail($sformatf("%s, %s: the set arrived above the silicon bound", test_name, where));
+  endfunction
+
+  // REENCODE, STILL_OVER and BIG_ROW from their own rows, each alone in IRQ_ENABLE, then
+  // apb_irq held by STILL_OVER while ORDER_ERR is cleared.
+  task automatic every_event();
+    tb_row row1;
+    tb_row row2;
+    tb_row row3;
+    int bytes1 [3];
+    int bytes2 [3];
+    bit fits [3];
+    int mark;
+    int arrival;
+    int at;
+    logic [31:0] v;
+    int qp;
+    qp = 24;
+
+    // two rows of a frame: the first re-encodes into the mark, the second stays over it
+    row1 = row_generated(0, 640, 1, 0, 50);
+    row2 = row_generated(0, 640, 0, 1, 50);
+    coder.init(qp);
+    row_bytes(row1, bytes1[0], bytes2[0], fits[0]);
+    row_bytes(row2, bytes1[1], bytes2[1], fits[1]);
+    if (!fits[0] || !fits[1] || bytes2[0] >= bytes1[0] || bytes2[1] == 0)
+      fail($sformatf("%s: rows for the re-encode events do not serve (bytes %0d/%0d and %0d/%0d)", test_name, bytes1[0], bytes2[0], bytes1[1], bytes2[1]));
+    mark = 8 * bytes2[0] + imin(8 * (bytes1[0] - bytes2[0]), 8 * bytes2[1]) / 2;
+    $display("irq_clear: event rows of %0d and %0d bytes, re-encoded %0d and %0d, MARK %0d", bytes1[0], bytes1[1], bytes2[0], bytes2[1], mark);
+    event_settings(qp, mark);
+    xm_check = 0;
+    xm_where = "every event";
+
+    // REENCODE alone
+    apb_write(A_IRQ_ENABLE, 32'h2);
+    expect_status("before the re-encode", 4'b0000);
+    todo[0].push_back(row1);
+    event_arrival("re-encode", 4'b0010, 0, arrival);
+    while (row1.verdict != 2 && row1.accepted == 0)
+      @(posedge clk);
+    if (row1.verdict != 2)
+      fail({test_name, ": the first event row was not re-encoded"});
+    if (arrival >= 0 && edge_time[arrival] <= row1.t_end)
+      fail("irq_clear, re-encode: the set arrived before the row's last beat");
+    evidence_bound("re-encode", arrival, row1.t_verdict);
+    clear_check("re-encode", 4'b0010);
+    wait_idle(20);
+    repeat (12) @(posedge pclk);
+    expect_status("re-encoded row accepted under the mark", 4'b0000);
+
+    // REENCODE then STILL_OVER, each showing alone on apb_irq
+    apb_write(A_IRQ_ENABLE, 32'h6);
+    todo[0].push_back(row2);
+    event_arrival("re-encode before still over", 4'b0010, 0, arrival);
+    while (row2.verdict != 2 && row2.accepted == 0)
+      @(posedge clk);
+    if (row2.verdict != 2)
+      fail({test_name, ": the second event row was not re-encoded"});
+    if (arrival >= 0 && edge_time[arrival] <= row2.t_end)
+      fail("irq_clear, re-encode before still over: the set arrived before the row's last beat");
+    evidence_bound("re-encode before still over", arrival, row2.t_verdict);
+    clear_check("re-encode before still over", 4'b0010);
+    event_arrival("still over", 4'b0100, row2.t_last_rq, arrival);
+    while (!row2.accepted)
+      @(posedge clk);
+    evidence_bound("still over", arrival, row2.t_accept);
+
+    // apb_irq held by STILL_OVER while ORDER_ERR is cleared, then falling with STILL_OVER
+    access_at(1, A_IRQ_ENABLE, 32'h5, v, at);
+    irq_level_check("ORDER_ERR enabled beside STILL_OVER", at - 2, at + 2, 1'b1);
+    push_bad_row(4, -1, 3);
+    bad_beat_times(1, 1);
+    while (edge_time[edge_now()] < beat_time[0] + idle_bound())
+      @(posedge pclk);
+    #1.5;
+    expect_status("order error beside still over", 4'b0101);
+    access_at(1, A_IRQ_STATUS, 32'h1, v, at);
+    expect_status("ORDER_ERR cleared, STILL_OVER kept", 4'b0100);
+    irq_level_check("ORDER_ERR cleared, STILL_OVER kept", at - 1, at + 4, 1'b1);
+    clear_check("STILL_OVER cleared after ORDER_ERR", 4'b0100);
+    wait_idle(20);
+
+    // BIG_ROW alone, from a row too large for the store, pushing an empty buffer over the mark
+    row3 = row_generated(0, 640, 1, 0, 100);
+    coder.init(qp);
+    row_bytes(row3, bytes1[2], bytes2[2], fits[2]);
+    if (fits[2])
+      fail({test_name, ": the big row fits the store"});
+    event_settings(qp, 4 * bytes1[2]);
+    xm_check = 0;
+    apb_write(A_IRQ_ENABLE, 32'h8);
+    expect_status("before the big row", 4'b0000);
+    todo[0].push_back(row3);
+    event_arrival("big row", 4'b1000, 0, arrival);
+    while (!row3.accepted)
+      @(posedge clk);
+    if (arrival >= 0 && edge_time[arrival] <= row3.t_end)
+      fail("irq_clear, big row: the set arrived before the row's last beat");
+    evidence_bound("big row", arrival, row3.t_accept);
+    clear_check("big row", 4'b1000);
+    wait_idle(20);
+    repeat (12) @(posedge pclk);
+    expect_status("after the big row", 4'b0000);
+    apb_write(A_IRQ_ENABLE, 32'h0);
+  endtask
+
+
+  // RESETS ACROSS A HANDSHAKE
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Outcomes counted over a sweep, by reset kind.
+  localparam int OUT_SENT_BEFORE = 0;   // sent before the reset, arrived once
+  localparam int OUT_DROPPED = 1;       // dropped in core_flags by rst_n
+  localparam int OUT_CUT = 2;           // in flight when the core saw presetn, dropped
+  localparam int OUT_HELD = 3;          // held through presetn, arrived after it
+  localparam int OUT_CLEARED = 4;       // arrived before presetn, cleared by it
+  localparam int OUT_AFTER = 5;         // raised after the reset, arrived once
+  localparam int OUT_NONE = 6;          // row flushed before its bad beat
+  int outcomes [3][7];
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      RESET_CORE: return "rst_n";
+      RESET_APB: return "presetn";
+      default: return "both resets";
+    endcase
+  endfunction
+
+
+  // Outcome of order error 'id' in the crossing model, with what each reset may do to it.
+  function automatic int reset_outcome(int kind, int id, string where);
+    int fate;
+    int arrival;
+    int reset_end;
+    longint reset_cycle;
+    int outcome;
+    bit core;
+    bit apb;
+    core = kind != RESET_APB;
+    apb = kind != RESET_CORE;
+    fate = xm_fate(id);
+    arrival = xm_arrival(id);
+    reset_end = (xm.prst_last.size() != 0) ? xm.prst_last[xm.prst_last.size() - 1] : -1;
+    reset_cycle = -1;
+    if (core && xm.core_reset_cycles.size() != 0)
+      reset_cycle = xm.core_reset_cycles[xm.core_reset_cycles.size() - 1];
+    if (kind == RESET_APB && xm.apb_reset_cycles.size() != 0)
+      reset_cycle = xm.apb_reset_cycles[xm.apb_reset_cycles.size() - 1];
+    if (fate == FATE_NONE)
+      outcome = OUT_NONE;
+    else if (fate == FATE_DROPPED)
+      outcome = OUT_DROPPED;
+    else if (fate == FATE_CUT)
+      outcome = OUT_CUT;
+    else if (fate == FATE_ONCE && xm.events[id].held)
+      outcome = OUT_HELD;
+    else if (fate == FATE_ONCE && xm.sets[xm.events[id].set_no].cycle < reset_cycle)
+      outcome = (apb && arrival <= reset_end) ? OUT_CLEARED : OUT_SENT_BEFORE;
+    else if (fate == FATE_ONCE)
+      outcome = OUT_AFTER;
+    else begin
+      fail($sformatf("%s: order error %0d was %s", where, id, fate_text(fate)));
+      return OUT_NONE;
+    end
+    if (kind == RESET_CORE && (outcome == OUT_CUT || outcome == OUT_HELD || outcome == OUT_CLEARED))
+      fail($sformatf("%s: rst_n alone left an order error %s", where, fate_text(fate)));
+    if (kind == RESET_APB && outcome == OUT_DROPPED)
+      fail($sformatf("%s: presetn alone dropped an order error in core_flags", where));
+    if (outcome == OUT_HELD && arrival <= reset_end)
+      fail($sformatf("%s: the order error held through presetn arrived at pclk edge %0d, inside the reset", where, arrival));
+    return outcome;
+  endfunction
+
+  // One reset of the given kind at its minimum length, 'offset' - 8 clk cycles after the bad
+  // beat of a row, from a random start state: a pclk phase, the upper IRQ_ENABLE bits, a second
+  // order error near or far, a SNAP in flight. An access follows in the first pclk cycle
+  // after each reset, and for rst_n a row is offered through the reset.
+  task automatic reset_case(int kind, int offset, set_t dset);
+    string label;
+    string where;
+    int start;
+    int phase;
+    int second;
+    bit snap;
+    logic [3:0] enable;
+    logic [3:0] bits;
+    logic [31:0] v;
+    int at;
+    int id;
+    int next_id;
+    int fate;
+    int arrivals;
+    bit core;
+    bit apb;
+    tb_row case_row;
+    tb_row next_row;
+    core = kind != RESET_APB;
+    apb = kind != RESET_CORE;
+    phase = $urandom % 8;
+    second = ($urandom % 3 == 0) ? -1 : (($urandom % 2) ? 1 + $urandom % 8 : 20 + $urandom % 40);
+    snap = ($urandom % 4) == 0;
+    enable = {3'($urandom), 1'b1};
+    label = $sformatf("%s %0d clk cycles after the bad beat (phase %0d, second error %0d beats on, SNAP %0d, IRQ_ENABLE %b)",
+                      kind_name(kind), offset - 8, phase, second, snap, enable);
+    where = {test_name, ", ", label};
+
+    apb_write(A_IRQ_ENABLE, 32'(enable));
+    align(phase, start);
+    xm_case(label);
+    if (kind == RESET_CORE)
+      absorb_start();
+    fork
+      begin
+        repeat (82 - offset) @(posedge clk);
+        push_bad_row(4, (second < 0) ? -1 : 4 + second, 3);
+        case_row = last_bad_row;
+      end
+      if (snap) begin
+        to_edge(start + 8);
+        apb_write(A_CTRL, 32'h2);
+      end
+      begin
+        // the resets fall 80 clk cycles, or at the 10th pclk edge, after the start
+        if (core)
+          expect_core_set(apb ? dset : decode(committed, engines));
+        fork
+          if (core) begin
+            repeat (80) @(posedge clk);
+            core_reset(8);
+          end
+          if (core) begin
+            repeat (84) @(posedge clk);
+            push_bad_row(0, -1, 3);
+            next_row = last_bad_row;
+            early_ok = 1;
+          end
+          if (apb) begin
+            to_edge(start + 9);
+            apb_reset(4);
+          end
+        join
+        #0.5;
+        irq_read(bits, at);
+      end
+    join
+    if (bits[3:1] !== 3'b0 || (apb && bits !== 4'b0))
+      fail($sformatf("%s: IRQ_STATUS %b in the first access after", where, bits));
+
+    // after presetn the enable is back at 0; it is set again and every later set shows
+    if (apb) begin
+      enable_check(where, 32'h0);
+      apb_write(A_IRQ_ENABLE, 32'(enable));
+      absorb_start();
+    end
+    if (core)
+      wait_settled(6000);
+    if (snap) begin
+      int polls;
+      polls = 0;
+      apb_read(A_STATUS, v);
+      while (v[1] && polls < 100) begin
+        apb_read(A_STATUS, v);
+        polls++;
+      end
+      if (v[1])
+        fail($sformatf("%s: SNAP_BUSY never fell", where));
+    end
+    wait_idle(20);
+    crossing_idle(where, 16);
+    absorb_stop();
+
+    // the specification's outcome of each order error of the case row
+    xm_sets_check(where);
+    id = bad_index(case_row);
+    next_id = core ? bad_index(next_row) : bad_row.size();
+    if (xm != null) begin
+      int errors_of_row;
+      errors_of_row = (second < 0) ? 1 : 2;
+      for (int e = 0; e < errors_of_row; e++) begin
+        int outcome;
+        if (id + e >= bad_cycle.size() || bad_row[id + e] != case_row) begin
+          outcomes[kind][OUT_NONE]++;
+          continue;
+        end
+        outcome = reset_outcome(kind, id + e, where);
+        outcomes[kind][outcome]++;
+        if (outcome == OUT_AFTER || outcome == OUT_SENT_BEFORE || outcome == OUT_HELD)
+          arrival_bound($sformatf("%s, order error %0d", label, e + 1), id + e);
+      end
+
+      // the order error of the row offered through the reset
+      if (core && next_id < bad_cycle.size()) begin
+        fate = xm_fate(next_id);
+        if (fate != FATE_ONCE)
+          fail($sformatf("%s: the order error after the reset was %s, expected to arrive once", where, fate_text(fate)));
+        else
+          arrival_bound({label, ", order error after the reset"}, next_id);
+      end else if (core)
+        fail($sformatf("%s: no order error from the row offered through the reset", where));
+
+      // each arrival while ORDER_ERR stays enabled shows once on apb_irq
+      if (kind == RESET_CORE) begin
+        arrivals = 0;
+        for (int i = xm_set_mark; i < xm.sets.size(); i++)
+          arrivals += xm.sets[i].arrivals;
+        if (absorb_rises.size() != arrivals)
+          fail($sformatf("%s: apb_irq rose %0d times, the crossing model has %0d sets arriving", where, absorb_rises.size(), arrivals));
+      end
+    end
+    expect_status({where, ", after the crossing went idle"}, 4'b0000);
+    if (kind == RESET_APB)
+      settle_apb_reset(dset);
+  endtask
+
+  task automatic run_irq_reset();
+    logic [31:0] v;
+    set_t dset;
+    replay = 0;
+    dset = decode(defaults, engines);
+    apb_read(A_ID, v);
+    if (v[7:0] != 8'h03)
+      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+
+    // the delay to core_flags, from an order error at each clk phase
+    apb_write(A_IRQ_ENABLE, 32'h1);
+    for (int p = 0; p < 8; p++) begin
+      one_event($sformatf("idle crossing, phase %0d", p), p);
+      clear_check($sformatf("idle crossing, phase %0d", p), 4'b0001);
+    end
+    xm_calibrate();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= 80; offset++)
+        reset_case(kind, offset, dset);
+      $display("%s: %s sweep, sent before and arrived once %0d, dropped in core_flags %0d, in flight and dropped %0d, held and sent after %0d, arrived before and cleared %0d, raised after %0d, flushed %0d",
+               test_name, kind_name(kind), outcomes[kind][OUT_SENT_BEFORE], outcomes[kind][OUT_DROPPED], outcomes[kind][OUT_CUT],
+               outcomes[kind][OUT_HELD], outcomes[kind][OUT_CLEARED], outcomes[kind][OUT_AFTER], outcomes[kind][OUT_NONE]);
+    end
+    if (outcomes[RESET_CORE][OUT_SENT_BEFORE] == 0 || outcomes[RESET_CORE][OUT_DROPPED] == 0)
+      fail("irq_reset: the rst_n sweep did not reach both a sent set and a dropped event");
+    if (outcomes[RESET_APB][OUT_CUT] == 0 || outcomes[RESET_APB][OUT_HELD] == 0 || outcomes[RESET_APB][OUT_CLEARED] == 0)
+      fail("irq_reset: the presetn sweep did not reach a set in flight, an event held and a set arrived before it");
+    if (outcomes[RESET_BOTH][OUT_CUT] + outcomes[RESET_BOTH][OUT_DROPPED] == 0 || outcomes[RESET_BOTH][OUT_CLEARED] == 0)
+      fail("irq_reset: the sweep of both resets did not reach a set cleared and an event lost");
+    wait_idle(50);
+    snapshot_check("irq_reset");
+  endtask
+
+
+  // RESET RACE
+  // A set whose acknowledge the APB side is about to give or has just given when rst_n cuts
+  // the core's side, and a new order error as soon as the core takes beats again: a settings
+  // transfer is left waiting behind a pending set, so the core takes it at once after the
+  // reset. The run reads the ports alone, so it reads the same on any revision.
+  int race_old_fails;
+  int race_lost;
+  int race_cases;
+  int race_lost_by_length [int];
+  int race_old_by_length [int];
+
+  task automatic race_case(int length, int phase, int offset, logic [31:0] qp_pending, logic [31:0] qp_waiting);
+    string label;
+    string where;
+    int start;
+    int w;
+    int old_sets;
+    int new_sets;
+    int new_arrival;
+    realtime t_old;
+    realtime t_new;
+    realtime split;
+    logic [31:0] rdata;
+    bit err;
+    label = $sformatf("rst_n of %0d clk cycles from %0d clk cycles after the order error, phase %0d", length, offset, phase);
+    where = {test_name, ", ", label};
+    race_cases++;
+
+    // a pending set, and a transfer waiting behind it
+    apb_write(A_SLICE_QP, qp_pending);
+    apb_commit();
+    wait_not_busy(400);
+    model_capture(decode(committed, engines));
+    apb_write(A_SLICE_QP, qp_waiting);
+    apb_access(1, A_CTRL, 32'h1, rdata, err);
+    if (err)
+      fail($sformatf("%s: COMMIT refused", where));
+    committed = staging;
+
+    // the old set, then the reset and the new order error
+    align(phase, start);
+    absorb_start();
+    push_bad_row(4, -1, 3);
+    bad_beat_times(1, 1);
+    t_old = beat_time[0];
+    repeat (offset) @(posedge clk);
+    expect_core_set(decode(committed, engines));
+    fork
+      core_reset(length);
+      begin
+        repeat (4) @(posedge clk);
+        push_bad_row(0, -1, 3);
+        early_ok = 1;
+      end
+    join
+    wait_settled(4000);
+    bad_beat_times(1, 1);
+    t_new = beat_time[0];
+    while (edge_time[edge_now()] < t_new + flight_bound() + 12 * pclk_ns)
+      @(posedge pclk);
+    wait_idle(20);
+    absorb_stop();
+
+    // A set reaches IRQ_STATUS at the third pclk edge after its request rises, so nothing
+    // that arrives within two pclk cycles of the new order error is its set.
+    split = t_new + 2 * pclk_ns;
+    if (t_old + idle_bound() >= split)
+      fail($sformatf("%s: the two order errors are too close to tell their sets apart", where));
+    old_sets = 0;
+    new_sets = 0;
+    new_arrival = -1;
+    foreach (absorb_rises[i])
+      if (edge_time[absorb_rises[i] - 1] < split)
+        old_sets++;
+      else begin
+        new_sets++;
+        if (new_arrival < 0)
+          new_arrival = absorb_rises[i] - 1;
+      end
+    if (old_sets != 1) begin
+      race_old_fails++;
+      race_old_by_length[length]++;
+      if (race_old_fails <= 3)
+        fail($sformatf("%s: the set sent before the reset arrived %0d times, expected once", where, old_sets));
+    end
+    if (new_sets == 0) begin
+      string text;
+      race_lost++;
+      race_lost_by_length[length]++;
+      text = $sformatf("%s: the order error %0.3f ns after rst_n rose never arrived, set lost (old set arrived %s)", where, t_new - core_reset_rise,
+                       (old_sets == 0) ? "never" : $sformatf("%0.3f ns after rst_n fell", edge_time[absorb_rises[0] - 1] - core_reset_fall));
+      if (race_lost <= 8)
+        fail(text);
+      else
+        $display("%s", text);
+    end else if (new_sets > 1)
+      fail($sformatf("%s: the order error after the reset arrived %0d times", where, new_sets));
+    else begin
+      void'(arrival_delay({label, ", order error after the reset"}, t_new, new_arrival, flight_bound()));
+      if (drift)
+        void'(arrival_delay({label, ", order error after the reset, silicon bound"}, t_new, new_arrival, flight_bound_silicon()));
+    end
+    expect_status(where, 4'b0000);
+    wait_not_busy(400);
+  endtask
+
+  task automatic run_irq_reset_race();
+    logic [31:0] v;
+    regs_t base;
+    int length_min;
+    int length_max;
+    int offset_max;
+    if (!$value$plusargs("race_min=%d", length_min))
+      length_min = 8;
+    if (!$value$plusargs("race_max=%d", length_max))
+      length_max = 31;
+    if (!$value$plusargs("race_offsets=%d", offset_max))
+      offset_max = 32;
+    replay = 0;
+    apb_read(A_ID, v);
+    if (v[7:0] != 8'h03)
+      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+
+    // short rows, so that the old row ends soon after the reset
+    base = defaults;
+    base[2] = 32'd24;
+    base[8] = 32'h1C1C_1C1C;
+    write_set(base);
+    apb_commit();
+    wait_not_busy(400);
+    expect_core_set(decode(committed, engines));
+    core_reset(8);
+    wait_settled(4000);
+    apb_write(A_IRQ_ENABLE, 32'h1);
+
+    race_cases = 0;
+    race_old_fails = 0;
+    race_lost = 0;
+    for (int length = length_min; length <= length_max; length++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int offset = 0; offset < offset_max; offset++)
+          race_case(length, phase, offset, 32'h1414_1414, 32'h1C1C_1C1C);
+    $display("%s: %0d cases, rst_n of %0d to %0d clk cycles; old set not arrived once in %0d, new set lost in %0d",
+             test_name, race_cases, length_min, length_max, race_old_fails, race_lost);
+    for (int length = length_min; length <= length_max; length++)
+      if (race_lost_by_length.exists(length) || race_old_by_length.exists(length))
+        $display("%s: rst_n of %0d clk cycles, of %0d cases the old set did not arrive once in %0d, the new set was lost in %0d", test_name, length,
+                 8 * offset_max, race_old_by_length.exists(length) ? race_old_by_length[length] : 0,
+                 race_lost_by_length.exists(length) ? race_lost_by_length[length] : 0);
+    if (race_old_fails > 0)
+      fail($sformatf("irq_reset_race: the set sent before the reset did not arrive exactly once in %0d cases", race_old_fails));
+    if (race_lost > 0)
+      fail($sformatf("irq_reset_race: the order error after the reset was lost in %0d cases", race_lost));
+    snapshot_check("irq_reset_race");
   endtask
 
   task automatic run_irq_clear();
@@ -2060,7 +3024,7 @@ module sbec_tb;
     clear_check("one order error", 4'b0001);
     apb_read(A_ID, v);
     if (v[7:0] != 8'h03)
-      fail($sformatf("irq_clear: ID[7:0] reads %h, expected 03", v[7:0]));
+      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
 
     // an event after the write sets the bit again
     one_event("order error after a write of 1", 5);
@@ -2075,11 +3039,11 @@ module sbec_tb;
     access_at(1, A_IRQ_ENABLE, 32'hE, v, at);
     to_edge(at + 1);
     if (irq_after[at + 1] !== 1'b0)
-      fail("irq_clear: apb_irq high with ORDER_ERR set and not enabled");
+      fail({test_name, ": apb_irq high with ORDER_ERR set and not enabled"});
     access_at(1, A_IRQ_ENABLE, 32'h1, v, at);
     to_edge(at + 1);
     if (irq_after[at + 1] !== 1'b1)
-      fail("irq_clear: apb_irq low the edge after ORDER_ERR was enabled again");
+      fail({test_name, ": apb_irq low the edge after ORDER_ERR was enabled again"});
     clear_check("order error after a write of 1", 4'b0001);
 
     // idle crossing, the event at each clk edge of a pclk cycle
@@ -2087,6 +3051,7 @@ module sbec_tb;
       one_event($sformatf("idle crossing, phase %0d", p), p);
       clear_check($sformatf("idle crossing, phase %0d", p), 4'b0001);
     end
+    xm_calibrate();
 
     // a second event k clk cycles after the first, while the first set is in flight
     same_cycle = 0;
@@ -2116,6 +3081,8 @@ module sbec_tb;
       end
       bad_beat_times(2, 2);
       delay = arrival_delay(where, beat_time[1], arrival, flight_bound());
+      if (drift)
+        void'(arrival_delay({where, ", silicon bound"}, beat_time[1], arrival, flight_bound_silicon()));
       if (delay > latest_flight)
         latest_flight = delay;
 
@@ -2123,7 +3090,7 @@ module sbec_tb;
       if (arrival >= 0 && first_arrival >= 0 && beat_time[1] + INTAKE_CYCLES * period_ns < edge_time[first_arrival]) begin
         delay = edge_time[arrival] - edge_time[first_arrival];
         if (delay > handshake_bound())
-          fail($sformatf("irq_clear, %s: the second set arrived %0.3f ns after the first, above the bound of %0.3f ns", where, delay, handshake_bound()));
+          fail($sformatf("%s, %s: the second set arrived %0.3f ns after the first, above the bound of %0.3f ns", test_name, where, delay, handshake_bound()));
         if (delay > latest_handshake)
           latest_handshake = delay;
       end
@@ -2149,9 +3116,12 @@ module sbec_tb;
         beat_offset[c] = beat_time[0] - edge_time[start];
         clear_check("steering run", 4'b0001);
       end
-      steered = offset[0] == offset[1] && beat_offset[0] == beat_offset[1] && offset[0] >= 3;
+      // On a drifting pclk the phase moves between runs, so the arrival may move by an edge;
+      // there the write is retried at the edges around the steered one until it meets the
+      // set at the intended distance, which the crossing model tells.
+      steered = offset[0] == offset[1] && offset[0] >= 3 && (drift || beat_offset[0] == beat_offset[1]);
       if (!steered)
-        fail($sformatf("irq_clear: arrival not reproducible, sets arrived %0d and %0d edges after identical rows", offset[0], offset[1]));
+        fail($sformatf("%s: arrival not reproducible, sets arrived %0d and %0d edges after identical rows", test_name, offset[0], offset[1]));
       else
         $display("irq_clear: steering runs, the set arrives at the %0dth pclk edge after the row is offered", offset[0]);
       for (int d = -1; d <= 1 && steered; d++) begin
@@ -2159,26 +3129,44 @@ module sbec_tb;
         int arrival;
         int w;
         bit want;
+        bit hit;
         where = $sformatf("write of 1 %0d pclk cycles from an arriving set", d);
-        align(0, start);
-        push_bad_row(4, -1, 0);
-        arrival = start + offset[0];
-        to_edge(arrival + d - 2);
-        if (edge_now() != arrival + d - 2 || $realtime > edge_time[arrival + d - 2] + 2.0)
-          fail($sformatf("irq_clear, %s: write started late", where));
-        access_at(1, A_IRQ_STATUS, 32'h1, v, w);
-        bad_beat_times(1, 1);
-        to_edge(arrival + 2);
-        if (w != arrival + d || beat_time[0] - edge_time[start] != beat_offset[0])
-          fail($sformatf("irq_clear, %s: not steered (write at edge %0d, set due at edge %0d)", where, w - start, offset[0]));
-        if (irq_after[arrival] || !irq_after[arrival + 1])
-          fail($sformatf("irq_clear, %s: the set did not arrive at edge %0d as in the steering runs", where, offset[0]));
-        want = (d <= 0);
-        if (irq_after[arrival + 2] !== want)
-          fail($sformatf("irq_clear, %s: apb_irq %b the second edge after the set arrived, expected %b", where, irq_after[arrival + 2], want));
-        expect_status(where, {3'b0, want});
-        if (want)
-          clear_check(where, 4'b0001);
+        hit = 0;
+        for (int attempt = 0; attempt < (drift ? 18 : 1) && !hit; attempt++) begin
+          int shift;
+          shift = drift ? attempt % 3 - 1 : 0;
+          align(0, start);
+          xm_case(where);
+          push_bad_row(4, -1, 0);
+          arrival = start + offset[0];
+          to_edge(arrival + d + shift - 2);
+          if (edge_now() != arrival + d + shift - 2 || $realtime > edge_time[arrival + d + shift - 2] + 2.0)
+            fail($sformatf("%s, %s: write started late", test_name, where));
+          access_at(1, A_IRQ_STATUS, 32'h1, v, w);
+          bad_beat_times(1, 1);
+          if (drift) begin
+            to_edge(w + 6);
+            if (xm_arrival(error_mark) < 0 || w - xm_arrival(error_mark) != d) begin
+              apb_write(A_IRQ_STATUS, 32'h1);
+              continue;
+            end
+            arrival = xm_arrival(error_mark);
+          end
+          hit = 1;
+          to_edge(arrival + 2);
+          if (w != arrival + d || (!drift && beat_time[0] - edge_time[start] != beat_offset[0]))
+            fail($sformatf("%s, %s: not steered (write at edge %0d, set due at edge %0d)", test_name, where, w - start, offset[0]));
+          if (irq_after[arrival] || !irq_after[arrival + 1])
+            fail($sformatf("%s, %s: the set did not arrive at edge %0d as in the steering runs", test_name, where, offset[0]));
+          want = (d <= 0);
+          if (irq_after[arrival + 2] !== want)
+            fail($sformatf("%s, %s: apb_irq %b the second edge after the set arrived, expected %b", test_name, where, irq_after[arrival + 2], want));
+          expect_status(where, {3'b0, want});
+          if (want)
+            clear_check(where, 4'b0001);
+        end
+        if (!hit)
+          fail($sformatf("%s, %s: no attempt met the set at that distance", test_name, where));
       end
     end
 
@@ -2202,14 +3190,14 @@ module sbec_tb;
     await_irq(start, 40, rise);
     note_idle("order error with SNAP in flight", beat_time[0], rise);
     if (rise >= 0 && rise - 1 <= at)
-      fail("irq_clear: the set arrived before SNAP was written, so SNAP was not in flight with it");
+      fail({test_name, ": the set arrived before SNAP was written, so SNAP was not in flight with it"});
     apb_read(A_STATUS, v);
     while (v[1])
       apb_read(A_STATUS, v);
     expect_status("order error with SNAP in flight", 4'b0001);
     apb_read(A_SNAP_ERR_COUNT, v);
     if (v[15:0] != 16'(cnt_err))
-      fail($sformatf("irq_clear: SNAP_ERR_COUNT %0d after a SNAP behind the order error, expected %0d", v[15:0], cnt_err));
+      fail($sformatf("%s: SNAP_ERR_COUNT %0d after a SNAP behind the order error, expected %0d", test_name, v[15:0], cnt_err));
     clear_check("order error with SNAP in flight", 4'b0001);
 
     // rst_n alone keeps what has arrived; an access in the first pclk cycle after it
@@ -2220,7 +3208,7 @@ module sbec_tb;
     core_reset(8);
     irq_read(bits, at);
     if (bits !== 4'b0001)
-      fail($sformatf("irq_clear: IRQ_STATUS %b in the first access after rst_n, expected 0001 kept", bits));
+      fail($sformatf("%s: IRQ_STATUS %b in the first access after rst_n, expected 0001 kept", test_name, bits));
     irq_level_check("rst_n with ORDER_ERR set", first, at, 1'b1);
     wait_settled(4000);
     clear_check("after rst_n", 4'b0001);
@@ -2230,74 +3218,73 @@ module sbec_tb;
 
     // rst_n in each clk cycle of a set's crossing, the second of two order errors waiting
     // for the next set, and the next row offered through the reset so that its order error
-    // is raised as soon as the core takes beats again
+    // is raised as soon as the core takes beats again. A set that the core has sent arrives
+    // once whenever the reset comes, and an order error still in core_flags is dropped.
     kept = 0;
     dropped = 0;
     for (int j = 0; j < 96; j++) begin
       string where;
-      int seen;
-      int decided;
-      int from;
+      int first_id;
+      int next_id;
+      int fate;
+      int arrivals;
       where = $sformatf("rst_n %0d clk cycles after two order errors", j);
       align(j % 8, start);
+      xm_case(where);
+      absorb_start();
       push_bad_row(4, 5, 3);
       bad_beat_times(1, 2);
+      first_id = error_mark;
       repeat (j) @(posedge clk);
       expect_core_set(decode(committed, engines));
-      seen = -1;
       fork
         core_reset(8);
         begin
-          // The reset drops irq_req at its third clk edge. A set can still be taken at the
-          // second pclk edge after that, and shows on apb_irq at the third.
           repeat (4) @(posedge clk);
-          repeat (3) @(posedge pclk);
-          #0.5;
-          decided = edge_now();
-          to_edge(decided);
-          for (int k = start; k <= decided && seen < 0; k++)
-            if (irq_after[k])
-              seen = k;
-          // A kept bit is cleared after the reset before the next order error, so that
-          // row has its bad beat further in.
-          push_bad_row((seen >= 0) ? 64 : 0, -1, 3);
+          push_bad_row(0, -1, 3);
           early_ok = 1;
         end
       join
       irq_read(bits, at);
       if (bits[3:1] !== 3'b0)
-        fail($sformatf("irq_clear, %s: IRQ_STATUS %b in the first access after", where, bits));
-      if (seen >= 0) begin
-        kept++;
-        if (bits[0] !== 1'b1)
-          fail($sformatf("irq_clear, %s: the set had arrived, IRQ_STATUS %b in the first access after", where, bits));
-        irq_level_check(where, seen, at, 1'b1);
-        clear_check(where, 4'b0001);
-        from = edge_now();
-      end else begin
-        dropped++;
-        from = decided + 1;
-      end
-
-      // the order error after the reset arrives once, on an idle crossing
+        fail($sformatf("%s, %s: IRQ_STATUS %b in the first access after", test_name, where, bits));
+      wait_settled(4000);
       bad_beat_times(1, 1);
-      if (seen >= 0 && beat_time[0] <= edge_time[from])
-        fail($sformatf("irq_clear, %s: the next order error came before IRQ_STATUS was cleared", where));
-      await_irq(from, 60, rise);
-      note_idle({where, ", order error after the reset"}, beat_time[0], rise);
-      // a set that arrives at the setup edge of the read may or may not show in it
-      if (seen < 0 && rise >= 0 && rise < at && bits[0] !== 1'b1)
-        fail($sformatf("irq_clear, %s: the set after the reset had arrived, IRQ_STATUS %b in the first access after", where, bits));
-      if (seen < 0 && (rise < 0 || rise > at) && bits[0] !== 1'b0)
-        fail($sformatf("irq_clear, %s: IRQ_STATUS %b in the first access after, before any set arrived", where, bits));
-      expect_status({where, ", order error after the reset"}, 4'b0001);
-      clear_check({where, ", order error after the reset"}, 4'b0001);
+      next_id = error_mark;
+      crossing_idle(where, 12);
+      absorb_stop();
+
+      // outcome of each order error, and every arrival seen once at apb_irq
+      xm_sets_check({"irq_clear, ", where});
+      fate = xm_fate(first_id);
+      if (fate != FATE_ONCE && fate != FATE_DROPPED)
+        fail($sformatf("%s, %s: the first order error was %s", test_name, where, fate_text(fate)));
+      if (next_id > first_id + 1) begin
+        fate = xm_fate(first_id + 1);
+        if (fate == FATE_ONCE)
+          kept++;
+        else if (fate == FATE_DROPPED)
+          dropped++;
+        else
+          fail($sformatf("%s, %s: the second order error was %s", test_name, where, fate_text(fate)));
+      end
+      fate = xm_fate(next_id);
+      if (fate != FATE_ONCE)
+        fail($sformatf("%s, %s: the order error after the reset was %s, expected to arrive once", test_name, where, fate_text(fate)));
+      arrival_bound({where, ", order error after the reset"}, next_id);
+      arrivals = 0;
+      if (xm != null)
+        for (int i = xm_set_mark; i < xm.sets.size(); i++)
+          arrivals += xm.sets[i].arrivals;
+      if (absorb_rises.size() != arrivals)
+        fail($sformatf("%s, %s: apb_irq rose %0d times, the crossing model has %0d sets arriving", test_name, where, absorb_rises.size(), arrivals));
+      expect_status({where, ", order error after the reset"}, 4'b0000);
       repeat (20) @(posedge pclk);
       expect_status({where, ", after clearing"}, 4'b0000);
     end
-    $display("irq_clear: rst_n sweep, the set kept in %0d and dropped in %0d runs", kept, dropped);
+    $display("irq_clear: rst_n sweep, the second order error sent and arrived in %0d runs, dropped in core_flags in %0d", kept, dropped);
     if (kept == 0 || dropped == 0)
-      fail("irq_clear: the rst_n sweep did not reach both outcomes");
+      fail({test_name, ": the rst_n sweep did not reach both outcomes"});
 
     // presetn alone clears IRQ_STATUS, IRQ_ENABLE and apb_irq
     one_event("order error before presetn", 1);
@@ -2324,10 +3311,10 @@ module sbec_tb;
     fall = start + 1;
     irq_read(bits, at);
     if (bits !== 4'b0000)
-      fail($sformatf("irq_clear: IRQ_STATUS %b in the first access after presetn, with the order error raised during it", bits));
+      fail($sformatf("%s: IRQ_STATUS %b in the first access after presetn, with the order error raised during it", test_name, bits));
     bad_beat_times(1, 1);
     if (beat_time[0] < edge_time[fall] + 2.5 || beat_time[0] > edge_time[fall + 4] + 2.5)
-      fail("irq_clear: the order error was not raised while presetn was low");
+      fail({test_name, ": the order error was not raised while presetn was low"});
     while (edge_time.size() == 0 || edge_time[edge_now()] < edge_time[fall + 4] + 2.5 + flight_bound())
       @(posedge pclk);
     #1.5;
@@ -2336,12 +3323,13 @@ module sbec_tb;
     access_at(1, A_IRQ_ENABLE, 32'h1, v, at);
     to_edge(at + 1);
     if (irq_after[at + 1] !== 1'b1)
-      fail("irq_clear: apb_irq low the edge after ORDER_ERR was enabled, after presetn");
+      fail({test_name, ": apb_irq low the edge after ORDER_ERR was enabled, after presetn"});
     clear_check("order error raised during presetn", 4'b0001);
     settle_apb_reset(dset);
 
     // presetn in each part of a set's crossing: the event 5 pclk cycles before the
-    // reset's falling edge to 6 cycles after it
+    // reset's falling edge to 6 cycles after it. A set in flight when the core sees presetn
+    // is dropped, and an order error that the core holds through the reset arrives after it.
     kept = 0;
     dropped = 0;
     again = 0;
@@ -2349,13 +3337,19 @@ module sbec_tb;
       string where;
       int seen;
       int applied;
-      int earliest;
       int first_read;
+      int id;
+      int fate;
+      int arrival;
+      int reset_end;
+      bit held;
+      logic [3:0] want;
       logic [3:0] first_bits;
       realtime due;
       where = $sformatf("presetn with the row offered %0d clk cycles into the sweep window", o);
       apb_write(A_IRQ_ENABLE, 32'h1);
       align(0, start);
+      xm_case(where);
       fall = start + 6;
       fork
         begin
@@ -2371,12 +3365,12 @@ module sbec_tb;
         end
       join
       bad_beat_times(1, 1);
+      id = error_mark;
       if (first_bits[3:1] !== 3'b0)
-        fail($sformatf("irq_clear, %s: IRQ_STATUS %b in the first access after", where, first_bits));
+        fail($sformatf("%s, %s: IRQ_STATUS %b in the first access after", test_name, where, first_bits));
 
-      // set taken before the reset applied, or certainly after
+      // set taken before the reset applied
       applied = fall + 3;
-      earliest = edge_at(beat_time[0]) + 3;
       seen = 0;
       for (int k = start; k < applied; k++)
         if (irq_after[k])
@@ -2389,22 +3383,36 @@ module sbec_tb;
       #1.5;
       irq_read(bits, at);
       if (seen && bits !== 4'b0000)
-        fail($sformatf("irq_clear, %s: the set had arrived before the reset, IRQ_STATUS %b after it, expected 0000", where, bits));
-      if (earliest >= applied && bits !== 4'b0001)
-        fail($sformatf("irq_clear, %s: the set could not arrive before the reset, IRQ_STATUS %b after it, expected 0001", where, bits));
+        fail($sformatf("%s, %s: the set had arrived before the reset, IRQ_STATUS %b after it, expected 0000", test_name, where, bits));
+
+      // the model's outcome: dropped in flight, or held by the core and sent after the reset
+      xm_sets_check({"irq_clear, ", where});
+      fate = xm_fate(id);
+      arrival = xm_arrival(id);
+      reset_end = (xm != null && xm.prst_last.size() != 0) ? xm.prst_last[xm.prst_last.size() - 1] : -1;
+      held = xm != null && xm.events.exists(id) && xm.events[id].held;
+      want = {3'b0, fate == FATE_ONCE && arrival > reset_end};
+      if (xm != null && bits !== want)
+        fail($sformatf("irq_clear, %s: the order error was %s (set arriving at pclk edge %0d, APB reset to edge %0d), IRQ_STATUS %b after the reset, expected %b",
+                       where, fate_text(fate), arrival, reset_end, bits, want));
+      if (held && !(fate == FATE_ONCE && arrival > reset_end))
+        fail($sformatf("%s, %s: the order error held through presetn was %s, expected to arrive after the reset", test_name, where, fate_text(fate)));
+      if (fate == FATE_CUT && arrival > reset_end)
+        fail($sformatf("%s, %s: the set in flight at presetn arrived after the reset", test_name, where));
       irq_level_check({where, ", not enabled"}, fall + 4, at, 1'b0);
       if (seen)
         dropped++;
-      else if (earliest >= applied)
-        again++;
-      else
+      else if (fate == FATE_CUT)
         kept++;
+      else if (held)
+        again++;
       apb_write(A_IRQ_STATUS, 32'h1);
       settle_apb_reset(dset);
     end
-    $display("irq_clear: presetn sweep, %0d sets arrived before the reset, %0d after it, %0d at the boundary", dropped, again, kept);
+    $display("irq_clear: presetn sweep, %0d sets arrived before the reset, %0d were in flight and dropped, %0d order errors held through it and sent after",
+             dropped, kept, again);
     if (dropped == 0 || again == 0 || kept == 0)
-      fail("irq_clear: the presetn sweep did not reach every outcome");
+      fail({test_name, ": the presetn sweep did not reach every outcome"});
 
     // both resets together
     apb_write(A_IRQ_ENABLE, 32'h1);
@@ -2468,7 +3476,9 @@ module sbec_tb;
     end
     $display("irq_clear: both resets sweep, the set had arrived before them in %0d and not in %0d runs", kept, dropped);
     if (kept == 0 || dropped == 0)
-      fail("irq_clear: the sweep of both resets did not reach both outcomes");
+      fail({test_name, ": the sweep of both resets did not reach both outcomes"});
+
+    every_event();
 
     wait_idle(50);
     snapshot_check("irq_clear");
@@ -2478,11 +3488,13 @@ module sbec_tb;
     $display("irq_clear: idle crossing, latest set %0.3f ns after its event (bound %0.3f ns), %0d of 8 clk phases",
              latest_idle, idle_bound(), phases);
     if (phases != 8)
-      fail($sformatf("irq_clear: order errors raised in %0d of the 8 clk phases of a pclk cycle", phases));
+      fail($sformatf("%s: order errors raised in %0d of the 8 clk phases of a pclk cycle", test_name, phases));
     $display("irq_clear: set in flight, latest second set %0.3f ns after its event (bound %0.3f ns)", latest_flight, flight_bound());
+    if (drift)
+      $display("irq_clear: pclk %0.3f ns, silicon bounds %0.3f ns idle and %0.3f ns in flight", pclk_ns, idle_bound_silicon(), flight_bound_silicon());
     $display("irq_clear: set in flight, latest second set %0.3f ns after the first set (bound %0.3f ns)", latest_handshake, handshake_bound());
     if (latest_handshake == 0)
-      fail("irq_clear: no second event waited for a whole handshake");
+      fail({test_name, ": no second event waited for a whole handshake"});
   endtask
 
   // MAIN
@@ -2512,7 +3524,7 @@ module sbec_tb;
       default: ;
     endcase
     // the interrupt run makes its own rows and reads no case
-    irq_log = (test_name == "irq_clear");
+    irq_log = test_name inside {"irq_clear", "irq_reset", "irq_reset_race"};
     if (!irq_log)
       read_case();
     if (errors == 0) begin
@@ -2522,6 +3534,8 @@ module sbec_tb;
         program_case();
       case (test_name)
         "irq_clear": run_irq_clear();
+        "irq_reset": run_irq_reset();
+        "irq_reset_race": run_irq_reset_race();
         "throughput": run_throughput();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
@@ -2531,6 +3545,11 @@ module sbec_tb;
       endcase
     end
     repeat (20) @(posedge clk);
+    if (irq_log) begin
+      $display("%s: pclk %0.3f ns, its edges fell at %0d distances after a clk edge, in steps of 10 ps", test_name, pclk_ns, phase_bin.num());
+      if (xm_edges != edge_time.size())
+        fail($sformatf("crossing model: %0d pclk edges against %0d logged", xm_edges, edge_time.size()));
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

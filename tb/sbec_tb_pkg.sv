@@ -503,6 +503,227 @@ package sbec_tb_pkg;
     longint t_first;
     longint t_last;
     longint t_qp;
+    realtime t_end;                     // last lv_ beat
+    realtime t_verdict;                 // first sign of a re-encode at the ports
+    realtime t_accept;                  // qp_ transfer of the accept
+    realtime t_last_rq;                 // last rq_ beat
+  endclass
+
+  // APB ACCESS
+  class apb_request;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+  endclass
+
+  // EVENT CROSSING MODEL
+  // Sets and events as the crossing model sees them, for the outcome of each case.
+  class xing_set;
+    longint cycle;                      // clk edge of the send
+    realtime time_sent;
+    int events [$];                     // order errors that the set carries
+    int arrivals;
+    int first_edge;                     // pclk edge of the first arrival
+    int last_edge;
+    bit cut;                            // request cleared by the APB reset
+  endclass
+
+  class xing_event;
+    longint cycle;                      // clk edge at which core_flags took it
+    int set_no;                         // set that carried it, -1 while none
+    bit dropped;                        // cleared in core_flags by rst_n
+    bit held;                           // in core_flags while the core saw presetn
+  endclass
+
+  // The event handshake edge by edge, with both resets and its synchronizers, for one delay
+  // from a bad beat to core_flags.
+  class irq_xing;
+    int delay;
+    bit consistent;
+    int first_mismatch;
+
+    // core side
+    bit core_reset_s1;
+    bit core_reset_s2;
+    bit apb_reset_s1;
+    bit apb_reset_s2;
+    bit ack_s1;
+    bit ack_s2;
+    logic [3:0] flags;
+    int flag_events [$];
+    bit req;
+    logic [3:0] data;
+    int data_set;
+
+    // APB side
+    bit prst_s1;
+    bit prst_s2;
+    bit req_s1;
+    bit req_s2;
+    bit ack;
+    logic [3:0] status;
+    logic [3:0] enable;
+    bit irq;
+    logic [3:0] status_after [$];       // after each pclk edge
+    bit irq_after [$];
+
+    // records
+    xing_set sets [$];
+    xing_event events [int];
+    longint core_reset_cycles [$];      // first applying edge of each rst_n
+    longint apb_reset_cycles [$];       // first clk edge of each presetn in the core
+    int prst_first [$];                 // first and last applying pclk edge of each presetn
+    int prst_last [$];
+    bit in_core_reset;
+    bit in_apb_reset;
+    bit in_prst;
+
+    function new(int d);
+      delay = d;
+      consistent = 1;
+      first_mismatch = -1;
+      flags = '0;
+      data = '0;
+      data_set = -1;
+      status = '0;
+      enable = '0;
+    endfunction
+
+    function bit idle();
+      return flags == 0 && !req && !ack_s1 && !ack_s2 && !req_s1 && !req_s2 && !ack;
+    endfunction
+
+    // One clk edge; 'due' holds the order errors that reach core_flags at it.
+    function void clk_edge(longint c, realtime t, bit rst_pin, bit presetn_pin, int due [$]);
+      bit rst;
+      bit ares;
+      bit send;
+      bit req_next;
+      rst = !core_reset_s2;
+      ares = !apb_reset_s2;
+      send = !rst && !ares && !req && !ack_s2 && flags != 0;
+
+      if (rst && !in_core_reset)
+        core_reset_cycles.push_back(c);
+      in_core_reset = rst;
+      if (ares && !in_apb_reset) begin
+        apb_reset_cycles.push_back(c);
+        if (req && data_set >= 0)
+          sets[data_set].cut = 1;
+      end
+      in_apb_reset = ares;
+      if (ares)
+        foreach (flag_events[i])
+          events[flag_events[i]].held = 1;
+
+      // send
+      if (send) begin
+        xing_set s;
+        s = new;
+        s.cycle = c;
+        s.time_sent = t;
+        s.events = flag_events;
+        s.first_edge = -1;
+        s.last_edge = -1;
+        sets.push_back(s);
+        data = flags;
+        data_set = sets.size() - 1;
+        foreach (flag_events[i])
+          events[flag_events[i]].set_no = data_set;
+        flag_events.delete();
+        flags = '0;
+      end
+
+      // core_flags
+      if (rst) begin
+        foreach (flag_events[i])
+          events[flag_events[i]].dropped = 1;
+        flag_events.delete();
+        flags = '0;
+      end else begin
+        foreach (due[i]) begin
+          xing_event e;
+          e = new;
+          e.cycle = c;
+          e.set_no = -1;
+          events[due[i]] = e;
+          flag_events.push_back(due[i]);
+          flags[0] = 1'b1;
+        end
+      end
+
+      // request and acknowledge synchronizer
+      req_next = req;
+      if (ares)
+        req_next = 0;
+      else if (send)
+        req_next = 1;
+      else if (ack_s2)
+        req_next = 0;
+      req = req_next;
+      if (ares) begin
+        ack_s2 = 0;
+        ack_s1 = 0;
+      end else begin
+        ack_s2 = ack_s1;
+        ack_s1 = ack;
+      end
+      core_reset_s2 = core_reset_s1;
+      core_reset_s1 = rst_pin;
+      apb_reset_s2 = apb_reset_s1;
+      apb_reset_s1 = presetn_pin;
+    endfunction
+
+    // One pclk edge, with the write of 1 to IRQ_STATUS and the IRQ_ENABLE write of its access phase.
+    function void pclk_edge(bit presetn_pin, logic [3:0] clear, bit enable_write, logic [3:0] enable_data);
+      bit prst;
+      bit arrived;
+      bit irq_next;
+      int n;
+      n = status_after.size();
+      prst = !prst_s2;
+      arrived = req_s2 && !ack;
+      irq_next = |(status & enable);
+      if (prst && !in_prst) begin
+        prst_first.push_back(n);
+        prst_last.push_back(n);
+      end
+      if (prst)
+        prst_last[prst_last.size() - 1] = n;
+      in_prst = prst;
+      if (prst) begin
+        status = '0;
+        enable = '0;
+        ack = 0;
+        req_s1 = 0;
+        req_s2 = 0;
+        irq = 0;
+      end else begin
+        status = status & ~clear;
+        if (arrived) begin
+          status = status | data;
+          if (data_set >= 0) begin
+            sets[data_set].arrivals++;
+            if (sets[data_set].first_edge < 0)
+              sets[data_set].first_edge = n;
+            sets[data_set].last_edge = n;
+          end
+        end
+        ack = req_s2;
+        req_s2 = req_s1;
+        req_s1 = req;
+        if (enable_write)
+          enable = enable_data;
+        irq = irq_next;
+      end
+      prst_s2 = prst_s1;
+      prst_s1 = presetn_pin;
+      status_after.push_back(status);
+      irq_after.push_back(irq);
+    endfunction
   endclass
 
 endpackage
