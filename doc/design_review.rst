@@ -12,7 +12,12 @@ the SRAM row moved. That review recomputed the row's positions, channels, pin sp
 taps and the drop argument and found the row itself sound. DR-20 to DR-27 come from a
 review of ECO 1 (interrupt events as sets by a four-phase handshake, revision 0x02),
 made from the specification change and the ECO plan alone, without the RTL patch or the
-spare positions.
+spare positions. DR-28 to DR-30 come from a review of revision 0x03 by a reviewer with no
+part in it, given the specification and the interface. It worked normal operation, each
+reset alone and both together in each phase of every crossing, an access and an event in
+the first cycle after each reset, and power-on through the documents and the RTL, and ran
+a bench of its own on the APB bank and the core's settings unit at five clock ratios, with
+a model of a first synchronizer stage that resolves an edge late.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +195,13 @@ spare positions.
      - serious
      - In revision 0x02 ``rst_n`` must last at least 32 ``clk`` cycles, which covers
        2 ``pclk`` edges, one capture window and the 3 ``clk`` edges in which the core
-       sees the stale acknowledge fall. The interface and the integration notes say
-       so.
-     - run ``irq_clear`` of the ECO bench (``rst_n`` of 32 cycles asserted in each
-       of 96 ``clk`` cycles of a crossing, with a second event waiting and a row
-       offered through the reset; every later event must arrive exactly once)
+       sees the stale acknowledge fall. Revision 0x03 clears the core side of the
+       handshake with ``presetn`` as the core sees it, so ``rst_n`` never cuts a sent
+       set and its minimum is 8 cycles again. The interface ("Revisions") and the
+       integration notes ("Clocks and resets") give the minimum of each revision.
+     - run ``irq_reset_race`` (``rst_n`` of 8 to 31 cycles, 6,144 cases): revision 0x02
+       loses 45 sets at 8 to 10 cycles, 0x03 none (run record "DR-20: a core reset
+       across an event set"); run ``irq_reset`` at 8 cycles across a whole handshake
    * - DR-21
      - ``irq_data`` cleared by ``rst_n`` within a flop window of the APB side's take:
        the bits of one set can resolve apart.
@@ -262,3 +269,42 @@ spare positions.
      - The first is limited to revision 0x01; the second names a set whose
        acknowledge the core had not yet seen.
      - the interface, "Requests that meet"; run ``irq_clear`` (``presetn`` sweep)
+   * - DR-28
+     - ``rst_n`` of 8 cycles asserted within about 25 ns after the core acknowledged a
+       snapshot. ``snap_ack`` and ``snap_data`` were cleared by ``rst_n``, and the APB
+       side's synchronizer still showed the acknowledge, so it took the 104-bit word 0.05
+       to 0.4 ns after the reset cleared it, or after the core captured a new snapshot on
+       the request that the reset had left high. ``SNAP_*`` could read a mix of old and
+       new bits. The first case exists at any ``rst_n`` length and in revisions 0x01 and
+       0x02 too; the second only at the 8 cycles that 0x03 brings back.
+     - moderate
+     - The snapshot handshake belongs to the APB reset, as the event handshake does:
+       ``snap_ack`` and the core's synchronizer of ``snap_req`` are cleared by ``presetn``
+       as the core sees it, ``snap_data`` has no reset, and the core captures only out of
+       reset. A snapshot captured before ``rst_n`` arrives with its own counts.
+     - run ``snap_reset`` (``rst_n`` of 8 cycles at each ``clk`` offset after the
+       acknowledge, at 10 and 10.020 ns ``pclk``), and the bench's assertions that
+       ``snap_data``, ``irq_data`` and the committed settings are stable at every edge
+       that takes them
+   * - DR-29
+     - ``presetn`` alone with ``clk`` stopped. The core sees no APB reset, keeps
+       ``irq_req`` high, and the APB side takes the same set again after its reset,
+       against the interface's "a set in flight is dropped".
+     - minor
+     - The interface and the integration notes require ``clk`` to run while ``presetn`` is
+       low, and the specification says what happens without it.
+     - the interface and the integration notes; the reviewer's directed case with the
+       clock held is not a bench run
+   * - DR-30
+     - The ``presetn`` outcomes were stated from its fall. The APB side applies the reset
+       at its third ``pclk`` edge, so a set arriving before that edge raised ``apb_irq``
+       for up to 20 ns (26 of 43 delays in the reviewer's sweep), and the core, which sees
+       the reset 2 ``clk`` edges late, could still send a held event into a set that the
+       reset then dropped.
+     - minor
+     - The specification and the interface state both outcomes from the edge at which each
+       side applies the reset.
+     - run ``irq_reset`` (``presetn`` at its minimum across a whole handshake, with the
+       crossing model's outcome at every ``pclk`` edge), and its cases with an event 0 to 3
+       ``clk`` edges before ``presetn`` falls
+
