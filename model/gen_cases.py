@@ -67,6 +67,11 @@ class Case:
     def comment(self, text):
         self.lines.append(f"# {text}")
 
+    def hold(self, beats, cycles):
+        """The testbench holds bs_tready low from the next row's first beat until the given
+        cycles after the slice's row after it has sent the given beats."""
+        self.lines.append(f"hold {beats} {cycles}")
+
     def beats(self, slice_index):
         return self.block.controller.active[slice_index].beats
 
@@ -265,6 +270,19 @@ def levels_of_size(case, slice_index, rng, payload_bytes):
             return levels
         count = max(0, min(4 * beats, count + (1 if size < payload_bytes else -1)))
     raise AssertionError(f"{case.name}: no row of {payload_bytes} payload bytes")
+
+
+def large_prefix_levels(case, slice_index, rng, low, high):
+    """Large levels at the start of the row, zeros after, for a payload of low to high bytes."""
+    total = 4 * case.beats(slice_index)
+    for count in range(1, total + 1):
+        levels = [signed(rng, rng.randint(3000, 32767)) for _ in range(count)] + [0] * (total - count)
+        size = len(copy.deepcopy(case.block).code(slice_index, levels).first.payload)
+        if low <= size <= high:
+            return levels
+        if size > high:
+            break
+    raise AssertionError(f"{case.name}: no row of {low} to {high} payload bytes")
 
 
 # MARK CALIBRATION
@@ -586,8 +604,67 @@ def run_random():
     return case
 
 
+# A held row of 81 to 88 bytes fills the 8-word output FIFO and the merge's two word
+# registers, so its last word waits in the packer while the sink is held. The slice's next
+# row is longer and opens with zero beats past the held row's end, so engine 1's group
+# former takes that row's descriptors while the engine still waits to push the last word.
+# Beat SINK_FIRST_GROUP of the new row completes the first group of zeros past the held
+# row's end. Every attempt repeats the same rows, and only the hold differs.
+SINK_SHORT = 28
+SINK_LONG = 128
+SINK_ZERO_BEATS = 96
+SINK_FIRST_GROUP = ((4 * SINK_SHORT + 15) // 16 * 16 + 16) // 4
+
+# Cycles of hold after that beat. The engine then restarts from 3 cycles before to 2 cycles
+# after the cycle in which that group's bin waits at the binarizer's output, which varies
+# by a cycle between attempts, so the holds sweep the window.
+SINK_HOLDS = (3, 4, 5, 6, 7, 3, 4, 5, 6, 7)
+
+# Held this long, bins of the new row are coded before the restart, and their bits in the
+# bit tail keep the engine from starting the row at all.
+SINK_LONG_HOLD = 30
+
+
+def sink_case(name, title, holds):
+    rng = random.Random(1313)
+    case = Case(name, title, base_registers(2, 1, SINK_SHORT, {REG_SLICE_QP: slice_qps(30, 30, 30, 30)}))
+    short_rows = [sparse_levels(rng, SINK_SHORT, 10) for _ in range(2)]
+    long_rows = [sparse_levels(rng, SINK_LONG, 20) for _ in range(2)]
+    opening = [0] * (4 * SINK_ZERO_BEATS) + sparse_levels(rng, SINK_LONG - SINK_ZERO_BEATS, 20)
+    case.row(0, short_rows[0])
+    case.row(1, short_rows[1])
+    held = None
+    for cycles in holds:
+        case.comment(f"sink held until {cycles} cycles after beat {SINK_FIRST_GROUP} of slice 1's row of "
+                     f"{SINK_LONG} beats")
+        case.commit({REG_BEATS: SINK_LONG})
+        case.row(0, short_rows[0])
+        if held is None:
+            held = large_prefix_levels(case, 1, rng, 81, 88)
+        case.hold(SINK_FIRST_GROUP, cycles)
+        case.row(1, held)
+        case.row(0, long_rows[0])
+        case.row(1, opening)
+        case.commit({REG_BEATS: SINK_SHORT})
+        case.row(0, long_rows[0])
+        case.row(1, long_rows[1])
+    case.check()
+    return case
+
+
+def run_sink_hold():
+    return sink_case("sink_hold", "engine 1 restarts as the first group of its next row reaches the coder",
+                     SINK_HOLDS)
+
+
+def run_sink_hold_long():
+    return sink_case("sink_hold_long", "engine 1 restarts after a bin of its next row has been coded",
+                     (SINK_LONG_HOLD,))
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
-        run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random)
+        run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
+        run_sink_hold_long)
 
 
 def main():

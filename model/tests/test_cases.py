@@ -75,6 +75,12 @@ class CaseFiles(unittest.TestCase):
             if fields[0] == "set":
                 staging[int(fields[1], 16)] = int(fields[2], 16)
                 continue
+            if fields[0] == "hold":
+                self.assertEqual(len(fields), 3)
+                self.assertGreater(int(fields[1]), 0)
+                self.assertGreaterEqual(int(fields[2]), 0)
+                self.assertEqual(lines[index][0], "row")
+                continue
             if fields[0] == "commit":
                 committed.append(dict(staging))
                 if len(committed) == 1:
