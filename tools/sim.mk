@@ -15,7 +15,7 @@ SIM_FILES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 VERILATOR ?= verilator
 POPPY ?= poppy
 
-.PHONY: sim sim-verilator sim-poppy sim-build
+.PHONY: sim sim-verilator sim-poppy sim-build proofs
 sim: sim-verilator sim-poppy
 
 # VERILATOR
@@ -63,3 +63,15 @@ sim-poppy:
 # The bench of a metal-only change, on its patched copy.
 eco-bench: $(ECO)/design.json
 	@$(MAKE) --no-print-directory -C $(ECO)/src -f $(CURDIR)/tools/sim.mk sim-poppy
+
+# PROOFS
+# Unbounded proofs that settle control mutant 101: the group former presents only groups of 1 to 16 positions,
+# held until released, and with such groups the binarizer never names context 3, 4 or 7.
+PROOF_DIR := $(abspath build/proofs)
+proofs:
+	@mkdir -p $(PROOF_DIR)
+	@for proof in grouper binarizer; do \
+	  (cd tools/proofs && sby -f -d $(PROOF_DIR)/$$proof $$proof.sby > $(PROOF_DIR)/$$proof.log 2>&1); \
+	  if grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$proof.log; then echo "proof $$proof: pass"; \
+	  else echo "proof $$proof: FAIL (see $(PROOF_DIR)/$$proof.log)"; tail -3 $(PROOF_DIR)/$$proof.log; exit 1; fi; \
+	done
