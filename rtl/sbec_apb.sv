@@ -299,4 +299,13 @@ module sbec_apb
     end
   end
 
+  // WORDS FROM THE CORE
+  // Each word is taken only after it has held over the two pclk edges before, the first of
+  // which already saw the core's acknowledge or request through the synchronizer.
+  a_snap_data_stable: assert property (@(posedge pclk) disable iff (prst)
+    snap_arrived |-> !$isunknown(snap_data) && $stable(snap_data) && $stable($past(snap_data)));
+
+  a_irq_data_stable: assert property (@(posedge pclk) disable iff (prst)
+    irq_arrived |-> !$isunknown(irq_data) && $stable(irq_data) && $stable($past(irq_data)));
+
 endmodule

@@ -285,4 +285,10 @@ module sbec_cfg
     end
   end
 
+  // COMMITTED SET
+  // The set is captured only after it has held over the two clk edges before, the first of
+  // which already saw the request through the synchronizer.
+  a_committed_stable: assert property (@(posedge clk) disable iff (rst)
+    capture |-> !$isunknown(committed) && $stable(committed) && $stable($past(committed)));
+
 endmodule
