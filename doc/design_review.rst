@@ -307,4 +307,18 @@ a model of a first synchronizer stage that resolves an edge late.
      - run ``irq_reset`` (``presetn`` at its minimum across a whole handshake, with the
        crossing model's outcome at every ``pclk`` edge), and its cases with an event 0 to 3
        ``clk`` edges before ``presetn`` falls
+   * - DR-31
+     - Found while settling mutant 105, not by the review. The sink holds ``bs_tready``
+       low while an engine waits to push a row's last word, ``BEATS`` was raised at the
+       frame boundary, and the slice's next row opens with zero beats past the old row's
+       end. The group former fills groups of zeros from the new row's descriptors while
+       the engine waits, their bins are coded and their bits reach the bit tail, and the
+       engine, which starts a row only with the bit tail empty, never starts the next
+       row. Every input is legal, and the slice stops.
+     - serious
+     - None in release 1.3, whose RTL changes are limited to the interrupt path. A fix
+       lets the group former fill only while its engine codes a row. It is open in
+       ``signoff/pending``.
+     - case ``sink_hold_long`` (fails on the RTL at the watchdog, a listed miss); case
+       ``sink_hold`` restarts just inside the window and passes
 

@@ -35,13 +35,13 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous board resets, each into its domain's reset synchronizer"
 
-# INTERRUPT BENCHES
+# INTERRUPT, SNAPSHOT AND SINK BENCHES
 # The design's bench holds twelve runs. These run the same bench: IRQ_STATUS through the event
-# crossing, each reset at its minimum across a set's handshake, and the reset race of DR-20 with
-# rst_n of 8 to 12 cycles, which holds the lengths at which revision 0x02 lost a set. The last two
-# repeat the first two on a pclk of 10.020 ns, whose phase drifts against clk and whose edges
-# never meet a clk edge.
+# crossing, each reset at its minimum across a set's handshake, the reset race of DR-20 with
+# rst_n of 8 to 12 cycles (the lengths at which revision 0x02 lost a set), and SNAP across each
+# reset. The runs with +pclk_ns=10.020 repeat them on a pclk whose phase drifts against clk and
+# whose edges never meet a clk edge. sink_hold reaches a pass start with a bin waiting.
 [[extra_bench]]
 top = "sbec_tb"
 files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
-plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020"]
+plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=snap_reset", "+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020", "+test=snap_reset +pclk_ns=10.020", "+test=sink_hold"]

@@ -195,6 +195,19 @@ module sbec_tb;
   case_row case_rows [$];
   int case_first_commit;
 
+  // STREAM SINK HOLD
+  // A line 'hold B C' before a row keeps bs_tready low from that row's first beat until C
+  // clk cycles after the slice's next row has sent B beats.
+  int hold_beats [int];                 // by slice * 65536 + sequence number
+  int hold_cycles [int];
+  int pending_beats;
+  int pending_cycles;
+  int hold_slice = -1;
+  tb_row hold_row;
+  int hold_after;
+  int hold_wait;
+  longint hold_end = -1;
+
   task automatic read_case();
     int fd;
     int n;
@@ -239,6 +252,12 @@ module sbec_tb;
           item.row = -1;
           items.push_back(item);
         end
+        "hold": begin
+          n = $fscanf(fd, "%d %d", a, b);
+          n = (n == 2 && a > 0 && b >= 0) ? 1 : 0;
+          pending_beats = a;
+          pending_cycles = b;
+        end
         "commit": begin
           n = 1;
           item.kind = 1;
@@ -256,6 +275,11 @@ module sbec_tb;
           row.beats = c;
           row.first = d[0];
           row.reencode = e[0];
+          if (pending_beats > 0) begin
+            hold_beats[65536 * a + b] = pending_beats;
+            hold_cycles[65536 * a + b] = pending_cycles;
+          end
+          pending_beats = 0;
           item.kind = 2;
           item.row = case_rows.size();
           case_rows.push_back(row);
@@ -850,6 +874,7 @@ module sbec_tb;
   endfunction
 
   function automatic void flush_rows();
+    hold_slice = -1;
     for (int s = 0; s < 4; s++) begin
       todo[s].delete();
       flying[s].delete();
@@ -984,6 +1009,8 @@ module sbec_tb;
       beat_row = r;
       model_beat(lv_data);
       r.beats_sent++;
+      if (hold_slice == r.slice && r != hold_row && r.beats_sent == hold_after)
+        hold_end = cycle + hold_wait;
       if (r.beats_sent == r.beats) begin
         open_row[r.slice] = null;
         r.t_end = $realtime;
@@ -1029,6 +1056,13 @@ module sbec_tb;
           end
           flying[pick].push_back(r);
           open_row[pick] = r;
+          if (r.src != null && hold_beats.exists(65536 * r.slice + r.src.seq)) begin
+            hold_slice = r.slice;
+            hold_row = r;
+            hold_after = hold_beats[65536 * r.slice + r.src.seq];
+            hold_wait = hold_cycles[65536 * r.slice + r.src.seq];
+            hold_end = -1;
+          end
         end
         lv_row = open_row[pick];
         lv_data <= lv_row.lv[lv_row.beats_sent];
@@ -1215,7 +1249,13 @@ module sbec_tb;
     bs_d <= {bs_tid, bs_tuser, bs_tlast, bs_tkeep, bs_tdata};
 
     // readiness of the bench's sinks
-    if (backpressure && !awaiting && first_q.size() == 0) begin
+    if (hold_slice >= 0 && hold_end >= 0 && cycle >= hold_end)
+      hold_slice = -1;
+    if (hold_slice >= 0) begin
+      qp_ready <= 1'b1;
+      rq_ready <= 1'b1;
+      bs_tready <= 1'b0;
+    end else if (backpressure && !awaiting && first_q.size() == 0) begin
       qp_ready <= ($urandom % 100) < ready_pct;
       rq_ready <= ($urandom % 100) < ready_pct;
       bs_tready <= ($urandom % 100) < ready_pct;
@@ -1243,6 +1283,23 @@ module sbec_tb;
     end
     if (p_xcheck_on && apb_quiet == 0 && $isunknown({apb_pready, apb_irq, apb_pslverr}))
       fail($sformatf("unknown APB output: pready %b irq %b pslverr %b", apb_pready, apb_irq, apb_pslverr));
+  end
+
+  // The bank's reset synchronizer as the bench follows it: apb_irq is low after every pclk
+  // edge at which the synchronized APB reset applies, the first being the third with presetn low.
+  logic prst_seen_s1;
+  logic prst_seen_s2;
+
+  always @(posedge pclk) begin
+    bit applies;
+    applies = prst_seen_s2 === 1'b0;
+    prst_seen_s2 = prst_seen_s1;
+    prst_seen_s1 = presetn_pin;
+    if (applies) begin
+      #1;
+      if (apb_irq !== 1'b0)
+        fail($sformatf("apb_irq %b after a pclk edge at which the APB reset applies", apb_irq));
+    end
   end
 
   // APB MASTER
@@ -2805,6 +2862,79 @@ module sbec_tb;
       settle_apb_reset(dset);
   endtask
 
+  // PRESETN AS A HANDSHAKE CLOSES
+  // The first of two order errors in a row has arrived and the second waits in core_flags for
+  // the acknowledge to fall when presetn falls, at the first pclk edge after the beat before the
+  // second bad beat. Over the phases and gaps the second order error is raised 0 to 3 clk edges
+  // before presetn falls, so that it is either sent in the 2 clk edges before the core sees the
+  // reset and dropped with that set, or held through the reset and sent after it.
+  int closing_seen [4];                 // closing cases by clk edges from the event to presetn
+  int closing_cut;
+  int closing_held;
+
+  task automatic closing_case(int phase, int gap, set_t dset);
+    string label;
+    string where;
+    int start;
+    int at;
+    int first_id;
+    int id;
+    int fate;
+    int arrival;
+    int reset_end;
+    int distance;
+    int outcome;
+    logic [3:0] bits;
+    logic [3:0] want;
+    label = $sformatf("presetn after a second order error %0d beats on (phase %0d)", gap, phase);
+    where = {test_name, ", ", label};
+    apb_write(A_IRQ_ENABLE, 32'h1);
+    align(phase, start);
+    xm_case(label);
+    push_bad_row(4, 4 + gap, 3);
+    while (last_bad_row.beats_sent < 4 + gap) begin
+      @(posedge clk);
+      #0.1;
+    end
+    apb_reset(4);
+    bad_beat_times(2, 2);
+    #0.5;
+    irq_read(bits, at);
+    if (bits !== 4'b0)
+      fail($sformatf("%s: IRQ_STATUS %b in the first access after", where, bits));
+    enable_check(where, 32'h0);
+    wait_idle(20);
+    crossing_idle(where, 16);
+
+    // outcome of both order errors, and IRQ_STATUS showing the second only if it arrived after the reset
+    xm_sets_check(where);
+    first_id = bad_index(last_bad_row);
+    id = first_id + 1;
+    if (xm != null && id < bad_cycle.size() && bad_row[id] == last_bad_row && xm.events.exists(id)) begin
+      void'(reset_outcome(RESET_APB, first_id, {where, ", first order error"}));
+      outcome = reset_outcome(RESET_APB, id, {where, ", second order error"});
+      fate = xm_fate(id);
+      arrival = xm_arrival(id);
+      reset_end = xm.prst_last[xm.prst_last.size() - 1];
+      if (outcome == OUT_HELD || outcome == OUT_AFTER)
+        arrival_bound({label, ", second order error"}, id);
+      distance = int'(xm.presetn_pin_cycles[xm.presetn_pin_cycles.size() - 1] - xm.events[id].cycle) - 1;
+      if (xm.events[id].closing && distance >= 0 && distance <= 3) begin
+        closing_seen[distance]++;
+        if (outcome == OUT_CUT)
+          closing_cut++;
+        if (outcome == OUT_HELD)
+          closing_held++;
+      end
+      want = {3'b0, fate == FATE_ONCE && arrival > reset_end};
+      expect_status({label, ", after the crossing went idle"}, want);
+      if (want != 0)
+        apb_write(A_IRQ_STATUS, 32'h1);
+    end else
+      fail($sformatf("%s: the crossing model has no second order error of the row", where));
+    settle_apb_reset(dset);
+  endtask
+
   task automatic run_irq_reset();
     logic [31:0] v;
     set_t dset;
@@ -2829,6 +2959,13 @@ module sbec_tb;
                test_name, kind_name(kind), outcomes[kind][OUT_SENT_BEFORE], outcomes[kind][OUT_DROPPED], outcomes[kind][OUT_CUT],
                outcomes[kind][OUT_HELD], outcomes[kind][OUT_CLEARED], outcomes[kind][OUT_AFTER], outcomes[kind][OUT_NONE]);
     end
+    for (int gap = 18; gap <= 50; gap += 4)
+      for (int phase = 0; phase < 8; phase++)
+        closing_case(phase, gap, dset);
+    $display("%s: presetn as a handshake closes, second order error raised 0, 1, 2 and 3 clk edges before presetn fell in %0d, %0d, %0d and %0d cases, of which %0d dropped in flight and %0d held and sent after",
+             test_name, closing_seen[0], closing_seen[1], closing_seen[2], closing_seen[3], closing_cut, closing_held);
+    if (closing_seen[0] == 0 || closing_seen[1] == 0 || closing_seen[2] == 0 || closing_seen[3] == 0 || closing_cut == 0 || closing_held == 0)
+      fail("irq_reset: the cases as a handshake closes did not reach every distance from 0 to 3 clk edges and both outcomes");
     if (outcomes[RESET_CORE][OUT_SENT_BEFORE] == 0 || outcomes[RESET_CORE][OUT_DROPPED] == 0)
       fail("irq_reset: the rst_n sweep did not reach both a sent set and a dropped event");
     if (outcomes[RESET_APB][OUT_CUT] == 0 || outcomes[RESET_APB][OUT_HELD] == 0 || outcomes[RESET_APB][OUT_CLEARED] == 0)
@@ -3497,6 +3634,352 @@ module sbec_tb;
       fail({test_name, ": no second event waited for a whole handshake"});
   endtask
 
+  // SNAPSHOT ACROSS RESETS
+  // The snapshot crossing model runs from power-on in the snapshot run, and every read of
+  // STATUS and of the SNAP_ registers there must match it. Around each snapshot the core is
+  // idle, so that its counts are known: those of the rows before it, or 0 after rst_n.
+  snap_xing sm = new;
+  bit snap_log;
+
+  always @(posedge clk)
+    if (snap_log)
+      sm.clk_edge($realtime, rst_n_pin === 1'b1, presetn_pin === 1'b1);
+
+  always @(posedge pclk)
+    if (snap_log) begin
+      bit write;
+      write = apb_psel_pin === 1'b1 && apb_penable_pin === 1'b1 && apb_pwrite_pin === 1'b1 && apb_pready === 1'b1
+              && apb_paddr_pin[11:2] == A_CTRL[11:2] && apb_pwdata_pin[1] === 1'b1;
+      if (write && apb_pwdata_pin[0] !== 1'b0)
+        fail("snapshot model: COMMIT and SNAP written together, which the model does not follow");
+      sm.pclk_edge(presetn_pin === 1'b1, write);
+    end
+
+  // Outcomes of a snapshot across a reset.
+  localparam int SNAP_TAKEN_BEFORE = 0;  // captured and taken before the core reset applied
+  localparam int SNAP_TAKEN_IN = 1;      // captured before the reset, taken while the core was in it
+  localparam int SNAP_TAKEN_AFTER = 2;   // captured before the reset, taken after the core left it
+  localparam int SNAP_WAITED = 3;        // request seen during the reset, captured after it
+  localparam int SNAP_LATE = 4;          // request seen after the reset
+  localparam int SNAP_DROPPED = 5;       // request cleared by presetn before it was taken
+  localparam int SNAP_CLEARED = 6;       // taken, then cleared by presetn
+  localparam int SNAP_WAITED_APB = 7;    // SNAP written during presetn, served after it
+  int snap_outcomes [3][8];
+  int snap_core_first;
+  int snap_core_last;
+  realtime snap_first_fall;
+  realtime snap_last_fall;
+
+  function automatic string snap_name(int i);
+    case (i)
+      0: return "SNAP_ROWS";
+      1: return "SNAP_REENCODES";
+      2: return "SNAP_STILL_OVER";
+      3: return "SNAP_BIG_ROWS";
+      4: return "SNAP_ERR_COUNT";
+      default: return "SNAP_FULLNESS";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] snap_field(snap_word_t w, int i);
+    case (i)
+      0: return 32'(w.rows);
+      1: return 32'(w.reencodes);
+      2: return 32'(w.still_over);
+      3: return 32'(w.big_rows);
+      4: return 32'(w.errors);
+      default: return 32'(w.fullness);
+    endcase
+  endfunction
+
+  // A read returns the state after the pclk edge before its setup edge.
+  task automatic snap_status(string where, output bit busy);
+    logic [31:0] v;
+    int at;
+    access_at(0, A_STATUS, 32'h0, v, at);
+    busy = v[1];
+    if ($isunknown(v) || v[31:2] != 30'h0)
+      fail($sformatf("%s, %s: STATUS reads %h", test_name, where, v));
+    else if (v[1] !== sm.busy_after[at - 2])
+      fail($sformatf("%s, %s: STATUS.SNAP_BUSY %b, the snapshot model gives %b", test_name, where, v[1], sm.busy_after[at - 2]));
+  endtask
+
+  task automatic snap_wait(string where);
+    bit busy;
+    int polls;
+    polls = 0;
+    busy = 1;
+    while (busy && polls < 40) begin
+      snap_status(where, busy);
+      polls++;
+    end
+    if (busy)
+      fail($sformatf("%s, %s: SNAP_BUSY never fell", test_name, where));
+  endtask
+
+  // The six SNAP_ registers against the model at each read.
+  task automatic snap_regs_model(string where);
+    logic [31:0] v;
+    int at;
+    for (int i = 0; i < 6; i++) begin
+      access_at(0, A_SNAP_ROWS + 12'(4 * i), 32'h0, v, at);
+      if (v !== snap_field(sm.regs_after[at - 2], i))
+        fail($sformatf("%s, %s: %s reads %0d, the snapshot model gives %0d", test_name, where, snap_name(i), v, snap_field(sm.regs_after[at - 2], i)));
+    end
+  endtask
+
+  // The six SNAP_ registers, each against the model at its read and against 'want'.
+  task automatic snap_regs_check(string where, snap_word_t want);
+    logic [31:0] v;
+    int at;
+    for (int i = 0; i < 6; i++) begin
+      access_at(0, A_SNAP_ROWS + 12'(4 * i), 32'h0, v, at);
+      if (v !== snap_field(want, i))
+        fail($sformatf("%s, %s: %s reads %0d, expected %0d", test_name, where, snap_name(i), v, snap_field(want, i)));
+      else if (v !== snap_field(sm.regs_after[at - 2], i))
+        fail($sformatf("%s, %s: %s reads %0d, the snapshot model gives %0d", test_name, where, snap_name(i), v, snap_field(sm.regs_after[at - 2], i)));
+    end
+  endtask
+
+  // One slice of 8-beat rows, one row a frame, no drain and a mark of 1 bit, in force at once.
+  task automatic snap_settings();
+    regs_t r;
+    default_regs(r);
+    r[0] = 32'd1;
+    r[1] = 32'd1;
+    r[2] = 32'd8;
+    r[5] = 32'd1;
+    write_set(r);
+    apb_commit();
+    wait_not_busy(400);
+    wait_idle(20);
+    expect_core_set(decode(committed, engines));
+    core_reset(8);
+    wait_settled(4000);
+  endtask
+
+  // Rows that raise every counter but BIG_ROWS: a row with an order error that re-encodes and
+  // stays over the mark, then a row accepted over it. The core is then idle on these counts.
+  task automatic snap_counts(output snap_word_t w);
+    push_bad_row(2, -1, 40);
+    todo[0].push_back(row_generated(0, act[0].beats, 1, 0, 40));
+    wait_idle(20);
+    w.rows = 16'(cnt_rows);
+    w.reencodes = 16'(cnt_reenc);
+    w.still_over = 16'(hyp_still[0]);
+    w.big_rows = 16'(hyp_big[0]);
+    w.errors = 16'(cnt_err);
+    w.fullness = 24'(hyp_f[0]);
+    if (hyp_f.size() != 1 || w.rows == 0 || w.reencodes == 0 || w.still_over == 0 || w.errors == 0 || w.fullness == 0)
+      fail($sformatf("%s: the rows before a snapshot left counts %0d, %0d, %0d, %0d, %0d and fullness %0d in %0d states, expected one state with all but BIG_ROWS above 0",
+                     test_name, w.rows, w.reencodes, w.still_over, w.big_rows, w.errors, w.fullness, hyp_f.size()));
+  endtask
+
+  // A snapshot with nothing in its way.
+  task automatic snap_plain(string where, snap_word_t want);
+    int requests;
+    requests = sm.request_edges.size();
+    apb_write(A_CTRL, 32'h2);
+    snap_wait(where);
+    if (sm.request_edges.size() != requests + 1)
+      fail($sformatf("%s, %s: the write of SNAP raised no request in the snapshot model", test_name, where));
+    snap_regs_check(where, want);
+  endtask
+
+  // rst_n for its minimum, falling 'offset' clk edges after the start; SNAP's access phase
+  // ends at the 6th pclk edge after the start, 48 clk cycles on at a pclk of 10 ns.
+  task automatic snap_core_case(int offset);
+    string where;
+    snap_word_t counted;
+    snap_word_t want;
+    int start;
+    int requests;
+    int captures;
+    int arrivals;
+    int resets;
+    int seen;
+    int outcome;
+    realtime t_take;
+    realtime t_apply;
+    realtime t_release;
+    where = $sformatf("rst_n %0d clk cycles into the snapshot window", offset);
+    snap_counts(counted);
+    sm.set_counts(counted);
+    requests = sm.request_edges.size();
+    captures = sm.capture_times.size();
+    arrivals = sm.arrival_edges.size();
+    resets = sm.apply_times.size();
+    seen = sm.seen_times.size();
+    @(posedge pclk);
+    #1.5;
+    start = edge_now();
+    expect_core_set(decode(committed, engines));
+    fork
+      begin
+        to_edge(start + 4);
+        apb_write(A_CTRL, 32'h2);
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset(8);
+      end
+    join
+    snap_wait(where);
+    wait_settled(4000);
+
+    // the model's account of the request, and the specification's outcome
+    if (sm.request_edges.size() != requests + 1 || sm.capture_times.size() != captures + 1 || sm.arrival_edges.size() != arrivals + 1
+        || sm.apply_times.size() != resets + 1 || sm.release_times.size() != resets + 1 || sm.seen_times.size() != seen + 1) begin
+      fail($sformatf("%s, %s: the snapshot model has %0d requests, %0d captures, %0d arrivals and %0d core resets, expected one each",
+                     test_name, where, sm.request_edges.size() - requests, sm.capture_times.size() - captures,
+                     sm.arrival_edges.size() - arrivals, sm.apply_times.size() - resets));
+      return;
+    end
+    if (offset == snap_core_first)
+      snap_first_fall = core_reset_fall - edge_time[sm.request_edges[requests]];
+    snap_last_fall = core_reset_fall - sm.capture_times[captures];
+    want = sm.capture_cleared[captures] ? snap_word_t'(0) : counted;
+    t_take = edge_time[sm.arrival_edges[arrivals]];
+    t_apply = sm.apply_times[resets];
+    t_release = sm.release_times[resets];
+    if (sm.capture_cleared[captures])
+      outcome = (sm.seen_times[seen] < t_release) ? SNAP_WAITED : SNAP_LATE;
+    else if (t_take < t_apply)
+      outcome = SNAP_TAKEN_BEFORE;
+    else if (t_take < t_release)
+      outcome = SNAP_TAKEN_IN;
+    else
+      outcome = SNAP_TAKEN_AFTER;
+    snap_outcomes[RESET_CORE][outcome]++;
+    if (sm.capture_cleared[captures] && sm.capture_times[captures] < t_release)
+      fail($sformatf("%s, %s: the snapshot model captured during the core reset", test_name, where));
+    snap_regs_check(where, want);
+  endtask
+
+  // presetn, or both resets, for their minimum: presetn falling 'offset' pclk edges after SNAP's
+  // access phase, and rst_n 'phase' clk edges after the pclk edge before that.
+  task automatic snap_apb_case(int kind, int offset, int phase, snap_word_t counted, set_t dset);
+    string where;
+    snap_word_t want;
+    int start;
+    int snap_edge;
+    int requests;
+    int arrivals;
+    int reset_first;
+    int reset_last;
+    bit core;
+    core = kind == RESET_BOTH;
+    where = core ? $sformatf("both resets, presetn %0d pclk edges from SNAP and rst_n %0d clk edges after the edge before", offset, phase)
+                 : $sformatf("presetn %0d pclk edges from SNAP", offset);
+    sm.set_counts(counted);
+    requests = sm.request_edges.size();
+    arrivals = sm.arrival_edges.size();
+    @(posedge pclk);
+    #1.5;
+    start = edge_now();
+    snap_edge = start + 10;
+    if (core)
+      expect_core_set(dset);
+    fork
+      begin
+        to_edge(snap_edge - 2);
+        apb_write(A_CTRL, 32'h2);
+      end
+      begin
+        to_edge(snap_edge + offset - 1);
+        apb_reset(4);
+      end
+      if (core) begin
+        to_edge(snap_edge + offset - 1);
+        repeat (phase) @(posedge clk);
+        core_reset(8);
+      end
+    join
+    #0.5;
+
+    // first access after the reset, then the request to its end
+    snap_regs_model({where, ", first access after"});
+    snap_wait(where);
+    if (core)
+      wait_settled(6000);
+    reset_first = sm.prst_first[sm.prst_first.size() - 1];
+    reset_last = sm.prst_last[sm.prst_last.size() - 1];
+    want = '0;
+    if (sm.request_edges.size() > requests && sm.request_edges[requests] > reset_last) begin
+      snap_outcomes[kind][SNAP_WAITED_APB]++;
+      if (sm.request_edges.size() != requests + 1 || sm.arrival_edges.size() != arrivals + 1)
+        fail($sformatf("%s, %s: a SNAP served after the reset did not arrive once in the snapshot model", test_name, where));
+      else
+        want = sm.capture_cleared[sm.capture_times.size() - 1] ? snap_word_t'(0) : counted;
+      if (core && want != 0)
+        fail($sformatf("%s, %s: the snapshot after both resets took counts from before them in the snapshot model", test_name, where));
+    end else if (sm.arrival_edges.size() > arrivals && sm.arrival_edges[arrivals] < reset_first)
+      snap_outcomes[kind][SNAP_CLEARED]++;
+    else begin
+      snap_outcomes[kind][SNAP_DROPPED]++;
+      if (sm.arrival_edges.size() > arrivals)
+        fail($sformatf("%s, %s: the snapshot model took a word during the APB reset", test_name, where));
+    end
+    snap_regs_check(where, want);
+
+    // a snapshot after the reset: the counts kept by the core, or cleared with it
+    snap_plain({where, ", SNAP after the reset"}, core ? snap_word_t'(0) : counted);
+    if (!core)
+      settle_apb_reset(dset);
+    snap_settings();
+  endtask
+
+  task automatic run_snap_reset();
+    logic [31:0] v;
+    set_t dset;
+    snap_word_t counted;
+    replay = 0;
+    dset = decode(defaults, engines);
+    apb_read(A_ID, v);
+    if (v[7:0] != 8'h03)
+      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+    snap_regs_check("after presetn at power-on", '0);
+    snap_settings();
+
+    // without a reset, then the counts cleared by rst_n
+    snap_counts(counted);
+    sm.set_counts(counted);
+    snap_plain("no reset", counted);
+    expect_core_set(decode(committed, engines));
+    core_reset(8);
+    wait_settled(4000);
+    sm.set_counts('0);
+    snap_plain("after rst_n", '0);
+
+    // rst_n from before the request to 50 ns after the capture, at every clk edge
+    if (!$value$plusargs("snap_first=%d", snap_core_first))
+      snap_core_first = 28;
+    if (!$value$plusargs("snap_last=%d", snap_core_last))
+      snap_core_last = 92;
+    for (int offset = snap_core_first; offset <= snap_core_last; offset++)
+      snap_core_case(offset);
+    $display("%s: rst_n from %0.3f ns before the request to %0.3f ns after the capture; captured and taken before the reset %0d, taken in the reset %0d, taken after it %0d, request waiting through the reset %0d, request after it %0d",
+             test_name, -snap_first_fall, snap_last_fall, snap_outcomes[RESET_CORE][SNAP_TAKEN_BEFORE], snap_outcomes[RESET_CORE][SNAP_TAKEN_IN],
+             snap_outcomes[RESET_CORE][SNAP_TAKEN_AFTER], snap_outcomes[RESET_CORE][SNAP_WAITED], snap_outcomes[RESET_CORE][SNAP_LATE]);
+    if (snap_outcomes[RESET_CORE][SNAP_TAKEN_IN] == 0 || snap_outcomes[RESET_CORE][SNAP_TAKEN_AFTER] == 0 || snap_outcomes[RESET_CORE][SNAP_WAITED] == 0)
+      fail({test_name, ": the rst_n sweep did not reach a snapshot taken in the reset, one taken after it and a request waiting through it"});
+
+    // presetn alone, and both resets, across a snapshot
+    for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
+      for (int offset = -8; offset <= 10; offset++) begin
+        snap_counts(counted);
+        snap_apb_case(kind, offset, (offset + 8) % 8, counted, dset);
+      end
+      $display("%s: %s sweep, request dropped %0d, snapshot taken and cleared %0d, SNAP served after the reset %0d",
+               test_name, kind_name(kind), snap_outcomes[kind][SNAP_DROPPED], snap_outcomes[kind][SNAP_CLEARED], snap_outcomes[kind][SNAP_WAITED_APB]);
+      if (snap_outcomes[kind][SNAP_DROPPED] == 0 || snap_outcomes[kind][SNAP_CLEARED] == 0 || snap_outcomes[kind][SNAP_WAITED_APB] == 0)
+        fail($sformatf("%s: the %s sweep did not reach every outcome", test_name, kind_name(kind)));
+    end
+    if (sm.unknown_arrivals != 0)
+      fail($sformatf("%s: the snapshot model took %0d words before any capture", test_name, sm.unknown_arrivals));
+    snapshot_check(test_name);
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -3523,8 +4006,9 @@ module sbec_tb;
       "dense", "throughput": oldest_first = 1;
       default: ;
     endcase
-    // the interrupt run makes its own rows and reads no case
-    irq_log = test_name inside {"irq_clear", "irq_reset", "irq_reset_race"};
+    // the interrupt and snapshot runs make their own rows and read no case
+    irq_log = test_name inside {"irq_clear", "irq_reset", "irq_reset_race", "snap_reset"};
+    snap_log = test_name == "snap_reset";
     if (!irq_log)
       read_case();
     if (errors == 0) begin
@@ -3536,10 +4020,12 @@ module sbec_tb;
         "irq_clear": run_irq_clear();
         "irq_reset": run_irq_reset();
         "irq_reset_race": run_irq_reset_race();
+        "snap_reset": run_snap_reset();
         "throughput": run_throughput();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
-        "workload", "coincident", "sparse", "dense", "reencode", "fullness", "settings", "backpressure", "random":
+        "workload", "coincident", "sparse", "dense", "reencode", "fullness", "settings", "backpressure", "random",
+        "sink_hold", "sink_hold_long":
           run_plain(test_name);
         default: fail({"unknown test ", test_name});
       endcase
@@ -3550,6 +4036,8 @@ module sbec_tb;
       if (xm_edges != edge_time.size())
         fail($sformatf("crossing model: %0d pclk edges against %0d logged", xm_edges, edge_time.size()));
     end
+    if (snap_log && sm.busy_after.size() != edge_time.size())
+      fail($sformatf("snapshot model: %0d pclk edges against %0d logged", sm.busy_after.size(), edge_time.size()));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -536,6 +536,7 @@ package sbec_tb_pkg;
     int set_no;                         // set that carried it, -1 while none
     bit dropped;                        // cleared in core_flags by rst_n
     bit held;                           // in core_flags while the core saw presetn
+    bit closing;                        // taken while the last set, already arrived, still held the handshake open
   endclass
 
   // The event handshake edge by edge, with both resets and its synchronizers, for one delay
@@ -575,6 +576,7 @@ package sbec_tb_pkg;
     xing_event events [int];
     longint core_reset_cycles [$];      // first applying edge of each rst_n
     longint apb_reset_cycles [$];       // first clk edge of each presetn in the core
+    longint presetn_pin_cycles [$];     // first clk edge that samples each presetn low
     int prst_first [$];                 // first and last applying pclk edge of each presetn
     int prst_last [$];
     bit in_core_reset;
@@ -609,6 +611,8 @@ package sbec_tb_pkg;
       if (rst && !in_core_reset)
         core_reset_cycles.push_back(c);
       in_core_reset = rst;
+      if (!presetn_pin && apb_reset_s1)
+        presetn_pin_cycles.push_back(c);
       if (ares && !in_apb_reset) begin
         apb_reset_cycles.push_back(c);
         if (req && data_set >= 0)
@@ -649,6 +653,8 @@ package sbec_tb_pkg;
           e = new;
           e.cycle = c;
           e.set_no = -1;
+          if ((req || ack_s2) && data_set >= 0)
+            e.closing = sets[data_set].arrivals > 0;
           events[due[i]] = e;
           flag_events.push_back(due[i]);
           flags[0] = 1'b1;
@@ -723,6 +729,158 @@ package sbec_tb_pkg;
       prst_s1 = presetn_pin;
       status_after.push_back(status);
       irq_after.push_back(irq);
+    endfunction
+  endclass
+
+  // SNAPSHOT CROSSING MODEL
+  // Counters as the SNAP_ registers show them.
+  typedef struct packed {
+    logic [15:0] rows;
+    logic [15:0] reencodes;
+    logic [15:0] still_over;
+    logic [15:0] big_rows;
+    logic [15:0] errors;
+    logic [23:0] fullness;
+  } snap_word_t;
+
+  // The snapshot handshake edge by edge, with both resets and its synchronizers. The bench
+  // keeps the core idle around a snapshot and gives the model the counts that the core then
+  // holds; an applying edge of the core's reset clears them.
+  class snap_xing;
+    // core side
+    bit core_reset_s1;
+    bit core_reset_s2;
+    bit apb_reset_s1;
+    bit apb_reset_s2;
+    bit req_s1;
+    bit req_s2;
+    bit ack;
+    snap_word_t counts;
+    snap_word_t data;
+    bit data_known;
+    bit cleared;                        // counts cleared by rst_n since the bench gave them
+
+    // APB side
+    bit prst_s1;
+    bit prst_s2;
+    bit req;
+    bit ack_s1;
+    bit ack_s2;
+    snap_word_t regs;
+    bit busy_after [$];                 // STATUS.SNAP_BUSY after each pclk edge
+    snap_word_t regs_after [$];         // SNAP_ registers after each pclk edge
+
+    // records
+    int request_edges [$];              // pclk edge at which each request rose
+    realtime capture_times [$];         // clk edge of each capture
+    bit capture_cleared [$];            // the capture took counts cleared by rst_n
+    int arrival_edges [$];              // pclk edge at which the APB side took each word
+    int unknown_arrivals;               // words taken before any capture
+    realtime apply_times [$];           // first applying clk edge of each rst_n
+    realtime release_times [$];         // first clk edge out of each rst_n
+    realtime seen_times [$];            // clk edge at which the core first held a request through its synchronizer
+    int prst_first [$];                 // first and last applying pclk edge of each presetn
+    int prst_last [$];
+    bit in_core_reset;
+    bit in_prst;
+
+    function new();
+      counts = '0;
+      regs = '0;
+    endfunction
+
+    function void set_counts(snap_word_t w);
+      counts = w;
+      cleared = 0;
+    endfunction
+
+    // One clk edge.
+    function void clk_edge(realtime t, bit rst_pin, bit presetn_pin);
+      bit rst;
+      bit ares;
+      bit capture;
+      rst = !core_reset_s2;
+      ares = !apb_reset_s2;
+      capture = req_s2 && !ares && !ack && !rst;
+
+      if (rst && !in_core_reset)
+        apply_times.push_back(t);
+      if (!rst && in_core_reset)
+        release_times.push_back(t);
+      in_core_reset = rst;
+
+      if (capture) begin
+        data = counts;
+        data_known = 1;
+        capture_times.push_back(t);
+        capture_cleared.push_back(cleared);
+      end
+      if (ares)
+        ack = 0;
+      else if (capture)
+        ack = 1;
+      else if (!req_s2)
+        ack = 0;
+      if (rst) begin
+        counts = '0;
+        cleared = 1;
+      end
+
+      if (ares) begin
+        req_s2 = 0;
+        req_s1 = 0;
+      end else begin
+        if (req_s1 && !req_s2)
+          seen_times.push_back(t);
+        req_s2 = req_s1;
+        req_s1 = req;
+      end
+      core_reset_s2 = core_reset_s1;
+      core_reset_s1 = rst_pin;
+      apb_reset_s2 = apb_reset_s1;
+      apb_reset_s1 = presetn_pin;
+    endfunction
+
+    // One pclk edge; 'snap_write' is a write of CTRL.SNAP in its access phase.
+    function void pclk_edge(bit presetn_pin, bit snap_write);
+      bit prst;
+      bit arrived;
+      int n;
+      n = busy_after.size();
+      prst = !prst_s2;
+      arrived = req && ack_s2;
+      if (prst && !in_prst) begin
+        prst_first.push_back(n);
+        prst_last.push_back(n);
+      end
+      if (prst)
+        prst_last[prst_last.size() - 1] = n;
+      in_prst = prst;
+      if (prst) begin
+        req = 0;
+        ack_s1 = 0;
+        ack_s2 = 0;
+        regs = '0;
+      end else begin
+        if (snap_write && !req && !ack_s2) begin
+          req = 1;
+          request_edges.push_back(n);
+        end else if (arrived) begin
+          req = 0;
+        end
+        if (arrived) begin
+          regs = data;
+          arrival_edges.push_back(n);
+          if (!data_known)
+            unknown_arrivals++;
+        end
+        ack_s2 = ack_s1;
+        ack_s1 = ack;
+      end
+      prst_s2 = prst_s1;
+      prst_s1 = presetn_pin;
+      busy_after.push_back(req || ack_s2);
+      regs_after.push_back(regs);
     endfunction
   endclass
 
