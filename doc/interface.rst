@@ -80,21 +80,21 @@ addr     name            bits        reset      meaning
 
 Control and status:
 
-=======  ==================  ======  ===================================================
-addr     name                access  meaning
-=======  ==================  ======  ===================================================
-0x000    ``ID``              RO      [31:12] 0x5BEC0, [11:8] ``NUM_ENGINES``, [7:0] revision (below)
-0x004    ``CTRL``            W       [0] ``COMMIT``: send the staging set; [1] ``SNAP``: take a status snapshot. Read as 0.
-0x008    ``STATUS``          RO      [0] ``BUSY``: a settings transfer is outstanding; [1] ``SNAP_BUSY``
-0x00C    ``IRQ_STATUS``      W1C     [0] ``ORDER_ERR``, [1] ``REENCODE``, [2] ``STILL_OVER``, [3] ``BIG_ROW``
-0x010    ``IRQ_ENABLE``      RW      [3:0], reset 0
-0x100    ``SNAP_ROWS``       RO      [15:0] rows accepted
-0x104    ``SNAP_REENCODES``  RO      [15:0] re-encode verdicts
-0x108    ``SNAP_STILL_OVER`` RO      [15:0] re-encoded rows still over the mark
-0x10C    ``SNAP_BIG_ROWS``   RO      [15:0] rows over the mark that could not be re-encoded
-0x110    ``SNAP_ERR_COUNT``  RO      [15:0] beats with an order error
-0x114    ``SNAP_FULLNESS``   RO      [23:0] buffer fullness F in bits
-=======  ==================  ======  ===================================================
+=======  ===================  ======  ===================================================
+addr     name                 access  meaning
+=======  ===================  ======  ===================================================
+0x000    ``ID``               RO      [31:12] 0x5BEC0, [11:8] ``NUM_ENGINES``, [7:0] revision (below)
+0x004    ``CTRL``             W       [0] ``COMMIT``: send the staging set; [1] ``SNAP``: take a status snapshot. Read as 0.
+0x008    ``STATUS``           RO      [0] ``BUSY``: a settings transfer is outstanding; [1] ``SNAP_BUSY``
+0x00C    ``IRQ_STATUS``       W1C     [0] ``ORDER_ERR``, [1] ``REENCODE``, [2] ``STILL_OVER``, [3] ``BIG_ROW``
+0x010    ``IRQ_ENABLE``       RW      [3:0], reset 0
+0x100    ``SNAP_ROWS``        RO      [15:0] rows accepted
+0x104    ``SNAP_REENCODES``   RO      [15:0] re-encode verdicts
+0x108    ``SNAP_STILL_OVER``  RO      [15:0] re-encoded rows still over the mark
+0x10C    ``SNAP_BIG_ROWS``    RO      [15:0] rows over the mark that could not be re-encoded
+0x110    ``SNAP_ERR_COUNT``   RO      [15:0] beats with an order error
+0x114    ``SNAP_FULLNESS``    RO      [23:0] buffer fullness F in bits
+=======  ===================  ======  ===================================================
 
 The counters are 16 bits, wrap, and are cleared by ``rst_n``. The snapshot registers
 keep the values of the last snapshot, and are cleared by ``presetn``.
@@ -102,14 +102,14 @@ keep the values of the last snapshot, and are cleared by ``presetn``.
 Revisions. ``ID[7:0]`` tells software which interrupt behaviour it has. The field is
 built from one tie cell a bit, so that a metal change can set it.
 
-========  ==================================  ============================  =====================
-revision  build                               ``IRQ_STATUS``                ``rst_n`` at least
-========  ==================================  ============================  =====================
-0x01      releases 1.0, 1.1 and 1.2           core flags or'ed in, cleared  8 ``clk`` cycles
-                                              by a write of 1 and ``SNAP``
+========  ===================================  ============================  =====================
+revision  build                                ``IRQ_STATUS``                ``rst_n`` at least
+========  ===================================  ============================  =====================
+0x01      releases 1.0, 1.1 and 1.2            core flags or'ed in, cleared  8 ``clk`` cycles
+                                               by a write of 1 and ``SNAP``
 0x02      release 1.2 with ECO 1 (metal only)  APB side alone                32 ``clk`` cycles
-0x03      release 1.3                         APB side alone                8 ``clk`` cycles
-========  ==================================  ============================  =====================
+0x03      release 1.3                          APB side alone                8 ``clk`` cycles
+========  ===================================  ============================  =====================
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set

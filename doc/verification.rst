@@ -76,54 +76,421 @@ run                what it covers
 ``random``         random rows, levels and gaps
 =================  =============================================================================
 
-ECO 1 (revision 0x02)
----------------------
+Interrupt runs (revision 0x03)
+------------------------------
 
-ECO 1's test patch (``eco/eco1_tests.patch``) applies to the bench in the ECO's copy.
-Every ``rst_n`` pulse of the bench lasts 32 ``clk`` cycles, as revision 0x02 asks, and
-``ID[7:0]`` must read 0x02. The twelve runs above pass in the copy with the patched bench. The bench
-takes at most twelve runs, so the new run stands as a bench of its own in the ECO's
-sign-off configuration, and CI runs it in the simulator beside the sign-off bench.
+Revision 0x03 holds ``IRQ_STATUS`` on the APB side and sends the core's events as sets by
+the four-phase handshake of the specification ("Interrupt events"). The core side of that
+handshake belongs to ``presetn`` as the core sees it, so ``rst_n`` alone never loses or
+repeats a set that the core has sent. Three runs of the bench cover it, and two of them run
+again on a ``pclk`` whose phase drifts against ``clk``. They make their own rows and read
+no case file, so tests/cases/ has no new file.
 
-=================  =============================================================================
-run                what it covers
-=================  =============================================================================
-``irq_clear``      the failing case of release 1.2 (``IRQ_ENABLE`` = 1, one beat with a wrong
-                   ``beat`` index, a write of 1 to ``IRQ_STATUS``, which must then read 0 with
-                   ``apb_irq`` low), an event after the write, writes of 0 and of other bits,
-                   an event at each of the 8 ``clk`` phases of a ``pclk`` cycle against the
-                   idle bound, 96 second events while a set is in flight against the busy
-                   bound, writes steered to the cycle before, of and after an arriving set,
-                   ``SNAP`` with the flag set and in flight, ``rst_n`` alone in each of 96
-                   cycles of a crossing, ``presetn`` alone across a set's crossing, and both
-                   resets (DR-20, DR-24, DR-27)
-=================  =============================================================================
+Crossing model
+~~~~~~~~~~~~~~
 
-On release 1.2's RTL the same bench fails, and its first failure is the failing case::
+The bench keeps a model of the event handshake (``irq_xing`` in ``tb/sbec_tb_pkg.sv``),
+written from the specification edge by edge: ``core_flags``, ``irq_req``, ``irq_data``, the
+2-flop synchronizers on both sides, the reset synchronizers of ``rst_n`` and ``presetn``
+(``presetn`` seen by both clocks), ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq``. It reads
+the pins that the bench drives, ``apb_pready``, and the order errors that the bench's own
+intake rule counts. It reads nothing inside the block.
 
-    BENCH FAIL cycle 327: irq_clear, one order error: IRQ_STATUS 0001 in the access after a write of 0001, expected 0000
-    BENCH FAIL cycle 327: irq_clear, one order error: apb_irq still high at the pclk edge after the write of 0001
+The specification gives no delay from a level beat to its order error, so four copies run
+from power-on, with the error reaching ``core_flags`` 1 to 4 ``clk`` edges after its beat.
+After the first idle-crossing events (eight phases, and more while two copies still agree)
+the bench keeps the one copy that has matched ``apb_irq`` at every ``pclk`` edge; on
+revision 0x03 that is 2 edges. From then on:
 
-``make eco1-case-on-release`` runs that and fails if the run passes or if its first
-failure is another; it failed as it should when given the ECO's RTL. Of 23 single-edit
-faults put by hand into the ECO's RTL, 18 failed ``irq_clear``. What the run does not
-reach:
+* ``apb_irq`` must equal the model at every ``pclk`` edge.
+* Every ``IRQ_STATUS`` read must return the model's value before its setup edge or before
+  its access edge.
+* Each order error has a fate in the model (dropped in ``core_flags`` by ``rst_n``, in
+  flight when the core saw ``presetn``, held through ``presetn``, or carried by a set that
+  arrived), and each case checks the fate that the specification gives it.
+* A set that no ``presetn`` cut must arrive exactly once, and a set cut by ``presetn`` must
+  not arrive after that reset ends.
 
-* The specification gives no delay from a level beat to the event it raises. The bench
-  allows 3 ``clk`` cycles and the RTL takes 2, so a one-cycle slip there passes.
-* The clocks keep a fixed 8:1 ratio and phase, so only 8 relative phases occur.
-  Near-coincident edges and missed synchronizer edges, and so the silicon bounds, are
-  not simulated.
-* A one-cycle slip on the core side of the handshake cannot be told at the ports with
-  ``pclk`` at 8 ``clk`` cycles, nor can an unreset acknowledge synchronizer.
-* Only ``ORDER_ERR`` is raised in the run; the other three bits are checked for value at
-  the end of the case runs. ``apb_irq`` held high by another enabled bit is not tested.
-* A write of 1 meeting an arriving set in its cycle is covered by the three steered
-  writes only.
-* The 8-cycle ``rst_n`` of revision 0x01 lost no event in a trial, so the bench does not
-  show why revision 0x02 asks for 32 (DR-20 rests on the review's case).
-* The netlist reset simulation runs with 32-cycle ``rst_n`` on the ECO's layout; scan
-  capture is not simulated (DR-26).
+The model is set aside where the block raises events that do not come from order errors
+(the row events below). It orders the two clocks by time, so an edge of one at the very
+time of the other fails the run; the drifting period below never makes one.
+
+Bounds
+~~~~~~
+
+The bench allows the intake 3 ``clk`` cycles to raise an order error (``INTAKE_CYCLES``).
+With that allowance:
+
+========================  ==================================  ===============================
+case                      simulation bound                    silicon bound (drifting runs)
+========================  ==================================  ===============================
+idle crossing             4 ``clk`` + 3 ``pclk`` (35.0 ns)     4 ``clk`` + 4 ``pclk`` (45.1 ns)
+set in flight             9 ``clk`` + 9 ``pclk`` (101.3 ns)    11 ``clk`` + 12 ``pclk`` (134.0 ns)
+one set to the next       6 ``clk`` + 6 ``pclk`` (67.5 ns)     not checked
+========================  ==================================  ===============================
+
+Values in parentheses are at ``pclk`` = 10.020 ns for the silicon bounds and 10 ns for the
+simulation bounds. Each order error of the sweeps takes the idle or the in-flight bound from
+the state of the crossing in the model. An event raised before the end of an APB reset is
+timed from that end. The simulation bounds are checked in every run. In simulation no
+synchronizer stage misses an edge, so the silicon bounds, which are the interface's, can
+fail only where the simulation bounds fail too.
+
+The latest delays seen (sign-off's simulator, ``irq_clear``):
+
+=============================  ==========  ==============
+                               8:1         drifting
+=============================  ==========  ==============
+idle crossing                  33.065 ns   33.725 ns
+set in flight                  89.315 ns   89.395 ns
+one set to the next            60.000 ns   60.120 ns
+=============================  ==========  ==============
+
+Runs
+~~~~
+
+=================================  ============================================================
+run                                what it covers
+=================================  ============================================================
+``irq_clear``                      ECO 1's run, brought to revision 0x03 (changes below), and:
+                                   ``REENCODE``, ``STILL_OVER`` and ``BIG_ROW`` each raised by
+                                   rows of its own and shown alone by ``IRQ_ENABLE``, each
+                                   checked for its bit, ``apb_irq`` and a write of 1; ``apb_irq``
+                                   held by ``STILL_OVER`` while ``ORDER_ERR`` is cleared, and
+                                   falling when ``STILL_OVER`` is cleared
+``irq_reset``                      ``rst_n`` alone, ``presetn`` alone and both, at their minimum
+                                   lengths (8 ``clk``, 4 ``pclk`` cycles), starting in each of 81
+                                   ``clk`` cycles from 8 before the bad beat to 72 after it, so
+                                   across request, arrival, acknowledge, request falling and
+                                   acknowledge falling (243 cases)
+``irq_reset_race``                 DR-20: ``rst_n`` of 8 to 31 cycles from 0 to 31 cycles after an
+                                   order error, at each of 8 phases (6,144 cases); see the run
+                                   record "DR-20: a core reset across an event set"
+``irq_clear`` ``+pclk_ns=10.020``  the same on a drifting ``pclk``, with the silicon bounds
+``irq_reset`` ``+pclk_ns=10.020``  the same on a drifting ``pclk``, with the silicon bounds
+=================================  ============================================================
+
+Each ``irq_reset`` case starts from a random state: the ``pclk`` phase, the upper
+``IRQ_ENABLE`` bits, no second order error or one 1 to 8 or 20 to 59 beats after the
+first, and in one case of four a ``SNAP`` in flight, which must then complete. An APB read
+of ``IRQ_STATUS`` follows in the first ``pclk`` cycle after each reset, and ``IRQ_ENABLE``
+must read 0 after ``presetn``. For ``rst_n`` a row is offered through the reset, so its
+first beat comes in the first cycle that the core takes beats, with an order error that
+must arrive once. The sweep must reach, for ``rst_n``, a set sent before the reset and an
+order error dropped in ``core_flags``; for ``presetn``, a set in flight, an order error held
+through the reset and a set that arrived before it; for both resets, a set cleared and an
+order error lost. Counts in the run of sign-off's simulator:
+
+==============  =========  =========  ===========  =======  ===========  ============  =======
+reset           sent,      dropped    in flight,   held,    arrived,     raised after  row
+                arrived    in flags   dropped      sent     cleared                    flushed
+==============  =========  =========  ===========  =======  ===========  ============  =======
+``rst_n``       94         23         0            0        0            0             23
+``presetn``     0          0          30           44       52           6             0
+both            0          26         37           0        50           0             25
+==============  =========  =========  ===========  =======  ===========  ============  =======
+
+The drifting runs use ``pclk`` = 10.020 ns, a half period of 5,010 ps. Every ``pclk`` edge
+and ``presetn`` change then lies 5 ps off the ``clk`` grid at the simulator's 1 ps step, and
+the phase moves by 20 ps a ``pclk`` cycle, so the edges fall at 125 distances after a
+``clk`` edge, 10 ps apart, all of which the runs report reaching. In those runs the steered
+writes of ``irq_clear`` are retried at the neighbouring edges until they meet the set at
+the intended distance, which the model tells. The sign-off configuration runs the three
+runs and the two drifting ones as benches of their own, with ``irq_reset_race`` cut to
+``rst_n`` of 8 to 12 cycles (1,280 cases), which holds the lengths at which revision 0x02
+lost sets (8 to 10).
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+* ``+pclk_ns`` (default 10.0) sets the ``pclk`` period, and the bounds use it.
+* The crossing model, its calibration and its checks at every ``pclk`` edge and every
+  ``IRQ_STATUS`` read, as above.
+* The silicon bounds, checked in the drifting runs wherever a simulation bound is.
+* Rows record the times of their last beat, of their re-encode at the ports, of their
+  accept and of their last ``rq_`` beat, for the row events' bounds.
+* The APB master is one process that serves every caller's access in turn. Built at every
+  call, the access made the bench's build take 14 minutes; it takes 6 again. No check
+  changed, and the twelve case runs give the same figures (``bench_cycles`` 11,206,
+  ``bench_bin_rate_pm`` 945).
+* Messages of the shared interrupt checks carry the name of the run.
+* ``irq_clear`` gains the row events and the held ``apb_irq``, and takes its steered writes
+  again at neighbouring edges on a drifting ``pclk``. ``irq_reset`` and
+  ``irq_reset_race`` are new.
+
+Checks of ``irq_clear`` that encoded revision 0x02, and what replaced them:
+
+* ``rst_n`` sweep: a set counted as dropped unless ``apb_irq`` showed it by the third
+  ``pclk`` edge after the reset's third ``clk`` edge, and the order error after the reset
+  checked against the idle bound. This failed three times on revision 0x03 ("IRQ_STATUS set
+  before the order error"), where the set sent before the reset arrives later. Now every
+  arrival is cleared as it comes and must match the model, the first order error must
+  arrive once or be dropped in ``core_flags`` as the model says, and the one after the
+  reset must arrive once within the bound of the crossing's state. The explicit checks that
+  a set seen before the reset stays in the first access and keeps ``apb_irq`` high until
+  it are now those of the model at every edge and read.
+* ``rst_n`` sweep: the two outcomes it must reach were "set kept" and "set dropped". On
+  revision 0x03 a sent set is never dropped, so they are now the second order error sent
+  and arrived, and dropped in ``core_flags`` (51 and 45 of 96).
+* ``presetn`` sweep: "the set could not arrive before the reset, expected 0001" encoded the
+  set arriving again after ``presetn`` and failed once on revision 0x03. Now a set in
+  flight when the core saw ``presetn`` must leave ``IRQ_STATUS`` at 0000, and an order error
+  held through the reset must arrive after it. The outcomes it must reach are a set that
+  arrived before the reset, a set in flight (dropped) and an order error held (16, 6 and 16
+  of 46).
+
+No other check was removed or loosened.
+
+Results
+~~~~~~~
+
+============================================  =================  ========================
+run                                           sign-off's         four-state simulator
+                                              simulator
+============================================  =================  ========================
+twelve case runs                              pass               pass
+``irq_clear``                                 pass, 5.2 s        pass
+``irq_reset``                                 pass, 3.6 s        pass
+``irq_reset_race`` (8 to 31)                  pass, 30.7 s       pass
+``irq_reset_race`` ``+race_max=12``           pass, 7.8 s        pass
+``irq_clear`` ``+pclk_ns=10.020``             pass, 5.2 s        pass
+``irq_reset`` ``+pclk_ns=10.020``             pass, 5.2 s        pass
+============================================  =================  ========================
+
+Sign-off's coverage check ran the five benches of the configuration, all passing; with
+them line coverage is 98.5% and branch coverage 96.7% (98.3% and 96.6% for the case runs
+alone). Its bench check runs the twelve case runs only. The times above are wall-clock on
+a shared machine.
+
+In the four-state simulator ``irq_reset_race`` first failed the RTL assertion
+``a_qp_latency`` in 3 of 6,144 cases: an engine's last bin was taken at the edge at which
+the core reset took hold, and the check 8 edges later met ``rst`` falling, so the
+quantizer that the reset discarded was reported missing. The assertion now skips a window
+in which ``rst`` was high, and the run passes.
+
+On revision 0x02 (release 1.2 with ECO 1) the runs fail where they should: ``irq_clear``
+and ``irq_reset`` at the first ``rst_n`` that cuts a set, where ``apb_irq`` stays low against
+the model, and at ``presetn`` with a set in flight, where the set arrives after the reset;
+``irq_reset_race`` loses 45 sets with ``rst_n`` of 8 to 10 cycles (run record "DR-20: a core
+reset across an event set").
+
+Ten faults were put by hand into the revision 0x03 RTL, one at a time, and run in
+``irq_clear`` and ``irq_reset`` (four-state simulator):
+
+=========================================================  ================================
+fault                                                      caught by
+=========================================================  ================================
+``irq_ack`` synchronizer one stage longer                  ``irq_clear`` (model)
+``core_flags`` kept through ``rst_n``                      both (unknown read data)
+sending while the core sees ``presetn``                    both (model)
+``irq_ack`` synchronizer without reset                     not caught
+arrival without the ``!irq_ack`` guard                     ``irq_clear`` (model)
+a write of 1 winning over an arriving set                  both (model)
+``STILL_OVER`` and ``BIG_ROW`` swapped                     ``irq_clear`` (row events)
+``irq_req`` also cleared by ``rst_n`` (revision 0x02)      both (model)
+sending during ``rst_n``                                   ``irq_reset`` (model)
+``irq_data`` loaded every cycle                            both (no set shows)
+=========================================================  ================================
+
+The unreset acknowledge synchronizer is not seen because the core does not send while it
+sees ``presetn``, and ``presetn`` of at least 4 ``pclk`` cycles lets ``irq_ack`` fall and reach
+the core's synchronizer before the core's view of the reset ends.
+
+Not simulated
+~~~~~~~~~~~~~
+
+* A first synchronizer stage that resolves late or early. Every flop takes the value it
+  sees at its edge, so the one edge more of the silicon bounds is never used, and the
+  drifting runs show only that the simulated delays stay inside them.
+* Edges that meet. The drifting period keeps every ``pclk`` edge at least 5 ps from a
+  ``clk`` edge, and the model refuses a run where they meet.
+* A reset released at a clock edge, where the reset synchronizer's first stage decides.
+* Resets shorter than the minimums; with them the unreset acknowledge synchronizer above
+  would differ.
+* Exact timing of ``REENCODE``, ``STILL_OVER`` and ``BIG_ROW``. Their sets are checked to
+  arrive after the row's cause and within the idle bound of the port event that follows
+  the event (the re-encoded row's first ``rq_`` beat or marked word, or the accept's
+  ``qp_``); the model does not carry them.
+* A delay from beat to order error that changes from beat to beat. The model takes one
+  constant delay; the rows of these runs are sparse, so the intake never waits.
+* The interrupt runs on netlists: sign-off's gate simulation runs the twelve case runs,
+  and the benches of the configuration count for coverage and mutants. The mutant check
+  has not yet been run with them.
+* The reset race covers the fastest event that the bench can raise after a reset (a
+  settings transfer already waiting, then an order error in the first beat).
+
+Snapshot across resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot handshake belongs to the APB reset, as the event handshake does
+(Storksbill-EC specification, "Settings and status crossings"). The run ``snap_reset``
+checks the outcomes that the interface gives for ``SNAP`` with each reset (Storksbill-EC
+interface, "Requests that meet").
+
+The bench keeps an edge-by-edge model of the snapshot crossing beside the model of the
+event crossing. It follows ``snap_req``, the APB side's synchronizer of ``snap_ack``, the
+core's synchronizer of ``snap_req``, the capture and the acknowledge, and both resets
+through their synchronizers in each clock domain. Every read of ``STATUS.SNAP_BUSY`` and
+of the ``SNAP_`` registers in the run must equal the model's value after the ``pclk``
+edge before the read's setup edge. The core is idle around each snapshot, so its counts
+are known. They are the bench's own counts of the rows before, or 0 once a core reset
+has applied.
+
+Before each case one slice of 8-beat rows (one row a frame, no drain, ``MARK`` of 1 bit)
+takes a row with an order error that re-encodes and stays over the mark, and then a row
+that is accepted over it. ``SNAP_ROWS``, ``SNAP_REENCODES``, ``SNAP_STILL_OVER``,
+``SNAP_ERR_COUNT`` and ``SNAP_FULLNESS`` are then above 0, so a snapshot that took the
+counts from before a core reset reads differently from one that took them after it.
+
+The run covers these cases, each reset at its minimum length:
+
+* ``rst_n`` falling at every ``clk`` edge from 23 ns before the request to 54 ns after
+  the capture, 65 cases. This puts the fall at each of the 8 ``clk`` phases of a
+  ``pclk`` cycle in every ``pclk`` cycle of the handshake. ``SNAP_`` must read the
+  counts before the reset when the core captured before the reset applied, and 0 when
+  it captured after.
+* ``presetn`` falling from 8 ``pclk`` edges before to 10 after the access phase of the
+  ``SNAP`` write, 19 cases. An access follows in the first ``pclk`` cycle after the
+  reset, ``SNAP_BUSY`` must fall, and a ``SNAP`` after the reset must read the counts
+  that the core kept.
+* Both resets together, 19 cases. ``presetn`` falls as above, and ``rst_n`` falls at
+  one of the 8 ``clk`` phases of the ``pclk`` cycle before it, in turn. A ``SNAP``
+  after them reads 0.
+* A ``SNAP`` with no reset, and one after an idle core reset.
+
+The run is repeated with ``+pclk_ns=10.020``. The ``pclk`` edges then fall at 125
+distances after a ``clk`` edge in steps of 10 ps, against 1 at 10 ns. ``+snap_first`` and
+``+snap_last`` narrow the ``rst_n`` sweep, which starts 28 and ends 92 ``clk`` edges
+after the ``pclk`` edge that begins each case.
+
+=============  ===================================================  ===============  ==================
+reset          outcome (run ``snap_reset``)                         ``pclk`` 10 ns   ``pclk`` 10.020 ns
+=============  ===================================================  ===============  ==================
+``rst_n``      captured and taken before the reset applied          25               25
+``rst_n``      captured before, taken while the core was in reset   8                8
+``rst_n``      captured before, taken after the core left reset     13               13
+``rst_n``      request seen during the reset, captured after it     9                9
+``rst_n``      request seen after the reset                         10               10
+``presetn``    request dropped by the reset                         4                4
+``presetn``    snapshot taken, then cleared by the reset            10               10
+``presetn``    ``SNAP`` written during the reset, served after it   5                5
+both resets    request dropped by the reset                         4                4
+both resets    snapshot taken, then cleared by the reset            10               10
+both resets    ``SNAP`` written during the reset, served after it   5                5
+=============  ===================================================  ===============  ==================
+
+The run fails unless the ``rst_n`` sweep reaches a snapshot taken in the reset, one taken
+after it and a request that waits through it, and unless each ``presetn`` sweep reaches
+all three of its outcomes.
+
+On revision 0x03 before the snapshot handshake moved to the APB reset (``snap_ack``,
+``snap_data`` and the core's synchronizer of ``snap_req`` cleared by ``rst_n``) the run
+fails from the first case in which the reset applies after the capture::
+
+    BENCH FAIL cycle 11391: snap_reset, rst_n 47 clk cycles into the snapshot window: STATUS.SNAP_BUSY 1, the snapshot model gives 0
+    BENCH FAIL cycle 11423: snap_reset, rst_n 47 clk cycles into the snapshot window: SNAP_ROWS reads 0, expected 2
+
+APB reset window
+~~~~~~~~~~~~~~~~
+
+``IRQ_STATUS``, ``IRQ_ENABLE`` and ``apb_irq`` clear from the first ``pclk`` edge at which
+the APB side's synchronized reset applies, the third with ``presetn`` low (Storksbill-EC
+interface, "Requests that meet"). The model of the event crossing already gives
+``apb_irq`` exactly at every ``pclk`` edge, including the edges before the applying edge
+at which an arriving set may still raise it, and the interrupt runs compare it at every
+edge once the model is calibrated. Every run of the bench now also checks the window
+without the model: the bench follows the bank's reset synchronizer, and ``apb_irq`` must
+be low after every edge at which the reset applies. ``IRQ_STATUS`` cannot be read while
+the reset holds ``apb_pready`` low, so its clearing is seen in the first access after the
+reset and through ``apb_irq``.
+
+The run ``irq_reset`` adds 72 cases in which the handshake is closing when ``presetn``
+falls. The first of two order errors in a row has arrived, and the second waits in
+``core_flags`` for the acknowledge to fall. ``presetn`` falls at the first ``pclk`` edge
+after the beat before the second bad beat, over 9 gaps between the two order errors and
+the 8 ``clk`` phases. The crossing model gives each outcome, and the run fails unless the
+second order error is raised 0, 1, 2 and 3 ``clk`` edges before ``presetn`` falls while
+the last set still holds the handshake open, and unless both outcomes occur among those
+cases.
+
+=======================================================  ===============  ==================
+cases as a handshake closes (run ``irq_reset``)          ``pclk`` 10 ns   ``pclk`` 10.020 ns
+=======================================================  ===============  ==================
+raised 0, 1, 2 and 3 ``clk`` edges before ``presetn``    8, 8, 6, 6       8, 9, 6, 5
+sent in the 2 ``clk`` edges before the core saw the
+reset, dropped with its set                              8                8
+held through the reset, arrived once after it            20               20
+=======================================================  ===============  ==================
+
+The figures come from the bench as sign-off builds it. The other simulator draws other
+random start states and gives 9, 6, 7 and 5 cases at 10.020 ns, 7 of them dropped.
+
+With ``apb_irq`` left out of the APB reset, so that it is unknown at power-on and falls
+one edge late after a set, the run ``irq_reset`` fails. The bench's own check and the
+crossing model fail at the same edge::
+
+    BENCH FAIL cycle 32: apb_irq x after a pclk edge at which the APB reset applies
+    BENCH FAIL cycle 151712: apb_irq 1 after a pclk edge at which the APB reset applies
+    BENCH FAIL cycle 151712: irq_reset, presetn 5 clk cycles after the bad beat (phase 1, second error 48 beats on, SNAP 0, IRQ_ENABLE 0111): apb_irq 1 at pclk edge 18963, the crossing model gives 0 (...)
+
+Words across the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three words cross between the clocks behind a handshake: the committed settings, the
+snapshot counters (``snap_data``) and the event set (``irq_data``). Each must hold over
+the two edges of the taking clock before the edge that takes it, because the request or
+acknowledge was already high at the first of them. The takes are the load enables
+``capture`` in the core and ``snap_arrived`` and ``irq_arrived`` on the APB side.
+
+The testbench sees the block at its ports alone, and the sign-off design check refuses a
+bench that reaches inside the design (item ``bench/inside``), which a checker bound into
+``sbec_cfg`` and ``sbec_apb`` failed. The checks therefore stand as assertions in the RTL,
+where every run of the bench evaluates them:
+
+.. code-block:: systemverilog
+
+   // sbec_apb
+   a_snap_data_stable: assert property (@(posedge pclk) disable iff (prst)
+     snap_arrived |-> !$isunknown(snap_data) && $stable(snap_data) && $stable($past(snap_data)));
+   a_irq_data_stable: assert property (@(posedge pclk) disable iff (prst)
+     irq_arrived |-> !$isunknown(irq_data) && $stable(irq_data) && $stable($past(irq_data)));
+
+   // sbec_cfg
+   a_committed_stable: assert property (@(posedge clk) disable iff (rst)
+     capture |-> !$isunknown(committed) && $stable(committed) && $stable($past(committed)));
+
+Every run of the bench passes with them. Each was seen to fail once on a copy of the
+RTL with a fault put in:
+
+=====================================  ===========================  =====================================
+fault in the copy                      run                          first failure
+=====================================  ===========================  =====================================
+``snap_ack`` and ``snap_data`` reset   ``snap_reset``, ``rst_n``    ``a_snap_data_stable`` at 1,988.7 ns
+by ``rst_n`` (the design before the    from 60 ``clk`` cycles
+snapshot handshake moved to the APB    into the window
+reset)
+``irq_data`` loaded 8 ``clk`` cycles   ``irq_clear``                ``a_irq_data_stable`` at 348.7 ns
+after ``irq_req`` rises
+the core captures on the raw           ``workload``                 ``a_committed_stable`` at
+``set_req``, without its                                            29,609.385 ns
+synchronizer
+=====================================  ===========================  =====================================
+
+The bound checker failed at the same three times. The late ``irq_data`` fails no other
+check of the bench, because the APB side still takes the right value.
+
+What these runs do not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``SNAP_BIG_ROWS`` is 0 on both sides of every reset in ``snap_reset``, so a snapshot
+  that took it from the wrong side of a reset is not told apart.
+* The core is idle around each snapshot of ``snap_reset``, so a counter that moves in
+  the cycle of the capture is not tested there.
+* ``SNAP`` while ``SNAP_BUSY`` is not written in ``snap_reset``.
+* Only ``ORDER_ERR`` is raised in the cases as a handshake closes.
+* The clocks keep a fixed ratio or a slow drift, and every synchronizer takes its edge.
+  Near-coincident edges and missed first-stage edges are not simulated.
+* The stability assertions are not evaluated on netlists.
 
 Mutants
 -------
@@ -139,7 +506,8 @@ mutant   change                                   why no test catches it
 =======  =======================================  ==============================================
 14       reset value of one ``SIG`` context       the context is one of the three that the
          inverted                                 selection never reaches (specification,
-                                                  Limits of this design)
+                                                  Limits of this design); the proofs below
+                                                  settle it
 20       bit 1 of the store slot counter          equivalent: the counter then reads 2, 1, 0, 3
          inverted where it is read                instead of 0, 1, 2, 3, so the reserved slot
                                                   falls in the same cycle. A cycle-by-cycle trace
@@ -152,9 +520,184 @@ mutant   change                                   why no test catches it
 31       bit 16 of the grouper's zero gap         needs a gap of 65,536 zero levels inside one
          stuck at 0                               row, which the long-pair split of the records
                                                   never gives
-101      restored context value inverted          not analysed; control logic passes at 18 of 20
-105      a pass start dropped from the coder's    not analysed; control logic passes at 18 of 20
-         current-bin valid
+101      restored context value inverted          unreachable: context 4 of engine 2 is never read;
+                                                  proved below (``make -f tools/sim.mk proofs``)
 =======  =======================================  ==============================================
 
 Since nothing fails under the bars, ``signoff/pending`` holds no row for these.
+
+Mutants 101 and 105
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws both in its control set, and both survived every release. We analysed them
+at 45a4084 and again at 4ed2224, after the latest change to the settings crossing, and the
+draw is the same at both (mutants.csv differs in no row). Mutant 101 can never reach a port
+and is settled by a proof. Mutant 105 can, but only through a path that also hangs the
+design, so the run that catches it stands next to a run that fails on the RTL.
+
+Mutant 101
+^^^^^^^^^^
+
+In engine 2's context file the mutant inverts the write-back enable of context 4 that
+follows the restore branch (``context_state[index] <= checkpoint[index];``, line 94). The
+context then takes the coder's write-back value in every cycle except the one in which the
+coder writes it, including the cycles of a restore and of an initialization.
+
+Context 4 is ``SIG`` at position 0 with *c* = 2, one of the three contexts that the
+selection never reaches (Storksbill-EC specification, section "Limits of this design").
+A context is read only through the coder's read-ahead port, whose index is the binarizer's
+item context, and checkpoint 4 feeds nothing but context 4 at a restore. So no input can
+show the mutant. A probe bound into all twelve runs saw no cycle in which any engine's read
+index was 3, 4 or 7. Sign-off's own proof gave no answer within its time limit, and the
+equivalence checker, run on engine 2 against the mutated engine from reset with
+``scan_en`` at 0, ended INCONCLUSIVE after 1,188 s with no relation found for 505
+registers. Neither is a proof.
+
+We prove instead that no engine ever reads context 4. Two unbounded proofs (SymbiYosys,
+engine ``abc pdr``) start from all registers at zero, the start that sign-off's rule for
+equivalent mutants takes, and leave every input free, so ``rst`` and ``pass_start`` may
+come in any cycle:
+
+==================  ====================================  ======================================  ==============
+proof               assumed                               proved                                  result
+==================  ====================================  ======================================  ==============
+``grouper_inv``     nothing                               every group presented holds 1 to 16     PASS, 3 s
+                                                          positions and stays unchanged until
+                                                          it is released
+``binarizer_inv``   groups presented as proved above      the item context is never 3, 4 or 7     PASS, 8 s
+==================  ====================================  ======================================  ==============
+
+In the engine the binarizer's group inputs are the group former's outputs on the same
+gated clock, and the coder's read index is the binarizer's item context, so context 4 is
+never read. The mutant changes nothing but context 4's next value, so every output of the
+engine, and of the block, is unchanged. Each proof fails when its property is made false
+(a group of 16 positions, context 6), and the binarizer proof fails without its
+assumption, with a group whose size changes while it is presented.
+
+The proof files are in tools/proofs, and ``make -f tools/sim.mk proofs`` runs both::
+
+    proof grouper: pass
+    proof binarizer: pass
+
+Mutant 105
+^^^^^^^^^^
+
+In engine 1's coder the mutant drops ``pass_start`` from the clear of the current-bin valid
+(line 101, ``if (rst | pass_start)`` becomes ``if (rst)``). A pass start then leaves a bin
+that waits at the binarizer's output, or one held in the coder, to be coded as the first
+bin of the new pass.
+
+Every run reaches each pass start with the binarizer and the coder empty. A probe over the
+twelve runs counted 613 pass starts (196 in engine 1) and none with a bin waiting. From
+the engine's logic, a bin can wait there only when the engine's group former has taken the
+descriptors of the slice's next row while the engine still waits to push the last word of
+its row. That needs three things together:
+
+* the output FIFO and the merge's two word registers full, so the last word cannot leave
+  (``bs_tready`` held low for the whole row),
+* a next row longer than the row just coded, rounded up to 16 levels (``BEATS`` raised at
+  a frame boundary),
+* zero beats at the start of that row past the old row's end, so the descriptors raise
+  the group former's limit while no word is written and the store still reads as drained.
+
+The runs never hold ``bs_tready`` low for long. With 55% random readiness the merge drains
+far faster than an engine fills its FIFO, and in engine 1 the next row's first descriptor
+came at least 5 cycles after the last word had been pushed. At the engine's own ports the
+mutant shows, because any descriptor may arrive there. The equivalence checker found engine
+1 and the mutated engine different at ``end_bytes`` after 187 cycles, and a replay of its
+trace in the simulator gave the same difference, with a descriptor that raises the
+committed beats after ``row_end``.
+
+We found on the way that the same path hangs the design. The group former fills
+groups of zeros from the next row's descriptors while its engine waits, the binarizer
+emits their ``CGF`` bins and the coder codes them, in the wait state and then in idle. The
+first one renormalizes, because the range is 256 after the terminating bin, and its bits
+reach the bit tail. The engine leaves the wait state when the sink takes the words, but it
+starts a row only with the bit tail empty (``bitout_idle``), so it stays idle with the row
+active, and the slice stops. In ``sink_hold_long`` engine 1 sits idle with its next row
+active and 5 bits and one pending byte in its bit tail, and the run ends at the watchdog::
+
+    BENCH FAIL cycle 101999: no transfer on any port for 100000 cycles with rows outstanding
+
+Every input there is legal: a sink that holds ``tready`` low, a source that sends the next
+row after its ``qp_`` result, and ``BEATS`` changed at a frame boundary. By the same path
+a row that ends early with an order error, followed by a full row, should hang too, but
+that was not run. The RTL is not changed here, and the run stays as a listed miss until the
+design is mended.
+
+The restart escapes the hang when it comes no later than 3 cycles after the first stray
+bin is coded, because the pass start then clears the coder's pipeline and the bit tail
+before the bin's bits arrive, and a frame's first row reloads its contexts. The mutant
+shows in exactly one cycle of that window, the one in which the first stray bin waits at
+the binarizer's output. The mutated coder keeps that ``CGF`` bin and codes it first, and
+the row's payload differs from its first word.
+
+The generator's run ``sink_hold`` makes that cycle. Each of its ten attempts raises
+``BEATS`` from 28 to 128 beats, holds the sink over a slice 1 row of 84 payload bytes, and
+sends a row of 128 beats whose first 96 are zero. A ``hold 32 C`` line before the held row
+keeps ``bs_tready`` low until *C* cycles after beat 32 of the next row, the beat that
+completes the first group of zeros past the held row's end. *C* runs from 3 to 7 twice, so
+the restarts fall from 3 cycles before to 2 cycles after the stray bin's cycle. The hold
+line needs the testbench change below, which also names the two runs.
+
+The new line of a case file:
+
+==========================================  ====================================================
+line                                        meaning
+==========================================  ====================================================
+``hold B C``                                before a row: ``bs_tready`` low from its first beat
+                                            until *C* ``clk`` cycles after the slice's next row
+                                            has sent *B* beats (decimal)
+==========================================  ====================================================
+
+The two runs:
+
+==================  =============================================================================
+run                 what it covers
+==================  =============================================================================
+``sink_hold``       sink held across ten row ends of slice 1 while its next, longer row opens
+                    with zeros, and engine 1 restarting as the first group of that row reaches
+                    the coder (mutant 105). Extra bench, 0.17 s
+``sink_hold_long``  the same with a hold of 30 cycles: engine 1 hangs. Fails on the RTL, listed
+                    miss, not in sign-off
+==================  =============================================================================
+
+Sign-off's mutants check at 4ed2224, with the testbench change, the generator's two new
+runs and ``sink_hold`` as an extra bench (``signoff run CONFIG --only
+design,bench,mutants``, where CONFIG is ``signoff/sbec.toml`` with the entry below)::
+
+    pass all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+    pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    105,control,caught,sbec_tb.test=sink_hold,"rtl/sbec_coder.sv:101: ..."
+
+    [[extra_bench]]
+    top = "sbec_tb"
+    files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
+    plusargs = ["+test=sink_hold"]
+
+=========================  =============  ================  ================================
+mutants                    all            control           control, design's bench alone
+=========================  =============  ================  ================================
+4ed2224                    26 of 30       18 of 20          18 of 20 (90%)
+with ``sink_hold``         26 of 30       19 of 20          18 of 20 (90%)
+=========================  =============  ================  ================================
+
+The mutated run fails first with::
+
+    BENCH FAIL cycle 5155: bs_ slice 1 row 11 word 0: expected deebf2859615c0fe keep ff last 0 user 2, seen ecdd0b7fa07602eb keep ff last 0 user 2
+
+What this leaves open:
+
+* The catch sits one to five cycles from the hang. Over seeds 1 to 20 the RTL passed
+  every run and the mutant was caught in 19 (not with seed 18). A change to the
+  testbench's pacing of beats or of ``bs_tready`` can move the restarts out of the window
+  or into the hang, so ``sink_hold`` has to be checked again after any such change.
+* An extra bench does not count at a release, where the control set stays at 18 of 20.
+* Once the hang is mended, for example by letting the group former fill only while its
+  engine codes, no bin can wait at a pass start, ``sink_hold`` no longer catches mutant 105,
+  and the mutant needs a proof. It cannot be the engine alone against the mutated engine,
+  whose ports admit descriptors after ``row_end``. It has to take the block, or the engine
+  with the intake's descriptor order as an assumption.
+* Mutant 14 inverts the restore enable of context 3 in engine 0 (the value after
+  ``context_state[index] <= '0;``, line 92), which changes nothing but context 3, so the
+  two proofs above settle it too. Its row in the survivors table should say so.
