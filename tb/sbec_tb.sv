@@ -1287,12 +1287,14 @@ module sbec_tb;
 
   // The bank's reset synchronizer as the bench follows it: apb_irq is low after every pclk
   // edge at which the synchronized APB reset applies, the first being the third with presetn low.
-  logic prst_seen_s1;
-  logic prst_seen_s2;
+  // Both start as not in reset, so the first edge checked at power-on is the third, whatever
+  // state the bank's synchronizer comes up in.
+  logic prst_seen_s1 = 1'b1;
+  logic prst_seen_s2 = 1'b1;
 
   always @(posedge pclk) begin
     bit applies;
-    applies = prst_seen_s2 === 1'b0;
+    applies = prst_seen_s2 == 1'b0;
     prst_seen_s2 = prst_seen_s1;
     prst_seen_s1 = presetn_pin;
     if (applies) begin
