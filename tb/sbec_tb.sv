@@ -15,7 +15,7 @@ module sbec_tb;
   bit oldest_first;
   int gap_pct;
   bit trace;
-  bit irq_log;
+  bit irq_log = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -200,12 +200,12 @@ module sbec_tb;
   // clk cycles after the slice's next row has sent B beats.
   int hold_beats [int];                 // by slice * 65536 + sequence number
   int hold_cycles [int];
-  int pending_beats;
-  int pending_cycles;
+  int pending_beats = 0;
+  int pending_cycles = 0;
   int hold_slice = -1;
   tb_row hold_row;
-  int hold_after;
-  int hold_wait;
+  int hold_after = 0;
+  int hold_wait = 0;
   longint hold_end = -1;
 
   task automatic read_case();
@@ -1923,7 +1923,7 @@ module sbec_tb;
   realtime edge_time [$];               // every pclk edge
   bit irq_after [$];                    // apb_irq 1 ns after each edge
   realtime beat_time [$];               // bad beats of the last row
-  int error_mark;
+  int error_mark = 0;
   realtime latest_idle;
   realtime latest_flight;
   realtime latest_handshake;
@@ -1978,14 +1978,14 @@ module sbec_tb;
   // Only order errors feed it, so it is set aside where other events are raised.
   irq_xing xing [4];
   irq_xing xm;
-  int bad_next [4];
-  bit xm_check;
-  bit xm_muted;
-  int xm_edges;
+  int bad_next [4] = '{default: 0};
+  bit xm_check = 1'b0;
+  bit xm_muted = 1'b0;
+  int xm_edges = 0;
   string xm_where;
   realtime clk_edge_at = -1.0;
   realtime pclk_edge_at = -1.0;
-  bit tie_seen;
+  bit tie_seen = 1'b0;
   bit phase_bin [int];                  // pclk edges by their distance after a clk edge, in 10 ps
 
   initial
@@ -2321,9 +2321,9 @@ module sbec_tb;
   localparam int FATE_TWICE = 5;        // its set arrived more than once
   localparam int FATE_ONCE = 6;         // its set arrived once
 
-  int xm_set_mark;
-  bit absorb_on;
-  bit absorb_busy;
+  int xm_set_mark = 0;
+  bit absorb_on = 1'b0;
+  bit absorb_busy = 1'b0;
   int absorb_rises [$];
 
   // Starts a case: its label for the model's messages and its place in the records.
@@ -2871,8 +2871,8 @@ module sbec_tb;
   // before presetn falls, so that it is either sent in the 2 clk edges before the core sees the
   // reset and dropped with that set, or held through the reset and sent after it.
   int closing_seen [4];                 // closing cases by clk edges from the event to presetn
-  int closing_cut;
-  int closing_held;
+  int closing_cut = 0;
+  int closing_held = 0;
 
   task automatic closing_case(int phase, int gap, set_t dset);
     string label;
@@ -2984,9 +2984,9 @@ module sbec_tb;
   // the core's side, and a new order error as soon as the core takes beats again: a settings
   // transfer is left waiting behind a pending set, so the core takes it at once after the
   // reset. The run reads the ports alone, so it reads the same on any revision.
-  int race_old_fails;
-  int race_lost;
-  int race_cases;
+  int race_old_fails = 0;
+  int race_lost = 0;
+  int race_cases = 0;
   int race_lost_by_length [int];
   int race_old_by_length [int];
 
@@ -3641,7 +3641,7 @@ module sbec_tb;
   // STATUS and of the SNAP_ registers there must match it. Around each snapshot the core is
   // idle, so that its counts are known: those of the rows before it, or 0 after rst_n.
   snap_xing sm = new;
-  bit snap_log;
+  bit snap_log = 1'b0;
 
   always @(posedge clk)
     if (snap_log)
