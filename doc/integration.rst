@@ -83,14 +83,36 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the release 1.1 closing run (run record "Closing run,
-release 1.1") the drop is 2.29% on ``VDD`` and 1.75% on ``VSS``, so the margin to 3% is
-0.71% of the supply (5.0 mV) on ``VDD`` and 1.25% (8.8 mV) on ``VSS``. With the bump grid
+of the supply on each rail. In the release 1.3 closing run the drop is 2.30% on ``VDD``
+and 1.85% on ``VSS``, so the margin to 3% is 0.70% of the supply (4.9 mV) on ``VDD`` and
+1.15% (8.1 mV) on ``VSS``. In release 1.1 (run record "Closing run, release 1.1") it was
+2.29% and 1.75%. With the bump grid
 moved 36 um north the drop is 6.81% on ``VDD`` and 2.12% on ``VSS``, over the limit on
 ``VDD``, which is why the origin is fixed. Moved 25 um east it is 1.79% and 2.27%. Both
 are for information (run record "Closing run, release 1.1").
-These figures rest on the SRAMs' 3 mW each, an estimate. The chip's own drop up to the
-bumps comes on top of the block's and is not part of them.
+The chip's own drop up to the bumps comes on top of the block's and is not part of them.
+
+Power. Sign-off's power figure is the sum of four parts. In the release 1.3 closing run
+(run record "Release 1.3, revision 0x03") on the workload at TT:
+
+=====================================  ========  ==========================================
+part                                   mW        source
+=====================================  ========  ==========================================
+logic (registers and gates)            3.43      switching activity of the workload
+clock (tree, gates and clock pins)     4.74      the same
+SRAM views                             15.99     each SRAM's typical Liberty view: 2.15 mW
+                                                 of clock-pin energy (1.345 pJ at each
+                                                 ``clk`` edge, selected or not) and 0.13 mW
+                                                 of leakage
+SRAM budget                            21.00     the specification's 3 mW an SRAM at full
+                                                 load, added by sign-off to each SRAM
+total                                  45.16
+=====================================  ========  ==========================================
+
+The static drop is computed at this total, so each SRAM is taken to draw 5.28 mW from
+the grid at its own position: its view's 2.28 mW and the 3 mW budget. Both SRAM parts are
+estimates, since the kit gives a typical view only, and the budget may count the view's
+array power twice. A chip that knows its SRAMs' real power should scale the drop by it.
 
 The M6 and M7 strap pitches divide the bump pitch, and a strap of each net runs
 through every row and column of that net's bumps, so the current of a bump spreads
