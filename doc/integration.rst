@@ -275,7 +275,7 @@ Release 1.3 carries 48 groups of spare cells, one near the centre of each 21 x 2
 tile of the core except six tiles over the SRAM pairs, which have no free rows. A group
 holds two INVx1, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, XOR2x1,
 BUFx4, TIEHIx1 and TIELOx1, and two SDFHx1 flops for each clock with at least 10
-registers in the tile. The four north-west tiles beside the APB registers hold the eight
+registers in the tile. The five north-west tiles beside the APB registers hold the ten
 ``pclk`` spare flops. Every logic cell lies within 18 um of a spare of each kind. Spare
 inputs are tied low by the group's TIELOx1, and spare outputs are open. The spare flops
 are on their clock's tree and scan chains, with D tied low. The instances are named

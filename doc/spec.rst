@@ -738,18 +738,18 @@ core settings purple.
 unit                                       cells   x mean, 10-90%    y mean
                                                    (um)              (um)
 =========================================  ======  ================  =======
-engine 0 (pair at x = 54.8 to 98.2 um)     11,059  85, 49 to 126     95
-engine 1 (pair at x = 100.4 to 143.8 um)   10,921  114, 75 to 166    91
-engine 2 (pair at x = 146.0 to 189.5 um)   10,904  155, 136 to 182   80
-intake, requantizer and store bus head     9,342   40, 6 to 84       65
-rate controller (SRAM x = 31.6 to 48.4)    4,537   16, 6 to 28       55
-merge                                      601     183, 177 to 190   97
-APB bank and core settings                 3,565   24, 12 to 36      109
+engine 0 (pair at x = 54.8 to 98.2 um)     10,969  79, 45 to 155     93
+engine 1 (pair at x = 100.4 to 143.8 um)   10,771  118, 88 to 150    94
+engine 2 (pair at x = 146.0 to 189.5 um)   10,822  154, 124 to 183   81
+intake, requantizer and store bus head     9,186   43, 5 to 93       65
+rate controller (SRAM x = 31.6 to 48.4)    4,389   15, 6 to 27       53
+merge                                      611     179, 173 to 190   95
+APB bank and core settings                 3,523   22, 11 to 34      107
 =========================================  ======  ================  =======
 
-The table is taken from the release 1.2 closing layout (``make unit-report
-STAGE=final``). Every engine's cell mean lies over its own pair, 8.2 um east of the
-pair's centre for engine 0 and 7.9 and 12.9 um west of it for engines 1 and 2, and the
+The table is taken from the release 1.3 closing layout (``make unit-report
+STAGE=final``). Every engine's cell mean lies over its own pair, 2.6 um east of the
+pair's centre for engine 0 and 4.6 and 14.3 um west of it for engines 1 and 2, and the
 floorplan check holds it there. The engines pull alike on the shared units, so a first
 spread can put an engine over another's pair; placement therefore shifts each engine's
 cells as one over its own pair between two spreads (run record "Release 1.2: spare cells
@@ -825,33 +825,35 @@ tree builder balances it with the other sinks. Its D is tied low and its SE is o
 ``scan_en``. The flops are not ``dont_touch``, because that would stop the tree builder at
 their clock pins. The stitcher then puts them on the chains of their own clock by
 location, like every other flop, and they join the scan-enable tree. The ``pclk`` flops
-stand in the four north-west tiles that hold the APB bank. Two of these hold only the
+stand in the north-west tiles that hold the APB bank (five in release 1.3). Two of these hold only the
 bank's read-data and staging registers by the ``apb_`` pins, 12 and 24 ``pclk`` registers
 among 428 and 255 on ``clk``. A rule by share, such as a tenth of the tile's registers,
 would have left those registers up to 50 um from a ``pclk`` spare.
 
-Figures from the release 1.2 closing run (run record "Release 1.2: spare cells and the
-revision field"):
+Figures from the release 1.3 closing run (run record "Release 1.3, revision 0x03"):
 
 =========================================  ==============================================
 item                                       placed
 =========================================  ==============================================
 groups                                     48 (8 of them in SRAM channels), 6 tiles empty
-spare cells                                728, 1.37% of the 52,972 logic cells of global
-                                           placement
+spare cells                                730, 1.20% of the 60,876 logic cells of the
+                                           routed layout
 gates and ties                             96 INVx1, 96 NAND2x1, 96 NOR2x1, 48 each of
                                            AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx4,
                                            TIEHIx1 and TIELOx1
-flops                                      96 on ``clk``, 8 on ``pclk``
-area                                       94.6 um2, 0.40% of the core; utilization at
-                                           detailed placement 62.2%
-clock sinks                                ``clk`` 14,640 registers + 96 (0.7%), ``pclk``
-                                           471 + 8 (1.7%)
-scan chains                                15 ``clk`` chains of 982 or 983 flops (976
-                                           without), the ``pclk`` chain 479 (471)
-worst distance to a spare gate of a kind   14.9 to 16.1 um (limit 18 um)
-worst distance to a spare flop of a clock  14.8 um on ``clk``, 15.5 um on ``pclk``
+flops                                      96 on ``clk``, 10 on ``pclk``
+area                                       95.3 um2, 0.40% of the core; placed
+                                           utilization 63.7%
+clock sinks                                ``clk`` 14,643 registers + 96 (0.7%) and 7
+                                           SRAMs, ``pclk`` 466 + 10 (2.1%)
+scan chains                                15 ``clk`` chains of 982 or 983 flops, the
+                                           ``pclk`` chain 476
+worst distance to a spare gate of a kind   14.8 to 16.1 um (limit 18 um)
+worst distance to a spare flop of a clock  14.8 um on ``clk``, 14.5 um on ``pclk``
 =========================================  ==============================================
+
+In release 1.2 the ``pclk`` spares were 8 flops in four tiles. In 1.3 the bank's
+registers reach 10 in a fifth tile (column 2, row 5), which therefore holds two more.
 
 Placed with and without the spares on the same netlist (the revision field's, before the
 engines' start positions), the spares left the placed timing and the congestion estimate

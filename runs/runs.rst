@@ -9,7 +9,8 @@ RTL freeze: commit 570678e, after the first full pass. The core outline is fixed
 188.838 x 125.820 um; later RTL changes need a reason from a report, a review or a
 failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059. For release
 1.1 the SRAM row moved under the engines (commits d2b99c0 and 7d04e85); the RTL did not
-change.
+change. Release 1.3 lifts the freeze for revision 0x03 (ECO 1 folded in, the snapshot and
+event handshakes on the APB reset) with the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,27 @@ change.
      - 0
      - 0
      - 10,157 (63.9% of the core); wire 358,433 um (ECO 362,920 um); drop 2.30% / 1.83%
+   * - `DR-20 reset race <dr20_reset.rst>`_
+     - 8cc3457
+     - simulation, revisions 0x02 and 0x03
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0x02 loses 45 sets at ``rst_n`` of 8 to 10 cycles; 0x03 none in 6,144 cases
+   * - `release 1.3, first attempt <release_1_3.rst>`_
+     - 10c7024
+     - sign-off, GDS, views; SIGNOFF FAIL on gatesim (the bench's reset follower at random start values)
+     - +130.7 / 0
+     - 12.5 (FF)
+     - 0
+     - 0
+     - 10,121 (63.7%); every other check passed
+   * - `release 1.3 closing run <release_1_3.rst>`_
+     - 706386d
+     - sign-off, GDS, views; SIGNOFF PASS, every project check passed
+     - +130.7 / 0
+     - 12.5 (FF); ports 15.3
+     - 0
+     - 0
+     - 10,121 (63.7% of the core); wire 355,524 um; drop 2.30% / 1.85%
