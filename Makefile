@@ -3,7 +3,7 @@ include flow/eco.mk
 
 BUILD := build/$(DESIGN_NAME)
 ECO_BASE := build/$(DESIGN_NAME)
-# A metal-only change is named on the command line (make eco-layout ECO_NAME=eco1); its patches are
+# A metal-only change is named on the command line (make eco-layout ECO_NAME=eco2); its patches are
 # eco/ECO_NAME_rtl.patch and eco/ECO_NAME_tests.patch, and its sign-off configuration signoff/sbec_ECO_NAME.toml.
 ECO_NAME :=
 ECO := build/$(or $(ECO_NAME),eco)

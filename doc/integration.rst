@@ -284,7 +284,7 @@ derives the mix and the spacing.
 
 A fix after tape-out is made as a metal change on the release's routed database. The
 release's RTL, scripts and database stay as they are, and the change is brought to the
-ECO stage under a name of its own (``eco1``, ``eco2`` and so on):
+ECO stage under a name of its own (for example ``eco2``):
 
 * The change is written as a patch to the RTL, ``eco/NAME_rtl.patch``, with the revision
   field set to the next value, and as a patch to the testbench,

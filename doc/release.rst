@@ -1,6 +1,102 @@
 Storksbill-EC releases
 ======================
 
+Release 1.3, revision 0x03
+--------------------------
+
+Release 1.3 hands ``sbec`` to chip integration with ECO 1 folded into its RTL, the spare
+pool whole again, and ``rst_n`` back at 8 ``clk`` cycles. ``ID[7:0]`` reads 0x03. It is
+taken from the closing run at commit 706386d: ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone with an empty ``build/`` (run record "Release 1.3, revision 0x03").
+The views and the database below are that run's. Release 1.2 and its metal revision
+0x02 stay buildable at commit e4edcf1.
+
+What changed against release 1.2:
+
+* ``IRQ_STATUS`` is held on the APB side alone, events cross as sets by a four-phase
+  handshake, and a write of 1 clears, as in revision 0x02 (interface, "Interrupt,
+  revision 0x03").
+* The core's side of the event and snapshot handshakes is cleared by the APB reset, not
+  by ``rst_n``. A core reset therefore loses or repeats no set and no snapshot that the
+  core has sent, ``rst_n`` needs 8 ``clk`` cycles in every revision but 0x02, and
+  ``clk`` must run while ``presetn`` is low (integration notes, "Clocks and resets").
+* A review of these changes found DR-28 to DR-30. DR-28, a snapshot word that a core
+  reset could change while the APB side took it, is fixed in the RTL; DR-29 and DR-30
+  are fixed in the documents.
+* The bench checks the event and snapshot crossings edge by edge against models written
+  from the specification, with all four events, both resets at their minimums across
+  whole handshakes, the DR-20 reset race (which loses sets on revision 0x02 at ``rst_n``
+  of 8 to 10 cycles and none on 0x03), and a drifting ``pclk``.
+* Control mutant 101 is proved unreachable, and 105 is caught by the new case
+  ``sink_hold``. Settling 105 showed an engine hang on legal inputs (DR-31), which stays
+  open.
+* The ECO stage takes the next metal change by name, and the integration notes list the
+  registers that capture patterns must mask.
+
+Software tells the revisions apart by ``ID[7:0]``. 0x02 and 0x03 behave alike at the
+registers; 0x01 needs a ``SNAP`` after a write of 1 to clear an event the core still holds.
+
+Verdict
+~~~~~~~
+
+Sign-off of the closing run::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 8 project steps passed (sign-off, clock trees, SLVT share, straps, scan shift,
+reset, views read back, spare cells). The release bars, ``signoff run
+signoff/sbec.toml --release`` on the same layout::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` holds one project row, the engine hang of DR-31 (below); sign-off
+judges no check under it. A first closing attempt at commit 10c7024 failed the
+gate-level runs on a check new in the bench, fixed before the closing run.
+
+Targets of release 1.3 that moved against 1.2 (run record "Release 1.3, revision 0x03"):
+
+=================================  ===============================  ===============================
+target                             release 1.3                      release 1.2
+=================================  ===============================  ===============================
+``rst_n`` minimum                  8 ``clk`` cycles                 8 (0x02: 32)
+setup slack at SS                  +130.7 ps                        +68.3 ps
+hold slack at FF                   +12.5 ps; ports +15.3 ps         +12.1 ps; ports +15.7 ps
+scan shift at SS                   +315.8 ps                        +262.5 ps
+cells at synthesis                 51,803 and 730 spare cells       51,858 and 728 spare cells
+static drop VDD / VSS              2.30% / 1.85%                    2.30% / 1.83%
+clock tree skew / insertion (SS)   41.9 / 279.1 ps                  42.2 / 269.1 ps
+power on the workload at TT        45.16 mW (estimate)              45.12 mW (estimate)
+routed wire                        355,524 um                       358,433 um
+views, worst optimistic port       +2.8 ps (setup), +5.8 ps (hold)  +3.9 ps (setup), +7.4 ps (hold)
+control mutants (design's bench)   18 of 20; 19 with ``sink_hold``  18 of 20
+=================================  ===============================  ===============================
+
+The power splits into logic 3.43 mW, clock 4.74 mW, the SRAMs' typical views 15.99 mW and
+the specification's SRAM budget 21.00 mW (integration notes, "Power and bump
+alignment").
+
+Open items
+~~~~~~~~~~
+
+* The engine hang of DR-31: with the stream sink held while an engine waits to push a
+  row's last word, ``BEATS`` raised at the frame boundary and the next row opening with
+  zero beats, the slice stops. ``sink_hold_long`` shows it and stands in
+  ``signoff/pending``. The RTL of 1.3 is not changed for it.
+* Scan capture patterns were not made (DR-26); the integration notes list what they must
+  mask.
+* Near-coincident clock edges and missed synchronizer edges are not simulated; the
+  drifting ``pclk`` runs cover every phase to 10 ps.
+* The interrupt and snapshot runs are not run on netlists.
+* DRC ran on sign-off's sample of the die's windows, as its rule is.
+* Figures through the SRAMs rest on their typical-only view and are estimates.
+* Engine 1's context file sits west of its SRAM pair, and routed wire stays about 3%
+  above release 1.1.
+* Three ``SIG`` contexts are never selected, and a source that sends a slice's next row
+  before its quantizer stalls every slice until the verdict (specification, Limits of
+  this design).
+
+
 Release 1.2, and its metal revision 0x02
 ----------------------------------------
 
