@@ -214,6 +214,13 @@ Changes to the bench
   changed, and the twelve case runs give the same figures (``bench_cycles`` 11,206,
   ``bench_bin_rate_pm`` 945).
 * Messages of the shared interrupt checks carry the name of the run.
+* The bench's follower of the APB reset synchronizer starts out of reset, and its new flags
+  and counters start at zero. Sign-off's gate-level runs start every variable at a random
+  value, and the follower had come up in reset and checked ``apb_irq`` at the first
+  ``pclk`` edge (first closing attempt of release 1.3, run record "Release 1.3, revision
+  0x03").
+* Case lines ``hold B C`` and the runs ``sink_hold`` and ``sink_hold_long`` (section
+  "Mutants 101 and 105"), and the run ``snap_reset`` (section "Snapshot across resets").
 * ``irq_clear`` gains the row events and the held ``apb_irq``, and takes its steered writes
   again at neighbouring edges on a drifting ``pclk``. ``irq_reset`` and
   ``irq_reset_race`` are new.
