@@ -122,7 +122,7 @@ coverage check also runs the interrupt runs of the configuration's extra bench),
 flow through placement with scan, the equivalence proof of the placed netlist against
 the RTL, the early sign-off on the placed layout, the floorplan and scan check, the
 spare-cell check, and the model's tests, and prints a line `N passed, M failed`. From a clean clone with an
-empty `HOME` it passed 7 of 7 in 657 s on 15 cores (at commit f725a38).
+empty `HOME` it passed 7 of 7 in 515 s on 15 cores (at commit 3efda54).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
