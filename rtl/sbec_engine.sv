@@ -74,6 +74,7 @@ module sbec_engine
   logic         fetch_enable;
   logic         release_last;
   logic         discarded;
+  logic         coding;
 
   // STORE
   logic         row_active;
@@ -166,6 +167,7 @@ module sbec_engine
   ) u_store (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cmd_in_valid(cmd_in_valid),
     .cmd_in_engine(cmd_in_engine),
     .cmd_in_op(cmd_in_op),
@@ -307,6 +309,11 @@ module sbec_engine
   );
 
   // GROUP FORMER
+  // The group former reads the row descriptor only while its engine codes that row. Once the
+  // last bin is out the store may already describe the next row, whose zero groups would
+  // otherwise reach the bit tail and keep the engine from ever starting that row.
+  assign coding = state == STATE_CODE;
+
   sbec_grouper u_grouper (
     .clk(datapath_clk),
     .rst(rst),
@@ -316,7 +323,7 @@ module sbec_engine
     .record_magnitude(record_magnitude),
     .record_negative(record_negative),
     .record_take(record_take),
-    .drained(fetch_drained & decoder_empty),
+    .drained(fetch_drained & decoder_empty & coding),
     .row_beats(row_beats),
     .row_end(row_end),
     .group_valid(group_valid),
@@ -434,6 +441,11 @@ module sbec_engine
     .push_last(push_last),
     .push_user(push_user)
   );
+
+  // ROW BOUNDARY
+  a_bin_in_pass: assert property (@(posedge datapath_clk) disable iff (rst)
+    item_valid & item_take |-> coding)
+    else $error("engine %0d: a bin was coded outside the engine's coding pass, in state %0d", ENGINE, state);
 
   // OUTPUT FIFO
   sbec_fifo #(
