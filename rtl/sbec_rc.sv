@@ -595,6 +595,7 @@ module sbec_rc
 
   sbec_sram u_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable),
     .write_enable(ram_write),
     .address(ram_address),

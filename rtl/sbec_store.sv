@@ -6,6 +6,7 @@ module sbec_store
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // STORE COMMAND BUS
   input  logic         cmd_in_valid,
@@ -119,6 +120,7 @@ module sbec_store
 
   sbec_sram u_ram_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable),
     .write_enable(ram_write),
     .address(ram_address),
@@ -128,6 +130,7 @@ module sbec_store
 
   sbec_sram u_ram_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable),
     .write_enable(ram_write),
     .address(ram_address),
