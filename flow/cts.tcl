@@ -18,15 +18,24 @@ set_dont_use $env(SLVT_CELLS)
 # Each switching port meets one buffer of its own, so the chip sees a known cell at every pin.
 buffer_ports -inputs -outputs -buffer_cell $env(PORT_BUFFER)
 
-# SRAM CLOCK PINS OFF THE NET
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead of their flops.
-# Their pins leave the net here and join a register leaf of the same tree afterwards.
-set sram_clocks {}
+# SRAM CLOCK GATES OFF THE NET
+# Each SRAM's clock comes through a gate of its own. The tree builder would give the gates' macros a tree
+# of their own, clocked well ahead of their flops, so each gate's clock pin leaves the net here and joins a
+# register leaf of the same tree afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $env(MACRO_MASTER)} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  set macro_pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$macro_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match $env(SRAM_CLOCK_GATE)* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: its clock pin is not driven by a clock gate"
+  }
+  set gate_pin [$gate findITerm CLK]
+  lappend sram_gates [list $gate_pin $macro_pin [[$gate_pin getNet] getName]]
+  $gate_pin disconnect
 }
 
 # CLOCK TREES
@@ -34,9 +43,9 @@ set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 build_clock_trees $env(CTS_ROOT_BUFFER) $env(CTS_BUFFERS) $env(CTS_MAX_SKEW)
 report_cts -out_file $env(OUT_DIR)/cts.rpt
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside its pin, fed from the net above the register leaf whose
-# driver is nearest, so it sees a leaf's latency without loading that leaf with its pin and wire.
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each gate stands beside its macro's pin and takes the net above the register leaf whose driver is
+# nearest, so the gate stands in for a leaf driver and the macro sees a leaf's latency.
 proc register_leaves {root_name} {
   set block [ord::get_db_block]
   set nets [list [$block findNet $root_name]]
@@ -58,10 +67,9 @@ proc register_leaves {root_name} {
   }
   return $leaves
 }
-set leaf_master [[ord::get_db] findMaster $env(SRAM_CLOCK_BUFFER)]
-foreach entry $sram_clocks {
-  lassign $entry iterm root_name
-  set box [$iterm getBBox]
+foreach entry $sram_gates {
+  lassign $entry gate_pin macro_pin root_name
+  set box [$macro_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -77,23 +85,19 @@ foreach entry $sram_clocks {
       }
     }
   }
-  if {$best eq ""} { error "no register leaf below $root_name for [[$iterm getInst] getName]" }
+  set gate [$gate_pin getInst]
+  if {$best eq ""} { error "no register leaf below $root_name for [$gate getName]" }
   set feed [[[$best getInst] findITerm A] getNet]
-  set name "[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock"
-  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
-  set leaf [odb::dbNet_create $block $name]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  $buffer setLocation $pin_x [expr {$pin_y + round(1.0 * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM CLOCK %s on its own leaf from %s, %.1f um from that leaf's driver" [[$iterm getInst] getName] \
-    [$feed getName] [expr {$best_distance / double($dbu)}]]
+  $gate_pin connect $feed
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $pin_x [expr {$pin_y + round(1.0 * $dbu)}]
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM CLOCK %s through %s from %s, %.1f um from that leaf's driver" [[$macro_pin getInst] getName] \
+    [$gate getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 
-# The SRAM pins joined after the tree was balanced, so it is evened out again with them as sinks.
+# The SRAM gates joined after the tree was balanced, so it is evened out again with them as sinks.
 balance_clock_trees $env(CTS_MAX_SKEW)
 
 # A TREE FOR EVERY CLOCK
