@@ -78,12 +78,12 @@ corner_env = $(pnr_env) LAYOUT_HOOKS=tools/layout_hooks.tcl FAST_LIB_FILES="$(FA
 # CLOCK TREE AND REPAIR
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.def
 	@python3 flow/stamp.py $@ $(BUILD)/place/place.odb flow/cts.tcl flow/port_hold.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl flow/cell_v1.py $(SDC_FUNC) \
-	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 	$(PYTHON_EXE) flow/cell_v1.py --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds --out $(BUILD)/cts/cell_v1.tcl
 	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl V1_CORNER_SPACING=$(V1_CORNER_SPACING) IN_DB=$(BUILD)/place/place.odb OUT_DIR=$(BUILD)/cts SLVT_CELLS="$(SLVT_CELLS)" PORT_BUFFER=$(PORT_BUFFER) \
-	  CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
+	  CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_GATE=$(SRAM_CLOCK_GATE) \
 	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) SCAN_EN_FANOUT=$(SCAN_EN_FANOUT) \
 	  $(PNR) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(BUILD)/cts/cts.log
