@@ -21,7 +21,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco clock-power eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -166,6 +166,23 @@ signoff-one: $(BUILD)/views/views.done
 	  "reset_sim=$(MAKE) reset-sim" \
 	  "views_check=$(MAKE) views-check" \
 	  $(SPARES_STEP)
+
+# CLOCK POWER
+# The workload's clock power by part at TT, from a sign-off run's layout, parasitics, port loads and activity.
+# The SRAM's view is the one sign-off's power run read. The kit's view times rd_out from the clock edge like a
+# register output, so the timer would drop the workload's activity on it.
+CLOCK_POWER_DIR = $(BUILD)/clock_power
+CLOCK_POWER_THREADS := 4
+CLOCK_POWER_ACTIVITY = $(SIGNOFF_OUT)/activity/activity.tcl
+clock-power: $(KIT)/kit.done flow/clock_power.tcl scripts/clock_power.py
+	rm -rf $(CLOCK_POWER_DIR)
+	mkdir -p $(CLOCK_POWER_DIR)
+	LIB_FILES="$(call vt_libs,$(ROUTE_VT),TT) $(SIGNOFF_OUT)/power/macro0.lib" ODB=$(SIGNOFF_OUT)/layout/final.odb \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	  OUT_DIR=$(CLOCK_POWER_DIR) openroad -threads $(CLOCK_POWER_THREADS) -no_splash -exit flow/clock_power.tcl \
+	  > $(CLOCK_POWER_DIR)/timer.log 2>&1 || (tail -3 $(CLOCK_POWER_DIR)/timer.log; exit 1)
+	python3 scripts/clock_power.py --tables $(CLOCK_POWER_DIR) --signoff $(SIGNOFF_OUT) > $(CLOCK_POWER_DIR)/report.txt
+	cat $(CLOCK_POWER_DIR)/report.txt
 
 # UNITS AND WIRE AT A STAGE
 # Each unit's spread and the store read wires, on the database of STAGE (place, cts, route or final).
