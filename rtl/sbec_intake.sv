@@ -418,6 +418,7 @@ module sbec_intake
   logic [N-1:0][18:0] last_sent;
   logic [N-1:0][18:0] descriptor;
   logic [N-1:0] dirty;
+  logic [N-1:0] opened;
   logic [1:0] head_word_engine;
   logic [8:0] space_used;
   logic store_full;
@@ -440,7 +441,7 @@ module sbec_intake
       descriptor[e][16] = formed_frame_first[e];
       descriptor[e][17] = formed_row_open[e];
       descriptor[e][18] = big[e];
-      dirty[e] = descriptor[e] != last_sent[e];
+      dirty[e] = descriptor[e] != last_sent[e] || opened[e];
     end
     any_dirty = 1'b0;
     descriptor_engine = '0;
@@ -455,6 +456,20 @@ module sbec_intake
   end
 
   assign fifo_pop = load_word;
+
+  // A row's first descriptor always goes out. A short row of zeros can end with the same
+  // descriptor as the row before, and the store would then never see it open.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (rst) begin
+        opened[e] <= 1'b0;
+      end else if (s2_valid && s2_opens && s2_engine == 2'(e)) begin
+        opened[e] <= 1'b1;
+      end else if (load_descriptor && descriptor_engine == 2'(e)) begin
+        opened[e] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
