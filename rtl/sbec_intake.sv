@@ -153,7 +153,6 @@ module sbec_intake
       s1_last <= 1'b0;
       s1_opens <= 1'b0;
       s1_frame_first <= 1'b0;
-      s1_level <= '0;
     end else begin
       s1_valid <= in_pop;
       s1_engine <= head_engine;
@@ -161,6 +160,14 @@ module sbec_intake
       s1_last <= head_last;
       s1_opens <= head_opens;
       s1_frame_first <= head_opens && head_row_start && head_frame_start;
+    end
+  end
+
+  // Levels load only with a beat, so synthesis gates their clock.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_level <= '0;
+    end else if (in_pop) begin
       s1_level <= head[63:0];
     end
   end
@@ -265,7 +272,6 @@ module sbec_intake
       s2_last <= 1'b0;
       s2_opens <= 1'b0;
       s2_frame_first <= 1'b0;
-      s2_record <= '0;
       s2_count <= '0;
     end else begin
       s2_valid <= s1_valid;
@@ -274,8 +280,15 @@ module sbec_intake
       s2_last <= s1_last;
       s2_opens <= s1_opens;
       s2_frame_first <= s1_frame_first;
-      s2_record <= packed_record;
       s2_count <= record_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_record <= '0;
+    end else if (s1_valid) begin
+      s2_record <= packed_record;
     end
   end
 

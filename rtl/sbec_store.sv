@@ -95,12 +95,15 @@ module sbec_store
     end
   end
 
+  // The fields load only with a command, so synthesis gates their clock.
   always_ff @(posedge clk) begin
-    cmd_out_engine <= cmd_in_engine;
-    cmd_out_op <= cmd_in_op;
-    cmd_out_src <= cmd_in_src;
-    cmd_out_addr <= cmd_in_addr;
-    cmd_out_data <= cmd_in_data;
+    if (cmd_in_valid) begin
+      cmd_out_engine <= cmd_in_engine;
+      cmd_out_op <= cmd_in_op;
+      cmd_out_src <= cmd_in_src;
+      cmd_out_addr <= cmd_in_addr;
+      cmd_out_data <= cmd_in_data;
+    end
   end
 
   // COMMAND DECODE
