@@ -89,7 +89,7 @@ CTS_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW = 40
-SRAM_CLOCK_GATE = ICGx1
+SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
 SETUP_MARGIN = 10
 # The SRAM inputs' 50 ps of hold comes from their Liberty view at both corners; the margin is kept in hand for extraction.
 HOLD_MARGIN = 15

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   foreach iterm [[$macro_pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
   }
-  if {$gate eq "" || ![string match $env(SRAM_CLOCK_GATE)* [[$gate getMaster] getName]]} {
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
     error "[$inst getName]: its clock pin is not driven by a clock gate"
   }
   set gate_pin [$gate findITerm CLK]
@@ -67,6 +67,9 @@ proc register_leaves {root_name} {
   }
   return $leaves
 }
+# The synthesized gate drives the macro's 25 fF clock pin at 0.35 ns of slew at SS, so a
+# stronger one of the same function takes its place.
+set gate_master [[ord::get_db] findMaster $env(SRAM_CLOCK_GATE)]
 foreach entry $sram_gates {
   lassign $entry gate_pin macro_pin root_name
   set box [$macro_pin getBBox]
@@ -90,6 +93,7 @@ foreach entry $sram_gates {
   set feed [[[$best getInst] findITerm A] getNet]
   $gate_pin connect $feed
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate swapMaster $gate_master
   $gate setLocation $pin_x [expr {$pin_y + round(1.0 * $dbu)}]
   $gate setPlacementStatus PLACED
   puts [format "SRAM CLOCK %s through %s from %s, %.1f um from that leaf's driver" [[$macro_pin getInst] getName] \
