@@ -9,6 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sbec_model.block import Block  # noqa: E402
+from sbec_model.engine import code_row, requantize_levels  # noqa: E402
 from sbec_model.ratecontrol import (REG_BEATS, REG_DRAIN, REG_MARK, REG_QP_LIMITS,  # noqa: E402
                                     REG_ROW_TARGET, REG_ROW_TIME, REG_ROWS, REG_SLICE_QP, REG_SLICES,
                                     SETTINGS_REGISTERS, Settings, reencode_rule)
@@ -662,9 +663,247 @@ def run_sink_hold_long():
                      (SINK_LONG_HOLD,))
 
 
+# Holds at a frame boundary. Every slice's first row after the commit ends its frame, so the
+# commit takes effect for the held slice's next row, which arrives while the engine still waits
+# to push the held row's last word. The commit waits for every earlier row, and the held row
+# sends its first words a few beats after it starts, well before any other slice's row of the
+# segment ends, so only the held engine's words are in the merge while the sink is held.
+BOUNDARY_ROWS = 2
+BOUNDARY_HOLDS = (0, 3, 6, 9, 12, SINK_LONG_HOLD)
+
+
+def boundary_registers(slices, beats, extra=None):
+    return base_registers(slices, BOUNDARY_ROWS, beats, {REG_SLICE_QP: slice_qps(30, 30, 30, 30),
+                                                         **(extra or {})})
+
+
+def first_zero_group(old_beats, new_beats):
+    """Beats of the next row that complete its first group past the held row's end."""
+    return min(new_beats, ((4 * old_beats + 15) // 16 * 16 + 16) // 4)
+
+
+def small_row(case, slice_index, rng):
+    return case.row(slice_index, sparse_levels(rng, case.beats(slice_index), 6))
+
+
+def settle(case, rng):
+    """Rows until a pending set has taken effect on every slice."""
+    controller = case.block.controller
+    while controller.pending is not None:
+        for slice_index in range(controller.globals.slices):
+            if not controller.switched[slice_index]:
+                small_row(case, slice_index, rng)
+
+
+def align_frames(case, rng):
+    """Rows until every slice is at its frame's last row."""
+    controller = case.block.controller
+    for slice_index in range(controller.globals.slices):
+        while controller.count[slice_index] != controller.active[slice_index].rows - 1:
+            small_row(case, slice_index, rng)
+
+
+def opening_levels(rng, old_beats, new_beats):
+    zeros = min(new_beats, max(old_beats, 3 * new_beats // 4))
+    return [0] * (4 * zeros) + sparse_levels(rng, new_beats - zeros, 20)
+
+
+def zero_levels(rng, old_beats, new_beats):
+    return [0] * (4 * new_beats)
+
+
+def nonzero_levels(rng, old_beats, new_beats):
+    return dense_levels(rng, new_beats, zero=0.0)
+
+
+def word_prefix_levels(case, slice_index, rng, fits, short=False):
+    """Levels at the start of the row, zeros after, that fill whole record words: long pairs four
+    to a word, or short records eight to a word. The row's first payload words then leave a few
+    beats in, rather than after the partial word that the intake writes at the row's end."""
+    contexts = case.block.contexts[slice_index]
+    total = 4 * case.beats(slice_index)
+    step, low, high = (8, 3, 1023) if short else (4, 1024, 32767)
+    for _ in range(4000):
+        count = step * rng.randint(1, min(8, total // step))
+        levels = [signed(rng, rng.randint(low, high)) for _ in range(count)] + [0] * (total - count)
+        if fits(len(code_row(levels, contexts).payload), levels, contexts):
+            return levels
+    raise AssertionError(f"{case.name}: no held row for slice {slice_index}")
+
+
+def held_levels(case, slice_index, rng):
+    return word_prefix_levels(case, slice_index, rng, lambda size, levels, contexts: 81 <= size <= 88)
+
+
+def held_boundary(case, rng, engine, changes, cycles, next_rows, held=held_levels, tag=None):
+    """The engine's slice ends a frame with a held row whose last word waits in the packer; the
+    commit's settings apply from its next rows, the first of which comes while the sink is held."""
+    controller = case.block.controller
+    if controller.pending is not None:
+        raise AssertionError(f"{case.name}: held boundary with a set pending")
+    align_frames(case, rng)
+    old_beats = case.beats(engine)
+    case.commit(changes)
+    new_beats = controller.pending.beats if controller.pending else controller.globals.beats
+    for slice_index in range(controller.globals.slices):
+        if slice_index != engine and not controller.switched[slice_index]:
+            small_row(case, slice_index, rng)
+
+    beats = first_zero_group(old_beats, new_beats)
+    case.comment(f"engine {engine}: sink held from the frame's last row until {cycles} cycles after beat "
+                 f"{beats} of the next row")
+    case.hold(beats, cycles)
+    result = case.row(engine, held(case, engine, rng), tag=tag)
+    if controller.active[engine].beats != new_beats:
+        raise AssertionError(f"{case.name}: engine {engine} did not switch at the held row")
+    for source in next_rows:
+        case.row(engine, source(rng, old_beats, new_beats))
+    return result
+
+
+def boundary_round(case, rng, engine, cycles):
+    held_boundary(case, rng, engine, {REG_BEATS: SINK_LONG}, cycles, (opening_levels,))
+    case.commit({REG_BEATS: SINK_SHORT})
+    settle(case, rng)
+
+
+def run_boundary_engines():
+    rng = random.Random(1414)
+    case = Case("boundary_engines", "each engine in turn waits on the held sink while BEATS is raised at "
+                "its slice's frame boundary and the next row opens with zeros",
+                boundary_registers(3, SINK_SHORT))
+    for engine in range(3):
+        for cycles in BOUNDARY_HOLDS:
+            boundary_round(case, rng, engine, cycles)
+    case.check()
+    return case
+
+
+def run_boundary_short():
+    rng = random.Random(1515)
+    case = Case("boundary_short", "all-zero rows and rows of one beat after BEATS is lowered or raised at "
+                "the frame boundary of the slice whose engine waits on the held sink",
+                boundary_registers(3, SINK_SHORT, {REG_QP_LIMITS: qp_limits(30, 30)}))
+
+    # The held slice ends frames of the new geometry while the other slices may still be on the
+    # old one, which the controller and the model treat differently, so the quantizer is fixed.
+    # With two rows a frame, a row's frame_first differs from the row before; see boundary_one_beat.
+    case.comment("lowered to one beat: all-zero rows and rows of one beat")
+    held_boundary(case, rng, 0, {REG_BEATS: 1}, SINK_LONG_HOLD,
+                  (zero_levels, zero_levels, nonzero_levels, zero_levels, nonzero_levels, nonzero_levels,
+                   zero_levels))
+    case.commit({REG_BEATS: SINK_SHORT})
+    settle(case, rng)
+    case.comment("lowered to one beat: a row of one beat, then an all-zero row")
+    held_boundary(case, rng, 1, {REG_BEATS: 1}, SINK_LONG_HOLD, (nonzero_levels, zero_levels, nonzero_levels))
+    case.commit({REG_BEATS: SINK_LONG})
+    settle(case, rng)
+    case.comment("lowered: all-zero rows")
+    held_boundary(case, rng, 2, {REG_BEATS: SINK_SHORT}, SINK_LONG_HOLD, (zero_levels, zero_levels))
+
+    case.comment("raised by one beat: the all-zero row ends in a partial group")
+    held_boundary(case, rng, 1, {REG_BEATS: SINK_SHORT + 1}, SINK_LONG_HOLD, (zero_levels, zero_levels))
+    case.commit({REG_BEATS: SINK_SHORT})
+    settle(case, rng)
+    case.comment("raised: all-zero rows")
+    held_boundary(case, rng, 2, {REG_BEATS: SINK_LONG}, SINK_LONG_HOLD, (zero_levels, zero_levels))
+    case.check()
+    return case
+
+
+def run_boundary_one_beat():
+    rng = random.Random(1616)
+    case = Case("boundary_one_beat", "BEATS lowered to one at a held boundary, three rows a frame, and the "
+                "frame's third row all zeros after a row of one beat",
+                boundary_registers(3, SINK_SHORT))
+    case.comment("the third row's only descriptor equals the second row's last, and the intake sends it only "
+                 "when it differs")
+    held_boundary(case, rng, 1, {REG_BEATS: 1, REG_ROWS: 3}, SINK_LONG_HOLD,
+                  (nonzero_levels, nonzero_levels, zero_levels))
+    case.check()
+    return case
+
+
+# The held row's first payload fills six words and its re-encoded payload five. Both passes
+# then fill the output FIFO and the merge's two registers, the first pass's last word leaves
+# with the re-encode verdict, and the re-encoded row's last word waits in the packer.
+BOUNDARY_REENCODE_WORDS = (6, 5)
+
+
+def reencode_levels(case, slice_index, rng):
+    def fits(size, levels, contexts):
+        second = len(code_row(requantize_levels(levels), contexts).payload)
+        return ((size + 7) // 8, (second + 7) // 8) == BOUNDARY_REENCODE_WORDS
+
+    return word_prefix_levels(case, slice_index, rng, fits, short=True)
+
+
+def run_boundary_reencode():
+    engine = 2
+
+    def build(mark):
+        rng = random.Random(1717)
+        case = Case("boundary_reencode", "the held row before a frame boundary crosses the mark and is "
+                    "re-encoded while the next frame's first row arrives, with BEATS raised",
+                    boundary_registers(3, SINK_SHORT, {REG_MARK: mark}))
+        held_boundary(case, rng, engine, {REG_BEATS: SINK_LONG}, SINK_LONG_HOLD, (opening_levels,),
+                      held=reencode_levels, tag="reencode")
+        return case
+
+    # Every order of the segment's row ends puts the fullness before the held row between low
+    # and high. A mark between high and low plus the re-encoded bits re-encodes the row, leaves
+    # it over the mark, and so re-encodes no later row.
+    def bounds(case):
+        segment, held = case.tags["reencode"]
+        rows = case.segments[segment]
+        low = case.segment_fullness[segment] + sum(8 * result.accepted_bytes for result in rows
+                                                   if result.slice == engine and result.sequence < held.sequence)
+        return low, low + sum(8 * result.accepted_bytes for result in rows if result.slice != engine)
+
+    low, high = bounds(build(FULL_MARK))
+    second = 8 * len(build(high).tags["reencode"][1].second.payload)
+    if low + second <= high + 1:
+        raise AssertionError("boundary_reencode: the other slices' rows leave no room for the mark")
+    case = build(high + (low + second - 1 - high) // 2)
+    assert bounds(case) == (low, high)
+    case.check()
+    held = case.tags["reencode"][1]
+    assert held.reencode and held.verdicts[1].still_over
+    assert sum(result.reencode for segment in case.segments for result in segment) == 1
+    return case
+
+
+def run_boundary_settings():
+    rng = random.Random(1818)
+    case = Case("boundary_settings", "several settings committed together at the frame boundary of a slice "
+                "whose engine waits on the held sink",
+                boundary_registers(1, SINK_SHORT))
+    case.comment("one slice to three, with rows, beats, mark, target, limits and slice quantizers")
+    held_boundary(case, rng, 0, {REG_SLICES: 3, REG_ROWS: 2, REG_BEATS: SINK_LONG, REG_MARK: 0xF00000,
+                                 REG_ROW_TARGET: 200, REG_QP_LIMITS: qp_limits(4, 44),
+                                 REG_SLICE_QP: slice_qps(24, 34, 18, 0)},
+                  SINK_LONG_HOLD, (opening_levels,))
+    for slice_index in (1, 2, 1, 2):
+        case.row(slice_index, opening_levels(rng, SINK_SHORT, SINK_LONG))
+    small_row(case, 0, rng)
+    case.comment("rows, beats raised, target, limits and slice quantizers")
+    held_boundary(case, rng, 2, {REG_ROWS: 3, REG_BEATS: 200, REG_ROW_TARGET: 90,
+                                 REG_QP_LIMITS: qp_limits(8, 40), REG_SLICE_QP: slice_qps(20, 28, 36, 0)},
+                  SINK_LONG_HOLD, (opening_levels, opening_levels))
+    case.comment("rows, beats lowered, limits and slice quantizers")
+    held_boundary(case, rng, 1, {REG_ROWS: 4, REG_BEATS: 16, REG_QP_LIMITS: qp_limits(0, 51),
+                                 REG_SLICE_QP: slice_qps(40, 12, 30, 0)},
+                  SINK_LONG_HOLD, (opening_levels, opening_levels))
+    for slice_index in (0, 2, 0, 2):
+        small_row(case, slice_index, rng)
+    case.check()
+    return case
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
-        run_sink_hold_long)
+        run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
+        run_boundary_reencode, run_boundary_settings)
 
 
 def main():

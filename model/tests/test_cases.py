@@ -9,6 +9,7 @@ from sbec_model.decoder import decode_row  # noqa: E402
 from sbec_model.syntax import init_contexts  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent.parent / "tests" / "cases"
+REG_SLICES = 0x020
 REG_SLICE_QP = 0x040
 
 
@@ -87,9 +88,15 @@ class CaseFiles(unittest.TestCase):
                     for slice_index in range(4):
                         active[slice_index] = committed[0]
                 else:
+                    # slices not active under the set in effect switch at once
+                    slices = min(max(active[0][REG_SLICES], 1), 3)
                     for slice_index in range(4):
-                        pending[slice_index] = committed[-1]
-                        seen_since_commit[slice_index] = False
+                        if slice_index >= slices:
+                            active[slice_index] = committed[-1]
+                            pending.pop(slice_index, None)
+                        else:
+                            pending[slice_index] = committed[-1]
+                            seen_since_commit[slice_index] = False
                 continue
             self.assertEqual(fields[0], "row")
             rows += 1
