@@ -2,6 +2,7 @@
 # Every bench run in Verilator (as sign-off builds it) and in Poppy, from the project root.
 SIM_DIR := build/tb
 SIM_TESTS := workload throughput coincident sparse dense reencode fullness reset_core reset_apb settings backpressure random irq_clear irq_reset irq_reset_race snap_reset sink_hold sink_hold_long
+SIM_CASES := boundary_engines boundary_short boundary_one_beat boundary_settings
 SIM_PERIOD := 1.25
 SIM_SEED := 1
 SIM_PKGS := rtl/sbec_pkg.sv rtl/sbec_tables_pkg.sv
@@ -39,7 +40,19 @@ sim-verilator-%: $(SIM_DIR)/verilator/Vsbec_tb
 	fi
 
 sim-verilator:
-	@$(MAKE) --no-print-directory -k $(addprefix sim-verilator-,$(SIM_TESTS))
+	@$(MAKE) --no-print-directory -k $(addprefix sim-verilator-,$(SIM_TESTS)) $(addprefix sim-case-,$(SIM_CASES))
+
+# Case files of their own, run as the sink-hold run reads them.
+sim-case-%: $(SIM_DIR)/verilator/Vsbec_tb
+	@/usr/bin/time -f "%e s" -o $(SIM_DIR)/verilator/case_$*.time \
+	  $(SIM_DIR)/verilator/Vsbec_tb +test=sink_hold +case=tests/cases/$*.txt +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_DIR)/verilator/case_$*.log 2>&1; \
+	last=$$(grep -v "^- " $(SIM_DIR)/verilator/case_$*.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(SIM_DIR)/verilator/case_$*.log; then \
+	  echo "verilator case $*: pass in $$(cat $(SIM_DIR)/verilator/case_$*.time)"; \
+	else \
+	  echo "verilator case $*: FAIL (see $(SIM_DIR)/verilator/case_$*.log)"; grep -m 5 -e "BENCH FAIL" -e "%Error" $(SIM_DIR)/verilator/case_$*.log; exit 1; \
+	fi
 
 # POPPY
 $(SIM_DIR)/poppy/files.f: $(SIM_FILES)
