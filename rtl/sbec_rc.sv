@@ -257,7 +257,8 @@ module sbec_rc
     judge_cut = event_first[judge_slice] && row_count[judge_slice] != 9'd0;
     judge_row = event_first[judge_slice] ? 9'd0 : row_count[judge_slice];
     judge_last_row = judge_row == view_rows[judge_slice] - 9'd1;
-    judge_switch = (judge_last_row || judge_cut) && pending_valid;
+    // A slice switches once. Its later frame ends under the new set keep its history.
+    judge_switch = (judge_last_row || judge_cut) && pending_valid && !switched[judge_slice];
     judge_slot = judge_cut ? !slot[judge_slice] : slot[judge_slice];
     valid_after = judge_cut ? 2'b00 : history_valid[judge_slice];
     if (judge_last_row) begin
