@@ -900,10 +900,30 @@ def run_boundary_settings():
     return case
 
 
+def run_history_switch():
+    """Slice 1 switches to a new geometry at its frame end and ends more frames of it while
+    slice 0 still codes a frame of the old set. Its history valid flags clear once, at its
+    own switch, and its later frames build history again."""
+    rng = random.Random(99)
+    case = Case("history_switch", "slice 1 ends frames of a new geometry while slice 0 is still on the old one",
+                base_registers(2, 2, 200, {REG_ROW_TARGET: 40, REG_SLICE_QP: slice_qps(26, 44, 0, 0)}))
+    case.row(0, sparse_levels(rng, 200, 10))
+    case.row(0, sparse_levels(rng, 200, 10))
+    case.row(1, sparse_levels(rng, 200, 10))
+    case.commit({REG_ROWS: 1, REG_BEATS: 4})
+    case.row(0, dense_levels(rng, 200))
+    case.row(0, dense_levels(rng, 200))
+    case.row(1, sparse_levels(rng, 200, 10))
+    for _ in range(6):
+        case.row(1, dense_levels(rng, 4))
+    case.check()
+    return case
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
-        run_boundary_reencode, run_boundary_settings)
+        run_boundary_reencode, run_boundary_settings, run_history_switch)
 
 
 def main():
