@@ -44,4 +44,4 @@ reason = "asynchronous board resets, each into its domain's reset synchronizer"
 [[extra_bench]]
 top = "sbec_tb"
 files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
-plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=snap_reset", "+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020", "+test=snap_reset +pclk_ns=10.020", "+test=sink_hold", "+test=sink_hold_long", "+test=sink_hold +case=tests/cases/boundary_engines.txt", "+test=sink_hold +case=tests/cases/boundary_short.txt", "+test=sink_hold +case=tests/cases/boundary_one_beat.txt", "+test=sink_hold +case=tests/cases/boundary_settings.txt"]
+plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=snap_reset", "+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020", "+test=snap_reset +pclk_ns=10.020", "+test=sink_hold", "+test=sink_hold_long", "+test=sink_hold +case=tests/cases/boundary_engines.txt", "+test=sink_hold +case=tests/cases/boundary_short.txt", "+test=sink_hold +case=tests/cases/boundary_one_beat.txt", "+test=sink_hold +case=tests/cases/boundary_settings.txt", "+test=sink_hold +case=tests/cases/history_switch.txt"]
