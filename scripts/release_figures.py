@@ -37,6 +37,7 @@ def figures_of(signoff, build, steps):
     if not slacks:
         fail(f"no port hold slack in {ports}")
     out["hold at the ports (FF)"] = f"{min(slacks):+.1f} ps"
+    out["bin rate (throughput run)"] = f"{figures['bench_bin_rate_pm']:.0f} per mille"
     out["shift setup at SS"] = f"{figures['setup_slack_shift_SS_ns'] * 1000:+.1f} ps"
     out["routed wire"] = f"{figures['wire_length_um']:,.0f} um"
     out["vias"] = f"{figures['vias']:,.0f}"
