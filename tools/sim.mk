@@ -78,12 +78,13 @@ eco-bench: $(ECO)/design.json
 	@$(MAKE) --no-print-directory -C $(ECO)/src -f $(CURDIR)/tools/sim.mk sim-poppy
 
 # PROOFS
-# Unbounded proofs that settle control mutant 101: the group former presents only groups of 1 to 16 positions,
-# held until released, and with such groups the binarizer never names context 3, 4 or 7.
+# Unbounded proofs that settle control mutants 101 and 105: the group former presents only groups of 1 to 16
+# positions, held until released, and with such groups the binarizer never names context 3, 4 or 7. In an
+# engine the coder holds no bin at any pass start.
 PROOF_DIR := $(abspath build/proofs)
 proofs:
 	@mkdir -p $(PROOF_DIR)
-	@for proof in grouper binarizer; do \
+	@for proof in grouper binarizer engine; do \
 	  (cd tools/proofs && sby -f -d $(PROOF_DIR)/$$proof $$proof.sby > $(PROOF_DIR)/$$proof.log 2>&1); \
 	  if grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$proof.log; then echo "proof $$proof: pass"; \
 	  else echo "proof $$proof: FAIL (see $(PROOF_DIR)/$$proof.log)"; tail -3 $(PROOF_DIR)/$$proof.log; exit 1; fi; \

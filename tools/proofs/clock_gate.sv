@@ -1,0 +1,16 @@
+// Latch-based model of the kit's clock-gating cell, for proofs only.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
