@@ -1,19 +1,19 @@
 name,figure,value
 sbec,bench_bin_rate_pm,945
 sbec,bench_cycles,11206
-sbec,cell_area_um2,10120.8
+sbec,cell_area_um2,10153.9
 sbec,core_area_um2,23759.6
 sbec,die_area_um2,25404.6
 sbec,excepted_endpoints,1948
 sbec,exceptions,14
-sbec,hold_slack_ns,0.012454
+sbec,hold_slack_ns,0.010692
 sbec,max_delays_ns,1.25
 sbec,period_ns,1.25
-sbec,power_mw,45.1551
-sbec,setup_slack_ns,0.130669
-sbec,synth_cells,51803
-sbec,timed_endpoints,67062
-sbec,wire_length_um,355524
+sbec,power_mw,29.6907
+sbec,setup_slack_ns,0.108112
+sbec,synth_cells,51575
+sbec,timed_endpoints,67294
+sbec,wire_length_um,357916
 sbec_eco1,bench_bin_rate_pm,945
 sbec_eco1,bench_cycles,11206
 sbec_eco1,cell_area_um2,10157.2
