@@ -17,7 +17,13 @@ part in it, given the specification and the interface. It worked normal operatio
 reset alone and both together in each phase of every crossing, an access and an event in
 the first cycle after each reset, and power-on through the documents and the RTL, and ran
 a bench of its own on the APB bank and the core's settings unit at five clock ratios, with
-a model of a first synchronizer stage that resolves an edge late.
+a model of a first synchronizer stage that resolves an edge late. DR-32 to DR-34 come from
+a review of release 1.4 (the DR-31 fix and the SRAMs' clock gates) by a reviewer with no
+part in it, given the specification and the interface. It worked normal operation, each
+reset alone in mid-row and in a row's first cycle, scan shift and capture with the SRAM
+gates, the change from shift to functional mode and the throughput budget, and timed the
+gates on a routed layout of the change. DR-35 and DR-36 were found by the cases written to
+look for other hangs of DR-31's kind.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +322,62 @@ a model of a first synchronizer stage that resolves an edge late.
        engine, which starts a row only with the bit tail empty, never starts the next
        row. Every input is legal, and the slice stops.
      - serious
-     - None in release 1.3, whose RTL changes are limited to the interrupt path. A fix
-       lets the group former fill only while its engine codes a row. It is open in
-       ``signoff/pending``.
-     - case ``sink_hold_long`` (fails on the RTL at the watchdog, a listed miss); case
-       ``sink_hold`` restarts just inside the window and passes
+     - Release 1.4: the engine owns the row boundary. Its group former reads the row
+       descriptor only in the code state, so nothing of the next row enters the coding
+       pipeline before that row's start (specification, "Row sequence of an engine").
+       Assertion ``a_bin_in_pass`` holds that no bin is handed to the coder outside the
+       code state.
+     - case ``sink_hold_long``: watchdog on release 1.3, where the assertion fires in
+       engine 1's wait state; passes on 1.4. Cases ``boundary_engines``,
+       ``boundary_short`` and ``boundary_settings`` hang on 1.3 and pass on 1.4
+   * - DR-32
+     - The first form of ``a_bin_in_pass`` held ``item_take |-> coding``. The coder's
+       ``item_take`` is a ready, high while its input stage is empty, so the assertion
+       fired in idle as soon as the datapath clock ran: every run of the changed RTL
+       stopped at 503,000 ps in engine 0 in state 0.
+     - serious
+     - The assertion checks a bin handed over, ``item_valid & item_take |-> coding``.
+       Added alone to the release 1.3 RTL it fires in ``sink_hold_long`` (engine 1, wait
+       state, at 1,323 ns), and it holds in every run of 1.4.
+     - every bench run; ``sink_hold_long`` on the 1.3 RTL with the assertion as its
+       failing case
+   * - DR-33
+     - Each SRAM's clock came through the synthesized ``ICGx1``, which drives the
+       macro's 25 fF clock pin with a 0.38 ns edge at SS, against 0.32 ns allowed, and
+       put the macros about 150 ps behind their flops (gates at 210 to 221 ps, macros at
+       406 to 421 ps, registers at 237 to 264 ps). The clock-tree check failed on
+       insertion and skew, and hold repair added 1,123 buffers on the macro inputs.
+     - serious
+     - The tree stage makes the seven SRAM gates ``ICGx4`` (``SRAM_CLOCK_GATE``) as they
+       join the tree beside their macros.
+     - sign-off's slew check and ``make check-clocks`` on the 1.4 layout
+   * - DR-34
+     - Four statements disagreed with the change: the reset was said to be ORed into
+       every clock-gate enable, though the SRAM gates take none; the integration notes
+       listed no SRAM read register for capture masks; the read register was said to stay
+       on the free clock, though synthesis gates it by ``read_pending``; and nothing was
+       said to read an SRAM before its first write after a reset, though the controller
+       reads history words whose valid flags then discard them.
+     - minor
+     - The specification and the integration notes now say each of these as it is.
+     - the documents; capture patterns are still not made (DR-26)
+   * - DR-35
+     - A slice sends one-beat rows of zeros, two in a row with the same ``frame_first``.
+       The second row writes no word and its only descriptor equals the first row's last
+       one, and the intake sent a descriptor only when it differed from the last one
+       sent, so the store never saw the row open and the slice stopped. Two-beat rows of
+       zeros stopped the same way when the bus had no free cycle between the two beats.
+       Every input is legal. Releases 1.3 and earlier have it too.
+     - serious
+     - The intake always sends a row's first descriptor.
+     - case ``boundary_one_beat`` (watchdog on 1.3, passes on 1.4)
+   * - DR-36
+     - A commit changes the geometry while slice 0 is in mid-frame. Slice 1 switches at
+       its frame end, and ends more frames of the new set before slice 0 switches. The
+       controller cleared slice 1's history valid flags again at each of those frame ends,
+       where the specification clears them once, at the slice's own switch, so slice 1's
+       quantizers fell back to ``SLICE_QP`` (44 where the model gives 35).
+     - moderate
+     - A slice's frame end counts as its switch only while it has not yet switched.
+     - case ``history_switch`` (fails on 1.3, passes on 1.4)
 

@@ -10,7 +10,8 @@ RTL freeze: commit 570678e, after the first full pass. The core outline is fixed
 failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059. For release
 1.1 the SRAM row moved under the engines (commits d2b99c0 and 7d04e85); the RTL did not
 change. Release 1.3 lifts the freeze for revision 0x03 (ECO 1 folded in, the snapshot and
-event handshakes on the APB reset) with the same outline.
+event handshakes on the APB reset) with the same outline. Release 1.4 lifts it again for
+the DR-31 fix, the SRAM clock gates and the fixes of DR-35 and DR-36, with the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,19 @@ event handshakes on the APB reset) with the same outline.
      - 0
      - 0
      - 10,121 (63.7% of the core); wire 355,524 um; drop 2.30% / 1.85%
+   * - `release 1.4, first layout <release_1_4.rst>`_
+     - uncommitted (31d268a and 5767da7 with the assertion's first form and ICGx1 gates)
+     - sign-off, GDS, views; SIGNOFF FAIL on bench and coverage (assertion on a ready) and electrical (SRAM gate slew 0.384 ns)
+     - +86.3 / 0
+     - 10.5 (FF)
+     - 0
+     - 0
+     - 10,179; power 30.45 mW
+   * - `release 1.4 closing run <release_1_4.rst>`_
+     - 56c8273
+     - sign-off, GDS, views; SIGNOFF PASS, every project check passed
+     - +108.1 / 0
+     - 10.7 (FF); ports 19.9
+     - 0
+     - 0
+     - 10,154 (63.8% of the core); wire 357,916 um; drop 1.48% / 1.41%; power 29.69 mW
