@@ -108,8 +108,16 @@ revision  build                                ``IRQ_STATUS``                ``r
 0x01      releases 1.0, 1.1 and 1.2            core flags or'ed in, cleared  8 ``clk`` cycles
                                                by a write of 1 and ``SNAP``
 0x02      release 1.2 with ECO 1 (metal only)  APB side alone                32 ``clk`` cycles
-0x03      release 1.3                          APB side alone                8 ``clk`` cycles
+0x03      releases 1.3 and 1.4                 APB side alone                8 ``clk`` cycles
 ========  ===================================  ============================  =====================
+
+Release 1.4 fixes the engine stop of design review DR-31 and gates the SRAMs' clocks.
+Neither changes a register or the interrupt, but software cannot tell 1.4 from 1.3 by
+``ID``, so a driver that avoids DR-31's case on 1.3 (``BEATS`` raised at a frame
+boundary while the stream sink is held) must avoid it on both. Release 1.4 keeps 0x03
+because its testbench, which is fixed at release 1.3's content, requires 0x03 in every
+run. Revision 0x04 changes three bits of the field, which the next metal change can set
+once the testbench accepts it.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set
@@ -176,6 +184,9 @@ Requests that meet
 * Row ends of several slices in one cycle: judged one a cycle, lowest slice first.
 * Two re-encode verdicts: the requantizer serves them in verdict order; the second
   engine waits.
+* A re-encode verdict: the first pass's last word (``bs_tuser[0]``) and the row's
+  ``rq_`` beats are in no fixed order. With ``bs_tready`` low the ``rq_`` beats can all
+  leave first. The re-encoded payload always follows the discarded one on ``bs_``.
 * Store port: a bus command (intake or requantizer) wins over the engine's read; the
   west side never issues in the reserved slot, so the engine reads at least once in
   four cycles.
