@@ -34,7 +34,8 @@ Clocks and resets
 APB bank and the APB side of the two crossings. Every flop has a synchronous reset
 or none. ``rst_n`` and ``presetn`` are active low and each passes a 2-flop reset
 synchronizer of its own domain; the synchronized reset is ORed into every clock-gate
-enable, so gated flops see it.
+enable of a register, so gated flops see it. The SRAMs' clock gates are the exception
+(see "Scan and clock gating"), because a macro holds nothing that a reset defines.
 
 Minimum reset lengths:
 
@@ -222,9 +223,11 @@ field           width   meaning
 ``data``        128     word, or descriptor in [17:0]
 ==============  ======  ==========================================================
 
-Row descriptor (``op`` = 2), sent for an engine when its committed beat count
-changes, in a cycle where the bus carries no word, and always after the words that
-it covers:
+Row descriptor (``op`` = 2), sent for an engine when a row opens and whenever a
+field changes, in a cycle where the bus carries no word, and always after the words
+that it covers. The first descriptor of a row always goes out, because a short row of
+zeros can end with exactly the descriptor of the row before, and the store would then
+never see it open (design review DR-35):
 
 ==========  ======================================================================
 bits        meaning
@@ -238,6 +241,36 @@ bits        meaning
 
 Read data for the requantizer returns west on a store read bus (``valid``,
 ``engine``, 128-bit ``data``) with one register stage per column, in order.
+
+Row sequence of an engine
+-------------------------
+
+The engine owns the row boundary. Its row sequence has four states. It leaves idle
+for start when the store describes an open row and the bit output and packer are
+empty. Start loads the record fetch, group former, binarizer and coder for the row
+(and the context checkpoint or its restore). Code runs until the terminating bin.
+Wait holds the row's last word in the packer until the verdict and until the word is
+pushed into the output FIFO. An accept then returns to idle, and a first re-encode
+verdict returns to start for the second pass.
+
+The store's descriptor belongs to the row at ``row_ptr``. After the accept verdict it
+moves to the slice's next row, whose descriptors can arrive while the engine still
+waits to push the last word of the row before (the sink is held). The record fetch
+and the group former therefore act only in the code state. Nothing of the next row
+enters the coding pipeline before its start, so the bit output is empty when the
+last word has been pushed, and the start condition is always reached. Release 1.3 let
+the group former fill zero groups from the next row's descriptors in the wait state,
+and a row that opened with zeros past the old row's end filled the bit output and
+stopped the slice (design review DR-31).
+
+The row boundary cannot deadlock. The intake opens a slice's next row only after the
+accept verdict of the row before, and the verdict follows the row end without
+waiting on the sink. The wait state needs only space in the output FIFO, which the
+stream sink frees. A re-encode keeps the descriptor of the same row, because the
+intake sends the next row's descriptors only after the accept, and the second pass
+holds its terminating bin until the requantizer has returned the row on ``rq_``.
+Every wait therefore ends once the ``bs_`` sink and the ``rq_`` sink accept, which is
+the same condition as before the change.
 
 Coding groups and bins
 ----------------------
@@ -633,8 +666,38 @@ declares the scan ports with the outputs tied low. Clock gates are the kit's ICG
 behind ``sbec_icg`` with the test enable tied to ``scan_en``: one for each engine's
 datapath (enabled while the engine has work or is in reset), one for each
 engine's context checkpoint (enabled at row start and in reset), one for the
-controller's history registers. Synthesis infers further gates for register
-enables.
+controller's history registers, and one for each SRAM (below). Synthesis infers
+further gates for register enables.
+
+SRAM clock gates. ``sbec_sram`` gates its macro's clock with the macro's own chip
+enable, so the macro's clock pin toggles only in a cycle in which it reads or writes.
+The enable is the same signal that drives the macro's ``ce_in``: in a store the OR of
+a bus write, a bus read and the engine's granted read, decoded from the column
+registers and the engine's request flop, and in the controller a flop. The gate
+latches it while ``clk`` is low, so its setup is timed against the rising edge at the
+gate like any other enable path at SS. The read register next to the macro is
+unchanged. It loads in the cycle after a read, and synthesis gives its enable
+(``read_pending``) a clock gate of its own, as in release 1.3. The macro's output changes only at
+an edge of its own clock, and that clock has no edge between the read and the load
+unless a second access follows at once, in which case the new output appears one
+clock-to-output delay after the edge at which the register loads. Either way the
+register takes the word that was read, exactly as with a free-running macro clock.
+
+* Scan shift (``scan_en`` = 1): the gate is open and the macro is clocked on every
+  shift edge with whatever enable, write and address the shifting flops present.
+  The macro is on no chain and its contents are not defined after a shift.
+* Capture (``scan_en`` = 0): the gate follows the functional enable, so a capture
+  edge clocks the macro only if the captured state enables it. The read register
+  captures the macro's output, which is the word of the last access (or unknown
+  after shift), so capture patterns must mask the read registers
+  (``*.u_ram_*.read_data``, ``u_rc.u_ram.read_data``).
+* ``rst_n``: the gate enable is not ORed with the reset, because the macro has no
+  state that a reset defines. The column registers and request flops that make the
+  enable are reset, so the macro sees no edge from the second applying edge of the
+  reset on. The macro's contents survive a reset. The engines read a store word only
+  after the intake has written it, and the controller's history words read before
+  the first write after a reset are discarded by the history valid flags.
+* ``presetn`` does not reach the SRAM gates.
 
 Engine boundary
 ---------------
@@ -738,18 +801,18 @@ core settings purple.
 unit                                       cells   x mean, 10-90%    y mean
                                                    (um)              (um)
 =========================================  ======  ================  =======
-engine 0 (pair at x = 54.8 to 98.2 um)     10,969  79, 45 to 155     93
-engine 1 (pair at x = 100.4 to 143.8 um)   10,771  118, 88 to 150    94
-engine 2 (pair at x = 146.0 to 189.5 um)   10,822  154, 124 to 183   81
-intake, requantizer and store bus head     9,186   43, 5 to 93       65
-rate controller (SRAM x = 31.6 to 48.4)    4,389   15, 6 to 27       53
-merge                                      611     179, 173 to 190   95
-APB bank and core settings                 3,523   22, 11 to 34      107
+engine 0 (pair at x = 54.8 to 98.2 um)     10,922  89, 63 to 130     90
+engine 1 (pair at x = 100.4 to 143.8 um)   10,972  109, 55 to 166    87
+engine 2 (pair at x = 146.0 to 189.5 um)   10,617  155, 132 to 180   93
+intake, requantizer and store bus head     9,137   37, 5 to 82       65
+rate controller (SRAM x = 31.6 to 48.4)    4,505   18, 8 to 33       62
+merge                                      609     183, 174 to 190   82
+APB bank and core settings                 3,526   26, 12 to 41      112
 =========================================  ======  ================  =======
 
-The table is taken from the release 1.3 closing layout (``make unit-report
-STAGE=final``). Every engine's cell mean lies over its own pair, 2.6 um east of the
-pair's centre for engine 0 and 4.6 and 14.3 um west of it for engines 1 and 2, and the
+The table is taken from the release 1.4 closing layout (``make unit-report
+STAGE=final``). Every engine's cell mean lies over its own pair, 12.6 um east of the
+pair's centre for engine 0 and 13.0 and 12.4 um west of it for engines 1 and 2, and the
 floorplan check holds it there. The engines pull alike on the shared units, so a first
 spread can put an engine over another's pair; placement therefore shifts each engine's
 cells as one over its own pair between two spreads (run record "Release 1.2: spare cells
@@ -773,11 +836,12 @@ stripes and reaches M6. The straps take at most 20% of the M6 and of the M7 trac
 
 Clock trees. ``clk`` and ``pclk`` each get a tree built with M5 wire estimates, a
 BUFx12f root and LVT buffers (BUFx4, BUFx8, BUFx12f), with gated branches behind the
-ICGs of "Scan and clock gating". The SRAMs' clock pins are taken off the net while the
-tree is built, and each SRAM then gets a leaf buffer of its own beside its pin, fed
-from the net above the nearest register leaf, so the SRAMs see a register leaf's
-latency. The trees are measured at every corner and mode after routing (insertion
-delay, skew and slew at every clock pin).
+ICGs of "Scan and clock gating". Each SRAM's clock comes through its own gate. The
+gates' clock pins are taken off the net while the tree is built. Each gate then stands
+beside its SRAM's clock pin and takes the net above the nearest register leaf, so that
+it stands in for a leaf driver and the SRAM sees a register leaf's latency. The tree is
+then balanced again with the gates as sinks. The trees are measured at every corner and
+mode after routing (insertion delay, skew and slew at every clock pin).
 
 Spare cells
 ~~~~~~~~~~~
@@ -825,35 +889,35 @@ tree builder balances it with the other sinks. Its D is tied low and its SE is o
 ``scan_en``. The flops are not ``dont_touch``, because that would stop the tree builder at
 their clock pins. The stitcher then puts them on the chains of their own clock by
 location, like every other flop, and they join the scan-enable tree. The ``pclk`` flops
-stand in the north-west tiles that hold the APB bank (five in release 1.3). Two of these hold only the
+stand in the north-west tiles that hold the APB bank (four in release 1.4). Two of these hold only the
 bank's read-data and staging registers by the ``apb_`` pins, 12 and 24 ``pclk`` registers
 among 428 and 255 on ``clk``. A rule by share, such as a tenth of the tile's registers,
 would have left those registers up to 50 um from a ``pclk`` spare.
 
-Figures from the release 1.3 closing run (run record "Release 1.3, revision 0x03"):
+Figures from the release 1.4 closing run (run record "Release 1.4"):
 
 =========================================  ==============================================
 item                                       placed
 =========================================  ==============================================
 groups                                     48 (8 of them in SRAM channels), 6 tiles empty
-spare cells                                730, 1.20% of the 60,876 logic cells of the
+spare cells                                728, 1.19% of the 61,057 logic cells of the
                                            routed layout
 gates and ties                             96 INVx1, 96 NAND2x1, 96 NOR2x1, 48 each of
                                            AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx4,
                                            TIEHIx1 and TIELOx1
-flops                                      96 on ``clk``, 10 on ``pclk``
-area                                       95.3 um2, 0.40% of the core; placed
-                                           utilization 63.7%
-clock sinks                                ``clk`` 14,643 registers + 96 (0.7%) and 7
-                                           SRAMs, ``pclk`` 466 + 10 (2.1%)
+flops                                      96 on ``clk``, 8 on ``pclk``
+area                                       94.6 um2, 0.40% of the core; placed
+                                           utilization 63.8%
+clock sinks                                ``clk`` 14,646 registers + 96 (0.7%) and the 7
+                                           SRAM gates, ``pclk`` 466 + 8 (1.7%)
 scan chains                                15 ``clk`` chains of 982 or 983 flops, the
-                                           ``pclk`` chain 476
-worst distance to a spare gate of a kind   14.8 to 16.1 um (limit 18 um)
-worst distance to a spare flop of a clock  14.8 um on ``clk``, 14.5 um on ``pclk``
+                                           ``pclk`` chain 474
+worst distance to a spare gate of a kind   14.9 to 16.2 um (limit 18 um)
+worst distance to a spare flop of a clock  14.7 um on ``clk``, 14.1 um on ``pclk``
 =========================================  ==============================================
 
-In release 1.2 the ``pclk`` spares were 8 flops in four tiles. In 1.3 the bank's
-registers reach 10 in a fifth tile (column 2, row 5), which therefore holds two more.
+In releases 1.2 and 1.4 the ``pclk`` spares are 8 flops in four tiles. In 1.3 the
+bank's registers reached a fifth tile (column 2, row 5), which held two more.
 
 Placed with and without the spares on the same netlist (the revision field's, before the
 engines' start positions), the spares left the placed timing and the congestion estimate
