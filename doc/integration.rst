@@ -43,7 +43,7 @@ Clocks and resets
   0x02      release 1.2 with ECO 1          32 ``clk`` cycles,   4 ``pclk`` cycles
                                             with ``pclk``
                                             running
-  0x03      release 1.3                     8 ``clk`` cycles     4 ``pclk`` cycles
+  0x03      releases 1.3 and 1.4            8 ``clk`` cycles     4 ``pclk`` cycles
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -83,34 +83,38 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the release 1.3 closing run the drop is 2.30% on ``VDD``
-and 1.85% on ``VSS``, so the margin to 3% is 0.70% of the supply (4.9 mV) on ``VDD`` and
-1.15% (8.1 mV) on ``VSS``. In release 1.1 (run record "Closing run, release 1.1") it was
-2.29% and 1.75%. With the bump grid
-moved 36 um north the drop is 6.81% on ``VDD`` and 2.12% on ``VSS``, over the limit on
-``VDD``, which is why the origin is fixed. Moved 25 um east it is 1.79% and 2.27%. Both
-are for information (run record "Closing run, release 1.1").
+of the supply on each rail. In the release 1.4 closing run the drop is 1.48% on ``VDD``
+and 1.41% on ``VSS``, so the margin to 3% is 1.52% of the supply (10.6 mV) on ``VDD`` and
+1.59% (11.1 mV) on ``VSS``. Release 1.3 dropped 2.30% and 1.85%, before the SRAMs' clocks
+were gated. In release 1.1 (run record "Closing run, release 1.1") the drop was 2.29% and
+1.75%, and with the bump grid moved 36 um north it was 6.81% on ``VDD`` and 2.12% on
+``VSS``, over the limit on ``VDD``, which is why the origin is fixed. Moved 25 um east it
+was 1.79% and 2.27%. Both are for information.
 The chip's own drop up to the bumps comes on top of the block's and is not part of them.
 
-Power. Sign-off's power figure is the sum of four parts. In the release 1.3 closing run
-(run record "Release 1.3, revision 0x03") on the workload at TT:
+Power. Sign-off's power figure is the sum of four parts. In the release 1.4 closing run
+(run record "Release 1.4") on the workload at TT:
 
 =====================================  ========  ==========================================
 part                                   mW        source
 =====================================  ========  ==========================================
-logic (registers and gates)            3.43      switching activity of the workload
-clock (tree, gates and clock pins)     4.74      the same
-SRAM views                             15.99     each SRAM's typical Liberty view: 2.15 mW
-                                                 of clock-pin energy (1.345 pJ at each
-                                                 ``clk`` edge, selected or not) and 0.13 mW
-                                                 of leakage
+logic (registers, their clock pins     2.94      switching activity of the workload
+included, and gates)
+clock tree and gates                   4.40      the same
+SRAM views                             1.35      each SRAM's typical Liberty view: 1.345 pJ
+                                                 at each edge of its gated clock, which
+                                                 runs in 0.6% to 5.8% of the cycles, and
+                                                 0.13 mW of leakage
 SRAM budget                            21.00     the specification's 3 mW an SRAM at full
                                                  load, added by sign-off to each SRAM
-total                                  45.16
+total                                  29.69
 =====================================  ========  ==========================================
 
-The static drop is computed at this total, so each SRAM is taken to draw 5.28 mW from
-the grid at its own position: its view's 2.28 mW and the 3 mW budget. Both SRAM parts are
+The clock's own share is 6.43 mW: tree buffers 3.49, clock gates 0.91, flops' clock pins
+1.59 and SRAMs' clock pins 0.44 (``make clock-power`` on the run's sign-off folder). In
+release 1.3, with every SRAM clocked at every edge, it was 21.89 mW, of which 15.06 mW were
+the SRAMs' clock pins. The static drop is computed at the total, so each SRAM is taken to
+draw its view's power and the 3 mW budget at its own position. Both SRAM parts are
 estimates, since the kit gives a typical view only, and the budget may count the view's
 array power twice. A chip that knows its SRAMs' real power should scale the drop by it.
 
@@ -271,11 +275,11 @@ README                          ``README.md``, with ``tools/README.rst`` for the
 Spare cells and metal changes
 -----------------------------
 
-Release 1.3 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
+Release 1.4 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
 tile of the core except six tiles over the SRAM pairs, which have no free rows. A group
 holds two INVx1, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, XOR2x1,
 BUFx4, TIEHIx1 and TIELOx1, and two SDFHx1 flops for each clock with at least 10
-registers in the tile. The five north-west tiles beside the APB registers hold the ten
+registers in the tile. The four north-west tiles beside the APB registers hold the eight
 ``pclk`` spare flops. Every logic cell lies within 18 um of a spare of each kind. Spare
 inputs are tied low by the group's TIELOx1, and spare outputs are open. The spare flops
 are on their clock's tree and scan chains, with D tied low. The instances are named
@@ -305,12 +309,15 @@ ECO stage under a name of its own (for example ``eco2``):
   and is then made on all layers of the same database with no start cell moved.
 
 ECO 1 (revision 0x02) was made this way on release 1.2. Its patches and configuration
-belong to that release and are built from its commit; release 1.3 has ECO 1 in its RTL.
+belong to that release and are built from its commit; releases 1.3 and 1.4 have ECO 1 in
+their RTL. The ECO stage takes the next change on release 1.4 by name in the same way.
 
 Revision field. ``ID[7:0]`` comes from eight tie cells, one a bit, in
 ``u_apb.u_revision.g_bit[i]`` (a TIEHIx1 for a 1 and a TIELOx1 for a 0), which
 synthesis and the layout keep. A metal change swaps the loads of two bits' ties to set a
-new value, with no cell added. Release 1.3 reads 0x03.
+new value, with no cell added. Releases 1.3 and 1.4 read 0x03. Release 1.4 keeps 0x03
+because its testbench, fixed at release 1.3's content, requires it (interface,
+"Revisions"), so software cannot tell the two releases apart by ``ID``.
 
 Scan
 ----
@@ -342,4 +349,17 @@ words that a handshake qualifies (``u_apb.committed*`` into the core's settings,
 ``u_apb.irq_copy*``) also cross the clocks. They are taken only while the receiving second stage is high,
 so a pattern that loads that stage high, and lets the sending side change the word in
 the same capture, must mask them as well. Patterns that pulse one clock a capture need
-no mask. The flow makes no capture patterns, and none were run on this layout.
+no mask for the crossings.
+
+SRAMs in capture. The seven SRAMs are on no chain and are clocked through their own
+gates (specification, "Scan and clock gating"). In shift the gates are open, so the
+macros are clocked at every shift edge with whatever enable, write and address the
+chains present, and their contents and outputs are unknown after a load. In capture
+(``scan_en`` low) a gate passes the capture edge only when the loaded state enables
+its macro. Pattern generation must therefore take the macros' outputs as unknown
+sources. A pattern that loads ``read_pending`` high captures an unknown word into the
+read register (``*.u_ram_lo.read_data``, ``*.u_ram_hi.read_data`` and
+``u_rc.u_ram.read_data``), and a second capture pulse carries it on into the
+engines' word slots, the store read bus and the controller's history registers, so
+those registers are masked too. The flow makes no capture patterns, and none were
+run on this layout.
