@@ -529,6 +529,9 @@ mutant   change                                   why no test catches it
                                                   never gives
 101      restored context value inverted          unreachable: context 4 of engine 2 is never read;
                                                   proved below (``make -f tools/sim.mk proofs``)
+105      ``pass_start`` dropped from the clear    from release 1.4 no bin waits at a pass start;
+         of engine 1's current bin                proved (section "Release 1.4: the row
+                                                  boundary")
 =======  =======================================  ==============================================
 
 Since nothing fails under the bars, ``signoff/pending`` holds no row for these.
@@ -708,3 +711,116 @@ What this leaves open:
 * Mutant 14 inverts the restore enable of context 3 in engine 0 (the value after
   ``context_state[index] <= '0;``, line 92), which changes nothing but context 3, so the
   two proofs above settle it too. Its row in the survivors table should say so.
+
+Release 1.4: the row boundary
+-----------------------------
+
+Release 1.4 fixes DR-31 in the engine (specification, "Row sequence of an engine"). The
+testbench and the existing case files stay exactly as in release 1.3. The new checks are
+one RTL assertion and new case files, which the bench reads through the sink-hold run
+(``+test=sink_hold +case=tests/cases/NAME.txt``, or ``make -f tools/sim.mk sim-case-NAME``).
+All of them run in sign-off's extra bench and so in CI.
+
+Assertion ``a_bin_in_pass`` (``sbec_engine``) holds that the coder takes a bin only in the
+engine's code state. Added alone to the release 1.3 RTL, it fires in ``sink_hold_long``::
+
+    [1323000] %Error: sbec_engine.sv:441: Assertion failed in sbec_tb.dut.g_eng[1].u_eng.a_bin_in_pass:
+    engine 1: a bin was coded outside the engine's coding pass, in state 3
+
+State 3 is the wait state. With the simulator's stop on errors lifted, that run goes on to
+the watchdog as in release 1.3 (``BENCH FAIL cycle 101999: no transfer on any port for
+100000 cycles with rows outstanding``). On 1.4 the assertion holds in every run.
+
+We looked for other stops of the same kind with new cases from ``model/gen_cases.py``:
+
+=====================  ==================================================  ==============  ==========
+case                   what it does                                        release 1.3     1.4
+=====================  ==================================================  ==============  ==========
+``sink_hold_long``     as in release 1.3                                   watchdog        pass
+``boundary_engines``   the sink held at each engine's last word in turn,   watchdog        pass
+                       ``BEATS`` raised from 28 to 128 at that frame
+                       boundary, the next row opening with 96 zero beats,
+                       holds of 0 to 30 cycles
+``boundary_short``     rows of zeros and rows of one beat after ``BEATS``  watchdog        pass
+                       lowered (28 to 1, 128 to 28) and raised (28 to 29
+                       and to 128), with the sink held
+``boundary_one_beat``  ``BEATS`` of 1, three rows a frame, the third all   watchdog        pass
+                       zeros (DR-35)
+``boundary_settings``  one commit that changes ``SLICES``, ``ROWS``,       watchdog        pass
+                       ``BEATS``, ``MARK``, ``ROW_TARGET``,
+                       ``QP_LIMITS`` and ``SLICE_QP`` while an engine
+                       waits on the held sink, then two more on other
+                       engines
+``boundary_reencode``  the row before the boundary is re-encoded while     bench error,    bench
+                       the sink is held and the next frame's first row     then watchdog   error
+                       arrives
+``history_switch``     slice 1 ends frames of a new geometry while slice   quantizer       pass
+                       0 is still on the old set (DR-36)                   mismatch
+=====================  ==================================================  ==============  ==========
+
+On release 1.3 the assertion fires in ``boundary_engines``, ``boundary_short``,
+``boundary_settings`` and ``boundary_reencode``. In ``boundary_engines`` it also fires once
+in the start state, the cycle in which mutant 105 showed. ``boundary_one_beat`` stops
+without it: there the intake never opened the row (DR-35). On 1.3 a held row whose last
+bytes were still in the bit tail also sent a wrong last word before stopping, which a
+scratch case showed and 1.4 passes.
+
+``boundary_reencode`` is a listed miss in ``signoff/pending`` and is left out of the extra
+bench. With the sink held, the row's ``rq_`` beats leave before the first pass's last word
+with ``tuser[0]``. The interface leaves that order free, but the bench takes the second
+sign of the same verdict as a second verdict::
+
+    BENCH FAIL cycle 1099: bs_ tuser[0]: slice 2 row 1 re-encoded after its verdict
+
+Every payload word and ``rq_`` beat of the run matches the model. The bench is fixed at
+release 1.3's content, so the check stays as it is.
+
+Found and not settled:
+
+* A case whose first row has one or two beats reads ``SNAP_ERR_COUNT`` 0 where the bench
+  expects 1, on both releases. The cause, in the bench or the block, was not found, and no
+  case file holds it yet.
+* The bench requires ``ID[7:0]`` = 0x03 in every run, so release 1.4 keeps 0x03
+  (``signoff/pending``, row ``revision_id``).
+
+Mutant 105 after the fix. With the group former held to the code state, no bin waits at
+a pass start, so no run can catch the mutant, and it survives sign-off's draw, which is
+unchanged from release 1.3 (26 of 30, and 18 of 20 control with or without the extra
+bench). ``sink_hold`` still passes but catches nothing. The mutant drops ``pass_start``
+from the clear of the coder's current bin, so it is equivalent when, at every pass start,
+both the coder's current bin and the binarizer's output are empty. The proof ``engine``
+in tools/proofs shows exactly that (SymbiYosys, ``smtbmc`` with z3, k-induction at depth
+3, about 2 s):
+
+* Top: ``sbec_engine`` of engine 1 from all registers at zero, every input free, with the
+  row store and the context file replaced by stand-ins whose outputs are free (the words'
+  and the contexts' values do not matter here), and the clock gates as clock enables.
+* Assumed, as the other units guarantee: a verdict comes only after a row end, at least a
+  cycle later and once for each (the controller); once ``row_end`` is set, the row's
+  descriptor holds until a verdict or a reset (the store changes it only on a descriptor
+  or an accept, and the intake holds a slice's next row until the accept); the store's
+  drained flag means no word is buffered; no word arrives from reset until a pass start,
+  nor after the row's last word has been read until the next pass start (the store reads
+  only while the engine fetches, and a pass start clears its word buffer). The last two
+  rest on our reading of the store's and the requantizer's RTL and are not proved.
+* Proved: at every pass start ``u_coder.current_valid`` and ``u_binarizer.item_valid``
+  are 0, with four helper invariants proved alongside (outside the code state the record
+  decoder, group former, binarizer and coder are empty; after the last group the records
+  are used up and the descriptor holds; nothing follows the terminating bin; a pending
+  verdict comes only in the wait state).
+
+The proof passes with the mutated coder too. It fails when ``pass_start`` is replaced by
+``fetch_enable`` in the property (a bounded search finds a trace at step 5), and fails in
+the base case when the word assumption is dropped. A cover run under the same assumptions
+reaches a re-encode's pass start, a new row's pass start after a coded row and a coded bin
+in a later row, so the assumptions leave the engine room to work. The reader of the proof
+ignores the RTL's concurrent assertions, so ``a_bin_in_pass`` is not checked as written
+there; the first invariant implies it. ``make -f tools/sim.mk proofs``::
+
+    proof grouper: pass
+    proof binarizer: pass
+    proof engine: pass
+
+The throughput run gives ``bin_rate_pm`` 945 on release 1.4 as on 1.3 (10,499 fewest
+cycles against 11,103 measured), so the fix costs no bin rate: zero groups formed before a
+row's start had always been discarded by that start.
