@@ -838,8 +838,10 @@ Clock trees. ``clk`` and ``pclk`` each get a tree built with M5 wire estimates, 
 BUFx12f root and LVT buffers (BUFx4, BUFx8, BUFx12f), with gated branches behind the
 ICGs of "Scan and clock gating". Each SRAM's clock comes through its own gate. The
 gates' clock pins are taken off the net while the tree is built. Each gate then stands
-beside its SRAM's clock pin and takes the net above the nearest register leaf, so that
-it stands in for a leaf driver and the SRAM sees a register leaf's latency. The tree is
+beside its SRAM's clock pin as an ``ICGx4`` and takes the net above the nearest register
+leaf, so that it stands in for a leaf driver and the SRAM sees a register leaf's latency.
+The synthesized ``ICGx1`` would drive the 25 fF clock pin with a 0.38 ns edge at SS
+(design review DR-33). The tree is
 then balanced again with the gates as sinks. The trees are measured at every corner and
 mode after routing (insertion delay, skew and slew at every clock pin).
 
