@@ -110,7 +110,13 @@ cells. The views read every port within 10 ps of sign-off, worst +3.2 ps in setu
 with 98.5% of lines and 96.8% of branches (98.3% and 96.6% by the design's own bench).
 Mutants: 26 of 30 and 18 of 20 control; 101 and 105 survive and are settled by the proofs.
 
-RELEASE_RESULT
+``signoff run signoff/sbec.toml --release`` on the same layout, in 20 min 6 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutants bar counts the design's own bench alone: 26 of 30 and 18 of 20
+control, the same as with the extra bench.
 
 Before and after
 ----------------
