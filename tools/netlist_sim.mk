@@ -1,6 +1,6 @@
 # NETLIST SIMULATION
-# The final netlist runs in Poppy in four states from X, with the kit's cell models and without
-# their specify blocks. Each check also runs once on a bad input and must fail there.
+# The final netlist runs in Poppy with the kit's cell models and without their specify blocks, in four
+# states from X but for the extra bench. Each check also runs once on a bad input and must fail there.
 NETLIST_SIM_DIR := build/tb/netlist
 NETLIST_SIM_NETLIST := $(BUILD)/final/$(DESIGN_NAME).v
 NETLIST_SIM_THREADS := 4
@@ -25,14 +25,15 @@ $(NETLIST_SIM_DIR)/cells.v: $(KIT_CELL_MODELS)
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_CELL_MODELS); done > $@
 
 # ONE RUN
-# $(1) run, $(2) bench, $(3) netlist, $(4) plusargs, $(5) empty to pass, or the line that a bad input must give
+# $(1) run, $(2) bench, $(3) netlist, $(4) plusargs, $(5) empty to pass, or the line that a bad input must give,
+# $(6) bench files if not tb/netlist/$(2).sv, $(7) more simulator options
 define netlist_sim
 	@test -f $(3) || { echo "$(1): no netlist $(3)"; exit 1; }
 	@mkdir -p $(NETLIST_SIM_DIR)/$(1)
-	@printf '%s\n' $(NETLIST_SIM_DIR)/cells.v $(NETLIST_SIM_MODELS) $(3) tb/netlist/$(2).sv > $(NETLIST_SIM_DIR)/$(1)/files.f
+	@printf '%s\n' $(NETLIST_SIM_DIR)/cells.v $(NETLIST_SIM_MODELS) $(3) $(or $(6),tb/netlist/$(2).sv) > $(NETLIST_SIM_DIR)/$(1)/files.f
 	@/usr/bin/time -f "%e" -o $(NETLIST_SIM_DIR)/$(1)/time timeout $(NETLIST_SIM_TIMEOUT) \
 	  $(POPPY) sim -f $(NETLIST_SIM_DIR)/$(1)/files.f --top $(2) -nospecify --seed $(SIM_SEED) \
-	  --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) $(4) \
+	  --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) $(7) $(4) \
 	  > $(NETLIST_SIM_DIR)/$(1)/sim.log 2>&1; \
 	status=$$?; log=$(NETLIST_SIM_DIR)/$(1)/sim.log; seconds=$$(tail -n 1 $(NETLIST_SIM_DIR)/$(1)/time); \
 	grep -e "^CHAIN" -e "^RESET" $$log; \
@@ -96,3 +97,44 @@ reset-sim-cone: $(NETLIST_SIM_DIR)/cells.v
 	test -n "$$time_ps" || { echo "reset-sim-cone: no unknown output in $(NETLIST_SIM_DIR)/reset_cone/sim.log"; exit 1; }; \
 	python3 scripts/x_cone.py --netlist $(NETLIST_SIM_NETLIST) --vcd $(NETLIST_SIM_DIR)/reset_cone/dump.vcd \
 	  --scope sbec_reset_tb.dut --time-ps $$time_ps --net lv_ready qp_valid rq_valid bs_tvalid apb_pready apb_pslverr apb_irq
+
+# EXTRA BENCH
+# Every run of the sign-off configuration's extra bench on the netlist, by its plusargs there.
+# The block runs in two states with every flop's stored value at 1, which is every register at 0
+# because the netlist's flops are all SDFH cells with an inverting output. From X the bench fails at
+# its first check after reset, on scan_out, which the RTL ties to 0 and the netlist takes from
+# the last flop of each chain. A random start fails too, because the bench drives its pins only
+# after the first clk edge and counts the start state's valid outputs there as transfers.
+# The interrupt runs take about 25 minutes each.
+NETLIST_EXTRA_OPTIONS := --two-state=1 --two-state-scope sbec_tb.dut --two-state-fast
+NETLIST_EXTRA_TIMEOUT := 7200
+NETLIST_EXTRA_JOBS := 2
+NETLIST_EXTRA_QUERY = import re, tomllib; \
+  runs = {re.sub(r"\W+", "_", args.replace("+test=", "")).strip("_"): (bench, args) \
+    for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []) if bench["top"] == "sbec_tb" \
+    for args in bench["plusargs"]}
+NETLIST_EXTRA_SKIP :=
+NETLIST_EXTRA_RUNS = $(filter-out $(NETLIST_EXTRA_SKIP),$(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(" ".join(runs))'))
+netlist_extra_args = $(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(runs["$(1)"][1])')
+netlist_extra_files = $(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(" ".join(runs["$(1)"][0]["files"]))')
+
+# Bad input: the ORDER_ERR bit of IRQ_STATUS with its flop's input tied high
+NETLIST_EXTRA_BAD_RUN := irq_clear
+
+.PHONY: netlist-extra netlist-extra-bad
+netlist-extra:
+	@test -n "$(NETLIST_EXTRA_RUNS)" || { echo "netlist-extra: no sbec_tb runs in the extra benches of $(SIGNOFF_CONFIG)"; exit 1; }
+	@$(MAKE) --no-print-directory -k -O -j $(NETLIST_EXTRA_JOBS) $(addprefix netlist-extra-,$(NETLIST_EXTRA_RUNS)) netlist-extra-bad
+
+# The fast two-state form simulates in two threads whatever --threads says, so each run gets one.
+netlist-extra-%: NETLIST_SIM_THREADS := 1
+netlist-extra-%: NETLIST_SIM_TIMEOUT := $(NETLIST_EXTRA_TIMEOUT)
+netlist-extra-%: $(NETLIST_SIM_DIR)/cells.v
+	@test -n "$(call netlist_extra_args,$*)" || { echo "extra_$*: no such run in $(SIGNOFF_CONFIG)"; exit 1; }
+	$(call netlist_sim,extra_$*,sbec_tb,$(NETLIST_SIM_NETLIST),$(call netlist_extra_args,$*),,$(call netlist_extra_files,$*),$(NETLIST_EXTRA_OPTIONS))
+
+netlist-extra-bad: $(NETLIST_SIM_DIR)/cells.v
+	@mkdir -p $(NETLIST_SIM_DIR)/extra_bad
+	sed "/u_apb\.irq_copy\[0\]._DFF_P_ /,/;/ s/\.D([^)]*)/.D(1'b1)/" $(NETLIST_SIM_NETLIST) > $(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v
+	test "$$(diff $(NETLIST_SIM_NETLIST) $(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v | grep -c '^>')" = 1
+	$(call netlist_sim,extra_bad,sbec_tb,$(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v,$(call netlist_extra_args,$(NETLIST_EXTRA_BAD_RUN)),before any event: IRQ_STATUS 0001,$(call netlist_extra_files,$(NETLIST_EXTRA_BAD_RUN)),$(NETLIST_EXTRA_OPTIONS))
