@@ -824,3 +824,45 @@ there; the first invariant implies it. ``make -f tools/sim.mk proofs``::
 The throughput run gives ``bin_rate_pm`` 945 on release 1.4 as on 1.3 (10,499 fewest
 cycles against 11,103 measured), so the fix costs no bin rate: zero groups formed before a
 row's start had always been discarded by that start.
+
+Extra bench on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's gate-level runs take the design's twelve case runs. ``make netlist-extra``
+runs every run of the extra bench, as the sign-off configuration lists it, on the routed
+netlist in the simulator with the kit's cell models and no cell delays. The bench is the
+same file as on RTL. The block starts in two states with every register at zero (every
+flop's stored value at 1, since the scan flops have an inverting output). From unknown
+values the bench fails at its first check after reset on ``scan_out``, which the RTL ties
+low and the netlist takes from each chain's last flop, and from random values it counts
+the valid outputs of the start state as transfers at the first edge, so neither start can
+serve. The bad input is a copy of the netlist with the input of ``IRQ_STATUS`` bit 0's
+flop tied high, on which ``irq_clear`` must fail.
+
+On the release 1.4 closing netlist (commit 56c8273), four runs at a time, 42 min 33 s:
+
+==========================================  ===========  ========
+run                                         result       seconds
+==========================================  ===========  ========
+``irq_clear``                               pass         1,393
+``irq_reset``                               pass         1,376
+``irq_reset_race +race_max=12``             pass         1,263
+``snap_reset``                              pass         221
+``irq_clear +pclk_ns=10.020``               pass         1,204
+``irq_reset +pclk_ns=10.020``               pass         1,287
+``snap_reset +pclk_ns=10.020``              pass         217
+``sink_hold``                               pass         121
+``sink_hold_long``                          pass         40
+``boundary_engines``                        pass         211
+``boundary_short``                          pass         72
+``boundary_one_beat``                       pass         34
+``boundary_settings``                       pass         72
+``history_switch``                          pass         58
+bad netlist, ``irq_clear``                  fails        46
+==========================================  ===========  ========
+
+The bad netlist fails first with ``BENCH FAIL cycle 119: irq_clear, before any event:
+IRQ_STATUS 0001, expected 0000``. On the release 1.3 netlist ``sink_hold_long``,
+``boundary_one_beat`` and the other boundary cases stop at the watchdog and
+``history_switch`` fails on its quantizers, as on the 1.3 RTL. The runs are not in CI or
+in ``make signoff``, since together they take about three quarters of an hour.

@@ -178,6 +178,16 @@ Setup fell by 23 ps. The worst path lies inside engine 0's coder (``sum_shift[0]
 ``chunk_bits[11]``), whose RTL did not change, so the difference is the placement's. Hold at FF is +10.7 ps. Shift setup fell
 by 72 ps and stays large.
 
+Extra bench on the netlist
+--------------------------
+
+``make netlist-extra NETLIST_SIM_NETLIST=<closing run>/sbec/final/sbec.v`` ran the extra
+bench's fourteen runs on the closing netlist, in two states from zero, four at a time, in
+42 min 33 s. All passed, and the copy with ``IRQ_STATUS`` bit 0 tied failed as it must
+(``BENCH FAIL cycle 119: irq_clear, before any event: IRQ_STATUS 0001, expected 0000``).
+On the release 1.3 netlist ``sink_hold_long`` and the four boundary cases stopped at the
+watchdog and ``history_switch`` failed on its quantizers, as on the 1.3 RTL.
+
 Not run
 -------
 
