@@ -127,7 +127,7 @@ coverage check also runs the configuration's extra bench: the interrupt, snapsho
 flow through placement with scan, the equivalence proof of the placed netlist against
 the RTL, the early sign-off on the placed layout, the floorplan and scan check, the
 spare-cell check, and the model's tests, and prints a line `N passed, M failed`. From a clean clone with an
-empty `HOME` it passed 7 of 7 in 846 s on 15 cores (at commit d3394be), with
+empty `HOME` it passed 7 of 7 in 483 s on 15 cores (at commit b3bf675), with
 `sink_hold_long` and the boundary cases in the extra bench.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
