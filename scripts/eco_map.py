@@ -859,8 +859,18 @@ class Eco:
         for key, new_high in moves:
             freed[not new_high].append(old_bits[key][2])
         loads_before = {key: list(self.r.loads[old_bits[key][2]]) for key, _ in moves}
+        taken = {True: [], False: []}
         for key, new_high in moves:
-            target = freed[new_high].pop(0) if freed[new_high] else self.tie_net(1 if new_high else 0)
+            # With no freed tie left, a bit shares a tie that another moved bit freed, and so takes no spare.
+            # The tie of a bit that keeps its level is not shared: sign-off's equivalence check then reported
+            # the ID register's bits as differing.
+            if freed[new_high]:
+                target = freed[new_high].pop(0)
+            elif taken[new_high]:
+                target = taken[new_high][0]
+            else:
+                target = self.tie_net(1 if new_high else 0)
+            taken[new_high].append(target)
             for name, pin in loads_before[key]:
                 self.old.insts[name][1][pin] = target
                 self.edits.append((name, pin, target))
