@@ -149,11 +149,13 @@ signoff:
 
 # One database's sign-off and own checks; an ECO's runs on its own database, configuration and folder.
 signoff-eco: $(ECO)/final/$(DESIGN_NAME).def
-	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(ECO_NAME) SPARES_STEP= \
+	$(MAKE) BUILD=$(ECO) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(ECO_NAME) SPARES_STEP=$(ECO_SPARES_STEP) \
 	  -o $(ECO)/final/$(DESIGN_NAME).def signoff-one
 
-# The spare distribution holds on the release; an ECO uses spares, and its map report lists them.
+# The spare distribution holds on the release and on each ECO's layout. The ECO's check reads its DEF directly,
+# since a make of the final stage under the ECO's folder would rebuild it from the release's RTL.
 SPARES_STEP = "spares=$(MAKE) check-spares STAGE=final"
+ECO_SPARES_STEP = '"spares=python3 scripts/check_spares.py --config flow/config.mk --def $(ECO)/final/$(DESIGN_NAME).def --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)"'
 
 signoff-one: $(BUILD)/views/views.done
 	python3 scripts/run_steps.py \
@@ -237,10 +239,11 @@ eco-layout: $(ECO)/final/$(DESIGN_NAME).def
 eco-paths: $(ECO)/final/$(DESIGN_NAME).def
 	python3 -c 'import json; print("\n".join(v["cell"] for v in json.load(open("$(ECO)/map/report.json"))["chosen"].values()))' > $(ECO)/map/cells.txt
 	python3 -c 'import json; print("\n".join(c for b in json.load(open("$(ECO)/map/report.json"))["buffers"] for c in b["buffer"].split()))' >> $(ECO)/map/cells.txt
+	python3 -c 'import json; print("\n".join(sorted({e[0] for e in json.load(open("$(ECO)/map/report.json"))["edits"]})))' >> $(ECO)/map/cells.txt
 	$(corner_env) IN_DB=$(ECO)/final/$(DESIGN_NAME).odb SPEF=$(ECO)/final/$(DESIGN_NAME).spef ECO_CELLS=$(ECO)/map/cells.txt \
 	  $(PNR) -log $(ECO)/final/paths.log flow/eco_paths.tcl > /dev/null
 	! grep -E $(PNR_FAILURES) $(ECO)/final/paths.log
-	grep -A9 -E '^(ECO PATHS|min_delay|max_delay)' $(ECO)/final/paths.log | grep -v '^--' | head -60
+	grep -A9 -E '^(ECO PATHS|ECO ENDPOINTS|min_delay|max_delay)' $(ECO)/final/paths.log | grep -v '^--' | head -60
 
 # CHANGE ONTO SPARE CELLS
 # The resynthesized netlist against the routed one; new logic on spare cells and freed flops, edits by pin.
