@@ -45,6 +45,15 @@ def beat_word(levels, slice_index, frame_first, beat, beats, row):
     return word
 
 
+def renumber(word, beat=None, row=None):
+    """The beat with its beat or row index field replaced and its flags kept."""
+    if beat is not None:
+        word = (word & ~(0x3FFF << 69)) | (beat << 69)
+    if row is not None:
+        word = (word & ~(0xFF << 83)) | (row << 83)
+    return word
+
+
 class Case:
     def __init__(self, name, title, registers):
         self.name = name
@@ -89,11 +98,22 @@ class Case:
         self.segments.append([])
         self.segment_fullness.append(controller.fullness)
 
-    def row(self, slice_index, levels, tag=None):
+    def row(self, slice_index, levels, tag=None, misnumbered=None):
+        """misnumbered maps a beat to the index fields that it carries instead of its own."""
         beats = self.beats(slice_index)
         if len(levels) != 4 * beats:
             raise AssertionError(f"{self.name}: row of {len(levels)} levels for {beats} beats")
         row, frame_first = self.block.next_row(slice_index)
+        words = [beat_word(levels[4 * beat:4 * beat + 4], slice_index, frame_first, beat, beats, row)
+                 for beat in range(beats)]
+        misnumbered = misnumbered or {}
+        for beat, fields in misnumbered.items():
+            words[beat] = renumber(words[beat], **fields)
+
+        # The intake checks a row's beats before its row end can switch the slice's settings.
+        errors = [beat for beat, word in enumerate(words) if self.block.intake(word)]
+        if errors != sorted(misnumbered):
+            raise AssertionError(f"{self.name}: order errors at beats {errors} of slice {slice_index} row {row}")
         mark = self.block.controller.globals.mark
         result = self.block.code(slice_index, levels)
         result.mark = mark
@@ -103,8 +123,7 @@ class Case:
 
         self.lines.append(f"row {slice_index} {result.sequence} {beats} {int(frame_first)} "
                           f"{int(result.reencode)}")
-        for beat in range(beats):
-            word = beat_word(levels[4 * beat:4 * beat + 4], slice_index, frame_first, beat, beats, row)
+        for word in words:
             self.lines.append(f"lv {word:032x}")
         for data, keep, last, user in result.first_words:
             self.lines.append(f"bs {data:016x} {keep:02x} {last:x} {user:x}")
@@ -920,10 +939,42 @@ def run_history_switch():
     return case
 
 
+# ORDER ERRORS
+# Beats with a wrong beat or row index and right flags, on rows of one and two beats. The
+# intake codes them by its own count, so the payloads are those of rows numbered right, and
+# each such beat counts once in ERR_COUNT.
+def order_error_case(name, title, seed, beats, next_beats, errors):
+    rng = random.Random(seed)
+    case = Case(name, title, base_registers(1, 2, beats, {REG_SLICE_QP: slice_qps(30, 30, 30, 30)}))
+    for index, misnumbered in enumerate(errors):
+        if index == 3:
+            case.comment(f"BEATS {next_beats} from the frame after the next row")
+            case.commit({REG_BEATS: next_beats})
+        for beat, fields in misnumbered.items():
+            for field, value in fields.items():
+                case.comment(f"{field} index of beat {beat} of the next row given as {value}")
+        case.row(0, dense_levels(rng, case.beats(0)), misnumbered=misnumbered)
+    case.check()
+    return case
+
+
+def run_snap_err_one_beat():
+    return order_error_case("snap_err_one_beat", "a first row of one beat numbered right, then order errors on "
+                            "rows of one beat and, after a commit, of two beats", 1919, 1, 2,
+                            ({}, {0: {"row": 3}}, {}, {0: {"beat": 1}}, {1: {"row": 1}}, {}))
+
+
+def run_snap_err_two_beats():
+    return order_error_case("snap_err_two_beats", "order errors on rows of two beats, the first row among them, "
+                            "and after a commit on rows of one beat", 2020, 2, 1,
+                            ({0: {"row": 1}}, {1: {"beat": 0}}, {0: {"row": 1}}, {}, {0: {"row": 5}}, {}))
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
-        run_boundary_reencode, run_boundary_settings, run_history_switch)
+        run_boundary_reencode, run_boundary_settings, run_history_switch, run_snap_err_one_beat,
+        run_snap_err_two_beats)
 
 
 def main():

@@ -40,12 +40,48 @@ class RowResult:
         return len(self.second.payload) if self.reencode else len(self.first.payload)
 
 
+MAX_BEATS = 16384
+
+
+class OrderCheck:
+    """The intake's own count of each engine's beats and rows, and the beats that fail it."""
+
+    def __init__(self, num_engines):
+        self.num_engines = num_engines
+        self.open = [False] * num_engines
+        self.beat = [0] * num_engines
+        self.row = [0] * num_engines
+        self.errors = 0
+
+    def check(self, word, beats, slices):
+        slice_index = (word >> 64) & 3
+        frame_start = (word >> 66) & 1
+        row_start = (word >> 67) & 1
+        row_end = (word >> 68) & 1
+        beat = (word >> 69) & 0x3FFF
+        row = (word >> 83) & 0xFF
+        engine = slice_index % self.num_engines
+        opens = not self.open[engine]
+        index = 0 if opens else self.beat[engine]
+        expected_row = 0 if frame_start and opens else self.row[engine]
+        # a row closes at its last possible beat even without row_end
+        last = row_end or index == MAX_BEATS - 1
+        error = (beat != index or row != expected_row or (row_end and beat != beats - 1)
+                 or slice_index >= slices or row_start != opens or last != row_end)
+        self.open[engine] = not last
+        self.beat[engine] = 0 if last else index + 1
+        self.row[engine] = expected_row + int(last)
+        self.errors += int(error)
+        return error
+
+
 class Block:
     def __init__(self, settings, num_engines=NUM_ENGINES):
         self.num_engines = num_engines
         self.controller = RateController(settings, num_engines)
         self.contexts = [reset_contexts() for _ in range(num_engines)]
         self.sequence = [0] * num_engines
+        self.order = OrderCheck(num_engines)
 
     def commit(self, settings):
         return self.controller.capture(settings)
@@ -57,6 +93,11 @@ class Block:
         """Row index and frame_first flag of the slice's next row as a well-behaved source sends it."""
         row = self.controller.count[slice_index]
         return row, row == 0
+
+    def intake(self, word):
+        """Order check of one beat against the settings of its engine's slice; True counts in ERR_COUNT."""
+        engine = ((word >> 64) & 3) % self.num_engines
+        return self.order.check(word, self.controller.active[engine].beats, self.controller.globals.slices)
 
     def code(self, slice_index, levels, frame_first=None):
         row, first_of_frame = self.next_row(slice_index)

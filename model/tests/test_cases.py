@@ -53,10 +53,10 @@ class CaseFiles(unittest.TestCase):
             gen_cases.workload_case(mark + 400).check()
 
     def test_payloads_decode(self):
-        names = [run.__name__[4:] for run in gen_cases.RUNS]
-        for name in names:
-            with self.subTest(run=name):
-                self.check_file(CASES / f"{name}.txt")
+        for run in gen_cases.RUNS:
+            with self.subTest(run=run.__name__[4:]):
+                case = run()
+                self.assertEqual(self.check_file(CASES / f"{case.name}.txt"), case.block.order.errors)
 
     def check_file(self, path):
         lines = [line.split() for line in path.read_text().splitlines() if line and not line.startswith("#")]
@@ -70,6 +70,7 @@ class CaseFiles(unittest.TestCase):
         seen_since_commit = {}
         index = 0
         rows = 0
+        misnumbered = 0
         while index < len(lines):
             fields = lines[index]
             index += 1
@@ -127,8 +128,7 @@ class CaseFiles(unittest.TestCase):
                 self.assertEqual((word >> 66) & 1, int(first and beat == 0))
                 self.assertEqual((word >> 67) & 1, int(beat == 0))
                 self.assertEqual((word >> 68) & 1, int(beat == beats - 1))
-                self.assertEqual((word >> 69) & 0x3FFF, beat)
-                self.assertEqual((word >> 83) & 0xFF, row)
+                misnumbered += (word >> 69) & 0x3FFF != beat or (word >> 83) & 0xFF != row
                 self.assertEqual(word >> 91, 0)
             words = {"bs": [], "rbs": [], "rq": []}
             while lines[index][0] in words:
@@ -161,6 +161,7 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(lines[index + 2], ["end"])
             index += 3
         self.assertGreater(rows, 0)
+        return misnumbered
 
 
 if __name__ == "__main__":

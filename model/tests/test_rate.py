@@ -49,6 +49,48 @@ class Formulas(unittest.TestCase):
         self.assertEqual(Settings({REG_SLICES: 7}).slices, 3)
 
 
+class Intake(unittest.TestCase):
+    @staticmethod
+    def word(slice_index, beat, row, frame_start=False, row_start=False, row_end=False):
+        return ((slice_index << 64) | (int(frame_start) << 66) | (int(row_start) << 67) | (int(row_end) << 68)
+                | (beat << 69) | (row << 83))
+
+    def test_order_errors(self):
+        block = Block(settings(slices=2, rows=4, beats=2))
+        beats = [
+            (self.word(0, 0, 0, True, True), False),
+            (self.word(1, 0, 0, True, True), False),
+            (self.word(0, 1, 0, row_end=True), False),
+            (self.word(1, 1, 2, row_end=True), True),
+            (self.word(0, 0, 1, row_start=True), False),
+            (self.word(0, 0, 1, row_end=True), True),
+            (self.word(0, 0, 3, row_start=True), True),
+            (self.word(0, 1, 2, row_end=True), False),
+            (self.word(0, 0, 0, True, True, True), True),
+            (self.word(2, 0, 0, True, True), True),
+        ]
+        self.assertEqual([block.intake(word) for word, _ in beats], [error for _, error in beats])
+        self.assertEqual(block.order.errors, 5)
+
+    def test_row_flags(self):
+        block = Block(settings(slices=1, rows=4, beats=3))
+        beats = [
+            (self.word(0, 0, 0, True, False), True),
+            (self.word(0, 1, 0, row_start=True), True),
+            (self.word(0, 2, 0, row_end=True), False),
+            (self.word(0, 0, 1, row_start=True), False),
+        ]
+        self.assertEqual([block.intake(word) for word, _ in beats], [error for _, error in beats])
+
+    def test_row_end_against_switched_beats(self):
+        block = Block(settings(slices=1, rows=1, beats=1))
+        block.commit(settings(slices=1, rows=1, beats=2))
+        self.assertFalse(block.intake(self.word(0, 0, 0, True, True, True)))
+        block.code(0, [1, 0, 0, 0])
+        self.assertTrue(block.intake(self.word(0, 0, 0, True, True, True)))
+        self.assertEqual(block.controller.active[0].beats, 2)
+
+
 class Controller(unittest.TestCase):
     def test_first_quantizers(self):
         rc = RateController(settings(slices=2, slice_qp=0x00350a08, qp_limits=(40 << 8) | 9))
