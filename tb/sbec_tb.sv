@@ -15,6 +15,7 @@ module sbec_tb;
   bit oldest_first;
   int gap_pct;
   bit trace;
+  bit scan_stitched;
   bit irq_log = 1'b0;
 
   initial begin
@@ -30,6 +31,7 @@ module sbec_tb;
       pclk_ns = 10.0;
     drift = pclk_ns != 8.0 * period_ns;
     trace = $test$plusargs("trace");
+    scan_stitched = $test$plusargs("scan_stitched");
     void'($urandom(seed));
   end
 
@@ -693,8 +695,25 @@ module sbec_tb;
     row = int'(d[90:83]);
     want_beat = d[67] ? 0 : in_beat[s];
     want_row = (d[67] && d[66]) ? 0 : in_row[s];
-    bad = (beat != want_beat) || (row != want_row) || (s >= g_set.slices);
-    if (d[68] && beat != act[s % engines].beats - 1)
+    bad = (beat != want_beat) || (row != want_row);
+    if (awaiting) begin
+      // The core took one of the expected sets before it accepted the beat, but the bench
+      // learns which only at the first quantizer, 3 cycles later, so SLICES and BEATS come
+      // from the candidates, which must agree on the beat.
+      bit some_bad;
+      bit all_bad;
+      some_bad = 0;
+      all_bad = 1;
+      foreach (cands[i]) begin
+        bit set_bad;
+        set_bad = (s >= cands[i].slices) || (d[68] && beat != cands[i].beats - 1);
+        some_bad |= set_bad;
+        all_bad &= set_bad;
+      end
+      if (some_bad != all_bad)
+        fail($sformatf("order check of a beat of slice %0d before the first quantizer depends on the set that the core took", s));
+      bad |= all_bad;
+    end else if ((s >= g_set.slices) || (d[68] && beat != act[s % engines].beats - 1))
       bad = 1;
     if (bad) begin
       cnt_err++;
@@ -886,7 +905,7 @@ module sbec_tb;
   // Re-encode verdict seen on a port; the model must agree.
   function automatic void verdict_reencode(tb_row r, string where);
     if (r.verdict != 0 || r.accepted) begin
-      fail($sformatf("%s: slice %0d row %0d re-encoded after its verdict", where, r.slice, r.id));
+      fail($sformatf("%s: slice %0d row %0d re-encoded after its verdict%s", where, r.slice, r.id, (r.rq_seen == 0) ? ", with no rq_ beat" : ""));
       return;
     end
     r.verdict = 2;
@@ -898,13 +917,13 @@ module sbec_tb;
   endfunction
 
   // PORT STATE
-  bit lv_hold;
+  bit lv_hold = 1'b0;
   tb_row lv_row;
   int core_quiet;
   int apb_quiet;
-  int core_reset_edges;
-  int apb_reset_edges;
-  bit core_in_reset;
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  bit core_in_reset = 1'b0;
   bit xcheck_on;
   bit p_xcheck_on;
   logic qp_valid_d;
@@ -943,8 +962,9 @@ module sbec_tb;
         fail($sformatf("port active during core reset: lv_ready %b qp_valid %b rq_valid %b bs_tvalid %b", lv_ready, qp_valid, rq_valid, bs_tvalid));
     end
 
-    // transfers in the reset synchronizer's two cycles are lost with the reset
-    if (core_quiet > 0 || !rst_n_pin) begin
+    // Transfers in the reset synchronizer's two cycles are lost with the reset. At power-on
+    // the ports show the start state until the first reset applies, so nothing is judged before.
+    if (core_quiet > 0 || !rst_n_pin || !xcheck_on) begin
       lv_hs = 0;
       qp_hs = 0;
       rq_hs = 0;
@@ -973,8 +993,11 @@ module sbec_tb;
 
     // unknown values after reset
     if (xcheck_on && core_quiet == 0) begin
-      if ($isunknown({lv_ready, qp_valid, rq_valid, bs_tvalid, scan_out}))
+      if ($isunknown({lv_ready, qp_valid, rq_valid, bs_tvalid}))
         fail($sformatf("unknown control output: lv_ready %b qp_valid %b rq_valid %b bs_tvalid %b", lv_ready, qp_valid, rq_valid, bs_tvalid));
+      // Stitched chains show their last flops, which a functional run leaves undefined.
+      if (!scan_stitched && $isunknown(scan_out))
+        fail($sformatf("unknown scan_out %h", scan_out));
       if (qp_valid === 1'b1 && $isunknown({qp_value, qp_slice}))
         fail("unknown qp_value or qp_slice while valid");
       if (rq_valid === 1'b1 && $isunknown({rq_data, rq_last, rq_slice}))
@@ -984,7 +1007,7 @@ module sbec_tb;
     end
 
     // valid held until the transfer, data stable
-    if (core_quiet == 0 && rst_n_pin) begin
+    if (xcheck_on && core_quiet == 0 && rst_n_pin) begin
       if (qp_valid_d && !qp_ready_d && (!qp_valid || {qp_slice, qp_value} != qp_d))
         fail($sformatf("qp_ valid dropped or data changed before the transfer (%h to %b %h)", qp_d, qp_valid, {qp_slice, qp_value}));
       if (rq_valid_d && !rq_ready_d && (!rq_valid || {rq_slice, rq_last, rq_data} != rq_d))
@@ -1075,7 +1098,7 @@ module sbec_tb;
     end
 
     // QUANTIZER RESULTS
-    if (qp_valid && rst_n_pin && core_quiet == 0 && (!qp_valid_d || (qp_valid_d && qp_ready_d))) begin
+    if (qp_valid && rst_n_pin && xcheck_on && core_quiet == 0 && (!qp_valid_d || (qp_valid_d && qp_ready_d))) begin
       longint hi;
       hi = cycle - 3;
       qp_appear = cycle;
@@ -1137,7 +1160,7 @@ module sbec_tb;
           string why;
           pass = (r.verdict == 2) ? 2 : 1;
           if (pass == 1 && r.nominal && r.src.reencode)
-            fail($sformatf("slice %0d row %0d accepted, case expects a re-encode", s, r.src.seq));
+            fail($sformatf("slice %0d row %0d accepted with no rq_ beat or tuser[0] before its qp_, case expects a re-encode", s, r.src.seq));
           if (pass == 2 && r.rq_seen != r.rq.size())
             fail($sformatf("slice %0d re-encoded row accepted before its last rq_ beat", s));
           if (qp_lo < r.t_last + 3)
@@ -1179,10 +1202,13 @@ module sbec_tb;
       if (r == null)
         fail($sformatf("rq_ beat of slice %0d with no row to re-encode", s));
       else begin
-        if (r.verdict == 0)
+        if (r.verdict == 0) begin
+          if (r.last1_plain)
+            fail($sformatf("rq_ slice %0d row %0d: re-encode after a first-pass last word without tuser[0]", s, r.id));
           verdict_reencode(r, "rq_");
+        end
         if (r.rq_seen >= r.rq.size())
-          fail($sformatf("rq_ beat of slice %0d beyond the row's %0d beats", s, r.rq.size()));
+          fail($sformatf("rq_ beat of slice %0d beyond the row's %0d beats: row %0d re-encoded a second time", s, r.rq.size(), r.id));
         else if ({rq_last, rq_data} != r.rq[r.rq_seen])
           fail($sformatf("rq_ slice %0d row %0d beat %0d: expected %h last %0d, seen %h last %0d", s, r.id, r.rq_seen, r.rq[r.rq_seen][63:0], r.rq[r.rq_seen][64], rq_data, rq_last));
         r.rq_seen++;
@@ -1215,9 +1241,11 @@ module sbec_tb;
           fail($sformatf("bs_ slice %0d row %0d word %0d: expected %h keep %h last %0d user %0d, seen %h keep %h last %0d user %0d", s, r.id, r.words1_seen, want.data, want.keep, want.last, want.user, w.data, w.keep, w.last, w.user));
         r.words1_seen++;
         if (w.last) begin
-          if (w.user[0])
-            verdict_reencode(r, "bs_ tuser[0]");
-          else begin
+          if (w.user[0]) begin
+            // the rq_ beats of the same verdict may leave first
+            if (r.verdict != 2 || r.rq_seen == 0)
+              verdict_reencode(r, "bs_ tuser[0]");
+          end else begin
             r.last1_plain = 1;
             if (r.verdict == 2)
               fail($sformatf("bs_ slice %0d row %0d: last word lacks tuser[0] of its re-encode", s, r.id));
@@ -1225,9 +1253,11 @@ module sbec_tb;
         end
       end else begin
         want = r.words2[r.words2_seen];
+        if (w.last && w.user[0])
+          fail($sformatf("bs_ slice %0d row %0d: tuser[0] on the re-encoded pass, re-encoded a second time", s, r.id));
         if (words_differ(want, w) || w.user[0])
           fail($sformatf("bs_ slice %0d row %0d re-encoded word %0d: expected %h keep %h last %0d, seen %h keep %h last %0d user %0d", s, r.id, r.words2_seen, want.data, want.keep, want.last, w.data, w.keep, w.last, w.user));
-        if (r.rq_seen == 0)
+        if (r.rq_seen == 0 && r.words2_seen == 0)
           fail($sformatf("bs_ slice %0d row %0d: re-encoded payload before any rq_ beat", s, r.id));
         r.words2_seen++;
       end
@@ -1477,6 +1507,12 @@ module sbec_tb;
       fail("port activity after every row was done");
   endtask
 
+  // ID of the build under test, in every run
+  function automatic void id_check(string where, logic [31:0] id);
+    if (id[31:12] != 20'h5BEC0 || id[7:0] != EXPECTED_REVISION || id[11:8] < 2 || id[11:8] > 4)
+      fail($sformatf("%s: ID reads %h, expected 5bec0 with 2 to 4 engines and revision %h", where, id, EXPECTED_REVISION));
+  endfunction
+
   // SCENARIO STEPS
   task automatic bring_up();
     logic [31:0] id;
@@ -1491,13 +1527,9 @@ module sbec_tb;
     // access in the first pclk cycle after presetn
     presetn <= 1'b1;
     apb_read(A_ID, id);
-    // The interrupt run checks the revision after its first case, so that a block of
-    // another revision still shows how it clears IRQ_STATUS.
-    if (id[31:12] != 20'h5BEC0 || (id[7:0] != 8'h03 && !irq_log) || id[11:8] < 2 || id[11:8] > 4)
-      fail($sformatf("ID reads %h in the first access after presetn", id));
+    id_check("first access after presetn", id);
     apb_read(A_ID, id);
-    if (id[31:12] != 20'h5BEC0 || (id[7:0] != 8'h03 && !irq_log) || id[11:8] < 2 || id[11:8] > 4)
-      fail($sformatf("ID reads %h", id));
+    id_check("bring-up", id);
     engines = clip(2, 4, int'(id[11:8]));
     expect_core_set(decode(defaults, engines));
     @(posedge clk);
@@ -1827,6 +1859,7 @@ module sbec_tb;
     end
     apb_reset(4);
     apb_read(A_ID, v);
+    id_check("reset_apb after presetn", v);
     wait_not_busy(400);
     model_capture(dset);
     for (int s = 0; s < 4; s++)
@@ -2044,7 +2077,8 @@ module sbec_tb;
       n = xm_edges;
       xm_edges++;
       #1;
-      if (!$isunknown(apb_irq))
+      // apb_irq shows the bank's start state until the APB reset first applies
+      if (p_xcheck_on && !$isunknown(apb_irq))
         for (int m = 0; m < 4; m++)
           if (apb_irq !== model_irq[m]) begin
             if (xing[m].consistent)
@@ -2943,8 +2977,7 @@ module sbec_tb;
     replay = 0;
     dset = decode(defaults, engines);
     apb_read(A_ID, v);
-    if (v[7:0] != 8'h03)
-      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+    id_check(test_name, v);
 
     // the delay to core_flags, from an order error at each clk phase
     apb_write(A_IRQ_ENABLE, 32'h1);
@@ -2983,7 +3016,7 @@ module sbec_tb;
   // A set whose acknowledge the APB side is about to give or has just given when rst_n cuts
   // the core's side, and a new order error as soon as the core takes beats again: a settings
   // transfer is left waiting behind a pending set, so the core takes it at once after the
-  // reset. The run reads the ports alone, so it reads the same on any revision.
+  // reset.
   int race_old_fails = 0;
   int race_lost = 0;
   int race_cases = 0;
@@ -3099,8 +3132,7 @@ module sbec_tb;
       offset_max = 32;
     replay = 0;
     apb_read(A_ID, v);
-    if (v[7:0] != 8'h03)
-      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+    id_check(test_name, v);
 
     // short rows, so that the old row ends soon after the reset
     base = defaults;
@@ -3162,8 +3194,7 @@ module sbec_tb;
     expect_status("one order error", 4'b0001);
     clear_check("one order error", 4'b0001);
     apb_read(A_ID, v);
-    if (v[7:0] != 8'h03)
-      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+    id_check(test_name, v);
 
     // an event after the write sets the bit again
     one_event("order error after a write of 1", 5);
@@ -3938,8 +3969,7 @@ module sbec_tb;
     replay = 0;
     dset = decode(defaults, engines);
     apb_read(A_ID, v);
-    if (v[7:0] != 8'h03)
-      fail($sformatf("%s: ID[7:0] reads %h, expected 03", test_name, v[7:0]));
+    id_check(test_name, v);
     snap_regs_check("after presetn at power-on", '0);
     snap_settings();
 
@@ -4053,6 +4083,13 @@ module sbec_tb;
     forever begin
       repeat (1000) @(posedge clk);
       if (!all_idle() && rst_n && cycle - last_progress > 100000) begin
+        // a re-encode stopped with one of its two signs
+        for (int s = 0; s < 4; s++)
+          foreach (flying[s][i])
+            if (flying[s][i].verdict == 2 && flying[s][i].rq_seen == 0)
+              fail($sformatf("slice %0d row %0d: bs_ tuser[0] and no rq_ beat of its re-encode", s, flying[s][i].id));
+            else if (flying[s][i].verdict == 2 && flying[s][i].words1_seen < flying[s][i].words1.size())
+              fail($sformatf("slice %0d row %0d: rq_ beats and no first-pass last word with tuser[0]", s, flying[s][i].id));
         fail("no transfer on any port for 100000 cycles with rows outstanding");
         for (int s = 0; s < 4; s++) begin
           $display("slice %0d: todo %0d, in flight %0d, credit %0d", s, todo[s].size(), flying[s].size(), credit[s]);

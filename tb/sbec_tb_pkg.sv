@@ -24,6 +24,9 @@ package sbec_tb_pkg;
   localparam logic [11:0] A_SNAP_FULLNESS = 12'h114;
   localparam int SET_REGS = 9;          // 0x020 to 0x040
 
+  // ID[7:0] of the build under test, set by a metal change's test patch
+  localparam logic [7:0] EXPECTED_REVISION = 8'h03;
+
   typedef logic [31:0] regs_t [SET_REGS];
 
   // Effective settings, fields clipped as the interface says.
