@@ -99,14 +99,11 @@ reset-sim-cone: $(NETLIST_SIM_DIR)/cells.v
 	  --scope sbec_reset_tb.dut --time-ps $$time_ps --net lv_ready qp_valid rq_valid bs_tvalid apb_pready apb_pslverr apb_irq
 
 # EXTRA BENCH
-# Every run of the sign-off configuration's extra bench on the netlist, by its plusargs there.
-# The block runs in two states with every flop's stored value at 1, which is every register at 0
-# because the netlist's flops are all SDFH cells with an inverting output. From X the bench fails at
-# its first check after reset, on scan_out, which the RTL ties to 0 and the netlist takes from
-# the last flop of each chain. A random start fails too, because the bench drives its pins only
-# after the first clk edge and counts the start state's valid outputs there as transfers.
-# The interrupt runs take about 25 minutes each.
-NETLIST_EXTRA_OPTIONS := --two-state=1 --two-state-scope sbec_tb.dut --two-state-fast
+# Every run of the sign-off configuration's extra bench on the netlist, by its plusargs there, in four
+# states from X. The bench judges no port before the first reset has applied, and +scan_stitched stops
+# it judging scan_out in functional runs, which the netlist takes from the last flop of each chain
+# where the RTL ties it low.
+NETLIST_EXTRA_OPTIONS := +scan_stitched
 NETLIST_EXTRA_TIMEOUT := 7200
 NETLIST_EXTRA_JOBS := 2
 NETLIST_EXTRA_QUERY = import re, tomllib; \
@@ -126,7 +123,7 @@ netlist-extra:
 	@test -n "$(NETLIST_EXTRA_RUNS)" || { echo "netlist-extra: no sbec_tb runs in the extra benches of $(SIGNOFF_CONFIG)"; exit 1; }
 	@$(MAKE) --no-print-directory -k -O -j $(NETLIST_EXTRA_JOBS) $(addprefix netlist-extra-,$(NETLIST_EXTRA_RUNS)) netlist-extra-bad
 
-# The fast two-state form simulates in two threads whatever --threads says, so each run gets one.
+# Each run takes one thread, so that many runs go side by side.
 netlist-extra-%: NETLIST_SIM_THREADS := 1
 netlist-extra-%: NETLIST_SIM_TIMEOUT := $(NETLIST_EXTRA_TIMEOUT)
 netlist-extra-%: $(NETLIST_SIM_DIR)/cells.v
