@@ -68,9 +68,12 @@ early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
 # CONTINUOUS INTEGRATION
+# The metal change in force runs its patched bench against its patched RTL.
+CI_ECO := eco2
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
+	  "eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design,bench --out build/signoff/ci_$(CI_ECO)" \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
@@ -157,8 +160,9 @@ signoff-eco: $(ECO)/final/$(DESIGN_NAME).def
 SPARES_STEP = "spares=$(MAKE) check-spares STAGE=final"
 ECO_SPARES_STEP = '"spares=python3 scripts/check_spares.py --config flow/config.mk --def $(ECO)/final/$(DESIGN_NAME).def --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)"'
 
+# Each database's step logs stay beside its sign-off folder, which the command empties.
 signoff-one: $(BUILD)/views/views.done
-	python3 scripts/run_steps.py \
+	STEP_LOG_DIR=$(SIGNOFF_OUT)_steps python3 scripts/run_steps.py \
 	  "signoff=signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)" \
 	  "clock_trees=$(MAKE) check-clocks" \
 	  "vt_share=python3 scripts/check_vt_share.py --def $(BUILD)/final/$(DESIGN_NAME).def --max-pct $(SLVT_MAX_PCT)" \
@@ -166,6 +170,7 @@ signoff-one: $(BUILD)/views/views.done
 	    --tech-lef $(KIT)/lef/tech_m7.lef --max-pct $(PDN_STRAP_SHARE)" \
 	  "scan_sim=$(MAKE) scan-sim" \
 	  "reset_sim=$(MAKE) reset-sim" \
+	  "netlist_extra=$(MAKE) netlist-extra NETLIST_EXTRA_JOBS=4" \
 	  "views_check=$(MAKE) views-check" \
 	  $(SPARES_STEP)
 

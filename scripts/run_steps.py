@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import subprocess
 import sys
 import time
@@ -6,7 +7,7 @@ from pathlib import Path
 
 
 def main():
-    log_dir = Path("build/ci")
+    log_dir = Path(os.environ.get("STEP_LOG_DIR", "build/ci"))
     log_dir.mkdir(parents=True, exist_ok=True)
     passed = 0
     failed = []
