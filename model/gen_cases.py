@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from sbec_model.block import Block  # noqa: E402
+from sbec_model.block import MAX_BEATS, Block  # noqa: E402
 from sbec_model.engine import code_row, requantize_levels  # noqa: E402
 from sbec_model.ratecontrol import (REG_BEATS, REG_DRAIN, REG_MARK, REG_QP_LIMITS,  # noqa: E402
                                     REG_ROW_TARGET, REG_ROW_TIME, REG_ROWS, REG_SLICE_QP, REG_SLICES,
@@ -54,6 +54,14 @@ def renumber(word, beat=None, row=None):
     return word
 
 
+def reflag(word, row_start=None, row_end=None):
+    """The beat with its row_start or row_end flag replaced and its index fields kept."""
+    for bit, value in ((67, row_start), (68, row_end)):
+        if value is not None:
+            word = (word & ~(1 << bit)) | (int(value) << bit)
+    return word
+
+
 class Case:
     def __init__(self, name, title, registers):
         self.name = name
@@ -77,6 +85,10 @@ class Case:
     def comment(self, text):
         self.lines.append(f"# {text}")
 
+    def rq_hold(self, cycles):
+        """The testbench holds rq_ready low from each re-encoded row's first rq_valid for the given cycles."""
+        self.lines.append(f"rq_hold {cycles}")
+
     def hold(self, beats, cycles):
         """The testbench holds bs_tready low from the next row's first beat until the given
         cycles after the slice's row after it has sent the given beats."""
@@ -98,8 +110,9 @@ class Case:
         self.segments.append([])
         self.segment_fullness.append(controller.fullness)
 
-    def row(self, slice_index, levels, tag=None, misnumbered=None):
-        """misnumbered maps a beat to the index fields that it carries instead of its own."""
+    def row(self, slice_index, levels, tag=None, misnumbered=None, flags=None):
+        """misnumbered maps a beat to the index fields that it carries instead of its own, flags to
+        the row_start or row_end flags."""
         beats = self.beats(slice_index)
         if len(levels) != 4 * beats:
             raise AssertionError(f"{self.name}: row of {len(levels)} levels for {beats} beats")
@@ -109,10 +122,15 @@ class Case:
         misnumbered = misnumbered or {}
         for beat, fields in misnumbered.items():
             words[beat] = renumber(words[beat], **fields)
+        flags = flags or {}
+        if frame_first and flags.get(0, {}).get("row_start") == 0:
+            raise AssertionError(f"{self.name}: frame_start without row_start is not coded as a first row")
+        for beat, fields in flags.items():
+            words[beat] = reflag(words[beat], **fields)
 
         # The intake checks a row's beats before its row end can switch the slice's settings.
         errors = [beat for beat, word in enumerate(words) if self.block.intake(word)]
-        if errors != sorted(misnumbered):
+        if errors != sorted(set(misnumbered) | set(flags)):
             raise AssertionError(f"{self.name}: order errors at beats {errors} of slice {slice_index} row {row}")
         mark = self.block.controller.globals.mark
         result = self.block.code(slice_index, levels)
@@ -892,6 +910,26 @@ def run_boundary_reencode():
     return case
 
 
+def run_reencode_rq_hold():
+    """Large levels fill the first coding group from two store words, so the engine codes
+    payload words of its second pass while reconstruction holds the row's rq_ beats."""
+    def build(mark):
+        rng = random.Random(77)
+        case = Case("reencode_rq_hold", "rq_ready held low through a re-encode whose first coding group "
+                    "is large", base_registers(1, 2, 64, {REG_MARK: mark, REG_SLICE_QP: slice_qps(20, 0, 0, 0)}))
+        case.rq_hold(200)
+        levels = [signed(rng, rng.randint(600, 1023)) for _ in range(48)] + [0] * (4 * 64 - 48)
+        case.row(0, levels, tag="large")
+        case.row(0, sparse_levels(rng, 64, 20))
+        return case
+
+    case = build(FULL_MARK)
+    case = build(8 * len(case.tags["large"][1].first.payload) - 1)
+    case.check()
+    assert case.tags["large"][1].reencode
+    return case
+
+
 def run_boundary_settings():
     rng = random.Random(1818)
     case = Case("boundary_settings", "several settings committed together at the frame boundary of a slice "
@@ -958,6 +996,52 @@ def order_error_case(name, title, seed, beats, next_beats, errors):
     return case
 
 
+# Beats with a row_start flag that the intake does not follow: missing on a row's first beat,
+# or set on a later beat of an open row. The intake opens and closes rows by its own count, so
+# the payloads are those of rows flagged right. A missing row_start on a frame's first row
+# would drop frame_start as well and so change the coding, so only later rows lose it.
+def run_order_flags():
+    rng = random.Random(2121)
+    case = Case("order_flags", "row_start missing on a row's first beat or set on a later beat, on rows "
+                "of five, two and one beats of two slices, first rows of frames among them",
+                base_registers(2, 2, 5, {REG_SLICE_QP: slice_qps(30, 22, 30, 30)}))
+    later_rows = itertools.cycle(("missing", "both", "right"))
+    first_rows = itertools.cycle(("late", "right"))
+    for beats, rounds in ((5, 3), (2, 3), (1, 5)):
+        if beats != case.beats(0):
+            case.comment(f"BEATS {beats} from each slice's next frame")
+            case.commit({REG_BEATS: beats})
+        for _ in range(rounds):
+            for slice_index in (0, 1):
+                row_beats = case.beats(slice_index)
+                _, frame_first = case.block.next_row(slice_index)
+                kind = next(first_rows) if frame_first else next(later_rows)
+                flags = {}
+                if kind in ("missing", "both"):
+                    flags[0] = {"row_start": 0}
+                if kind in ("late", "both") and row_beats > 1:
+                    flags[rng.randrange(1, row_beats)] = {"row_start": 1}
+                for beat, fields in sorted(flags.items()):
+                    case.comment(f"row_start of beat {beat} of slice {slice_index}'s next row given as "
+                                 f"{fields['row_start']}")
+                case.row(slice_index, dense_levels(rng, row_beats), flags=flags)
+    case.check()
+    return case
+
+
+def run_order_long_row():
+    """A row of 16,384 beats whose last beat lacks row_end. The intake closes the row there and
+    counts that beat once, so the next row of the frame is numbered and coded as usual."""
+    rng = random.Random(1638)
+    case = Case("order_long_row", "a row of 16,384 beats without row_end, then the frame's second row",
+                base_registers(1, 2, MAX_BEATS, {REG_SLICE_QP: slice_qps(30, 30, 30, 30)}))
+    case.comment(f"row_end of beat {MAX_BEATS - 1} of the next row given as 0")
+    case.row(0, sparse_levels(rng, MAX_BEATS, 300), flags={MAX_BEATS - 1: {"row_end": 0}})
+    case.row(0, sparse_levels(rng, MAX_BEATS, 300))
+    case.check()
+    return case
+
+
 def run_snap_err_one_beat():
     return order_error_case("snap_err_one_beat", "a first row of one beat numbered right, then order errors on "
                             "rows of one beat and, after a commit, of two beats", 1919, 1, 2,
@@ -974,7 +1058,7 @@ RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
         run_boundary_reencode, run_boundary_settings, run_history_switch, run_snap_err_one_beat,
-        run_snap_err_two_beats)
+        run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold)
 
 
 def main():

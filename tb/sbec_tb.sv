@@ -16,6 +16,8 @@ module sbec_tb;
   int gap_pct;
   bit trace;
   bit scan_stitched;
+  int rq_hold;                          // cycles of rq_ready low from a re-encoded row's first rq_valid
+  int rq_hold_last;                     // and before its last rq_ beat
   bit irq_log = 1'b0;
 
   initial begin
@@ -32,6 +34,10 @@ module sbec_tb;
     drift = pclk_ns != 8.0 * period_ns;
     trace = $test$plusargs("trace");
     scan_stitched = $test$plusargs("scan_stitched");
+    // a case file may set rq_hold too
+    void'($value$plusargs("rq_hold=%d", rq_hold));
+    if (!$value$plusargs("rq_hold_last=%d", rq_hold_last))
+      rq_hold_last = 0;
     void'($urandom(seed));
   end
 
@@ -254,6 +260,12 @@ module sbec_tb;
           item.row = -1;
           items.push_back(item);
         end
+        "rq_hold": begin
+          n = $fscanf(fd, "%d", a);
+          n = (n == 1 && a > 0) ? 1 : 0;
+          if (rq_hold == 0)
+            rq_hold = a;
+        end
         "hold": begin
           n = $fscanf(fd, "%d %d", a, b);
           n = (n == 2 && a > 0 && b >= 0) ? 1 : 0;
@@ -396,10 +408,12 @@ module sbec_tb;
   longint settings_cycle;
 
   // intake order check
+  localparam int MAX_ROW_BEATS = 16384;
   realtime error_beat_time [$];         // lv_ transfers with an order error
   longint bad_cycle [$];                // and their clk edges
   tb_row bad_row [$];                   // and their rows
   tb_row beat_row;
+  bit in_open [4];                      // per engine
   int in_beat [4];
   int in_row [4];
 
@@ -460,6 +474,7 @@ module sbec_tb;
       hv[s][1] = 0;
       slot[s] = 0;
       rowcnt[s] = 0;
+      in_open[s] = 0;
       in_beat[s] = 0;
       in_row[s] = 0;
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -682,20 +697,27 @@ module sbec_tb;
     return 0;
   endfunction
 
-  // Intake order check of one accepted beat.
+  // Intake order check of one accepted beat, against the beat and row counts of its engine.
   function automatic void model_beat(logic [127:0] d);
     int s;
+    int e;
     int beat;
     int row;
+    bit opens;
+    bit last;
     int want_beat;
     int want_row;
     bit bad;
     s = int'(d[65:64]);
+    e = s % engines;
     beat = int'(d[82:69]);
     row = int'(d[90:83]);
-    want_beat = d[67] ? 0 : in_beat[s];
-    want_row = (d[67] && d[66]) ? 0 : in_row[s];
-    bad = (beat != want_beat) || (row != want_row);
+    opens = !in_open[e];
+    want_beat = opens ? 0 : in_beat[e];
+    want_row = (d[66] && opens) ? 0 : in_row[e];
+    // a row closes at its last possible beat even without row_end
+    last = d[68] || want_beat == MAX_ROW_BEATS - 1;
+    bad = (beat != want_beat) || (row != want_row) || (d[67] != opens) || (last != d[68]);
     if (awaiting) begin
       // The core took one of the expected sets before it accepted the beat, but the bench
       // learns which only at the first quantizer, 3 cycles later, so SLICES and BEATS come
@@ -713,7 +735,7 @@ module sbec_tb;
       if (some_bad != all_bad)
         fail($sformatf("order check of a beat of slice %0d before the first quantizer depends on the set that the core took", s));
       bad |= all_bad;
-    end else if ((s >= g_set.slices) || (d[68] && beat != act[s % engines].beats - 1))
+    end else if ((s >= g_set.slices) || (d[68] && beat != act[e].beats - 1))
       bad = 1;
     if (bad) begin
       cnt_err++;
@@ -724,10 +746,9 @@ module sbec_tb;
         bad_row.push_back(beat_row);
       end
     end
-    in_beat[s] = want_beat + 1;
-    in_row[s] = want_row;
-    if (d[68])
-      in_row[s] = want_row + 1;
+    in_open[e] = !last;
+    in_beat[e] = last ? 0 : want_beat + 1;
+    in_row[e] = want_row + int'(last);
   endfunction
 
   // ROWS
@@ -938,6 +959,12 @@ module sbec_tb;
   longint qp_appear;
   longint qp_lo;
   int rq_cur;
+  longint rq_hold_end = -1;
+  longint rq_last_hold_end = -1;
+  int rq_rows_held;
+  int rq_last_held;
+  int rq_early_words;                   // re-encoded words out before the row's first rq_ beat
+  int rq_first_word_beats = -1;         // fewest rq_ beats of a row before its first re-encoded word
   longint lv_wait [$];
   longint last_progress;
   longint sum_n;
@@ -977,6 +1004,8 @@ module sbec_tb;
         lv_hold = 0;
         lv_wait.delete();
         rq_cur = -1;
+        rq_hold_end = -1;
+        rq_last_hold_end = -1;
       end
       core_in_reset = 1;
       core_reset_edges++;
@@ -996,8 +1025,8 @@ module sbec_tb;
       if ($isunknown({lv_ready, qp_valid, rq_valid, bs_tvalid}))
         fail($sformatf("unknown control output: lv_ready %b qp_valid %b rq_valid %b bs_tvalid %b", lv_ready, qp_valid, rq_valid, bs_tvalid));
       // Stitched chains show their last flops, which a functional run leaves undefined.
-      if (!scan_stitched && $isunknown(scan_out))
-        fail($sformatf("unknown scan_out %h", scan_out));
+      if (!scan_stitched && scan_out !== 16'h0000)
+        fail($sformatf("scan_out %h before the chains are stitched, expected 0000", scan_out));
       if (qp_valid === 1'b1 && $isunknown({qp_value, qp_slice}))
         fail("unknown qp_value or qp_slice while valid");
       if (rq_valid === 1'b1 && $isunknown({rq_data, rq_last, rq_slice}))
@@ -1213,6 +1242,10 @@ module sbec_tb;
           fail($sformatf("rq_ slice %0d row %0d beat %0d: expected %h last %0d, seen %h last %0d", s, r.id, r.rq_seen, r.rq[r.rq_seen][63:0], r.rq[r.rq_seen][64], rq_data, rq_last));
         r.rq_seen++;
         r.t_last_rq = $realtime;
+        if (rq_hold_last > 0 && r.rq_seen == r.rq.size() - 1) begin
+          rq_last_hold_end = cycle + rq_hold_last;
+          rq_last_held++;
+        end
         rq_cur = rq_last ? -1 : s;
       end
     end
@@ -1257,8 +1290,14 @@ module sbec_tb;
           fail($sformatf("bs_ slice %0d row %0d: tuser[0] on the re-encoded pass, re-encoded a second time", s, r.id));
         if (words_differ(want, w) || w.user[0])
           fail($sformatf("bs_ slice %0d row %0d re-encoded word %0d: expected %h keep %h last %0d, seen %h keep %h last %0d user %0d", s, r.id, r.words2_seen, want.data, want.keep, want.last, w.data, w.keep, w.last, w.user));
-        if (r.rq_seen == 0 && r.words2_seen == 0)
-          fail($sformatf("bs_ slice %0d row %0d: re-encoded payload before any rq_ beat", s, r.id));
+        // Words ahead of the last can leave before the row's first rq_ beat.
+        if (r.rq_seen == 0)
+          rq_early_words++;
+        if (r.words2_seen == 0 && (rq_first_word_beats < 0 || r.rq_seen < rq_first_word_beats))
+          rq_first_word_beats = r.rq_seen;
+        // The engine codes the terminating bin once the row's last rq_ beat is accepted.
+        if (r.words2_seen == r.words2.size() - 1 && (r.rq_seen < r.rq.size() || r.t_last_rq == $realtime))
+          fail($sformatf("bs_ slice %0d row %0d: last re-encoded word with %0d of the row's %0d rq_ beats accepted before it", s, r.id, (r.rq_seen < r.rq.size()) ? r.rq_seen : r.rq_seen - 1, r.rq.size()));
         r.words2_seen++;
       end
     end
@@ -1293,6 +1332,24 @@ module sbec_tb;
       qp_ready <= 1'b1;
       rq_ready <= 1'b1;
       bs_tready <= 1'b1;
+    end
+
+    // rq_ready held low from a row's first rq_valid, and low again after its last beat
+    if (rq_hold > 0) begin
+      if (rq_hs && rq_last)
+        rq_hold_end = -1;
+      else if (rq_valid === 1'b1 && rst_n_pin && core_quiet == 0 && rq_cur < 0 && rq_hold_end < 0) begin
+        rq_hold_end = cycle + rq_hold;
+        rq_rows_held++;
+      end
+      if (rq_hold_end < 0 || cycle + 1 < rq_hold_end)
+        rq_ready <= 1'b0;
+    end
+    if (rq_last_hold_end >= 0) begin
+      if (cycle + 1 < rq_last_hold_end)
+        rq_ready <= 1'b0;
+      else
+        rq_last_hold_end = -1;
     end
   end
 
@@ -4068,6 +4125,11 @@ module sbec_tb;
       if (xm_edges != edge_time.size())
         fail($sformatf("crossing model: %0d pclk edges against %0d logged", xm_edges, edge_time.size()));
     end
+    if (rq_hold > 0 || rq_hold_last > 0)
+      $display("rq_ready held low %0d cycles on %0d rows: %0d re-encoded words before their row's first rq_ beat, at least %0d rq_ beats before a row's first re-encoded word",
+               rq_hold, rq_rows_held, rq_early_words, rq_first_word_beats);
+    if (rq_hold_last > 0)
+      $display("rq_ready held low %0d cycles before the last rq_ beat of %0d rows", rq_hold_last, rq_last_held);
     if (snap_log && sm.busy_after.size() != edge_time.size())
       fail($sformatf("snapshot model: %0d pclk edges against %0d logged", sm.busy_after.size(), edge_time.size()));
     if (errors == 0)

@@ -70,12 +70,16 @@ class CaseFiles(unittest.TestCase):
         seen_since_commit = {}
         index = 0
         rows = 0
-        misnumbered = 0
+        errors = 0
         while index < len(lines):
             fields = lines[index]
             index += 1
             if fields[0] == "set":
                 staging[int(fields[1], 16)] = int(fields[2], 16)
+                continue
+            if fields[0] == "rq_hold":
+                self.assertEqual(len(fields), 2)
+                self.assertGreater(int(fields[1]), 0)
                 continue
             if fields[0] == "hold":
                 self.assertEqual(len(fields), 3)
@@ -126,9 +130,9 @@ class CaseFiles(unittest.TestCase):
                     levels.append(to_signed((word >> (16 * lane)) & 0xFFFF))
                 self.assertEqual((word >> 64) & 3, slice_index)
                 self.assertEqual((word >> 66) & 1, int(first and beat == 0))
-                self.assertEqual((word >> 67) & 1, int(beat == 0))
-                self.assertEqual((word >> 68) & 1, int(beat == beats - 1))
-                misnumbered += (word >> 69) & 0x3FFF != beat or (word >> 83) & 0xFF != row
+                # a flag that the intake does not follow counts like a wrong index
+                errors += ((word >> 69) & 0x3FFF != beat or (word >> 83) & 0xFF != row
+                           or (word >> 67) & 1 != int(beat == 0) or (word >> 68) & 1 != int(beat == beats - 1))
                 self.assertEqual(word >> 91, 0)
             words = {"bs": [], "rbs": [], "rq": []}
             while lines[index][0] in words:
@@ -161,7 +165,7 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(lines[index + 2], ["end"])
             index += 3
         self.assertGreater(rows, 0)
-        return misnumbered
+        return errors
 
 
 if __name__ == "__main__":
