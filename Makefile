@@ -238,6 +238,7 @@ eco-source: $(ECO)/design.json
 eco-synth: $(ECO)/synth/synth.v
 eco-map: $(ECO)/map/edits.tcl
 eco-layout: $(ECO)/final/$(DESIGN_NAME).def
+	$(MAKE) BUILD=$(ECO) -o $(ECO)/final/$(DESIGN_NAME).def $(ECO)/final/$(DESIGN_NAME).gds
 
 # TIMING OF THE NEW PATHS
 # The worst setup and hold paths through the cells that the ECO took, at SS and FF, on its final database.
