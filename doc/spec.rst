@@ -62,7 +62,7 @@ is low. With ``clk`` stopped through ``presetn`` the core keeps an open request,
 set that had already arrived before the reset arrives again after it.
 
 Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
-needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01 and 0x03 need 8.
+needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03 and 0x04 need 8.
 
 The two resets are independent. What each does alone:
 
@@ -127,12 +127,20 @@ Level *j* of a row is lane ``j mod 4`` of beat ``j div 4``. A row of *B* beats h
 4*B* levels. Beats of different slices may interleave freely; the beats of one row
 come in order. ``frame_start`` is only meaningful with ``row_start``.
 
-The intake checks ``beat`` and ``row`` against its own count of the slice's beats
-and rows. A mismatch, a ``row_end`` beat at another index than ``BEATS``-1, or a beat
-of a slice not below ``SLICES`` sets ``STATUS.ORDER_ERR`` and counts in
-``ERR_COUNT``; the beat is still coded as given (a beat of a slice at or above
-``SLICES`` goes to engine ``slice mod NUM_ENGINES``). The row count of a slice is set to 0
-by ``frame_start`` and advances at each ``row_end``.
+The intake keeps a beat count and a row count for each engine and checks every beat
+against them. A beat is an order error when any of these holds:
+
+* ``beat`` differs from the beat count, which is 0 for the first beat of a row,
+* ``row`` differs from the row count, which is 0 for a first beat with ``frame_start``,
+* ``row_end`` is set and ``beat`` is not ``BEATS``-1 of the engine's active set,
+* ``slice`` is not below ``SLICES``,
+* ``row_start`` is set on a beat of an open row, or clear on the first beat of a row,
+* the row's 16,384th beat lacks ``row_end``. The row closes there anyway.
+
+Each such beat sets ``IRQ_STATUS.ORDER_ERR`` and adds one to ``ERR_COUNT``, however
+many of the rules it breaks. The beat is still coded as given, and a beat of a slice at or
+above ``SLICES`` goes to engine ``slice mod NUM_ENGINES``. The row count is set to 0 by
+``frame_start`` on a row's first beat and advances as each row closes.
 
 Flow control at the intake. ``lv_ready`` is low:
 
