@@ -109,15 +109,15 @@ revision  build                                ``IRQ_STATUS``                ``r
                                                by a write of 1 and ``SNAP``
 0x02      release 1.2 with ECO 1 (metal only)  APB side alone                32 ``clk`` cycles
 0x03      releases 1.3 and 1.4                 APB side alone                8 ``clk`` cycles
+0x04      release 1.4 with ECO 2 (metal only)  APB side alone                8 ``clk`` cycles
 ========  ===================================  ============================  =====================
 
 Release 1.4 fixes the engine stop of design review DR-31 and gates the SRAMs' clocks.
-Neither changes a register or the interrupt, but software cannot tell 1.4 from 1.3 by
-``ID``, so a driver that avoids DR-31's case on 1.3 (``BEATS`` raised at a frame
-boundary while the stream sink is held) must avoid it on both. Release 1.4 keeps 0x03
-because its testbench, which is fixed at release 1.3's content, requires 0x03 in every
-run. Revision 0x04 changes three bits of the field, which the next metal change can set
-once the testbench accepts it.
+Neither changes a register or the interrupt. Its base layout reads 0x03 like release 1.3,
+so a driver that avoids DR-31's case on 1.3 (``BEATS`` raised at a frame boundary while
+the stream sink is held) must avoid it on a part that reads 0x03. ECO 2 changes only the
+revision field, on metal, so a part that reads 0x04 is release 1.4 and behaves exactly as
+its base.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set
@@ -186,7 +186,10 @@ Requests that meet
   engine waits.
 * A re-encode verdict: the first pass's last word (``bs_tuser[0]``) and the row's
   ``rq_`` beats are in no fixed order. With ``bs_tready`` low the ``rq_`` beats can all
-  leave first. The re-encoded payload always follows the discarded one on ``bs_``.
+  leave first. The re-encoded payload always follows the discarded one on ``bs_``. Its
+  last word follows the row's last ``rq_`` beat, because the engine codes the row's
+  terminating bin only once that beat is accepted, but its earlier words can leave before
+  the row's first ``rq_`` beat while ``rq_ready`` is low.
 * Store port: a bus command (intake or requantizer) wins over the engine's read; the
   west side never issues in the reserved slot, so the engine reads at least once in
   four cycles.
