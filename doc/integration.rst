@@ -44,6 +44,7 @@ Clocks and resets
                                             with ``pclk``
                                             running
   0x03      releases 1.3 and 1.4            8 ``clk`` cycles     4 ``pclk`` cycles
+  0x04      release 1.4 with ECO 2          8 ``clk`` cycles     4 ``pclk`` cycles
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -310,14 +311,31 @@ ECO stage under a name of its own (for example ``eco2``):
 
 ECO 1 (revision 0x02) was made this way on release 1.2. Its patches and configuration
 belong to that release and are built from its commit; releases 1.3 and 1.4 have ECO 1 in
-their RTL. The ECO stage takes the next change on release 1.4 by name in the same way.
+their RTL. ECO 2 (revision 0x04) is made the same way on release 1.4 and changes only the
+revision field.
 
 Revision field. ``ID[7:0]`` comes from eight tie cells, one a bit, in
 ``u_apb.u_revision.g_bit[i]`` (a TIEHIx1 for a 1 and a TIELOx1 for a 0), which
-synthesis and the layout keep. A metal change swaps the loads of two bits' ties to set a
-new value, with no cell added. Releases 1.3 and 1.4 read 0x03. Release 1.4 keeps 0x03
-because its testbench, fixed at release 1.3's content, requires it (interface,
-"Revisions"), so software cannot tell the two releases apart by ``ID``.
+synthesis and the layout keep. A metal change moves the loads of a bit onto a tie of the
+other level. Bits that change in opposite directions swap their ties, and a further bit
+shares a tie that another moved bit freed, so no spare is taken. Software tells the builds
+apart by ``ID[7:0]``: 0x03 is release 1.3 or the release 1.4 base, and 0x04 is release
+1.4 with ECO 2. Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register
+shows, so a driver must treat a part that reads 0x03 as release 1.3.
+
+ECO 2 took no spare cell and no freed flop. Its three pin edits stay on M1 to M4 and V1 to
+V3, and all 728 spare cells of release 1.4 are left for the next change:
+
+==========  ======  ==========  ======
+kind        left    kind        left
+==========  ======  ==========  ======
+INVx1       96      AOI22x1     48
+NAND2x1     96      XOR2x1      48
+NOR2x1      96      BUFx4       48
+AOI21x1     48      TIEHIx1     48
+OAI21x1     48      TIELOx1     48
+SDFHx1      104     (96 on ``clk``, 8 on ``pclk``)
+==========  ======  ==========  ======
 
 Scan
 ----
