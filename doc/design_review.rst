@@ -23,7 +23,14 @@ part in it, given the specification and the interface. It worked normal operatio
 reset alone in mid-row and in a row's first cycle, scan shift and capture with the SRAM
 gates, the change from shift to functional mode and the throughput budget, and timed the
 gates on a routed layout of the change. DR-35 and DR-36 were found by the cases written to
-look for other hangs of DR-31's kind.
+look for other hangs of DR-31's kind. DR-37 to DR-39 come from the testbench's mending for
+ECO 2 (revision 0x04): the ``SNAP_ERR_COUNT`` miss of short first rows, the two signs of a
+re-encode verdict, and the order rules that the specification left out. DR-40 to DR-44
+come from a review of that change by a reviewer with no part in it, given the
+specification, the interface and the diff of the bench. It looked for checks that the
+change weakened, row orders and verdicts that the new checks would pass wrongly, and
+faults of the ECO in its ties, spare use, scan chains and new paths, ran the bench on cases
+of its own and traced the revision bits through the ECO's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +388,85 @@ look for other hangs of DR-31's kind.
      - A slice's frame end counts as its switch only while it has not yet switched.
      - case ``history_switch`` (fails on 1.3, passes on 1.4)
 
+   * - DR-37
+     - A case commits ``BEATS`` = 2, resets the core and sends a first row of two beats,
+       numbered right. The core takes the set before the first beat, as the
+       specification requires, and counts no error, but the bench learned the set only at
+       the first ``qp_`` result, three cycles later, and judged the ``row_end`` beat
+       against its bring-up ``BEATS`` of 480. It expected ``SNAP_ERR_COUNT`` 1 and read
+       0. First rows of one to three beats showed it, on every release. The block is
+       right.
+     - moderate
+     - The bench judges such beats against every set that the core can have taken, and
+       fails if they disagree.
+     - cases ``snap_err_one_beat`` and ``snap_err_two_beats`` (``SNAP_ERR_COUNT 3,
+       expected 4`` before the fix; pass after it); an intake copy that ignores row
+       mismatches fails both
+   * - DR-38
+     - With ``bs_tready`` low during a re-encode, the row's ``rq_`` beats leave before
+       the first pass's last word with ``tuser[0]``. The interface leaves that order free,
+       but the bench took the second sign as a second verdict (``bs_ tuser[0]: slice 2
+       row 1 re-encoded after its verdict``).
+     - moderate
+     - The bench opens the verdict on whichever sign comes first and checks the other as
+       part of it.
+     - case ``boundary_reencode``; RTL copies without ``rq_valid`` and without
+       ``tuser[0]`` each fail it and ``reencode``
+   * - DR-39
+     - The specification's order check named three rules and ``STATUS.ORDER_ERR``. The
+       intake also counts a ``row_start`` on an open row or missing on a row's first
+       beat, and a row's 16,384th beat without ``row_end``, and the flag is in
+       ``IRQ_STATUS``.
+     - minor
+     - The specification lists every rule that the intake applies and names
+       ``IRQ_STATUS.ORDER_ERR``. The model applies the same rules.
+     - model tests ``Intake`` (a model without the flag rules fails them)
+   * - DR-40
+     - The bench's own count of order errors took ``row_start`` only as a beat index of
+       0, never closed a row at its 16,384th beat and counted by slice, where the
+       specification counts by engine with an open row. ``snap_err_one_beat`` with its
+       last row's first beat lacking ``row_start`` failed a correct block
+       (``SNAP_ERR_COUNT 5, expected 4``), and a block that restarted its count on
+       ``row_start`` would have passed.
+     - serious
+     - The bench applies the specification's rules exactly, per engine. The generator
+       can set or clear the row flags where the coding stays the same.
+     - cases ``order_flags`` and ``order_long_row`` (the old bench expected 31 and
+       16,384 errors where the block counts 14 and 1); an intake copy without the
+       ``row_start`` rule fails ``order_flags``
+   * - DR-41
+     - The change's first text of the interface said the re-encoded payload's first
+       word follows the row's last ``rq_`` beat, and the bench failed a payload word
+       before the first ``rq_`` beat. With ``rq_ready`` held low the block sends words
+       before any ``rq_`` beat, since the requantizer writes words back before their
+       beats leave and the engine holds only the terminating bin. A stricter bench saw
+       the first re-encoded word after 18 of a row's 640 ``rq_`` beats in ``reencode``.
+     - moderate
+     - The interface says that only the payload's last word follows the row's last
+       ``rq_`` beat. The bench checks that, and no longer fails earlier words.
+     - case ``reencode_rq_hold`` (four words before the first ``rq_`` beat);
+       ``+rq_hold`` and ``+rq_hold_last`` in every run; an engine copy that does not hold
+       the terminating bin fails ``boundary_reencode``
+   * - DR-42
+     - After ``make eco-layout ECO_NAME=eco2`` the ECO's GDS and views were still those of
+       an earlier map, one that put bit 1 on bit 3's tie, while the DEF, database and
+       netlist were new, and the ECO's source copy held an older bench.
+     - serious
+     - Sign-off of the ECO rebuilds the GDS and the views from the final layout's content
+       and the source copy from the patches, as the closing run did, and
+       ``eco-layout`` now streams the GDS too.
+     - sign-off of ECO 2 (DRC, LVS and routing on the GDS of the final layout)
+   * - DR-43
+     - No case queues two re-encode verdicts of different slices, so the requantizer's
+       service in verdict order is not run.
+     - moderate
+     - None in this change: the generator requires each verdict to hold for any order of
+       the other slices' row ends, and no pair of rows over the mark meets that.
+     - open
+   * - DR-44
+     - The bench checked ``scan_out`` only for unknown values, where the interface says
+       it is low until the chains are stitched.
+     - minor
+     - ``scan_out`` must read 0 unless ``+scan_stitched`` is given, which only the
+       netlist runs give.
+     - every RTL run; an RTL copy with ``scan_out`` at 0001 fails
