@@ -16,6 +16,7 @@ module sbec_tb;
   int gap_pct;
   bit trace;
   bit scan_stitched;
+  bit scan_tied;
   int rq_hold;                          // cycles of rq_ready low from a re-encoded row's first rq_valid
   int rq_hold_last;                     // and before its last rq_ beat
   bit irq_log = 1'b0;
@@ -34,6 +35,11 @@ module sbec_tb;
     drift = pclk_ns != 8.0 * period_ns;
     trace = $test$plusargs("trace");
     scan_stitched = $test$plusargs("scan_stitched");
+`ifdef SCAN_TIED
+    scan_tied = !scan_stitched;
+`else
+    scan_tied = $test$plusargs("scan_tied") && !scan_stitched;
+`endif
     // a case file may set rq_hold too
     void'($value$plusargs("rq_hold=%d", rq_hold));
     if (!$value$plusargs("rq_hold_last=%d", rq_hold_last))
@@ -1025,7 +1031,10 @@ module sbec_tb;
       if ($isunknown({lv_ready, qp_valid, rq_valid, bs_tvalid}))
         fail($sformatf("unknown control output: lv_ready %b qp_valid %b rq_valid %b bs_tvalid %b", lv_ready, qp_valid, rq_valid, bs_tvalid));
       // Stitched chains show their last flops, which a functional run leaves undefined.
-      if (!scan_stitched && scan_out !== 16'h0000)
+      if (!scan_stitched && $isunknown(scan_out))
+        fail($sformatf("unknown scan_out %h", scan_out));
+      // Sign-off's gate-level runs take the RTL runs' plusargs, so only runs that name the RTL ask for 0.
+      if (scan_tied && scan_out !== 16'h0000)
         fail($sformatf("scan_out %h before the chains are stitched, expected 0000", scan_out));
       if (qp_valid === 1'b1 && $isunknown({qp_value, qp_slice}))
         fail("unknown qp_value or qp_slice while valid");
