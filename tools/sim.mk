@@ -30,7 +30,7 @@ sim-build: $(SIM_DIR)/verilator/Vsbec_tb
 
 sim-verilator-%: $(SIM_DIR)/verilator/Vsbec_tb
 	@/usr/bin/time -f "%e s" -o $(SIM_DIR)/verilator/$*.time \
-	  $(SIM_DIR)/verilator/Vsbec_tb +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  $(SIM_DIR)/verilator/Vsbec_tb +test=$* +scan_tied +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/verilator/$*.log 2>&1; \
 	last=$$(grep -v "^- " $(SIM_DIR)/verilator/$*.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(SIM_DIR)/verilator/$*.log; then \
@@ -45,7 +45,7 @@ sim-verilator:
 # Case files of their own, run as the sink-hold run reads them.
 sim-case-%: $(SIM_DIR)/verilator/Vsbec_tb
 	@/usr/bin/time -f "%e s" -o $(SIM_DIR)/verilator/case_$*.time \
-	  $(SIM_DIR)/verilator/Vsbec_tb +test=sink_hold +case=tests/cases/$*.txt +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  $(SIM_DIR)/verilator/Vsbec_tb +test=sink_hold +case=tests/cases/$*.txt +scan_tied +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/verilator/case_$*.log 2>&1; \
 	last=$$(grep -v "^- " $(SIM_DIR)/verilator/case_$*.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(SIM_DIR)/verilator/case_$*.log; then \
@@ -61,7 +61,7 @@ $(SIM_DIR)/poppy/files.f: $(SIM_FILES)
 
 sim-poppy-%: $(SIM_DIR)/poppy/files.f
 	@$(POPPY) sim -f $(SIM_DIR)/poppy/files.f --top sbec_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
-	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$*.log 2>&1; \
+	  +test=$* +scan_tied +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$*.log 2>&1; \
 	status=$$?; last=$$(tail -n 1 $(SIM_DIR)/poppy/$*.log); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy/$*.log; then \
 	  echo "poppy $*: pass"; \
