@@ -467,6 +467,9 @@ of its own and traced the revision bits through the ECO's netlist.
      - The bench checked ``scan_out`` only for unknown values, where the interface says
        it is low until the chains are stitched.
      - minor
-     - ``scan_out`` must read 0 unless ``+scan_stitched`` is given, which only the
-       netlist runs give.
-     - every RTL run; an RTL copy with ``scan_out`` at 0001 fails
+     - ``scan_out`` must read 0 in the simulator's own runs (``+scan_tied``) and in
+       sign-off's extra bench (define ``SCAN_TIED``). The design's bench keeps the check
+       for unknown values only, because sign-off runs it on the stitched netlist with the
+       same plusargs.
+     - the simulator's runs and the extra bench; an RTL copy with ``scan_out`` at 0001
+       fails

@@ -1,6 +1,56 @@
 Storksbill-EC releases
 ======================
 
+Release 1.4, revision 0x04
+--------------------------
+
+Revision 0x04 is release 1.4 with ECO 2, a metal-only change on release 1.4's routed
+database that sets ``ID[7:0]`` to 0x04. It changes nothing else in the block, so a part
+that reads 0x04 behaves exactly as the release 1.4 base, and software tells 1.4 from 1.3
+by ``ID`` (integration notes, "Spare cells and metal changes"). Both layouts are taken
+from the closing run at commit @CLOSE@: ``make signoff ECO_NAME=eco2
+SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record "ECO 2").
+The release 1.4 base stays buildable at commit a6118fd, and release 1.3 at d1fd726.
+
+What changed:
+
+* ``eco/eco2_rtl.patch`` sets the revision to 0x04. The map moves the loads of three
+  revision bits onto ties of the other level: bits 0 and 2 swap their ties and bit 1
+  shares bit 2's freed tie. No cell is added, removed, moved or resized, no spare is taken,
+  and the three rerouted nets stay on M1 to M4 and V1 to V3.
+* The testbench, fixed at release 1.3's content until now, was mended and is held at this
+  content again. It takes a re-encode verdict's two signs in either order (DR-38), checks
+  ``ID`` against the revision of the build under test (0x03 for the base, 0x04 from
+  ``eco/eco2_tests.patch``), counts order errors by the specification's rules (DR-37,
+  DR-39, DR-40), and starts the netlist runs from X. The ``SNAP_ERR_COUNT`` miss of short
+  first rows was the bench's (DR-37); the block is right.
+* The interface now says that a re-encoded payload's earlier words can leave before the
+  row's first ``rq_`` beat while ``rq_ready`` is low, and that its last word follows the
+  row's last ``rq_`` beat (DR-41).
+* New cases: ``boundary_reencode`` (no longer in ``signoff/pending``),
+  ``snap_err_one_beat``, ``snap_err_two_beats``, ``order_flags``, ``order_long_row`` and
+  ``reencode_rq_hold``, all in the extra bench of both configurations and in CI.
+* The extra bench runs on each routed netlist in four states from X in about a minute,
+  so ``make signoff`` now runs it on both layouts.
+
+Verdict
+~~~~~~~
+
+@VERDICT@
+
+Open items
+~~~~~~~~~~
+
+* Two queued re-encode verdicts of different slices are not run (DR-43).
+* Two RTL assertions fire from random register values before any reset; the RTL is not
+  changed under a metal change.
+* Scan capture patterns were not made (DR-26).
+* Near-coincident clock edges and missed synchronizer edges are not simulated.
+* DRC ran on sign-off's sample of the die's windows, as its rule is.
+* Figures through the SRAMs rest on their typical-only view and are estimates.
+* Engine 1's context file sits west of its SRAM pair, three ``SIG`` contexts are never
+  selected, and the ECO map shares no terms between cones.
+
 Release 1.4, revision field 0x03
 --------------------------------
 

@@ -751,8 +751,8 @@ case                   what it does                                        relea
                        ``QP_LIMITS`` and ``SLICE_QP`` while an engine
                        waits on the held sink, then two more on other
                        engines
-``boundary_reencode``  the row before the boundary is re-encoded while     bench error,    bench
-                       the sink is held and the next frame's first row     then watchdog   error
+``boundary_reencode``  the row before the boundary is re-encoded while     bench error,    pass
+                       the sink is held and the next frame's first row     then watchdog
                        arrives
 ``history_switch``     slice 1 ends frames of a new geometry while slice   quantizer       pass
                        0 is still on the old set (DR-36)                   mismatch
@@ -765,23 +765,14 @@ without it: there the intake never opened the row (DR-35). On 1.3 a held row who
 bytes were still in the bit tail also sent a wrong last word before stopping, which a
 scratch case showed and 1.4 passes.
 
-``boundary_reencode`` is a listed miss in ``signoff/pending`` and is left out of the extra
-bench. With the sink held, the row's ``rq_`` beats leave before the first pass's last word
-with ``tuser[0]``. The interface leaves that order free, but the bench takes the second
-sign of the same verdict as a second verdict::
+``boundary_reencode`` holds the sink while the row is re-encoded, so the row's ``rq_``
+beats leave before the first pass's last word with ``tuser[0]``. The bench as it stood at
+release 1.3 took the second sign of the same verdict as a second verdict::
 
     BENCH FAIL cycle 1099: bs_ tuser[0]: slice 2 row 1 re-encoded after its verdict
 
-Every payload word and ``rq_`` beat of the run matches the model. The bench is fixed at
-release 1.3's content, so the check stays as it is.
-
-Found and not settled:
-
-* A case whose first row has one or two beats reads ``SNAP_ERR_COUNT`` 0 where the bench
-  expects 1, on both releases. The cause, in the bench or the block, was not found, and no
-  case file holds it yet.
-* The bench requires ``ID[7:0]`` = 0x03 in every run, so release 1.4 keeps 0x03
-  (``signoff/pending``, row ``revision_id``).
+Every payload word and ``rq_`` beat matched the model. The bench was mended for ECO 2
+(below), and the case now passes and runs in the extra bench.
 
 Mutant 105 after the fix. With the group former held to the code state, no bin waits at
 a pass start, so no run can catch the mutant, and it survives sign-off's draw, which is
@@ -825,44 +816,190 @@ The throughput run gives ``bin_rate_pm`` 945 on release 1.4 as on 1.3 (10,499 fe
 cycles against 11,103 measured), so the fix costs no bin rate: zero groups formed before a
 row's start had always been discarded by that start.
 
+Release 1.4 with ECO 2: the testbench mended
+--------------------------------------------
+
+The testbench stood at release 1.3's content through release 1.4. ECO 2 lifts that for
+two faults of the bench and for the revision check, and the bench is then held at this
+content again. Every change runs on the release 1.4 base and on ECO 2.
+
+Re-encode verdict in either order. A verdict's two signs, the row's ``rq_`` beats and the
+first pass's last word with ``bs_tuser[0]``, come in no fixed order (interface, "Requests
+that meet"). The bench now opens the verdict on whichever sign comes first and checks the
+other as part of it. It still fails:
+
+* ``rq_`` beats with no ``tuser[0]`` on the row's first-pass last word,
+* a ``tuser[0]`` with no ``rq_`` beats, or a row accepted at its ``qp_`` with neither,
+* a second re-encode of one row, and ``tuser[0]`` on a re-encoded pass,
+* a re-encoded payload whose last word leaves before the row's last ``rq_`` beat, or a row
+  accepted before it,
+* wrong ``rq_`` data and wrong payload words, as before.
+
+The bench at release 1.3 also failed a re-encoded payload word before the row's first
+``rq_`` beat. The block does send such words when reconstruction holds ``rq_ready`` low:
+the requantizer writes each word back before its beats leave and stops after about two
+words, and the engine codes all but the row's terminating bin from what is written back.
+Case ``reencode_rq_hold`` (a row whose first 48 levels are 600 to 1023, with ``rq_ready``
+held low for 200 cycles from the row's first ``rq_valid``) sends four re-encoded words
+first, and the old check failed it (``BENCH FAIL cycle 858: bs_ slice 0 row 0: re-encoded
+payload before any rq_ beat``). That check was the bench's own rule, not the interface's,
+and is gone; the interface now states the order that holds. Plusargs ``+rq_hold=N`` and
+``+rq_hold_last=N`` (held before each row's last beat) stress it in any run. Every run
+passes with N of 200 and 2000.
+
+Each missing sign was shown to fail on an RTL copy (Verilator, runs ``reencode`` and
+``boundary_reencode``):
+
+======================================  ===============================================================
+RTL copy                                first failure
+======================================  ===============================================================
+``rq_valid`` tied low (``sbec.sv``)     ``BENCH FAIL cycle 17265: bs_ slice 0 row 2: re-encoded payload
+                                        before any rq_ beat``; in ``boundary_reencode``: ``cycle 1026:
+                                        slice 2 row 1 accepted with no rq_ beat or tuser[0] before its
+                                        qp_, case expects a re-encode``
+``tuser[0]`` never set                  ``BENCH FAIL cycle 17192: rq_ slice 0 row 2: re-encode after a
+(``sbec_packer.sv``, ``push_user``)     first-pass last word without tuser[0]``; in ``boundary_reencode``:
+                                        ``cycle 1099: bs_ slice 2 row 1: last word lacks tuser[0] of
+                                        its re-encode``
+``tuser[0]`` also on the second pass    ``BENCH FAIL cycle 24330: bs_ slice 0 row 2: tuser[0] on the
+(four-state simulator)                  re-encoded pass, re-encoded a second time``
+terminating bin not held                with ``+rq_hold_last=200``, in ``boundary_reencode``:
+(``hold_terminate`` tied low)           ``BENCH FAIL cycle 1026``, the row accepted before its last
+                                        ``rq_`` beat, and ``cycle 1104: bs_ slice 2 row 1: last
+                                        re-encoded word with 27 of the row's 28 rq_ beats accepted
+                                        before it``
+======================================  ===============================================================
+
+Revision by build. Every run checks the whole ``ID`` register (0x5BEC0, 2 to 4 engines)
+against one constant, ``EXPECTED_REVISION`` in the bench's package: 0x03 for the release
+1.4 base, and 0x04 from ECO 2's test patch (``eco/eco2_tests.patch``). The interrupt runs
+no longer skip the check. ``reset_apb`` now also reads ``ID`` after its APB reset. The
+base bench against an RTL copy with ECO 2's patch fails at once::
+
+    BENCH FAIL cycle 79: first access after presetn: ID reads 5bec0304, expected 5bec0 with 2 to 4 engines and revision 03
+
+and the patched bench against the base RTL fails the same way with ``ID reads 5bec0303 ...
+revision 04``.
+
+``SNAP_ERR_COUNT`` of a short first row. The cases ``snap_err_one_beat`` and
+``snap_err_two_beats`` put order errors (a wrong ``beat`` or ``row`` field with the flags
+right, so the coding is unchanged) on rows of one and two beats, the first row of each
+case among them, and a commit that changes ``BEATS`` between 1 and 2. The model counts
+the errors with the specification's rules, and the generator fails unless exactly the
+planted beats count. On the bench as it stood::
+
+    BENCH FAIL cycle 975: sink_hold: SNAP_ERR_COUNT 3, expected 4
+    BENCH FAIL cycle 1063: sink_hold: SNAP_ERR_COUNT 4, expected 5
+
+The fault was the bench's (design review DR-37). A case run commits its settings, resets
+the core and offers the first row while the core comes out of reset. The core takes the
+case's set before it takes the first beat, as the specification requires, but the bench
+learns which set the core took only at the first ``qp_`` result, three cycles later. Until
+then its order check compared the first ``row_end`` beat with ``BEATS`` of the bench's
+bring-up set (480), and counted an error that the block rightly did not count. It showed
+for first rows of one to three beats. The bench now checks such beats against every set
+that the core can have taken, and fails if they disagree. Both cases then pass, and an
+RTL copy whose intake ignores row mismatches fails both (``SNAP_ERR_COUNT 1, expected 3``
+and ``1, expected 4``).
+
+Order check. The bench's count of order errors now applies the specification's rules
+exactly, per engine: the open row, ``row_start`` against it, the row closed at its
+16,384th beat, and one count a beat. Before, it took ``row_start`` only as a beat index of
+0, never closed a row without ``row_end`` and counted by slice. The generator can now set
+or clear the row flags on chosen beats where the coding stays the same, and two cases use
+it:
+
+=======================  ====================================================  ========================================
+case                     what it holds                                         bench as it stood
+=======================  ====================================================  ========================================
+``order_flags``          two slices, rows of 5, 2 and 1 beats, ``row_start``   ``SNAP_ERR_COUNT 14, expected 31``
+                         repeated on a later beat of an open row and missing
+                         on a row's first beat, 14 bad beats
+``order_long_row``       a row of 16,384 beats without ``row_end``, then the   ``SNAP_ERR_COUNT 1, expected 16384``
+                         frame's next row
+=======================  ====================================================  ========================================
+
+An RTL copy whose intake ignores the ``row_start`` rule passes the snapshot cases and fails
+``order_flags`` (``SNAP_ERR_COUNT 0, expected 14``). A beat of a slice at or above
+``SLICES`` inside another slice's open row is coded into that row, so no case holds it;
+the rule was checked against the model alone.
+
+``scan_out`` must read 0 in the runs that name the RTL: the simulator's own runs, which
+give ``+scan_tied``, and sign-off's extra bench, built with the define ``SCAN_TIED``. An
+RTL copy with ``scan_out`` at 0001 fails them (``BENCH FAIL cycle 97: scan_out 0001 before
+the chains are stitched, expected 0000``). Sign-off's gate-level runs of the design's bench
+take the same plusargs as its RTL runs, so the design's bench checks ``scan_out`` only for
+unknown values. A first closing run that required 0 in every run failed all twelve
+gate-level runs on the stitched netlist (``BENCH FAIL cycle 97: scan_out fa6b before the
+chains are stitched, expected 0000``).
+
+Netlist runs from unknown registers. The bench now judges no port transfer or handshake
+rule before the first ``clk`` edge at which the core reset applies, and the interrupt
+model starts at the APB reset's first applying edge. A plusarg, ``+scan_stitched``, stops
+it judging ``scan_out`` in functional runs, where the interface defines it only for the
+RTL. Without it ``scan_out`` must be known, and where the run names the RTL it must read
+0, as above. On RTL we forced the valid outputs high
+at time 0 and ``scan_out`` to X in a scratch copy:
+
+======================================  ===================================================  ==========
+start                                   bench before                                         after
+======================================  ===================================================  ==========
+valid outputs high at time 0            ``BENCH FAIL cycle 0: qp_ result for slice 0 (qp x)  pass
+                                        with no row of that slice to judge``
+``scan_out`` unknown                    ``unknown control output``                           fails,
+                                                                                             ``unknown
+                                                                                             scan_out``
+``scan_out`` unknown, ``+scan_stitched``  fails                                                pass
+======================================  ===================================================  ==========
+
+From random register values (Verilator, eight runs over ten seeds each) the interrupt
+runs failed 3 of 10 seeds before the change and pass all after it. The netlist runs below
+now start in four states from X.
+
+Runs. The 18 runs and 11 case files of ``make -f tools/sim.mk sim`` pass on the base RTL,
+and the patched bench passes them against the ECO 2 RTL in sign-off's bench and extra
+bench. Two queued re-encode verdicts of different slices are still not run: the
+generator requires every verdict to hold for any order of the other slices' row ends,
+and no pair of rows over the mark meets that, since halving the levels saves only a few
+bits a level.
+
+Left open:
+
+* Two RTL assertions, ``a_bin_in_pass`` and ``a_irq_data_stable``, fire from random
+  register values before any reset has applied, so the random-start runs above were made
+  with assertions off. They are not qualified by a first reset. The RTL is not changed
+  under a metal ECO, so they stay as they are until the next base release.
+
 Extra bench on the routed netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's gate-level runs take the design's twelve case runs. ``make netlist-extra``
 runs every run of the extra bench, as the sign-off configuration lists it, on the routed
-netlist in the simulator with the kit's cell models and no cell delays. The bench is the
-same file as on RTL. The block starts in two states with every register at zero (every
-flop's stored value at 1, since the scan flops have an inverting output). From unknown
-values the bench fails at its first check after reset on ``scan_out``, which the RTL ties
-low and the netlist takes from each chain's last flop, and from random values it counts
-the valid outputs of the start state as transfers at the first edge, so neither start can
-serve. The bad input is a copy of the netlist with the input of ``IRQ_STATUS`` bit 0's
-flop tied high, on which ``irq_clear`` must fail.
+netlist in the four-state simulator with the kit's cell models and no cell delays. The
+bench is the same file as on RTL, with ``+scan_stitched``. Every register starts at X,
+and the bench judges no port before the first reset has applied. The bad input is a copy
+of the netlist with the input of ``IRQ_STATUS`` bit 0's flop tied high, on which
+``irq_clear`` must fail. The runs take about a minute on four jobs, so ``make signoff``
+runs them on every database.
 
-On the release 1.4 closing netlist (commit 56c8273), four runs at a time, 42 min 33 s:
+Release 1.4 (the base, with the base bench) and ECO 2 (with the patched bench) in the run
+of ``runs/eco2.rst``, four jobs:
 
-==========================================  ===========  ========
-run                                         result       seconds
-==========================================  ===========  ========
-``irq_clear``                               pass         1,393
-``irq_reset``                               pass         1,376
-``irq_reset_race +race_max=12``             pass         1,263
-``snap_reset``                              pass         221
-``irq_clear +pclk_ns=10.020``               pass         1,204
-``irq_reset +pclk_ns=10.020``               pass         1,287
-``snap_reset +pclk_ns=10.020``              pass         217
-``sink_hold``                               pass         121
-``sink_hold_long``                          pass         40
-``boundary_engines``                        pass         211
-``boundary_short``                          pass         72
-``boundary_one_beat``                       pass         34
-``boundary_settings``                       pass         72
-``history_switch``                          pass         58
-bad netlist, ``irq_clear``                  fails        46
-==========================================  ===========  ========
+==================================================  ==========  ==========
+run                                                 1.4 base    ECO 2
+==================================================  ==========  ==========
+``irq_clear``                                       pass, 28 s  pass, 26 s
+``irq_reset``                                       pass, 29 s  pass, 33 s
+``irq_reset_race +race_max=12``                     pass, 40 s  pass, 47 s
+``snap_reset``                                      pass, 7 s   pass, 10 s
+the three with ``+pclk_ns=10.020``                  pass        pass
+``sink_hold``, ``sink_hold_long``                   pass        pass
+eight case files (boundary, ``history_switch``,     pass        pass
+``snap_err_one_beat``, ``snap_err_two_beats``)
+bad netlist, ``irq_clear``                          fails       fails
+==================================================  ==========  ==========
 
 The bad netlist fails first with ``BENCH FAIL cycle 119: irq_clear, before any event:
-IRQ_STATUS 0001, expected 0000``. On the release 1.3 netlist ``sink_hold_long``,
-``boundary_one_beat`` and the other boundary cases stop at the watchdog and
-``history_switch`` fails on its quantizers, as on the 1.3 RTL. The runs are not in CI or
-in ``make signoff``, since together they take about three quarters of an hour.
+IRQ_STATUS 0001, expected 0000``. Release 1.4 ran these in two states from zero, in 42 min
+33 s, because the bench as it stood failed from X on ``scan_out`` and from random values on
+the start state's valid outputs. Random start values are not run on the netlist.
