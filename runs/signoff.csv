@@ -29,3 +29,18 @@ sbec_eco1,setup_slack_ns,0.068291
 sbec_eco1,synth_cells,98215
 sbec_eco1,timed_endpoints,67082
 sbec_eco1,wire_length_um,362920
+sbec_eco2,bench_bin_rate_pm,945
+sbec_eco2,bench_cycles,11206
+sbec_eco2,cell_area_um2,10153.9
+sbec_eco2,core_area_um2,23759.6
+sbec_eco2,die_area_um2,25404.6
+sbec_eco2,excepted_endpoints,1948
+sbec_eco2,exceptions,14
+sbec_eco2,hold_slack_ns,0.010692
+sbec_eco2,max_delays_ns,1.25
+sbec_eco2,period_ns,1.25
+sbec_eco2,power_mw,29.6907
+sbec_eco2,setup_slack_ns,0.108112
+sbec_eco2,synth_cells,97610
+sbec_eco2,timed_endpoints,67294
+sbec_eco2,wire_length_um,357924
