@@ -87,8 +87,8 @@ setup, pclk  FF      ``u_apb.apb_prdata[2]`` D                  +5078.2 ps
 hold, pclk   FF      ``u_apb.apb_prdata[0]`` D                  +40.4 ps
 ===========  ======  =========================================  ==========
 
-The worst paths of the block are unchanged. ECO 2 against the 1.4 base, from the sign-off
-of both in one ``make signoff ECO_NAME=eco2``:
+The worst paths of the block are unchanged. ECO 2 against the 1.4 base, from the closing
+run (below), which signed off both:
 
 ================================  ==================  ==================
 figure                            1.4 base            ECO 2
@@ -103,12 +103,14 @@ vias                              591,661             591,663
 power on the workload (TT)        29.691 mW           29.691 mW
 static drop VDD                   1.48%               1.48%
 spare cells left                  728                 728
-views, setup (SS) / hold (FF)     PASS / PASS         PASS / PASS
+clk insertion / skew (SS)         264.4 / 41.9 ps     264.4 / 41.9 ps
+views, setup SS / hold FF         +3.2 / +6.9 ps      +3.2 / +6.9 ps
 cells at synthesis                51,575              97,610 (the patched
                                                       RTL on the spares'
                                                       masters)
 ================================  ==================  ==================
 
+The views row gives the most optimistic port of the views read back against sign-off.
 The ECO's synthesized netlist maps the whole patched RTL onto the spare cells' small
 masters for the map, so sign-off's size check counts 97,610 cells for it, against the
 limit's ceiling of 100,000. The placed design is the base's 61,785 cells.
@@ -117,11 +119,11 @@ Extra bench on the routed netlists
 ----------------------------------
 
 With the mended bench the extra bench runs on the routed netlist in four states from X
-(``make netlist-extra``). Its seventeen runs and the bad netlist took 55 s on four jobs,
-against 42 min for fourteen runs in two states at release 1.4, so they now run in every
-``make signoff``. The same list passed on the base netlist with the base bench, and on
-the ECO netlist with the patched bench. The copy of the netlist with ``IRQ_STATUS`` bit 0
-tied fails as it must::
+(``make netlist-extra``). Its twenty runs and the bad netlist took 63 s on the base and
+69 s on the ECO, four jobs at a time, against 42 min for fourteen runs in two states at
+release 1.4, so they now run in every ``make signoff``. The base runs with the base bench
+and the ECO with the patched one. The copy of the netlist with ``IRQ_STATUS`` bit 0 tied
+fails as it must::
 
     BENCH FAIL cycle 119: irq_clear, before any event: IRQ_STATUS 0001, expected 0000
 
@@ -131,15 +133,7 @@ Runs
 A first sign-off of the ECO layout, on the form that shared bit 3's tie, failed
 ``equiv`` as above, and every bench run on the ID check, because the test patch did not
 exist yet. ``power`` and ``ir`` failed with it, since their workload is a bench run, and
-so did ``goals`` (no bin rate) and ``record`` (no row yet). The run
-with the final map and benches, at commit ee76e68 with the step changes of the working
-tree, took 43 min 30 s with the base cached::
-
-    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS sbec_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-and every project step passed on both layouts (clock trees, SLVT share, straps, scan
-shift, four-state reset, extra bench on the netlist, views read back, spare cells).
+so did ``goals`` (no bin rate) and ``record`` (no row yet).
 
 A first closing run from a clean clone at commit 55edc71 failed the release's gate-level
 runs after 27 min. The bench then required ``scan_out`` to read 0 in every run without
@@ -153,6 +147,21 @@ read the stitched netlist's chain ends::
 ``power`` and ``ir`` failed with it, since their workload is a gate-level run. The bench
 now asks for 0 only in runs that name the RTL (design review DR-44), and the run was
 stopped before the ECO's part.
+
+The closing run: ``make signoff ECO_NAME=eco2 SIGNOFF_ARGS=--record`` from a clean clone
+with an empty ``build/`` at commit 647b029, 51 min 0 s (release part 1,529 s, ECO part
+1,531 s)::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project step passed on both layouts: sign-off, clock trees, SLVT share, straps, scan
+shift, four-state reset, the extra bench on the netlist, views read back (worst optimistic
+port +3.2 ps setup at SS and +6.9 ps hold at FF on both) and spare cells. The release
+bars on the ECO layout, ``signoff run signoff/sbec_eco2.toml --release``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not run
 -------

@@ -216,3 +216,22 @@ the DR-31 fix, the SRAM clock gates and the fixes of DR-35 and DR-36, with the s
      - 0
      - 0
      - 10,154 (63.8% of the core); wire 357,916 um; drop 1.48% / 1.41%; power 29.69 mW
+   * - `ECO 2, first closing attempt <eco2.rst>`_
+     - 55edc71
+     - sign-off of release 1.4; gate-level runs failed on the bench's ``scan_out`` check of
+       the stitched netlist; stopped before the ECO
+     - +108.1 / 0
+     - 10.7 (FF)
+     - 0
+     - 0
+     - 10,154 (63.8% of the core)
+   * - `ECO 2 closing run <eco2.rst>`_
+     - 647b029
+     - release 1.4 and ECO 2 (revision 0x04, metal only): sign-off, GDS, views; SIGNOFF PASS
+       on both, every project check passed on both
+     - +108.1 / 0
+     - 10.7 (FF); ports 19.9
+     - 0
+     - 0
+     - 10,154 (63.8% of the core); ECO wire 357,924 um, 3 nets rerouted on M1 to M4, no
+       cell changed; power 29.69 mW
