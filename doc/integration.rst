@@ -334,8 +334,10 @@ NAND2x1     96      XOR2x1      48
 NOR2x1      96      BUFx4       48
 AOI21x1     48      TIEHIx1     48
 OAI21x1     48      TIELOx1     48
-SDFHx1      104     (96 on ``clk``, 8 on ``pclk``)
+SDFHx1      104
 ==========  ======  ==========  ======
+
+The 104 spare flops are 96 on ``clk`` and 8 on ``pclk``.
 
 Scan
 ----

@@ -8,7 +8,7 @@ Revision 0x04 is release 1.4 with ECO 2, a metal-only change on release 1.4's ro
 database that sets ``ID[7:0]`` to 0x04. It changes nothing else in the block, so a part
 that reads 0x04 behaves exactly as the release 1.4 base, and software tells 1.4 from 1.3
 by ``ID`` (integration notes, "Spare cells and metal changes"). Both layouts are taken
-from the closing run at commit @CLOSE@: ``make signoff ECO_NAME=eco2
+from the closing run at commit 647b029: ``make signoff ECO_NAME=eco2
 SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record "ECO 2").
 The release 1.4 base stays buildable at commit a6118fd, and release 1.3 at d1fd726.
 
@@ -36,7 +36,33 @@ What changed:
 Verdict
 ~~~~~~~
 
-@VERDICT@
+Sign-off of the closing run, release and ECO::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+All 9 project steps passed on both layouts (sign-off, clock trees, SLVT share, straps,
+scan shift, reset, the extra bench on the routed netlist, views read back, spare cells).
+The release bars on the ECO layout, ``signoff run signoff/sbec_eco2.toml --release``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty. ECO 2 against the 1.4 base (run record "ECO 2"):
+
+=================================  ===============================  ===============================
+figure                             release 1.4 base                 ECO 2
+=================================  ===============================  ===============================
+``ID[7:0]``                        0x03                             0x04
+setup slack at SS / FF             +108.1 / +394.5 ps               +108.1 / +394.5 ps
+hold slack at SS / FF              +33.8 / +10.7 ps                 +33.8 / +10.7 ps
+hold at the ports (FF)             +19.9 ps                         +19.9 ps
+routed wire, vias                  357,916 um, 591,661              357,924 um, 591,663
+power on the workload at TT        29.69 mW (estimate)              29.69 mW (estimate)
+spare cells left                   728                              728
+views, worst optimistic port       +3.2 ps (setup), +6.9 ps (hold)  +3.2 ps (setup), +6.9 ps (hold)
+cells changed                      (none)                           none; 3 nets on M1 to M4
+=================================  ===============================  ===============================
 
 Open items
 ~~~~~~~~~~

@@ -850,25 +850,32 @@ passes with N of 200 and 2000.
 Each missing sign was shown to fail on an RTL copy (Verilator, runs ``reencode`` and
 ``boundary_reencode``):
 
-======================================  ===============================================================
-RTL copy                                first failure
-======================================  ===============================================================
-``rq_valid`` tied low (``sbec.sv``)     ``BENCH FAIL cycle 17265: bs_ slice 0 row 2: re-encoded payload
-                                        before any rq_ beat``; in ``boundary_reencode``: ``cycle 1026:
-                                        slice 2 row 1 accepted with no rq_ beat or tuser[0] before its
-                                        qp_, case expects a re-encode``
-``tuser[0]`` never set                  ``BENCH FAIL cycle 17192: rq_ slice 0 row 2: re-encode after a
-(``sbec_packer.sv``, ``push_user``)     first-pass last word without tuser[0]``; in ``boundary_reencode``:
-                                        ``cycle 1099: bs_ slice 2 row 1: last word lacks tuser[0] of
-                                        its re-encode``
-``tuser[0]`` also on the second pass    ``BENCH FAIL cycle 24330: bs_ slice 0 row 2: tuser[0] on the
-(four-state simulator)                  re-encoded pass, re-encoded a second time``
-terminating bin not held                with ``+rq_hold_last=200``, in ``boundary_reencode``:
-(``hold_terminate`` tied low)           ``BENCH FAIL cycle 1026``, the row accepted before its last
-                                        ``rq_`` beat, and ``cycle 1104: bs_ slice 2 row 1: last
-                                        re-encoded word with 27 of the row's 28 rq_ beats accepted
-                                        before it``
-======================================  ===============================================================
+* ``rq_valid`` tied low (``sbec.sv``): ``BENCH FAIL cycle 17265: bs_ slice 0 row 2:
+  re-encoded payload before any rq_ beat`` (with the check as it then stood), and in
+  ``boundary_reencode`` ``cycle 1026: slice 2 row 1 accepted with no rq_ beat or tuser[0]
+  before its qp_, case expects a re-encode``.
+* ``tuser[0]`` never set (``push_user`` in ``sbec_packer.sv``): ``BENCH FAIL cycle 17192:
+  rq_ slice 0 row 2: re-encode after a first-pass last word without tuser[0]``, and in
+  ``boundary_reencode`` ``cycle 1099: bs_ slice 2 row 1: last word lacks tuser[0] of its
+  re-encode``.
+* ``tuser[0]`` also on the second pass (four-state simulator): ``BENCH FAIL cycle 24330:
+  bs_ slice 0 row 2: tuser[0] on the re-encoded pass, re-encoded a second time``.
+* The terminating bin not held (``hold_terminate`` tied low), with ``+rq_hold_last=200``
+  in ``boundary_reencode``: ``BENCH FAIL cycle 1026``, the row accepted before its last
+  ``rq_`` beat, and ``cycle 1104: bs_ slice 2 row 1: last re-encoded word with 27 of the
+  row's 28 rq_ beats accepted before it``.
+
+The bench at release 1.3 also failed a re-encoded payload word before the row's first
+``rq_`` beat. The block does send such words when reconstruction holds ``rq_ready`` low:
+the requantizer writes each word back before its beats leave and stops after about two
+words, and the engine codes all but the row's terminating bin from what is written back.
+Case ``reencode_rq_hold`` (a row whose first 48 levels are 600 to 1023, with ``rq_ready``
+held low for 200 cycles from the row's first ``rq_valid``) sends four re-encoded words
+first, and the old check failed it (``BENCH FAIL cycle 858: bs_ slice 0 row 0: re-encoded
+payload before any rq_ beat``). That check was the bench's own rule, not the interface's,
+and is gone; the interface now states the order that holds. Plusargs ``+rq_hold=N`` and
+``+rq_hold_last=N`` (held before each row's last beat) stress it in any run. Every run
+passes with N of 200 and 2000.
 
 Revision by build. Every run checks the whole ``ID`` register (0x5BEC0, 2 to 4 engines)
 against one constant, ``EXPECTED_REVISION`` in the bench's package: 0x03 for the release
@@ -941,16 +948,10 @@ RTL. Without it ``scan_out`` must be known, and where the run names the RTL it m
 0, as above. On RTL we forced the valid outputs high
 at time 0 and ``scan_out`` to X in a scratch copy:
 
-======================================  ===================================================  ==========
-start                                   bench before                                         after
-======================================  ===================================================  ==========
-valid outputs high at time 0            ``BENCH FAIL cycle 0: qp_ result for slice 0 (qp x)  pass
-                                        with no row of that slice to judge``
-``scan_out`` unknown                    ``unknown control output``                           fails,
-                                                                                             ``unknown
-                                                                                             scan_out``
-``scan_out`` unknown, ``+scan_stitched``  fails                                                pass
-======================================  ===================================================  ==========
+* valid outputs high at time 0: the bench as it stood failed (``BENCH FAIL cycle 0: qp_
+  result for slice 0 (qp x) with no row of that slice to judge``); it now passes.
+* ``scan_out`` unknown: fails before and after, now as ``unknown scan_out``.
+* ``scan_out`` unknown with ``+scan_stitched``: failed before, passes now.
 
 From random register values (Verilator, eight runs over ten seeds each) the interrupt
 runs failed 3 of 10 seeds before the change and pass all after it. The netlist runs below
@@ -982,20 +983,20 @@ of the netlist with the input of ``IRQ_STATUS`` bit 0's flop tied high, on which
 ``irq_clear`` must fail. The runs take about a minute on four jobs, so ``make signoff``
 runs them on every database.
 
-Release 1.4 (the base, with the base bench) and ECO 2 (with the patched bench) in the run
-of ``runs/eco2.rst``, four jobs:
+Release 1.4 (the base, with the base bench) and ECO 2 (with the patched bench) in the
+closing run at commit 647b029 (run record "ECO 2"), four jobs, 63 s and 69 s in all:
 
 ==================================================  ==========  ==========
 run                                                 1.4 base    ECO 2
 ==================================================  ==========  ==========
-``irq_clear``                                       pass, 28 s  pass, 26 s
-``irq_reset``                                       pass, 29 s  pass, 33 s
-``irq_reset_race +race_max=12``                     pass, 40 s  pass, 47 s
-``snap_reset``                                      pass, 7 s   pass, 10 s
+``irq_clear``                                       pass, 29 s  pass, 27 s
+``irq_reset``                                       pass, 33 s  pass, 36 s
+``irq_reset_race +race_max=12``                     pass, 48 s  pass, 50 s
+``snap_reset``                                      pass, 9 s   pass, 10 s
 the three with ``+pclk_ns=10.020``                  pass        pass
 ``sink_hold``, ``sink_hold_long``                   pass        pass
-eight case files (boundary, ``history_switch``,     pass        pass
-``snap_err_one_beat``, ``snap_err_two_beats``)
+eleven case files (boundary, ``history_switch``,    pass        pass
+``snap_err_*``, ``order_*``, ``reencode_rq_hold``)
 bad netlist, ``irq_clear``                          fails       fails
 ==================================================  ==========  ==========
 
