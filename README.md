@@ -17,48 +17,44 @@ floorplan section has a picture of where each unit lies.
 
 ## Status
 
-Release 1.4 is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a clean
-clone with an empty `build/` at commit 56c8273 rebuilt it from the RTL and signed it off
-(`SIGNOFF PASS sbec: 28 passed`) with every project check passing (clock trees, SLVT
-share, strap shares and top layer, scan shift through all 16 chains, four-state reset,
-views read back, spare cells) (run record "Release 1.4"). The release bars,
-`signoff run signoff/sbec.toml --release` on the same layout, gave `SIGNOFF PASS sbec: 29
-passed` with the record 17 of 17. The figures
-below are that run's unless the row names another run. The core is fixed at
-188.838 x 125.820 um and the die is 195.210 x 130.140 um (1.5:1).
+Release 1.4 and its metal revision 0x04 (ECO 2) are **signed off**. One `make signoff
+ECO_NAME=eco2 SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit
+647b029 rebuilt the release from the RTL and the ECO on its routed database, and signed
+off both: `SIGNOFF PASS sbec: 28 passed` and `SIGNOFF PASS sbec_eco2: 29 passed`, with
+every project check passing on both layouts (clock trees, SLVT share, strap shares and
+top layer, scan shift through all 16 chains, four-state reset, the extra bench on the
+routed netlist from X, views read back, spare cells) (run record "ECO 2"). The release
+bars, `signoff run signoff/sbec_eco2.toml --release` on the ECO layout, gave `SIGNOFF PASS sbec_eco2: 30 passed` with the record 17 of 17.
+The figures below are that run's unless the row names another run; the ECO changes none
+of them beyond wire and vias. The core is fixed at 188.838 x 125.820 um and the die is
+195.210 x 130.140 um (1.5:1).
 
-What release 1.4 changes against 1.3 (run record "Release 1.4"):
+What revision 0x04 changes against the 1.4 base (run record "ECO 2"):
 
-* The engine stop of DR-31 is mended at its cause: the engine owns the row boundary, and
-  its group former reads the row descriptor only while the engine codes that row. An RTL
-  assertion holds it in every run; added to the 1.3 RTL it fires in `sink_hold_long`,
-  which now passes. New cases at the frame boundary with the sink held found two more
-  faults of 1.3, also mended: a short row of zeros that never opened (DR-35) and history
-  cleared at every frame end of a slice that had switched settings early (DR-36).
-* Each SRAM's clock is gated by its own access, so it runs in 0.6% to 5.8% of the
-  workload's cycles. Power fell from 45.16 to 29.69 mW, 21.00 mW of which is the
-  specification's SRAM budget, and the clock's share from 21.89 to 6.43 mW. A review of
-  the change (DR-32 to DR-34) made the gates `ICGx4` and corrected the documents.
-* Mutant 105, which no run can catch once the stop is mended, is settled by a proof that
-  no engine holds a bin at a pass start.
+* `ID[7:0]` reads 0x04, set on metal by moving three revision bits' loads onto ties of the
+  other level: no cell added, removed, moved or resized, no spare taken, three nets
+  rerouted on M1 to M4. Software tells 1.3 and the 1.4 base (0x03) from 1.4 with ECO 2
+  (0x04) by `ID`.
+* The testbench, fixed at release 1.3's content until now, was mended. It takes a
+  re-encode verdict's two signs in either order, checks `ID` against the build's own
+  revision, and counts order errors by the specification's rules. The `SNAP_ERR_COUNT`
+  miss of short first rows was the bench's (DR-37), and both pending rows are settled.
+  A review of the change found DR-40 to DR-44, all mended but DR-43.
+* The extra bench runs on each routed netlist in four states from X in about a minute,
+  in every `make signoff`.
 
-Release 1.3 stays buildable at commit d1fd726, 1.2 and its metal revision 0x02 at
-e4edcf1, 1.1 at 18d2bf3 and 1.0 at d0911c3; the release notes give all.
+The release 1.4 base stays buildable at commit a6118fd (with the bench of its time),
+release 1.3 at d1fd726, 1.2 and its metal revision 0x02 at e4edcf1, 1.1 at 18d2bf3 and
+1.0 at d0911c3; the release notes give all.
 
-Two items stand in `signoff/pending`. `ID[7:0]` still reads 0x03, where 0x04 is due,
-because the testbench, fixed at release 1.3's content, requires 0x03 in every run, so
-software cannot tell 1.4 from 1.3. And case `boundary_reencode` fails on a check of that
-testbench that reads the `rq_` beats and the discarded word's `tuser[0]` as two verdicts
-when the `rq_` beats come first, an order the interface leaves free.
+`signoff/pending` is empty.
 
-Open: scan capture patterns were not made (DR-26); a case whose first row has one or two
-beats reads `SNAP_ERR_COUNT` 0 where the bench expects 1, cause not found; the extra
-bench (interrupt, snapshot, sink-hold and boundary runs) passed on the routed netlist
-(`make netlist-extra`, 42 min) but only in two states from zero, and it is not in CI or
-`make signoff`; missed synchronizer edges are not simulated; DRC
-ran on sign-off's sampled windows only; every figure that rests on the SRAMs'
-typical-only view is an estimate; engine 1's context file sits west of its SRAM pair;
-the ECO map shares no terms between cones.
+Open: two queued re-encode verdicts of different slices are not run (DR-43); two RTL
+assertions fire from random register values before any reset; scan capture patterns were
+not made (DR-26); missed synchronizer edges are not simulated; DRC ran on sign-off's
+sampled windows only; every figure that rests on the SRAMs' typical-only view is an
+estimate; engine 1's context file sits west of its SRAM pair; the ECO map shares no terms
+between cones.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -84,12 +80,13 @@ the ECO map shares no terms between cones.
 | hand-off views | read back as integration reads them | no port more than 10 ps better than sign-off (worst +3.2 ps setup at SS, +6.9 ps hold at FF) | `make views-check` |
 | bin rate | at least 900 per mille | 945 (release 1.3: 945) | sign-off bench |
 | quantizer latency | at most 8 cycles after a row's last bin | RTL assertion holds in every run | sign-off bench |
-| engine row boundary | no stop on legal inputs (DR-31) | RTL assertion `a_bin_in_pass` holds in every run; `sink_hold_long` and five boundary cases pass, `boundary_reencode` stands in `signoff/pending` (bench) | sign-off coverage and mutants (extra bench), `make -f tools/sim.mk sim` |
+| engine row boundary | no stop on legal inputs (DR-31) | RTL assertion `a_bin_in_pass` holds in every run; `sink_hold_long` and the six boundary cases pass | sign-off coverage and mutants (extra bench), `make -f tools/sim.mk sim` |
+| revision field | 0x04 for release 1.4 with ECO 2 | 0x04 on the ECO netlist in every gate-level run, 0x03 on the base | sign-off gatesim of both configurations |
 | power | 3 mW an SRAM (estimate) | 29.69 mW on the workload at TT, estimate: logic 2.94, clock tree and gates 4.40, SRAM views 1.35 (clocks gated, running in 0.6% to 5.8% of cycles), SRAM budget 21.00 (7 x 3); release 1.3: 45.16 | sign-off power, `scripts/power_split.py`, `make clock-power` |
-| wire | (no target) | 357,916 um routed (1.3: 355,524 um) | sign-off routing |
-| coverage | 90% lines and branches | 98.5% lines, 96.8% branches (with the extra bench; 98.3% and 96.6% by the design's bench) | sign-off coverage |
+| wire | (no target) | 357,916 um routed on the base, 357,924 um with ECO 2 (1.3: 355,524 um) | sign-off routing |
+| coverage | 90% lines and branches | 98.6% lines, 96.9% branches (with the extra bench; 98.3% and 96.6% by the design's bench), on the base and on ECO 2 | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; 101 and 105 proved to change no output | sign-off mutants, `make -f tools/sim.mk proofs` |
-| spare cells | every logic cell within 18 um of each kind | 48 groups, 728 cells, worst distance 16.2 um (gates), 14.7 / 14.1 um (`clk` / `pclk` flops) | `make check-spares` |
+| spare cells | every logic cell within 18 um of each kind | 48 groups, 728 cells, worst distance 16.2 um (gates), 14.7 / 14.1 um (`clk` / `pclk` flops); all 728 left after ECO 2 | `make check-spares`, and on the ECO's DEF in `make signoff ECO_NAME=eco2` |
 
 Figures through the SRAMs (timing, power and drop) rest on a typical-only view that
 sign-off derates by 10%, so they are estimates.
@@ -123,18 +120,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage checks (the
-coverage check also runs the configuration's extra bench: the interrupt, snapshot, sink-hold and boundary runs), the
-flow through placement with scan, the equivalence proof of the placed netlist against
-the RTL, the early sign-off on the placed layout, the floorplan and scan check, the
-spare-cell check, and the model's tests, and prints a line `N passed, M failed`. From a clean clone with an
-empty `HOME` it passed 7 of 7 in 483 s on 15 cores (at commit b3bf675), with
-`sink_hold_long` and the boundary cases in the extra bench.
+coverage check also runs the configuration's extra bench: the interrupt, snapshot,
+sink-hold, boundary, order and re-encode runs), ECO 2's patched bench against its patched
+RTL, the flow through placement with scan, the equivalence proof of the placed netlist
+against the RTL, the early sign-off on the placed layout, the floorplan and scan check,
+the spare-cell check, and the model's tests, and prints a line `N passed, M failed`. From
+a clean clone with an empty `HOME` it passed 8 of 8 in 14 min 1 s on 15 cores at commit 55edc71, and @CI@.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
-shares and top layer, scan shift and four-state reset simulations, views read back, spare
-cells). From a clean clone it took 25 min 56 s at commit 56c8273 (run record "Release
-1.4"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
+shares and top layer, scan shift and four-state reset simulations, the extra bench on the
+routed netlist from X, views read back, spare cells). `make signoff ECO_NAME=eco2` does
+the same for ECO 2 on the release's routed database; from a clean clone it took 51 min 0 s
+at commit 647b029 (run record "ECO 2"). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`
 after a change that moves the main figures, and `make signoff ECO_NAME=NAME` signs off a
 metal change on its own database and configuration after the release. Other targets:
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`,
