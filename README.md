@@ -125,7 +125,7 @@ sink-hold, boundary, order and re-encode runs), ECO 2's patched bench against it
 RTL, the flow through placement with scan, the equivalence proof of the placed netlist
 against the RTL, the early sign-off on the placed layout, the floorplan and scan check,
 the spare-cell check, and the model's tests, and prints a line `N passed, M failed`. From
-a clean clone with an empty `HOME` it passed 8 of 8 in 14 min 1 s on 15 cores at commit 55edc71, and @CI@.
+a clean clone with an empty `HOME` it passed 8 of 8 in 14 min 1 s on 15 cores at commit 55edc71, and 8 of 8 in 10 min 40 s at commit ac7e64c.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs
 the whole sign-off and then the project's own checks (clock trees, SLVT share, strap
