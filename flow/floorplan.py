@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 from settings import lef_sizes, netlist_cells, read_settings
+from units import unit_of
 
 SITE_W = 0.054
 ROW_H = 0.270
@@ -174,6 +175,42 @@ def main():
         "north_east": (core[0] + 0.54 * core_w, core[0] + 0.80 * core_w),
     }
 
+    # PLACEMENT REGIONS
+    # An engine's region is the column over its own pair: the pair's width and half the gap to each neighbour,
+    # from the SRAM row to the north edge. The merge's region is a square on the east edge at the middle of the
+    # bs_ pins, sized from its cell area at the planned utilization and cut out of the last column. The rest of
+    # the core, west of the first column, is left to the intake, requantizer, rate controller, APB bank and
+    # settings crossing, which the placer arranges between their ports, the controller's SRAM and the columns.
+    region_utilization = float(settings["REGION_UTILIZATION"]) / 100
+    unit_area = {}
+    for master, name in cells:
+        if master != macro_master:
+            unit = unit_of(name)
+            unit_area[unit] = unit_area.get(unit, 0.0) + sizes[master][0] * sizes[master][1]
+    region_low = row_top + halo_y
+    regions = []
+
+    merge_side = snap_up(math.sqrt(unit_area["merge"] / region_utilization), ROW_H)
+    merge_middle = (spans["east"][0] + spans["east"][1]) / 2
+    merge_low = snap(merge_middle - merge_side / 2, ROW_H, core[1])
+    merge_box = (snap(core[2] - merge_side, SITE_W, core[0]), merge_low, core[2], merge_low + merge_side)
+    regions.append(("merge", r"^u_merge\.", [merge_box]))
+
+    gaps = [lefts[index + 1] - (lefts[index] + pair_w) for index in range(engines - 1)]
+    for index, left in enumerate(lefts):
+        west = snap(left - (gaps[index - 1] / 2 if index else halo_x), SITE_W, core[0])
+        east = snap(min(left + pair_w + (gaps[index] / 2 if index < engines - 1 else halo_x), core[2]), SITE_W, core[0])
+        boxes = [(west, region_low, east, core[3])]
+        if east > merge_box[0]:
+            boxes = [(west, region_low, east, merge_box[1]),
+                     (west, merge_box[1], merge_box[0], merge_box[3]),
+                     (west, merge_box[3], east, core[3])]
+        room = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        need = unit_area[f"engine {index}"] / region_utilization
+        if need > room:
+            sys.exit(f"floorplan: engine {index} needs {need:.0f} um2 at {100 * region_utilization:.0f}%, its column has {room:.0f} um2")
+        regions.append((f"engine_{index}", rf"^g_eng\\?\[{index}\\?\]\.", boxes))
+
     summary = {
         "cell_area_um2": round(cell_area, 3),
         "macro_area_um2": round(macro_area, 3),
@@ -189,6 +226,8 @@ def main():
         "blockages": [[round(value, 3) for value in box] for box in blockages],
         "halo": [halo_x, halo_y],
         "pin_spans": {key: [round(low, 3), round(high, 3)] for key, (low, high) in spans.items()},
+        "unit_area_um2": {unit: round(area, 1) for unit, area in sorted(unit_area.items())},
+        "regions": {name: [[round(value, 3) for value in box] for box in boxes] for name, _, boxes in regions},
     }
     Path(args.json).write_text(json.dumps(summary, indent=2) + "\n")
 
@@ -219,6 +258,13 @@ def main():
             ("north", settings["IO_PLACER_V"], NORTH_MIDDLE_PORTS, spans["north_middle"]),
             ("north", settings["IO_PLACER_V"], NORTH_EAST_PORTS, spans["north_east"])):
         tcl.append(f"  {{{edge} {layer} {{{' '.join(prefixes)}}} {span[0]:.3f} {span[1]:.3f}}}")
+    tcl.append("}")
+    tcl.append("")
+    tcl.append("# PLACEMENT REGIONS: NAME, INSTANCE PATTERN, BOXES")
+    tcl.append("set unit_regions {")
+    for name, pattern, boxes in regions:
+        boxes_text = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in boxes)
+        tcl.append(f"  {{{name} {{{pattern}}} {{{boxes_text}}}}}")
     tcl.append("}")
     Path(args.tcl).write_text("\n".join(tcl) + "\n")
 

@@ -48,6 +48,27 @@ foreach box $channel_blockages {
   $blockage setSoft
 }
 
+# PLACEMENT REGIONS
+# Each region's cells are one group, which the global placer keeps inside the region's box.
+foreach entry $unit_regions {
+  lassign $entry name pattern boxes
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} { error "region $name holds no cells" }
+  puts "REGION $name: $members cells in $boxes"
+}
+
 # TAPS
 tapcell -distance $env(TAPCELL_DISTANCE) -tapcell_master $env(TAP_CELL_NAME) -endcap_master $env(TAP_CELL_NAME) \
   -halo_width_x $halo_x -halo_width_y $halo_y

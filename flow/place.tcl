@@ -14,43 +14,22 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 source $env(FLOW_DIR)/scan_swap.tcl
 
 # GLOBAL PLACEMENT
-# The scan enable gets its own tree after stitching, so the placer's repairs leave it alone.
+# The floorplan's regions hold each engine over its own SRAM pair and the merge at the bs_ pins, and the
+# other units spread over the rest. The scan enable gets its own tree after stitching, so the placer's repairs leave it alone.
 set_dont_touch [get_nets scan_en]
-global_placement -density $env(PLACE_DENSITY) -random_seed 1
+global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed 1
 
-# ENGINE START POSITIONS
-# The engines pull alike on the shared units, so a first spread can put an engine over another's pair.
-# Each engine's cells are then shifted as one, so that their mean lies over the middle of its own pair,
-# and a second spread starts from there.
-set core [$block getCoreArea]
-set pair_x {}
-set cell_x {}
-set cells {}
-foreach inst [$block getInsts] {
-  if {![regexp {^g_eng\\?\[(\d+)\\?\]\.} [$inst getName] -> engine]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend pair_x $engine [$box xMin] [$box xMax]
-  } else {
-    dict lappend cells $engine $inst
-    dict lappend cell_x $engine [$box xMin]
+# REGIONS RELEASED
+# Spares, scan-enable buffers, repair buffers and the clock tree belong to no unit. A region would keep
+# them out of the engine columns, so the regions end with the global placement and legalization moves cells locally.
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} {
+    odb::dbGroup_destroy $group
   }
 }
-foreach engine [lsort -integer [dict keys $pair_x]] {
-  set edges [dict get $pair_x $engine]
-  set middle [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2}]
-  set xs [dict get $cell_x $engine]
-  set shift [expr {$middle - [tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  foreach inst [dict get $cells $engine] {
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin] + $shift, [$core xMin]), [$core xMax] - [$box getDX])}]
-    $inst setLocation $x [$box yMin]
-  }
-  puts [format "ENGINE %d: start mean moved by %.1f um to %.1f um" $engine [expr {double($shift) / $dbu}] [expr {double($middle) / $dbu}]]
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
-global_placement -skip_initial_place -timing_driven -density $env(PLACE_DENSITY) -random_seed 1
 
 # SPARE CELLS
 # Spares go in ahead of the chains, so their flops are stitched and join the scan-enable tree.

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$iterm getNet] }
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
   set new [odb::dbInst_create $block $twin $name]
   foreach {pin net} $pins { [$new findITerm $pin] connect $net }
   [$new findITerm SE] connect $scan_en
+  if {$group ne "NULL"} { $group addInst $new }
   if {$status ne "NONE" && $status ne "UNPLACED"} {
     $new setLocation {*}$location
     $new setOrient $orient
