@@ -64,6 +64,11 @@ class Def:
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body))
         for body in self.section("SPECIALNETS"):
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body))
+        self.regions = {}
+        for body in self.section("REGIONS"):
+            name = clean(re.match(r"-\s+(\S+)", body).group(1))
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", body)]
+            self.regions[name] = [points[index] + points[index + 1] for index in range(0, len(points) - 1, 2)]
         self.blockages = []
         for body in self.section("BLOCKAGES"):
             rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
@@ -247,6 +252,34 @@ def main():
         print(f"engine {engine}: cell mean x {mean:.1f} um, SRAM pair {low:.1f} to {high:.1f} um")
         if not low <= mean <= high:
             fail("units", f"engine {engine} cell mean x {mean:.1f} um lies outside its SRAM pair at {low:.1f} to {high:.1f} um")
+
+    # ENGINE REGIONS
+    # At least the given share of each engine's cells must have its centre inside the engine's region of the
+    # floorplan. The context file's share is reported with it.
+    min_share = float(settings["REGION_MIN_SHARE"])
+    for engine in sorted(engine_x):
+        boxes = floorplan.regions.get(f"engine_{engine}")
+        if not boxes:
+            fail("regions", f"engine {engine} has no region in the floorplan")
+            continue
+
+        def inside(comp):
+            width, height = sizes.get(comp["master"], (0.0, 0.0))
+            x = comp["at"][0] + width * units / 2
+            y = comp["at"][1] + height * units / 2
+            return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
+
+        cells = [(name, comp) for name, comp in placed.components.items()
+                 if re.match(rf"g_eng\[{engine}\]\.", name) and comp["master"] != macro_master and comp["at"]]
+        share = 100 * sum(inside(comp) for _, comp in cells) / len(cells)
+        context = [comp for name, comp in cells if ".u_ctx_file." in name]
+        context_share = 100 * sum(inside(comp) for comp in context) / len(context) if context else 0.0
+        print(f"engine {engine}: {share:.1f}% of {len(cells)} cells inside region engine_{engine}, "
+              f"context file {context_share:.1f}% of {len(context)} cells")
+        if share < min_share:
+            fail("regions", f"engine {engine} has {share:.1f}% of its {len(cells)} cells inside its region, not {min_share:.0f}%")
+        if not context:
+            fail("regions", f"engine {engine} has no context file cells")
 
     # KEEP-OUTS
     for name, comp in macros.items():
