@@ -55,7 +55,14 @@ PDN_SRAM_M5_WIDTH = 0.408
 PDN_SRAM_M5_PITCH = 1.08
 
 # PLACEMENT AND SCAN
-PLACE_DENSITY = 0.62
+# The engine columns hold their engines at about 56%. At 0.80 each engine stays together over its pair
+# instead of spreading over its whole column, which shortens the engines' SRAM, store and coder wires.
+PLACE_DENSITY = 0.80
+# The merge's region is sized from its synthesized cell area at the planned utilization, and each engine's
+# column must hold its engine's area at that utilization.
+REGION_UTILIZATION = 56
+# Share of each engine's cells that the floorplan check requires inside the engine's region, in percent.
+REGION_MIN_SHARE = 90
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 ASYNC_INPUTS = rst_n presetn
@@ -90,7 +97,8 @@ CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW = 40
 SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
-SETUP_MARGIN = 10
+# Repair works on every path under this slack at SS, which holds the sign-off setup of earlier releases.
+SETUP_MARGIN = 60
 # The SRAM inputs' 50 ps of hold comes from their Liberty view at both corners; the margin is kept in hand for extraction.
 HOLD_MARGIN = 15
 # Paths from the input ports get one more hold pass to this margin (port_hold.tcl).
