@@ -3,7 +3,7 @@ include flow/eco.mk
 
 BUILD := build/$(DESIGN_NAME)
 ECO_BASE := build/$(DESIGN_NAME)
-# A metal-only change is named on the command line (make eco-layout ECO_NAME=eco2); its patches are
+# A metal-only change is named on the command line (make eco-layout ECO_NAME=NAME); its patches are
 # eco/ECO_NAME_rtl.patch and eco/ECO_NAME_tests.patch, and its sign-off configuration signoff/sbec_ECO_NAME.toml.
 ECO_NAME :=
 ECO := build/$(or $(ECO_NAME),eco)
@@ -68,12 +68,12 @@ early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
 # CONTINUOUS INTEGRATION
-# The metal change in force runs its patched bench against its patched RTL.
-CI_ECO := eco2
+# A metal change in force (CI_ECO=NAME) runs its patched bench against its patched RTL; release 1.5 has none yet.
+CI_ECO :=
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
-	  "eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design,bench --out build/signoff/ci_$(CI_ECO)" \
+	  $(if $(CI_ECO),"eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design,bench --out build/signoff/ci_$(CI_ECO)") \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
