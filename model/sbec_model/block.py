@@ -22,6 +22,8 @@ class RowResult:
         self.words = 0
         self.verdicts = []
         self.qp = None
+        self.checkpoint = None
+        self.stored = None
 
     @property
     def first_words(self):
@@ -100,6 +102,14 @@ class Block:
         return self.order.check(word, self.controller.active[engine].beats, self.controller.globals.slices)
 
     def code(self, slice_index, levels, frame_first=None):
+        result = self.first_pass(slice_index, levels, frame_first)
+        if result.reencode:
+            self.second_pass(result)
+        return result
+
+    def first_pass(self, slice_index, levels, frame_first=None):
+        """Codes the row and judges it. A re-encoded row waits for second_pass, so that
+        other rows' verdicts can come between its verdict and its re-encoded pass."""
         row, first_of_frame = self.next_row(slice_index)
         if frame_first is None:
             frame_first = first_of_frame
@@ -129,17 +139,22 @@ class Block:
             self.contexts[slice_index] = result.first.contexts
             result.qp = verdict.qp
             return result
-
-        # RE-ENCODE
         result.reencode = True
-        requantized = stored.requantize()
-        result.requantized = requantized.levels()
-        if result.requantized != requantize_levels(levels):
-            raise AssertionError("requantized records differ from the requantized levels")
-        result.second = code_row(result.requantized, checkpoint)
-        verdict = self.controller.row_end(slice_index, result.second.predicted, frame_first,
-                                          stored.fits, True)
-        result.verdicts.append(verdict)
-        self.contexts[slice_index] = result.second.contexts
-        result.qp = verdict.qp
+        result.checkpoint = checkpoint
+        result.stored = stored
         return result
+
+    def second_pass(self, result):
+        """The re-encoded pass of a row whose first pass was judged for re-encoding."""
+        if not result.reencode or len(result.verdicts) != 1:
+            raise AssertionError("second pass of a row without a pending re-encode")
+        requantized = result.stored.requantize()
+        result.requantized = requantized.levels()
+        if result.requantized != requantize_levels(result.levels):
+            raise AssertionError("requantized records differ from the requantized levels")
+        result.second = code_row(result.requantized, result.checkpoint)
+        verdict = self.controller.row_end(result.slice, result.second.predicted, result.frame_first,
+                                          result.stored.fits, True)
+        result.verdicts.append(verdict)
+        self.contexts[result.slice] = result.second.contexts
+        result.qp = verdict.qp

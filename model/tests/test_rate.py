@@ -215,6 +215,33 @@ class Reencode(unittest.TestCase):
         self.assertEqual(block.controller.reencodes, 1)
         self.assertEqual(block.controller.history[1] >> 16, block.controller.quantizers[1][1] + 6)
 
+    def test_queued_verdicts_see_fullness_before_either_pass(self):
+        rng = random.Random(23)
+        rows = [[rng.choice([0, 3000, -20000, 9]) for _ in range(4 * 30)] for _ in range(2)]
+
+        # both verdicts before either re-encoded pass
+        block = Block(settings(slices=2, rows=2, mark=100, slice_qp=26))
+        first = block.first_pass(0, rows[0])
+        second = block.first_pass(1, rows[1])
+        self.assertTrue(first.reencode and second.reencode)
+        self.assertEqual(block.controller.fullness, 0)
+        self.assertIsNone(first.second)
+        block.second_pass(first)
+        block.second_pass(second)
+        self.assertEqual(block.controller.reencodes, 2)
+        self.assertEqual(block.controller.still_over, 2)
+        self.assertEqual(block.controller.fullness, 8 * (len(first.second.payload) + len(second.second.payload)))
+        with self.assertRaises(AssertionError):
+            block.second_pass(first)
+
+        # the second row judged after the first's re-encoded pass is accepted
+        block = Block(settings(slices=2, rows=2, mark=100, slice_qp=26))
+        self.assertTrue(block.code(0, rows[0]).reencode)
+        late = block.code(1, rows[1])
+        self.assertFalse(late.reencode)
+        self.assertEqual(late.first.payload, second.first.payload)
+        self.assertEqual(block.controller.reencodes, 1)
+
     def test_big_row_is_not_reencoded(self):
         levels = [3] * 2048 + [0] * 8
         block = Block(settings(slices=1, mark=100))
