@@ -76,6 +76,7 @@ class Case:
         self.segment_fullness = [0]
         self.drain = self.settings.row_time != 0
         self.tags = {}
+        self.queues = []
 
     def _write_set(self, registers, addresses):
         for address in addresses:
@@ -113,6 +114,34 @@ class Case:
     def row(self, slice_index, levels, tag=None, misnumbered=None, flags=None):
         """misnumbered maps a beat to the index fields that it carries instead of its own, flags to
         the row_start or row_end flags."""
+        beats, frame_first, words = self._intake(slice_index, levels, misnumbered, flags)
+        mark = self.block.controller.globals.mark
+        result = self.block.code(slice_index, levels)
+        self._record(result, mark, tag)
+        self._write(result, beats, frame_first, words)
+        return result
+
+    def queued_rows(self, rows):
+        """Rows of different slices, given as (slice, levels, tag), whose re-encode verdicts all
+        come before any of their re-encoded passes is judged. The requantizer serves them one
+        after the other, so each verdict sees the fullness without the others' re-encoded bits."""
+        if len({slice_index for slice_index, _, _ in rows}) != len(rows) or len(rows) < 2:
+            raise AssertionError(f"{self.name}: queued rows must be of two or more different slices")
+        intakes = [self._intake(slice_index, levels) for slice_index, levels, _ in rows]
+        mark = self.block.controller.globals.mark
+        results = [self.block.first_pass(slice_index, levels) for slice_index, levels, _ in rows]
+        for result in results:
+            if not result.reencode:
+                raise AssertionError(f"{self.name}: queued row of slice {result.slice} is not re-encoded")
+        for result in results:
+            self.block.second_pass(result)
+        for result, (_, _, tag), (beats, frame_first, words) in zip(results, rows, intakes):
+            self._record(result, mark, tag)
+            self._write(result, beats, frame_first, words)
+        self.queues.append((len(self.segments) - 1, results))
+        return results
+
+    def _intake(self, slice_index, levels, misnumbered=None, flags=None):
         beats = self.beats(slice_index)
         if len(levels) != 4 * beats:
             raise AssertionError(f"{self.name}: row of {len(levels)} levels for {beats} beats")
@@ -132,14 +161,16 @@ class Case:
         errors = [beat for beat, word in enumerate(words) if self.block.intake(word)]
         if errors != sorted(set(misnumbered) | set(flags)):
             raise AssertionError(f"{self.name}: order errors at beats {errors} of slice {slice_index} row {row}")
-        mark = self.block.controller.globals.mark
-        result = self.block.code(slice_index, levels)
+        return beats, frame_first, words
+
+    def _record(self, result, mark, tag):
         result.mark = mark
         self.segments[-1].append(result)
         if tag:
             self.tags[tag] = (len(self.segments) - 1, result)
 
-        self.lines.append(f"row {slice_index} {result.sequence} {beats} {int(frame_first)} "
+    def _write(self, result, beats, frame_first, words):
+        self.lines.append(f"row {result.slice} {result.sequence} {beats} {int(frame_first)} "
                           f"{int(result.reencode)}")
         for word in words:
             self.lines.append(f"lv {word:032x}")
@@ -159,12 +190,14 @@ class Case:
         self.lines.append(f"bytes {len(result.first.payload)} {second_bytes}")
         self.lines.append(f"cycles {result.first.cycles}")
         self.lines.append("end")
-        return result
 
     # VERDICT ROBUSTNESS
     def check(self):
-        """Every verdict and count holds for every order of other slices' row ends."""
-        for segment, start in zip(self.segments, self.segment_fullness):
+        """Every verdict and count holds for every order of other slices' row ends. A queued
+        row's verdict comes before its partners' re-encoded passes are judged, and must need
+        that order: with a partner's re-encoded bits counted first it would be an accept."""
+        queued = {id(result): (segment, results) for segment, results in self.queues for result in results}
+        for index, (segment, start) in enumerate(zip(self.segments, self.segment_fullness)):
             slices = sorted({result.slice for result in segment})
             prefixes = {}
             for slice_index in slices:
@@ -178,10 +211,45 @@ class Case:
                 others = [prefixes[s] for s in slices if s != result.slice]
                 totals = sorted({sum(parts) for parts in itertools.product(*others)})
                 before = [start + own[result.slice] + total for total in totals]
-                self._check_row(result, before)
+                if id(result) in queued:
+                    queue_segment, partners = queued[id(result)]
+                    if queue_segment != index:
+                        raise AssertionError(f"{self.name}: queued rows in different segments")
+                    waiting = self._waiting(segment, start, own[result.slice], result, partners, prefixes)
+                    self._check_row(result, waiting, before)
+                    self._check_queue(result, partners, waiting)
+                else:
+                    self._check_row(result, before, before)
                 own[result.slice] += 8 * result.accepted_bytes
 
-    def _check_row(self, result, before):
+    def _waiting(self, segment, start, own, result, partners, prefixes):
+        """Fullness before a queued row's verdict: no partner's re-encoded pass and nothing of
+        the partner's slice after it has been accepted yet."""
+        lists = []
+        for slice_index, sums in prefixes.items():
+            if slice_index == result.slice:
+                continue
+            partner = [row for row in partners if row.slice == slice_index]
+            if partner:
+                rows = [row for row in segment if row.slice == slice_index]
+                sums = sums[:rows.index(partner[0]) + 1]
+            lists.append(sums)
+        return sorted({start + own + sum(parts) for parts in itertools.product(*lists)})
+
+    def _check_queue(self, result, partners, waiting):
+        mark = result.mark
+        first_bits = 8 * len(result.first.payload)
+        for partner in partners:
+            if partner is result:
+                continue
+            later = [value + 8 * len(partner.second.payload) for value in waiting]
+            if any(reencode_rule(value, first_bits, mark) for value in later):
+                raise AssertionError(f"{self.name}: slice {result.slice} row {result.sequence} is re-encoded "
+                                     f"also after slice {partner.slice}'s re-encoded pass, so the case does "
+                                     "not need the queue")
+
+    def _check_row(self, result, before, after_first):
+        """before: fullness values at the row's first verdict; after_first: at its re-encoded pass."""
         mark = result.mark
         first_bits = 8 * len(result.first.payload)
         if self.drain:
@@ -194,7 +262,7 @@ class Case:
                                  "depends on the order of row ends")
         if result.reencode:
             second_bits = 8 * len(result.second.payload)
-            if len({value + second_bits > mark for value in before}) != 1:
+            if len({value + second_bits > mark for value in after_first}) != 1:
                 raise AssertionError(f"{self.name}: still-over count of slice {result.slice} row "
                                      f"{result.sequence} depends on the order of row ends")
 
@@ -930,6 +998,183 @@ def run_reencode_rq_hold():
     return case
 
 
+# QUEUED RE-ENCODES
+# Each slice codes an opening row, then a row of large levels that is re-encoded, then a
+# sparse row accepted over the mark. The large rows' verdicts all come before any re-encoded
+# pass is judged, because the requantizer serves one row at a time and a pass is judged only
+# after its row's last rq_ beat. The mark lies between the fullness after the opening rows
+# and that fullness plus the smallest re-encoded payload, so a large row judged after
+# another's re-encoded pass would be accepted instead, and the testbench would fail it.
+QUEUED_BEATS = 64
+QUEUED_LARGE = 96
+
+
+def large_head_levels(rng, count, beats=QUEUED_BEATS):
+    return [signed(rng, rng.randint(3000, 32767)) for _ in range(count)] + [0] * (4 * beats - count)
+
+
+def queued_mark(case, rows):
+    """The middle of the marks that re-encode every queued row and leave each still over."""
+    segment = case.segments[-1]
+    start = case.segment_fullness[-1]
+    low = case.block.controller.fullness
+    highs = []
+    for slice_index, levels, _ in rows:
+        own = start + sum(8 * result.accepted_bytes for result in segment if result.slice == slice_index)
+        second = code_row(requantize_levels(levels), case.block.contexts[slice_index]).payload
+        highs.append(own + 8 * len(second))
+    if low >= min(highs):
+        raise AssertionError(f"{case.name}: the opening rows leave no room for the mark")
+    return (low + min(highs)) // 2
+
+
+def slice_list(indices):
+    names = [str(index) for index in indices]
+    return ", ".join(names[:-1]) + " and " + names[-1]
+
+
+def queued_case(name, title, seed, opening, large, ordered=True, hold=None, rq_hold=None, mark=None):
+    """opening(rng) gives each slice's opening row, large(rng) the large rows as (slice, levels) in
+    their expected verdict order when ordered. hold holds the sink from slice 0's opening row."""
+    def build(mark, rows=None):
+        rng = random.Random(seed)
+        first_rows = opening(rng)
+        slices = range(len(first_rows))
+        case = Case(name, title, base_registers(len(first_rows), 3, QUEUED_BEATS,
+                                                {REG_MARK: mark, REG_ROW_TARGET: 200,
+                                                 REG_SLICE_QP: slice_qps(26, 26, 26, 0)}))
+        if rq_hold:
+            case.rq_hold(rq_hold)
+        if hold:
+            case.comment(f"sink held until {hold} cycles after the last beat of slice 0's large row")
+            case.hold(QUEUED_BEATS, hold)
+        for slice_index in slices:
+            case.row(slice_index, first_rows[slice_index])
+        queued = [(slice_index, levels, f"queued {slice_index}") for slice_index, levels in large(rng)]
+        closing = sparse_levels(rng, QUEUED_BEATS, 12)
+        if rows is not None:
+            rows.extend(queued)
+            return case
+        if ordered:
+            case.comment(f"re-encodes of slices {slice_list([row[0] for row in queued])}, queued at the "
+                         "requantizer in that order")
+        else:
+            case.comment(f"re-encodes of slices {slice_list(slices)}, queued at the requantizer in any order")
+        case.queued_rows(queued)
+        case.comment("over the mark before the row: accepted")
+        for slice_index in slices:
+            case.row(slice_index, closing)
+        return case
+
+    if mark is None:
+        rows = []
+        probe = build(FULL_MARK, rows)
+        mark = queued_mark(probe, rows)
+    case = build(mark)
+    case.check()
+    results = queued_rows_of(case)
+    assert sum(result.reencode for segment in case.segments for result in segment) == len(results)
+    assert all(result.verdicts[1].still_over for result in results)
+    return case
+
+
+def queued_rows_of(case):
+    _, results = case.queues[0]
+    return results
+
+
+def same_openings(rng, slices=2):
+    levels = sparse_levels(rng, QUEUED_BEATS, 12)
+    return [levels] * slices
+
+
+def zero_openings(rng):
+    return [[0] * (4 * QUEUED_BEATS)] * 2
+
+
+# The zero rows' payload words, one of each engine, fill the merge's two registers while the
+# sink is held. The large rows then fill both output FIFOs with the same bytes, and both
+# engines stall at the same bin. As the sink frees, the merge serves the engines in turn and
+# they resume a cycle apart, so the rows end a cycle apart and the second verdict enters the
+# requantizer's queue as the first leaves it. Which engine resumes first depends on which
+# zero row ended last, so either verdict order may come.
+QUEUED_HOLD = 300
+OUTPUT_WORDS = 8 + 2
+
+
+def run_reencode_queued(mark=None):
+    def large(rng):
+        levels = large_head_levels(rng, QUEUED_LARGE)
+        return [(0, levels), (1, list(levels))]
+
+    case = queued_case("reencode_queued", "identical rows of large levels on two slices wait on the held sink "
+                       "and end a cycle apart, both re-encoded, so the second verdict waits for the "
+                       "requantizer", 2222, zero_openings, large, ordered=False, hold=QUEUED_HOLD, mark=mark)
+    first, second = queued_rows_of(case)
+    assert first.first.payload == second.first.payload and first.first.cycles == second.first.cycles
+
+    # Both engines stall before the sink frees (estimated at the row's mean bytes per cycle).
+    stall = first.first.cycles * 8 * OUTPUT_WORDS // len(first.first.payload)
+    assert len(first.first.payload) > 8 * OUTPUT_WORDS and stall < QUEUED_BEATS + QUEUED_HOLD
+    return case
+
+
+# The large rows start as their slices' opening rows are accepted, within some tens of cycles
+# of each other. Rows that differ by 12 large levels code about 120 cycles apart, so a longer
+# row's verdict comes after a shorter row's whatever the order of the beats, and well before
+# the shorter row's 64 rq_ beats have left.
+QUEUED_EXTRA_LEVELS = 12
+QUEUED_GAP = 100
+QUEUED_RQ_HOLD = 300
+
+
+def growing(slices):
+    """Large rows of the given slices, each 12 large levels longer than the one before."""
+    def large(rng):
+        longest = QUEUED_LARGE + QUEUED_EXTRA_LEVELS * (len(slices) - 1)
+        levels = large_head_levels(rng, longest)
+        rows = []
+        for index, slice_index in enumerate(slices):
+            count = QUEUED_LARGE + QUEUED_EXTRA_LEVELS * index
+            rows.append((slice_index, levels[:count] + [0] * (len(levels) - count)))
+        return rows
+    return large
+
+
+def assert_gaps(case):
+    results = queued_rows_of(case)
+    for earlier, later in zip(results, results[1:]):
+        assert later.first.cycles - earlier.first.cycles >= QUEUED_GAP
+
+
+def run_reencode_queued_flowing(mark=None):
+    case = queued_case("reencode_queued_flowing", "slice 0's row of large levels is re-encoded, and slice 1's "
+                       "longer row is judged for re-encoding while slice 0's rq_ beats leave",
+                       2323, same_openings, growing((0, 1)), mark=mark)
+    assert_gaps(case)
+    return case
+
+
+def run_reencode_queued_rq_hold(mark=None):
+    case = queued_case("reencode_queued_rq_hold", "slice 1's row of large levels is re-encoded with rq_ready "
+                       "held low, and slice 0's longer row is judged for re-encoding while slice 1's rq_ beats "
+                       "wait", 2424, same_openings, growing((1, 0)), rq_hold=QUEUED_RQ_HOLD, mark=mark)
+    assert_gaps(case)
+    return case
+
+
+# Slice 0's shortest row is served first, with rq_ready held low for its first 300 cycles, so
+# it takes the requantizer for about 600 cycles. The rows of slices 2 and 1 are judged about
+# 120 and 240 cycles after it, so both wait and the requantizer takes slice 2's row first.
+def run_reencode_queued_three(mark=None):
+    case = queued_case("reencode_queued_three", "rows of large levels on three slices, all re-encoded, with "
+                       "slice 2's verdict before slice 1's while slice 0's rq_ beats are held",
+                       2525, lambda rng: same_openings(rng, 3), growing((0, 2, 1)), rq_hold=QUEUED_RQ_HOLD,
+                       mark=mark)
+    assert_gaps(case)
+    return case
+
+
 def run_boundary_settings():
     rng = random.Random(1818)
     case = Case("boundary_settings", "several settings committed together at the frame boundary of a slice "
@@ -1058,7 +1303,9 @@ RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
         run_boundary_reencode, run_boundary_settings, run_history_switch, run_snap_err_one_beat,
-        run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold)
+        run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold,
+        run_reencode_queued, run_reencode_queued_flowing, run_reencode_queued_rq_hold,
+        run_reencode_queued_three)
 
 
 def main():
@@ -1069,6 +1316,11 @@ def main():
         (CASES / f"{case.name}.txt").write_text(text)
         rows, beats, reencodes = case.summary()
         print(f"{case.name:13s} rows {rows:3d} beats {beats:6d} re-encodes {reencodes} bytes {len(text)}")
+        for _, results in case.queues:
+            queued = ", ".join(f"slice {result.slice} row {result.sequence} ({len(result.first.payload)} bytes, "
+                               f"{len(result.second.payload)} re-encoded, {result.first.cycles} cycles)"
+                               for result in results)
+            print(f"  queued at MARK {results[0].mark}: {queued}; each an accept after another's re-encoded pass")
 
 
 if __name__ == "__main__":

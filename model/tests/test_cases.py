@@ -1,3 +1,4 @@
+import itertools
 import sys
 import unittest
 from pathlib import Path
@@ -5,6 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 import gen_cases  # noqa: E402
+from sbec_model.block import Block  # noqa: E402
 from sbec_model.decoder import decode_row  # noqa: E402
 from sbec_model.syntax import init_contexts  # noqa: E402
 
@@ -166,6 +168,71 @@ class CaseFiles(unittest.TestCase):
             index += 3
         self.assertGreater(rows, 0)
         return errors
+
+
+class QueuedReencodes(unittest.TestCase):
+    RUNS = (gen_cases.run_reencode_queued, gen_cases.run_reencode_queued_flowing,
+            gen_cases.run_reencode_queued_rq_hold, gen_cases.run_reencode_queued_three)
+
+    def test_slices_reencoded_together(self):
+        for run in self.RUNS:
+            with self.subTest(run=run.__name__[4:]):
+                case = run()
+                self.assertEqual(len(case.queues), 1)
+                _, results = case.queues[0]
+                slices = case.block.controller.globals.slices
+                self.assertEqual(sorted(result.slice for result in results), list(range(slices)))
+                reencoded = [result for segment in case.segments for result in segment if result.reencode]
+                self.assertEqual(reencoded, [result for result in case.segments[0] if result in results])
+                for result in results:
+                    self.assertTrue(result.verdicts[0].reencode and result.verdicts[1].still_over)
+
+    def test_verdicts_need_the_queue(self):
+        # The same rows on a fresh model, each large row coded to its end before the next is
+        # judged: only the first is re-encoded, so the case fails unless the later verdicts
+        # come while the first re-encode is outstanding.
+        for run in self.RUNS:
+            with self.subTest(run=run.__name__[4:]):
+                case = run()
+                _, results = case.queues[0]
+                for order in itertools.permutations(results):
+                    block = Block(case.settings)
+                    reencoded = []
+                    for result in case.segments[0]:
+                        if result in order[1:]:
+                            continue
+                        rows = order if result is order[0] else (result,)
+                        for row in rows:
+                            if block.code(row.slice, row.levels).reencode:
+                                reencoded.append(row)
+                    self.assertEqual(reencoded, [order[0]])
+
+    def test_mark_outside_window_is_refused(self):
+        # From the fullness after the opening rows up to that of a row's own opening row and its
+        # re-encoded pass, less one bit.
+        case = gen_cases.run_reencode_queued_flowing()
+        openings = [result for result in case.segments[0] if result.sequence == 0]
+        _, results = case.queues[0]
+        low = sum(8 * len(result.first.payload) for result in openings)
+        high = min(8 * (len(opening.first.payload) + len(result.second.payload))
+                   for opening in openings for result in results if result.slice == opening.slice)
+        for mark in (low, high - 1):
+            self.assertEqual(gen_cases.run_reencode_queued_flowing(mark=mark).summary()[2], 2)
+        with self.assertRaisesRegex(AssertionError, "depends on the order of row ends"):
+            gen_cases.run_reencode_queued_flowing(mark=low - 1)
+        with self.assertRaises(AssertionError):
+            gen_cases.run_reencode_queued_flowing(mark=high)
+        with self.assertRaisesRegex(AssertionError, "is not re-encoded"):
+            gen_cases.run_reencode_queued_flowing(mark=gen_cases.FULL_MARK)
+
+    def test_queue_check_refuses_a_verdict_that_holds_anyway(self):
+        case = gen_cases.run_reencode_queued()
+        _, results = case.queues[0]
+        first, second = results
+        mark = first.mark
+        case._check_queue(first, results, [mark - 8 * len(second.second.payload) + 1])
+        with self.assertRaisesRegex(AssertionError, "does not need the queue"):
+            case._check_queue(first, results, [mark - 8 * len(second.second.payload)])
 
 
 if __name__ == "__main__":
