@@ -460,9 +460,14 @@ of its own and traced the revision bits through the ECO's netlist.
      - No case queues two re-encode verdicts of different slices, so the requantizer's
        service in verdict order is not run.
      - moderate
-     - None in this change: the generator requires each verdict to hold for any order of
-       the other slices' row ends, and no pair of rows over the mark meets that.
-     - open
+     - The generator queues rows of different slices: it judges their first passes before
+       any re-encoded pass, and requires each verdict to turn to an accept once another
+       queued row's re-encoded pass is counted, so a block that does not queue fails.
+       The bench does not check the order of different slices' ``rq_`` rows.
+     - cases ``reencode_queued``, ``reencode_queued_flowing``, ``reencode_queued_rq_hold``
+       and ``reencode_queued_three``; a case whose second verdict comes after the first
+       row's re-encoded pass fails. A requantizer that takes the lowest slice first passes
+       (open)
    * - DR-44
      - The bench checked ``scan_out`` only for unknown values, where the interface says
        it is low until the chains are stitched.

@@ -38,7 +38,8 @@ any order. The testbench sends a slice's row only after the ``qp_`` result for i
 interleaves beats of the slices that have a row ready, and checks every ``bs_`` word,
 ``rq_`` beat and ``qp_`` result. The expected verdicts hold for every order of row ends
 that this pacing allows: the generator keeps each row's fullness before its judgement
-away from the mark by more than any other slice's rows can move it.
+away from the mark by more than any other slice's rows can move it. Queued re-encodes are
+the one exception (section "Queued re-encodes" below).
 
 Quantizer check. The testbench keeps its own model of the buffer and the history
 (Storksbill-EC specification, section Rate controller), fed with the payload bytes of
@@ -959,10 +960,10 @@ now start in four states from X.
 
 Runs. The 18 runs and 11 case files of ``make -f tools/sim.mk sim`` pass on the base RTL,
 and the patched bench passes them against the ECO 2 RTL in sign-off's bench and extra
-bench. Two queued re-encode verdicts of different slices are still not run: the
-generator requires every verdict to hold for any order of the other slices' row ends,
+bench. Two queued re-encode verdicts of different slices were not run at ECO 2: the
+generator required every verdict to hold for any order of the other slices' row ends,
 and no pair of rows over the mark meets that, since halving the levels saves only a few
-bits a level.
+bits a level. Section "Queued re-encodes" adds them.
 
 Left open:
 
@@ -1004,3 +1005,95 @@ The bad netlist fails first with ``BENCH FAIL cycle 119: irq_clear, before any e
 IRQ_STATUS 0001, expected 0000``. Release 1.4 ran these in two states from zero, in 42 min
 33 s, because the bench as it stood failed from X on ``scan_out`` and from random values on
 the start state's valid outputs. Random start values are not run on the netlist.
+
+Queued re-encodes
+-----------------
+
+The interface says that the requantizer serves two re-encode verdicts in verdict order
+and that the second engine waits (interface, "Requests that meet"). A re-encode verdict
+adds nothing to the fullness. The row's bits count when its re-encoded pass is judged,
+and that comes only after the row's last ``rq_`` beat. A verdict that comes while another
+slice's re-encode is queued or served therefore sees the fullness without that row's
+re-encoded bits (design review DR-43).
+
+The generator can now queue rows of different slices. The model judges their first passes
+together and then their re-encoded passes, one after the other. The mark lies between the
+fullness after the slices' opening rows and that fullness plus the smallest re-encoded
+payload. Every queued row is then re-encoded and still over the mark in any order of the
+other rows, and the generator fails unless each queued row would be accepted if judged
+after another queued row's re-encoded pass. The cases therefore hold only if the block
+queues the verdicts, and the bench, which judges each verdict against its own buffer
+model, fails a block that does not. The large rows are of 64 beats, whose first 96 to 120
+levels are 3,000 to 32,767. Halving them shrinks a payload of 362 bytes to 338, which is
+why no mark can make two such rows re-encode in every order.
+
+=============================  ======  ===================================================
+case                           slices  what it holds
+=============================  ======  ===================================================
+``reencode_queued``            2       identical large rows wait on the held ``bs_`` sink
+                                       with the same bytes in their output FIFOs, resume a
+                                       cycle apart as the merge serves them in turn and end
+                                       a cycle apart, so the second verdict enters the queue
+                                       in the cycle in which the first leaves it
+``reencode_queued_flowing``    2       slice 1's row codes 119 cycles longer than slice
+                                       0's and is judged while slice 0's ``rq_`` beats leave
+``reencode_queued_rq_hold``    2       slice 0's row codes 120 cycles longer than slice
+                                       1's and is judged while slice 1's ``rq_`` beats wait
+                                       on ``rq_ready``, held low for 300 cycles
+``reencode_queued_three``      3       slice 0's row is served first with ``rq_ready`` held
+                                       low, and the rows of slices 2 and 1 are judged about
+                                       120 and 240 cycles later, so two verdicts wait
+=============================  ======  ===================================================
+
+Each case has an opening row and a closing row on every slice, the closing row accepted
+over the mark. The cases take 2,880 to 4,282 cycles, under 0.1 s in Verilator and about
+0.6 s in the four-state simulator.
+
+The exact cycles come from the block's timing, which the model does not hold. We printed
+them with a probe bound to the requantizer for these runs only, and not kept in the
+project. Verilator, seed 1:
+
+=============================  ==========================  ==================================
+case                           re-encode verdicts (cycle)  requantizer
+=============================  ==========================  ==================================
+``reencode_queued``            slice 1 at 1793, slice 0    slice 1 from 1794 to 2084, slice 0
+                               at 1794 as slice 1 leaves   from 2085 to 2373
+                               the queue
+``reencode_queued_flowing``    slice 0 at 1688, slice 1    slice 0 from 1689 to 1977 (first
+                               at 1776                     ``rq_`` beat 1707), slice 1 from
+                                                           1978 to 2295
+``reencode_queued_rq_hold``    slice 1 at 1665, slice 0    slice 1 from 1666 to 2246 (first
+                               at 1814                     ``rq_`` beat 1986), slice 0 from
+                                                           2247 to 2853
+``reencode_queued_three``      slice 0 at 1688, slice 2    slice 0 from 1689 to 2267, then
+                               at 1856, slice 1 at 2002    slice 2 from 2268 (queue 2) to
+                                                           2877, slice 1 from 2878 to 3512
+=============================  ==========================  ==================================
+
+Seeds 1 to 8 in Verilator and seed 1 in the four-state simulator give the same queueing.
+In ``reencode_queued`` the verdicts always come in consecutive cycles, slice 0 first in five
+of the eight seeds, since the order follows the engine that the merge serves first after
+the ``bs_`` sink frees.
+
+Bad input. A case built the same way whose slice 1 row holds 200 large levels codes for
+1,926 cycles, so its verdict comes after slice 0's re-encoded pass. The block then accepts
+the row, and the bench fails::
+
+    BENCH FAIL cycle 2648: slice 1 row 1 accepted with no rq_ beat or tuser[0] before its qp_, case expects a re-encode
+
+The model's tests fail a mark outside the window and a queued row whose verdict would also
+hold after another's re-encoded pass (``reencode_queued: slice 0 row 1 is re-encoded also
+after slice 1's re-encoded pass, so the case does not need the queue``).
+
+Left open:
+
+* The bench checks each slice's ``rq_`` beats and payloads, but not the order in which
+  rows of different slices leave ``rq_``. An RTL copy whose requantizer takes the lowest
+  waiting slice first serves slice 1 before slice 2 in ``reencode_queued_three`` and passes
+  the bench (four-state simulator, seed 1). We saw the order with the probe only, and a
+  check of it needs a change of the bench.
+* No case makes two re-encoded rows end in the same cycle, where the lowest slice is
+  judged first (interface, "Requests that meet"). In ``reencode_queued`` they end a cycle
+  apart. With slice 0's row one cycle shorter, the rows ended in one cycle in seeds 1 and 3
+  of the bench and two cycles apart in seeds 2, 4 and 5, so that variant was not kept.
+* The ECO 2 configuration's extra bench does not list the new cases.
