@@ -343,6 +343,13 @@ class           m     n
 ``frame_first`` starts from those states. Contexts carry over from row to row within a slice. At the start of every row the
 engine copies the context file into its checkpoint; a re-encode restores it.
 
+Three ``SIG`` indices can never be selected: 3 and 4 (position 0 with *c* = 1 or 2) and 7
+(position 1 with *c* = 2), because the neighbour count takes only positions of its own
+group. From release 1.5 the context file holds neither state nor checkpoint for them.
+The indices keep their numbers, and a read of one gives state 0 and MPS 0. Two RTL
+assertions in each engine (``a_context_read`` and ``a_context_written``) fail if an item
+names one of them or the coder writes one back.
+
 Arithmetic coder
 ----------------
 
@@ -961,5 +968,6 @@ Limits of this design
   beats of every slice until the verdict, since the waiting ``row_start`` beat stays at
   the head of the intake's input buffer.
 * Three ``SIG`` contexts can never be selected (position 0 with *c* = 1 or 2, position 1
-  with *c* = 2), so their flops in each engine serve nothing. Dropping them renumbers
-  the contexts and waits for the next change of the syntax.
+  with *c* = 2). Release 1.5 drops their flops but keeps the numbering, so indices 3, 4
+  and 7 stay as gaps in the ``SIG`` class and ``NUM_CTX`` stays 60. Closing the gaps
+  renumbers the contexts and waits for the next change of the syntax.

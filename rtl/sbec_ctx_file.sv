@@ -85,26 +85,31 @@ module sbec_ctx_file
   end
 
   // STATE FILE
-  // State in [5:0], MPS in [6].
+  // State in [5:0], MPS in [6]. The contexts that no group can select hold no flops and read as 0.
   for (genvar index = 0; index < NUM_CTX; index++) begin : g_context
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        context_state[index] <= '0;
-      end else if (restore) begin
-        context_state[index] <= checkpoint[index];
-      end else if (load_init) begin
-        context_state[index] <= init_value[class_of(index)];
-      end else if (write_enable && write_index == 6'(index)) begin
-        context_state[index] <= write_state;
+    if (CONTEXT_UNUSED[index]) begin : g_unused
+      assign context_state[index] = '0;
+      assign checkpoint[index] = '0;
+    end else begin : g_held
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          context_state[index] <= '0;
+        end else if (restore) begin
+          context_state[index] <= checkpoint[index];
+        end else if (load_init) begin
+          context_state[index] <= init_value[class_of(index)];
+        end else if (write_enable && write_index == 6'(index)) begin
+          context_state[index] <= write_state;
+        end
       end
-    end
 
-    // Clocked only at row start and in reset.
-    always_ff @(posedge checkpoint_clk) begin
-      if (load_init) begin
-        checkpoint[index] <= init_value[class_of(index)];
-      end else if (save) begin
-        checkpoint[index] <= context_state[index];
+      // Clocked only at row start and in reset.
+      always_ff @(posedge checkpoint_clk) begin
+        if (load_init) begin
+          checkpoint[index] <= init_value[class_of(index)];
+        end else if (save) begin
+          checkpoint[index] <= context_state[index];
+        end
       end
     end
   end

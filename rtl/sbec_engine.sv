@@ -447,6 +447,15 @@ module sbec_engine
     item_valid & item_take |-> coding)
     else $error("engine %0d: a bin was coded outside the engine's coding pass, in state %0d", ENGINE, state);
 
+  // UNUSED CONTEXTS
+  a_context_read: assert property (@(posedge datapath_clk) disable iff (rst)
+    item_valid & item_context_coded |-> !CONTEXT_UNUSED[item_context])
+    else $error("engine %0d: an item named context %0d, which the context file does not hold", ENGINE, $sampled(item_context));
+
+  a_context_written: assert property (@(posedge datapath_clk) disable iff (rst)
+    write_enable |-> !CONTEXT_UNUSED[write_index])
+    else $error("engine %0d: context %0d, which the context file does not hold, was written", ENGINE, $sampled(write_index));
+
   // OUTPUT FIFO
   sbec_fifo #(
     .WIDTH(75),

@@ -22,6 +22,9 @@ package sbec_pkg;
   localparam int CTX_GT1 = 50;
   localparam int CTX_GT2 = 58;
 
+  // SIG contexts that no group can select, a bit an index: position 0 with c = 1 or 2, position 1 with c = 2
+  localparam logic [63:0] CONTEXT_UNUSED = (64'd1 << (CTX_SIG + 1)) | (64'd1 << (CTX_SIG + 2)) | (64'd1 << (CTX_SIG + 5));
+
   // TOP AND UNITS
   localparam int SLICE_W = 2;
   localparam int QP_W = 6;
