@@ -299,13 +299,28 @@ module sbec_apb
     end
   end
 
+`ifndef SYNTHESIS
   // WORDS FROM THE CORE
+  // The checks start after the first APB reset, because until then the registers can hold any
+  // value. prst counts once it has held over two edges, as rst does in the engines, and both
+  // records start from their initializers, which a random start state leaves at 0.
+  logic reset_before = 1'b0;    // prst at the edge before
+  logic reset_seen = 1'b0;      // prst has applied
+
+  always_ff @(posedge pclk) begin
+    reset_before <= prst;
+    if (prst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Each word is taken only after it has held over the two pclk edges before, the first of
   // which already saw the core's acknowledge or request through the synchronizer.
-  a_snap_data_stable: assert property (@(posedge pclk) disable iff (prst)
+  a_snap_data_stable: assert property (@(posedge pclk) disable iff (prst || !reset_seen)
     snap_arrived |-> !$isunknown(snap_data) && $stable(snap_data) && $stable($past(snap_data)));
 
-  a_irq_data_stable: assert property (@(posedge pclk) disable iff (prst)
+  a_irq_data_stable: assert property (@(posedge pclk) disable iff (prst || !reset_seen)
     irq_arrived |-> !$isunknown(irq_data) && $stable(irq_data) && $stable($past(irq_data)));
+`endif
 
 endmodule

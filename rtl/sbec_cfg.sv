@@ -285,10 +285,25 @@ module sbec_cfg
     end
   end
 
+`ifndef SYNTHESIS
   // COMMITTED SET
+  // The check starts after the first rst, because until then the registers can hold any value.
+  // rst counts once it has held over two edges, as in the engines, and both records start from
+  // their initializers, which a random start state leaves at 0.
+  logic reset_before = 1'b0;    // rst at the edge before
+  logic reset_seen = 1'b0;      // rst has applied
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The set is captured only after it has held over the two clk edges before, the first of
   // which already saw the request through the synchronizer.
-  a_committed_stable: assert property (@(posedge clk) disable iff (rst)
+  a_committed_stable: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     capture |-> !$isunknown(committed) && $stable(committed) && $stable($past(committed)));
+`endif
 
 endmodule

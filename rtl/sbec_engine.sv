@@ -442,19 +442,36 @@ module sbec_engine
     .push_user(push_user)
   );
 
-  // ROW BOUNDARY
-  a_bin_in_pass: assert property (@(posedge datapath_clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // ASSERTIONS
+  // The checks start after the first rst, because until then the registers can hold any value.
+  // rst counts once it has held over two edges, the latch edge and the applying edge of a gated
+  // register, so a reset synchronizer that starts asserted for one edge does not count. Both
+  // records start from their initializers, which a random start state leaves at 0.
+  logic reset_before = 1'b0;    // rst at the edge before
+  logic reset_seen = 1'b0;      // rst has applied
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // row boundary
+  a_bin_in_pass: assert property (@(posedge datapath_clk) disable iff (rst || !reset_seen)
     item_valid & item_take |-> coding)
     else $error("engine %0d: a bin was coded outside the engine's coding pass, in state %0d", ENGINE, state);
 
-  // UNUSED CONTEXTS
-  a_context_read: assert property (@(posedge datapath_clk) disable iff (rst)
+  // unused contexts
+  a_context_read: assert property (@(posedge datapath_clk) disable iff (rst || !reset_seen)
     item_valid & item_context_coded |-> !CONTEXT_UNUSED[item_context])
     else $error("engine %0d: an item named context %0d, which the context file does not hold", ENGINE, $sampled(item_context));
 
-  a_context_written: assert property (@(posedge datapath_clk) disable iff (rst)
+  a_context_written: assert property (@(posedge datapath_clk) disable iff (rst || !reset_seen)
     write_enable |-> !CONTEXT_UNUSED[write_index])
     else $error("engine %0d: context %0d, which the context file does not hold, was written", ENGINE, $sampled(write_index));
+`endif
 
   // OUTPUT FIFO
   sbec_fifo #(
