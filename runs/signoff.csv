@@ -1,19 +1,19 @@
 name,figure,value
 sbec,bench_bin_rate_pm,945
 sbec,bench_cycles,11206
-sbec,cell_area_um2,10153.9
+sbec,cell_area_um2,10028.5
 sbec,core_area_um2,23759.6
 sbec,die_area_um2,25404.6
 sbec,excepted_endpoints,1948
 sbec,exceptions,14
-sbec,hold_slack_ns,0.010692
+sbec,hold_slack_ns,0.011178
 sbec,max_delays_ns,1.25
 sbec,period_ns,1.25
-sbec,power_mw,29.6907
-sbec,setup_slack_ns,0.108112
-sbec,synth_cells,51575
-sbec,timed_endpoints,67294
-sbec,wire_length_um,357916
+sbec,power_mw,29.8299
+sbec,setup_slack_ns,0.125569
+sbec,synth_cells,51709
+sbec,timed_endpoints,66728
+sbec,wire_length_um,340526
 sbec_eco1,bench_bin_rate_pm,945
 sbec_eco1,bench_cycles,11206
 sbec_eco1,cell_area_um2,10157.2
