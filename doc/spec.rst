@@ -804,10 +804,33 @@ pins (``lv_``, ``qp_``, ``rq_``) and the east pins (``bs_``) lie between y = 46.
 88.6 um, the clocks and resets between 92.4 and 99.9 um, and ``scan_`` between 103.7
 and 152.8 um.
 
-Units. Placement is timing-driven and the units are not fenced. The picture shows
-where each unit lies on the final layout: engine 0 green, engine 1 yellow, engine 2
-cyan, intake and requantizer magenta, controller red, merge dark green, APB bank and
-core settings purple.
+Units. The floorplan holds each engine over its own pair with a placement region, the
+column over the pair: the pair's width and half the 2.19 um gap to each neighbour, from
+the top of the SRAM halo (y = 44.7 um) to the north edge. The columns are x = 53.7 to
+99.3, 99.3 to 144.9 and 144.9 to 190.5 um, each 3,800 um2, which holds its engine's
+1,813 to 1,832 um2 of synthesized cells at 48%, under the planned 56%. The merge's
+region is a 12.69 um square on the east edge at the middle of the ``bs_`` pins (x = 177.9
+to 190.6 um, y = 80.2 to 92.9 um), sized from its 90 um2 at 56% and cut out of engine
+2's column. ``flow/floorplan.py`` derives every box from the SRAM slots that it places and
+from the pin spans, and the floorplan stage makes each unit's cells a group in its
+region. The global placer keeps a group inside its region and every other cell outside
+all regions, so the intake, requantizer, rate controller, APB bank and settings crossing
+share the west strip, where the placer arranges them between the ``lv_``, ``qp_`` and
+``rq_`` pins, the controller's SRAM and engine 0's column.
+
+The regions end with the global placement. Spare groups, the scan-enable buffers,
+repair buffers and the clock trees belong to no unit, and a region would keep them out
+of the columns, so from the spares on every cell may go anywhere and legalization moves
+cells only locally. The placement density is 0.80, so each engine stays together over
+its pair instead of spreading over its whole column. The columns are not sized down to
+56% of the core's height or width, because the band or the strips that this frees
+draw the west units away from their ports, and a region for the controller in the
+pocket west of its SRAM's channel covers the lowest ``lv_`` pins. Each of these cost
+wire (run record "Release 1.5").
+
+The picture shows where each unit lies on the final layout: engine 0 green, engine 1
+yellow, engine 2 cyan, intake and requantizer magenta, controller red, merge dark green,
+APB bank and core settings purple.
 
 .. image:: images/sbec_units.png
    :width: 100%
@@ -816,29 +839,24 @@ core settings purple.
 unit                                       cells   x mean, 10-90%    y mean
                                                    (um)              (um)
 =========================================  ======  ================  =======
-engine 0 (pair at x = 54.8 to 98.2 um)     10,922  89, 63 to 130     90
-engine 1 (pair at x = 100.4 to 143.8 um)   10,972  109, 55 to 166    87
-engine 2 (pair at x = 146.0 to 189.5 um)   10,617  155, 132 to 180   93
-intake, requantizer and store bus head     9,137   37, 5 to 82       65
-rate controller (SRAM x = 31.6 to 48.4)    4,505   18, 8 to 33       62
-merge                                      609     183, 174 to 190   82
-APB bank and core settings                 3,526   26, 12 to 41      112
+engine 0 (pair at x = 54.8 to 98.2 um)     11,037  74, 58 to 89      86
+engine 1 (pair at x = 100.4 to 143.8 um)   10,790  120, 104 to 135   85
+engine 2 (pair at x = 146.0 to 189.5 um)   10,783  164, 150 to 180   85
+intake, requantizer and store bus head     8,941   27, 5 to 50       66
+rate controller (SRAM x = 31.6 to 48.4)    4,414   26, 11 to 45      70
+merge                                      596     183, 179 to 189   87
+APB bank and core settings                 3,506   34, 21 to 48      113
 =========================================  ======  ================  =======
 
-The table is taken from the release 1.4 closing layout (``make unit-report
-STAGE=final``). Every engine's cell mean lies over its own pair, 12.6 um east of the
-pair's centre for engine 0 and 13.0 and 12.4 um west of it for engines 1 and 2, and the
-floorplan check holds it there. The engines pull alike on the shared units, so a first
-spread can put an engine over another's pair; placement therefore shifts each engine's
-cells as one over its own pair between two spreads (run record "Release 1.2: spare cells
-and the revision field"). The engines do not form clean columns: each context file with
-its checkpoint copy is held to the rest of its engine by few nets, and the placer puts
-it where room is left. The controller's logic fills the west strip beside the ``lv_``
-pins, facing its SRAM's pins across their channel, and the merge sits at the east edge
-beside the ``bs_`` pins. In release 1.0 the pairs stood at the west end of the row and
-every engine's logic lay east of its pair (run record "Macro placement by data flow").
-Fencing each engine to its column was tried in 1.0 and left out (run record "Unit
-placement and engine columns").
+The table is taken from the release 1.5 closing layout (``make unit-report
+STAGE=final``). Each engine's cell mean lies 2.6 to 3.8 um west of its pair's centre, and after
+placement 100.0%, 99.8% and 99.5% of the engines' cells, and every cell of each context
+file, lie in their own columns. ``make check-floorplan`` requires each engine's mean over
+its pair and at least 90% of its cells in its region. The engines' SRAM pin nets average
+20 um of half-perimeter against 41 um in release 1.4, where engine 1 was spread from
+x = 55 to 166 um and its context file lay west of its pair. The controller's logic sits
+beside the ``lv_`` pins and over the pocket that faces its SRAM's pins across their
+channel, and the APB bank and settings crossing sit under the ``apb_`` pins.
 
 Power grid. M1 rails under the rows, M5 stitches (0.12 um at 5.4 um) that bring the
 rails up below the M6 straps, M6 straps east-west and M7 straps north-south. The M6
@@ -906,35 +924,36 @@ tree builder balances it with the other sinks. Its D is tied low and its SE is o
 ``scan_en``. The flops are not ``dont_touch``, because that would stop the tree builder at
 their clock pins. The stitcher then puts them on the chains of their own clock by
 location, like every other flop, and they join the scan-enable tree. The ``pclk`` flops
-stand in the north-west tiles that hold the APB bank (four in release 1.4). Two of these hold only the
+stand in the north-west tiles that hold the APB bank (four in release 1.4, two in 1.5). In 1.4 two of these held only the
 bank's read-data and staging registers by the ``apb_`` pins, 12 and 24 ``pclk`` registers
 among 428 and 255 on ``clk``. A rule by share, such as a tenth of the tile's registers,
 would have left those registers up to 50 um from a ``pclk`` spare.
 
-Figures from the release 1.4 closing run (run record "Release 1.4"):
+Figures from the release 1.5 closing run (run record "Release 1.5"):
 
 =========================================  ==============================================
 item                                       placed
 =========================================  ==============================================
 groups                                     48 (8 of them in SRAM channels), 6 tiles empty
-spare cells                                728, 1.19% of the 61,057 logic cells of the
+spare cells                                724, 1.21% of the 59,895 logic cells of the
                                            routed layout
 gates and ties                             96 INVx1, 96 NAND2x1, 96 NOR2x1, 48 each of
                                            AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx4,
                                            TIEHIx1 and TIELOx1
-flops                                      96 on ``clk``, 8 on ``pclk``
-area                                       94.6 um2, 0.40% of the core; placed
-                                           utilization 63.8%
-clock sinks                                ``clk`` 14,646 registers + 96 (0.7%) and the 7
-                                           SRAM gates, ``pclk`` 466 + 8 (1.7%)
-scan chains                                15 ``clk`` chains of 982 or 983 flops, the
-                                           ``pclk`` chain 474
-worst distance to a spare gate of a kind   14.9 to 16.2 um (limit 18 um)
-worst distance to a spare flop of a clock  14.7 um on ``clk``, 14.1 um on ``pclk``
+flops                                      96 on ``clk``, 4 on ``pclk``
+area                                       93.1 um2, 0.39% of the core; placed
+                                           utilization 62.9%
+clock sinks                                ``clk`` 14,520 registers + 96 (0.7%) and the 7
+                                           SRAM gates, ``pclk`` 466 + 4 (0.9%)
+scan chains                                15 ``clk`` chains of 974 or 975 flops, the
+                                           ``pclk`` chain 470
+worst distance to a spare gate of a kind   14.9 to 16.0 um (limit 18 um)
+worst distance to a spare flop of a clock  14.6 um on ``clk``, 13.6 um on ``pclk``
 =========================================  ==============================================
 
 In releases 1.2 and 1.4 the ``pclk`` spares are 8 flops in four tiles. In 1.3 the
-bank's registers reached a fifth tile (column 2, row 5), which held two more.
+bank's registers reached a fifth tile (column 2, row 5), which held two more. In 1.5 the
+bank lies in two tiles, which hold 4.
 
 Placed with and without the spares on the same netlist (the revision field's, before the
 engines' start positions), the spares left the placed timing and the congestion estimate
