@@ -45,6 +45,7 @@ Clocks and resets
                                             running
   0x03      releases 1.3 and 1.4            8 ``clk`` cycles     4 ``pclk`` cycles
   0x04      release 1.4 with ECO 2          8 ``clk`` cycles     4 ``pclk`` cycles
+  0x05      release 1.5                     8 ``clk`` cycles     4 ``pclk`` cycles
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -319,9 +320,20 @@ Revision field. ``ID[7:0]`` comes from eight tie cells, one a bit, in
 synthesis and the layout keep. A metal change moves the loads of a bit onto a tie of the
 other level. Bits that change in opposite directions swap their ties, and a further bit
 shares a tie that another moved bit freed, so no spare is taken. Software tells the builds
-apart by ``ID[7:0]``: 0x03 is release 1.3 or the release 1.4 base, and 0x04 is release
-1.4 with ECO 2. Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register
-shows, so a driver must treat a part that reads 0x03 as release 1.3.
+apart by ``ID[7:0]``:
+
+========  ======================================  ==========================================
+reads     build                                   what a driver must assume
+========  ======================================  ==========================================
+0x03      release 1.3 or the release 1.4 base     release 1.3, with DR-31 and DR-35
+0x04      release 1.4 with ECO 2                  release 1.4
+0x05      release 1.5                             release 1.4; no register or port differs
+========  ======================================  ==========================================
+
+Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register shows, so a
+part that reads 0x03 is treated as release 1.3. Release 1.5 is a new base: its
+revision comes from the RTL's ties, and its spares are all free for its first metal
+change.
 
 ECO 2 took no spare cell and no freed flop. Its three pin edits stay on M1 to M4 and V1 to
 V3, and all 728 spare cells of release 1.4 are left for the next change:

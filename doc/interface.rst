@@ -110,6 +110,7 @@ revision  build                                ``IRQ_STATUS``                ``r
 0x02      release 1.2 with ECO 1 (metal only)  APB side alone                32 ``clk`` cycles
 0x03      releases 1.3 and 1.4                 APB side alone                8 ``clk`` cycles
 0x04      release 1.4 with ECO 2 (metal only)  APB side alone                8 ``clk`` cycles
+0x05      release 1.5                          APB side alone                8 ``clk`` cycles
 ========  ===================================  ============================  =====================
 
 Release 1.4 fixes the engine stop of design review DR-31 and gates the SRAMs' clocks.
@@ -117,7 +118,9 @@ Neither changes a register or the interrupt. Its base layout reads 0x03 like rel
 so a driver that avoids DR-31's case on 1.3 (``BEATS`` raised at a frame boundary while
 the stream sink is held) must avoid it on a part that reads 0x03. ECO 2 changes only the
 revision field, on metal, so a part that reads 0x04 is release 1.4 and behaves exactly as
-its base.
+its base. Release 1.5 keeps every register, port and interrupt behaviour of 1.4. Its RTL
+drops the flops of the three ``SIG`` contexts that no bin can select, which changes no
+payload, so a part that reads 0x05 behaves as one that reads 0x04.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set
