@@ -965,7 +965,8 @@ generator required every verdict to hold for any order of the other slices' row 
 and no pair of rows over the mark meets that, since halving the levels saves only a few
 bits a level. Section "Queued re-encodes" adds them.
 
-Left open:
+Left open at ECO 2, and closed in release 1.5 (section "Release 1.5: unused contexts and
+assertions before reset"):
 
 * Two RTL assertions, ``a_bin_in_pass`` and ``a_irq_data_stable``, fire from random
   register values before any reset has applied, so the random-start runs above were made
@@ -1097,3 +1098,91 @@ Left open:
   apart. With slice 0's row one cycle shorter, the rows ended in one cycle in seeds 1 and 3
   of the bench and two cycles apart in seeds 2, 4 and 5, so that variant was not kept.
 * The ECO 2 configuration's extra bench does not list the new cases.
+
+Release 1.5: unused contexts and assertions before reset
+--------------------------------------------------------
+
+Contexts. The binarizer selects ``SIG + 3*i + c`` with the neighbour flags cleared at every
+group's last position, at reset and at a pass start, so position 0 always has *c* = 0 and
+position 1 at most 1. Contexts 3, 4 and 7 are never selected, which the binarizer proof
+of section "Mutants 101 and 105" already shows (``make -f tools/sim.mk proofs``, three of
+three pass on the 1.5 RTL). Their state and checkpoint flops are gone, 42 flops in each
+engine. Two assertions in each engine, ``a_context_read`` and ``a_context_written``, fail
+if an item names one of them or the coder writes one back. A copy of the binarizer that
+carries the neighbour count into the next group, in ``sink_hold_long`` (four-state
+simulator)::
+
+    ERROR: rtl/sbec_engine.sv:469: engine 1: an item named context 3, which the context file does not hold
+    ERROR: rtl/sbec_engine.sv:473: engine 1: context 3, which the context file does not hold, was written
+    BENCH FAIL cycle 531: bs_ slice 1 row 0 word 0: expected 4359cca2e513ce25 keep ff last 0 user 2, ...
+
+On the 1.5 RTL no assertion fires in the 18 runs of ``make -f tools/sim.mk sim-poppy``, the
+29 Verilator runs and the 15 case files.
+
+First reset. Each domain keeps a record, in simulation only (``ifndef SYNTHESIS``), that
+its synchronized reset has been high at two consecutive edges of its clock. The records
+start at 0 from their initializers, which both simulators keep under a random start, and
+every assertion of the domain is disabled while its record is 0 or its reset is high:
+
+==================  ==============  =======================================================
+domain              module          assertions
+==================  ==============  =======================================================
+``clk``, ``rst``    each engine     ``a_bin_in_pass``, ``a_context_read``,
+                                    ``a_context_written``
+``pclk``, ``prst``  APB bank        ``a_snap_data_stable``, ``a_irq_data_stable``
+``clk``, ``rst``    core crossing   ``a_committed_stable``
+==================  ==============  =======================================================
+
+One edge is not enough. A first form set the record at any edge with the reset high, and
+from three random seeds ``a_bin_in_pass`` still fired at the first edge, since the reset
+synchronizer's random start can assert the reset for one edge only. Two edges are what a
+reset of the specification's minimum length always gives. ``a_committed_stable`` fired
+from random starts as well and takes the same record. Sign-off's equivalence and
+synthesis see none of it: the netlist of 1.5 has no such register.
+
+Random starts, the 32 runs (the design's 12 and the extra bench's 20) or two runs a seed,
+every register random:
+
+============================================  =========================  ===============
+sweep                                         release 1.4 RTL            release 1.5
+============================================  =========================  ===============
+four-state simulator, random start, seeds     4 seeds fire (all runs)    320 of 320 pass
+1 to 10, 32 runs
+same, seeds 11 to 110, 2 runs                 49 seeds fire              200 of 200 pass
+Verilator random start, seeds 1 to 10         4 seeds fire               320 of 320 pass
+same, seeds 11 to 110, 2 runs                 56 seeds fire              200 of 200 pass
+============================================  =========================  ===============
+
+Each assertion still fires after its reset on a bad copy:
+
+* ``a_bin_in_pass``, release 1.3's group former, ``sink_hold_long``:
+  ``engine 1: a bin was coded outside the engine's coding pass, in state 3`` at 1,338,135
+  ps, then ``BENCH FAIL cycle 101999: no transfer on any port for 100000 cycles``. From the
+  random seeds that fired at 635 ps on 1.4, it fires at 1,338,135 and 1,330,635 ps.
+* ``a_irq_data_stable``, the core loading ``irq_data`` one ``clk`` after its request rises:
+  fires in 4 of the 32 runs, first at 4,328,700 ps in ``snap_reset``.
+* ``a_snap_data_stable``, ``snap_data`` loaded 6 ``clk`` after the capture: fires in all 32.
+
+The bench passes every run of the last two copies, so there only the assertions see the
+fault. ``a_committed_stable`` was not tried on a bad copy. ``a_qp_latency`` is not
+qualified by a first reset; it looks back 8 cycles for a reset and fired in no random
+start. The stability assertions check only the two edges before a capture: a copy that
+ors new events into an open set, or takes a snapshot word one clock late, passes both the
+bench and the assertions in all 32 runs.
+
+Mutants. The draw changed with the RTL. Sign-off's closing run catches 27 of 30 and 19 of
+20 (bars 26 and 14). The survivors are those of section "Mutants" under new numbers, and
+the two on contexts 3 and 4 have no flop left to mutate:
+
+=======  =======================================  ============================================
+mutant   change                                   same as (section "Mutants")
+=======  =======================================  ============================================
+19       bit 1 of the store slot counter          20, equivalent
+         inverted where it is read
+29       the first cycle of a history read        30, no input reaches it
+         dropped from the slice's busy term
+30       bit 16 of the grouper's zero gap         31, needs a gap of 65,536 zero levels in a
+         stuck at 0                               row
+103      ``pass_start`` dropped from the clear    105, proved unreachable from release 1.4
+         of engine 1's current bin
+=======  =======================================  ============================================
