@@ -73,7 +73,7 @@ CI_ECO :=
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
-	  $(if $(CI_ECO),"eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design,bench --out build/signoff/ci_$(CI_ECO)") \
+	  $(if $(CI_ECO),"eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design$(comma)bench --out build/signoff/ci_$(CI_ECO)") \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "signoff_early=$(MAKE) early" \
