@@ -30,7 +30,18 @@ come from a review of that change by a reviewer with no part in it, given the
 specification, the interface and the diff of the bench. It looked for checks that the
 change weakened, row orders and verdicts that the new checks would pass wrongly, and
 faults of the ECO in its ties, spare use, scan chains and new paths, ran the bench on cases
-of its own and traced the revision bits through the ECO's netlist.
+of its own and traced the revision bits through the ECO's netlist. DR-45 to DR-48 come
+from a review of release 1.5 by a reviewer with no part in it, given the specification,
+the interface, the diff against release 1.4 with ECO 2 and the units picture. It looked
+for a region that cuts a data path, a place that spares or clock buffers cannot reach, a
+context that the change of the ``SIG`` flops makes wrong and an assertion whose
+first-reset record hides a fault. It measured the routed nets between units against 1.4,
+timed the layout at SS, checked the spares and the clock trees, proved the placed netlist
+equal to the RTL and ran random starts and a bad binarizer. It found no fault in the RTL
+or the layout. The cross-unit nets grew (the read bus from engine 0 to the requantizer
+from 5.5 to 27.3 um on average, engine 0 to the merge from 39.9 to 88.7 um), and the
+tightest of them keeps +144.5 ps of setup at SS (the settings crossing to the
+controller). The four findings are in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +489,37 @@ of its own and traced the revision bits through the ECO's netlist.
        same plusargs.
      - the simulator's runs and the extra bench; an RTL copy with ``scan_out`` at 0001
        fails
+   * - DR-45
+     - ``ID[7:0]`` of release 1.5 reads 0x05, and the interface's revision table and the
+       specification's reset lengths ended at 0x04, so a driver could not place a 1.5 part.
+     - moderate
+     - The revision table, the integration notes and the specification give 0x05 (release
+       1.5, ``IRQ_STATUS`` on the APB side alone, ``rst_n`` at least 8 cycles) and how
+       software tells 1.3, 1.4, 1.4 with ECO 2 and 1.5 apart.
+     - document review; every gate-level run of 1.5 reads 0x05
+   * - DR-46
+     - The specification's floorplan section still said that the units are not fenced and
+       that each engine is shifted between two spreads, with release 1.4's unit table.
+     - moderate
+     - The section gives the regions, their derivation and why the columns are not sized
+       down, with the units picture and table of the 1.5 closing layout. The run record
+       "Release 1.5" keeps the placement attempts.
+     - ``make check-floorplan`` (region share), ``make unit-report STAGE=final``
+   * - DR-47
+     - The verification plan and the README still listed the assertions that fire from
+       random register values as open.
+     - minor
+     - The plan's section "Release 1.5: unused contexts and assertions before reset" gives
+       the first-reset records and the random-start sweeps; the item left the open lists.
+     - random starts with assertions on: 320 of 320 and 200 of 200 runs pass on 1.5, where
+       4 and 49 seeds fire on 1.4; the reviewer's 80 Verilator runs pass on 1.5 and 32 fail
+       before the change
+   * - DR-48
+     - ``a_context_read`` and ``a_context_written`` were not shown failing, and the
+       verification plan's survivors table named mutants on flops that release 1.5 drops.
+     - minor
+     - A binarizer copy that carries the neighbour flags into the next group fires both
+       (contexts 3, 4 and 7) before the bench's own check fails; the survivors table of the
+       new draw is in the plan.
+     - the bad binarizer in ``sink_hold_long`` and ``dense``; sign-off mutants of the
+       closing run (27 of 30, 19 of 20)

@@ -62,7 +62,7 @@ is low. With ``clk`` stopped through ``presetn`` the core keeps an open request,
 set that had already arrived before the reset arrives again after it.
 
 Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
-needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03 and 0x04 need 8.
+needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03, 0x04 and 0x05 need 8.
 
 The two resets are independent. What each does alone:
 

@@ -537,6 +537,9 @@ mutant   change                                   why no test catches it
 
 Since nothing fails under the bars, ``signoff/pending`` holds no row for these.
 
+Release 1.5 drops the flops of mutants 14 and 101, and its new draw and survivors are in
+section "Release 1.5: unused contexts and assertions before reset".
+
 Mutants 101 and 105
 ~~~~~~~~~~~~~~~~~~~
 
