@@ -1,6 +1,85 @@
 Storksbill-EC releases
 ======================
 
+Release 1.5, revision 0x05
+--------------------------
+
+Release 1.5 is a new base. Each engine is placed over its own SRAM pair by a floorplan
+region, the three ``SIG`` contexts that no bin can select lose their flops, the RTL
+assertions wait for their domain's first reset, and ``ID[7:0]`` reads 0x05. No register,
+port or interrupt behaviour changes, so a part that reads 0x05 behaves as release 1.4
+with ECO 2 (integration notes, "Spare cells and metal changes"). The layout is taken from
+the closing run at commit 4e3531f: ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone with an empty ``build/`` (run record "Release 1.5"). Release 1.4 with ECO 2 stays
+buildable at commit 24805db, the 1.4 base at a6118fd and release 1.3 at d1fd726.
+
+What changed:
+
+* Placement. ``flow/floorplan.py`` derives a region for each engine, the column over its
+  pair from the SRAM row to the north edge, and a square for the merge at the middle of
+  the ``bs_`` pins. The global placer keeps each unit in its region and every other cell
+  out of them, and the regions end before the spares go in. The placement density is 0.80
+  and the setup repair margin 60 ps. The shift of each engine between two spreads is
+  gone. ``make check-floorplan`` requires 90% of each engine's cells in its region; the
+  closing layout has 100.0%, 99.8% and 99.5%, and every context file lies in its column.
+* RTL. Contexts 3, 4 and 7 keep their numbers but hold no state or checkpoint, 42 flops
+  fewer in each engine (specification, "Contexts" and "Limits of this design"), and
+  ``a_context_read`` and ``a_context_written`` hold that they are never named. The
+  assertions of the engines, the APB bank and the core's crossing side are disabled until
+  their domain's reset has been high for two edges, so random start values no longer fire
+  them. ``REVISION`` is 0x05, and the testbench's ``EXPECTED_REVISION`` with it.
+* Cases. ``reencode_queued``, ``reencode_queued_flowing``, ``reencode_queued_rq_hold`` and
+  ``reencode_queued_three`` queue two or three re-encodes at the requantizer (DR-43). They
+  are in the extra bench and CI.
+* ECO 2's patches and configuration belong to release 1.4 and left main. The ECO stage
+  takes the next metal change of 1.5 by name, and every spare of the release is free.
+
+Verdict
+~~~~~~~
+
+Sign-off of the closing run::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 9 project steps passed (sign-off, clock trees, SLVT share, straps, scan shift, reset,
+the extra bench on the routed netlist from X with 24 runs, views read back, spare cells).
+
+``signoff/pending`` is empty. Release 1.5 against the 1.4 base (closing runs at 4e3531f
+and 647b029):
+
+=================================  ===============================  ===============================
+figure                             release 1.5                      release 1.4
+=================================  ===============================  ===============================
+``ID[7:0]``                        0x05                             0x03 (0x04 with ECO 2)
+cells at synthesis                 51,709                           51,575
+placed cells, utilization          60,619, 63.3%                    61,785, 63.8%
+setup slack at SS / FF             +125.6 / +419.8 ps               +108.1 / +394.5 ps
+hold slack at SS / FF              +35.0 / +11.2 ps                 +33.8 / +10.7 ps
+hold at the ports (FF)             +19.9 ps                         +19.9 ps
+shift setup at SS                  +393.9 ps                        +244.0 ps
+routed wire, vias                  340,526 um, 592,525              357,916 um, 591,661
+power on the workload at TT        29.83 mW (estimate)              29.69 mW (estimate)
+drop VDD / VSS                     1.41% / 1.42%                    1.48% / 1.41%
+``clk`` insertion / skew at SS     262.2 / 44.0 ps                  264.4 / 41.9 ps
+spares, worst distance             724, 16.0 um                     728, 16.2 um
+views, worst optimistic port       +3.0 ps (setup), +7.7 ps (hold)  +3.2 ps (setup), +6.9 ps (hold)
+=================================  ===============================  ===============================
+
+The routed wire is under release 1.1's 344,436 um. Vias, power, the ``VSS`` drop, the
+tree skew and the views' hold at ``scan_in[0]`` are a little worse, each within its limit
+(run record "Release 1.5").
+
+Open items
+~~~~~~~~~~
+
+* The bench does not check which slice's re-encode the requantizer serves first, and
+  rows of two slices that end in one cycle are not reached (DR-43).
+* Scan capture patterns were not made (DR-26).
+* Near-coincident clock edges and missed synchronizer edges are not simulated.
+* DRC ran on sign-off's sample of the die's windows, as its rule is.
+* Figures through the SRAMs rest on their typical-only view and are estimates.
+* The ECO map shares no terms between cones.
+
 Release 1.4, revision 0x04
 --------------------------
 
