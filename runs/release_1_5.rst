@@ -190,7 +190,11 @@ compact columns and the 60 ps repair margin. These went a little worse:
 
 * Vias, 864 more (0.15%). The router took 1,011 um more wire to M6 and M7 over the
   denser columns, and less on M2, M3 and M5, and every such route needs a via stack.
-* Power, 0.14 mW more, all in the clock tree and gates.
+* Power, 0.14 mW more, all in the clock tree's buffers (3.49 to 3.65 mW, ``make
+  clock-power``; the gates, the flops' and the SRAMs' clock pins are unchanged). The review
+  measured the ``clk`` tree's routed wire at 25,335 um against 19,323 um in 1.4. At
+  density 0.80 the cells fill 10 um bins of the engine columns up to 92%, where 1.4 reached
+  72%, and the router and the drop figures above show no harm from it.
 * The ``VSS`` drop, 1.418% against 1.413%, while ``VDD`` fell from 1.48% to 1.41%. The
   engines' current moved with them; the change of 0.005 points was not analysed further.
 * The tree skew, 44.0 ps against 41.9 ps, within the 62.5 ps bound; sign-off's own clock
