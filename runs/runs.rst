@@ -12,6 +12,8 @@ failing test. The die became 1.5:1 (195.210 x 130.140 um) at commit 4728059. For
 change. Release 1.3 lifts the freeze for revision 0x03 (ECO 1 folded in, the snapshot and
 event handshakes on the APB reset) with the same outline. Release 1.4 lifts it again for
 the DR-31 fix, the SRAM clock gates and the fixes of DR-35 and DR-36, with the same outline.
+Release 1.5 lifts it for the unused context flops, the assertions' first reset and
+revision 0x05, and places the engines by regions, with the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +237,35 @@ the DR-31 fix, the SRAM clock gates and the fixes of DR-35 and DR-36, with the s
      - 0
      - 10,154 (63.8% of the core); ECO wire 357,924 um, 3 nets rerouted on M1 to M4, no
        cell changed; power 29.69 mW
+   * - `release 1.5, placement E (controller pocket) <release_1_5.rst>`_
+     - uncommitted, release 1.4's netlist
+     - route (flow's own reports)
+     - +74.5 / 0 (flow)
+     - 12.2 (FF, flow)
+     - none at route
+     - 0
+     - wire 396,765 um
+   * - `release 1.5, placement F (columns, density 0.62) <release_1_5.rst>`_
+     - uncommitted, release 1.4's netlist
+     - route (flow's own reports)
+     - +77.9 / 0 (flow)
+     - 10.6 (FF, flow)
+     - none at route
+     - 0
+     - wire 363,335 um
+   * - `release 1.5, placement I (columns, density 0.80) <release_1_5.rst>`_
+     - ad8f198 settings on release 1.4's netlist
+     - GDS; sign-off timing and layout groups only
+     - +118.7 / 0
+     - 12.6 (FF)
+     - 1 track at placement, none at route
+     - 0
+     - 10,089 (63.6% of the core); wire 342,446 um; drop 1.58%; power 29.34 mW
+   * - `release 1.5 closing run <release_1_5.rst>`_
+     - 4e3531f
+     - sign-off, GDS, views; SIGNOFF PASS, every project check passed
+     - +125.6 / 0
+     - 11.2 (FF); ports 19.9
+     - 2 tracks at placement, none at route
+     - 0
+     - 10,028 (63.3% of the core); wire 340,526 um; drop 1.41% / 1.42%; power 29.83 mW
