@@ -85,37 +85,37 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the release 1.4 closing run the drop is 1.48% on ``VDD``
-and 1.41% on ``VSS``, so the margin to 3% is 1.52% of the supply (10.6 mV) on ``VDD`` and
-1.59% (11.1 mV) on ``VSS``. Release 1.3 dropped 2.30% and 1.85%, before the SRAMs' clocks
-were gated. In release 1.1 (run record "Closing run, release 1.1") the drop was 2.29% and
+of the supply on each rail. In the release 1.5 closing run the drop is 1.41% on ``VDD``
+and 1.42% on ``VSS``, so the margin to 3% is 1.59% of the supply (11.1 mV) on ``VDD`` and
+1.58% (11.1 mV) on ``VSS``. Release 1.4 dropped 1.48% and 1.41%, and release 1.3 2.30%
+and 1.85%, before the SRAMs' clocks were gated. In release 1.1 (run record "Closing run, release 1.1") the drop was 2.29% and
 1.75%, and with the bump grid moved 36 um north it was 6.81% on ``VDD`` and 2.12% on
 ``VSS``, over the limit on ``VDD``, which is why the origin is fixed. Moved 25 um east it
 was 1.79% and 2.27%. Both are for information.
 The chip's own drop up to the bumps comes on top of the block's and is not part of them.
 
-Power. Sign-off's power figure is the sum of four parts. In the release 1.4 closing run
-(run record "Release 1.4") on the workload at TT:
+Power. Sign-off's power figure is the sum of four parts. In the release 1.5 closing run
+(run record "Release 1.5") on the workload at TT:
 
 =====================================  ========  ==========================================
 part                                   mW        source
 =====================================  ========  ==========================================
-logic (registers, their clock pins     2.94      switching activity of the workload
+logic (registers, their clock pins     2.93      switching activity of the workload
 included, and gates)
-clock tree and gates                   4.40      the same
+clock tree and gates                   4.56      the same
 SRAM views                             1.35      each SRAM's typical Liberty view: 1.345 pJ
                                                  at each edge of its gated clock, which
                                                  runs in 0.6% to 5.8% of the cycles, and
                                                  0.13 mW of leakage
 SRAM budget                            21.00     the specification's 3 mW an SRAM at full
                                                  load, added by sign-off to each SRAM
-total                                  29.69
+total                                  29.83
 =====================================  ========  ==========================================
 
-The clock's own share is 6.43 mW: tree buffers 3.49, clock gates 0.91, flops' clock pins
-1.59 and SRAMs' clock pins 0.44 (``make clock-power`` on the run's sign-off folder). In
-release 1.3, with every SRAM clocked at every edge, it was 21.89 mW, of which 15.06 mW were
-the SRAMs' clock pins. The static drop is computed at the total, so each SRAM is taken to
+The clock's own share is 6.58 mW: tree buffers 3.65, clock gates 0.91, flops' clock pins
+1.59 and SRAMs' clock pins 0.44 (``make clock-power`` on the run's sign-off folder).
+Release 1.4's was 6.43 mW, with 3.49 mW in the tree buffers. In release 1.3, with every
+SRAM clocked at every edge, it was 21.89 mW, of which 15.06 mW were the SRAMs' clock pins. The static drop is computed at the total, so each SRAM is taken to
 draw its view's power and the 3 mW budget at its own position. Both SRAM parts are
 estimates, since the kit gives a typical view only, and the budget may count the view's
 array power twice. A chip that knows its SRAMs' real power should scale the drop by it.
@@ -277,11 +277,11 @@ README                          ``README.md``, with ``tools/README.rst`` for the
 Spare cells and metal changes
 -----------------------------
 
-Release 1.4 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
+Release 1.5 carries 48 groups of spare cells, one near the centre of each 21 x 21 um
 tile of the core except six tiles over the SRAM pairs, which have no free rows. A group
 holds two INVx1, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, XOR2x1,
 BUFx4, TIEHIx1 and TIELOx1, and two SDFHx1 flops for each clock with at least 10
-registers in the tile. The four north-west tiles beside the APB registers hold the eight
+registers in the tile. The two north-west tiles beside the APB registers hold the four
 ``pclk`` spare flops. Every logic cell lies within 18 um of a spare of each kind. Spare
 inputs are tied low by the group's TIELOx1, and spare outputs are open. The spare flops
 are on their clock's tree and scan chains, with D tied low. The instances are named
@@ -335,21 +335,23 @@ part that reads 0x03 is treated as release 1.3. Release 1.5 is a new base: its
 revision comes from the RTL's ties, and its spares are all free for its first metal
 change.
 
-ECO 2 took no spare cell and no freed flop. Its three pin edits stay on M1 to M4 and V1 to
-V3, and all 728 spare cells of release 1.4 are left for the next change:
+ECO 2 took no spare cell and no freed flop, and left all 728 spares of release 1.4.
+Release 1.5 places its own groups by the same rule, and all 724 are free for its first
+metal change:
 
 ==========  ======  ==========  ======
-kind        left    kind        left
+kind        free    kind        free
 ==========  ======  ==========  ======
 INVx1       96      AOI22x1     48
 NAND2x1     96      XOR2x1      48
 NOR2x1      96      BUFx4       48
 AOI21x1     48      TIEHIx1     48
 OAI21x1     48      TIELOx1     48
-SDFHx1      104
+SDFHx1      100
 ==========  ======  ==========  ======
 
-The 104 spare flops are 96 on ``clk`` and 8 on ``pclk``.
+The 100 spare flops are 96 on ``clk`` and 4 on ``pclk``, since the APB bank of release 1.5
+lies in two tiles.
 
 Scan
 ----
