@@ -807,8 +807,9 @@ and 152.8 um.
 Units. The floorplan holds each engine over its own pair with a placement region, the
 column over the pair: the pair's width and half the 2.19 um gap to each neighbour, from
 the top of the SRAM halo (y = 44.7 um) to the north edge. The columns are x = 53.7 to
-99.3, 99.3 to 144.9 and 144.9 to 190.5 um, each 3,800 um2, which holds its engine's
-1,813 to 1,832 um2 of synthesized cells at 48%, under the planned 56%. The merge's
+99.3, 99.3 to 144.9 and 144.9 to 190.5 um, 3,800 um2 each and 3,635 um2 for engine 2,
+whose column loses the merge's square. Each holds its engine's 1,813 to 1,832 um2 of
+synthesized cells at 48% to 50%, under the planned 56%. The merge's
 region is a 12.69 um square on the east edge at the middle of the ``bs_`` pins (x = 177.9
 to 190.6 um, y = 80.2 to 92.9 um), sized from its 90 um2 at 56% and cut out of engine
 2's column. ``flow/floorplan.py`` derives every box from the SRAM slots that it places and
