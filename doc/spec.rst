@@ -853,7 +853,9 @@ The table is taken from the release 1.5 closing layout (``make unit-report
 STAGE=final``). Each engine's cell mean lies 2.6 to 3.8 um west of its pair's centre, and after
 placement 100.0%, 99.8% and 99.5% of the engines' cells, and every cell of each context
 file, lie in their own columns. ``make check-floorplan`` requires each engine's mean over
-its pair and at least 90% of its cells in its region. The engines' SRAM pin nets average
+its pair and at least 90% of its cells in its region. Each context file sits in the
+north part of its column, engine 1's at x = 104 to 129 um and y = 103 to 121 um (10% to
+90% of its cells), over its own pair. The engines' SRAM pin nets average
 20 um of half-perimeter against 41 um in release 1.4, where engine 1 was spread from
 x = 55 to 166 um and its context file lay west of its pair. The controller's logic sits
 beside the ``lv_`` pins and over the pocket that faces its SRAM's pins across their
