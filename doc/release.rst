@@ -43,6 +43,10 @@ Sign-off of the closing run::
 
 All 9 project steps passed (sign-off, clock trees, SLVT share, straps, scan shift, reset,
 the extra bench on the routed netlist from X with 24 runs, views read back, spare cells).
+The release bars on the same layout, ``signoff run signoff/sbec.toml --release``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff/pending`` is empty. Release 1.5 against the 1.4 base (closing runs at 4e3531f
 and 647b029):

@@ -146,6 +146,11 @@ commit 4e3531f, 25 min 38 s::
     PASS spares (12 s)
     9 passed, 0 failed
 
+``signoff run signoff/sbec.toml --release`` in the same clone afterwards, 16 min 10 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 A run of the same commit in the working tree, without ``--record``, gave the same
 figures and failed only the record check on the old wire (``wire_length_um: 3.4053e+05,
 recorded as 3.5792e+05``), which the closing run renewed.
