@@ -50,7 +50,11 @@ Open: the bench does not check which slice's re-encode the requantizer serves fi
 rows of two slices that end in one cycle are not reached (DR-43); scan capture patterns
 were not made (DR-26); missed synchronizer edges are not simulated; DRC ran on sign-off's
 sampled windows only; every figure that rests on the SRAMs' typical-only view is an
-estimate; the ECO map shares no terms between cones.
+estimate; the ECO map shares no terms between cones; the crossings' stability assertions
+see only the two edges before a capture, and `a_qp_latency` has no first-reset record.
+Against release 1.4, vias (+0.15%), power (+0.14 mW in the clock tree), the `VSS` drop
+(+0.005 points), the tree skew (+2.1 ps) and the views' hold at `scan_in[0]` (+0.8 ps)
+went a little worse, each within its limit (run record "Release 1.5").
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
