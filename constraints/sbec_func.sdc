@@ -1,5 +1,23 @@
+# SPEED GRADE
+# One layout is sold at two core clocks. SPEED_GRADE (MHz, 800 by default) selects the core period and the
+# budgets of the clk ports, in ps. The neighbours take as long at either grade, so the budgets stay in time.
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 800
+}
+array set grade_period {800 1250 1000 1000}
+array set grade_west_budget {800 440 1000 440}
+array set grade_east_budget {800 625 1000 625}
+if {![info exists grade_period($speed_grade)]} {
+  error "SPEED_GRADE $speed_grade is not a grade of this block (800, 1000)"
+}
+set core_period $grade_period($speed_grade)
+set west_budget $grade_west_budget($speed_grade)
+set east_budget $grade_east_budget($speed_grade)
+
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -28,23 +46,25 @@ source /opt/signoff/sdc.tcl
 
 # CLK: RECONSTRUCTION PORTS, WEST
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 440 [get_ports {lv_valid lv_data* qp_ready rq_ready}]
+set_input_delay {*}$core -max $west_budget [get_ports {lv_valid lv_data* qp_ready rq_ready}]
 set_input_delay {*}$core -min 0 [get_ports {lv_valid lv_data* qp_ready rq_ready}]
-set_output_delay {*}$core -max 440 [get_ports {lv_ready qp_valid qp_value* qp_slice* rq_valid rq_data* rq_last rq_slice*}]
+set_output_delay {*}$core -max $west_budget [get_ports {lv_ready qp_valid qp_value* qp_slice* rq_valid rq_data* rq_last rq_slice*}]
 set_output_delay {*}$core -min 0 [get_ports {lv_ready qp_valid qp_value* qp_slice* rq_valid rq_data* rq_last rq_slice*}]
 
 # CLK: BITSTREAM PORT, EAST
-set_input_delay {*}$core -max 625 [get_ports bs_tready]
+set_input_delay {*}$core -max $east_budget [get_ports bs_tready]
 set_input_delay {*}$core -min 0 [get_ports bs_tready]
-set_output_delay {*}$core -max 625 [get_ports {bs_tvalid bs_tdata* bs_tkeep* bs_tlast bs_tid* bs_tuser*}]
+set_output_delay {*}$core -max $east_budget [get_ports {bs_tvalid bs_tdata* bs_tkeep* bs_tlast bs_tid* bs_tuser*}]
 set_output_delay {*}$core -min 0 [get_ports {bs_tvalid bs_tdata* bs_tkeep* bs_tlast bs_tid* bs_tuser*}]
 
 # CLK: SCAN PORTS
+# Scan ports keep half a core period in functional mode.
+set scan_budget [expr {$core_period / 2}]
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # PCLK: APB PORTS, NORTH
@@ -64,12 +84,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # CROSSINGS BETWEEN CLK AND PCLK
 # Every path between the clocks ends in a synchronizer or in a data register that a synchronized handshake enables.
 # The bound of one core period keeps the captured word settled before the handshake arrives, and hold has no meaning across unrelated clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # Each reset input enters only its own two-flop reset synchronizer, so it is bounded like a crossing and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,3 +1,16 @@
+# SPEED GRADE
+# Shift runs at 10 ns in either grade; only the crossing and reset bounds follow the grade's core period (ps).
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 800
+}
+array set grade_period {800 1250 1000 1000}
+if {![info exists grade_period($speed_grade)]} {
+  error "SPEED_GRADE $speed_grade is not a grade of this block (800, 1000)"
+}
+set core_period $grade_period($speed_grade)
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -65,12 +78,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # CROSSINGS BETWEEN CLK AND PCLK
 # Every path between the clocks ends in a synchronizer or in a data register that a synchronized handshake enables.
 # The bound of one core period keeps the captured word settled before the handshake arrives, and hold has no meaning across unrelated clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # Each reset input enters only its own two-flop reset synchronizer, so it is bounded like a crossing and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

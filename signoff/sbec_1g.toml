@@ -1,0 +1,34 @@
+include = ["signoff/sbec_1g.limits.toml", "signoff/sbec_bumps_$bumps.toml", "signoff/sbec_common.toml"]
+name = "sbec_1g"
+# The bench and the power workload run on the grade's 1.0 ns clock.
+design = "design_1g.json"
+
+# Bump alignment: "aligned" as the integration notes fix it, "worst" for the drop at the worst alignment.
+[vars]
+bumps = "aligned"
+
+[files]
+synth = "build/sbec/synth/synth.v"
+def = "build/sbec/final/sbec.def"
+gds = "build/sbec/final/sbec.gds"
+
+# MODES
+# The 1 GHz grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/sbec_func.sdc"]
+vars = { SPEED_GRADE = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbec_shift.sdc"]
+vars = { SPEED_GRADE = "1000" }
+
+# Scan ports in functional mode: scan_en is held low, and the chains' ports keep half a core period.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
