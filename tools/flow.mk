@@ -12,7 +12,7 @@ pnr_env = KIT_DIR=$(KIT) FLOW_DIR=flow MACRO_MASTER=$(MACRO_MASTER) LIB_FILES="$
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: FORCE $(KIT)/kit.done
-	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/config.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
+	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/config.mk "SPEED_GRADE=$(SPEED_GRADE)" $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
@@ -78,7 +78,7 @@ corner_env = $(pnr_env) LAYOUT_HOOKS=tools/layout_hooks.tcl FAST_LIB_FILES="$(FA
 # CLOCK TREE AND REPAIR
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.def
 	@python3 flow/stamp.py $@ $(BUILD)/place/place.odb flow/cts.tcl flow/port_hold.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl flow/cell_v1.py $(SDC_FUNC) \
-	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+	  $(foreach name,SLVT_CELLS PORT_BUFFER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING SPEED_GRADE,"$(name)=$($(name))")
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 	$(PYTHON_EXE) flow/cell_v1.py --gds $(KIT)/cells_lvt.gds $(KIT)/cells_rvt.gds $(KIT)/cells_slvt.gds --out $(BUILD)/cts/cell_v1.tcl
@@ -92,7 +92,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 # ROUTING
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/cts.def
 	@python3 flow/stamp.py $@ $(BUILD)/cts/cts.odb flow/route.tcl flow/port_hold.tcl flow/read_corners.tcl flow/reports.tcl tools/layout_hooks.tcl flow/grid_vias.tcl $(SDC_FUNC) \
-	  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING,"$(name)=$($(name))")
+	  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN V1_CORNER_SPACING SPEED_GRADE,"$(name)=$($(name))")
 
 $(BUILD)/route/route.def: $(BUILD)/route/inputs.sha
 	$(corner_env) CELL_V1=$(BUILD)/cts/cell_v1.tcl IN_DB=$(BUILD)/cts/cts.odb OUT_DIR=$(BUILD)/route CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) V1_CORNER_SPACING=$(V1_CORNER_SPACING) \
