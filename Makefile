@@ -21,7 +21,7 @@ SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco clock-power eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco clock-power eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares path-classes early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -199,6 +199,22 @@ unit-report: $(STAGE_DEF) flow/unit_stats.tcl flow/unit_report.tcl
 	KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DEF=$(STAGE_DEF) openroad -no_splash -exit flow/unit_stats.tcl > $(BUILD)/$(STAGE)/units.log 2>&1 \
 	  || (tail $(BUILD)/$(STAGE)/units.log; exit 1)
 	grep -E '^(UNIT|WIRE)' $(BUILD)/$(STAGE)/units.log | tee $(BUILD)/$(STAGE)/units.rpt
+
+# FAILING PATHS BY CLASS
+# Setup paths under PATH_SLACK ps at the slow corner of SPEED_GRADE, on the database of STAGE, grouped by the
+# registers that they start and end at. Placement and the tree use placement estimates, the final layout the views' SPEF.
+PATH_SLACK := 0
+PATH_DIR = $(BUILD)/paths
+path-classes: $(STAGE_DEF) flow/path_report.tcl scripts/path_classes.py
+	mkdir -p $(PATH_DIR)
+	KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) LIB_FILES="$(ROUTE_LIBS)" SDC_FILE=$(SDC_FUNC) OUT_DIR=$(PATH_DIR) \
+	  IN_DB=$(if $(filter final,$(STAGE)),$(BUILD)/final/$(DESIGN_NAME).odb,$(BUILD)/$(STAGE)/$(STAGE).odb) \
+	  SPEF=$(if $(filter final,$(STAGE)),$(BUILD)/views/$(DESIGN_NAME).spef) CLOCKS_BUILT=$(if $(filter place,$(STAGE)),0,1) \
+	  PATH_TAG=$(STAGE)_$(SPEED_GRADE) PATH_SLACK=$(PATH_SLACK) \
+	  $(PNR) -log $(PATH_DIR)/$(STAGE)_$(SPEED_GRADE).log flow/path_report.tcl > /dev/null
+	grep '^PATHS' $(PATH_DIR)/$(STAGE)_$(SPEED_GRADE).log
+	python3 scripts/path_classes.py $(PATH_DIR)/paths_$(STAGE)_$(SPEED_GRADE).rpt --paths $(PATH_DIR)/$(STAGE)_$(SPEED_GRADE).tsv \
+	  | tee $(PATH_DIR)/classes_$(STAGE)_$(SPEED_GRADE).tsv
 
 # SPARE CELLS CHECK
 # The spares of the DEF of STAGE (place by default, final for the routed one), then the bad case, which must fail.

@@ -2,6 +2,11 @@
 DESIGN_NAME = sbec
 PLATFORM = asap7
 
+# SPEED GRADE
+# The layout is built to the faster of the two grades, in MHz; the SDCs read it from the environment.
+SPEED_GRADE = 1000
+export SPEED_GRADE
+
 # SYNTHESIS
 SYNTH_KEEP_MODULES = sbec_engine sbec_intake sbec_rq sbec_rc sbec_merge sbec_apb sbec_cfg sbec_west
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
