@@ -112,20 +112,26 @@ $(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/inputs.sha
 	grep -E '^(ROWS|ROUTE|VT)' $(BUILD)/final/fill.log
 
 # HAND-OFF VIEWS
-# One extraction in openroad, then one layout session for each corner; the views' SDCs of both modes drop set_driving_cell.
+# One extraction in openroad, then one layout session for each grade and corner. Each grade's SDCs name the grade
+# on their first line and drop set_driving_cell. LEF, netlist, GDS and SPEF serve both grades.
+VIEW_GRADES = 800:$(DESIGN_NAME) 1000:$(DESIGN_NAME)_1g
+grade_mhz = $(firstword $(subst :, ,$(1)))
+grade_name = $(lastword $(subst :, ,$(1)))
+corner_name = $(firstword $(subst :, ,$(1)))
 $(BUILD)/views/views.done: $(BUILD)/final/layout.sha $(BUILD)/final/$(DESIGN_NAME).gds flow/views.tcl flow/views_extract.tcl flow/via_resistance.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(BUILD)/views
 	KIT_DIR=$(KIT) FLOW_DIR=flow MACRO_MASTER=$(MACRO_MASTER) DEF=$(BUILD)/final/$(DESIGN_NAME).def SPEF=$(BUILD)/views/$(DESIGN_NAME).spef \
 	  openroad -no_splash -exit flow/views_extract.tcl > $(BUILD)/views/extract.log 2>&1 || (tail $(BUILD)/views/extract.log; exit 1)
 	! grep -E $(PNR_FAILURES) $(BUILD)/views/extract.log
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(BUILD)/views/$(DESIGN_NAME)_func.sdc
-	grep -v '^set_driving_cell' $(SDC_SHIFT) > $(BUILD)/views/$(DESIGN_NAME)_shift.sdc
-	$(foreach corner,slow:SS typical:TT fast:FF,\
+	$(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,\
+	  (echo 'set speed_grade $(call grade_mhz,$(grade))'; grep -v '^set_driving_cell' constraints/$(DESIGN_NAME)_$(mode).sdc) \
+	  > $(BUILD)/views/$(call grade_name,$(grade))_$(mode).sdc &&)) true
+	$(foreach grade,$(VIEW_GRADES),$(foreach corner,slow:SS typical:TT fast:FF,\
 	  $(pnr_env) LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
-	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_SDC=$(BUILD)/views/$(DESIGN_NAME)_func.sdc \
-	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
-	  $(PNR) -log $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log flow/views.tcl > /dev/null && \
-	  ! grep -E $(PNR_FAILURES) $(BUILD)/views/views_$(firstword $(subst :, ,$(corner))).log &&) true
+	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_NAME=$(call grade_name,$(grade)) \
+	  VIEW_SDC=$(BUILD)/views/$(call grade_name,$(grade))_func.sdc VIEW_CORNER=$(call corner_name,$(corner)) \
+	  $(PNR) -log $(BUILD)/views/views_$(call grade_name,$(grade))_$(call corner_name,$(corner)).log flow/views.tcl > /dev/null && \
+	  ! grep -E $(PNR_FAILURES) $(BUILD)/views/views_$(call grade_name,$(grade))_$(call corner_name,$(corner)).log &&)) true
 	cp $(BUILD)/final/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).gds $(BUILD)/views/
 	ls $(BUILD)/views
 	touch $@
