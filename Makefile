@@ -15,13 +15,14 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SDC_FUNC := constraints/$(DESIGN_NAME)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG_1G := signoff/$(DESIGN_NAME)_1g.toml
 
 vt_libs = $(foreach vt,$(1),$(wildcard $(KIT)/lib/asap7sc7p5t_*_$(vt)_$(2)_nldm_*.lib))
 SYNTH_LIBS = $(call vt_libs,$(SYNTH_VT),SS)
 ROUTE_LIBS = $(call vt_libs,$(ROUTE_VT),SS) $(KIT)/lib/$(MACRO_MASTER).lib
 FAST_LIBS = $(call vt_libs,$(ROUTE_VT),FF) $(KIT)/lib/$(MACRO_MASTER).lib
 
-.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-eco clock-power eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares path-classes early equivalence ci clean-flow picture picture-route picture-units unit-report
+.PHONY: all kit synth floorplan pdn place cts route fill gds views views-check signoff signoff-one signoff-1g signoff-eco clock-power eco-source eco-synth eco-map eco-layout eco-bench eco-paths check-clocks check-floorplan check-spares path-classes early equivalence ci clean-flow picture picture-route picture-units unit-report
 all: place
 
 include tools/flow.mk
@@ -66,6 +67,7 @@ check-floorplan: $(BUILD)/place/place.def
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
+	signoff run $(SIGNOFF_CONFIG_1G) --early $(BUILD)/place/place.def --out build/signoff/early_1g
 
 # CONTINUOUS INTEGRATION
 # A metal change in force (CI_ECO=NAME) runs its patched bench against its patched RTL; release 1.5 has none yet.
@@ -73,6 +75,7 @@ CI_ECO :=
 ci:
 	python3 scripts/run_steps.py \
 	  "signoff_bench=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" \
+	  "signoff_bench_1g=signoff run $(SIGNOFF_CONFIG_1G) --only design,bench --out build/signoff/ci_1g" \
 	  $(if $(CI_ECO),"eco_bench=$(MAKE) eco-source ECO_NAME=$(CI_ECO) && signoff run signoff/$(DESIGN_NAME)_$(CI_ECO).toml --only design$(comma)bench --out build/signoff/ci_$(CI_ECO)") \
 	  "flow=$(MAKE) place" \
 	  "equivalence=$(MAKE) equivalence" \
@@ -121,24 +124,25 @@ check-clocks: $(CLOCK_REPORTS)
 # model of one corner and the views' functional SDC, with propagated clocks and the port budgets counted from the
 # registers' mean clock arrival that the views give. Port slack is held against sign-off's, setup at SS and hold at FF.
 VIEWS_DIR = $(BUILD)/views
-VIEWS_CHECK_DIR = $(BUILD)/views_check
+VIEW_NAME := $(DESIGN_NAME)
+VIEWS_CHECK_DIR = $(BUILD)/views_check/$(VIEW_NAME)
 PORT_DRIVER = $(word 3,$(shell grep -m1 '^set_driving_cell' $(SDC_FUNC)))
 views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.py scripts/compare_port_slack.py
-	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/views_wrapper.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --module $(DESIGN_NAME) \
 	  --top $(DESIGN_NAME)_top --instance u_$(DESIGN_NAME) --out $(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v
 	$(foreach corner,slow:SS fast:FF,\
 	  KIT_DIR=$(KIT) MACRO_MASTER=$(MACRO_MASTER) DESIGN_NAME=$(DESIGN_NAME) VIEWS_DIR=$(VIEWS_DIR) \
 	  LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
-	  VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner))).lib VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
-	  VIEW_REFERENCE=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner)))_reference.tsv \
+	  VIEW_LIB=$(VIEWS_DIR)/$(VIEW_NAME)_$(firstword $(subst :, ,$(corner))).lib VIEW_SDC=$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc \
+	  VIEW_REFERENCE=$(VIEWS_DIR)/$(VIEW_NAME)_$(firstword $(subst :, ,$(corner)))_reference.tsv \
 	  WRAPPER=$(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v PORT_DRIVER=$(PORT_DRIVER) \
 	  REPORT=$(VIEWS_CHECK_DIR)/ports_$(firstword $(subst :, ,$(corner))).tsv \
 	  openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log 2>&1 && \
 	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log &&) true
-	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_slow_reference.tsv \
+	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --reference $(VIEWS_DIR)/$(VIEW_NAME)_slow_reference.tsv \
 	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_setup_SS.tsv > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
-	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --reference $(VIEWS_DIR)/$(DESIGN_NAME)_fast_reference.tsv \
+	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --reference $(VIEWS_DIR)/$(VIEW_NAME)_fast_reference.tsv \
 	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_hold_FF.tsv > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
 	cat $(VIEWS_CHECK_DIR)/setup_SS.txt $(VIEWS_CHECK_DIR)/hold_FF.txt; [ $$setup -eq 0 ] && [ $$hold -eq 0 ]
 
@@ -148,7 +152,14 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS :=
 signoff:
-	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco")
+	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "release_1g=$(MAKE) signoff-1g" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco")
+
+# The 1 GHz grade judges the same layout with its own limits, and reads its own views back. The project's other checks
+# are the same for both grades, and the clock trees are held to the 1 GHz period, the tighter of the two.
+signoff-1g: $(BUILD)/views/views.done
+	STEP_LOG_DIR=$(SIGNOFF_OUT)_1g_steps python3 scripts/run_steps.py \
+	  "signoff=signoff run $(SIGNOFF_CONFIG_1G) --out $(SIGNOFF_OUT)_1g $(SIGNOFF_ARGS)" \
+	  "views_check=$(MAKE) views-check VIEW_NAME=$(DESIGN_NAME)_1g SIGNOFF_OUT=$(SIGNOFF_OUT)_1g"
 
 # One database's sign-off and own checks; an ECO's runs on its own database, configuration and folder.
 signoff-eco: $(ECO)/final/$(DESIGN_NAME).def

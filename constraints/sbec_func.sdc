@@ -1,10 +1,9 @@
 # SPEED GRADE
 # One layout is sold at two core clocks. SPEED_GRADE (MHz, 800 by default) selects the core period and the
 # budgets of the clk ports, in ps. The neighbours take as long at either grade, so the budgets stay in time.
-if {[info exists ::env(SPEED_GRADE)]} {
-  set speed_grade $::env(SPEED_GRADE)
-} else {
-  set speed_grade 800
+# A speed_grade set ahead of this file, as in the hand-off views' SDCs, wins over the environment.
+if {![info exists speed_grade]} {
+  set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 800}]
 }
 array set grade_period {800 1250 1000 1000}
 array set grade_west_budget {800 440 1000 440}

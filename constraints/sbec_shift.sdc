@@ -1,9 +1,8 @@
 # SPEED GRADE
 # Shift runs at 10 ns in either grade; only the crossing and reset bounds follow the grade's core period (ps).
-if {[info exists ::env(SPEED_GRADE)]} {
-  set speed_grade $::env(SPEED_GRADE)
-} else {
-  set speed_grade 800
+# A speed_grade set ahead of this file, as in the hand-off views' SDCs, wins over the environment.
+if {![info exists speed_grade]} {
+  set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 800}]
 }
 array set grade_period {800 1250 1000 1000}
 if {![info exists grade_period($speed_grade)]} {

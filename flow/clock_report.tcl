@@ -17,12 +17,13 @@ set block [ord::get_db_block]
 # From each clock's port, every pin is walked through buffers, inverters and clock gates; the pins
 # where the walk stops are the registers' and SRAMs' clock pins.
 set report [open $env(REPORT) w]
-puts $report "clock\tkind\tpin\tcell\tlate_ps\tearly_ps\tslew_ps"
+puts $report "clock\tperiod_ps\tkind\tpin\tcell\tlate_ps\tearly_ps\tslew_ps"
 proc pin_line {clock kind iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [get_pins $name]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $clock $kind $name [[[$iterm getInst] getMaster] getName] \
+  format "%s\t%.2f\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $clock [get_property [get_clocks $clock] period] $kind $name \
+    [[[$iterm getInst] getMaster] getName] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $slew
 }
 foreach clock [all_clocks] {

@@ -25,7 +25,7 @@ read_spef $env(OUT_DIR)/$env(DESIGN_NAME).spef
 # Every port budget counts from the registers' mean clock arrival, in setup from their late arrival and in hold from
 # their early one. The model cannot hold that figure, so it goes beside the views, counted from the clock pin, which
 # this session leaves undriven. The midway mean must agree with sign-off's mean_clock_arrival.
-set reference [open $env(OUT_DIR)/$env(DESIGN_NAME)_$env(VIEW_CORNER)_reference.tsv w]
+set reference [open $env(OUT_DIR)/$env(VIEW_NAME)_$env(VIEW_CORNER)_reference.tsv w]
 puts $reference "clock\tregisters\tmean_ps\tlate_ps\tearly_ps"
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -63,8 +63,10 @@ foreach clock [all_clocks] {
 close $reference
 
 # VIEWS
-write_timing_model -library_name $env(DESIGN_NAME)_$env(VIEW_CORNER) $env(OUT_DIR)/$env(DESIGN_NAME)_$env(VIEW_CORNER).lib
+write_timing_model -library_name $env(VIEW_NAME)_$env(VIEW_CORNER) $env(OUT_DIR)/$env(VIEW_NAME)_$env(VIEW_CORNER).lib
 if {$env(VIEW_CORNER) eq "slow"} {
+  write_sdc $env(OUT_DIR)/$env(VIEW_NAME).sdc
+}
+if {$env(VIEW_CORNER) eq "slow" && $env(VIEW_NAME) eq $env(DESIGN_NAME)} {
   write_abstract_lef -bloat_occupied_layers $env(OUT_DIR)/$env(DESIGN_NAME).lef
-  write_sdc $env(OUT_DIR)/$env(DESIGN_NAME).sdc
 }

@@ -15,11 +15,19 @@ DERATE_SPREAD = 0.10
 SINK_KINDS = {"register", "macro"}
 
 
-def clock_periods(sdc):
-    periods = {}
-    for match in re.finditer(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", sdc):
-        periods[match.group(1)] = float(match.group(2))
-    return periods
+def clock_names(sdc):
+    names = re.findall(r"create_clock\s+-name\s+(\S+)", sdc)
+    if not names:
+        sys.exit("clock tree: the SDC creates no clock")
+    return names
+
+
+# The period is the timer's, since the SDC may take it from a variable.
+def clock_period(rows, clock):
+    periods = {float(row["period_ps"]) for row in rows if row["clock"] == clock}
+    if len(periods) != 1:
+        sys.exit(f"clock tree: clock {clock} has periods {sorted(periods)} in the report")
+    return periods.pop()
 
 
 def setup_uncertainty(sdc):
@@ -73,10 +81,9 @@ def main():
           f"{'skew ps':>8} {'bound':>6} {'slew ps':>8} {'limit':>6}")
     for mode, corner, rows in reports:
         sdc = sdc_text[mode]
-        periods = clock_periods(sdc)
         insertion_bound = setup_uncertainty(sdc) / DERATE_SPREAD
         slew_limit = clock_slew_limit(sdc)
-        for clock in sorted(periods):
+        for clock in sorted(clock_names(sdc)):
             pins = [row for row in rows if row["clock"] == clock]
             sinks = [row for row in pins if row["kind"] in SINK_KINDS and math.isfinite(float(row["late_ps"]))]
             unseen = [row for row in pins if not math.isfinite(float(row["late_ps"]))]
@@ -89,7 +96,7 @@ def main():
             late = [float(row["late_ps"]) for row in sinks]
             insertion = max(late)
             skew = max(late) - min(late)
-            skew_bound = SKEW_SHARE * periods[clock]
+            skew_bound = SKEW_SHARE * clock_period(rows, clock)
             worst_slew = max(pins, key=lambda row: float(row["slew_ps"]))
             limit_text = f"{slew_limit:6.1f}" if slew_limit is not None else "  none"
             print(f"{mode:6} {corner:7} {clock:6} {len(sinks):6d} {len(unseen):6d} {insertion:13.1f} {insertion_bound:6.1f} "
