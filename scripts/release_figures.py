@@ -30,7 +30,10 @@ def figures_of(signoff, build, steps):
 
     # PORT HOLD
     # Sign-off's hold slack of every port at FF, as the views check lists it.
-    ports = build / "views_check" / "ports_hold_FF.tsv"
+    # Release 1.6 reads the views back for each grade in a folder of the grade's name.
+    ports = build / "views_check" / report["name"] / "ports_hold_FF.tsv"
+    if not ports.exists():
+        ports = build / "views_check" / "ports_hold_FF.tsv"
     slacks = [float(row["signoff_ps"]) for row in csv.DictReader(
         (line for line in ports.read_text().splitlines() if not line.startswith("#")), delimiter="\t")
         if row["signoff_ps"] not in ("", "none")]
