@@ -30,8 +30,9 @@ block's clock pin (section "Reading the timing models").
 Clocks and resets
 -----------------
 
-* ``clk``: 1.25 ns. ``pclk``: 10 ns, asynchronous to ``clk``. No phase relation is
-  assumed.
+* ``clk``: 1.25 ns in the 800 MHz grade and 1.0 ns in the 1 GHz grade (release 1.6 on,
+  one layout for both, see "Speed grades"). ``pclk``: 10 ns, asynchronous to ``clk``.
+  No phase relation is assumed.
 * ``rst_n`` and ``presetn`` may be asserted and released asynchronously; each passes a
   2-flop synchronizer inside the block. Their minimum lengths depend on the revision
   that ``ID[7:0]`` reads:

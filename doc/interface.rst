@@ -17,7 +17,7 @@ a source never drops ``valid`` or changes its data before the transfer, and
 ==================  =====  ======  ==========================================================
 port                dir    width   meaning
 ==================  =====  ======  ==========================================================
-``clk``             in     1       core clock, 1.25 ns
+``clk``             in     1       core clock, 1.25 ns (1.0 ns in the 1 GHz grade)
 ``rst_n``           in     1       core reset, active low, at least 8 ``clk`` cycles (revisions below)
 ``pclk``            in     1       APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``         in     1       APB reset, active low, at least 4 ``pclk`` cycles with ``clk`` running

@@ -8,7 +8,8 @@ and returns the quantizer of each slice's next row. A row that pushes the buffer
 model past its overflow mark is re-quantized at double step, re-coded and sent back
 upstream, so reconstruction rebuilds the same reference as the decoder.
 
-The block is one flat level, ``sbec``, on ASAP7 with M1 to M7, clocked at 1.25 ns.
+The block is one flat level, ``sbec``, on ASAP7 with M1 to M7, clocked at 1.25 ns or, in
+the 1 GHz speed grade, at 1.0 ns.
 Ports, registers and everything seen at them are in "Storksbill-EC interface". This document defines the
 function, the bit-exact formats and the micro-architecture that the RTL, the
 reference model and the testbench share.
@@ -30,8 +31,23 @@ name               value   meaning
 Clocks and resets
 -----------------
 
-``clk`` (1.25 ns) clocks the whole core. ``pclk`` (10 ns, asynchronous) clocks the
-APB bank and the APB side of the two crossings. Every flop has a synchronous reset
+``clk`` clocks the whole core. ``pclk`` (10 ns, asynchronous) clocks the APB bank and
+the APB side of the two crossings. From release 1.6 one layout is sold in two speed
+grades, which differ in ``clk`` alone:
+
+=====  ===========  =================  ==================  ==================================
+grade  ``clk``      port budgets       crossings and       sign-off configuration
+                    (west, east)       resets bounded by
+=====  ===========  =================  ==================  ==================================
+800    1.25 ns      440 ps, 625 ps     1.25 ns             ``sbec``, the specification's limits
+1000   1.0 ns       440 ps, 625 ps     1.0 ns              ``sbec_1g``, the 1 GHz grade's limits
+=====  ===========  =================  ==================  ==================================
+
+The port budgets stay the same in time, because the neighbours are the same silicon at
+the same corner and take no less time at the faster grade. The scan ports keep half a
+core period in functional mode, and ``pclk`` and scan shift stay at 10 ns. The
+constraints take the grade from ``SPEED_GRADE`` (800 or 1000, in MHz), and the layout is
+built to the 1 GHz grade. Every cycle figure in this document holds at both grades. Every flop has a synchronous reset
 or none. ``rst_n`` and ``presetn`` are active low and each passes a 2-flop reset
 synchronizer of its own domain; the synchronized reset is ORed into every clock-gate
 enable of a register, so gated flops see it. The SRAMs' clock gates are the exception
