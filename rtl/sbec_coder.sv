@@ -45,11 +45,19 @@ module sbec_coder
   logic [2:0]  current_bypass_count;
   logic [3:0]  current_bypass_value;
   logic        current_terminate;
-  logic [5:0]  state;
+  logic [5:0]  state_after_lps;
+  logic [5:0]  state_after_mps;
+  logic        flip_on_lps;
   logic        mps;
   logic [7:0]  lps_candidate [4];
   logic [7:0]  read_candidate [4];
   logic [7:0]  forward_candidate [4];
+  logic [5:0]  read_after_lps;
+  logic [5:0]  read_after_mps;
+  logic        read_flip;
+  logic [5:0]  forward_after_lps;
+  logic [5:0]  forward_after_mps;
+  logic        forward_flip;
   logic [8:0]  mps_candidate [4];
 
   // BIN LOOP
@@ -114,10 +122,14 @@ module sbec_coder
       current_bypass_value <= item_bypass_value;
       current_terminate <= item_terminate;
       if (forward) begin
-        state <= state_next;
+        state_after_lps <= forward_after_lps;
+        state_after_mps <= forward_after_mps;
+        flip_on_lps <= forward_flip;
         mps <= mps_next;
       end else begin
-        state <= read_state[5:0];
+        state_after_lps <= read_after_lps;
+        state_after_mps <= read_after_mps;
+        flip_on_lps <= read_flip;
         mps <= read_state[6];
       end
       for (int quarter = 0; quarter < 4; quarter++) begin
@@ -128,15 +140,33 @@ module sbec_coder
 
   // LPS RANGES AHEAD
   // The four LPS ranges of the next item's state are looked up before its
-  // cycle, so the loop only selects one by range[7:6].
+  // cycle, so the loop only selects one by range[7:6]. Both successor states
+  // are held as well, so a forwarded item needs one table after the bin.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       read_candidate[quarter] = range_lps(read_state[5:0], 2'(quarter));
       if (is_lps) begin
-        forward_candidate[quarter] = range_lps(next_lps(state), 2'(quarter));
+        forward_candidate[quarter] = range_lps(state_after_lps, 2'(quarter));
       end else begin
-        forward_candidate[quarter] = range_lps(next_mps(state), 2'(quarter));
+        forward_candidate[quarter] = range_lps(state_after_mps, 2'(quarter));
       end
+    end
+  end
+
+  // SUCCESSOR STATES AHEAD
+  assign read_after_lps = next_lps(read_state[5:0]);
+  assign read_after_mps = next_mps(read_state[5:0]);
+  assign read_flip = read_state[5:0] == 6'd0;
+
+  always_comb begin
+    if (is_lps) begin
+      forward_after_lps = next_lps(state_after_lps);
+      forward_after_mps = next_mps(state_after_lps);
+      forward_flip = state_after_lps == 6'd0;
+    end else begin
+      forward_after_lps = next_lps(state_after_mps);
+      forward_after_mps = next_mps(state_after_mps);
+      forward_flip = state_after_mps == 6'd0;
     end
   end
 
@@ -185,15 +215,8 @@ module sbec_coder
   end
 
   // STATE UPDATE
-  always_comb begin
-    if (is_lps) begin
-      state_next = next_lps(state);
-      mps_next = (state == 6'd0) ? ~mps : mps;
-    end else begin
-      state_next = next_mps(state);
-      mps_next = mps;
-    end
-  end
+  assign state_next = is_lps ? state_after_lps : state_after_mps;
+  assign mps_next = mps ^ (is_lps & flip_on_lps);
 
   assign write_enable = consume & current_context_coded;
   assign write_index = current_context;
