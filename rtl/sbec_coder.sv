@@ -37,6 +37,18 @@ module sbec_coder
   output logic         busy
 );
 
+  // NEXT ITEM
+  logic        next_valid;
+  logic        next_context_coded;
+  logic [5:0]  next_context;
+  logic        next_bin;
+  logic [2:0]  next_bypass_count;
+  logic [3:0]  next_bypass_value;
+  logic        next_terminate;
+  logic [6:0]  next_context_state;
+  logic        next_take;
+  logic        read_forward;
+
   // CURRENT ITEM
   logic        current_valid;
   logic        current_context_coded;
@@ -97,30 +109,54 @@ module sbec_coder
   assign run = ~stall;
   assign consume = run & current_valid & ~(current_terminate & hold_terminate);
   assign current_take = ~current_valid | consume;
-  assign item_take = current_take;
+  assign next_take = ~next_valid | current_take;
+  assign item_take = next_take;
 
   // READ AHEAD
-  // The next item's context is read while this one codes; when both use the
-  // same context the state written now is forwarded instead.
+  // An item's context is read as it enters the next-item register, two items
+  // ahead of its bin, and its lookups follow in the next cycle. The state
+  // written by the current bin is forwarded instead at either step when the
+  // contexts match, so back-to-back bins on one context stay exact.
   assign read_index = item_context;
-  assign forward = consume & current_context_coded & item_context_coded & (item_context == current_context);
+  assign read_forward = consume & current_context_coded & item_context_coded & (item_context == current_context);
+  assign forward = consume & current_context_coded & next_context_coded & (next_context == current_context);
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      next_valid <= 1'b0;
+    end else if (next_take) begin
+      next_valid <= item_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_take) begin
+      next_context_coded <= item_context_coded;
+      next_context <= item_context;
+      next_bin <= item_bin;
+      next_bypass_count <= item_bypass_count;
+      next_bypass_value <= item_bypass_value;
+      next_terminate <= item_terminate;
+      next_context_state <= read_forward ? write_state : read_state;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
       current_valid <= 1'b0;
     end else if (current_take) begin
-      current_valid <= item_valid;
+      current_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (current_take) begin
-      current_context_coded <= item_context_coded;
-      current_context <= item_context;
-      current_bin <= item_bin;
-      current_bypass_count <= item_bypass_count;
-      current_bypass_value <= item_bypass_value;
-      current_terminate <= item_terminate;
+      current_context_coded <= next_context_coded;
+      current_context <= next_context;
+      current_bin <= next_bin;
+      current_bypass_count <= next_bypass_count;
+      current_bypass_value <= next_bypass_value;
+      current_terminate <= next_terminate;
       if (forward) begin
         state_after_lps <= forward_after_lps;
         state_after_mps <= forward_after_mps;
@@ -130,7 +166,7 @@ module sbec_coder
         state_after_lps <= read_after_lps;
         state_after_mps <= read_after_mps;
         flip_on_lps <= read_flip;
-        mps <= read_state[6];
+        mps <= next_context_state[6];
       end
       for (int quarter = 0; quarter < 4; quarter++) begin
         lps_candidate[quarter] <= forward ? forward_candidate[quarter] : read_candidate[quarter];
@@ -144,7 +180,7 @@ module sbec_coder
   // are held as well, so a forwarded item needs one table after the bin.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      read_candidate[quarter] = range_lps(read_state[5:0], 2'(quarter));
+      read_candidate[quarter] = range_lps(next_context_state[5:0], 2'(quarter));
       if (is_lps) begin
         forward_candidate[quarter] = range_lps(state_after_lps, 2'(quarter));
       end else begin
@@ -154,9 +190,9 @@ module sbec_coder
   end
 
   // SUCCESSOR STATES AHEAD
-  assign read_after_lps = next_lps(read_state[5:0]);
-  assign read_after_mps = next_mps(read_state[5:0]);
-  assign read_flip = read_state[5:0] == 6'd0;
+  assign read_after_lps = next_lps(next_context_state[5:0]);
+  assign read_after_mps = next_mps(next_context_state[5:0]);
+  assign read_flip = next_context_state[5:0] == 6'd0;
 
   always_comb begin
     if (is_lps) begin
@@ -323,6 +359,6 @@ module sbec_coder
     end
   end
 
-  assign busy = current_valid | add_valid | sum_valid | chunk_valid;
+  assign busy = next_valid | current_valid | add_valid | sum_valid | chunk_valid;
 
 endmodule
