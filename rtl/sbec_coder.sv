@@ -53,40 +53,38 @@ module sbec_coder
   logic        current_valid;
   logic        current_context_coded;
   logic [5:0]  current_context;
-  logic        current_bin;
   logic [2:0]  current_bypass_count;
   logic [3:0]  current_bypass_value;
   logic        current_terminate;
-  logic [5:0]  state_after_lps;
-  logic [5:0]  state_after_mps;
-  logic        flip_on_lps;
-  logic        mps;
+  logic        is_lps;
+  logic [5:0]  state_after;
+  logic        mps_after;
   logic [7:0]  lps_candidate [4];
   logic [7:0]  read_candidate [4];
   logic [7:0]  forward_candidate [4];
-  logic [5:0]  read_after_lps;
-  logic [5:0]  read_after_mps;
-  logic        read_flip;
-  logic [5:0]  forward_after_lps;
-  logic [5:0]  forward_after_mps;
-  logic        forward_flip;
-  logic [8:0]  mps_candidate [4];
+  logic        read_is_lps;
+  logic [5:0]  read_state_after;
+  logic        read_mps_after;
+  logic        forward_is_lps;
+  logic [5:0]  forward_state_after;
+  logic        forward_mps_after;
 
   // BIN LOOP
   logic        run;
   logic        consume;
   logic        current_take;
   logic [8:0]  range;
-  logic [7:0]  lps_range;
+  logic [8:0]  mps_candidate [4];
+  logic [8:0]  mps_normalized_candidate [4];
+  logic [2:0]  lps_shift_candidate [4];
+  logic [8:0]  lps_normalized_candidate [4];
   logic [8:0]  mps_range;
-  logic        is_lps;
+  logic [8:0]  mps_normalized;
   logic [2:0]  lps_shift;
   logic [8:0]  lps_normalized;
   logic [8:0]  range_next;
   logic [8:0]  add_next;
   logic [2:0]  shift_next;
-  logic [5:0]  state_next;
-  logic        mps_next;
   logic        forward;
 
   // LOW PIPELINE
@@ -153,20 +151,17 @@ module sbec_coder
     if (current_take) begin
       current_context_coded <= next_context_coded;
       current_context <= next_context;
-      current_bin <= next_bin;
       current_bypass_count <= next_bypass_count;
       current_bypass_value <= next_bypass_value;
       current_terminate <= next_terminate;
       if (forward) begin
-        state_after_lps <= forward_after_lps;
-        state_after_mps <= forward_after_mps;
-        flip_on_lps <= forward_flip;
-        mps <= mps_next;
+        is_lps <= forward_is_lps;
+        state_after <= forward_state_after;
+        mps_after <= forward_mps_after;
       end else begin
-        state_after_lps <= read_after_lps;
-        state_after_mps <= read_after_mps;
-        flip_on_lps <= read_flip;
-        mps <= next_context_state[6];
+        is_lps <= read_is_lps;
+        state_after <= read_state_after;
+        mps_after <= read_mps_after;
       end
       for (int quarter = 0; quarter < 4; quarter++) begin
         lps_candidate[quarter] <= forward ? forward_candidate[quarter] : read_candidate[quarter];
@@ -176,57 +171,50 @@ module sbec_coder
 
   // LPS RANGES AHEAD
   // The four LPS ranges of the next item's state are looked up before its
-  // cycle, so the loop only selects one by range[7:6]. Both successor states
-  // are held as well, so a forwarded item needs one table after the bin.
+  // cycle, so the loop only selects one by range[7:6].
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       read_candidate[quarter] = range_lps(next_context_state[5:0], 2'(quarter));
-      if (is_lps) begin
-        forward_candidate[quarter] = range_lps(state_after_lps, 2'(quarter));
-      end else begin
-        forward_candidate[quarter] = range_lps(state_after_mps, 2'(quarter));
-      end
+      forward_candidate[quarter] = range_lps(state_after, 2'(quarter));
     end
   end
 
-  // SUCCESSOR STATES AHEAD
-  assign read_after_lps = next_lps(next_context_state[5:0]);
-  assign read_after_mps = next_mps(next_context_state[5:0]);
-  assign read_flip = next_context_state[5:0] == 6'd0;
-
-  always_comb begin
-    if (is_lps) begin
-      forward_after_lps = next_lps(state_after_lps);
-      forward_after_mps = next_mps(state_after_lps);
-      forward_flip = state_after_lps == 6'd0;
-    end else begin
-      forward_after_lps = next_lps(state_after_mps);
-      forward_after_mps = next_mps(state_after_mps);
-      forward_flip = state_after_mps == 6'd0;
-    end
-  end
+  // STATE UPDATE AHEAD
+  // The next item's bin is known before its cycle, so its LPS flag and the
+  // state after it are set as it loads, from the read state or from the
+  // state that the current bin writes.
+  assign read_is_lps = next_bin != next_context_state[6];
+  assign read_state_after = read_is_lps ? next_lps(next_context_state[5:0]) : next_mps(next_context_state[5:0]);
+  assign read_mps_after = next_context_state[6] ^ (read_is_lps & (next_context_state[5:0] == 6'd0));
+  assign forward_is_lps = next_bin != mps_after;
+  assign forward_state_after = forward_is_lps ? next_lps(state_after) : next_mps(state_after);
+  assign forward_mps_after = mps_after ^ (forward_is_lps & (state_after == 6'd0));
 
   // RANGE SUBDIVISION
+  // Every quarter is subdivided and renormalized from its own LPS range, and
+  // range[7:6] selects among the results last.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       mps_candidate[quarter] = range - {1'b0, lps_candidate[quarter]};
-    end
-  end
-
-  assign lps_range = lps_candidate[range[7:6]];
-  assign mps_range = mps_candidate[range[7:6]];
-  assign is_lps = current_bin != mps;
-
-  always_comb begin
-    lps_shift = 3'd6;
-    for (int bit_index = 2; bit_index < 8; bit_index++) begin
-      if (lps_range[bit_index]) begin
-        lps_shift = 3'(8 - bit_index);
+      if (mps_candidate[quarter][8]) begin
+        mps_normalized_candidate[quarter] = mps_candidate[quarter];
+      end else begin
+        mps_normalized_candidate[quarter] = {mps_candidate[quarter][7:0], 1'b0};
       end
+      lps_shift_candidate[quarter] = 3'd6;
+      for (int bit_index = 2; bit_index < 8; bit_index++) begin
+        if (lps_candidate[quarter][bit_index]) begin
+          lps_shift_candidate[quarter] = 3'(8 - bit_index);
+        end
+      end
+      lps_normalized_candidate[quarter] = {1'b0, lps_candidate[quarter]} << lps_shift_candidate[quarter];
     end
   end
 
-  assign lps_normalized = {1'b0, lps_range} << lps_shift;
+  assign mps_range = mps_candidate[range[7:6]];
+  assign mps_normalized = mps_normalized_candidate[range[7:6]];
+  assign lps_shift = lps_shift_candidate[range[7:6]];
+  assign lps_normalized = lps_normalized_candidate[range[7:6]];
 
   always_comb begin
     range_next = range;
@@ -241,22 +229,17 @@ module sbec_coder
         range_next = lps_normalized;
         add_next = mps_range;
         shift_next = lps_shift;
-      end else if (mps_range[8]) begin
-        range_next = mps_range;
       end else begin
-        range_next = {mps_range[7:0], 1'b0};
-        shift_next = 3'd1;
+        range_next = mps_normalized;
+        shift_next = {2'b00, ~mps_range[8]};
       end
     end
   end
 
   // STATE UPDATE
-  assign state_next = is_lps ? state_after_lps : state_after_mps;
-  assign mps_next = mps ^ (is_lps & flip_on_lps);
-
   assign write_enable = consume & current_context_coded;
   assign write_index = current_context;
-  assign write_state = {mps_next, state_next};
+  assign write_state = {mps_after, state_after};
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
