@@ -74,12 +74,10 @@ module sbec_coder
   logic        consume;
   logic        current_take;
   logic [8:0]  range;
-  logic [8:0]  mps_candidate [4];
-  logic [8:0]  mps_normalized_candidate [4];
   logic [2:0]  lps_shift_candidate [4];
   logic [8:0]  lps_normalized_candidate [4];
+  logic [8:0]  mps_candidate [4];
   logic [8:0]  mps_range;
-  logic [8:0]  mps_normalized;
   logic [2:0]  lps_shift;
   logic [8:0]  lps_normalized;
   logic [8:0]  range_next;
@@ -135,7 +133,7 @@ module sbec_coder
       next_bypass_count <= item_bypass_count;
       next_bypass_value <= item_bypass_value;
       next_terminate <= item_terminate;
-      next_context_state <= read_forward ? write_state : read_state;
+      next_context_state <= read_forward ? {mps_after, state_after} : read_state;
     end
   end
 
@@ -158,10 +156,12 @@ module sbec_coder
         is_lps <= forward_is_lps;
         state_after <= forward_state_after;
         mps_after <= forward_mps_after;
+        write_state <= {forward_mps_after, forward_state_after};
       end else begin
         is_lps <= read_is_lps;
         state_after <= read_state_after;
         mps_after <= read_mps_after;
+        write_state <= {read_mps_after, read_state_after};
       end
       for (int quarter = 0; quarter < 4; quarter++) begin
         lps_candidate[quarter] <= forward ? forward_candidate[quarter] : read_candidate[quarter];
@@ -191,16 +191,10 @@ module sbec_coder
   assign forward_mps_after = mps_after ^ (forward_is_lps & (state_after == 6'd0));
 
   // RANGE SUBDIVISION
-  // Every quarter is subdivided and renormalized from its own LPS range, and
-  // range[7:6] selects among the results last.
+  // The LPS renormalization of every quarter is formed from its own LPS
+  // range, and range[7:6] selects among the results last.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      mps_candidate[quarter] = range - {1'b0, lps_candidate[quarter]};
-      if (mps_candidate[quarter][8]) begin
-        mps_normalized_candidate[quarter] = mps_candidate[quarter];
-      end else begin
-        mps_normalized_candidate[quarter] = {mps_candidate[quarter][7:0], 1'b0};
-      end
       lps_shift_candidate[quarter] = 3'd6;
       for (int bit_index = 2; bit_index < 8; bit_index++) begin
         if (lps_candidate[quarter][bit_index]) begin
@@ -211,10 +205,33 @@ module sbec_coder
     end
   end
 
-  assign mps_range = mps_candidate[range[7:6]];
-  assign mps_normalized = mps_normalized_candidate[range[7:6]];
   assign lps_shift = lps_shift_candidate[range[7:6]];
   assign lps_normalized = lps_normalized_candidate[range[7:6]];
+
+  // The MPS range of every quarter is subtracted with its borrows looked
+  // ahead in three prefix levels. Written as a subtraction, synthesis shares
+  // one ripple subtractor behind the quarter select, which is too slow here.
+  function automatic logic [8:0] mps_difference(input logic [8:0] minuend, input logic [7:0] subtrahend);
+    logic [7:0] borrow_generate;
+    logic [7:0] borrow_propagate;
+    borrow_generate = ~minuend[7:0] & subtrahend;
+    borrow_propagate = ~(minuend[7:0] ^ subtrahend);
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int bit_index = 7; bit_index >= span; bit_index--) begin
+        borrow_generate[bit_index] = borrow_generate[bit_index] | (borrow_propagate[bit_index] & borrow_generate[bit_index - span]);
+        borrow_propagate[bit_index] = borrow_propagate[bit_index] & borrow_propagate[bit_index - span];
+      end
+    end
+    return {minuend[8] ^ borrow_generate[7], minuend[7:0] ^ subtrahend ^ {borrow_generate[6:0], 1'b0}};
+  endfunction
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      mps_candidate[quarter] = mps_difference(range, lps_candidate[quarter]);
+    end
+  end
+
+  assign mps_range = mps_candidate[range[7:6]];
 
   always_comb begin
     range_next = range;
@@ -229,17 +246,20 @@ module sbec_coder
         range_next = lps_normalized;
         add_next = mps_range;
         shift_next = lps_shift;
+      end else if (mps_range[8]) begin
+        range_next = mps_range;
       end else begin
-        range_next = mps_normalized;
-        shift_next = {2'b00, ~mps_range[8]};
+        range_next = {mps_range[7:0], 1'b0};
+        shift_next = 3'd1;
       end
     end
   end
 
   // STATE UPDATE
+  // The write data is a copy of the state after the bin in a register of its
+  // own, so the fanout into the context file stays off the lookups.
   assign write_enable = consume & current_context_coded;
   assign write_index = current_context;
-  assign write_state = {mps_after, state_after};
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin

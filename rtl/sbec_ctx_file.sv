@@ -28,6 +28,7 @@ module sbec_ctx_file
   logic [6:0] init_value [6];
   logic [6:0] init_next [6];
   logic [5:0] clipped_qp;
+  logic [6:0] group_state [8];
 
   // INITIAL STATES
   // Classes: 0 CGF, 1-3 SIG by neighbour count, 4 GT1, 5 GT2.
@@ -114,6 +115,20 @@ module sbec_ctx_file
     end
   end
 
-  assign read_state = (read_index < 6'(NUM_CTX)) ? context_state[read_index] : 7'd0;
+  // READ AHEAD
+  // Two levels of eight-way select, so the index decode and the select tree
+  // stay shallow.
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      group_state[group] = '0;
+      for (int member = 0; member < 8; member++) begin
+        if ((group * 8 + member < NUM_CTX) && (read_index[2:0] == 3'(member))) begin
+          group_state[group] = context_state[group * 8 + member];
+        end
+      end
+    end
+  end
+
+  assign read_state = group_state[read_index[5:3]];
 
 endmodule
