@@ -58,6 +58,7 @@ module sbec_coder
   logic        current_terminate;
   logic        is_lps;
   logic [5:0]  state_after;
+  logic [5:0]  state_after_lookup;        // copy for the LPS range lookup
   logic        mps_after;
   logic [7:0]  lps_candidate [4];
   logic [7:0]  read_candidate [4];
@@ -81,6 +82,7 @@ module sbec_coder
   logic [2:0]  lps_shift;
   logic [8:0]  lps_normalized;
   logic [8:0]  range_next;
+  logic [3:0]  range_quarter;             // range[7:6], one-hot
   logic [8:0]  add_next;
   logic [2:0]  shift_next;
   logic        forward;
@@ -155,11 +157,13 @@ module sbec_coder
       if (forward) begin
         is_lps <= forward_is_lps;
         state_after <= forward_state_after;
+        state_after_lookup <= forward_state_after;
         mps_after <= forward_mps_after;
         write_state <= {forward_mps_after, forward_state_after};
       end else begin
         is_lps <= read_is_lps;
         state_after <= read_state_after;
+        state_after_lookup <= read_state_after;
         mps_after <= read_mps_after;
         write_state <= {read_mps_after, read_state_after};
       end
@@ -175,7 +179,7 @@ module sbec_coder
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       read_candidate[quarter] = range_lps(next_context_state[5:0], 2'(quarter));
-      forward_candidate[quarter] = range_lps(state_after, 2'(quarter));
+      forward_candidate[quarter] = range_lps(state_after_lookup, 2'(quarter));
     end
   end
 
@@ -192,7 +196,7 @@ module sbec_coder
 
   // RANGE SUBDIVISION
   // The LPS renormalization of every quarter is formed from its own LPS
-  // range, and range[7:6] selects among the results last.
+  // range, and the range quarter selects among the results last.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       lps_shift_candidate[quarter] = 3'd6;
@@ -205,8 +209,21 @@ module sbec_coder
     end
   end
 
-  assign lps_shift = lps_shift_candidate[range[7:6]];
-  assign lps_normalized = lps_normalized_candidate[range[7:6]];
+  // QUARTER SELECT
+  // The quarter is held one-hot next to the range, because range[7:6] would
+  // need a decode and a deep buffer tree to drive every select.
+  always_comb begin
+    lps_shift = '0;
+    lps_normalized = '0;
+    mps_range = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (range_quarter[index]) begin
+        lps_shift = lps_shift | lps_shift_candidate[index];
+        lps_normalized = lps_normalized | lps_normalized_candidate[index];
+        mps_range = mps_range | mps_candidate[index];
+      end
+    end
+  end
 
   // The MPS range of every quarter is subtracted with its borrows looked
   // ahead in three prefix levels. Written as a subtraction, synthesis shares
@@ -230,8 +247,6 @@ module sbec_coder
       mps_candidate[quarter] = mps_difference(range, lps_candidate[quarter]);
     end
   end
-
-  assign mps_range = mps_candidate[range[7:6]];
 
   always_comb begin
     range_next = range;
@@ -264,8 +279,10 @@ module sbec_coder
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
       range <= 9'd510;
+      range_quarter <= 4'b1000;
     end else if (consume) begin
       range <= range_next;
+      range_quarter <= 4'b0001 << range_next[7:6];
     end
   end
 
