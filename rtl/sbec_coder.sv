@@ -83,6 +83,12 @@ module sbec_coder
   logic [8:0]  lps_normalized;
   logic [8:0]  range_next;
   logic [3:0]  range_quarter;             // range[7:6], one-hot
+  logic [3:0]  quarter_next;
+  logic [3:0]  lps_quarter;
+  logic        select_terminate;
+  logic        select_keep;
+  logic        select_lps;
+  logic        select_mps;
   logic [8:0]  add_next;
   logic [2:0]  shift_next;
   logic        forward;
@@ -249,26 +255,49 @@ module sbec_coder
   end
 
   always_comb begin
-    range_next = range;
     add_next = 9'd0;
     shift_next = 3'd0;
     if (current_terminate) begin
-      range_next = 9'd256;
       add_next = range - 9'd2;
       shift_next = 3'd7;
     end else if (current_context_coded) begin
       if (is_lps) begin
-        range_next = lps_normalized;
         add_next = mps_range;
         shift_next = lps_shift;
-      end else if (mps_range[8]) begin
-        range_next = mps_range;
-      end else begin
-        range_next = {mps_range[7:0], 1'b0};
+      end else if (~mps_range[8]) begin
         shift_next = 3'd1;
       end
     end
   end
+
+  // RENORMALIZATION
+  // The cases are decoded from registers and every LPS quarter is formed
+  // ahead, so only a final AND-OR waits for the MPS range.
+  assign select_terminate = current_terminate;
+  assign select_keep = ~current_terminate & ~current_context_coded;
+  assign select_lps = ~current_terminate & current_context_coded & is_lps;
+  assign select_mps = ~current_terminate & current_context_coded & ~is_lps;
+
+  always_comb begin
+    lps_quarter = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (range_quarter[index]) begin
+        lps_quarter = lps_quarter | (4'b0001 << lps_normalized_candidate[index][7:6]);
+      end
+    end
+  end
+
+  assign range_next = ({9{select_terminate}} & 9'd256)
+                    | ({9{select_keep}} & range)
+                    | ({9{select_lps}} & lps_normalized)
+                    | ({9{select_mps & mps_range[8]}} & mps_range)
+                    | ({9{select_mps & ~mps_range[8]}} & {mps_range[7:0], 1'b0});
+
+  assign quarter_next = ({4{select_terminate}} & 4'b0001)
+                      | ({4{select_keep}} & range_quarter)
+                      | ({4{select_lps}} & lps_quarter)
+                      | ({4{select_mps & mps_range[8]}} & (4'b0001 << mps_range[7:6]))
+                      | ({4{select_mps & ~mps_range[8]}} & (4'b0001 << mps_range[6:5]));
 
   // STATE UPDATE
   // The write data is a copy of the state after the bin in a register of its
@@ -282,7 +311,7 @@ module sbec_coder
       range_quarter <= 4'b1000;
     end else if (consume) begin
       range <= range_next;
-      range_quarter <= 4'b0001 << range_next[7:6];
+      range_quarter <= quarter_next;
     end
   end
 
