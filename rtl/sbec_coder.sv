@@ -45,6 +45,9 @@ module sbec_coder
   logic [2:0]  next_bypass_count;
   logic [3:0]  next_bypass_value;
   logic        next_terminate;
+  logic [6:0]  next_read_state;
+  logic        next_forwarded;
+  logic [6:0]  forwarded_state;
   logic [6:0]  next_context_state;
   logic        next_take;
   logic        read_forward;
@@ -141,9 +144,15 @@ module sbec_coder
       next_bypass_count <= item_bypass_count;
       next_bypass_value <= item_bypass_value;
       next_terminate <= item_terminate;
-      next_context_state <= read_forward ? {mps_after, state_after} : read_state;
+      next_read_state <= read_state;
+      next_forwarded <= read_forward;
+      forwarded_state <= {mps_after, state_after};
     end
   end
+
+  // The forwarded state is chosen in the following cycle, so the read keeps
+  // the whole cycle for the context file's select.
+  assign next_context_state = next_forwarded ? forwarded_state : next_read_state;
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
