@@ -112,7 +112,7 @@ module engine_inv (
 
   // At a pass start the coder holds no bin and none waits at the binarizer's output, so
   // the coder's current bin would stay empty there even without the pass start's clear.
-  assign start_clean = ~(u_engine.pass_start & (u_engine.u_coder.current_valid | u_engine.u_binarizer.item_valid));
+  assign start_clean = ~(u_engine.pass_start & (u_engine.u_coder.current_valid | u_engine.u_coder.next_valid | u_engine.u_binarizer.item_valid));
 
   // INVARIANTS
   // Outside the code state nothing of a row is left in the coding pipeline.
@@ -120,7 +120,7 @@ module engine_inv (
                     | ~(fetching | u_engine.u_recdec.record_valid | u_engine.u_recdec.long_pending
                         | u_engine.u_grouper.current_valid | u_engine.u_grouper.group_valid
                         | u_engine.u_binarizer.level_valid | u_engine.u_binarizer.item_valid
-                        | u_engine.u_coder.current_valid);
+                        | u_engine.u_coder.next_valid | u_engine.u_coder.current_valid);
 
   // Once the last group has been formed, the row's records are used up, its descriptor
   // holds, and the position has reached the row's end.
@@ -137,9 +137,12 @@ module engine_inv (
        | (u_engine.u_grouper.end_sent & ~u_engine.u_grouper.group_valid))
     & (~(u_engine.u_binarizer.item_valid & u_engine.u_binarizer.item_terminate)
        | (u_engine.u_grouper.end_sent & ~u_engine.u_grouper.group_valid & ~u_engine.u_binarizer.level_valid))
+    & (~(u_engine.u_coder.next_valid & u_engine.u_coder.next_terminate)
+       | (u_engine.u_grouper.end_sent & ~u_engine.u_grouper.group_valid & ~u_engine.u_binarizer.level_valid
+          & ~u_engine.u_binarizer.item_valid))
     & (~(u_engine.u_coder.current_valid & u_engine.u_coder.current_terminate)
        | (u_engine.u_grouper.end_sent & ~u_engine.u_grouper.group_valid & ~u_engine.u_binarizer.level_valid
-          & ~u_engine.u_binarizer.item_valid));
+          & ~u_engine.u_binarizer.item_valid & ~u_engine.u_coder.next_valid));
 
   // A verdict can only come while the engine waits for it.
   assign verdict_order = (~reported | ((u_engine.state == 2'd3) & ~u_engine.verdict_seen & ~end_valid))
