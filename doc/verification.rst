@@ -798,8 +798,8 @@ in tools/proofs shows exactly that (SymbiYosys, ``smtbmc`` with z3, k-induction 
   nor after the row's last word has been read until the next pass start (the store reads
   only while the engine fetches, and a pass start clears its word buffer). The last two
   rest on our reading of the store's and the requantizer's RTL and are not proved.
-* Proved: at every pass start ``u_coder.current_valid`` and ``u_binarizer.item_valid``
-  are 0, with four helper invariants proved alongside (outside the code state the record
+* Proved: at every pass start ``u_coder.current_valid``, ``u_coder.next_valid`` (release
+  1.6) and ``u_binarizer.item_valid`` are 0, with four helper invariants proved alongside (outside the code state the record
   decoder, group former, binarizer and coder are empty; after the last group the records
   are used up and the descriptor holds; nothing follows the terminating bin; a pending
   verdict comes only in the wait state).
