@@ -101,17 +101,36 @@ module sbec_coder
   logic [8:0]  add_value;
   logic [2:0]  add_shift;
   logic [2:0]  add_bypass_count;
+  logic [2:0]  add_row_shift;
+  logic [2:0]  add_row_count;
   logic [3:0]  add_bypass_value;
   logic        add_terminate;
   logic [3:0]  add_total_shift;
-  logic [19:0] add_term;
+  logic [19:0] add_shifted;
+  logic [12:0] add_product;
+  logic [5:0]  shift_low_sum;
+  logic [7:0]  shift_middle_next;
+  logic [9:0]  shift_top_next;
   logic        sum_valid;
-  logic [19:0] sum_term;
+  logic [19:0] sum_value;
+  logic [12:0] sum_product;
   logic [3:0]  sum_shift;
+  logic [8:0]  sum_window_select;
   logic        sum_terminate;
   logic [8:0]  low;
-  logic [20:0] low_next;
+  logic [8:0]  low_window;
+  logic [20:0] low_shifted;
+  logic [10:0] low_sum;
+  logic        upper_valid;
+  logic [11:0] upper_low;
+  logic [10:0] upper_term;
+  logic [1:0]  upper_carry;
+  logic        upper_bit;
+  logic [3:0]  upper_shift;
+  logic        upper_terminate;
+  logic [11:0] chunk_high;
   logic [22:0] shift_total;
+  logic [22:0] shift_total_next;
 
   assign run = ~stall;
   assign consume = run & current_valid & ~(current_terminate & hold_terminate);
@@ -342,27 +361,57 @@ module sbec_coder
       add_value <= add_next;
       add_shift <= shift_next;
       add_bypass_count <= current_bypass_count;
+      add_row_shift <= shift_next;
+      add_row_count <= current_bypass_count;
       add_bypass_value <= current_bypass_value;
       add_terminate <= current_terminate;
     end
   end
 
+  // The two shifts are applied one after the other, so no adder sits in
+  // front of the shifter.
   assign add_total_shift = {1'b0, add_shift} + {1'b0, add_bypass_count};
-  assign add_term = ({11'd0, add_value} << add_total_shift) + ({11'd0, range} * {16'd0, add_bypass_value});
+  assign add_shifted = ({11'd0, add_value} << add_shift) << add_bypass_count;
+  assign add_product = {4'd0, range} * {9'd0, add_bypass_value};
 
-  // Bits of the row so far: every renormalization shift and bypass bin.
+  // Bits of the row so far: every renormalization shift and bypass bin,
+  // counted from 16 so that the byte count needs no further adder. The
+  // upper bits are incremented ahead and only selected by the low carry,
+  // in two parts, so that no carry runs through all of them. The shift and
+  // count come from copies, which keeps the shifter's load off this path
+  // to the row end.
+  assign shift_low_sum = {1'b0, shift_total[4:0]} + {3'd0, add_row_shift} + {3'd0, add_row_count};
+  assign shift_middle_next = shift_total[12:5] + 8'd1;
+  assign shift_top_next = shift_total[22:13] + 10'd1;
+
+  always_comb begin
+    shift_total_next = shift_total;
+    shift_total_next[4:0] = shift_low_sum[4:0];
+    if (shift_low_sum[5]) begin
+      shift_total_next[12:5] = shift_middle_next;
+      if (&shift_total[12:5]) begin
+        shift_total_next[22:13] = shift_top_next;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
-      shift_total <= '0;
+      shift_total <= 23'd16;
     end else if (run & add_valid) begin
-      shift_total <= shift_total + {19'd0, add_total_shift};
+      shift_total <= shift_total_next;
     end
   end
 
   // Bytes = ceil((shifts + 2) / 8) with the terminating bin's 7 shifts.
+  // The count takes the counter's next value, without the terminating bin.
   always_ff @(posedge clk) begin
     if (last_bin) begin
-      row_bytes <= 20'((shift_total + (add_valid ? {19'd0, add_total_shift} : 23'd0) + 23'd16) >> 3);
+      if (add_valid) begin
+        row_bytes <= shift_total_next[22:3];
+      end else begin
+        row_bytes <= shift_total[22:3];
+      end
     end
   end
 
@@ -374,49 +423,92 @@ module sbec_coder
     end
   end
 
+  // The low window's shift is also kept decoded, one bit for each amount
+  // under 9; a larger shift leaves nothing in the window.
   always_ff @(posedge clk) begin
     if (run) begin
-      sum_term <= add_term;
+      sum_value <= add_shifted;
+      sum_product <= add_product;
       sum_shift <= add_total_shift;
+      for (int amount = 0; amount < 9; amount++) begin
+        sum_window_select[amount] <= add_total_shift == 4'(amount);
+      end
       sum_terminate <= add_terminate;
     end
   end
 
   // LOW WINDOW
-  // Low keeps its 9 lowest bits; everything above leaves as a chunk with at
-  // most one carry bit, resolved further down.
-  assign low_next = ({12'd0, low} << sum_shift) + {1'b0, sum_term};
+  // Low keeps its 9 lowest bits, and only their sum closes the loop. The
+  // bits above, with the carry out of the window, are summed a cycle later.
+  always_comb begin
+    low_window = '0;
+    for (int amount = 0; amount < 9; amount++) begin
+      if (sum_window_select[amount]) begin
+        low_window = low_window | 9'(low << amount);
+      end
+    end
+  end
+
+  assign low_shifted = {12'd0, low} << sum_shift;
+  assign low_sum = {2'd0, low_window} + {2'd0, sum_value[8:0]} + {2'd0, sum_product[8:0]};
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
       low <= '0;
     end else if (run & sum_valid) begin
-      low <= low_next[8:0];
+      low <= low_sum[8:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
+      upper_valid <= 1'b0;
+    end else if (run) begin
+      upper_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      upper_low <= low_shifted[20:9];
+      upper_term <= sum_value[19:9] + {7'd0, sum_product[12:9]};
+      upper_carry <= low_sum[10:9];
+      upper_bit <= low_sum[8];
+      if (sum_terminate) begin
+        upper_shift <= sum_shift + 4'd2;
+      end else begin
+        upper_shift <= sum_shift;
+      end
+      upper_terminate <= sum_terminate;
+    end
+  end
+
+  // CHUNK
+  // Everything above the window leaves as a chunk with at most one carry
+  // bit, resolved further down.
+  assign chunk_high = upper_low + {1'b0, upper_term} + {10'd0, upper_carry};
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
       chunk_valid <= 1'b0;
     end else if (run) begin
-      chunk_valid <= sum_valid;
+      chunk_valid <= upper_valid;
     end
   end
 
   // After the terminating bin the last low bit and the stop bit follow.
   always_ff @(posedge clk) begin
     if (run) begin
-      if (sum_terminate) begin
-        chunk_bits <= {low_next[20:9], low_next[8], 1'b1};
-        chunk_shift <= sum_shift + 4'd2;
+      if (upper_terminate) begin
+        chunk_bits <= {chunk_high, upper_bit, 1'b1};
       end else begin
-        chunk_bits <= {2'b00, low_next[20:9]};
-        chunk_shift <= sum_shift;
+        chunk_bits <= {2'b00, chunk_high};
       end
-      chunk_terminate <= sum_terminate;
+      chunk_shift <= upper_shift;
+      chunk_terminate <= upper_terminate;
     end
   end
 
-  assign busy = next_valid | current_valid | add_valid | sum_valid | chunk_valid;
+  assign busy = next_valid | current_valid | add_valid | sum_valid | upper_valid | chunk_valid;
 
 endmodule
