@@ -39,6 +39,7 @@ module sbec_binarizer
   logic        header_done;
   logic        previous_flag;
   logic [3:0]  index;
+  logic [15:0] index_select;
   logic        near_1;
   logic        near_2;
   logic        any_nonzero;
@@ -58,10 +59,9 @@ module sbec_binarizer
   logic [5:0]  gt1_context;
   logic [5:0]  gt2_context;
   logic [14:0] suffix_value;
-  logic [3:0]  prefix_length;
-  logic [31:0] code_shifted;
-  logic [31:0] code_mask;
-  logic [31:0] code_sign;
+  logic [15:0] magnitude_top;
+  logic [15:0] magnitude_low_clear;
+  logic [14:0] prefix_select;
   logic [31:0] bypass_string;
   logic [4:0]  bypass_length;
   logic [1:0]  step_kind;
@@ -81,6 +81,10 @@ module sbec_binarizer
   logic [5:0]  level_gt2_context;
   logic [31:0] level_string;
   logic [4:0]  level_length;
+  logic [15:0] level_magnitude;
+  logic        level_expand;
+  logic [2:0]  level_chunk;
+  logic [3:0]  chunk_value;
 
   // EMITTER
   logic        emit;
@@ -95,8 +99,15 @@ module sbec_binarizer
   logic [1:0]  next_phase;
 
   // LEVEL SELECT
-  assign magnitude = group_magnitude[index];
-  assign negative = group_negative[index];
+  // The level is picked with a one-hot copy of the index.
+  always_comb begin
+    magnitude = 16'd0;
+    for (int slot_index = 0; slot_index < 16; slot_index++) begin
+      magnitude = magnitude | (group_magnitude[slot_index] & {16{index_select[slot_index]}});
+    end
+  end
+
+  assign negative = |(group_negative & index_select);
   assign nonzero = magnitude != 16'd0;
   assign greater_1 = magnitude > 16'd1;
   assign greater_2 = magnitude > 16'd2;
@@ -107,30 +118,38 @@ module sbec_binarizer
   assign gt2_context = 6'(CTX_GT2) + {5'd0, any_gt2};
 
   // REMAINDER CODE
+  // A level loads with its sign bin alone. A level above two is expanded
+  // from the registered magnitude in the next cycle, before its first bypass
+  // bin is due, so the level select and the code do not share a cycle.
   // The remainder |l| - 3 is sent as k ones, a zero and the k low bits of
   // |l| - 2, with the sign bin after it.
-  assign suffix_value = 15'(magnitude - 16'd2);
+  assign suffix_value = 15'(level_magnitude - 16'd2);
 
+  // k is the top set bit of |l| - 2. It is taken from |l| itself, beside the
+  // subtract: the top set bit p of |l|, less one when bits p-1 to 1 are clear.
   always_comb begin
-    prefix_length = 4'd0;
-    for (int bit_index = 1; bit_index < 15; bit_index++) begin
-      if (suffix_value[bit_index]) begin
-        prefix_length = 4'(bit_index);
-      end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      magnitude_top[bit_index] = level_magnitude[bit_index] & ((level_magnitude >> (bit_index + 1)) == 16'd0);
+      magnitude_low_clear[bit_index] = (level_magnitude & ((16'd1 << bit_index) - 16'd1) & 16'hFFFE) == 16'd0;
     end
   end
 
-  assign code_shifted = 32'({17'd0, suffix_value} << (5'd31 - {prefix_length, 1'b0}));
-  assign code_mask = ~(32'hFFFF_FFFF >> ({1'b0, prefix_length} + 5'd1));
-  assign code_sign = {1'b0, negative, 30'd0} >> {prefix_length, 1'b0};
+  always_comb begin
+    for (int length_index = 0; length_index < 15; length_index++) begin
+      prefix_select[length_index] = (magnitude_top[length_index + 1] & magnitude_low_clear[length_index + 1])
+                                  | (magnitude_top[length_index] & ~magnitude_low_clear[length_index]);
+    end
+  end
 
   always_comb begin
-    if (greater_2) begin
-      bypass_string = (code_shifted ^ code_mask) | code_sign;
-      bypass_length = {prefix_length, 1'b0} + 5'd2;
-    end else begin
-      bypass_string = {negative, 31'd0};
-      bypass_length = 5'd1;
+    bypass_string = 32'd0;
+    bypass_length = 5'd0;
+    for (int length_index = 0; length_index < 15; length_index++) begin
+      bypass_string = bypass_string | ({32{prefix_select[length_index]}}
+                    & (~(32'hFFFF_FFFF >> length_index)
+                       | (32'(suffix_value & 15'((15'd1 << length_index) - 15'd1)) << (31 - 2 * length_index))
+                       | (32'(level_string[31]) << (30 - 2 * length_index))));
+      bypass_length = bypass_length | ({5{prefix_select[length_index]}} & 5'(2 * length_index + 2));
     end
   end
 
@@ -156,6 +175,7 @@ module sbec_binarizer
       header_done <= 1'b0;
       previous_flag <= 1'b0;
       index <= '0;
+      index_select <= 16'd1;
       near_1 <= 1'b0;
       near_2 <= 1'b0;
       any_nonzero <= 1'b0;
@@ -170,6 +190,7 @@ module sbec_binarizer
         if (last_index) begin
           header_done <= 1'b0;
           index <= '0;
+          index_select <= 16'd1;
           near_1 <= 1'b0;
           near_2 <= 1'b0;
           any_nonzero <= 1'b0;
@@ -178,6 +199,7 @@ module sbec_binarizer
           any_gt2 <= 1'b0;
         end else begin
           index <= index + 4'd1;
+          index_select <= {index_select[14:0], 1'b0};
           near_1 <= nonzero;
           near_2 <= near_1;
           any_nonzero <= any_nonzero | nonzero;
@@ -203,6 +225,18 @@ module sbec_binarizer
   end
 
   always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      level_expand <= 1'b0;
+    end else begin
+      level_expand <= step_take & (step_kind == KIND_LEVEL) & greater_2;
+    end
+  end
+
+  // A level above two emits its significance and greater-than-one bins,
+  // which take no bypass bins, while it is expanded. The string then stays
+  // and a chunk count steps through it, so only the sign bit loads with a
+  // new level.
+  always_ff @(posedge clk) begin
     if (step_take) begin
       level_kind <= step_kind;
       level_nonzero <= nonzero;
@@ -211,8 +245,9 @@ module sbec_binarizer
       level_sig_context <= sig_context;
       level_gt1_context <= gt1_context;
       level_gt2_context <= gt2_context;
-      level_string <= bypass_string;
-      level_length <= bypass_length;
+      level_magnitude <= magnitude;
+      level_length <= 5'd1;
+      level_chunk <= 3'd0;
       if (step_kind == KIND_HEADER) begin
         level_bin <= group_flag;
         level_sig_context <= 6'(CTX_CGF) + {5'd0, previous_flag};
@@ -221,12 +256,24 @@ module sbec_binarizer
         level_bin <= nonzero;
         level_phase <= sig_coded ? PHASE_SIG : PHASE_GT1;
       end
-    end else if (emit & ~level_done) begin
-      level_phase <= next_phase;
-      if (next_takes_bypass) begin
-        level_string <= level_string << 4;
-        level_length <= level_length - 5'd4;
+    end else begin
+      if (emit & ~level_done) begin
+        level_phase <= next_phase;
       end
+      if (level_expand) begin
+        level_length <= bypass_length;
+      end else if (emit & ~level_done & next_takes_bypass) begin
+        level_length <= level_length - 5'd4;
+        level_chunk <= level_chunk + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level_expand) begin
+      level_string <= bypass_string;
+    end else if (step_take) begin
+      level_string[31] <= negative;
     end
   end
 
@@ -281,7 +328,8 @@ module sbec_binarizer
   end
 
   assign next_count = next_takes_bypass ? ((level_length < 5'd4) ? level_length[2:0] : 3'd4) : 3'd0;
-  assign next_value = level_string[31:28] >> (3'd4 - next_count);
+  assign chunk_value = level_string[5'd31 - {level_chunk, 2'b00} -: 4];
+  assign next_value = chunk_value >> (3'd4 - next_count);
 
   // ITEM REGISTER
   always_ff @(posedge clk) begin
