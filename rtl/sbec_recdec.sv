@@ -18,7 +18,7 @@ module sbec_recdec (
   output logic         decoder_empty
 );
 
-  logic [2:0]  slot;
+  logic [7:0]  slot_select;
   logic        long_pending;
   logic [14:0] long_run;
   logic [15:0] field;
@@ -30,8 +30,16 @@ module sbec_recdec (
   logic [14:0] emit_run;
   logic [15:0] emit_level;
   logic [15:0] short_level;
+  logic [15:0] record_level;
 
-  assign field = word_data[16 * slot +: 16];
+  // The field is picked with a one-hot slot.
+  always_comb begin
+    field = 16'd0;
+    for (int slot_index = 0; slot_index < 8; slot_index++) begin
+      field = field | (word_data[16 * slot_index +: 16] & {16{slot_select[slot_index]}});
+    end
+  end
+
   assign out_free = ~record_valid | record_take;
   assign step = word_valid & out_free;
 
@@ -42,17 +50,17 @@ module sbec_recdec (
   assign short_level = {{5{field[10]}}, field[10:0]};
   assign emit_run = long_pending ? long_run : {11'd0, field[14:11]};
   assign emit_level = long_pending ? field : short_level;
-  assign word_pop = step & (is_pad | (slot == 3'd7));
+  assign word_pop = step & (is_pad | slot_select[7]);
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
-      slot <= '0;
+      slot_select <= 8'd1;
       long_pending <= 1'b0;
     end else if (step) begin
       if (word_pop) begin
-        slot <= '0;
+        slot_select <= 8'd1;
       end else begin
-        slot <= slot + 3'd1;
+        slot_select <= {slot_select[6:0], 1'b0};
       end
       long_pending <= is_long_head;
     end
@@ -73,17 +81,17 @@ module sbec_recdec (
     end
   end
 
+  // The register keeps the signed level, and the magnitude is formed behind
+  // it, so the word select and the negation do not share a cycle.
   always_ff @(posedge clk) begin
     if (emit) begin
       record_run <= emit_run;
-      record_negative <= emit_level[15];
-      if (emit_level[15]) begin
-        record_magnitude <= 16'd0 - emit_level;
-      end else begin
-        record_magnitude <= emit_level;
-      end
+      record_level <= emit_level;
     end
   end
+
+  assign record_negative = record_level[15];
+  assign record_magnitude = record_level[15] ? 16'd0 - record_level : record_level;
 
   assign decoder_empty = ~record_valid & ~long_pending;
 
