@@ -74,10 +74,12 @@ module sbec_store
   logic [8:0]   rd_ptr;
   logic [8:0]   rq_ptr;
   logic [8:0]   row_end_ptr;
-  logic [8:0]   read_limit;
-  logic [8:0]   drain_limit;
-  logic [8:0]   rd_ptr_next;
+  logic         drain_reached;
+  logic [8:0]   rd_ptr_step;
+  logic         more_words;
+  logic         room;
   logic [1:0]   word_count;
+  logic [1:0]   word_count_filled;
   logic [1:0]   word_count_next;
   logic [2:0]   occupancy;
   logic         word_head;
@@ -246,18 +248,24 @@ module sbec_store
 
   // ENGINE READ REQUESTS
   // In a re-encode the engine stays behind the requantizer's write-back.
-  assign read_limit = row_second ? rq_ptr : wr_ptr;
-  assign drain_limit = row_second ? row_end_ptr : wr_ptr;
-  assign rd_ptr_next = rd_ptr + {8'd0, engine_serve};
-  assign occupancy = {1'b0, word_count} + {2'b0, engine_read_d1} + {2'b0, engine_read_d2} + {2'b0, engine_serve};
+  // Each limit is compared on its own, and the pass picks the result.
+  assign drain_reached = row_second ? (rd_ptr == row_end_ptr) : (rd_ptr == wr_ptr);
+
+  // Both outcomes of the served read are prepared, and the late bus decode
+  // only picks one.
+  assign rd_ptr_step = rd_ptr + 9'd1;
+  assign occupancy = {1'b0, word_count} + {2'b0, engine_read_d1} + {2'b0, engine_read_d2};
+  assign more_words = engine_serve ? (row_second ? (rd_ptr_step != rq_ptr) : (rd_ptr_step != wr_ptr))
+                                   : (row_second ? (rd_ptr != rq_ptr) : (rd_ptr != wr_ptr));
+  assign room = engine_serve ? (occupancy < 3'(WORD_SLOTS - 1)) : (occupancy < 3'(WORD_SLOTS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_ptr <= '0;
     end else if (pass_start) begin
       rd_ptr <= row_ptr;
-    end else begin
-      rd_ptr <= rd_ptr_next;
+    end else if (engine_serve) begin
+      rd_ptr <= rd_ptr_step;
     end
   end
 
@@ -265,12 +273,13 @@ module sbec_store
     if (rst | pass_start) begin
       engine_request <= 1'b0;
     end else begin
-      engine_request <= fetch_enable & (occupancy < 3'(WORD_SLOTS)) & (rd_ptr_next != read_limit);
+      engine_request <= fetch_enable & room & more_words;
     end
   end
 
   // WORD BUFFER
-  assign word_count_next = word_count + {1'b0, engine_read_d2} - {1'b0, word_pop};
+  assign word_count_filled = word_count + {1'b0, engine_read_d2};
+  assign word_count_next = word_pop ? word_count_filled - 2'd1 : word_count_filled;
 
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
@@ -296,6 +305,6 @@ module sbec_store
 
   assign word_valid = word_count != 2'd0;
   assign word_data = word_slot[word_head];
-  assign fetch_drained = (word_count == 2'd0) & ~engine_request & ~engine_read_d1 & ~engine_read_d2 & (rd_ptr == drain_limit);
+  assign fetch_drained = (word_count == 2'd0) & ~engine_request & ~engine_read_d1 & ~engine_read_d2 & drain_reached;
 
 endmodule
