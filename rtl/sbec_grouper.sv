@@ -29,6 +29,8 @@ module sbec_grouper (
   logic        current_valid;
   logic        current_pending;
   logic [14:0] current_run;
+  logic [14:0] run_next;
+  logic        run_long;
   logic [15:0] current_magnitude;
   logic        current_negative;
   logic [16:0] position;
@@ -91,7 +93,7 @@ module sbec_grouper (
   // ACTION SELECT
   // The run covers the group when run + slot reaches 16, and the level lands
   // in the last slot when run + slot is 15, that is when the run equals ~slot.
-  assign run_covers = (current_run[14:4] != 11'd0) | (current_run[3:0] > ~slot);
+  assign run_covers = run_long | (current_run[3:0] > ~slot);
   assign place_slot = slot + current_run[3:0];
   assign place_complete = current_run[3:0] == ~slot;
   assign do_record = current_valid & ~current_pending;
@@ -161,10 +163,14 @@ module sbec_grouper (
   end
 
   // The three loads never meet, so the late take and act signals only
-  // enable the run register and the source is picked from registers.
+  // enable the run register and the source is picked from registers. A run
+  // of 16 or more is flagged as it loads.
+  assign run_next = do_zeros ? zeros_run : (current_pending ? run_excess[14:0] : record_run);
+
   always_ff @(posedge clk) begin
     if (record_take | current_pending | (act & do_zeros)) begin
-      current_run <= do_zeros ? zeros_run : (current_pending ? run_excess[14:0] : record_run);
+      current_run <= run_next;
+      run_long <= run_next[14:4] != 11'd0;
     end
   end
 
@@ -219,10 +225,10 @@ module sbec_grouper (
     if (rst | pass_start) begin
       fill_negative <= '0;
       fill_nonzero <= '0;
-    end else if (act & complete) begin
+    end else if (complete & out_free) begin
       fill_negative <= '0;
       fill_nonzero <= '0;
-    end else if (act & do_place) begin
+    end else if (do_place & ~place_complete) begin
       fill_negative <= fill_negative | (current_negative ? place_mask : 16'd0);
       fill_nonzero <= fill_nonzero | ((current_magnitude != 16'd0) ? place_mask : 16'd0);
     end
