@@ -93,8 +93,7 @@ module sbec_cfg
   );
 
   // SETTINGS CAPTURE
-  settings_t active_raw;
-  settings_t pending_raw;
+  // Sets are held clipped, so the core reads its settings straight from flops.
   settings_t committed_clip;
   logic capture;
   logic [NUM_ENGINES-1:0] switched_next;
@@ -102,8 +101,6 @@ module sbec_cfg
   logic [NUM_ENGINES-1:0] inactive_now;
   logic [NUM_ENGINES-1:0] inactive_next;
 
-  assign active = settings_clip(active_raw);
-  assign pending = settings_clip(pending_raw);
   assign committed_clip = settings_clip(committed);
   assign capture = req_sync && apb_alive && !set_ack && !pending_valid;
   assign switched_next = switched | (pending_valid ? frame_end : '0);
@@ -118,8 +115,8 @@ module sbec_cfg
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_raw <= SETTINGS_RESET;
-      pending_raw <= SETTINGS_RESET;
+      active <= settings_clip(SETTINGS_RESET);
+      pending <= settings_clip(SETTINGS_RESET);
       pending_valid <= 1'b0;
       switched <= '0;
       have_settings <= 1'b0;
@@ -139,14 +136,14 @@ module sbec_cfg
         set_ack <= 1'b1;
         set_need <= 1'b0;
         if (!have_settings) begin
-          active_raw <= committed;
+          active <= committed_clip;
           have_settings <= 1'b1;
           first_set <= 1'b1;
           for (int s = 0; s < NUM_ENGINES; s++) begin
             first_qp_mask[s] <= 3'(s) < committed_clip.slices;
           end
         end else begin
-          pending_raw <= committed;
+          pending <= committed_clip;
           pending_valid <= 1'b1;
           switched <= inactive_now;
           geometry_clear <= committed_clip.slices != active.slices
@@ -154,7 +151,7 @@ module sbec_cfg
                          || committed_clip.beats != active.beats;
         end
       end else if (all_switched) begin
-        active_raw <= pending_raw;
+        active <= pending;
         pending_valid <= 1'b0;
         switched <= '0;
         first_qp_mask <= inactive_now & ~inactive_next;
