@@ -384,10 +384,31 @@ module sbec_intake
   logic [1:0] fifo_head;
   logic [1:0] fifo_tail;
   logic [N-1:0][2:0] fifo_words;
+  logic [N-1:0][2:0] fifo_words_next;
+  logic [N-1:0] fifo_empty;         // no word of the engine queued
+  logic [N-1:0] fifo_empty_next;
   logic fifo_pop;
   logic [1:0] push_count;
 
   assign push_count = 2'(word_first && s2_valid) + 2'(word_second && s2_valid);
+
+  // The counts step by a selected constant, so no adder follows the word formation.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      logic engine_push;
+      logic engine_pop;
+      engine_push = s2_valid && s2_engine == 2'(e) && word_first;
+      engine_pop = fifo_pop && fifo_engine[fifo_head] == 2'(e);
+      case ({engine_push, word_second, engine_pop})
+        3'b001, 3'b011: fifo_words_next[e] = fifo_words[e] - 3'd1;
+        3'b100: fifo_words_next[e] = fifo_words[e] + 3'd1;
+        3'b110: fifo_words_next[e] = fifo_words[e] + 3'd2;
+        3'b111: fifo_words_next[e] = fifo_words[e] + 3'd1;
+        default: fifo_words_next[e] = fifo_words[e];
+      endcase
+      fifo_empty_next[e] = !engine_push && (fifo_empty[e] || (fifo_words[e] == 3'd1 && engine_pop));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -398,6 +419,7 @@ module sbec_intake
       fifo_tail <= '0;
       fifo_count <= '0;
       fifo_words <= '0;
+      fifo_empty <= '1;
     end else begin
       if (s2_valid && word_first) begin
         fifo_data[fifo_tail] <= combined[7:0];
@@ -414,11 +436,8 @@ module sbec_intake
         fifo_head <= fifo_head + 2'd1;
       end
       fifo_count <= fifo_count + 3'(push_count) - 3'(fifo_pop);
-      for (int e = 0; e < N; e++) begin
-        fifo_words[e] <= fifo_words[e]
-                       + ((s2_valid && s2_engine == 2'(e)) ? 3'(push_count) : 3'd0)
-                       - ((fifo_pop && fifo_engine[fifo_head] == 2'(e)) ? 3'd1 : 3'd0);
-      end
+      fifo_words <= fifo_words_next;
+      fifo_empty <= fifo_empty_next;
     end
   end
 
@@ -449,8 +468,8 @@ module sbec_intake
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      descriptor[e][14:0] = (fifo_words[e] == 3'd0) ? formed_committed[e] : issued_committed[e];
-      descriptor[e][15] = formed_row_end[e] && fifo_words[e] == 3'd0;
+      descriptor[e][14:0] = fifo_empty[e] ? formed_committed[e] : issued_committed[e];
+      descriptor[e][15] = formed_row_end[e] && fifo_empty[e];
       descriptor[e][16] = formed_frame_first[e];
       descriptor[e][17] = formed_row_open[e];
       descriptor[e][18] = big[e];
