@@ -85,13 +85,27 @@ module sbec_rc
   // ROW TIMER
   // A set that completes its switch at a judgement starts its row time in that judge cycle.
   // The restart is seen one cycle later, so the first tick is loaded one cycle short.
+  // The first set is loaded the same way one cycle after first_set, from a row time less 2
+  // that was registered in the cycle before, so no subtraction follows the settings.
   logic [23:0] timer_count;
   logic timer_running;
   logic tick;
   logic restart_late;
-  logic [23:0] restart_time;
+  logic first_late;
+  logic [23:0] load_time;
+  logic [23:0] load_time_less2;
 
-  assign restart_time = pending.row_time;
+  assign load_time = first_late ? active.row_time : pending.row_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_late <= 1'b0;
+      load_time_less2 <= '0;
+    end else begin
+      first_late <= first_set;
+      load_time_less2 <= (first_set ? active.row_time : pending.row_time) - 24'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,15 +114,20 @@ module sbec_rc
       tick <= 1'b0;
     end else if (first_set) begin
       timer_running <= 1'b1;
-      timer_count <= active.row_time - 24'd1;
       tick <= active.row_time == 24'd1;
-    end else if (restart_late) begin
+    end else if (first_late || restart_late) begin
       timer_running <= 1'b1;
-      if (restart_time <= 24'd2) begin
-        timer_count <= restart_time;
-        tick <= restart_time != 24'd0;
+      if (first_late && load_time == 24'd0) begin
+        timer_count <= '1;
+        tick <= 1'b0;
+      end else if (first_late && load_time == 24'd1) begin
+        timer_count <= '0;
+        tick <= 1'b1;
+      end else if (load_time <= 24'd2) begin
+        timer_count <= load_time;
+        tick <= load_time != 24'd0;
       end else begin
-        timer_count <= restart_time - 24'd2;
+        timer_count <= load_time_less2;
         tick <= 1'b0;
       end
     end else if (timer_running && active.row_time != 24'd0) begin
@@ -127,7 +146,12 @@ module sbec_rc
   end
 
   // EVENT REGISTERS
+  // A payload above 65535 bytes counts as 65535, so its logarithm is the constant for 16'hFFFF
+  // and the saturation selects at the end instead of feeding the leading-one search.
+  localparam logic [6:0] LOG_SATURATED = log_sixths(16'hFFFF);
+
   logic [N-1:0] event_valid;
+  logic [N-1:0] event_valid_next;
   logic [N-1:0][BYTES_W-1:0] event_bytes;
   logic [N-1:0][15:0] event_bytes_sat;
   logic [N-1:0][6:0] event_log;
@@ -135,6 +159,18 @@ module sbec_rc
   logic [N-1:0] event_second;
   logic [N-1:0] event_fits;
   logic [N-1:0] judge_take;
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      if (end_valid[s]) begin
+        event_valid_next[s] = 1'b1;
+      end else if (judge_take[s]) begin
+        event_valid_next[s] = 1'b0;
+      end else begin
+        event_valid_next[s] = event_valid[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
@@ -146,16 +182,16 @@ module sbec_rc
         event_first[s] <= 1'b0;
         event_second[s] <= 1'b0;
         event_fits[s] <= 1'b0;
-      end else if (end_valid[s]) begin
-        event_valid[s] <= 1'b1;
-        event_bytes[s] <= end_bytes[s];
-        event_bytes_sat[s] <= (end_bytes[s] > 20'd65535) ? 16'hFFFF : end_bytes[s][15:0];
-        event_log[s] <= log_sixths((end_bytes[s] > 20'd65535) ? 16'hFFFF : end_bytes[s][15:0]);
-        event_first[s] <= end_first[s];
-        event_second[s] <= end_second[s];
-        event_fits[s] <= end_fits[s];
-      end else if (judge_take[s]) begin
-        event_valid[s] <= 1'b0;
+      end else begin
+        event_valid[s] <= event_valid_next[s];
+        if (end_valid[s]) begin
+          event_bytes[s] <= end_bytes[s];
+          event_bytes_sat[s] <= (|end_bytes[s][BYTES_W-1:16]) ? 16'hFFFF : end_bytes[s][15:0];
+          event_log[s] <= (|end_bytes[s][BYTES_W-1:16]) ? LOG_SATURATED : log_sixths(end_bytes[s][15:0]);
+          event_first[s] <= end_first[s];
+          event_second[s] <= end_second[s];
+          event_fits[s] <= end_fits[s];
+        end
       end
     end
   end
@@ -166,7 +202,11 @@ module sbec_rc
   logic [N-1:0][1:0] history_valid;
   logic [N-1:0][5:0] current_qp;
   logic [N-1:0] first_pending;
-  logic [N-1:0] history_busy;
+  logic [N-1:0] first_pending_next;
+  logic [N-1:0] read_current;
+  logic [N-1:0] read_next;
+  logic [N-1:0] read_current_next;
+  logic [N-1:0] read_next_next;
 
   // history registers, behind the gate
   logic [N-1:0][31:0] current_other;
@@ -174,59 +214,116 @@ module sbec_rc
   logic [N-1:0][7:0] next_cx0;
   logic [N-1:0][7:0] next_cx1;
 
-  // JUDGE
-  logic [FULL_W-1:0] full;
+  // JUDGE SELECTION
+  // The slice to judge is chosen one cycle ahead. pick holds the lowest slice whose event is
+  // ready and whose history is not in flight, or whose first quantizer is pending. Only the
+  // first quantizers that the settings raise in this cycle and the queue room act late, and
+  // they only gate the judgement or move it to a lower slice, which then takes no event.
+  logic [N-1:0] pick;
+  logic [N-1:0] pick_next;
+  logic [N-1:0] ready_next;
+  logic [N-1:0] busy_next;
+  logic [N-1:0] offer;
+  logic [N-1:0] select;
   logic [2:0] queue_count;
   logic judge_hold_valid;
   logic judge_hold_qp;
   logic clamp_valid;
   logic queue_room;
-  logic [N-1:0] candidate;
   logic judge_any;
   logic [1:0] judge_slice;
   logic judge_is_first;
+  logic judge_event;
 
   assign queue_room = 3'(queue_count) + 3'(judge_hold_qp) + 3'(clamp_valid) < 3'(QUEUE_DEPTH);
+  assign offer = pick | first_qp_mask;
 
   always_comb begin
-    for (int s = 0; s < N; s++) begin
-      candidate[s] = ((event_valid[s] && !history_busy[s]) || first_pending[s] || first_qp_mask[s]) && queue_room;
-    end
-    judge_any = 1'b0;
-    judge_slice = '0;
+    select = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if (candidate[s]) begin
-        judge_any = 1'b1;
-        judge_slice = 2'(s);
+      if (offer[s]) begin
+        select = '0;
+        select[s] = 1'b1;
       end
     end
-    judge_is_first = first_pending[judge_slice] || first_qp_mask[judge_slice];
-    judge_take = '0;
-    if (judge_any && !judge_is_first) begin
-      judge_take[judge_slice] = 1'b1;
+    judge_any = (|offer) && queue_room;
+    judge_slice = '0;
+    for (int s = 0; s < N; s++) begin
+      if (judge_any && select[s]) begin
+        judge_slice = judge_slice | 2'(s);
+      end
     end
+    judge_is_first = |(select & (first_pending | first_qp_mask));
+    judge_event = judge_any && !judge_is_first;
+    judge_take = judge_event ? select : '0;
   end
 
   // buffer arithmetic
+  // Each of the three start values (no tick, drained, drained to zero) gets its own sum and
+  // overflow compare, all in parallel; the tick and the drain's sign select among them. The
+  // room to the mark comes from registers alone, so the event's bits meet one compare.
+  localparam int SUM_W = FULL_W + 2;
+
+  logic [FULL_W-1:0] full;
+  logic [BYTES_W-1:0] pick_bytes;
+  logic pick_second;
+  logic pick_fits;
+  logic [SUM_W-1:0] bits;
   logic [FULL_W:0] drained;
+  logic drain_empty;
   logic [FULL_W-1:0] full_start;
-  logic [FULL_W+1:0] full_sum;
+  logic [SUM_W-1:0] sum_plain;
+  logic [SUM_W-1:0] sum_drained;
+  logic signed [SUM_W:0] room_plain;
+  logic signed [SUM_W:0] room_drained;
+  logic signed [SUM_W:0] bits_signed;
+  logic [SUM_W-1:0] full_sum;
   logic [FULL_W-1:0] full_sum_sat;
   logic start_under;
   logic sum_over;
-  logic judge_event;
   logic judge_reencode;
   logic judge_accept;
   logic [FULL_W-1:0] full_next;
 
+  always_comb begin
+    pick_bytes = '0;
+    pick_second = 1'b0;
+    pick_fits = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      pick_bytes = pick_bytes | ({BYTES_W{pick[s]}} & event_bytes[s]);
+      pick_second = pick_second | (pick[s] && event_second[s]);
+      pick_fits = pick_fits | (pick[s] && event_fits[s]);
+    end
+  end
+
+  assign bits = SUM_W'({pick_bytes, 3'b000});
+  assign bits_signed = (SUM_W + 1)'(bits);
   assign drained = {1'b0, full} - {1'b0, active.drain};
-  assign full_start = tick ? (drained[FULL_W] ? '0 : drained[FULL_W-1:0]) : full;
-  assign full_sum = {2'b00, full_start} + {2'b00, event_bytes[judge_slice], 3'b000};
-  assign full_sum_sat = (full_sum > {2'b00, FULL_MAX}) ? FULL_MAX : full_sum[FULL_W-1:0];
-  assign start_under = full_start <= active.mark;
-  assign sum_over = full_sum > {2'b00, active.mark};
-  assign judge_event = judge_any && !judge_is_first;
-  assign judge_reencode = judge_event && !event_second[judge_slice] && event_fits[judge_slice] && start_under && sum_over;
+  assign drain_empty = drained[FULL_W];
+  assign full_start = tick ? (drain_empty ? '0 : drained[FULL_W-1:0]) : full;
+  assign sum_plain = SUM_W'(full) + bits;
+  assign sum_drained = SUM_W'(full) - SUM_W'(active.drain) + bits;
+  assign room_plain = (SUM_W + 1)'(active.mark) - (SUM_W + 1)'(full);
+  assign room_drained = (SUM_W + 1)'(active.mark) + (SUM_W + 1)'(active.drain) - (SUM_W + 1)'(full);
+
+  always_comb begin
+    if (!tick) begin
+      full_sum = sum_plain;
+      start_under = !room_plain[SUM_W];
+      sum_over = bits_signed > room_plain;
+    end else if (drain_empty) begin
+      full_sum = bits;
+      start_under = 1'b1;
+      sum_over = bits > SUM_W'(active.mark);
+    end else begin
+      full_sum = sum_drained;
+      start_under = !room_drained[SUM_W];
+      sum_over = bits_signed > room_drained;
+    end
+  end
+
+  assign full_sum_sat = (full_sum > SUM_W'(FULL_MAX)) ? FULL_MAX : full_sum[FULL_W-1:0];
+  assign judge_reencode = judge_event && !pick_second && pick_fits && start_under && sum_over;
   assign judge_accept = judge_event && !judge_reencode;
   assign full_next = judge_accept ? full_sum_sat : full_start;
 
@@ -240,80 +337,122 @@ module sbec_rc
 
   assign fullness = full;
 
-  // row position and history of the judged row, as if accepted
+  // EVERY SLICE AS IF JUDGED
+  // Row position, history and settings of each slice are worked out in parallel up to the
+  // quantizer base (cx - L(ROW_TARGET), or SLICE_QP), and the judged slice's set is selected.
+  logic [N-1:0] slice_cut;
+  logic [N-1:0][8:0] slice_row;
+  logic [N-1:0] slice_last_row;
+  logic [N-1:0] slice_switch;
+  logic [N-1:0] slice_slot;
+  logic [N-1:0][1:0] slice_valid_after;
+  logic [N-1:0][7:0] slice_cx_new;
+  logic [N-1:0][5:0] slice_qp_min;
+  logic [N-1:0][5:0] slice_qp_max;
+  logic [N-1:0][5:0] slice_start_qp;
+  logic [N-1:0][6:0] slice_target_log;
+  logic [N-1:0][9:0] slice_base;
+  logic [N-1:0] slice_global;
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      logic [7:0] cx_slot0;
+      logic [7:0] cx_slot1;
+      logic [8:0] cx_pair;
+      logic [7:0] cx_select;
+      logic [N-1:0] switched_after;
+      slice_cut[s] = event_first[s] && row_count[s] != 9'd0;
+      slice_row[s] = event_first[s] ? 9'd0 : row_count[s];
+      slice_last_row[s] = slice_row[s] == view_rows[s] - 9'd1;
+      // A slice switches once. Its later frame ends under the new set keep its history.
+      slice_switch[s] = (slice_last_row[s] || slice_cut[s]) && pending_valid && !switched[s];
+      slice_slot[s] = slice_cut[s] ? !slot[s] : slot[s];
+      slice_valid_after[s] = slice_cut[s] ? 2'b00 : history_valid[s];
+      if (slice_last_row[s]) begin
+        slice_valid_after[s][slice_slot[s]] = 1'b1;
+      end
+      if ((slice_switch[s] && pending_new_geometry) || geometry_clear) begin
+        slice_valid_after[s] = 2'b00;
+      end
+      slice_cx_new[s] = 8'(current_qp[s]) + (event_second[s] ? 8'd6 : 8'd0) + 8'(event_log[s]);
+      cx_slot0 = next_cx0[s];
+      cx_slot1 = next_cx1[s];
+      // one row a frame: the next row's word is the one written now
+      if (view_rows[s] == 9'd1) begin
+        if (slice_slot[s]) begin
+          cx_slot1 = slice_cx_new[s];
+        end else begin
+          cx_slot0 = slice_cx_new[s];
+        end
+      end
+      cx_pair = 9'(cx_slot0) + 9'(cx_slot1) + 9'd1;
+      case (slice_valid_after[s])
+        2'b01: cx_select = cx_slot0;
+        2'b10: cx_select = cx_slot1;
+        default: cx_select = cx_pair[8:1];
+      endcase
+      // settings after the switch if this row ends the frame
+      if (slice_switch[s]) begin
+        slice_qp_min[s] = next_qp_min[s];
+        slice_qp_max[s] = next_qp_max[s];
+        slice_start_qp[s] = next_slice_qp[s];
+        slice_target_log[s] = pending_target_log;
+      end else begin
+        slice_qp_min[s] = view_qp_min[s];
+        slice_qp_max[s] = view_qp_max[s];
+        slice_start_qp[s] = view_slice_qp[s];
+        slice_target_log[s] = view_target_log[s];
+      end
+      if (!(first_pending[s] || first_qp_mask[s]) && slice_valid_after[s] != 2'b00) begin
+        slice_base[s] = 10'(cx_select) - 10'(slice_target_log[s]);
+      end else begin
+        slice_base[s] = 10'(slice_start_qp[s]);
+      end
+      // this judgement completes the switch of every slice
+      switched_after = switched;
+      switched_after[s] = 1'b1;
+      slice_global[s] = slice_switch[s] && (&switched_after);
+    end
+  end
+
+  // judged slice
   logic judge_cut;
   logic [8:0] judge_row;
   logic judge_last_row;
-  logic judge_switch;
   logic judge_slot;
   logic [1:0] valid_after;
   logic [7:0] cx_new;
-  logic [7:0] cx_slot0;
-  logic [7:0] cx_slot1;
-  logic [8:0] cx_pair;
-  logic [7:0] cx_select;
-
-  always_comb begin
-    judge_cut = event_first[judge_slice] && row_count[judge_slice] != 9'd0;
-    judge_row = event_first[judge_slice] ? 9'd0 : row_count[judge_slice];
-    judge_last_row = judge_row == view_rows[judge_slice] - 9'd1;
-    // A slice switches once. Its later frame ends under the new set keep its history.
-    judge_switch = (judge_last_row || judge_cut) && pending_valid && !switched[judge_slice];
-    judge_slot = judge_cut ? !slot[judge_slice] : slot[judge_slice];
-    valid_after = judge_cut ? 2'b00 : history_valid[judge_slice];
-    if (judge_last_row) begin
-      valid_after[judge_slot] = 1'b1;
-    end
-    if ((judge_switch && pending_new_geometry) || geometry_clear) begin
-      valid_after = 2'b00;
-    end
-    cx_new = 8'(current_qp[judge_slice]) + (event_second[judge_slice] ? 8'd6 : 8'd0) + 8'(event_log[judge_slice]);
-    cx_slot0 = next_cx0[judge_slice];
-    cx_slot1 = next_cx1[judge_slice];
-    // one row a frame: the next row's word is the one written now
-    if (view_rows[judge_slice] == 9'd1) begin
-      if (judge_slot) begin
-        cx_slot1 = cx_new;
-      end else begin
-        cx_slot0 = cx_new;
-      end
-    end
-    cx_pair = 9'(cx_slot0) + 9'(cx_slot1) + 9'd1;
-    case (valid_after)
-      2'b01: cx_select = cx_slot0;
-      2'b10: cx_select = cx_slot1;
-      default: cx_select = cx_pair[8:1];
-    endcase
-  end
-
-  // settings of the judged slice, after its switch if this row ends its frame
   logic [5:0] judge_qp_min;
   logic [5:0] judge_qp_max;
-  logic [5:0] judge_slice_qp;
-  logic [6:0] judge_target_log;
-
-  always_comb begin
-    if (judge_switch) begin
-      judge_qp_min = next_qp_min[judge_slice];
-      judge_qp_max = next_qp_max[judge_slice];
-      judge_slice_qp = next_slice_qp[judge_slice];
-      judge_target_log = pending_target_log;
-    end else begin
-      judge_qp_min = view_qp_min[judge_slice];
-      judge_qp_max = view_qp_max[judge_slice];
-      judge_slice_qp = view_slice_qp[judge_slice];
-      judge_target_log = view_target_log[judge_slice];
-    end
-  end
-
-  // this judgement completes the switch of every slice
+  logic [9:0] judge_base;
   logic judge_global;
-  logic [N-1:0] switched_after;
+  logic [15:0] judge_bytes_sat;
 
   always_comb begin
-    switched_after = switched;
-    switched_after[judge_slice] = 1'b1;
-    judge_global = judge_switch && (&switched_after);
+    judge_cut = 1'b0;
+    judge_row = '0;
+    judge_last_row = 1'b0;
+    judge_slot = 1'b0;
+    valid_after = '0;
+    cx_new = '0;
+    judge_qp_min = '0;
+    judge_qp_max = '0;
+    judge_base = '0;
+    judge_global = 1'b0;
+    judge_bytes_sat = '0;
+    for (int s = 0; s < N; s++) begin
+      judge_cut = judge_cut | (select[s] && slice_cut[s]);
+      judge_row = judge_row | ({9{select[s]}} & slice_row[s]);
+      judge_last_row = judge_last_row | (select[s] && slice_last_row[s]);
+      judge_slot = judge_slot | (select[s] && slice_slot[s]);
+      valid_after = valid_after | ({2{select[s]}} & slice_valid_after[s]);
+      cx_new = cx_new | ({8{select[s]}} & slice_cx_new[s]);
+      judge_qp_min = judge_qp_min | ({6{select[s]}} & slice_qp_min[s]);
+      judge_qp_max = judge_qp_max | ({6{select[s]}} & slice_qp_max[s]);
+      judge_base = judge_base | ({10{select[s]}} & slice_base[s]);
+      judge_global = judge_global | (select[s] && slice_global[s]);
+      judge_bytes_sat = judge_bytes_sat | ({16{pick[s]}} & event_bytes_sat[s]);
+    end
   end
 
   // JUDGE REGISTER
@@ -330,13 +469,11 @@ module sbec_rc
   logic hold_cut;
   logic hold_slot;
   logic [1:0] hold_valid_after;
-  logic [7:0] hold_cx;
+  logic signed [9:0] hold_base;
   logic [15:0] hold_bytes;
   logic [7:0] hold_cx_new;
   logic [5:0] hold_qp_min;
   logic [5:0] hold_qp_max;
-  logic [5:0] hold_slice_qp;
-  logic [6:0] hold_target_log;
   logic hold_global;
 
   always_ff @(posedge clk) begin
@@ -356,13 +493,11 @@ module sbec_rc
       hold_cut <= 1'b0;
       hold_slot <= 1'b0;
       hold_valid_after <= '0;
-      hold_cx <= '0;
+      hold_base <= '0;
       hold_bytes <= '0;
       hold_cx_new <= '0;
       hold_qp_min <= '0;
       hold_qp_max <= '0;
-      hold_slice_qp <= '0;
-      hold_target_log <= '0;
       hold_global <= 1'b0;
     end else begin
       judge_hold_valid <= judge_any;
@@ -371,22 +506,20 @@ module sbec_rc
       hold_first <= judge_is_first;
       hold_accept <= judge_accept;
       hold_reencode <= judge_reencode;
-      hold_still_over <= judge_event && event_second[judge_slice] && sum_over;
-      hold_big_row <= judge_event && !event_second[judge_slice] && !event_fits[judge_slice] && start_under && sum_over;
-      hold_second <= event_second[judge_slice];
+      hold_still_over <= judge_event && pick_second && sum_over;
+      hold_big_row <= judge_event && !pick_second && !pick_fits && start_under && sum_over;
+      hold_second <= pick_second;
       hold_full <= full_next;
       hold_row <= judge_row;
       hold_last_row <= judge_last_row;
       hold_cut <= judge_cut;
       hold_slot <= judge_slot;
       hold_valid_after <= valid_after;
-      hold_cx <= cx_select;
-      hold_bytes <= event_bytes_sat[judge_slice];
+      hold_base <= judge_base;
+      hold_bytes <= judge_bytes_sat;
       hold_cx_new <= cx_new;
       hold_qp_min <= judge_qp_min;
       hold_qp_max <= judge_qp_max;
-      hold_slice_qp <= judge_slice_qp;
-      hold_target_log <= judge_target_log;
       hold_global <= judge_global;
     end
   end
@@ -412,7 +545,6 @@ module sbec_rc
   // The four fullness steps are added and clipped in parallel with the fullness compares,
   // so the select stage ends in a 4:1 mux rather than a compare, an add and a clip in series.
   logic [1:0] step;
-  logic signed [9:0] base;
   logic signed [9:0] qp_low;
   logic signed [9:0] qp_high;
   logic [5:0] step_qp [4];
@@ -422,11 +554,12 @@ module sbec_rc
   logic [FULL_W-1:0] phi_three_quarters;
   logic [FULL_W-1:0] phi_mark;
 
-  // the next quantizer sees the mark of a set that this row brings into force
+  // The next quantizer sees the mark of a set that this row brings into force. The step counts
+  // only for an accepted row, so hold_global alone selects the marks.
   assign restart_late = judge_hold_valid && hold_accept && hold_global;
-  assign phi_half = restart_late ? pending_mark_half : mark_half;
-  assign phi_three_quarters = restart_late ? pending_mark_three_quarters : mark_three_quarters;
-  assign phi_mark = restart_late ? pending.mark : active.mark;
+  assign phi_half = hold_global ? pending_mark_half : mark_half;
+  assign phi_three_quarters = hold_global ? pending_mark_three_quarters : mark_three_quarters;
+  assign phi_mark = hold_global ? pending.mark : active.mark;
 
   always_comb begin
     if (hold_full <= phi_half) begin
@@ -441,17 +574,12 @@ module sbec_rc
   end
 
   always_comb begin
-    if (!hold_first && hold_valid_after != 2'b00) begin
-      base = 10'(hold_cx) - 10'(hold_target_log);
-    end else begin
-      base = 10'(hold_slice_qp);
-    end
     qp_low = 10'(hold_qp_min);
     qp_high = 10'(hold_qp_max);
     for (int k = 0; k < 4; k++) begin
       logic signed [9:0] raw;
       logic signed [9:0] raised;
-      raw = hold_first ? base : base + 10'(PHI_STEP[k]);
+      raw = hold_first ? hold_base : hold_base + 10'(PHI_STEP[k]);
       raised = (raw < qp_low) ? qp_low : raw;
       step_qp[k] = (raised > qp_high) ? hold_qp_max : raised[5:0];
     end
@@ -516,63 +644,71 @@ module sbec_rc
   end
 
   // HISTORY MEMORY PORT
+  // Read data is registered once more before its reduction, so a read holds its slice for
+  // four cycles after the grant.
+  localparam int TAGS = 4;
+
   logic ram_enable;
   logic ram_write;
   logic [STORE_AW-1:0] ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
-  logic [N-1:0] read_current;
-  logic [N-1:0] read_next;
-  logic [2:0] tag_valid;
-  logic [2:0] tag_next;
-  logic [2:0][1:0] tag_slice;
+  logic [TAGS-1:0] tag_valid;
+  logic [TAGS-1:0] tag_next;
+  logic [TAGS-1:0][1:0] tag_slice;
   logic read_issue;
   logic read_issue_next;
   logic [1:0] read_slice;
-  logic [8:0] read_row;
+  logic [N-1:0] read_pick;
+  logic [7:0] read_address;
   logic [7:0] write_address;
   logic [31:0] write_entry;
   logic [5:0] row_qp;
-  logic [8:0] next_row_after;
   logic [8:0] coding_row;
   logic next_slot;
+  logic [N-1:0][7:0] slice_offset;
+  logic [N-1:0][7:0] address_current;
+  logic [N-1:0][7:0] address_next;
 
-  function automatic logic [7:0] history_address(input logic [1:0] slice, input logic [8:0] rows, input logic [8:0] row);
-    logic [9:0] offset;
-    offset = (slice[0] ? 10'(rows) : 10'd0) + (slice[1] ? {rows, 1'b0} : 10'd0);
-    history_address = offset[7:0] + row[7:0];
-  endfunction
+  // row r of slice s is at (s x ROWS + r) mod 256
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      logic [9:0] offset;
+      logic [8:0] next_row_after;
+      logic [8:0] read_row;
+      offset = (((s & 1) != 0) ? 10'(view_rows[s]) : 10'd0) + (((s & 2) != 0) ? {view_rows[s], 1'b0} : 10'd0);
+      slice_offset[s] = offset[7:0];
+      next_row_after = row_count[s] + 9'd1;
+      read_row = (next_row_after >= view_rows[s]) ? 9'd0 : next_row_after;
+      address_current[s] = slice_offset[s] + row_count[s][7:0];
+      address_next[s] = slice_offset[s] + read_row[7:0];
+    end
+  end
 
   assign row_qp = current_qp[hold_slice] + (hold_second ? 6'd6 : 6'd0);
   assign write_entry = {10'd0, row_qp, hold_bytes};
-  assign write_address = history_address(hold_slice, view_rows[hold_slice], hold_row);
+  assign write_address = slice_offset[hold_slice] + hold_row[7:0];
   assign next_slot = hold_last_row ? !hold_slot : hold_slot;
   assign coding_row = hold_last_row ? 9'd0 : hold_row + 9'd1;
 
+  // the current row's word goes ahead of any next row's word
   always_comb begin
-    read_issue = 1'b0;
-    read_issue_next = 1'b0;
+    read_issue = (|read_current) || (|read_next);
+    read_issue_next = !(|read_current) && (|read_next);
+    read_pick = '0;
+    for (int s = N - 1; s >= 0; s--) begin
+      if (read_issue_next ? read_next[s] : read_current[s]) begin
+        read_pick = '0;
+        read_pick[s] = 1'b1;
+      end
+    end
     read_slice = '0;
-    for (int s = N - 1; s >= 0; s--) begin
-      if (read_next[s]) begin
-        read_issue = 1'b1;
-        read_issue_next = 1'b1;
-        read_slice = 2'(s);
+    read_address = '0;
+    for (int s = 0; s < N; s++) begin
+      if (read_pick[s]) begin
+        read_slice = read_slice | 2'(s);
       end
-    end
-    for (int s = N - 1; s >= 0; s--) begin
-      if (read_current[s]) begin
-        read_issue = 1'b1;
-        read_issue_next = 1'b0;
-        read_slice = 2'(s);
-      end
-    end
-    if (read_issue_next) begin
-      next_row_after = row_count[read_slice] + 9'd1;
-      read_row = (next_row_after >= view_rows[read_slice]) ? 9'd0 : next_row_after;
-    end else begin
-      next_row_after = '0;
-      read_row = row_count[read_slice];
+      read_address = read_address | ({8{read_pick[s]}} & (read_issue_next ? address_next[s] : address_current[s]));
     end
   end
 
@@ -590,7 +726,7 @@ module sbec_rc
     end else begin
       ram_enable <= read_issue;
       ram_write <= 1'b0;
-      ram_address <= history_address(read_slice, view_rows[read_slice], read_row);
+      ram_address <= read_address;
     end
   end
 
@@ -614,24 +750,71 @@ module sbec_rc
       tag_next <= '0;
       tag_slice <= '0;
     end else begin
-      tag_valid <= {tag_valid[1:0], read_grant};
-      tag_next <= {tag_next[1:0], read_issue_next};
-      tag_slice <= {tag_slice[1:0], read_slice};
+      tag_valid <= {tag_valid[TAGS-2:0], read_grant};
+      tag_next <= {tag_next[TAGS-2:0], read_issue_next};
+      tag_slice <= {tag_slice[TAGS-2:0], read_slice};
     end
   end
 
+  // A slice is busy while a read of its history is wanted or in flight, and in the cycle after
+  // its row is judged. That last term counts a re-encoded row as well, which changes nothing:
+  // its event has just been taken, and its engine sends no row end before the verdict.
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      history_busy[s] = read_current[s] || read_next[s] || (judge_hold_valid && hold_accept && hold_slice == 2'(s));
-      for (int i = 0; i < 3; i++) begin
+      busy_next[s] = read_current_next[s] || read_next_next[s] || judge_take[s] || (read_grant && read_slice == 2'(s));
+      for (int i = 0; i < TAGS - 1; i++) begin
         if (tag_valid[i] && tag_slice[i] == 2'(s)) begin
-          history_busy[s] = 1'b1;
+          busy_next[s] = 1'b1;
         end
+      end
+      ready_next[s] = (event_valid_next[s] && !busy_next[s]) || first_pending_next[s];
+    end
+    pick_next = '0;
+    for (int s = N - 1; s >= 0; s--) begin
+      if (ready_next[s]) begin
+        pick_next = '0;
+        pick_next[s] = 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick <= '0;
+    end else begin
+      pick <= pick_next;
+    end
+  end
+
   // slice state updates
+  always_comb begin
+    read_current_next = read_current;
+    read_next_next = read_next;
+    if (first_set) begin
+      read_current_next = '1;
+      read_next_next = '1;
+    end
+    for (int s = 0; s < N; s++) begin
+      if (read_grant && read_slice == 2'(s)) begin
+        if (read_issue_next) begin
+          read_next_next[s] = 1'b0;
+        end else begin
+          read_current_next[s] = 1'b0;
+        end
+      end
+      if (judge_any && select[s] && judge_is_first) begin
+        first_pending_next[s] = 1'b0;
+      end else if (first_qp_mask[s]) begin
+        first_pending_next[s] = 1'b1;
+      end else begin
+        first_pending_next[s] = first_pending[s];
+      end
+    end
+    if (judge_hold_valid && hold_accept) begin
+      read_next_next[hold_slice] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_count <= '0;
@@ -642,25 +825,12 @@ module sbec_rc
       read_current <= '0;
       read_next <= '0;
     end else begin
+      first_pending <= first_pending_next;
+      read_current <= read_current_next;
+      read_next <= read_next_next;
       if (first_set) begin
         row_count <= '0;
         slot <= '0;
-        read_current <= '1;
-        read_next <= '1;
-      end
-      for (int s = 0; s < N; s++) begin
-        if (judge_any && judge_slice == 2'(s) && judge_is_first) begin
-          first_pending[s] <= 1'b0;
-        end else if (first_qp_mask[s]) begin
-          first_pending[s] <= 1'b1;
-        end
-        if (read_grant && read_slice == 2'(s)) begin
-          if (read_issue_next) begin
-            read_next[s] <= 1'b0;
-          end else begin
-            read_current[s] <= 1'b0;
-          end
-        end
       end
       if (geometry_clear) begin
         history_valid <= '0;
@@ -673,7 +843,6 @@ module sbec_rc
         row_count[hold_slice] <= coding_row;
         slot[hold_slice] <= next_slot;
         history_valid[hold_slice] <= geometry_clear ? 2'b00 : hold_valid_after;
-        read_next[hold_slice] <= 1'b1;
       end
     end
   end
@@ -683,16 +852,19 @@ module sbec_rc
   logic history_enable;
   logic [1:0] return_slice;
   logic [63:0] return_word;
+  logic [1:0] reduce_slice;
+  logic [43:0] return_entries;
   logic [7:0] return_cx0;
   logic [7:0] return_cx1;
   logic forward_word;
 
   assign return_slice = tag_slice[2];
   assign return_word = ram_read_data;
-  assign return_cx0 = 8'(return_word[21:16]) + 8'(log_sixths(return_word[15:0]));
-  assign return_cx1 = 8'(return_word[53:48]) + 8'(log_sixths(return_word[47:32]));
+  assign reduce_slice = tag_slice[3];
+  assign return_cx0 = 8'(return_entries[21:16]) + 8'(log_sixths(return_entries[15:0]));
+  assign return_cx1 = 8'(return_entries[43:38]) + 8'(log_sixths(return_entries[37:22]));
   assign forward_word = view_rows[hold_slice] == 9'd1;
-  assign history_enable = rst || tag_valid[2] || (judge_hold_valid && hold_accept);
+  assign history_enable = rst || tag_valid[2] || tag_valid[3] || (judge_hold_valid && hold_accept);
 
   sbec_icg u_icg_history (
     .clk(clk),
@@ -707,15 +879,19 @@ module sbec_rc
       next_word <= '0;
       next_cx0 <= '0;
       next_cx1 <= '0;
+      return_entries <= '0;
     end else begin
       if (tag_valid[2]) begin
         if (tag_next[2]) begin
           next_word[return_slice] <= return_word;
-          next_cx0[return_slice] <= return_cx0;
-          next_cx1[return_slice] <= return_cx1;
+          return_entries <= {return_word[53:32], return_word[21:0]};
         end else begin
           current_other[return_slice] <= slot[return_slice] ? return_word[31:0] : return_word[63:32];
         end
+      end
+      if (tag_valid[3] && tag_next[3]) begin
+        next_cx0[reduce_slice] <= return_cx0;
+        next_cx1[reduce_slice] <= return_cx1;
       end
       if (judge_hold_valid && hold_accept) begin
         if (forward_word) begin
@@ -733,5 +909,13 @@ module sbec_rc
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // An engine sends no row end while its last one waits: the busy term of a judged row and the
+  // event register both rest on it.
+  for (genvar s = 0; s < N; s++) begin : g_event_check
+    a_event_waits: assert property (@(posedge clk) disable iff (rst) end_valid[s] |-> !event_valid[s]);
+  end
+`endif
 
 endmodule
