@@ -48,7 +48,8 @@ module sbec_cfg
   output logic [FULL_W-1:0] mark_half,
   output logic [FULL_W-1:0] mark_three_quarters,
   output logic [FULL_W-1:0] pending_mark_half,
-  output logic [FULL_W-1:0] pending_mark_three_quarters
+  output logic [FULL_W-1:0] pending_mark_three_quarters,
+  output logic [FULL_W:0] mark_drain                 // MARK + DRAIN of the active set
 );
 
   // SYNCHRONIZERS
@@ -167,6 +168,21 @@ module sbec_cfg
 
   // DERIVED FIGURES
   // Kept in step with the sets they come from, so no user sees a stale value after a switch.
+  logic [FULL_W:0] pending_mark_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_drain <= (FULL_W + 1)'(SETTINGS_RESET.mark) + (FULL_W + 1)'(SETTINGS_RESET.drain);
+      pending_mark_drain <= (FULL_W + 1)'(SETTINGS_RESET.mark) + (FULL_W + 1)'(SETTINGS_RESET.drain);
+    end else if (capture && !have_settings) begin
+      mark_drain <= (FULL_W + 1)'(committed.mark) + (FULL_W + 1)'(committed.drain);
+    end else if (capture) begin
+      pending_mark_drain <= (FULL_W + 1)'(committed.mark) + (FULL_W + 1)'(committed.drain);
+    end else if (all_switched) begin
+      mark_drain <= pending_mark_drain;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_target_log <= log_sixths(SETTINGS_RESET.row_target);
