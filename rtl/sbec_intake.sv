@@ -450,9 +450,12 @@ module sbec_intake
   logic [N-1:0][18:0] last_sent;
   logic [N-1:0][18:0] descriptor;
   logic [N-1:0] dirty;
+  logic [N-1:0][18:0] descriptor_formed;
+  logic [N-1:0][18:0] descriptor_issued;
+  logic [N-1:0] descriptor_pick;
+  logic [18:0] descriptor_word;
   logic [N-1:0] opened;
   logic [1:0] head_word_engine;
-  logic [8:0] space_used;
   logic store_full;
   logic load;
   logic load_descriptor;
@@ -461,27 +464,48 @@ module sbec_intake
   logic [1:0] round_robin;
   logic any_dirty;
 
+  // every engine's store fullness in parallel, then the head word's
+  logic [N-1:0] engine_full;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      logic [8:0] engine_used;
+      engine_used = write_ptr[e] - free_seen[e];
+      engine_full[e] = engine_used[8];
+    end
+  end
+
   assign head_word_engine = fifo_engine[fifo_head];
-  assign space_used = write_ptr[head_word_engine] - free_seen[head_word_engine];
-  assign store_full = space_used[8];
+  assign store_full = engine_full[head_word_engine];
   assign load = !cmd_valid || cmd_grant;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      descriptor[e][14:0] = fifo_empty[e] ? formed_committed[e] : issued_committed[e];
-      descriptor[e][15] = formed_row_end[e] && fifo_empty[e];
-      descriptor[e][16] = formed_frame_first[e];
-      descriptor[e][17] = formed_row_open[e];
-      descriptor[e][18] = big[e];
-      dirty[e] = descriptor[e] != last_sent[e] || opened[e];
+      descriptor_formed[e] = {big[e], formed_row_open[e], formed_frame_first[e], formed_row_end[e], formed_committed[e]};
+      descriptor_issued[e] = {big[e], formed_row_open[e], formed_frame_first[e], 1'b0, issued_committed[e]};
+      descriptor[e] = fifo_empty[e] ? descriptor_formed[e] : descriptor_issued[e];
+      // both forms are compared, and the queue flag selects after the compare
+      dirty[e] = (fifo_empty[e] ? descriptor_formed[e] != last_sent[e] : descriptor_issued[e] != last_sent[e]) || opened[e];
     end
-    any_dirty = 1'b0;
+    // round robin from round_robin, as a one-hot pick
+    any_dirty = |dirty;
     descriptor_engine = '0;
-    for (int step = N - 1; step >= 0; step--) begin
-      if (dirty[(32'(round_robin) + step) % N]) begin
-        any_dirty = 1'b1;
-        descriptor_engine = 2'((32'(round_robin) + step) % N);
+    for (int e = 0; e < N; e++) begin
+      logic earlier_dirty;
+      earlier_dirty = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        if ((j + N - 32'(round_robin)) % N < (e + N - 32'(round_robin)) % N && dirty[j]) begin
+          earlier_dirty = 1'b1;
+        end
       end
+      descriptor_pick[e] = dirty[e] && !earlier_dirty;
+      if (descriptor_pick[e]) begin
+        descriptor_engine = descriptor_engine | 2'(e);
+      end
+    end
+    descriptor_word = '0;
+    for (int e = 0; e < N; e++) begin
+      descriptor_word = descriptor_word | ({19{descriptor_pick[e]}} & descriptor[e]);
     end
     load_descriptor = load && any_dirty;
     load_word = load && !any_dirty && fifo_count != 3'd0 && !store_full;
@@ -533,18 +557,21 @@ module sbec_intake
       if (load) begin
         cmd_valid <= load_descriptor || load_word;
       end
+      // The data follows the descriptor or the head word at every load, also one that issues
+      // nothing, so its wide mux waits only on the descriptor flags. It is read only with cmd_valid.
+      if (load) begin
+        cmd_data <= any_dirty ? {109'd0, descriptor_word} : fifo_data[fifo_head];
+      end
       if (load_descriptor) begin
         cmd_engine <= descriptor_engine;
         cmd_op <= OP_DESC;
         cmd_addr <= '0;
-        cmd_data <= {109'd0, descriptor[descriptor_engine]};
         last_sent[descriptor_engine] <= descriptor[descriptor_engine];
         round_robin <= (descriptor_engine == 2'(N - 1)) ? 2'd0 : descriptor_engine + 2'd1;
       end else if (load_word) begin
         cmd_engine <= head_word_engine;
         cmd_op <= OP_WRITE;
         cmd_addr <= write_ptr[head_word_engine][7:0];
-        cmd_data <= fifo_data[fifo_head];
         write_ptr[head_word_engine] <= write_ptr[head_word_engine] + 9'd1;
         if (row_words[head_word_engine] != 9'd256) begin
           row_words[head_word_engine] <= row_words[head_word_engine] + 9'd1;
