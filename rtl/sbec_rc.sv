@@ -28,6 +28,7 @@ module sbec_rc
   input  logic [FULL_W-1:0] mark_three_quarters,
   input  logic [FULL_W-1:0] pending_mark_half,
   input  logic [FULL_W-1:0] pending_mark_three_quarters,
+  input  logic [FULL_W:0] mark_drain,
 
   // verdicts
   output logic [NUM_ENGINES-1:0] verdict_valid,
@@ -51,6 +52,101 @@ module sbec_rc
   localparam logic [2:0] PHI_STEP [4] = '{3'd0, 3'd1, 3'd3, 3'd6};  // fullness steps
   localparam logic [FULL_W-1:0] FULL_MAX = '1;
 
+  // ARITHMETIC
+  // Carries of a + b + carry_in into every bit, by a parallel prefix, because a rippled carry over
+  // the fullness width does not fit the judge cycle. Bit i of the result is the carry into bit i.
+  localparam int PREFIX_W = 28;
+
+  function automatic logic [PREFIX_W:0] prefix_carries(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic carry_in);
+    logic [PREFIX_W-1:0] generate_bits;
+    logic [PREFIX_W-1:0] propagate_bits;
+    logic [PREFIX_W-1:0] generate_in;
+    logic [PREFIX_W-1:0] propagate_in;
+    int low;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < PREFIX_W; span = span * 2) begin
+      generate_in = generate_bits;
+      propagate_in = propagate_bits;
+      for (int i = 0; i < PREFIX_W; i++) begin
+        if ((i / span) % 2 == 1) begin
+          low = (i / span) * span - 1;
+          generate_bits[i] = generate_in[i] | (propagate_in[i] & generate_in[low]);
+          propagate_bits[i] = propagate_in[i] & propagate_in[low];
+        end
+      end
+    end
+    prefix_carries = {generate_bits, carry_in};
+  endfunction
+
+  function automatic logic [PREFIX_W-1:0] prefix_sum(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic carry_in);
+    logic [PREFIX_W:0] carries;
+    carries = prefix_carries(a, b, carry_in);
+    prefix_sum = a ^ b ^ carries[PREFIX_W-1:0];
+  endfunction
+
+  // a > b, as the carry out of a + ~b
+  function automatic logic prefix_greater(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b);
+    logic [PREFIX_W:0] carries;
+    carries = prefix_carries(a, ~b, 1'b0);
+    prefix_greater = carries[PREFIX_W];
+  endfunction
+
+  // a + b > c for operands below 2^25: the sign of a + b + ~c, with one carry-save adder
+  function automatic logic sum_above(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic [PREFIX_W-1:0] c);
+    logic [PREFIX_W-1:0] save_sum;
+    logic [PREFIX_W-1:0] save_carry;
+    logic [PREFIX_W:0] carries;
+    save_sum = a ^ b ^ ~c;
+    save_carry = ((a & b) | (a & ~c) | (b & ~c)) << 1;
+    carries = prefix_carries(save_sum, save_carry, 1'b0);
+    sum_above = !(save_sum[PREFIX_W-1] ^ save_carry[PREFIX_W-1] ^ carries[PREFIX_W-1]);
+  endfunction
+
+  function automatic logic [6:0] fraction_sixths(input logic [1:0] below);
+    case (below)
+      2'd0: fraction_sixths = 7'd0;
+      2'd1: fraction_sixths = 7'd2;
+      2'd2: fraction_sixths = 7'd4;
+      default: fraction_sixths = 7'd5;
+    endcase
+  endfunction
+
+  // L(x), formed in 4-bit groups: each group gives the value for a leading one inside it,
+  // from its own bits and the two below, and the highest group that holds a one is selected.
+  function automatic logic [6:0] group_log(input logic [15:0] value);
+    logic [17:0] padded;
+    logic [5:0] window;
+    logic [3:0] group_one;
+    logic [3:0][6:0] group_value;
+    padded = {value, 2'b00};
+    for (int g = 0; g < 4; g++) begin
+      window = padded[4 * g +: 6];
+      group_one[g] = |window[5:2];
+      if (window[5]) begin
+        group_value[g] = 7'(6 * (4 * g + 3)) + fraction_sixths(window[4:3]);
+      end else if (window[4]) begin
+        group_value[g] = 7'(6 * (4 * g + 2)) + fraction_sixths(window[3:2]);
+      end else if (window[3]) begin
+        group_value[g] = 7'(6 * (4 * g + 1)) + fraction_sixths(window[2:1]);
+      end else begin
+        group_value[g] = 7'(6 * (4 * g)) + fraction_sixths(window[1:0]);
+      end
+    end
+    if (group_one[3]) begin
+      group_log = group_value[3];
+    end else if (group_one[2]) begin
+      group_log = group_value[2];
+    end else if (group_one[1]) begin
+      group_log = group_value[1];
+    end else if (group_one[0]) begin
+      group_log = group_value[0];
+    end else begin
+      group_log = 7'd0;
+    end
+  endfunction
+
   // SLICE SETTINGS VIEWS
   logic [N-1:0][8:0] view_rows;
   logic [N-1:0][6:0] view_target_log;
@@ -61,9 +157,13 @@ module sbec_rc
   logic [N-1:0][5:0] next_qp_max;
   logic [N-1:0][5:0] next_slice_qp;
 
+  logic [N-1:0] view_pending;       // the slice has switched to the pending set
+
+  assign view_pending = pending_valid ? switched : '0;
+
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      if (pending_valid && switched[s]) begin
+      if (view_pending[s]) begin
         view_rows[s] = pending.rows;
         view_target_log[s] = pending_target_log;
         view_qp_min[s] = pending.qp_min;
@@ -148,7 +248,7 @@ module sbec_rc
   // EVENT REGISTERS
   // A payload above 65535 bytes counts as 65535, so its logarithm is the constant for 16'hFFFF
   // and the saturation selects at the end instead of feeding the leading-one search.
-  localparam logic [6:0] LOG_SATURATED = log_sixths(16'hFFFF);
+  localparam logic [6:0] LOG_SATURATED = 7'd95;
 
   logic [N-1:0] event_valid;
   logic [N-1:0] event_valid_next;
@@ -187,7 +287,7 @@ module sbec_rc
         if (end_valid[s]) begin
           event_bytes[s] <= end_bytes[s];
           event_bytes_sat[s] <= (|end_bytes[s][BYTES_W-1:16]) ? 16'hFFFF : end_bytes[s][15:0];
-          event_log[s] <= (|end_bytes[s][BYTES_W-1:16]) ? LOG_SATURATED : log_sixths(end_bytes[s][15:0]);
+          event_log[s] <= (|end_bytes[s][BYTES_W-1:16]) ? LOG_SATURATED : group_log(end_bytes[s][15:0]);
           event_first[s] <= end_first[s];
           event_second[s] <= end_second[s];
           event_fits[s] <= end_fits[s];
@@ -217,8 +317,9 @@ module sbec_rc
   // JUDGE SELECTION
   // The slice to judge is chosen one cycle ahead. pick holds the lowest slice whose event is
   // ready and whose history is not in flight, or whose first quantizer is pending. Only the
-  // first quantizers that the settings raise in this cycle and the queue room act late, and
-  // they only gate the judgement or move it to a lower slice, which then takes no event.
+  // queue room and the first quantizers that the settings raise in this cycle act late. They
+  // gate the judgement or turn it into a first quantizer, which takes no event, so the event
+  // arithmetic reads the picked slice alone.
   logic [N-1:0] pick;
   logic [N-1:0] pick_next;
   logic [N-1:0] ready_next;
@@ -260,24 +361,25 @@ module sbec_rc
 
   // buffer arithmetic
   // Each of the three start values (no tick, drained, drained to zero) gets its own sum and
-  // overflow compare, all in parallel; the tick and the drain's sign select among them. The
-  // room to the mark comes from registers alone, so the event's bits meet one compare.
-  localparam int SUM_W = FULL_W + 2;
-
+  // overflow compare, all in parallel from flops and the picked event's bits, and the tick and
+  // the drain's sign select among them. Sums and compares take parallel-prefix carries.
   logic [FULL_W-1:0] full;
   logic [BYTES_W-1:0] pick_bytes;
   logic pick_second;
   logic pick_fits;
-  logic [SUM_W-1:0] bits;
-  logic [FULL_W:0] drained;
+  logic [BYTES_W-1:0] pick_bytes_next;
+  logic pick_second_next;
+  logic pick_fits_next;
+  logic [PREFIX_W-1:0] bits;
+  logic [PREFIX_W-1:0] full_wide;
+  logic [PREFIX_W-1:0] drain_wide;
+  logic [PREFIX_W-1:0] mark_wide;
+  logic [PREFIX_W-1:0] drained;
   logic drain_empty;
   logic [FULL_W-1:0] full_start;
-  logic [SUM_W-1:0] sum_plain;
-  logic [SUM_W-1:0] sum_drained;
-  logic signed [SUM_W:0] room_plain;
-  logic signed [SUM_W:0] room_drained;
-  logic signed [SUM_W:0] bits_signed;
-  logic [SUM_W-1:0] full_sum;
+  logic [PREFIX_W-1:0] sum_plain;
+  logic [PREFIX_W-1:0] sum_drained;
+  logic [PREFIX_W-1:0] full_sum;
   logic [FULL_W-1:0] full_sum_sat;
   logic start_under;
   logic sum_over;
@@ -285,47 +387,37 @@ module sbec_rc
   logic judge_accept;
   logic [FULL_W-1:0] full_next;
 
-  always_comb begin
-    pick_bytes = '0;
-    pick_second = 1'b0;
-    pick_fits = 1'b0;
-    for (int s = 0; s < N; s++) begin
-      pick_bytes = pick_bytes | ({BYTES_W{pick[s]}} & event_bytes[s]);
-      pick_second = pick_second | (pick[s] && event_second[s]);
-      pick_fits = pick_fits | (pick[s] && event_fits[s]);
-    end
-  end
-
-  assign bits = SUM_W'({pick_bytes, 3'b000});
-  assign bits_signed = (SUM_W + 1)'(bits);
-  assign drained = {1'b0, full} - {1'b0, active.drain};
-  assign drain_empty = drained[FULL_W];
+  assign bits = PREFIX_W'({pick_bytes, 3'b000});
+  assign full_wide = PREFIX_W'(full);
+  assign drain_wide = PREFIX_W'(active.drain);
+  assign mark_wide = PREFIX_W'(active.mark);
+  assign drained = prefix_sum(full_wide, ~drain_wide, 1'b1);
+  assign drain_empty = prefix_greater(drain_wide, full_wide);
   assign full_start = tick ? (drain_empty ? '0 : drained[FULL_W-1:0]) : full;
-  assign sum_plain = SUM_W'(full) + bits;
-  assign sum_drained = SUM_W'(full) - SUM_W'(active.drain) + bits;
-  assign room_plain = (SUM_W + 1)'(active.mark) - (SUM_W + 1)'(full);
-  assign room_drained = (SUM_W + 1)'(active.mark) + (SUM_W + 1)'(active.drain) - (SUM_W + 1)'(full);
+  assign sum_plain = prefix_sum(full_wide, bits, 1'b0);
+  assign sum_drained = prefix_sum(full_wide ^ bits ^ ~drain_wide, ((full_wide & bits) | (full_wide & ~drain_wide) | (bits & ~drain_wide)) << 1, 1'b1);
 
   always_comb begin
     if (!tick) begin
       full_sum = sum_plain;
-      start_under = !room_plain[SUM_W];
-      sum_over = bits_signed > room_plain;
+      start_under = !prefix_greater(full_wide, mark_wide);
+      sum_over = sum_above(full_wide, bits, mark_wide);
     end else if (drain_empty) begin
       full_sum = bits;
       start_under = 1'b1;
-      sum_over = bits > SUM_W'(active.mark);
+      sum_over = prefix_greater(bits, mark_wide);
     end else begin
       full_sum = sum_drained;
-      start_under = !room_drained[SUM_W];
-      sum_over = bits_signed > room_drained;
+      start_under = !prefix_greater(full_wide, PREFIX_W'(mark_drain));
+      sum_over = sum_above(full_wide, bits, PREFIX_W'(mark_drain));
     end
   end
 
-  assign full_sum_sat = (full_sum > SUM_W'(FULL_MAX)) ? FULL_MAX : full_sum[FULL_W-1:0];
+  assign full_sum_sat = (|full_sum[PREFIX_W-1:FULL_W]) ? FULL_MAX : full_sum[FULL_W-1:0];
   assign judge_reencode = judge_event && !pick_second && pick_fits && start_under && sum_over;
   assign judge_accept = judge_event && !judge_reencode;
-  assign full_next = judge_accept ? full_sum_sat : full_start;
+  // accept selects last, as one AND-OR level over values that are already formed
+  assign full_next = ({FULL_W{judge_accept}} & full_sum_sat) | ({FULL_W{!judge_accept}} & full_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,8 +430,8 @@ module sbec_rc
   assign fullness = full;
 
   // EVERY SLICE AS IF JUDGED
-  // Row position, history and settings of each slice are worked out in parallel up to the
-  // quantizer base (cx - L(ROW_TARGET), or SLICE_QP), and the judged slice's set is selected.
+  // Row position, history and settings of each slice are worked out in parallel, and the judged
+  // slice's set is selected. The sums for a forwarded entry are formed for both slots.
   logic [N-1:0] slice_cut;
   logic [N-1:0][8:0] slice_row;
   logic [N-1:0] slice_last_row;
@@ -351,19 +443,24 @@ module sbec_rc
   logic [N-1:0][5:0] slice_qp_max;
   logic [N-1:0][5:0] slice_start_qp;
   logic [N-1:0][6:0] slice_target_log;
-  logic [N-1:0][9:0] slice_base;
+  logic [N-1:0][7:0] slice_cx;
+  logic [N-1:0] slice_use_cx;
   logic [N-1:0] slice_global;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      logic [7:0] cx_slot0;
-      logic [7:0] cx_slot1;
-      logic [8:0] cx_pair;
-      logic [7:0] cx_select;
+      logic forward;
+      logic use_new;
+      logic use_slot0;
+      logic use_slot1;
+      logic use_pair;
+      logic [8:0] pair_stored;
+      logic [8:0] pair_new0;
+      logic [8:0] pair_new1;
       logic [N-1:0] switched_after;
       slice_cut[s] = event_first[s] && row_count[s] != 9'd0;
       slice_row[s] = event_first[s] ? 9'd0 : row_count[s];
-      slice_last_row[s] = slice_row[s] == view_rows[s] - 9'd1;
+      slice_last_row[s] = view_pending[s] ? slice_row[s] == pending.rows - 9'd1 : slice_row[s] == active.rows - 9'd1;
       // A slice switches once. Its later frame ends under the new set keep its history.
       slice_switch[s] = (slice_last_row[s] || slice_cut[s]) && pending_valid && !switched[s];
       slice_slot[s] = slice_cut[s] ? !slot[s] : slot[s];
@@ -375,22 +472,23 @@ module sbec_rc
         slice_valid_after[s] = 2'b00;
       end
       slice_cx_new[s] = 8'(current_qp[s]) + (event_second[s] ? 8'd6 : 8'd0) + 8'(event_log[s]);
-      cx_slot0 = next_cx0[s];
-      cx_slot1 = next_cx1[s];
       // one row a frame: the next row's word is the one written now
-      if (view_rows[s] == 9'd1) begin
-        if (slice_slot[s]) begin
-          cx_slot1 = slice_cx_new[s];
-        end else begin
-          cx_slot0 = slice_cx_new[s];
-        end
-      end
-      cx_pair = 9'(cx_slot0) + 9'(cx_slot1) + 9'd1;
-      case (slice_valid_after[s])
-        2'b01: cx_select = cx_slot0;
-        2'b10: cx_select = cx_slot1;
-        default: cx_select = cx_pair[8:1];
-      endcase
+      forward = view_pending[s] ? pending.rows == 9'd1 : active.rows == 9'd1;
+      pair_stored = 9'(next_cx0[s]) + 9'(next_cx1[s]) + 9'd1;
+      pair_new0 = 9'(slice_cx_new[s]) + 9'(next_cx1[s]) + 9'd1;
+      pair_new1 = 9'(next_cx0[s]) + 9'(slice_cx_new[s]) + 9'd1;
+      // The sums are selected by an AND-OR of their conditions after they are formed, so
+      // that synthesis does not share one adder behind a mux of its inputs.
+      use_new = forward && (slice_valid_after[s] == (slice_slot[s] ? 2'b10 : 2'b01));
+      use_slot0 = !forward && slice_valid_after[s] == 2'b01;
+      use_slot1 = !forward && slice_valid_after[s] == 2'b10;
+      use_pair = slice_valid_after[s] != 2'b01 && slice_valid_after[s] != 2'b10;
+      slice_cx[s] = ({8{use_new}} & slice_cx_new[s])
+                  | ({8{use_slot0 || (forward && slice_slot[s] && slice_valid_after[s] == 2'b01)}} & next_cx0[s])
+                  | ({8{use_slot1 || (forward && !slice_slot[s] && slice_valid_after[s] == 2'b10)}} & next_cx1[s])
+                  | ({8{use_pair && !forward}} & pair_stored[8:1])
+                  | ({8{use_pair && forward && !slice_slot[s]}} & pair_new0[8:1])
+                  | ({8{use_pair && forward && slice_slot[s]}} & pair_new1[8:1]);
       // settings after the switch if this row ends the frame
       if (slice_switch[s]) begin
         slice_qp_min[s] = next_qp_min[s];
@@ -403,11 +501,7 @@ module sbec_rc
         slice_start_qp[s] = view_slice_qp[s];
         slice_target_log[s] = view_target_log[s];
       end
-      if (!(first_pending[s] || first_qp_mask[s]) && slice_valid_after[s] != 2'b00) begin
-        slice_base[s] = 10'(cx_select) - 10'(slice_target_log[s]);
-      end else begin
-        slice_base[s] = 10'(slice_start_qp[s]);
-      end
+      slice_use_cx[s] = !(first_pending[s] || first_qp_mask[s]) && slice_valid_after[s] != 2'b00;
       // this judgement completes the switch of every slice
       switched_after = switched;
       switched_after[s] = 1'b1;
@@ -424,7 +518,10 @@ module sbec_rc
   logic [7:0] cx_new;
   logic [5:0] judge_qp_min;
   logic [5:0] judge_qp_max;
-  logic [9:0] judge_base;
+  logic [7:0] judge_cx;
+  logic judge_use_cx;
+  logic [5:0] judge_start_qp;
+  logic [6:0] judge_target_log;
   logic judge_global;
   logic [15:0] judge_bytes_sat;
 
@@ -437,7 +534,10 @@ module sbec_rc
     cx_new = '0;
     judge_qp_min = '0;
     judge_qp_max = '0;
-    judge_base = '0;
+    judge_cx = '0;
+    judge_use_cx = 1'b0;
+    judge_start_qp = '0;
+    judge_target_log = '0;
     judge_global = 1'b0;
     judge_bytes_sat = '0;
     for (int s = 0; s < N; s++) begin
@@ -449,7 +549,10 @@ module sbec_rc
       cx_new = cx_new | ({8{select[s]}} & slice_cx_new[s]);
       judge_qp_min = judge_qp_min | ({6{select[s]}} & slice_qp_min[s]);
       judge_qp_max = judge_qp_max | ({6{select[s]}} & slice_qp_max[s]);
-      judge_base = judge_base | ({10{select[s]}} & slice_base[s]);
+      judge_cx = judge_cx | ({8{select[s]}} & slice_cx[s]);
+      judge_use_cx = judge_use_cx | (select[s] && slice_use_cx[s]);
+      judge_start_qp = judge_start_qp | ({6{select[s]}} & slice_start_qp[s]);
+      judge_target_log = judge_target_log | ({7{select[s]}} & slice_target_log[s]);
       judge_global = judge_global | (select[s] && slice_global[s]);
       judge_bytes_sat = judge_bytes_sat | ({16{pick[s]}} & event_bytes_sat[s]);
     end
@@ -463,13 +566,15 @@ module sbec_rc
   logic hold_still_over;
   logic hold_big_row;
   logic hold_second;
-  logic [FULL_W-1:0] hold_full;
   logic [8:0] hold_row;
   logic hold_last_row;
   logic hold_cut;
   logic hold_slot;
   logic [1:0] hold_valid_after;
-  logic signed [9:0] hold_base;
+  logic [7:0] hold_cx;
+  logic hold_use_cx;
+  logic [5:0] hold_start_qp;
+  logic [6:0] hold_target_log;
   logic [15:0] hold_bytes;
   logic [7:0] hold_cx_new;
   logic [5:0] hold_qp_min;
@@ -487,13 +592,15 @@ module sbec_rc
       hold_still_over <= 1'b0;
       hold_big_row <= 1'b0;
       hold_second <= 1'b0;
-      hold_full <= '0;
       hold_row <= '0;
       hold_last_row <= 1'b0;
       hold_cut <= 1'b0;
       hold_slot <= 1'b0;
       hold_valid_after <= '0;
-      hold_base <= '0;
+      hold_cx <= '0;
+      hold_use_cx <= 1'b0;
+      hold_start_qp <= '0;
+      hold_target_log <= '0;
       hold_bytes <= '0;
       hold_cx_new <= '0;
       hold_qp_min <= '0;
@@ -509,13 +616,15 @@ module sbec_rc
       hold_still_over <= judge_event && pick_second && sum_over;
       hold_big_row <= judge_event && !pick_second && !pick_fits && start_under && sum_over;
       hold_second <= pick_second;
-      hold_full <= full_next;
       hold_row <= judge_row;
       hold_last_row <= judge_last_row;
       hold_cut <= judge_cut;
       hold_slot <= judge_slot;
       hold_valid_after <= valid_after;
-      hold_base <= judge_base;
+      hold_cx <= judge_cx;
+      hold_use_cx <= judge_use_cx;
+      hold_start_qp <= judge_start_qp;
+      hold_target_log <= judge_target_log;
       hold_bytes <= judge_bytes_sat;
       hold_cx_new <= cx_new;
       hold_qp_min <= judge_qp_min;
@@ -542,48 +651,82 @@ module sbec_rc
   assign event_big_row = judge_hold_valid && hold_big_row;
 
   // QUANTIZER SELECTION
-  // The four fullness steps are added and clipped in parallel with the fullness compares,
-  // so the select stage ends in a 4:1 mux rather than a compare, an add and a clip in series.
-  logic [1:0] step;
+  // The four fullness steps are added and clipped in parallel with the fullness compares, so the
+  // select stage ends in a one-hot AND-OR. The base is compared with the limits less each step,
+  // which come from flops, rather than the stepped base with the limits.
+  logic signed [9:0] base_history;
+  logic signed [9:0] base_start;
   logic signed [9:0] qp_low;
   logic signed [9:0] qp_high;
-  logic [5:0] step_qp [4];
+  logic limits_crossed;
+  logic [1:0][3:0][5:0] step_qp;
   logic [5:0] qp_clip;
 
-  logic [FULL_W-1:0] phi_half;
-  logic [FULL_W-1:0] phi_three_quarters;
-  logic [FULL_W-1:0] phi_mark;
+  logic [1:0] above_half;
+  logic [1:0] above_three_quarters;
+  logic [1:0] above_mark;
+  logic [3:0] step_select;
 
   // The next quantizer sees the mark of a set that this row brings into force. The step counts
-  // only for an accepted row, so hold_global alone selects the marks.
+  // only for an accepted row, so hold_global alone selects between the two sets' compares.
   assign restart_late = judge_hold_valid && hold_accept && hold_global;
-  assign phi_half = hold_global ? pending_mark_half : mark_half;
-  assign phi_three_quarters = hold_global ? pending_mark_three_quarters : mark_three_quarters;
-  assign phi_mark = hold_global ? pending.mark : active.mark;
+  assign above_half[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(mark_half));
+  assign above_half[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending_mark_half));
+  assign above_three_quarters[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(mark_three_quarters));
+  assign above_three_quarters[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending_mark_three_quarters));
+  assign above_mark[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(active.mark));
+  assign above_mark[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending.mark));
 
+  // one-hot step, and a first quantizer takes no step
   always_comb begin
-    if (hold_full <= phi_half) begin
-      step = 2'd0;
-    end else if (hold_full <= phi_three_quarters) begin
-      step = 2'd1;
-    end else if (hold_full <= phi_mark) begin
-      step = 2'd2;
-    end else begin
-      step = 2'd3;
-    end
+    logic half;
+    logic three_quarters;
+    logic mark;
+    half = hold_global ? above_half[1] : above_half[0];
+    three_quarters = hold_global ? above_three_quarters[1] : above_three_quarters[0];
+    mark = hold_global ? above_mark[1] : above_mark[0];
+    step_select[0] = hold_first || !half;
+    step_select[1] = !hold_first && half && !three_quarters;
+    step_select[2] = !hold_first && half && three_quarters && !mark;
+    step_select[3] = !hold_first && half && three_quarters && mark;
   end
 
+  // Signed 10-bit compares go through the prefix compare with the sign bit flipped.
+  function automatic logic signed_less(input logic [9:0] a, input logic [9:0] b);
+    signed_less = prefix_greater(PREFIX_W'(b ^ 10'h200), PREFIX_W'(a ^ 10'h200));
+  endfunction
+
+  assign base_history = 10'(prefix_sum(PREFIX_W'(hold_cx), ~PREFIX_W'(hold_target_log), 1'b1));
+  assign base_start = 10'(hold_start_qp);
+  assign qp_low = 10'(hold_qp_min);
+  assign qp_high = 10'(hold_qp_max);
+  assign limits_crossed = hold_qp_min > hold_qp_max;
+
+  // both bases are clipped, and the history flag and the step select at the end
   always_comb begin
-    qp_low = 10'(hold_qp_min);
-    qp_high = 10'(hold_qp_max);
-    for (int k = 0; k < 4; k++) begin
-      logic signed [9:0] raw;
-      logic signed [9:0] raised;
-      raw = hold_first ? hold_base : hold_base + 10'(PHI_STEP[k]);
-      raised = (raw < qp_low) ? qp_low : raw;
-      step_qp[k] = (raised > qp_high) ? hold_qp_max : raised[5:0];
+    for (int b = 0; b < 2; b++) begin
+      logic signed [9:0] base;
+      base = (b == 0) ? base_start : base_history;
+      for (int k = 0; k < 4; k++) begin
+        logic signed [9:0] stepped;
+        logic signed [9:0] low_limit;
+        logic signed [9:0] high_limit;
+        stepped = base + 10'(PHI_STEP[k]);
+        low_limit = qp_low - 10'(PHI_STEP[k]);
+        high_limit = qp_high - 10'(PHI_STEP[k]);
+        if (signed_less(base, low_limit)) begin
+          step_qp[b][k] = limits_crossed ? hold_qp_max : hold_qp_min;
+        end else if (signed_less(high_limit, base)) begin
+          step_qp[b][k] = hold_qp_max;
+        end else begin
+          step_qp[b][k] = stepped[5:0];
+        end
+      end
     end
-    qp_clip = step_qp[step];
+    qp_clip = '0;
+    for (int k = 0; k < 4; k++) begin
+      qp_clip = qp_clip | ({6{step_select[k]}} & (hold_use_cx ? step_qp[1][k] : step_qp[0][k]));
+    end
   end
 
   // CLAMP REGISTER
@@ -644,9 +787,7 @@ module sbec_rc
   end
 
   // HISTORY MEMORY PORT
-  // Read data is registered once more before its reduction, so a read holds its slice for
-  // four cycles after the grant.
-  localparam int TAGS = 4;
+  localparam int TAGS = 3;
 
   logic ram_enable;
   logic ram_write;
@@ -671,17 +812,32 @@ module sbec_rc
   logic [N-1:0][7:0] address_next;
 
   // row r of slice s is at (s x ROWS + r) mod 256
+  // The addresses are formed for the active and the pending row count alike, and the slice's
+  // view selects after the sums.
+  function automatic logic [7:0] slice_base_address(input int slice, input logic [8:0] rows);
+    logic [9:0] offset;
+    offset = (((slice & 1) != 0) ? 10'(rows) : 10'd0) + (((slice & 2) != 0) ? {rows, 1'b0} : 10'd0);
+    slice_base_address = offset[7:0];
+  endfunction
+
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      logic [9:0] offset;
+      logic [1:0][7:0] offset;
+      logic [1:0][7:0] current;
+      logic [1:0][7:0] following;
+      logic [1:0][8:0] rows;
       logic [8:0] next_row_after;
-      logic [8:0] read_row;
-      offset = (((s & 1) != 0) ? 10'(view_rows[s]) : 10'd0) + (((s & 2) != 0) ? {view_rows[s], 1'b0} : 10'd0);
-      slice_offset[s] = offset[7:0];
+      rows[0] = active.rows;
+      rows[1] = pending.rows;
       next_row_after = row_count[s] + 9'd1;
-      read_row = (next_row_after >= view_rows[s]) ? 9'd0 : next_row_after;
-      address_current[s] = slice_offset[s] + row_count[s][7:0];
-      address_next[s] = slice_offset[s] + read_row[7:0];
+      for (int v = 0; v < 2; v++) begin
+        offset[v] = slice_base_address(s, rows[v]);
+        current[v] = offset[v] + row_count[s][7:0];
+        following[v] = (next_row_after >= rows[v]) ? offset[v] : offset[v] + next_row_after[7:0];
+      end
+      slice_offset[s] = view_pending[s] ? offset[1] : offset[0];
+      address_current[s] = view_pending[s] ? current[1] : current[0];
+      address_next[s] = view_pending[s] ? following[1] : following[0];
     end
   end
 
@@ -778,11 +934,31 @@ module sbec_rc
     end
   end
 
+  // the picked event's fields, taken from the event registers' next state
+  always_comb begin
+    pick_bytes_next = '0;
+    pick_second_next = 1'b0;
+    pick_fits_next = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      if (pick_next[s]) begin
+        pick_bytes_next = pick_bytes_next | (end_valid[s] ? end_bytes[s] : event_bytes[s]);
+        pick_second_next = pick_second_next | (end_valid[s] ? end_second[s] : event_second[s]);
+        pick_fits_next = pick_fits_next | (end_valid[s] ? end_fits[s] : event_fits[s]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= '0;
+      pick_bytes <= '0;
+      pick_second <= 1'b0;
+      pick_fits <= 1'b0;
     end else begin
       pick <= pick_next;
+      pick_bytes <= pick_bytes_next;
+      pick_second <= pick_second_next;
+      pick_fits <= pick_fits_next;
     end
   end
 
@@ -852,19 +1028,16 @@ module sbec_rc
   logic history_enable;
   logic [1:0] return_slice;
   logic [63:0] return_word;
-  logic [1:0] reduce_slice;
-  logic [43:0] return_entries;
   logic [7:0] return_cx0;
   logic [7:0] return_cx1;
   logic forward_word;
 
   assign return_slice = tag_slice[2];
   assign return_word = ram_read_data;
-  assign reduce_slice = tag_slice[3];
-  assign return_cx0 = 8'(return_entries[21:16]) + 8'(log_sixths(return_entries[15:0]));
-  assign return_cx1 = 8'(return_entries[43:38]) + 8'(log_sixths(return_entries[37:22]));
+  assign return_cx0 = 8'(return_word[21:16]) + 8'(group_log(return_word[15:0]));
+  assign return_cx1 = 8'(return_word[53:48]) + 8'(group_log(return_word[47:32]));
   assign forward_word = view_rows[hold_slice] == 9'd1;
-  assign history_enable = rst || tag_valid[2] || tag_valid[3] || (judge_hold_valid && hold_accept);
+  assign history_enable = rst || tag_valid[2] || (judge_hold_valid && hold_accept);
 
   sbec_icg u_icg_history (
     .clk(clk),
@@ -879,19 +1052,15 @@ module sbec_rc
       next_word <= '0;
       next_cx0 <= '0;
       next_cx1 <= '0;
-      return_entries <= '0;
     end else begin
       if (tag_valid[2]) begin
         if (tag_next[2]) begin
           next_word[return_slice] <= return_word;
-          return_entries <= {return_word[53:32], return_word[21:0]};
+          next_cx0[return_slice] <= return_cx0;
+          next_cx1[return_slice] <= return_cx1;
         end else begin
           current_other[return_slice] <= slot[return_slice] ? return_word[31:0] : return_word[63:32];
         end
-      end
-      if (tag_valid[3] && tag_next[3]) begin
-        next_cx0[reduce_slice] <= return_cx0;
-        next_cx1[reduce_slice] <= return_cx1;
       end
       if (judge_hold_valid && hold_accept) begin
         if (forward_word) begin
