@@ -113,9 +113,10 @@ module sbec_rc
     endcase
   endfunction
 
-  // L(x), formed in 4-bit groups: each group gives the value for a leading one inside it,
-  // from its own bits and the two below, and the highest group that holds a one is selected.
-  function automatic logic [6:0] group_log(input logic [15:0] value);
+  // L(x), plus 6 where extra_six is set, formed in 4-bit groups: each group gives the value for a
+  // leading one inside it, from its own bits and the two below, and the highest group that holds
+  // a one is selected. The 6 joins each group's constant, so no adder follows the search.
+  function automatic logic [6:0] group_log(input logic [15:0] value, input logic extra_six);
     logic [17:0] padded;
     logic [5:0] window;
     logic [3:0] group_one;
@@ -125,13 +126,13 @@ module sbec_rc
       window = padded[4 * g +: 6];
       group_one[g] = |window[5:2];
       if (window[5]) begin
-        group_value[g] = 7'(6 * (4 * g + 3)) + fraction_sixths(window[4:3]);
+        group_value[g] = (extra_six ? 7'(6 * (4 * g + 4)) : 7'(6 * (4 * g + 3))) + fraction_sixths(window[4:3]);
       end else if (window[4]) begin
-        group_value[g] = 7'(6 * (4 * g + 2)) + fraction_sixths(window[3:2]);
+        group_value[g] = (extra_six ? 7'(6 * (4 * g + 3)) : 7'(6 * (4 * g + 2))) + fraction_sixths(window[3:2]);
       end else if (window[3]) begin
-        group_value[g] = 7'(6 * (4 * g + 1)) + fraction_sixths(window[2:1]);
+        group_value[g] = (extra_six ? 7'(6 * (4 * g + 2)) : 7'(6 * (4 * g + 1))) + fraction_sixths(window[2:1]);
       end else begin
-        group_value[g] = 7'(6 * (4 * g)) + fraction_sixths(window[1:0]);
+        group_value[g] = (extra_six ? 7'(6 * (4 * g + 1)) : 7'(6 * (4 * g))) + fraction_sixths(window[1:0]);
       end
     end
     if (group_one[3]) begin
@@ -143,12 +144,11 @@ module sbec_rc
     end else if (group_one[0]) begin
       group_log = group_value[0];
     end else begin
-      group_log = 7'd0;
+      group_log = extra_six ? 7'd6 : 7'd0;
     end
   endfunction
 
   // SLICE SETTINGS VIEWS
-  logic [N-1:0][8:0] view_rows;
   logic [N-1:0][6:0] view_target_log;
   logic [N-1:0][5:0] view_qp_min;
   logic [N-1:0][5:0] view_qp_max;
@@ -164,13 +164,11 @@ module sbec_rc
   always_comb begin
     for (int s = 0; s < N; s++) begin
       if (view_pending[s]) begin
-        view_rows[s] = pending.rows;
         view_target_log[s] = pending_target_log;
         view_qp_min[s] = pending.qp_min;
         view_qp_max[s] = pending.qp_max;
         view_slice_qp[s] = pending.slice_qp[6*s +: 6];
       end else begin
-        view_rows[s] = active.rows;
         view_target_log[s] = active_target_log;
         view_qp_min[s] = active.qp_min;
         view_qp_max[s] = active.qp_max;
@@ -246,15 +244,16 @@ module sbec_rc
   end
 
   // EVENT REGISTERS
-  // A payload above 65535 bytes counts as 65535, so its logarithm is the constant for 16'hFFFF
-  // and the saturation selects at the end instead of feeding the leading-one search.
+  // event_term is the part of the row's cx that does not depend on its quantizer: L(bytes), plus
+  // 6 on a re-encoded pass. A payload above 65535 bytes counts as 65535, so its logarithm is the
+  // constant L(65535) = 95 and the saturation selects at the end instead of feeding the search.
   localparam logic [6:0] LOG_SATURATED = 7'd95;
 
   logic [N-1:0] event_valid;
   logic [N-1:0] event_valid_next;
   logic [N-1:0][BYTES_W-1:0] event_bytes;
   logic [N-1:0][15:0] event_bytes_sat;
-  logic [N-1:0][6:0] event_log;
+  logic [N-1:0][6:0] event_term;
   logic [N-1:0] event_first;
   logic [N-1:0] event_second;
   logic [N-1:0] event_fits;
@@ -278,7 +277,7 @@ module sbec_rc
         event_valid[s] <= 1'b0;
         event_bytes[s] <= '0;
         event_bytes_sat[s] <= '0;
-        event_log[s] <= '0;
+        event_term[s] <= '0;
         event_first[s] <= 1'b0;
         event_second[s] <= 1'b0;
         event_fits[s] <= 1'b0;
@@ -287,7 +286,7 @@ module sbec_rc
         if (end_valid[s]) begin
           event_bytes[s] <= end_bytes[s];
           event_bytes_sat[s] <= (|end_bytes[s][BYTES_W-1:16]) ? 16'hFFFF : end_bytes[s][15:0];
-          event_log[s] <= (|end_bytes[s][BYTES_W-1:16]) ? LOG_SATURATED : group_log(end_bytes[s][15:0]);
+          event_term[s] <= (|end_bytes[s][BYTES_W-1:16]) ? (end_second[s] ? LOG_SATURATED + 7'd6 : LOG_SATURATED) : group_log(end_bytes[s][15:0], end_second[s]);
           event_first[s] <= end_first[s];
           event_second[s] <= end_second[s];
           event_fits[s] <= end_fits[s];
@@ -445,6 +444,7 @@ module sbec_rc
   logic [N-1:0][6:0] slice_target_log;
   logic [N-1:0][7:0] slice_cx;
   logic [N-1:0] slice_use_cx;
+  logic [N-1:0] slice_forward;
   logic [N-1:0] slice_global;
 
   always_comb begin
@@ -471,9 +471,10 @@ module sbec_rc
       if ((slice_switch[s] && pending_new_geometry) || geometry_clear) begin
         slice_valid_after[s] = 2'b00;
       end
-      slice_cx_new[s] = 8'(current_qp[s]) + (event_second[s] ? 8'd6 : 8'd0) + 8'(event_log[s]);
+      slice_cx_new[s] = 8'(current_qp[s]) + 8'(event_term[s]);
       // one row a frame: the next row's word is the one written now
-      forward = view_pending[s] ? pending.rows == 9'd1 : active.rows == 9'd1;
+      slice_forward[s] = view_pending[s] ? pending.rows == 9'd1 : active.rows == 9'd1;
+      forward = slice_forward[s];
       pair_stored = 9'(next_cx0[s]) + 9'(next_cx1[s]) + 9'd1;
       pair_new0 = 9'(slice_cx_new[s]) + 9'(next_cx1[s]) + 9'd1;
       pair_new1 = 9'(next_cx0[s]) + 9'(slice_cx_new[s]) + 9'd1;
@@ -520,6 +521,7 @@ module sbec_rc
   logic [5:0] judge_qp_max;
   logic [7:0] judge_cx;
   logic judge_use_cx;
+  logic judge_forward;
   logic [5:0] judge_start_qp;
   logic [6:0] judge_target_log;
   logic judge_global;
@@ -536,6 +538,7 @@ module sbec_rc
     judge_qp_max = '0;
     judge_cx = '0;
     judge_use_cx = 1'b0;
+    judge_forward = 1'b0;
     judge_start_qp = '0;
     judge_target_log = '0;
     judge_global = 1'b0;
@@ -551,6 +554,7 @@ module sbec_rc
       judge_qp_max = judge_qp_max | ({6{select[s]}} & slice_qp_max[s]);
       judge_cx = judge_cx | ({8{select[s]}} & slice_cx[s]);
       judge_use_cx = judge_use_cx | (select[s] && slice_use_cx[s]);
+      judge_forward = judge_forward | (select[s] && slice_forward[s]);
       judge_start_qp = judge_start_qp | ({6{select[s]}} & slice_start_qp[s]);
       judge_target_log = judge_target_log | ({7{select[s]}} & slice_target_log[s]);
       judge_global = judge_global | (select[s] && slice_global[s]);
@@ -573,6 +577,7 @@ module sbec_rc
   logic [1:0] hold_valid_after;
   logic [7:0] hold_cx;
   logic hold_use_cx;
+  logic hold_forward;
   logic [5:0] hold_start_qp;
   logic [6:0] hold_target_log;
   logic [15:0] hold_bytes;
@@ -599,6 +604,7 @@ module sbec_rc
       hold_valid_after <= '0;
       hold_cx <= '0;
       hold_use_cx <= 1'b0;
+      hold_forward <= 1'b0;
       hold_start_qp <= '0;
       hold_target_log <= '0;
       hold_bytes <= '0;
@@ -623,6 +629,7 @@ module sbec_rc
       hold_valid_after <= valid_after;
       hold_cx <= judge_cx;
       hold_use_cx <= judge_use_cx;
+      hold_forward <= judge_forward;
       hold_start_qp <= judge_start_qp;
       hold_target_log <= judge_target_log;
       hold_bytes <= judge_bytes_sat;
@@ -1030,13 +1037,11 @@ module sbec_rc
   logic [63:0] return_word;
   logic [7:0] return_cx0;
   logic [7:0] return_cx1;
-  logic forward_word;
 
   assign return_slice = tag_slice[2];
   assign return_word = ram_read_data;
-  assign return_cx0 = 8'(return_word[21:16]) + 8'(group_log(return_word[15:0]));
-  assign return_cx1 = 8'(return_word[53:48]) + 8'(group_log(return_word[47:32]));
-  assign forward_word = view_rows[hold_slice] == 9'd1;
+  assign return_cx0 = 8'(return_word[21:16]) + 8'(group_log(return_word[15:0], 1'b0));
+  assign return_cx1 = 8'(return_word[53:48]) + 8'(group_log(return_word[47:32], 1'b0));
   assign history_enable = rst || tag_valid[2] || (judge_hold_valid && hold_accept);
 
   sbec_icg u_icg_history (
@@ -1063,7 +1068,8 @@ module sbec_rc
         end
       end
       if (judge_hold_valid && hold_accept) begin
-        if (forward_word) begin
+        // one row a frame, the slice's row count as judged: it stays until this accept
+        if (hold_forward) begin
           current_other[hold_slice] <= write_entry;
           if (hold_slot) begin
             next_word[hold_slice][63:32] <= write_entry;
