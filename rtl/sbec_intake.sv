@@ -392,20 +392,27 @@ module sbec_intake
 
   assign push_count = 2'(word_first && s2_valid) + 2'(word_second && s2_valid);
 
-  // The counts step by a selected constant, so no adder follows the word formation.
+  // The counts step by a selected constant, so no adder follows the word formation, and the
+  // pop selects last between the two stepped counts.
   always_comb begin
     for (int e = 0; e < N; e++) begin
       logic engine_push;
       logic engine_pop;
+      logic [2:0] count_kept;
+      logic [2:0] count_popped;
       engine_push = s2_valid && s2_engine == 2'(e) && word_first;
       engine_pop = fifo_pop && fifo_engine[fifo_head] == 2'(e);
-      case ({engine_push, word_second, engine_pop})
-        3'b001, 3'b011: fifo_words_next[e] = fifo_words[e] - 3'd1;
-        3'b100: fifo_words_next[e] = fifo_words[e] + 3'd1;
-        3'b110: fifo_words_next[e] = fifo_words[e] + 3'd2;
-        3'b111: fifo_words_next[e] = fifo_words[e] + 3'd1;
-        default: fifo_words_next[e] = fifo_words[e];
-      endcase
+      if (!engine_push) begin
+        count_kept = fifo_words[e];
+        count_popped = fifo_words[e] - 3'd1;
+      end else if (word_second) begin
+        count_kept = fifo_words[e] + 3'd2;
+        count_popped = fifo_words[e] + 3'd1;
+      end else begin
+        count_kept = fifo_words[e] + 3'd1;
+        count_popped = fifo_words[e];
+      end
+      fifo_words_next[e] = engine_pop ? count_popped : count_kept;
       fifo_empty_next[e] = !engine_push && (fifo_empty[e] || (fifo_words[e] == 3'd1 && engine_pop));
     end
   end
