@@ -520,6 +520,12 @@ module sbec_intake
 
   assign fifo_pop = load_word;
 
+  // command data
+  logic [127:0] cmd_word;
+  logic [18:0] cmd_descriptor;
+
+  assign cmd_data = (cmd_op == OP_DESC) ? {109'd0, cmd_descriptor} : cmd_word;
+
   // A row's first descriptor always goes out. A short row of zeros can end with the same
   // descriptor as the row before, and the store would then never see it open.
   always_ff @(posedge clk) begin
@@ -547,7 +553,8 @@ module sbec_intake
       cmd_engine <= '0;
       cmd_op <= OP_WRITE;
       cmd_addr <= '0;
-      cmd_data <= '0;
+      cmd_word <= '0;
+      cmd_descriptor <= '0;
     end else begin
       free_seen <= free_ptr;
       for (int e = 0; e < N; e++) begin
@@ -564,10 +571,12 @@ module sbec_intake
       if (load) begin
         cmd_valid <= load_descriptor || load_word;
       end
-      // The data follows the descriptor or the head word at every load, also one that issues
-      // nothing, so its wide mux waits only on the descriptor flags. It is read only with cmd_valid.
+      // The head word and the descriptor are both taken at every load, also one that issues
+      // nothing, and the command's op selects between them at the output, so the wide data
+      // waits on no flag. The data is read only with cmd_valid.
       if (load) begin
-        cmd_data <= any_dirty ? {109'd0, descriptor_word} : fifo_data[fifo_head];
+        cmd_word <= fifo_data[fifo_head];
+        cmd_descriptor <= descriptor_word;
       end
       if (load_descriptor) begin
         cmd_engine <= descriptor_engine;
