@@ -47,6 +47,7 @@ Clocks and resets
   0x03      releases 1.3 and 1.4            8 ``clk`` cycles     4 ``pclk`` cycles
   0x04      release 1.4 with ECO 2          8 ``clk`` cycles     4 ``pclk`` cycles
   0x05      release 1.5                     8 ``clk`` cycles     4 ``pclk`` cycles
+  0x06      release 1.6, both grades        8 ``clk`` cycles     4 ``pclk`` cycles
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -329,6 +330,7 @@ reads     build                                   what a driver must assume
 0x03      release 1.3 or the release 1.4 base     release 1.3, with DR-31 and DR-35
 0x04      release 1.4 with ECO 2                  release 1.4
 0x05      release 1.5                             release 1.4; no register or port differs
+0x06      release 1.6, at either speed grade      release 1.4; no register or port differs
 ========  ======================================  ==========================================
 
 Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register shows, so a

@@ -12,7 +12,9 @@ Ports
 All ports but ``pclk``, ``presetn`` and ``apb_*`` are on ``clk``. Every
 valid/ready port follows the AXI rule: a transfer happens in a cycle with both high,
 a source never drops ``valid`` or changes its data before the transfer, and
-``ready`` may wait for ``valid``.
+``ready`` may wait for ``valid``. Data outputs mean nothing while their ``valid`` is
+low, and a sink must not read them then: release 1.6 drives ``qp_value`` and
+``qp_slice`` with other values there than earlier releases.
 
 ==================  =====  ======  ==========================================================
 port                dir    width   meaning
@@ -111,6 +113,7 @@ revision  build                                ``IRQ_STATUS``                ``r
 0x03      releases 1.3 and 1.4                 APB side alone                8 ``clk`` cycles
 0x04      release 1.4 with ECO 2 (metal only)  APB side alone                8 ``clk`` cycles
 0x05      release 1.5                          APB side alone                8 ``clk`` cycles
+0x06      release 1.6, both speed grades       APB side alone                8 ``clk`` cycles
 ========  ===================================  ============================  =====================
 
 Release 1.4 fixes the engine stop of design review DR-31 and gates the SRAMs' clocks.
@@ -121,6 +124,11 @@ revision field, on metal, so a part that reads 0x04 is release 1.4 and behaves e
 its base. Release 1.5 keeps every register, port and interrupt behaviour of 1.4. Its RTL
 drops the flops of the three ``SIG`` contexts that no bin can select, which changes no
 payload, so a part that reads 0x05 behaves as one that reads 0x04.
+Release 1.6 keeps every register and interrupt behaviour of 1.5 and every payload bit.
+Its RTL adds register stages off the bin loop for the 1 GHz grade. Against a row's
+levels, its first bin comes one cycle later and its payload words up to three cycles
+later, and the quantizer still follows the row's last bin after 5 cycles. A part that reads 0x06 behaves as one that reads 0x05,
+and its speed grade is the part's marking, not a register.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set

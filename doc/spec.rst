@@ -78,7 +78,7 @@ is low. With ``clk`` stopped through ``presetn`` the core keeps an open request,
 set that had already arrived before the reset arrives again after it.
 
 Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
-needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03, 0x04 and 0x05 need 8.
+needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03, 0x04, 0x05 and 0x06 need 8.
 
 The two resets are independent. What each does alone:
 
@@ -450,6 +450,33 @@ throughput run prints ``FIGURE bin_rate_pm`` = floor(1000 * sum(*N_r*) / sum(*C_
 where *C_r* is the number of ``clk`` cycles from the row's first ``lv_`` beat
 (handshake) to the ``qp_`` handshake for the slice's next row. The limits require
 at least 900.
+
+Coder pipeline
+--------------
+
+The RTL keeps the cycle rule with one context-coded bin a cycle in each engine. From
+release 1.6, which also runs at 1.0 ns, the coder works as follows.
+
+* An item leaves the binarizer into a next-item register, and its context state is read
+  from the context file as it enters. Its four LPS ranges, its LPS flag and the state
+  after its bin are formed in the following cycle, before it becomes the current item.
+  The state written by the bin being coded is forwarded at both steps when the contexts
+  match, so an item sees the state that the bin one or two items ahead of it left.
+* The current item's cycle holds the whole bin: the quarter select, the range
+  subdivision and renormalization, and the state write. The quarter is held one-hot
+  beside the range.
+* The low register follows in three stages: the addend (the shifted value and the
+  bypass bins' product), the 9-bit window that closes the loop with its carry, and the
+  chunk of the bits above the window, a stage later.
+* The bit output takes each chunk through an input stage that splits off its carry, and
+  cuts bytes on a registered decision into a two-byte queue in front of the packer.
+* The next-item and current-item registers are empty at every pass start (proved), so
+  the checkpoint restore and the slice initialization need no forwarding.
+
+Against release 1.5 an item codes one cycle later after the binarizer, and a row's
+bytes reach the packer two cycles later after its last bin. The row end (``end_valid``
+in the cycle after the terminating bin, with the row's bytes) and the quantizer
+latency are unchanged.
 
 Packer and output words
 -----------------------
