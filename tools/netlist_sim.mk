@@ -106,9 +106,12 @@ reset-sim-cone: $(NETLIST_SIM_DIR)/cells.v
 NETLIST_EXTRA_OPTIONS := +scan_stitched
 NETLIST_EXTRA_TIMEOUT := 7200
 NETLIST_EXTRA_JOBS := 2
+# The extra benches may stand in a file that the configuration includes.
 NETLIST_EXTRA_QUERY = import re, tomllib; \
+  config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+  tables = [config] + [tomllib.load(open(name, "rb")) for name in config.get("include", []) if "$$" not in name]; \
   runs = {re.sub(r"\W+", "_", args.replace("+test=", "")).strip("_"): (bench, args) \
-    for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []) if bench["top"] == "sbec_tb" \
+    for table in tables for bench in table.get("extra_bench", []) if bench["top"] == "sbec_tb" \
     for args in bench["plusargs"]}
 NETLIST_EXTRA_SKIP :=
 NETLIST_EXTRA_RUNS = $(filter-out $(NETLIST_EXTRA_SKIP),$(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(" ".join(runs))'))
