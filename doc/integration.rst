@@ -159,7 +159,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final layout into ``build/sbec/views``. Each
-timing model comes from a layout session with only its own corner loaded.
+timing model comes from a layout session with only its own grade and corner loaded.
+From release 1.6 the constraints and timing models come for each speed grade: the
+800 MHz grade's files keep their names, and the 1 GHz grade's carry ``sbec_1g`` in
+place of ``sbec`` (``sbec_1g_slow.lib``, ``sbec_1g_func.sdc`` and so on). The layout,
+abstract, netlist and parasitics serve both grades. Each grade's SDCs begin with
+``set speed_grade``, which fixes the grade whatever the environment holds.
 
 ==============  ====================  ==================  ======  ==========================================
 view            file                  corner              mode    rests on

@@ -44,8 +44,11 @@ build_clock_trees $env(CTS_ROOT_BUFFER) $env(CTS_BUFFERS) $env(CTS_MAX_SKEW)
 report_cts -out_file $env(OUT_DIR)/cts.rpt
 
 # SRAM CLOCK GATES ON THE REGISTER TREE
-# Each gate stands beside its macro's pin and takes the net above the register leaf whose driver is
-# nearest, so the gate stands in for a leaf driver and the macro sees a leaf's latency.
+# Each gate stands beside its macro's pin and takes the net one level above the register leaf whose
+# driver is nearest. The gate and the macro's 25 fF clock pin are slower than a leaf buffer and its
+# registers, so a gate in a leaf driver's place put the macros 11 to 23 ps behind the latest register
+# at SS, over the 50 ps skew bound of the 1 GHz grade; one buffer up they fall among the registers.
+# An inverter above the leaf is not crossed, so the macro keeps the registers' phase.
 proc register_leaves {root_name} {
   set block [ord::get_db_block]
   set nets [list [$block findNet $root_name]]
@@ -91,6 +94,11 @@ foreach entry $sram_gates {
   set gate [$gate_pin getInst]
   if {$best eq ""} { error "no register leaf below $root_name for [$gate getName]" }
   set feed [[[$best getInst] findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   $gate_pin connect $feed
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   $gate swapMaster $gate_master
