@@ -43,6 +43,24 @@ from 5.5 to 27.3 um on average, engine 0 to the merge from 39.9 to 88.7 um), and
 tightest of them keeps +144.5 ps of setup at SS (the settings crossing to the
 controller). The four findings are in the documents.
 
+DR-49 comes from the review of the plan for the 1 GHz speed grade, made before its
+limits were fixed. DR-50 was found by the first full sign-off of release 1.6. Release
+1.6 was then reviewed by a reviewer with no part in it, given the specification, the
+interface, the diff against release 1.5, the path-class table of the run record "1 GHz
+speed grade" and the units picture. It looked for a register stage that changes what a
+port sees beyond the interface, a bin loop cut into two cycles, forwarding that misses
+back-to-back bins on one context, bins two items apart or a row start, an 800 MHz
+constraint that changed and an exception without a proof. It traced every port handshake
+of six bench runs on releases 1.5 and 1.6 side by side (the quantizer 5 cycles after the
+last bin in every row, 4 + k for coincident row ends, ``bs_`` words 3 cycles later),
+compared the coders of 1.5 and 1.6 on 20,000 random rows with independent random stalls
+and contexts that repeat one and two items apart (429,046 chunks and 327,449 context
+writes equal; the same bench fails with the two-ahead forwarding removed), expanded both
+SDCs at each grade (with ``SPEED_GRADE`` unset or 800 both give release 1.5's 83 commands
+exactly), and found no new exception. It found no fault that it could show. It noted that
+``a_qp_latency`` accepts any quantizer of the slice within 8 cycles and so checks neither
+the 5-cycle figure nor 4 + k; its trace covered those figures instead.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -523,3 +541,25 @@ controller). The four findings are in the documents.
        new draw is in the plan.
      - the bad binarizer in ``sink_hold_long`` and ``dense``; sign-off mutants of the
        closing run (27 of 30, 19 of 20)
+   * - DR-49
+     - The first plan of the 1 GHz grade scaled the port budgets with the period, to
+       352 ps west and 500 ps east. An input path with 600 ps inside the block then shows
+       +8 ps at 1.0 ns but misses the adjacent block's 440 ps by 80 ps, and a ``bs_tready``
+       path of 416 ps passes at 500 ps and misses the stream DMA's 625 ps by 81 ps.
+     - serious
+     - The 1 GHz grade's limits keep the specification's budgets in time (440 ps west,
+       625 ps east, 4.5 ns APB); only the core period, the crossing and reset bound and the
+       SRAMs' draw change. The SDCs take the budgets from ``SPEED_GRADE`` per grade.
+     - sign-off of ``sbec_1g`` on the 1.6 layout; the path report's ``PORTS`` lines in the
+       run records "1 GHz speed grade" and "Release 1.6, 1 GHz speed grade"
+   * - DR-50
+     - Each SRAM's clock gate took a leaf driver's place in the register tree. The gate and
+       the macro's 25 fF clock pin are slower than a leaf buffer, so the seven macros stood
+       11 to 23 ps behind the latest register at SS, and the tree's skew was 55.6 ps
+       against the bound of 5% of the 1 GHz period (50 ps) in the first full sign-off of
+       release 1.6.
+     - moderate
+     - The gate takes the net one buffer above its nearest leaf (never across an
+       inverter), which puts the macros among the registers: skew 38.7 ps at SS on the
+       next layout.
+     - ``make check-clocks`` at 1 GHz, in ``make signoff``
