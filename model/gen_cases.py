@@ -1299,13 +1299,51 @@ def run_snap_err_two_beats():
                             ({0: {"row": 1}}, {1: {"beat": 0}}, {0: {"row": 1}}, {}, {0: {"row": 5}}, {}))
 
 
+# RATE CONTROLLER SETTINGS
+# A set with ROW_TIME 0 stops the drain, whatever its DRAIN. One slice fills the buffer with rows
+# of equal size, and a set with DRAIN above the fullness comes into force at its second frame
+# end. The quantizers after it take the half-mark step only while no drain follows the switch.
+def run_drain_stop():
+    rng = random.Random(2424)
+    beats = 32
+    levels = [sparse_levels(rng, beats, 24, 6) for _ in range(8)]
+    extra = {REG_ROW_TARGET: 30, REG_SLICE_QP: slice_qps(26, 26, 26, 26)}
+    probe = Case("drain_stop", "probe", base_registers(1, 2, beats, extra))
+    size = max(len(probe.row(0, row).first.payload) for row in levels)
+    mark = (8 * size * 100 + 11) // 12
+    case = Case("drain_stop", "ROW_TIME 0 with DRAIN above the fullness from a frame end on, so the buffer "
+                "keeps its fullness and the quantizers step at MARK/2",
+                base_registers(1, 2, beats, {**extra, REG_MARK: mark}))
+    for row in levels[:2]:
+        case.row(0, row)
+    case.comment(f"DRAIN {mark} with ROW_TIME 0 from the slice's next frame end")
+    case.commit({REG_DRAIN: mark})
+    for row in levels[2:]:
+        case.row(0, row)
+    case.check()
+    return case
+
+
+# The first set's ROW_TARGET is a power of two, so its logarithm has no fraction. Later frames
+# take their quantizers from the history less that logarithm, away from the limits.
+def run_target_power():
+    rng = random.Random(1616)
+    beats = 24
+    case = Case("target_power", "ROW_TARGET 64 in the first set, three frames of two rows on one slice",
+                base_registers(1, 2, beats, {REG_ROW_TARGET: 64, REG_SLICE_QP: slice_qps(26, 26, 26, 26)}))
+    for _ in range(6):
+        case.row(0, sparse_levels(rng, beats, 16, 6))
+    case.check()
+    return case
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
         run_boundary_reencode, run_boundary_settings, run_history_switch, run_snap_err_one_beat,
         run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold,
         run_reencode_queued, run_reencode_queued_flowing, run_reencode_queued_rq_hold,
-        run_reencode_queued_three)
+        run_reencode_queued_three, run_drain_stop, run_target_power)
 
 
 def main():
