@@ -1337,13 +1337,48 @@ def run_target_power():
     return case
 
 
+# STALLS
+# Slice 1's rows of zeros hold the sink while slice 0 codes a row whose large levels nearly
+# fill its output, followed by a group with one level of 1 after two or three groups of zeros,
+# repeated to the row's end. Slice 0's coder then stalls among these groups, where the coded
+# group flags of the last zero group and of the next group are bins of one context with
+# opposite values, one after the other.
+def run_sink_hold_stall():
+    rng = random.Random(1030)
+    beats = 256
+    case = Case("sink_hold_stall", "slice 0 stalls among repeated zero groups and one-level groups while "
+                "slice 1 holds the sink", base_registers(2, 1, beats, {REG_SLICE_QP: slice_qps(30, 30, 30, 30)}))
+    zeros = [0] * (4 * beats)
+    case.row(0, zeros)
+    case.row(1, zeros)
+    for prefix in (18, 20):
+        for zero_groups in (2, 3):
+            for position in range(16):
+                levels = [signed(rng, rng.randint(3000, 32767)) for _ in range(prefix)] + [0] * (32 - prefix)
+                while len(levels) + 16 * (zero_groups + 1) <= 4 * beats:
+                    group = [0] * 16
+                    group[position] = signed(rng, 1)
+                    levels += [0] * (16 * zero_groups) + group
+                levels += [0] * (4 * beats - len(levels))
+                case.commit({REG_ROW_TARGET: 1024})
+                case.comment(f"sink held while slice 0 codes {prefix} large levels, then {zero_groups} zero groups "
+                             f"and a group with one level at {position}, repeated")
+                case.hold(4, 300)
+                case.row(1, zeros)
+                case.row(0, levels)
+                case.row(1, zeros)
+    case.check()
+    return case
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
         run_boundary_reencode, run_boundary_settings, run_history_switch, run_snap_err_one_beat,
         run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold,
         run_reencode_queued, run_reencode_queued_flowing, run_reencode_queued_rq_hold,
-        run_reencode_queued_three, run_drain_stop, run_target_power)
+        run_reencode_queued_three, run_drain_stop, run_target_power,
+        run_sink_hold_stall)
 
 
 def main():
