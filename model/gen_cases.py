@@ -1324,15 +1324,16 @@ def run_drain_stop():
     return case
 
 
-# The first set's ROW_TARGET is a power of two, so its logarithm has no fraction. Later frames
-# take their quantizers from the history less that logarithm, away from the limits.
+# The first set's ROW_TARGET is 16,384, a power of two whose logarithm has no fraction. Later
+# frames take their quantizers from the history less that logarithm, so the rows are large and
+# the first quantizer is 51, which keeps the second frame's quantizers away from the limits.
 def run_target_power():
     rng = random.Random(1616)
-    beats = 24
-    case = Case("target_power", "ROW_TARGET 64 in the first set, three frames of two rows on one slice",
-                base_registers(1, 2, beats, {REG_ROW_TARGET: 64, REG_SLICE_QP: slice_qps(26, 26, 26, 26)}))
-    for _ in range(6):
-        case.row(0, sparse_levels(rng, beats, 16, 6))
+    beats = 64
+    case = Case("target_power", "ROW_TARGET 16384 in the first set, two frames of two rows on one slice",
+                base_registers(1, 2, beats, {REG_ROW_TARGET: 16384, REG_SLICE_QP: slice_qps(51, 51, 51, 51)}))
+    for _ in range(4):
+        case.row(0, dense_levels(rng, beats))
     case.check()
     return case
 
