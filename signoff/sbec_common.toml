@@ -83,7 +83,7 @@ reason = "asynchronous board resets, each into its domain's reset synchronizer"
 # word, first rows of one and two beats with order errors that ERR_COUNT must count, order errors on
 # the row flags and on a row of 16,384 beats, a re-encode with rq_ready held low, and re-encodes of
 # two and three slices queued at the requantizer, a set with ROW_TIME 0 and a DRAIN above the fullness
-# that must leave the buffer undrained at its switch, and a first ROW_TARGET of 64, whose logarithm has no
+# that must leave the buffer undrained at its switch, and a first ROW_TARGET of 16384, whose logarithm has no
 # fraction.
 # The RTL ties scan_out low; the define asks the bench to hold it there, which sign-off's gate-level runs
 # of the design's bench cannot, since their chains are stitched.
