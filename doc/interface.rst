@@ -124,11 +124,13 @@ revision field, on metal, so a part that reads 0x04 is release 1.4 and behaves e
 its base. Release 1.5 keeps every register, port and interrupt behaviour of 1.4. Its RTL
 drops the flops of the three ``SIG`` contexts that no bin can select, which changes no
 payload, so a part that reads 0x05 behaves as one that reads 0x04.
+
 Release 1.6 keeps every register and interrupt behaviour of 1.5 and every payload bit.
 Its RTL adds register stages off the bin loop for the 1 GHz grade. Against a row's
-levels, its first bin comes one cycle later and its payload words up to three cycles
-later, and the quantizer still follows the row's last bin after 5 cycles. A part that reads 0x06 behaves as one that reads 0x05,
-and its speed grade is the part's marking, not a register.
+levels, its first bin comes one cycle later and its payload words two cycles later,
+and the quantizer still follows the row's last bin after 5 cycles. A part that reads
+0x06 behaves as one that reads 0x05, and its speed grade is the part's marking, not a
+register.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set

@@ -468,13 +468,11 @@ release 1.6, which also runs at 1.0 ns, the coder works as follows.
 * The low register follows in three stages: the addend (the shifted value and the
   bypass bins' product), the 9-bit window that closes the loop with its carry, and the
   chunk of the bits above the window, a stage later.
-* The bit output takes each chunk through an input stage that splits off its carry, and
-  cuts bytes on a registered decision into a two-byte queue in front of the packer.
 * The next-item and current-item registers are empty at every pass start (proved), so
   the checkpoint restore and the slice initialization need no forwarding.
 
 Against release 1.5 an item codes one cycle later after the binarizer, and a row's
-bytes reach the packer two cycles later after its last bin. The row end (``end_valid``
+bytes reach the packer one cycle later after its last bin. The row end (``end_valid``
 in the cycle after the terminating bin, with the row's bytes) and the quantizer
 latency are unchanged.
 

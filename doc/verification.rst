@@ -1189,3 +1189,96 @@ mutant   change                                   same as (section "Mutants")
 103      ``pass_start`` dropped from the clear    105, proved unreachable from release 1.4
          of engine 1's current bin
 =======  =======================================  ============================================
+
+Release 1.6: the 1 GHz grade
+----------------------------
+
+Release 1.6 restructures units off the bin loop, moves the bin loop's table reads one
+item ahead and adds an upper stage to the coder's low window (specification, "Coder
+pipeline"). The testbench and its cases are release 1.5's, locked, with the revision
+constant at 0x06.
+
+RTL bench. Every run and case passes in the simulator's two-state build (19 runs, 18
+cases with the three below), and the throughput run gives ``bin_rate_pm`` 944 (945 in
+1.5). The engine, grouper and binarizer proofs pass with the coder's next-item register
+in the engine's pass-start invariants. Before it was taken into the release, each unit's
+change was checked on its own: the rate controller and settings side ran beside release
+1.5's in a harness of their own for 400,000 cycles at 2, 3 and 4 engines with no output
+difference, and the coders of 1.5 and 1.6 ran side by side on 20,000 random rows with
+independent stalls and contexts repeating one and two items apart, with equal chunks,
+context writes and byte counts (design review, review of release 1.6). A port trace of
+the coincident, throughput and settings runs on both releases shows the quantizer 5
+cycles after each last bin (6 for the second of two coincident row ends), ``bs_`` words
+two cycles later than in 1.5, and equal ``qp_`` values where the row timing allows
+(coincident, throughput).
+
+New cases, each written for a surviving mutant and each seen failing on its bad copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it does
+     - bad copy that fails
+   * - ``drain_stop``
+     - a set with ``ROW_TIME`` 0 and a ``DRAIN`` above the fullness, committed after rows; the buffer must stay undrained across the switch
+     - the row timer ticking on ``ROW_TIME`` 0 (mutant 24): a quantizer 26 where 27 is due
+   * - ``target_power``
+     - a first ``ROW_TARGET`` of 16384, whose logarithm has no fraction, over two frames
+     - the logarithm's fraction case for ``2'd0`` never taken (mutant 16): a second-frame quantizer 6 for 11
+   * - ``sink_hold_stall``
+     - slice 0 stalls among repeated zero groups and one-level groups while slice 1 holds the sink
+     - the byte cut behind a two-byte queue, as first written for 1.6: two rows end with a byte one below the reference
+
+``sink_hold_stall`` found a fault of the first 1.6 RTL: the bit output's byte cut on a
+registered decision lost a carry while the sink held the engine. The tests bisected it to
+that change, which was taken back (run record "Release 1.6, 1 GHz speed grade").
+
+Two and four engines. With ``NUM_ENGINES`` at 4, ``coincident``, ``throughput`` and
+``random`` pass. At 2 engines they fail, in release 1.5 as in 1.6, because their cases
+program ``SLICES`` = 3, which the specification does not allow (``SLICES`` is 1 to
+``NUM_ENGINES``). The core then does what the specification says (slice 2's beats are
+order errors coded by engine 0, and slice 2 gets no quantizer), while the cases expect a
+third engine: a replay of the accepted beats through the model reproduces every word that
+the block sent. The cases with ``SLICES`` at most 2 pass at 2 engines. A derivative with
+two engines needs its own cases.
+
+The 1 GHz grade's bench. Sign-off of ``sbec_1g`` runs the same benches at a 1.0 ns
+``clk``. The design's bench passes there, and so does every extra run but one:
+``+test=irq_clear`` places its APB writes and its sweep of ``clk`` phases for 8 ``clk``
+cycles in a ``pclk`` cycle. At 10 a ``pclk`` cycle the set arrives at the third ``pclk``
+edge after its row instead of the fourth, so the write one cycle ahead of it starts late,
+and the sweep reaches 6 of its 8 phases. The same run passes at 1.25 ns, and its twin on
+the drifting ``pclk`` passes at 1.0 ns. The testbench is locked, so the run stays in and
+is listed in ``tb/pending``, and coverage and mutants are judged at the 800 MHz grade.
+
+Mutants. Sign-off's draw on the 1.6 RTL left 3 of 30 and 3 of 20 before the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 16
+     - the case ``2'd0`` of the logarithm's fraction never taken
+     - caught by ``target_power``
+   * - 18
+     - bit 1 of the store slot counter inverted
+     - equivalent, as mutant 20 of section "Mutants"
+   * - 24
+     - ``ROW_TIME`` 0 no longer stops the row timer
+     - caught by ``drain_stop``
+   * - 103
+     - the copy of the state after the bin for the forwarded lookup reloaded while the coder is stalled
+     - survives: it differs when the coder stalls with two bins of one context in the current and next registers and different bins; ``sink_hold_stall`` reaches such stalls in engine 0 and the drawn mutant sits in engine 2
+   * - 106
+     - ``pass_start`` dropped from the clear of the current item
+     - equivalent: the engine proof shows the next and current items empty at every pass start
+   * - 108
+     - bit 5 of the bit output's count stuck at 0 in the cut
+     - drawn in the byte cut that was taken back; gone with it
+
+What these runs do not reach: a stall with equal contexts in engine 2 (mutant 103);
+``a_qp_latency`` accepts any quantizer of the slice within 8 cycles, so it checks neither
+the 5-cycle figure nor 4 + k, which the port trace above covers for the runs it traced.
