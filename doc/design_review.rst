@@ -44,7 +44,7 @@ tightest of them keeps +144.5 ps of setup at SS (the settings crossing to the
 controller). The four findings are in the documents.
 
 DR-49 comes from the review of the plan for the 1 GHz speed grade, made before its
-limits were fixed. DR-50 was found by the first full sign-off of release 1.6. Release
+limits were fixed. DR-50 and DR-51 were found by the first full sign-offs of release 1.6. Release
 1.6 was then reviewed by a reviewer with no part in it, given the specification, the
 interface, the diff against release 1.5, the path-class table of the run record "1 GHz
 speed grade" and the units picture. It looked for a register stage that changes what a
@@ -563,3 +563,14 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
        inverter), which puts the macros among the registers: skew 38.7 ps at SS on the
        next layout.
      - ``make check-clocks`` at 1 GHz, in ``make signoff``
+   * - DR-51
+     - On the first layouts of release 1.6 the views read ``qp_ready`` 10.3 ps and then
+       22.5 ps better than sign-off, over the 10 ps that integration may rely on. Its worst
+       path ran 300 ps through the queue's count adder (ten cells, two of them hold
+       buffers), which carries 36 ps of derates; inputs whose paths are one or two cells
+       read about 3 ps better. We take it that the timing model holds the derates of a long
+       input path only in part; that is not proven.
+     - moderate
+     - The quantizer queue's next state is formed for both outcomes from registers, and
+       ``qp_ready`` selects last, so it passes one select on its way in.
+     - ``make views-check`` at both grades, in ``make signoff``

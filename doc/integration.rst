@@ -70,6 +70,34 @@ Programming sequence
    frames after it are coded at the slice quantizers.
 #. Write ``CTRL.SNAP`` and poll ``STATUS.SNAP_BUSY`` to read the counters.
 
+Speed grades
+------------
+
+From release 1.6 one layout is sold in two bins. Both read ``ID[7:0]`` 0x06 and differ
+only in the core clock at which the part is tested and used:
+
+=====  ===========  ======================================  ==============================
+grade  ``clk``      sign-off                                views
+=====  ===========  ======================================  ==============================
+800    1.25 ns      ``signoff/sbec.toml``, the              ``sbec_<corner>.lib``,
+                    specification's limits                  ``sbec_func.sdc``,
+                                                            ``sbec_shift.sdc``
+1000   1.0 ns       ``signoff/sbec_1g.toml``, the 1 GHz     ``sbec_1g_<corner>.lib``,
+                    grade's limits                          ``sbec_1g_func.sdc``,
+                                                            ``sbec_1g_shift.sdc``
+=====  ===========  ======================================  ==============================
+
+* The port budgets are the same in time at both grades (440 ps west, 625 ps east,
+  4.5 ns APB), so the neighbours need no faster logic for the faster bin. The scan ports
+  keep half a core period in functional mode (625 ps and 500 ps).
+* ``pclk`` stays at 10 ns and scan shift at 10 ns. Crossings and resets are bounded by one
+  core period of the grade.
+* The 1 GHz part draws more: each SRAM's budget is 3.75 mW at full load (3 mW at 800 MHz,
+  the same energy a cycle), and the logic's dynamic power scales with the clock. The
+  figures of each grade are in "Power and bump alignment".
+* The minimum reset lengths count ``clk`` cycles, so ``rst_n`` at least 8 cycles is 8 ns
+  at the 1 GHz grade.
+
 Power and bump alignment
 ------------------------
 

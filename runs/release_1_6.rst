@@ -146,6 +146,11 @@ these classes, so single figures carry that spread.
        folded into the logarithm
      - (as above)
      - +24.4 to +70.7
+   * - ``qp_ready`` input (views)
+     - The quantizer queue's next state is formed for both outcomes from registers and
+       ``qp_ready`` selects last (design review DR-51)
+     - controller (below, at the closing run)
+     - the input's path from 10 cells to one select
    * - intake FIFO
      - An empty flag for each engine's word queue; queued-word counts stepped for both
        pop outcomes; the descriptor compared for both queue states; the head word and
