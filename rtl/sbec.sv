@@ -128,7 +128,6 @@ module sbec
   logic [FULL_W-1:0] mark_three_quarters;
   logic [FULL_W-1:0] pending_mark_half;
   logic [FULL_W-1:0] pending_mark_three_quarters;
-  logic [FULL_W:0] mark_drain;
   logic [N-1:0] frame_end;
   logic event_accept;
   logic event_reencode;
@@ -172,8 +171,7 @@ module sbec
     .mark_half(mark_half),
     .mark_three_quarters(mark_three_quarters),
     .pending_mark_half(pending_mark_half),
-    .pending_mark_three_quarters(pending_mark_three_quarters),
-    .mark_drain(mark_drain)
+    .pending_mark_three_quarters(pending_mark_three_quarters)
   );
 
   // slice views of the settings
@@ -333,7 +331,6 @@ module sbec
     .mark_three_quarters(mark_three_quarters),
     .pending_mark_half(pending_mark_half),
     .pending_mark_three_quarters(pending_mark_three_quarters),
-    .mark_drain(mark_drain),
     .verdict_valid(verdict_valid),
     .verdict_reencode(verdict_reencode),
     .frame_end(frame_end),

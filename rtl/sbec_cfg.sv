@@ -48,8 +48,7 @@ module sbec_cfg
   output logic [FULL_W-1:0] mark_half,
   output logic [FULL_W-1:0] mark_three_quarters,
   output logic [FULL_W-1:0] pending_mark_half,
-  output logic [FULL_W-1:0] pending_mark_three_quarters,
-  output logic [FULL_W:0] mark_drain                 // MARK + DRAIN of the active set
+  output logic [FULL_W-1:0] pending_mark_three_quarters
 );
 
   // SYNCHRONIZERS
@@ -94,7 +93,8 @@ module sbec_cfg
   );
 
   // SETTINGS CAPTURE
-  // Sets are held clipped, so the core reads its settings straight from flops.
+  settings_t active_raw;
+  settings_t pending_raw;
   settings_t committed_clip;
   logic capture;
   logic [NUM_ENGINES-1:0] switched_next;
@@ -102,6 +102,8 @@ module sbec_cfg
   logic [NUM_ENGINES-1:0] inactive_now;
   logic [NUM_ENGINES-1:0] inactive_next;
 
+  assign active = settings_clip(active_raw);
+  assign pending = settings_clip(pending_raw);
   assign committed_clip = settings_clip(committed);
   assign capture = req_sync && apb_alive && !set_ack && !pending_valid;
   assign switched_next = switched | (pending_valid ? frame_end : '0);
@@ -116,8 +118,8 @@ module sbec_cfg
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= settings_clip(SETTINGS_RESET);
-      pending <= settings_clip(SETTINGS_RESET);
+      active_raw <= SETTINGS_RESET;
+      pending_raw <= SETTINGS_RESET;
       pending_valid <= 1'b0;
       switched <= '0;
       have_settings <= 1'b0;
@@ -137,14 +139,14 @@ module sbec_cfg
         set_ack <= 1'b1;
         set_need <= 1'b0;
         if (!have_settings) begin
-          active <= committed_clip;
+          active_raw <= committed;
           have_settings <= 1'b1;
           first_set <= 1'b1;
           for (int s = 0; s < NUM_ENGINES; s++) begin
             first_qp_mask[s] <= 3'(s) < committed_clip.slices;
           end
         end else begin
-          pending <= committed_clip;
+          pending_raw <= committed;
           pending_valid <= 1'b1;
           switched <= inactive_now;
           geometry_clear <= committed_clip.slices != active.slices
@@ -152,7 +154,7 @@ module sbec_cfg
                          || committed_clip.beats != active.beats;
         end
       end else if (all_switched) begin
-        active <= pending;
+        active_raw <= pending_raw;
         pending_valid <= 1'b0;
         switched <= '0;
         first_qp_mask <= inactive_now & ~inactive_next;
@@ -168,21 +170,6 @@ module sbec_cfg
 
   // DERIVED FIGURES
   // Kept in step with the sets they come from, so no user sees a stale value after a switch.
-  logic [FULL_W:0] pending_mark_drain;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mark_drain <= (FULL_W + 1)'(SETTINGS_RESET.mark) + (FULL_W + 1)'(SETTINGS_RESET.drain);
-      pending_mark_drain <= (FULL_W + 1)'(SETTINGS_RESET.mark) + (FULL_W + 1)'(SETTINGS_RESET.drain);
-    end else if (capture && !have_settings) begin
-      mark_drain <= (FULL_W + 1)'(committed.mark) + (FULL_W + 1)'(committed.drain);
-    end else if (capture) begin
-      pending_mark_drain <= (FULL_W + 1)'(committed.mark) + (FULL_W + 1)'(committed.drain);
-    end else if (all_switched) begin
-      mark_drain <= pending_mark_drain;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       active_target_log <= log_sixths(SETTINGS_RESET.row_target);

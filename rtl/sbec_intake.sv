@@ -384,38 +384,10 @@ module sbec_intake
   logic [1:0] fifo_head;
   logic [1:0] fifo_tail;
   logic [N-1:0][2:0] fifo_words;
-  logic [N-1:0][2:0] fifo_words_next;
-  logic [N-1:0] fifo_empty;         // no word of the engine queued
-  logic [N-1:0] fifo_empty_next;
   logic fifo_pop;
   logic [1:0] push_count;
 
   assign push_count = 2'(word_first && s2_valid) + 2'(word_second && s2_valid);
-
-  // The counts step by a selected constant, so no adder follows the word formation, and the
-  // pop selects last between the two stepped counts.
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      logic engine_push;
-      logic engine_pop;
-      logic [2:0] count_kept;
-      logic [2:0] count_popped;
-      engine_push = s2_valid && s2_engine == 2'(e) && word_first;
-      engine_pop = fifo_pop && fifo_engine[fifo_head] == 2'(e);
-      if (!engine_push) begin
-        count_kept = fifo_words[e];
-        count_popped = fifo_words[e] - 3'd1;
-      end else if (word_second) begin
-        count_kept = fifo_words[e] + 3'd2;
-        count_popped = fifo_words[e] + 3'd1;
-      end else begin
-        count_kept = fifo_words[e] + 3'd1;
-        count_popped = fifo_words[e];
-      end
-      fifo_words_next[e] = engine_pop ? count_popped : count_kept;
-      fifo_empty_next[e] = !engine_push && (fifo_empty[e] || (fifo_words[e] == 3'd1 && engine_pop));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -426,7 +398,6 @@ module sbec_intake
       fifo_tail <= '0;
       fifo_count <= '0;
       fifo_words <= '0;
-      fifo_empty <= '1;
     end else begin
       if (s2_valid && word_first) begin
         fifo_data[fifo_tail] <= combined[7:0];
@@ -443,8 +414,11 @@ module sbec_intake
         fifo_head <= fifo_head + 2'd1;
       end
       fifo_count <= fifo_count + 3'(push_count) - 3'(fifo_pop);
-      fifo_words <= fifo_words_next;
-      fifo_empty <= fifo_empty_next;
+      for (int e = 0; e < N; e++) begin
+        fifo_words[e] <= fifo_words[e]
+                       + ((s2_valid && s2_engine == 2'(e)) ? 3'(push_count) : 3'd0)
+                       - ((fifo_pop && fifo_engine[fifo_head] == 2'(e)) ? 3'd1 : 3'd0);
+      end
     end
   end
 
@@ -457,12 +431,9 @@ module sbec_intake
   logic [N-1:0][18:0] last_sent;
   logic [N-1:0][18:0] descriptor;
   logic [N-1:0] dirty;
-  logic [N-1:0][18:0] descriptor_formed;
-  logic [N-1:0][18:0] descriptor_issued;
-  logic [N-1:0] descriptor_pick;
-  logic [18:0] descriptor_word;
   logic [N-1:0] opened;
   logic [1:0] head_word_engine;
+  logic [8:0] space_used;
   logic store_full;
   logic load;
   logic load_descriptor;
@@ -471,60 +442,33 @@ module sbec_intake
   logic [1:0] round_robin;
   logic any_dirty;
 
-  // every engine's store fullness in parallel, then the head word's
-  logic [N-1:0] engine_full;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      logic [8:0] engine_used;
-      engine_used = write_ptr[e] - free_seen[e];
-      engine_full[e] = engine_used[8];
-    end
-  end
-
   assign head_word_engine = fifo_engine[fifo_head];
-  assign store_full = engine_full[head_word_engine];
+  assign space_used = write_ptr[head_word_engine] - free_seen[head_word_engine];
+  assign store_full = space_used[8];
   assign load = !cmd_valid || cmd_grant;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      descriptor_formed[e] = {big[e], formed_row_open[e], formed_frame_first[e], formed_row_end[e], formed_committed[e]};
-      descriptor_issued[e] = {big[e], formed_row_open[e], formed_frame_first[e], 1'b0, issued_committed[e]};
-      descriptor[e] = fifo_empty[e] ? descriptor_formed[e] : descriptor_issued[e];
-      // both forms are compared, and the queue flag selects after the compare
-      dirty[e] = (fifo_empty[e] ? descriptor_formed[e] != last_sent[e] : descriptor_issued[e] != last_sent[e]) || opened[e];
+      descriptor[e][14:0] = (fifo_words[e] == 3'd0) ? formed_committed[e] : issued_committed[e];
+      descriptor[e][15] = formed_row_end[e] && fifo_words[e] == 3'd0;
+      descriptor[e][16] = formed_frame_first[e];
+      descriptor[e][17] = formed_row_open[e];
+      descriptor[e][18] = big[e];
+      dirty[e] = descriptor[e] != last_sent[e] || opened[e];
     end
-    // round robin from round_robin, as a one-hot pick
-    any_dirty = |dirty;
+    any_dirty = 1'b0;
     descriptor_engine = '0;
-    for (int e = 0; e < N; e++) begin
-      logic earlier_dirty;
-      earlier_dirty = 1'b0;
-      for (int j = 0; j < N; j++) begin
-        if ((j + N - 32'(round_robin)) % N < (e + N - 32'(round_robin)) % N && dirty[j]) begin
-          earlier_dirty = 1'b1;
-        end
+    for (int step = N - 1; step >= 0; step--) begin
+      if (dirty[(32'(round_robin) + step) % N]) begin
+        any_dirty = 1'b1;
+        descriptor_engine = 2'((32'(round_robin) + step) % N);
       end
-      descriptor_pick[e] = dirty[e] && !earlier_dirty;
-      if (descriptor_pick[e]) begin
-        descriptor_engine = descriptor_engine | 2'(e);
-      end
-    end
-    descriptor_word = '0;
-    for (int e = 0; e < N; e++) begin
-      descriptor_word = descriptor_word | ({19{descriptor_pick[e]}} & descriptor[e]);
     end
     load_descriptor = load && any_dirty;
     load_word = load && !any_dirty && fifo_count != 3'd0 && !store_full;
   end
 
   assign fifo_pop = load_word;
-
-  // command data
-  logic [127:0] cmd_word;
-  logic [18:0] cmd_descriptor;
-
-  assign cmd_data = (cmd_op == OP_DESC) ? {109'd0, cmd_descriptor} : cmd_word;
 
   // A row's first descriptor always goes out. A short row of zeros can end with the same
   // descriptor as the row before, and the store would then never see it open.
@@ -553,8 +497,7 @@ module sbec_intake
       cmd_engine <= '0;
       cmd_op <= OP_WRITE;
       cmd_addr <= '0;
-      cmd_word <= '0;
-      cmd_descriptor <= '0;
+      cmd_data <= '0;
     end else begin
       free_seen <= free_ptr;
       for (int e = 0; e < N; e++) begin
@@ -571,23 +514,18 @@ module sbec_intake
       if (load) begin
         cmd_valid <= load_descriptor || load_word;
       end
-      // The head word and the descriptor are both taken at every load, also one that issues
-      // nothing, and the command's op selects between them at the output, so the wide data
-      // waits on no flag. The data is read only with cmd_valid.
-      if (load) begin
-        cmd_word <= fifo_data[fifo_head];
-        cmd_descriptor <= descriptor_word;
-      end
       if (load_descriptor) begin
         cmd_engine <= descriptor_engine;
         cmd_op <= OP_DESC;
         cmd_addr <= '0;
+        cmd_data <= {109'd0, descriptor[descriptor_engine]};
         last_sent[descriptor_engine] <= descriptor[descriptor_engine];
         round_robin <= (descriptor_engine == 2'(N - 1)) ? 2'd0 : descriptor_engine + 2'd1;
       end else if (load_word) begin
         cmd_engine <= head_word_engine;
         cmd_op <= OP_WRITE;
         cmd_addr <= write_ptr[head_word_engine][7:0];
+        cmd_data <= fifo_data[fifo_head];
         write_ptr[head_word_engine] <= write_ptr[head_word_engine] + 9'd1;
         if (row_words[head_word_engine] != 9'd256) begin
           row_words[head_word_engine] <= row_words[head_word_engine] + 9'd1;

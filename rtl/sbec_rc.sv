@@ -28,7 +28,6 @@ module sbec_rc
   input  logic [FULL_W-1:0] mark_three_quarters,
   input  logic [FULL_W-1:0] pending_mark_half,
   input  logic [FULL_W-1:0] pending_mark_three_quarters,
-  input  logic [FULL_W:0] mark_drain,
 
   // verdicts
   output logic [NUM_ENGINES-1:0] verdict_valid,
@@ -52,103 +51,8 @@ module sbec_rc
   localparam logic [2:0] PHI_STEP [4] = '{3'd0, 3'd1, 3'd3, 3'd6};  // fullness steps
   localparam logic [FULL_W-1:0] FULL_MAX = '1;
 
-  // ARITHMETIC
-  // Carries of a + b + carry_in into every bit, by a parallel prefix, because a rippled carry over
-  // the fullness width does not fit the judge cycle. Bit i of the result is the carry into bit i.
-  localparam int PREFIX_W = 28;
-
-  function automatic logic [PREFIX_W:0] prefix_carries(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic carry_in);
-    logic [PREFIX_W-1:0] generate_bits;
-    logic [PREFIX_W-1:0] propagate_bits;
-    logic [PREFIX_W-1:0] generate_in;
-    logic [PREFIX_W-1:0] propagate_in;
-    int low;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int span = 1; span < PREFIX_W; span = span * 2) begin
-      generate_in = generate_bits;
-      propagate_in = propagate_bits;
-      for (int i = 0; i < PREFIX_W; i++) begin
-        if ((i / span) % 2 == 1) begin
-          low = (i / span) * span - 1;
-          generate_bits[i] = generate_in[i] | (propagate_in[i] & generate_in[low]);
-          propagate_bits[i] = propagate_in[i] & propagate_in[low];
-        end
-      end
-    end
-    prefix_carries = {generate_bits, carry_in};
-  endfunction
-
-  function automatic logic [PREFIX_W-1:0] prefix_sum(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic carry_in);
-    logic [PREFIX_W:0] carries;
-    carries = prefix_carries(a, b, carry_in);
-    prefix_sum = a ^ b ^ carries[PREFIX_W-1:0];
-  endfunction
-
-  // a > b, as the carry out of a + ~b
-  function automatic logic prefix_greater(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b);
-    logic [PREFIX_W:0] carries;
-    carries = prefix_carries(a, ~b, 1'b0);
-    prefix_greater = carries[PREFIX_W];
-  endfunction
-
-  // a + b > c for operands below 2^25: the sign of a + b + ~c, with one carry-save adder
-  function automatic logic sum_above(input logic [PREFIX_W-1:0] a, input logic [PREFIX_W-1:0] b, input logic [PREFIX_W-1:0] c);
-    logic [PREFIX_W-1:0] save_sum;
-    logic [PREFIX_W-1:0] save_carry;
-    logic [PREFIX_W:0] carries;
-    save_sum = a ^ b ^ ~c;
-    save_carry = ((a & b) | (a & ~c) | (b & ~c)) << 1;
-    carries = prefix_carries(save_sum, save_carry, 1'b0);
-    sum_above = !(save_sum[PREFIX_W-1] ^ save_carry[PREFIX_W-1] ^ carries[PREFIX_W-1]);
-  endfunction
-
-  function automatic logic [6:0] fraction_sixths(input logic [1:0] below);
-    case (below)
-      2'd0: fraction_sixths = 7'd0;
-      2'd1: fraction_sixths = 7'd2;
-      2'd2: fraction_sixths = 7'd4;
-      default: fraction_sixths = 7'd5;
-    endcase
-  endfunction
-
-  // L(x), plus 6 where extra_six is set, formed in 4-bit groups: each group gives the value for a
-  // leading one inside it, from its own bits and the two below, and the highest group that holds
-  // a one is selected. The 6 joins each group's constant, so no adder follows the search.
-  function automatic logic [6:0] group_log(input logic [15:0] value, input logic extra_six);
-    logic [17:0] padded;
-    logic [5:0] window;
-    logic [3:0] group_one;
-    logic [3:0][6:0] group_value;
-    padded = {value, 2'b00};
-    for (int g = 0; g < 4; g++) begin
-      window = padded[4 * g +: 6];
-      group_one[g] = |window[5:2];
-      if (window[5]) begin
-        group_value[g] = (extra_six ? 7'(6 * (4 * g + 4)) : 7'(6 * (4 * g + 3))) + fraction_sixths(window[4:3]);
-      end else if (window[4]) begin
-        group_value[g] = (extra_six ? 7'(6 * (4 * g + 3)) : 7'(6 * (4 * g + 2))) + fraction_sixths(window[3:2]);
-      end else if (window[3]) begin
-        group_value[g] = (extra_six ? 7'(6 * (4 * g + 2)) : 7'(6 * (4 * g + 1))) + fraction_sixths(window[2:1]);
-      end else begin
-        group_value[g] = (extra_six ? 7'(6 * (4 * g + 1)) : 7'(6 * (4 * g))) + fraction_sixths(window[1:0]);
-      end
-    end
-    if (group_one[3]) begin
-      group_log = group_value[3];
-    end else if (group_one[2]) begin
-      group_log = group_value[2];
-    end else if (group_one[1]) begin
-      group_log = group_value[1];
-    end else if (group_one[0]) begin
-      group_log = group_value[0];
-    end else begin
-      group_log = extra_six ? 7'd6 : 7'd0;
-    end
-  endfunction
-
   // SLICE SETTINGS VIEWS
+  logic [N-1:0][8:0] view_rows;
   logic [N-1:0][6:0] view_target_log;
   logic [N-1:0][5:0] view_qp_min;
   logic [N-1:0][5:0] view_qp_max;
@@ -157,18 +61,16 @@ module sbec_rc
   logic [N-1:0][5:0] next_qp_max;
   logic [N-1:0][5:0] next_slice_qp;
 
-  logic [N-1:0] view_pending;       // the slice has switched to the pending set
-
-  assign view_pending = pending_valid ? switched : '0;
-
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      if (view_pending[s]) begin
+      if (pending_valid && switched[s]) begin
+        view_rows[s] = pending.rows;
         view_target_log[s] = pending_target_log;
         view_qp_min[s] = pending.qp_min;
         view_qp_max[s] = pending.qp_max;
         view_slice_qp[s] = pending.slice_qp[6*s +: 6];
       end else begin
+        view_rows[s] = active.rows;
         view_target_log[s] = active_target_log;
         view_qp_min[s] = active.qp_min;
         view_qp_max[s] = active.qp_max;
@@ -183,27 +85,13 @@ module sbec_rc
   // ROW TIMER
   // A set that completes its switch at a judgement starts its row time in that judge cycle.
   // The restart is seen one cycle later, so the first tick is loaded one cycle short.
-  // The first set is loaded the same way one cycle after first_set, from a row time less 2
-  // that was registered in the cycle before, so no subtraction follows the settings.
   logic [23:0] timer_count;
   logic timer_running;
   logic tick;
   logic restart_late;
-  logic first_late;
-  logic [23:0] load_time;
-  logic [23:0] load_time_less2;
+  logic [23:0] restart_time;
 
-  assign load_time = first_late ? active.row_time : pending.row_time;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_late <= 1'b0;
-      load_time_less2 <= '0;
-    end else begin
-      first_late <= first_set;
-      load_time_less2 <= (first_set ? active.row_time : pending.row_time) - 24'd2;
-    end
-  end
+  assign restart_time = pending.row_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,20 +100,15 @@ module sbec_rc
       tick <= 1'b0;
     end else if (first_set) begin
       timer_running <= 1'b1;
+      timer_count <= active.row_time - 24'd1;
       tick <= active.row_time == 24'd1;
-    end else if (first_late || restart_late) begin
+    end else if (restart_late) begin
       timer_running <= 1'b1;
-      if (first_late && load_time == 24'd0) begin
-        timer_count <= '1;
-        tick <= 1'b0;
-      end else if (first_late && load_time == 24'd1) begin
-        timer_count <= '0;
-        tick <= 1'b1;
-      end else if (load_time <= 24'd2) begin
-        timer_count <= load_time;
-        tick <= load_time != 24'd0;
+      if (restart_time <= 24'd2) begin
+        timer_count <= restart_time;
+        tick <= restart_time != 24'd0;
       end else begin
-        timer_count <= load_time_less2;
+        timer_count <= restart_time - 24'd2;
         tick <= 1'b0;
       end
     end else if (timer_running && active.row_time != 24'd0) begin
@@ -244,32 +127,14 @@ module sbec_rc
   end
 
   // EVENT REGISTERS
-  // event_term is the part of the row's cx that does not depend on its quantizer: L(bytes), plus
-  // 6 on a re-encoded pass. A payload above 65535 bytes counts as 65535, so its logarithm is the
-  // constant L(65535) = 95 and the saturation selects at the end instead of feeding the search.
-  localparam logic [6:0] LOG_SATURATED = 7'd95;
-
   logic [N-1:0] event_valid;
-  logic [N-1:0] event_valid_next;
   logic [N-1:0][BYTES_W-1:0] event_bytes;
   logic [N-1:0][15:0] event_bytes_sat;
-  logic [N-1:0][6:0] event_term;
+  logic [N-1:0][6:0] event_log;
   logic [N-1:0] event_first;
   logic [N-1:0] event_second;
   logic [N-1:0] event_fits;
   logic [N-1:0] judge_take;
-
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      if (end_valid[s]) begin
-        event_valid_next[s] = 1'b1;
-      end else if (judge_take[s]) begin
-        event_valid_next[s] = 1'b0;
-      end else begin
-        event_valid_next[s] = event_valid[s];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
@@ -277,20 +142,20 @@ module sbec_rc
         event_valid[s] <= 1'b0;
         event_bytes[s] <= '0;
         event_bytes_sat[s] <= '0;
-        event_term[s] <= '0;
+        event_log[s] <= '0;
         event_first[s] <= 1'b0;
         event_second[s] <= 1'b0;
         event_fits[s] <= 1'b0;
-      end else begin
-        event_valid[s] <= event_valid_next[s];
-        if (end_valid[s]) begin
-          event_bytes[s] <= end_bytes[s];
-          event_bytes_sat[s] <= (|end_bytes[s][BYTES_W-1:16]) ? 16'hFFFF : end_bytes[s][15:0];
-          event_term[s] <= (|end_bytes[s][BYTES_W-1:16]) ? (end_second[s] ? LOG_SATURATED + 7'd6 : LOG_SATURATED) : group_log(end_bytes[s][15:0], end_second[s]);
-          event_first[s] <= end_first[s];
-          event_second[s] <= end_second[s];
-          event_fits[s] <= end_fits[s];
-        end
+      end else if (end_valid[s]) begin
+        event_valid[s] <= 1'b1;
+        event_bytes[s] <= end_bytes[s];
+        event_bytes_sat[s] <= (end_bytes[s] > 20'd65535) ? 16'hFFFF : end_bytes[s][15:0];
+        event_log[s] <= log_sixths((end_bytes[s] > 20'd65535) ? 16'hFFFF : end_bytes[s][15:0]);
+        event_first[s] <= end_first[s];
+        event_second[s] <= end_second[s];
+        event_fits[s] <= end_fits[s];
+      end else if (judge_take[s]) begin
+        event_valid[s] <= 1'b0;
       end
     end
   end
@@ -301,11 +166,7 @@ module sbec_rc
   logic [N-1:0][1:0] history_valid;
   logic [N-1:0][5:0] current_qp;
   logic [N-1:0] first_pending;
-  logic [N-1:0] first_pending_next;
-  logic [N-1:0] read_current;
-  logic [N-1:0] read_next;
-  logic [N-1:0] read_current_next;
-  logic [N-1:0] read_next_next;
+  logic [N-1:0] history_busy;
 
   // history registers, behind the gate
   logic [N-1:0][31:0] current_other;
@@ -313,110 +174,61 @@ module sbec_rc
   logic [N-1:0][7:0] next_cx0;
   logic [N-1:0][7:0] next_cx1;
 
-  // JUDGE SELECTION
-  // The slice to judge is chosen one cycle ahead. pick holds the lowest slice whose event is
-  // ready and whose history is not in flight, or whose first quantizer is pending. Only the
-  // queue room and the first quantizers that the settings raise in this cycle act late. They
-  // gate the judgement or turn it into a first quantizer, which takes no event, so the event
-  // arithmetic reads the picked slice alone.
-  logic [N-1:0] pick;
-  logic [N-1:0] pick_next;
-  logic [N-1:0] ready_next;
-  logic [N-1:0] busy_next;
-  logic [N-1:0] offer;
-  logic [N-1:0] select;
+  // JUDGE
+  logic [FULL_W-1:0] full;
   logic [2:0] queue_count;
   logic judge_hold_valid;
   logic judge_hold_qp;
   logic clamp_valid;
   logic queue_room;
+  logic [N-1:0] candidate;
   logic judge_any;
   logic [1:0] judge_slice;
   logic judge_is_first;
-  logic judge_event;
 
   assign queue_room = 3'(queue_count) + 3'(judge_hold_qp) + 3'(clamp_valid) < 3'(QUEUE_DEPTH);
-  assign offer = pick | first_qp_mask;
 
   always_comb begin
-    select = '0;
-    for (int s = N - 1; s >= 0; s--) begin
-      if (offer[s]) begin
-        select = '0;
-        select[s] = 1'b1;
-      end
-    end
-    judge_any = (|offer) && queue_room;
-    judge_slice = '0;
     for (int s = 0; s < N; s++) begin
-      if (judge_any && select[s]) begin
-        judge_slice = judge_slice | 2'(s);
+      candidate[s] = ((event_valid[s] && !history_busy[s]) || first_pending[s] || first_qp_mask[s]) && queue_room;
+    end
+    judge_any = 1'b0;
+    judge_slice = '0;
+    for (int s = N - 1; s >= 0; s--) begin
+      if (candidate[s]) begin
+        judge_any = 1'b1;
+        judge_slice = 2'(s);
       end
     end
-    judge_is_first = |(select & (first_pending | first_qp_mask));
-    judge_event = judge_any && !judge_is_first;
-    judge_take = judge_event ? select : '0;
+    judge_is_first = first_pending[judge_slice] || first_qp_mask[judge_slice];
+    judge_take = '0;
+    if (judge_any && !judge_is_first) begin
+      judge_take[judge_slice] = 1'b1;
+    end
   end
 
   // buffer arithmetic
-  // Each of the three start values (no tick, drained, drained to zero) gets its own sum and
-  // overflow compare, all in parallel from flops and the picked event's bits, and the tick and
-  // the drain's sign select among them. Sums and compares take parallel-prefix carries.
-  logic [FULL_W-1:0] full;
-  logic [BYTES_W-1:0] pick_bytes;
-  logic pick_second;
-  logic pick_fits;
-  logic [BYTES_W-1:0] pick_bytes_next;
-  logic pick_second_next;
-  logic pick_fits_next;
-  logic [PREFIX_W-1:0] bits;
-  logic [PREFIX_W-1:0] full_wide;
-  logic [PREFIX_W-1:0] drain_wide;
-  logic [PREFIX_W-1:0] mark_wide;
-  logic [PREFIX_W-1:0] drained;
-  logic drain_empty;
+  logic [FULL_W:0] drained;
   logic [FULL_W-1:0] full_start;
-  logic [PREFIX_W-1:0] sum_plain;
-  logic [PREFIX_W-1:0] sum_drained;
-  logic [PREFIX_W-1:0] full_sum;
+  logic [FULL_W+1:0] full_sum;
   logic [FULL_W-1:0] full_sum_sat;
   logic start_under;
   logic sum_over;
+  logic judge_event;
   logic judge_reencode;
   logic judge_accept;
   logic [FULL_W-1:0] full_next;
 
-  assign bits = PREFIX_W'({pick_bytes, 3'b000});
-  assign full_wide = PREFIX_W'(full);
-  assign drain_wide = PREFIX_W'(active.drain);
-  assign mark_wide = PREFIX_W'(active.mark);
-  assign drained = prefix_sum(full_wide, ~drain_wide, 1'b1);
-  assign drain_empty = prefix_greater(drain_wide, full_wide);
-  assign full_start = tick ? (drain_empty ? '0 : drained[FULL_W-1:0]) : full;
-  assign sum_plain = prefix_sum(full_wide, bits, 1'b0);
-  assign sum_drained = prefix_sum(full_wide ^ bits ^ ~drain_wide, ((full_wide & bits) | (full_wide & ~drain_wide) | (bits & ~drain_wide)) << 1, 1'b1);
-
-  always_comb begin
-    if (!tick) begin
-      full_sum = sum_plain;
-      start_under = !prefix_greater(full_wide, mark_wide);
-      sum_over = sum_above(full_wide, bits, mark_wide);
-    end else if (drain_empty) begin
-      full_sum = bits;
-      start_under = 1'b1;
-      sum_over = prefix_greater(bits, mark_wide);
-    end else begin
-      full_sum = sum_drained;
-      start_under = !prefix_greater(full_wide, PREFIX_W'(mark_drain));
-      sum_over = sum_above(full_wide, bits, PREFIX_W'(mark_drain));
-    end
-  end
-
-  assign full_sum_sat = (|full_sum[PREFIX_W-1:FULL_W]) ? FULL_MAX : full_sum[FULL_W-1:0];
-  assign judge_reencode = judge_event && !pick_second && pick_fits && start_under && sum_over;
+  assign drained = {1'b0, full} - {1'b0, active.drain};
+  assign full_start = tick ? (drained[FULL_W] ? '0 : drained[FULL_W-1:0]) : full;
+  assign full_sum = {2'b00, full_start} + {2'b00, event_bytes[judge_slice], 3'b000};
+  assign full_sum_sat = (full_sum > {2'b00, FULL_MAX}) ? FULL_MAX : full_sum[FULL_W-1:0];
+  assign start_under = full_start <= active.mark;
+  assign sum_over = full_sum > {2'b00, active.mark};
+  assign judge_event = judge_any && !judge_is_first;
+  assign judge_reencode = judge_event && !event_second[judge_slice] && event_fits[judge_slice] && start_under && sum_over;
   assign judge_accept = judge_event && !judge_reencode;
-  // accept selects last, as one AND-OR level over values that are already formed
-  assign full_next = ({FULL_W{judge_accept}} & full_sum_sat) | ({FULL_W{!judge_accept}} & full_start);
+  assign full_next = judge_accept ? full_sum_sat : full_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,138 +240,80 @@ module sbec_rc
 
   assign fullness = full;
 
-  // EVERY SLICE AS IF JUDGED
-  // Row position, history and settings of each slice are worked out in parallel, and the judged
-  // slice's set is selected. The sums for a forwarded entry are formed for both slots.
-  logic [N-1:0] slice_cut;
-  logic [N-1:0][8:0] slice_row;
-  logic [N-1:0] slice_last_row;
-  logic [N-1:0] slice_switch;
-  logic [N-1:0] slice_slot;
-  logic [N-1:0][1:0] slice_valid_after;
-  logic [N-1:0][7:0] slice_cx_new;
-  logic [N-1:0][5:0] slice_qp_min;
-  logic [N-1:0][5:0] slice_qp_max;
-  logic [N-1:0][5:0] slice_start_qp;
-  logic [N-1:0][6:0] slice_target_log;
-  logic [N-1:0][7:0] slice_cx;
-  logic [N-1:0] slice_use_cx;
-  logic [N-1:0] slice_forward;
-  logic [N-1:0] slice_global;
-
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      logic forward;
-      logic use_new;
-      logic use_slot0;
-      logic use_slot1;
-      logic use_pair;
-      logic [8:0] pair_stored;
-      logic [8:0] pair_new0;
-      logic [8:0] pair_new1;
-      logic [N-1:0] switched_after;
-      slice_cut[s] = event_first[s] && row_count[s] != 9'd0;
-      slice_row[s] = event_first[s] ? 9'd0 : row_count[s];
-      slice_last_row[s] = view_pending[s] ? slice_row[s] == pending.rows - 9'd1 : slice_row[s] == active.rows - 9'd1;
-      // A slice switches once. Its later frame ends under the new set keep its history.
-      slice_switch[s] = (slice_last_row[s] || slice_cut[s]) && pending_valid && !switched[s];
-      slice_slot[s] = slice_cut[s] ? !slot[s] : slot[s];
-      slice_valid_after[s] = slice_cut[s] ? 2'b00 : history_valid[s];
-      if (slice_last_row[s]) begin
-        slice_valid_after[s][slice_slot[s]] = 1'b1;
-      end
-      if ((slice_switch[s] && pending_new_geometry) || geometry_clear) begin
-        slice_valid_after[s] = 2'b00;
-      end
-      slice_cx_new[s] = 8'(current_qp[s]) + 8'(event_term[s]);
-      // one row a frame: the next row's word is the one written now
-      slice_forward[s] = view_pending[s] ? pending.rows == 9'd1 : active.rows == 9'd1;
-      forward = slice_forward[s];
-      pair_stored = 9'(next_cx0[s]) + 9'(next_cx1[s]) + 9'd1;
-      pair_new0 = 9'(slice_cx_new[s]) + 9'(next_cx1[s]) + 9'd1;
-      pair_new1 = 9'(next_cx0[s]) + 9'(slice_cx_new[s]) + 9'd1;
-      // The sums are selected by an AND-OR of their conditions after they are formed, so
-      // that synthesis does not share one adder behind a mux of its inputs.
-      use_new = forward && (slice_valid_after[s] == (slice_slot[s] ? 2'b10 : 2'b01));
-      use_slot0 = !forward && slice_valid_after[s] == 2'b01;
-      use_slot1 = !forward && slice_valid_after[s] == 2'b10;
-      use_pair = slice_valid_after[s] != 2'b01 && slice_valid_after[s] != 2'b10;
-      slice_cx[s] = ({8{use_new}} & slice_cx_new[s])
-                  | ({8{use_slot0 || (forward && slice_slot[s] && slice_valid_after[s] == 2'b01)}} & next_cx0[s])
-                  | ({8{use_slot1 || (forward && !slice_slot[s] && slice_valid_after[s] == 2'b10)}} & next_cx1[s])
-                  | ({8{use_pair && !forward}} & pair_stored[8:1])
-                  | ({8{use_pair && forward && !slice_slot[s]}} & pair_new0[8:1])
-                  | ({8{use_pair && forward && slice_slot[s]}} & pair_new1[8:1]);
-      // settings after the switch if this row ends the frame
-      if (slice_switch[s]) begin
-        slice_qp_min[s] = next_qp_min[s];
-        slice_qp_max[s] = next_qp_max[s];
-        slice_start_qp[s] = next_slice_qp[s];
-        slice_target_log[s] = pending_target_log;
-      end else begin
-        slice_qp_min[s] = view_qp_min[s];
-        slice_qp_max[s] = view_qp_max[s];
-        slice_start_qp[s] = view_slice_qp[s];
-        slice_target_log[s] = view_target_log[s];
-      end
-      slice_use_cx[s] = !(first_pending[s] || first_qp_mask[s]) && slice_valid_after[s] != 2'b00;
-      // this judgement completes the switch of every slice
-      switched_after = switched;
-      switched_after[s] = 1'b1;
-      slice_global[s] = slice_switch[s] && (&switched_after);
-    end
-  end
-
-  // judged slice
+  // row position and history of the judged row, as if accepted
   logic judge_cut;
   logic [8:0] judge_row;
   logic judge_last_row;
+  logic judge_switch;
   logic judge_slot;
   logic [1:0] valid_after;
   logic [7:0] cx_new;
-  logic [5:0] judge_qp_min;
-  logic [5:0] judge_qp_max;
-  logic [7:0] judge_cx;
-  logic judge_use_cx;
-  logic judge_forward;
-  logic [5:0] judge_start_qp;
-  logic [6:0] judge_target_log;
-  logic judge_global;
-  logic [15:0] judge_bytes_sat;
+  logic [7:0] cx_slot0;
+  logic [7:0] cx_slot1;
+  logic [8:0] cx_pair;
+  logic [7:0] cx_select;
 
   always_comb begin
-    judge_cut = 1'b0;
-    judge_row = '0;
-    judge_last_row = 1'b0;
-    judge_slot = 1'b0;
-    valid_after = '0;
-    cx_new = '0;
-    judge_qp_min = '0;
-    judge_qp_max = '0;
-    judge_cx = '0;
-    judge_use_cx = 1'b0;
-    judge_forward = 1'b0;
-    judge_start_qp = '0;
-    judge_target_log = '0;
-    judge_global = 1'b0;
-    judge_bytes_sat = '0;
-    for (int s = 0; s < N; s++) begin
-      judge_cut = judge_cut | (select[s] && slice_cut[s]);
-      judge_row = judge_row | ({9{select[s]}} & slice_row[s]);
-      judge_last_row = judge_last_row | (select[s] && slice_last_row[s]);
-      judge_slot = judge_slot | (select[s] && slice_slot[s]);
-      valid_after = valid_after | ({2{select[s]}} & slice_valid_after[s]);
-      cx_new = cx_new | ({8{select[s]}} & slice_cx_new[s]);
-      judge_qp_min = judge_qp_min | ({6{select[s]}} & slice_qp_min[s]);
-      judge_qp_max = judge_qp_max | ({6{select[s]}} & slice_qp_max[s]);
-      judge_cx = judge_cx | ({8{select[s]}} & slice_cx[s]);
-      judge_use_cx = judge_use_cx | (select[s] && slice_use_cx[s]);
-      judge_forward = judge_forward | (select[s] && slice_forward[s]);
-      judge_start_qp = judge_start_qp | ({6{select[s]}} & slice_start_qp[s]);
-      judge_target_log = judge_target_log | ({7{select[s]}} & slice_target_log[s]);
-      judge_global = judge_global | (select[s] && slice_global[s]);
-      judge_bytes_sat = judge_bytes_sat | ({16{pick[s]}} & event_bytes_sat[s]);
+    judge_cut = event_first[judge_slice] && row_count[judge_slice] != 9'd0;
+    judge_row = event_first[judge_slice] ? 9'd0 : row_count[judge_slice];
+    judge_last_row = judge_row == view_rows[judge_slice] - 9'd1;
+    // A slice switches once. Its later frame ends under the new set keep its history.
+    judge_switch = (judge_last_row || judge_cut) && pending_valid && !switched[judge_slice];
+    judge_slot = judge_cut ? !slot[judge_slice] : slot[judge_slice];
+    valid_after = judge_cut ? 2'b00 : history_valid[judge_slice];
+    if (judge_last_row) begin
+      valid_after[judge_slot] = 1'b1;
     end
+    if ((judge_switch && pending_new_geometry) || geometry_clear) begin
+      valid_after = 2'b00;
+    end
+    cx_new = 8'(current_qp[judge_slice]) + (event_second[judge_slice] ? 8'd6 : 8'd0) + 8'(event_log[judge_slice]);
+    cx_slot0 = next_cx0[judge_slice];
+    cx_slot1 = next_cx1[judge_slice];
+    // one row a frame: the next row's word is the one written now
+    if (view_rows[judge_slice] == 9'd1) begin
+      if (judge_slot) begin
+        cx_slot1 = cx_new;
+      end else begin
+        cx_slot0 = cx_new;
+      end
+    end
+    cx_pair = 9'(cx_slot0) + 9'(cx_slot1) + 9'd1;
+    case (valid_after)
+      2'b01: cx_select = cx_slot0;
+      2'b10: cx_select = cx_slot1;
+      default: cx_select = cx_pair[8:1];
+    endcase
+  end
+
+  // settings of the judged slice, after its switch if this row ends its frame
+  logic [5:0] judge_qp_min;
+  logic [5:0] judge_qp_max;
+  logic [5:0] judge_slice_qp;
+  logic [6:0] judge_target_log;
+
+  always_comb begin
+    if (judge_switch) begin
+      judge_qp_min = next_qp_min[judge_slice];
+      judge_qp_max = next_qp_max[judge_slice];
+      judge_slice_qp = next_slice_qp[judge_slice];
+      judge_target_log = pending_target_log;
+    end else begin
+      judge_qp_min = view_qp_min[judge_slice];
+      judge_qp_max = view_qp_max[judge_slice];
+      judge_slice_qp = view_slice_qp[judge_slice];
+      judge_target_log = view_target_log[judge_slice];
+    end
+  end
+
+  // this judgement completes the switch of every slice
+  logic judge_global;
+  logic [N-1:0] switched_after;
+
+  always_comb begin
+    switched_after = switched;
+    switched_after[judge_slice] = 1'b1;
+    judge_global = judge_switch && (&switched_after);
   end
 
   // JUDGE REGISTER
@@ -570,20 +324,19 @@ module sbec_rc
   logic hold_still_over;
   logic hold_big_row;
   logic hold_second;
+  logic [FULL_W-1:0] hold_full;
   logic [8:0] hold_row;
   logic hold_last_row;
   logic hold_cut;
   logic hold_slot;
   logic [1:0] hold_valid_after;
   logic [7:0] hold_cx;
-  logic hold_use_cx;
-  logic hold_forward;
-  logic [5:0] hold_start_qp;
-  logic [6:0] hold_target_log;
   logic [15:0] hold_bytes;
   logic [7:0] hold_cx_new;
   logic [5:0] hold_qp_min;
   logic [5:0] hold_qp_max;
+  logic [5:0] hold_slice_qp;
+  logic [6:0] hold_target_log;
   logic hold_global;
 
   always_ff @(posedge clk) begin
@@ -597,20 +350,19 @@ module sbec_rc
       hold_still_over <= 1'b0;
       hold_big_row <= 1'b0;
       hold_second <= 1'b0;
+      hold_full <= '0;
       hold_row <= '0;
       hold_last_row <= 1'b0;
       hold_cut <= 1'b0;
       hold_slot <= 1'b0;
       hold_valid_after <= '0;
       hold_cx <= '0;
-      hold_use_cx <= 1'b0;
-      hold_forward <= 1'b0;
-      hold_start_qp <= '0;
-      hold_target_log <= '0;
       hold_bytes <= '0;
       hold_cx_new <= '0;
       hold_qp_min <= '0;
       hold_qp_max <= '0;
+      hold_slice_qp <= '0;
+      hold_target_log <= '0;
       hold_global <= 1'b0;
     end else begin
       judge_hold_valid <= judge_any;
@@ -619,23 +371,22 @@ module sbec_rc
       hold_first <= judge_is_first;
       hold_accept <= judge_accept;
       hold_reencode <= judge_reencode;
-      hold_still_over <= judge_event && pick_second && sum_over;
-      hold_big_row <= judge_event && !pick_second && !pick_fits && start_under && sum_over;
-      hold_second <= pick_second;
+      hold_still_over <= judge_event && event_second[judge_slice] && sum_over;
+      hold_big_row <= judge_event && !event_second[judge_slice] && !event_fits[judge_slice] && start_under && sum_over;
+      hold_second <= event_second[judge_slice];
+      hold_full <= full_next;
       hold_row <= judge_row;
       hold_last_row <= judge_last_row;
       hold_cut <= judge_cut;
       hold_slot <= judge_slot;
       hold_valid_after <= valid_after;
-      hold_cx <= judge_cx;
-      hold_use_cx <= judge_use_cx;
-      hold_forward <= judge_forward;
-      hold_start_qp <= judge_start_qp;
-      hold_target_log <= judge_target_log;
-      hold_bytes <= judge_bytes_sat;
+      hold_cx <= cx_select;
+      hold_bytes <= event_bytes_sat[judge_slice];
       hold_cx_new <= cx_new;
       hold_qp_min <= judge_qp_min;
       hold_qp_max <= judge_qp_max;
+      hold_slice_qp <= judge_slice_qp;
+      hold_target_log <= judge_target_log;
       hold_global <= judge_global;
     end
   end
@@ -658,82 +409,53 @@ module sbec_rc
   assign event_big_row = judge_hold_valid && hold_big_row;
 
   // QUANTIZER SELECTION
-  // The four fullness steps are added and clipped in parallel with the fullness compares, so the
-  // select stage ends in a one-hot AND-OR. The base is compared with the limits less each step,
-  // which come from flops, rather than the stepped base with the limits.
-  logic signed [9:0] base_history;
-  logic signed [9:0] base_start;
+  // The four fullness steps are added and clipped in parallel with the fullness compares,
+  // so the select stage ends in a 4:1 mux rather than a compare, an add and a clip in series.
+  logic [1:0] step;
+  logic signed [9:0] base;
   logic signed [9:0] qp_low;
   logic signed [9:0] qp_high;
-  logic limits_crossed;
-  logic [1:0][3:0][5:0] step_qp;
+  logic [5:0] step_qp [4];
   logic [5:0] qp_clip;
 
-  logic [1:0] above_half;
-  logic [1:0] above_three_quarters;
-  logic [1:0] above_mark;
-  logic [3:0] step_select;
+  logic [FULL_W-1:0] phi_half;
+  logic [FULL_W-1:0] phi_three_quarters;
+  logic [FULL_W-1:0] phi_mark;
 
-  // The next quantizer sees the mark of a set that this row brings into force. The step counts
-  // only for an accepted row, so hold_global alone selects between the two sets' compares.
+  // the next quantizer sees the mark of a set that this row brings into force
   assign restart_late = judge_hold_valid && hold_accept && hold_global;
-  assign above_half[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(mark_half));
-  assign above_half[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending_mark_half));
-  assign above_three_quarters[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(mark_three_quarters));
-  assign above_three_quarters[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending_mark_three_quarters));
-  assign above_mark[0] = prefix_greater(PREFIX_W'(full), PREFIX_W'(active.mark));
-  assign above_mark[1] = prefix_greater(PREFIX_W'(full), PREFIX_W'(pending.mark));
+  assign phi_half = restart_late ? pending_mark_half : mark_half;
+  assign phi_three_quarters = restart_late ? pending_mark_three_quarters : mark_three_quarters;
+  assign phi_mark = restart_late ? pending.mark : active.mark;
 
-  // one-hot step, and a first quantizer takes no step
   always_comb begin
-    logic half;
-    logic three_quarters;
-    logic mark;
-    half = hold_global ? above_half[1] : above_half[0];
-    three_quarters = hold_global ? above_three_quarters[1] : above_three_quarters[0];
-    mark = hold_global ? above_mark[1] : above_mark[0];
-    step_select[0] = hold_first || !half;
-    step_select[1] = !hold_first && half && !three_quarters;
-    step_select[2] = !hold_first && half && three_quarters && !mark;
-    step_select[3] = !hold_first && half && three_quarters && mark;
+    if (hold_full <= phi_half) begin
+      step = 2'd0;
+    end else if (hold_full <= phi_three_quarters) begin
+      step = 2'd1;
+    end else if (hold_full <= phi_mark) begin
+      step = 2'd2;
+    end else begin
+      step = 2'd3;
+    end
   end
 
-  // Signed 10-bit compares go through the prefix compare with the sign bit flipped.
-  function automatic logic signed_less(input logic [9:0] a, input logic [9:0] b);
-    signed_less = prefix_greater(PREFIX_W'(b ^ 10'h200), PREFIX_W'(a ^ 10'h200));
-  endfunction
-
-  assign base_history = 10'(prefix_sum(PREFIX_W'(hold_cx), ~PREFIX_W'(hold_target_log), 1'b1));
-  assign base_start = 10'(hold_start_qp);
-  assign qp_low = 10'(hold_qp_min);
-  assign qp_high = 10'(hold_qp_max);
-  assign limits_crossed = hold_qp_min > hold_qp_max;
-
-  // both bases are clipped, and the history flag and the step select at the end
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic signed [9:0] base;
-      base = (b == 0) ? base_start : base_history;
-      for (int k = 0; k < 4; k++) begin
-        logic signed [9:0] stepped;
-        logic signed [9:0] low_limit;
-        logic signed [9:0] high_limit;
-        stepped = base + 10'(PHI_STEP[k]);
-        low_limit = qp_low - 10'(PHI_STEP[k]);
-        high_limit = qp_high - 10'(PHI_STEP[k]);
-        if (signed_less(base, low_limit)) begin
-          step_qp[b][k] = limits_crossed ? hold_qp_max : hold_qp_min;
-        end else if (signed_less(high_limit, base)) begin
-          step_qp[b][k] = hold_qp_max;
-        end else begin
-          step_qp[b][k] = stepped[5:0];
-        end
-      end
+    if (!hold_first && hold_valid_after != 2'b00) begin
+      base = 10'(hold_cx) - 10'(hold_target_log);
+    end else begin
+      base = 10'(hold_slice_qp);
     end
-    qp_clip = '0;
+    qp_low = 10'(hold_qp_min);
+    qp_high = 10'(hold_qp_max);
     for (int k = 0; k < 4; k++) begin
-      qp_clip = qp_clip | ({6{step_select[k]}} & (hold_use_cx ? step_qp[1][k] : step_qp[0][k]));
+      logic signed [9:0] raw;
+      logic signed [9:0] raised;
+      raw = hold_first ? base : base + 10'(PHI_STEP[k]);
+      raised = (raw < qp_low) ? qp_low : raw;
+      step_qp[k] = (raised > qp_high) ? hold_qp_max : raised[5:0];
     end
+    qp_clip = step_qp[step];
   end
 
   // CLAMP REGISTER
@@ -753,39 +475,14 @@ module sbec_rc
   end
 
   // QUEUE AND PORT
-  // qp_ready comes late in the cycle from the neighbour, so the queue's next state is formed
-  // from registers for both outcomes and the port's ready selects last. When the port takes a
-  // result, a waiting one moves up and a new one joins behind it; an empty queue hands a new
-  // result straight to the port.
   logic [QUEUE_DEPTH-1:0][7:0] queue_entry;
-  logic [QUEUE_DEPTH-1:0][7:0] entry_taken;
-  logic [QUEUE_DEPTH-1:0][7:0] entry_held;
-  logic [2:0] count_taken;
-  logic [2:0] count_held;
-  logic queue_empty;
   logic port_free;
+  logic queue_push;
+  logic queue_pop;
 
   assign port_free = !qp_valid || qp_ready;
-  assign queue_empty = queue_count == 3'd0;
-
-  always_comb begin
-    entry_taken = queue_entry;
-    entry_held = queue_entry;
-    count_taken = 3'd0;
-    if (!queue_empty) begin
-      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-        entry_taken[i] = queue_entry[i + 1];
-      end
-      if (clamp_valid) begin
-        entry_taken[3'(queue_count) - 3'd1] = {clamp_slice, clamp_qp};
-      end
-      count_taken = queue_count - 3'd1 + 3'(clamp_valid);
-    end
-    if (clamp_valid) begin
-      entry_held[3'(queue_count)] = {clamp_slice, clamp_qp};
-    end
-    count_held = queue_count + 3'(clamp_valid);
-  end
+  assign queue_pop = port_free && queue_count != 3'd0;
+  assign queue_push = clamp_valid && !(port_free && queue_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -796,7 +493,7 @@ module sbec_rc
       queue_entry <= '0;
     end else begin
       if (port_free) begin
-        if (!queue_empty) begin
+        if (queue_count != 3'd0) begin
           qp_valid <= 1'b1;
           qp_value <= {2'b00, queue_entry[0][5:0]};
           qp_slice <= queue_entry[0][7:6];
@@ -805,94 +502,77 @@ module sbec_rc
           qp_value <= {2'b00, clamp_qp};
           qp_slice <= clamp_slice;
         end
-        queue_entry <= entry_taken;
-        queue_count <= count_taken;
-      end else begin
-        queue_entry <= entry_held;
-        queue_count <= count_held;
       end
+      if (queue_pop) begin
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue_entry[i] <= queue_entry[i + 1];
+        end
+      end
+      if (queue_push) begin
+        queue_entry[3'(queue_count) - 3'(queue_pop)] <= {clamp_slice, clamp_qp};
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
   // HISTORY MEMORY PORT
-  localparam int TAGS = 3;
-
   logic ram_enable;
   logic ram_write;
   logic [STORE_AW-1:0] ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
-  logic [TAGS-1:0] tag_valid;
-  logic [TAGS-1:0] tag_next;
-  logic [TAGS-1:0][1:0] tag_slice;
+  logic [N-1:0] read_current;
+  logic [N-1:0] read_next;
+  logic [2:0] tag_valid;
+  logic [2:0] tag_next;
+  logic [2:0][1:0] tag_slice;
   logic read_issue;
   logic read_issue_next;
   logic [1:0] read_slice;
-  logic [N-1:0] read_pick;
-  logic [7:0] read_address;
+  logic [8:0] read_row;
   logic [7:0] write_address;
   logic [31:0] write_entry;
   logic [5:0] row_qp;
+  logic [8:0] next_row_after;
   logic [8:0] coding_row;
   logic next_slot;
-  logic [N-1:0][7:0] slice_offset;
-  logic [N-1:0][7:0] address_current;
-  logic [N-1:0][7:0] address_next;
 
-  // row r of slice s is at (s x ROWS + r) mod 256
-  // The addresses are formed for the active and the pending row count alike, and the slice's
-  // view selects after the sums.
-  function automatic logic [7:0] slice_base_address(input int slice, input logic [8:0] rows);
+  function automatic logic [7:0] history_address(input logic [1:0] slice, input logic [8:0] rows, input logic [8:0] row);
     logic [9:0] offset;
-    offset = (((slice & 1) != 0) ? 10'(rows) : 10'd0) + (((slice & 2) != 0) ? {rows, 1'b0} : 10'd0);
-    slice_base_address = offset[7:0];
+    offset = (slice[0] ? 10'(rows) : 10'd0) + (slice[1] ? {rows, 1'b0} : 10'd0);
+    history_address = offset[7:0] + row[7:0];
   endfunction
-
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      logic [1:0][7:0] offset;
-      logic [1:0][7:0] current;
-      logic [1:0][7:0] following;
-      logic [1:0][8:0] rows;
-      logic [8:0] next_row_after;
-      rows[0] = active.rows;
-      rows[1] = pending.rows;
-      next_row_after = row_count[s] + 9'd1;
-      for (int v = 0; v < 2; v++) begin
-        offset[v] = slice_base_address(s, rows[v]);
-        current[v] = offset[v] + row_count[s][7:0];
-        following[v] = (next_row_after >= rows[v]) ? offset[v] : offset[v] + next_row_after[7:0];
-      end
-      slice_offset[s] = view_pending[s] ? offset[1] : offset[0];
-      address_current[s] = view_pending[s] ? current[1] : current[0];
-      address_next[s] = view_pending[s] ? following[1] : following[0];
-    end
-  end
 
   assign row_qp = current_qp[hold_slice] + (hold_second ? 6'd6 : 6'd0);
   assign write_entry = {10'd0, row_qp, hold_bytes};
-  assign write_address = slice_offset[hold_slice] + hold_row[7:0];
+  assign write_address = history_address(hold_slice, view_rows[hold_slice], hold_row);
   assign next_slot = hold_last_row ? !hold_slot : hold_slot;
   assign coding_row = hold_last_row ? 9'd0 : hold_row + 9'd1;
 
-  // the current row's word goes ahead of any next row's word
   always_comb begin
-    read_issue = (|read_current) || (|read_next);
-    read_issue_next = !(|read_current) && (|read_next);
-    read_pick = '0;
+    read_issue = 1'b0;
+    read_issue_next = 1'b0;
+    read_slice = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if (read_issue_next ? read_next[s] : read_current[s]) begin
-        read_pick = '0;
-        read_pick[s] = 1'b1;
+      if (read_next[s]) begin
+        read_issue = 1'b1;
+        read_issue_next = 1'b1;
+        read_slice = 2'(s);
       end
     end
-    read_slice = '0;
-    read_address = '0;
-    for (int s = 0; s < N; s++) begin
-      if (read_pick[s]) begin
-        read_slice = read_slice | 2'(s);
+    for (int s = N - 1; s >= 0; s--) begin
+      if (read_current[s]) begin
+        read_issue = 1'b1;
+        read_issue_next = 1'b0;
+        read_slice = 2'(s);
       end
-      read_address = read_address | ({8{read_pick[s]}} & (read_issue_next ? address_next[s] : address_current[s]));
+    end
+    if (read_issue_next) begin
+      next_row_after = row_count[read_slice] + 9'd1;
+      read_row = (next_row_after >= view_rows[read_slice]) ? 9'd0 : next_row_after;
+    end else begin
+      next_row_after = '0;
+      read_row = row_count[read_slice];
     end
   end
 
@@ -910,7 +590,7 @@ module sbec_rc
     end else begin
       ram_enable <= read_issue;
       ram_write <= 1'b0;
-      ram_address <= read_address;
+      ram_address <= history_address(read_slice, view_rows[read_slice], read_row);
     end
   end
 
@@ -934,91 +614,24 @@ module sbec_rc
       tag_next <= '0;
       tag_slice <= '0;
     end else begin
-      tag_valid <= {tag_valid[TAGS-2:0], read_grant};
-      tag_next <= {tag_next[TAGS-2:0], read_issue_next};
-      tag_slice <= {tag_slice[TAGS-2:0], read_slice};
+      tag_valid <= {tag_valid[1:0], read_grant};
+      tag_next <= {tag_next[1:0], read_issue_next};
+      tag_slice <= {tag_slice[1:0], read_slice};
     end
   end
 
-  // A slice is busy while a read of its history is wanted or in flight, and in the cycle after
-  // its row is judged. That last term counts a re-encoded row as well, which changes nothing:
-  // its event has just been taken, and its engine sends no row end before the verdict.
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      busy_next[s] = read_current_next[s] || read_next_next[s] || judge_take[s] || (read_grant && read_slice == 2'(s));
-      for (int i = 0; i < TAGS - 1; i++) begin
+      history_busy[s] = read_current[s] || read_next[s] || (judge_hold_valid && hold_accept && hold_slice == 2'(s));
+      for (int i = 0; i < 3; i++) begin
         if (tag_valid[i] && tag_slice[i] == 2'(s)) begin
-          busy_next[s] = 1'b1;
+          history_busy[s] = 1'b1;
         end
       end
-      ready_next[s] = (event_valid_next[s] && !busy_next[s]) || first_pending_next[s];
-    end
-    pick_next = '0;
-    for (int s = N - 1; s >= 0; s--) begin
-      if (ready_next[s]) begin
-        pick_next = '0;
-        pick_next[s] = 1'b1;
-      end
-    end
-  end
-
-  // the picked event's fields, taken from the event registers' next state
-  always_comb begin
-    pick_bytes_next = '0;
-    pick_second_next = 1'b0;
-    pick_fits_next = 1'b0;
-    for (int s = 0; s < N; s++) begin
-      if (pick_next[s]) begin
-        pick_bytes_next = pick_bytes_next | (end_valid[s] ? end_bytes[s] : event_bytes[s]);
-        pick_second_next = pick_second_next | (end_valid[s] ? end_second[s] : event_second[s]);
-        pick_fits_next = pick_fits_next | (end_valid[s] ? end_fits[s] : event_fits[s]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pick <= '0;
-      pick_bytes <= '0;
-      pick_second <= 1'b0;
-      pick_fits <= 1'b0;
-    end else begin
-      pick <= pick_next;
-      pick_bytes <= pick_bytes_next;
-      pick_second <= pick_second_next;
-      pick_fits <= pick_fits_next;
     end
   end
 
   // slice state updates
-  always_comb begin
-    read_current_next = read_current;
-    read_next_next = read_next;
-    if (first_set) begin
-      read_current_next = '1;
-      read_next_next = '1;
-    end
-    for (int s = 0; s < N; s++) begin
-      if (read_grant && read_slice == 2'(s)) begin
-        if (read_issue_next) begin
-          read_next_next[s] = 1'b0;
-        end else begin
-          read_current_next[s] = 1'b0;
-        end
-      end
-      if (judge_any && select[s] && judge_is_first) begin
-        first_pending_next[s] = 1'b0;
-      end else if (first_qp_mask[s]) begin
-        first_pending_next[s] = 1'b1;
-      end else begin
-        first_pending_next[s] = first_pending[s];
-      end
-    end
-    if (judge_hold_valid && hold_accept) begin
-      read_next_next[hold_slice] = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       row_count <= '0;
@@ -1029,12 +642,25 @@ module sbec_rc
       read_current <= '0;
       read_next <= '0;
     end else begin
-      first_pending <= first_pending_next;
-      read_current <= read_current_next;
-      read_next <= read_next_next;
       if (first_set) begin
         row_count <= '0;
         slot <= '0;
+        read_current <= '1;
+        read_next <= '1;
+      end
+      for (int s = 0; s < N; s++) begin
+        if (judge_any && judge_slice == 2'(s) && judge_is_first) begin
+          first_pending[s] <= 1'b0;
+        end else if (first_qp_mask[s]) begin
+          first_pending[s] <= 1'b1;
+        end
+        if (read_grant && read_slice == 2'(s)) begin
+          if (read_issue_next) begin
+            read_next[s] <= 1'b0;
+          end else begin
+            read_current[s] <= 1'b0;
+          end
+        end
       end
       if (geometry_clear) begin
         history_valid <= '0;
@@ -1047,6 +673,7 @@ module sbec_rc
         row_count[hold_slice] <= coding_row;
         slot[hold_slice] <= next_slot;
         history_valid[hold_slice] <= geometry_clear ? 2'b00 : hold_valid_after;
+        read_next[hold_slice] <= 1'b1;
       end
     end
   end
@@ -1058,11 +685,13 @@ module sbec_rc
   logic [63:0] return_word;
   logic [7:0] return_cx0;
   logic [7:0] return_cx1;
+  logic forward_word;
 
   assign return_slice = tag_slice[2];
   assign return_word = ram_read_data;
-  assign return_cx0 = 8'(return_word[21:16]) + 8'(group_log(return_word[15:0], 1'b0));
-  assign return_cx1 = 8'(return_word[53:48]) + 8'(group_log(return_word[47:32], 1'b0));
+  assign return_cx0 = 8'(return_word[21:16]) + 8'(log_sixths(return_word[15:0]));
+  assign return_cx1 = 8'(return_word[53:48]) + 8'(log_sixths(return_word[47:32]));
+  assign forward_word = view_rows[hold_slice] == 9'd1;
   assign history_enable = rst || tag_valid[2] || (judge_hold_valid && hold_accept);
 
   sbec_icg u_icg_history (
@@ -1089,8 +718,7 @@ module sbec_rc
         end
       end
       if (judge_hold_valid && hold_accept) begin
-        // one row a frame, the slice's row count as judged: it stays until this accept
-        if (hold_forward) begin
+        if (forward_word) begin
           current_other[hold_slice] <= write_entry;
           if (hold_slot) begin
             next_word[hold_slice][63:32] <= write_entry;
@@ -1105,13 +733,5 @@ module sbec_rc
       end
     end
   end
-
-`ifndef SYNTHESIS
-  // An engine sends no row end while its last one waits: the busy term of a judged row and the
-  // event register both rest on it.
-  for (genvar s = 0; s < N; s++) begin : g_event_check
-    a_event_waits: assert property (@(posedge clk) disable iff (rst) end_valid[s] |-> !event_valid[s]);
-  end
-`endif
 
 endmodule
