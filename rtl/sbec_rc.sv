@@ -475,14 +475,39 @@ module sbec_rc
   end
 
   // QUEUE AND PORT
+  // qp_ready comes late in the cycle from the neighbour, so the queue's next state is formed
+  // from registers for both outcomes and the port's ready selects last. When the port takes a
+  // result, a waiting one moves up and a new one joins behind it; an empty queue hands a new
+  // result straight to the port.
   logic [QUEUE_DEPTH-1:0][7:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0][7:0] entry_taken;
+  logic [QUEUE_DEPTH-1:0][7:0] entry_held;
+  logic [2:0] count_taken;
+  logic [2:0] count_held;
+  logic queue_empty;
   logic port_free;
-  logic queue_push;
-  logic queue_pop;
 
   assign port_free = !qp_valid || qp_ready;
-  assign queue_pop = port_free && queue_count != 3'd0;
-  assign queue_push = clamp_valid && !(port_free && queue_count == 3'd0);
+  assign queue_empty = queue_count == 3'd0;
+
+  always_comb begin
+    entry_taken = queue_entry;
+    entry_held = queue_entry;
+    count_taken = 3'd0;
+    if (!queue_empty) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        entry_taken[i] = queue_entry[i + 1];
+      end
+      if (clamp_valid) begin
+        entry_taken[3'(queue_count) - 3'd1] = {clamp_slice, clamp_qp};
+      end
+      count_taken = queue_count - 3'd1 + 3'(clamp_valid);
+    end
+    if (clamp_valid) begin
+      entry_held[3'(queue_count)] = {clamp_slice, clamp_qp};
+    end
+    count_held = queue_count + 3'(clamp_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -493,7 +518,7 @@ module sbec_rc
       queue_entry <= '0;
     end else begin
       if (port_free) begin
-        if (queue_count != 3'd0) begin
+        if (!queue_empty) begin
           qp_valid <= 1'b1;
           qp_value <= {2'b00, queue_entry[0][5:0]};
           qp_slice <= queue_entry[0][7:6];
@@ -502,16 +527,12 @@ module sbec_rc
           qp_value <= {2'b00, clamp_qp};
           qp_slice <= clamp_slice;
         end
+        queue_entry <= entry_taken;
+        queue_count <= count_taken;
+      end else begin
+        queue_entry <= entry_held;
+        queue_count <= count_held;
       end
-      if (queue_pop) begin
-        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-          queue_entry[i] <= queue_entry[i + 1];
-        end
-      end
-      if (queue_push) begin
-        queue_entry[3'(queue_count) - 3'(queue_pop)] <= {clamp_slice, clamp_qp};
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
