@@ -1252,7 +1252,7 @@ and the sweep reaches 6 of its 8 phases. The same run passes at 1.25 ns, and its
 the drifting ``pclk`` passes at 1.0 ns. The testbench is locked, so the run stays in and
 is listed in ``tb/pending``, and coverage and mutants are judged at the 800 MHz grade.
 
-Mutants. Sign-off's draw on the 1.6 RTL left 3 of 30 and 3 of 20 before the new cases:
+Mutants. Sign-off's draw on the first 1.6 RTL left 3 of 30 and 3 of 20 before the new cases:
 
 .. list-table::
    :header-rows: 1
@@ -1279,6 +1279,11 @@ Mutants. Sign-off's draw on the 1.6 RTL left 3 of 30 and 3 of 20 before the new 
      - bit 5 of the bit output's count stuck at 0 in the cut
      - drawn in the byte cut that was taken back; gone with it
 
-What these runs do not reach: a stall with equal contexts in engine 2 (mutant 103);
+The closing run's draw, on the release RTL with the new cases, catches 29 of 30 and 18 of
+20 (the design's own bench alone 26 of 30 and 18 of 20, which bind at a release; bars 26
+and 14). Its survivors are 18 (the slot counter, equivalent), 102 (mutant 103 above under
+a new number) and 106 (equivalent, proved).
+
+What these runs do not reach: a stall with equal contexts in engine 2 (mutant 102);
 ``a_qp_latency`` accepts any quantizer of the slice within 8 cycles, so it checks neither
 the 5-cycle figure nor 4 + k, which the port trace above covers for the runs it traced.
