@@ -1279,10 +1279,11 @@ Mutants. Sign-off's draw on the first 1.6 RTL left 3 of 30 and 3 of 20 before th
      - bit 5 of the bit output's count stuck at 0 in the cut
      - drawn in the byte cut that was taken back; gone with it
 
-The closing run's draw, on the release RTL with the new cases, catches 29 of 30 and 18 of
-20 (the design's own bench alone 26 of 30 and 18 of 20, which bind at a release; bars 26
-and 14). Its survivors are 18 (the slot counter, equivalent), 102 (mutant 103 above under
-a new number) and 106 (equivalent, proved).
+The closing run's draw, on the release RTL with the new cases, catches 28 of 30 and 18 of
+20, as does the design's own bench alone, which binds at a release (bars 26 and 14). Its
+survivors are 18 (the slot counter, equivalent), 28 (the first cycle of a history read
+dropped from the slice's busy term, mutant 30 of section "Mutants", which no input
+reaches), 102 (mutant 103 above under a new number) and 106 (equivalent, proved).
 
 What these runs do not reach: a stall with equal contexts in engine 2 (mutant 102);
 ``a_qp_latency`` accepts any quantizer of the slice within 8 cycles, so it checks neither
