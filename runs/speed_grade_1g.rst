@@ -100,3 +100,112 @@ What the table says
   adder behind a variable shift in the coder's low window, the binarizer's and group
   former's long select chains, the controller's select-and-clamp after the slice mux, the
   fullness recurrence with its clamp, and the bit output's tail update behind its stall.
+
+The same classes on release 1.6
+-------------------------------
+
+The closing layout of release 1.6 (commit bf30692), timed the same way at 1.0 ns
+(``flow/path_report.tcl`` with sign-off's SS parasitics of the closing run and every
+endpoint under +250 ps): WNS +104.3 ps, TNS 0, no failing endpoint. Endpoints are those
+under +250 ps, grouped by the unit of their end register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints under +250 ps
+     - worst (ps)
+     - stages
+     - worst path
+     - release 1.5 (ps)
+   * - ``bs_tready`` input
+     - 106
+     - +104.3
+     - 6
+     - ``bs_tready`` to ``u_merge.bs_tvalid``
+     - +8.1
+   * - coder low window
+     - 54
+     - +119.9
+     - 20
+     - ``u_coder.low[1]`` to ``u_coder.upper_carry[0]``
+     - -124.7
+   * - controller SRAM address and timer
+     - 14
+     - +122.2
+     - 22
+     - ``u_rc.read_next[1]`` to ``u_rc.ram_address[7]``
+     - -103.0
+   * - quantizer select and clamp
+     - 118
+     - +123.9
+     - 23
+     - ``u_rc.tag_slice[3]`` to ``u_rc.hold_cx[5]``
+     - -113.8
+   * - bit output tail and stall
+     - 149
+     - +127.2
+     - 22
+     - ``u_bitout.count[3]`` to ``u_bitout.tail[31]``
+     - -104.6
+   * - ``qp_ready`` input
+     - 37
+     - +127.9
+     - 7
+     - ``qp_ready`` to the controller's clock gate
+     - +37.3
+   * - buffer fullness
+     - 53
+     - +130.1
+     - 23
+     - ``u_rc.full[9]`` to ``u_rc.hold_full[5]``
+     - -90.4
+   * - intake FIFO and order checks
+     - 1,004
+     - +130.8
+     - 20
+     - ``u_cfg.active_raw[136]`` to ``u_intake.order_error``
+     - -24.0
+   * - bin loop (all its paths)
+     - 160
+     - +161.7
+     - 13
+     - ``u_coder.lps_candidate[3][4]`` to ``u_coder.range_quarter[0]``
+     - -60.3
+   * - controller SRAM read
+     - 29
+     - +166.5
+     - 17
+     - ``u_rc.u_ram.read_data[46]`` to ``u_rc.next_cx1[14]``
+     - -31.8
+   * - group former, store and decoder
+     - 65
+     - +169.7
+     - 13
+     - ``u_grouper.position[1]`` to ``u_grouper.run_long``
+     - -109.1
+   * - row-end bytes
+     - 7
+     - +170.6
+     - 15
+     - ``u_coder.row_bytes[16]`` to ``u_rc.event_log[4]``
+     - -20.0
+   * - binarizer level string
+     - 19
+     - +179.8
+     - 13
+     - ``u_binarizer.level_magnitude[6]`` to ``u_binarizer.level_string[31]``
+     - -114.7
+   * - requantizer
+     - 181
+     - +191.4
+     - 18
+     - ``u_rq.half`` to ``u_rq.word[46]``
+     - -2.7
+
+The classes whose RTL changed (coder, bin loop, group former, binarizer) gained 220 to
+290 ps; those left to repair (the controller, the bit output, the intake) gained 210 to
+230 ps, from synthesis and repair at 1.0 ns and from SLVT cells (7.7% of cells, against
+3.6% in release 1.5). Every class keeps at least +104 ps at 1.0 ns, the wire's share stays
+under 4%, and the skew that a path pays is still 34 to 77 ps, the largest on the paths into
+clock gates, whose clock pins are early.
