@@ -205,7 +205,7 @@ under +250 ps, grouped by the unit of their end register.
 
 The classes whose RTL changed (coder, bin loop, group former, binarizer) gained 220 to
 290 ps; those left to repair (the controller, the bit output, the intake) gained 210 to
-230 ps, from synthesis and repair at 1.0 ns and from SLVT cells (7.7% of cells, against
+230 ps, from synthesis and repair at 1.0 ns and from SLVT cells (7.4% of cells, against
 3.6% in release 1.5). Every class keeps at least +104 ps at 1.0 ns, the wire's share stays
 under 4%, and the skew that a path pays is still 34 to 77 ps, the largest on the paths into
 clock gates, whose clock pins are early.
