@@ -106,8 +106,10 @@ SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
 SETUP_MARGIN = 60
 # The SRAM inputs' 50 ps of hold comes from their Liberty view at both corners; the margin is kept in hand for extraction.
 HOLD_MARGIN = 15
-# Paths from the input ports get one more hold pass to this margin (port_hold.tcl).
-PORT_HOLD_MARGIN = 30
+# Paths from the input ports get one more hold pass to this margin (port_hold.tcl). Sign-off's extraction
+# read scan_in[0] to its chain's first flop 30.6 ps below the flow's estimate at FF (release 1.6, +6.1 ps
+# against +36.7 ps), so the margin covers that and the specification's +10 ps at every port.
+PORT_HOLD_MARGIN = 60
 
 # ROUTING
 # Corner-to-corner spacing of V1 cuts without an M2 end cap, from the kit's DRC deck (V1.S.3).
