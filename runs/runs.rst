@@ -13,7 +13,10 @@ change. Release 1.3 lifts the freeze for revision 0x03 (ECO 1 folded in, the sna
 event handshakes on the APB reset) with the same outline. Release 1.4 lifts it again for
 the DR-31 fix, the SRAM clock gates and the fixes of DR-35 and DR-36, with the same outline.
 Release 1.5 lifts it for the unused context flops, the assertions' first reset and
-revision 0x05, and places the engines by regions, with the same outline.
+revision 0x05, and places the engines by regions, with the same outline. Release 1.6 lifts
+it for the 1 GHz grade's RTL changes and revision 0x06, with the same outline. From
+release 1.6 the layout is built at 1.0 ns; slack of a run of 1.6 is at 1.0 ns unless
+the row says 800 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +272,35 @@ revision 0x05, and places the engines by regions, with the same outline.
      - 2 tracks at placement, none at route
      - 0
      - 10,028 (63.3% of the core); wire 340,526 um; drop 1.41% / 1.42%; power 29.83 mW
+   * - `1 GHz diagnosis of release 1.5 <speed_grade_1g.rst>`_
+     - 732055b layout (4e3531f)
+     - sign-off timing only, 1 GHz constraints on release 1.5's closing layout
+     - -124.4 / -15,490 (330 endpoints)
+     - 35.0 (SS), 11.2 (FF)
+     - n/a
+     - n/a
+     - release 1.5's layout
+   * - `P0: release 1.5's RTL built at 1 GHz <release_1_6.rst>`_
+     - 1a19ab4
+     - GDS; sign-off timing of both grades
+     - +95.5 / 0 (800 MHz: +283.0)
+     - 11.6 (FF)
+     - none at route
+     - 0
+     - 61,260 cells, SLVT 7.0%
+   * - `I1: every unit's change <release_1_6.rst>`_
+     - 8c325b9
+     - sign-off of both grades; three project checks failed (DR-50, DR-51)
+     - +63.3 / 0 (800 MHz: +299.7)
+     - 11.2 (FF)
+     - none at route
+     - 0
+     - 70,337 cells, SLVT 9.1%
+   * - `I2: byte cut taken back, SRAM gates one buffer up <release_1_6.rst>`_
+     - 11551d2
+     - SIGNOFF PASS sbec with every project check; starting utilization 57.74% failed CI's floorplan check
+     - +303.5 at 800 MHz
+     - 10.5 (FF)
+     - none at route
+     - 0
+     - 66,687 cells, wire 338,152 um
