@@ -44,7 +44,8 @@ tightest of them keeps +144.5 ps of setup at SS (the settings crossing to the
 controller). The four findings are in the documents.
 
 DR-49 comes from the review of the plan for the 1 GHz speed grade, made before its
-limits were fixed. DR-50 and DR-51 were found by the first full sign-offs of release 1.6. Release
+limits were fixed. DR-50 to DR-53 were found by the first full sign-offs of release 1.6
+and by CI. Release
 1.6 was then reviewed by a reviewer with no part in it, given the specification, the
 interface, the diff against release 1.5, the path-class table of the run record "1 GHz
 speed grade" and the units picture. It looked for a register stage that changes what a
@@ -574,3 +575,18 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
      - The quantizer queue's next state is formed for both outcomes from registers, and
        ``qp_ready`` selects last, so it passes one select on its way in.
      - ``make views-check`` at both grades, in ``make signoff``
+   * - DR-52
+     - With every unit's change in, the netlist took 8,803 um2 of cells, and the fixed
+       outline's starting utilization was 57.74%, over the specification's 56% by more
+       than the one point that the floorplan check allows; CI's floorplan check failed.
+     - serious
+     - The west units' restructuring (rate controller, settings crossing, intake, 218 um2)
+       was taken back, since repair closes their classes at 1 GHz without it: 56.64%.
+     - ``make check-floorplan``, in CI
+   * - DR-53
+     - Sign-off read ``scan_in[0]`` to its chain's first flop at +6.1 ps of hold at FF,
+       30.6 ps below the flow's own estimate (+36.7 ps), under the +10 ps that every port
+       must keep. The flow repaired port hold to 30 ps, which did not cover that gap.
+     - moderate
+     - The port hold margin is 60 ps.
+     - the ports' hold at FF from sign-off's figures, in ``make views-check``
