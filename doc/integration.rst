@@ -115,38 +115,43 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the release 1.5 closing run the drop is 1.41% on ``VDD``
-and 1.42% on ``VSS``, so the margin to 3% is 1.59% of the supply (11.1 mV) on ``VDD`` and
-1.58% (11.1 mV) on ``VSS``. Release 1.4 dropped 1.48% and 1.41%, and release 1.3 2.30%
+of the supply on each rail. In the release 1.6 closing run the drop is 1.42% on ``VDD``
+and 1.39% on ``VSS`` at 800 MHz, and 1.77% and 1.73% at 1 GHz with that grade's workload
+power and 3.75 mW an SRAM, so the margin to 3% is at least 1.23% of the supply at either
+grade. Release 1.5 dropped 1.41% and 1.42%. Release 1.4 dropped 1.48% and 1.41%, and release 1.3 2.30%
 and 1.85%, before the SRAMs' clocks were gated. In release 1.1 (run record "Closing run, release 1.1") the drop was 2.29% and
 1.75%, and with the bump grid moved 36 um north it was 6.81% on ``VDD`` and 2.12% on
 ``VSS``, over the limit on ``VDD``, which is why the origin is fixed. Moved 25 um east it
 was 1.79% and 2.27%. Both are for information.
 The chip's own drop up to the bumps comes on top of the block's and is not part of them.
 
-Power. Sign-off's power figure is the sum of four parts. In the release 1.5 closing run
-(run record "Release 1.5") on the workload at TT:
+Power. Sign-off's power figure is the sum of four parts. In the release 1.6 closing run
+(run record "Release 1.6, 1 GHz speed grade") on the workload at TT, with the workload run
+at each grade's clock:
 
-=====================================  ========  ==========================================
-part                                   mW        source
-=====================================  ========  ==========================================
-logic (registers, their clock pins     2.93      switching activity of the workload
-included, and gates)
-clock tree and gates                   4.56      the same
-SRAM views                             1.35      each SRAM's typical Liberty view: 1.345 pJ
-                                                 at each edge of its gated clock, which
-                                                 runs in 0.6% to 5.8% of the cycles, and
-                                                 0.13 mW of leakage
-SRAM budget                            21.00     the specification's 3 mW an SRAM at full
-                                                 load, added by sign-off to each SRAM
-total                                  29.83
-=====================================  ========  ==========================================
+=====================================  =========  =========  ================================
+part                                   800 MHz    1 GHz      source
+                                       (mW)       (mW)
+=====================================  =========  =========  ================================
+logic (registers, their clock pins     3.21       3.97       switching activity of the
+included, and gates)                                         workload
+clock tree and gates                   4.47       5.55       the same
+SRAM views                             1.35       1.45       each SRAM's typical Liberty
+                                                             view at each edge of its gated
+                                                             clock, and 0.13 mW of leakage
+SRAM budget                            21.00      26.25      3 mW an SRAM at full load at
+                                                             800 MHz and 3.75 mW at 1 GHz,
+                                                             added by sign-off to each SRAM
+total                                  30.03      37.22
+=====================================  =========  =========  ================================
 
-The clock's own share is 6.58 mW: tree buffers 3.65, clock gates 0.91, flops' clock pins
-1.59 and SRAMs' clock pins 0.44 (``make clock-power`` on the run's sign-off folder).
-Release 1.4's was 6.43 mW, with 3.49 mW in the tree buffers. In release 1.3, with every
+Release 1.5 took 29.83 mW at 800 MHz (logic 2.93, clock tree and gates 4.56).
+
+In release 1.5 the clock's own share was 6.58 mW: tree buffers 3.65, clock gates 0.91,
+flops' clock pins 1.59 and SRAMs' clock pins 0.44 (``make clock-power`` on the run's
+sign-off folder; not run on release 1.6). Release 1.4's was 6.43 mW, with 3.49 mW in the tree buffers. In release 1.3, with every
 SRAM clocked at every edge, it was 21.89 mW, of which 15.06 mW were the SRAMs' clock pins. The static drop is computed at the total, so each SRAM is taken to
-draw its view's power and the 3 mW budget at its own position. Both SRAM parts are
+draw its view's power and its grade's budget at its own position. Both SRAM parts are
 estimates, since the kit gives a typical view only, and the budget may count the view's
 array power twice. A chip that knows its SRAMs' real power should scale the drop by it.
 

@@ -36,6 +36,11 @@ I1     every unit's change (commit    +1.2        +54.4     +63.3      +299.7   
 I2     I1 without the byte cut, SRAM  not kept    +71.9     not run    +303.5    66,687    7.7%
        gates one buffer up, the
        queue change (11551d2)
+F0     I2 with the west units taken   not kept    +89.9     +110.1     +285.9    63,645    7.4%
+       back (bf30692)
+F      F0 with a port hold margin of  not kept    +28.6     +31.6      +222.5    64,460    8.4%
+       60 ps (17b330b), the closing
+       run
 =====  =============================  ==========  ========  =========  ========  ========  =======
 
 * P0. Synthesis and repair at 1.0 ns closed release 1.5's RTL without a change: every
@@ -59,6 +64,14 @@ I2     I1 without the byte cut, SRAM  not kept    +71.9     not run    +303.5   
   CI's floorplan check failed: the fixed outline's starting utilization was 57.74%, over
   the specification's 56% by more than the one point that it allows. The west units'
   changes, which cost 218 um2, were taken back (below).
+* F0. ``SIGNOFF PASS sbec`` with every project check, 56.64% at the floorplan, 1 GHz
+  timing +110.1 ps. Sign-off read ``scan_in[0]`` to its chain's first flop (a spare flop)
+  at +6.1 ps of hold at FF, under the +10 ps that every port must keep; the flow's own
+  estimate of that path was +36.7 ps after its port hold pass to 30 ps (DR-53).
+* F, the closing run. The port hold margin is 60 ps: every port keeps +40.4 ps at FF.
+  The hold buffers on the input ports take setup from them, so the 1 GHz grade's worst
+  path is now ``qp_ready`` into a clock gate of the controller (+31.6 ps), whose clock pin
+  is 78 ps earlier than the registers' mean arrival.
 
 RTL changes
 -----------
@@ -172,3 +185,66 @@ Cycle figures
   first ``qp_valid`` 5 cycles after a row's last bin and the k-th coincident one after
   4 + k, at most 8 for four engines; the history read of three cycles.
 * ``bench_bin_rate_pm`` is 944 (945 in release 1.5), from the throughput run.
+
+Closing run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` at
+commit 17b330b took 35 min 40 s::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sbec_1g (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 9 project steps passed on the 800 MHz grade (clock trees, SLVT share, straps, scan
+shift, four-state reset, the extra bench's 27 runs on the routed netlist from X, views read
+back, spare cells), and the 1 GHz grade's views read back. The 1 GHz grade is open on the
+two rows of ``tb/pending``: the extra bench's ``irq_clear`` run, which the locked testbench
+times for 8 ``clk`` cycles in a ``pclk`` cycle, fails at 1.0 ns, so coverage and mutants
+are not judged at that grade. ``make check-floorplan`` gives 56.64% at the floorplan and
+99.9%, 99.8% and 99.7% of each engine in its region.
+
+Worst paths:
+
+=====  =====  ===========  ==============================================================
+grade  check  slack (ps)   path
+=====  =====  ===========  ==============================================================
+800    setup  +222.5 (SS)  ``scan_in[10]`` to ``u_store.u_ram_hi.read_data[56]`` (SI) of
+                           engine 1
+1000   setup  +31.6 (SS)   ``qp_ready`` to ``u_rc.clockgate$_64`` (enable)
+both   hold   +12.0 (FF)   ``u_store.word_slot[0][83]`` to ``u_grouper.fill_magnitude[12][7]``
+                           (SI) of engine 1
+=====  =====  ===========  ==============================================================
+
+From ``scripts/release_figures.py`` on the closing runs of 1.6 and 1.5 (commit 4e3531f):
+
+=================================  =================  =================  =================
+figure                             1.6 at 800 MHz     1.6 at 1 GHz       release 1.5
+=================================  =================  =================  =================
+cells at synthesis (flops)         53,175 (15,514)    same               51,709 (14,986)
+placed cells, utilization          64,460, 65.2%      same               60,619, 63.3%
+setup at SS / FF                   +222.5 / +418.2    +31.6 / +185.0     +125.6 / +419.8
+hold at SS / FF                    +33.5 / +12.0      same               +35.0 / +11.2
+hold at the ports (FF)             +40.4              same               +19.9
+shift setup at SS                  +517.2             +267.2             +393.9
+routed wire, vias                  335,340 um,        same               340,526 um,
+                                   594,252                               592,525
+power on the workload at TT        30.03 mW           37.22 mW           29.83 mW
+(estimate)
+drop VDD / VSS                     1.42% / 1.39%      1.77% / 1.73%      1.41% / 1.42%
+``clk`` insertion / skew at SS     254.1 / 41.8 ps    same tree          262.2 / 44.0 ps
+SLVT share                         8.4%               same               3.6%
+spares, worst distance             724, 15.9 um       same               724, 16.0 um
+views, worst optimistic port       +3.4 (setup),      +3.4 (setup),      +3.0 (setup),
+                                   +7.3 (hold) ps     +7.3 (hold) ps     +7.7 (hold) ps
+bin rate                           944                944                945
+quantizer latency                  5 cycles, 4 + k    same               5 cycles, 4 + k
+=================================  =================  =================  =================
+
+Slack figures are in ps. The power at 1 GHz is higher by the clock (logic 3.97 against
+3.21 mW, clock tree and gates 5.55 against 4.47 mW) and by the SRAMs' 3.75 mW budget
+(26.25 against 21.00 mW). Figures that went worse against release 1.5, each within its
+limit: the cells (+1,466 at synthesis from the RTL changes, +3,841 placed with repair at
+1.0 ns), the vias (+0.3%), the power at 800 MHz (+0.20 mW, in the logic's own cells), the
+SLVT share (from repair at 1.0 ns), the ``VDD`` drop at 800 MHz (+0.02 points) and the
+views' setup figure (+0.4 ps). The bin rate is one per mille lower, from the next-item
+register at each row's start.

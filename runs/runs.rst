@@ -304,3 +304,19 @@ the row says 800 MHz.
      - none at route
      - 0
      - 66,687 cells, wire 338,152 um
+   * - `F0: west units taken back <release_1_6.rst>`_
+     - bf30692
+     - SIGNOFF PASS sbec with every project check, SIGNOFF OPEN sbec_1g; port hold +6.1 ps at scan_in[0] (DR-53)
+     - +110.1 / 0 (800 MHz: +285.9)
+     - 6.1 (FF)
+     - none at route
+     - 0
+     - 63,645 cells, 56.64% at the floorplan
+   * - `release 1.6 closing run <release_1_6.rst>`_
+     - 17b330b
+     - sign-off, GDS, views of both grades; SIGNOFF PASS sbec and every project check, SIGNOFF OPEN sbec_1g on the two rows of tb/pending
+     - +31.6 / 0 (800 MHz: +222.5)
+     - 12.0 (FF); ports 40.4
+     - none at route
+     - 0
+     - 64,460 cells (65.2% placed); wire 335,340 um; drop 1.42% / 1.39% (800), 1.77% / 1.73% (1 GHz); power 30.03 / 37.22 mW

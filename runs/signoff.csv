@@ -1,19 +1,34 @@
 name,figure,value
-sbec,bench_bin_rate_pm,945
-sbec,bench_cycles,11206
-sbec,cell_area_um2,10028.5
+sbec,bench_bin_rate_pm,944
+sbec,bench_cycles,11214
+sbec,cell_area_um2,10466.3
 sbec,core_area_um2,23759.6
 sbec,die_area_um2,25404.6
 sbec,excepted_endpoints,1948
 sbec,exceptions,14
-sbec,hold_slack_ns,0.011178
+sbec,hold_slack_ns,0.01198
 sbec,max_delays_ns,1.25
 sbec,period_ns,1.25
-sbec,power_mw,29.8299
-sbec,setup_slack_ns,0.125569
-sbec,synth_cells,51709
-sbec,timed_endpoints,66728
-sbec,wire_length_um,340526
+sbec,power_mw,30.0332
+sbec,setup_slack_ns,0.22245
+sbec,synth_cells,53175
+sbec,timed_endpoints,69062
+sbec,wire_length_um,335340
+sbec_1g,bench_bin_rate_pm,944
+sbec_1g,bench_cycles,11226
+sbec_1g,cell_area_um2,10466.3
+sbec_1g,core_area_um2,23759.6
+sbec_1g,die_area_um2,25404.6
+sbec_1g,excepted_endpoints,1948
+sbec_1g,exceptions,14
+sbec_1g,hold_slack_ns,0.01198
+sbec_1g,max_delays_ns,1
+sbec_1g,period_ns,1
+sbec_1g,power_mw,37.2194
+sbec_1g,setup_slack_ns,0.031638
+sbec_1g,synth_cells,53175
+sbec_1g,timed_endpoints,69062
+sbec_1g,wire_length_um,335340
 sbec_eco1,bench_bin_rate_pm,945
 sbec_eco1,bench_cycles,11206
 sbec_eco1,cell_area_um2,10157.2
