@@ -561,8 +561,8 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
        release 1.6.
      - moderate
      - The gate takes the net one buffer above its nearest leaf (never across an
-       inverter), which puts the macros among the registers: skew 38.7 ps at SS on the
-       next layout.
+       inverter), which puts the macros among the registers: skew 41.8 ps at SS on the
+       closing layout.
      - ``make check-clocks`` at 1 GHz, in ``make signoff``
    * - DR-51
      - On the first layouts of release 1.6 the views read ``qp_ready`` 10.3 ps and then
@@ -588,5 +588,6 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
        30.6 ps below the flow's own estimate (+36.7 ps), under the +10 ps that every port
        must keep. The flow repaired port hold to 30 ps, which did not cover that gap.
      - moderate
-     - The port hold margin is 60 ps.
+     - The port hold margin is 60 ps: every port keeps +40.4 ps at FF on the closing
+       layout.
      - the ports' hold at FF from sign-off's figures, in ``make views-check``
