@@ -1,6 +1,99 @@
 Storksbill-EC releases
 ======================
 
+Release 1.6, revision 0x06
+--------------------------
+
+Release 1.6 is a new base, sold at two speed grades on one layout: 800 MHz, judged by the
+specification's limits (``sbec``), and 1 GHz, judged by the 1 GHz grade's limits
+(``sbec_1g``). The port budgets are the same in time at both, and ``ID[7:0]`` reads 0x06
+at both. No register, interrupt behaviour or payload bit changes; a row's first bin comes
+one cycle later and its payload words two cycles later against its levels, and the
+quantizer still follows a row's last bin after 5 cycles (interface, "Registers"). The
+layout is taken from the closing run at commit 17b330b: ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record "Release
+1.6, 1 GHz speed grade"). Release 1.5 stays buildable at 732055b, 1.4 with ECO 2 at
+24805db and the 1.4 base at a6118fd.
+
+What changed:
+
+* Constraints. Each mode's SDC takes the core period and the ``clk`` port budgets from
+  ``SPEED_GRADE`` (800 or 1000); the 800 MHz values are release 1.5's. At 1 GHz the
+  crossing and reset bounds are 1.0 ns and the scan ports in ``func`` keep 500 ps.
+* RTL, each for a class of the run record "1 GHz speed grade": the coder's low window
+  adds only its 9 bits and sums the bits above a stage later; the coder reads each
+  item's context through a next-item register, two items ahead of its bin, with the LPS
+  ranges looked up in the next cycle and forwarding at both steps; the LPS flag and the
+  state after each bin are set as the item loads; the binarizer, group former, record
+  decoder and store take their long select and carry chains apart; the output FIFO
+  registers full and valid; the quantizer queue lets ``qp_ready`` select last.
+  ``REVISION`` is 0x06, and the testbench's ``EXPECTED_REVISION`` with it.
+* Flow. The layout is built and repaired at 1.0 ns. Each SRAM's clock gate joins the
+  tree one buffer above its nearest leaf (DR-50). The views give an SDC and a Liberty
+  view for each grade, and ``make signoff`` signs off both configurations.
+* Cases. ``drain_stop``, ``target_power`` and ``sink_hold_stall`` join the extra bench and
+  CI. The last one found a carry lost under backpressure in a first version of the bit
+  output, which was taken back.
+
+Verdict
+~~~~~~~
+
+The closing run gave::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sbec_1g (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 800 MHz grade is signed off: all 9 project steps passed (sign-off, clock trees, SLVT
+share, straps, scan shift, reset, the extra bench's 27 runs on the routed netlist from X,
+views read back, spare cells). The release bars on the same layout, ``signoff run
+signoff/sbec.toml --release``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1 GHz grade is not signed off. Its timing, power, drop, layout, equivalence, gate
+simulation and the design's bench pass at 1.0 ns, and its views read back within 10 ps.
+The extra bench's ``irq_clear`` run, which the locked testbench times for 8 ``clk`` cycles
+in a ``pclk`` cycle, fails at 10 a ``pclk`` cycle, so coverage and mutants are not judged
+at that grade; both stand in ``tb/pending``. Its release bars cannot pass while they are
+open.
+
+=================================  ===================  ===================  ===================
+figure                             1.6 at 800 MHz       1.6 at 1 GHz         release 1.5
+=================================  ===================  ===================  ===================
+``ID[7:0]``                        0x06                 0x06                 0x05
+cells at synthesis                 53,175               same                 51,709
+placed cells, utilization          64,460, 65.2%        same                 60,619, 63.3%
+setup slack at SS / FF             +222.5 / +418.2 ps   +31.6 / +185.0 ps    +125.6 / +419.8 ps
+hold slack at SS / FF              +33.5 / +12.0 ps     same                 +35.0 / +11.2 ps
+hold at the ports (FF)             +40.4 ps             same                 +19.9 ps
+shift setup at SS                  +517.2 ps            +267.2 ps            +393.9 ps
+routed wire, vias                  335,340 um, 594,252  same                 340,526 um, 592,525
+power on the workload at TT        30.03 mW (estimate)  37.22 mW (estimate)  29.83 mW (estimate)
+drop VDD / VSS                     1.42% / 1.39%        1.77% / 1.73%        1.41% / 1.42%
+``clk`` insertion / skew at SS     254.1 / 41.8 ps      same tree            262.2 / 44.0 ps
+SLVT share                         8.4%                 same                 3.6%
+spares, worst distance             724, 15.9 um         same                 724, 16.0 um
+views, worst optimistic port       +3.4 / +7.3 ps       +3.4 / +7.3 ps       +3.0 / +7.7 ps
+=================================  ===================  ===================  ===================
+
+Open items
+~~~~~~~~~~
+
+* The 1 GHz grade's coverage and mutants, open on the locked testbench's ``irq_clear``
+  run at 1.0 ns (``tb/pending``).
+* The bench does not check which slice's re-encode the requantizer serves first, and
+  rows of two slices that end in one cycle are not reached (DR-43).
+* ``a_qp_latency`` checks only the 8-cycle bound; the 5-cycle figure and 4 + k rest on a
+  port trace of three runs.
+* Mutant 102 (the forwarded lookup's copy reloaded in a stall, engine 2) survives.
+* A derivative with two engines needs cases with at most two slices.
+* Scan capture patterns were not made (DR-26).
+* Near-coincident clock edges and missed synchronizer edges are not simulated.
+* DRC ran on sign-off's sample of the die's windows, as its rule is.
+* Figures through the SRAMs rest on their typical-only view and are estimates.
+* The ECO map shares no terms between cones.
+
 Release 1.5, revision 0x05
 --------------------------
 

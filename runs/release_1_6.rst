@@ -195,6 +195,10 @@ commit 17b330b took 35 min 40 s::
     SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN sbec_1g (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars of the 800 MHz grade on the same layout, ``signoff run signoff/sbec.toml
+--release`` (11 min 28 s), gave ``SIGNOFF PASS sbec: 29 passed`` with the record 17 of 17.
+The 1 GHz grade's bars were not run, since they cannot pass while two rows are open.
+
 All 9 project steps passed on the 800 MHz grade (clock trees, SLVT share, straps, scan
 shift, four-state reset, the extra bench's 27 runs on the routed netlist from X, views read
 back, spare cells), and the 1 GHz grade's views read back. The 1 GHz grade is open on the
