@@ -41,7 +41,7 @@ What release 1.6 changes against release 1.5 (release notes, "Release 1.6, revis
   800 MHz values are release 1.5's, and the 1 GHz grade keeps the port budgets in time.
   The flow builds and repairs the layout at 1.0 ns, and the views come for each grade.
 * RTL, for the path classes that missed 1.0 ns on release 1.5 (run record "1 GHz speed
-  grade"): the coder's low window, the bin loop's table reads one item ahead with
+  grade"): the coder's low window, the bin loop's context reads one more item ahead with
   forwarding at both steps, the binarizer, group former, record decoder and store, the
   output FIFO and the quantizer queue. The bin loop still codes one context-coded bin and
   up to four bypass bins a cycle. `ID[7:0]` reads 0x06.
@@ -64,8 +64,8 @@ stall with equal contexts in engine 2) survives; a derivative with two engines n
 cases with at most two slices. Against release 1.5, the cells at synthesis (+1,466, 2.8%, the register stages and precomputation of the
 RTL changes), the placed cells (+3,841, from those and from repair at 1.0 ns), the vias
 (+0.3%), the power at 800 MHz (+0.20 mW, in the logic) and the SLVT share (3.6% to 8.4%,
-from repair at 1.0 ns) went up, each within its limit; wire, tree skew, ports' hold, shift
-and the drop at 800 MHz improved or held (run record "Release 1.6, 1 GHz speed grade").
+from repair at 1.0 ns) went up, and the `VDD` drop at 800 MHz rose 0.02 points, each within
+its limit; wire, tree skew, ports' hold and shift improved (run record "Release 1.6, 1 GHz speed grade").
 
 | target | required | 800 MHz grade | 1 GHz grade | run |
 | --- | --- | --- | --- | --- |
