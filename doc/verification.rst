@@ -1234,14 +1234,14 @@ New cases, each written for a surviving mutant and each seen failing on its bad 
 registered decision lost a carry while the sink held the engine. The tests bisected it to
 that change, which was taken back (run record "Release 1.6, 1 GHz speed grade").
 
-Two and four engines. With ``NUM_ENGINES`` at 4, ``coincident``, ``throughput`` and
-``random`` pass. At 2 engines they fail, in release 1.5 as in 1.6, because their cases
+Two and four engines. On the release RTL with ``NUM_ENGINES`` at 4, ``coincident``,
+``throughput`` and ``random`` pass, and at 2 ``dense``, ``fullness``, ``reencode``,
+``sink_hold`` and the case ``reencode_queued`` pass; ``a_qp_latency`` fires in none. At 2 engines they fail, in release 1.5 as in 1.6, because their cases
 program ``SLICES`` = 3, which the specification does not allow (``SLICES`` is 1 to
 ``NUM_ENGINES``). The core then does what the specification says (slice 2's beats are
 order errors coded by engine 0, and slice 2 gets no quantizer), while the cases expect a
 third engine: a replay of the accepted beats through the model reproduces every word that
-the block sent. The cases with ``SLICES`` at most 2 pass at 2 engines. A derivative with
-two engines needs its own cases.
+the block sent. A derivative with two engines needs its own cases.
 
 The 1 GHz grade's bench. Sign-off of ``sbec_1g`` runs the same benches at a 1.0 ns
 ``clk``. The design's bench passes there, and so does every extra run but one:
