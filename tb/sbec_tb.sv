@@ -9,6 +9,9 @@ module sbec_tb;
   int unsigned seed;
   real period_ns;
   real pclk_ns;
+  longint clk_ps;
+  longint pclk_ps;
+  int clk_phases;                       // clk edges in a pclk cycle
   bit drift;
   int errors;
   bit backpressure;
@@ -32,7 +35,11 @@ module sbec_tb;
       period_ns = 1.25;
     if (!$value$plusargs("pclk_ns=%f", pclk_ns))
       pclk_ns = 10.0;
-    drift = pclk_ns != 8.0 * period_ns;
+    // Both periods as simulated, in ps. A whole ratio keeps the phase of the two clocks fixed.
+    clk_ps = 2 * longint'(period_ns * 500.0);
+    pclk_ps = 2 * longint'(pclk_ns * 500.0);
+    clk_phases = int'(real'(pclk_ps) / real'(clk_ps));
+    drift = pclk_ps % clk_ps != 0;
     trace = $test$plusargs("trace");
     scan_stitched = $test$plusargs("scan_stitched");
 `ifdef SCAN_TIED
@@ -58,8 +65,8 @@ module sbec_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // APB clock starts at an odd offset, asynchronous to clk. With +pclk_ns away from 8
-  // clk periods the phase of the two clocks drifts through the run.
+  // APB clock starts at an odd offset, asynchronous to clk. With +pclk_ns away from a whole
+  // number of clk periods the phase of the two clocks drifts through the run.
   initial begin
     #3.7;
     forever #(pclk_ns / 2.0) pclk = ~pclk;
@@ -1997,7 +2004,7 @@ module sbec_tb;
       cands_then_valid.push_back(0);
       core_reset(8);
       repeat (k) @(posedge pclk);
-      repeat ($urandom % 8) @(posedge clk);
+      repeat ($urandom % clk_phases) @(posedge clk);
       apb_reset(4);
       wait_settled(6000);
       wait_not_busy(400);
@@ -2026,7 +2033,7 @@ module sbec_tb;
   realtime latest_idle;
   realtime latest_flight;
   realtime latest_handshake;
-  bit phase_seen [8];
+  bit phase_seen [int];
 
   always @(posedge pclk)
     if (irq_log) begin
@@ -2171,7 +2178,8 @@ module sbec_tb;
   endfunction
 
   // More order errors on an idle crossing, phase after phase, while more than one copy
-  // explains every edge. On a drifting pclk eight phases may not tell two delays apart.
+  // explains every edge. On a drifting pclk the phases of one pclk cycle may not tell two
+  // delays apart.
   task automatic xm_more_events();
     int consistent;
     for (int k = 0; k < 64; k++) begin
@@ -2180,8 +2188,8 @@ module sbec_tb;
         consistent += xing[m].consistent;
       if (consistent <= 1)
         return;
-      one_event($sformatf("idle crossing to tell the delays apart, phase %0d", k % 8), k % 8);
-      clear_check($sformatf("idle crossing to tell the delays apart, phase %0d", k % 8), 4'b0001);
+      one_event($sformatf("idle crossing to tell the delays apart, phase %0d", k % clk_phases), k % clk_phases);
+      clear_check($sformatf("idle crossing to tell the delays apart, phase %0d", k % clk_phases), 4'b0001);
     end
   endtask
 
@@ -2235,6 +2243,15 @@ module sbec_tb;
     at = edge_now();
     if (err)
       fail($sformatf("%s: apb_pslverr on an access to %h", test_name, addr));
+  endtask
+
+  // Write of 1 to IRQ_STATUS started at pclk edge 'first'; its access phase ends at first + 2.
+  task automatic clear_from(int first, string where, output int w);
+    logic [31:0] v;
+    to_edge(first);
+    if (edge_now() != first || $realtime > edge_time[first] + 2.0)
+      fail($sformatf("%s, %s: write started late", test_name, where));
+    access_at(1, A_IRQ_STATUS, 32'h1, v, w);
   endtask
 
   task automatic irq_read(output logic [3:0] bits, output int at);
@@ -2360,7 +2377,7 @@ module sbec_tb;
       void'(arrival_delay({where, ", silicon bound"}, t, (rise < 0) ? -1 : rise - 1, idle_bound_silicon()));
     if (delay > latest_idle)
       latest_idle = delay;
-    phase = int'((t - edge_time[edge_at(t)]) / period_ns - 0.5) % 8;
+    phase = int'((t - edge_time[edge_at(t)]) / period_ns - 0.5) % clk_phases;
     phase_seen[phase] = 1;
   endfunction
 
@@ -2848,7 +2865,7 @@ module sbec_tb;
     tb_row next_row;
     core = kind != RESET_APB;
     apb = kind != RESET_CORE;
-    phase = $urandom % 8;
+    phase = $urandom % clk_phases;
     second = ($urandom % 3 == 0) ? -1 : (($urandom % 2) ? 1 + $urandom % 8 : 20 + $urandom % 40);
     snap = ($urandom % 4) == 0;
     enable = {3'($urandom), 1'b1};
@@ -3047,7 +3064,7 @@ module sbec_tb;
 
     // the delay to core_flags, from an order error at each clk phase
     apb_write(A_IRQ_ENABLE, 32'h1);
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < clk_phases; p++) begin
       one_event($sformatf("idle crossing, phase %0d", p), p);
       clear_check($sformatf("idle crossing, phase %0d", p), 4'b0001);
     end
@@ -3061,7 +3078,7 @@ module sbec_tb;
                outcomes[kind][OUT_HELD], outcomes[kind][OUT_CLEARED], outcomes[kind][OUT_AFTER], outcomes[kind][OUT_NONE]);
     end
     for (int gap = 18; gap <= 50; gap += 4)
-      for (int phase = 0; phase < 8; phase++)
+      for (int phase = 0; phase < clk_phases; phase++)
         closing_case(phase, gap, dset);
     $display("%s: presetn as a handshake closes, second order error raised 0, 1, 2 and 3 clk edges before presetn fell in %0d, %0d, %0d and %0d cases, of which %0d dropped in flight and %0d held and sent after",
              test_name, closing_seen[0], closing_seen[1], closing_seen[2], closing_seen[3], closing_cut, closing_held);
@@ -3216,7 +3233,7 @@ module sbec_tb;
     race_old_fails = 0;
     race_lost = 0;
     for (int length = length_min; length <= length_max; length++)
-      for (int phase = 0; phase < 8; phase++)
+      for (int phase = 0; phase < clk_phases; phase++)
         for (int offset = 0; offset < offset_max; offset++)
           race_case(length, phase, offset, 32'h1414_1414, 32'h1C1C_1C1C);
     $display("%s: %0d cases, rst_n of %0d to %0d clk cycles; old set not arrived once in %0d, new set lost in %0d",
@@ -3224,7 +3241,7 @@ module sbec_tb;
     for (int length = length_min; length <= length_max; length++)
       if (race_lost_by_length.exists(length) || race_old_by_length.exists(length))
         $display("%s: rst_n of %0d clk cycles, of %0d cases the old set did not arrive once in %0d, the new set was lost in %0d", test_name, length,
-                 8 * offset_max, race_old_by_length.exists(length) ? race_old_by_length[length] : 0,
+                 clk_phases * offset_max, race_old_by_length.exists(length) ? race_old_by_length[length] : 0,
                  race_lost_by_length.exists(length) ? race_lost_by_length[length] : 0);
     if (race_old_fails > 0)
       fail($sformatf("irq_reset_race: the set sent before the reset did not arrive exactly once in %0d cases", race_old_fails));
@@ -3283,7 +3300,7 @@ module sbec_tb;
     clear_check("order error after a write of 1", 4'b0001);
 
     // idle crossing, the event at each clk edge of a pclk cycle
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < clk_phases; p++) begin
       one_event($sformatf("idle crossing, phase %0d", p), p);
       clear_check($sformatf("idle crossing, phase %0d", p), 4'b0001);
     end
@@ -3298,7 +3315,7 @@ module sbec_tb;
       int w;
       realtime delay;
       where = $sformatf("second order error %0d beats after the first", k);
-      align(k % 8, start);
+      align(k % clk_phases, start);
       push_bad_row(4, 4 + k, 3);
       bad_beat_times(1, 2);
       await_irq(start, 40, rise);
@@ -3355,7 +3372,9 @@ module sbec_tb;
       // On a drifting pclk the phase moves between runs, so the arrival may move by an edge;
       // there the write is retried at the edges around the steered one until it meets the
       // set at the intended distance, which the crossing model tells.
-      steered = offset[0] == offset[1] && offset[0] >= 3 && (drift || beat_offset[0] == beat_offset[1]);
+      // A set that arrives within 3 edges of its row would come before the write one cycle
+      // ahead of it could start, so there the row waits 'lead' edges while that write starts.
+      steered = offset[0] == offset[1] && offset[0] >= 1 && (drift || beat_offset[0] == beat_offset[1]);
       if (!steered)
         fail($sformatf("%s: arrival not reproducible, sets arrived %0d and %0d edges after identical rows", test_name, offset[0], offset[1]));
       else
@@ -3370,15 +3389,26 @@ module sbec_tb;
         hit = 0;
         for (int attempt = 0; attempt < (drift ? 18 : 1) && !hit; attempt++) begin
           int shift;
+          int lead;
           shift = drift ? attempt % 3 - 1 : 0;
+          lead = 2 - offset[0] - d - shift;
+          if (lead < 0)
+            lead = 0;
           align(0, start);
           xm_case(where);
-          push_bad_row(4, -1, 0);
-          arrival = start + offset[0];
-          to_edge(arrival + d + shift - 2);
-          if (edge_now() != arrival + d + shift - 2 || $realtime > edge_time[arrival + d + shift - 2] + 2.0)
-            fail($sformatf("%s, %s: write started late", test_name, where));
-          access_at(1, A_IRQ_STATUS, 32'h1, v, w);
+          arrival = start + lead + offset[0];
+          if (lead == 0) begin
+            push_bad_row(4, -1, 0);
+            clear_from(arrival + d + shift - 2, where, w);
+          end else
+            fork
+              begin
+                repeat (lead) @(posedge pclk);
+                #1.5;
+                push_bad_row(4, -1, 0);
+              end
+              clear_from(arrival + d + shift - 2, where, w);
+            join
           bad_beat_times(1, 1);
           if (drift) begin
             to_edge(w + 6);
@@ -3390,8 +3420,8 @@ module sbec_tb;
           end
           hit = 1;
           to_edge(arrival + 2);
-          if (w != arrival + d || (!drift && beat_time[0] - edge_time[start] != beat_offset[0]))
-            fail($sformatf("%s, %s: not steered (write at edge %0d, set due at edge %0d)", test_name, where, w - start, offset[0]));
+          if (w != arrival + d || (!drift && beat_time[0] - edge_time[start + lead] != beat_offset[0]))
+            fail($sformatf("%s, %s: not steered (write at edge %0d, set due at edge %0d)", test_name, where, w - start - lead, offset[0]));
           if (irq_after[arrival] || !irq_after[arrival + 1])
             fail($sformatf("%s, %s: the set did not arrive at edge %0d as in the steering runs", test_name, where, offset[0]));
           want = (d <= 0);
@@ -3465,7 +3495,7 @@ module sbec_tb;
       int fate;
       int arrivals;
       where = $sformatf("rst_n %0d clk cycles after two order errors", j);
-      align(j % 8, start);
+      align(j % clk_phases, start);
       xm_case(where);
       absorb_start();
       push_bad_row(4, 5, 3);
@@ -3680,7 +3710,7 @@ module sbec_tb;
       bit seen;
       where = $sformatf("both resets %0d clk cycles after an order error", j);
       apb_write(A_IRQ_ENABLE, 32'h1);
-      align(j % 8, start);
+      align(j % clk_phases, start);
       push_bad_row(4, -1, 3);
       bad_beat_times(1, 1);
       repeat (j) @(posedge clk);
@@ -3707,7 +3737,7 @@ module sbec_tb;
         dropped++;
       wait_settled(6000);
       apb_write(A_IRQ_ENABLE, 32'h1);
-      one_event({where, ", next order error"}, j % 8);
+      one_event({where, ", next order error"}, j % clk_phases);
       clear_check({where, ", next order error"}, 4'b0001);
     end
     $display("irq_clear: both resets sweep, the set had arrived before them in %0d and not in %0d runs", kept, dropped);
@@ -3721,10 +3751,10 @@ module sbec_tb;
     phases = 0;
     foreach (phase_seen[p])
       phases += phase_seen[p];
-    $display("irq_clear: idle crossing, latest set %0.3f ns after its event (bound %0.3f ns), %0d of 8 clk phases",
-             latest_idle, idle_bound(), phases);
-    if (phases != 8)
-      fail($sformatf("%s: order errors raised in %0d of the 8 clk phases of a pclk cycle", test_name, phases));
+    $display("irq_clear: idle crossing, latest set %0.3f ns after its event (bound %0.3f ns), %0d of %0d clk phases",
+             latest_idle, idle_bound(), phases, clk_phases);
+    if (phases != clk_phases)
+      fail($sformatf("%s: order errors raised in %0d of the %0d clk phases of a pclk cycle", test_name, phases, clk_phases));
     $display("irq_clear: set in flight, latest second set %0.3f ns after its event (bound %0.3f ns)", latest_flight, flight_bound());
     if (drift)
       $display("irq_clear: pclk %0.3f ns, silicon bounds %0.3f ns idle and %0.3f ns in flight", pclk_ns, idle_bound_silicon(), flight_bound_silicon());
@@ -4066,7 +4096,7 @@ module sbec_tb;
     for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
       for (int offset = -8; offset <= 10; offset++) begin
         snap_counts(counted);
-        snap_apb_case(kind, offset, (offset + 8) % 8, counted, dset);
+        snap_apb_case(kind, offset, (offset + 8) % clk_phases, counted, dset);
       end
       $display("%s: %s sweep, request dropped %0d, snapshot taken and cleared %0d, SNAP served after the reset %0d",
                test_name, kind_name(kind), snap_outcomes[kind][SNAP_DROPPED], snap_outcomes[kind][SNAP_CLEARED], snap_outcomes[kind][SNAP_WAITED_APB]);
