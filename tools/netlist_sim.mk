@@ -118,6 +118,10 @@ NETLIST_EXTRA_RUNS = $(filter-out $(NETLIST_EXTRA_SKIP),$(shell python3 -c '$(NE
 netlist_extra_args = $(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(runs["$(1)"][1])')
 netlist_extra_files = $(shell python3 -c '$(NETLIST_EXTRA_QUERY); print(" ".join(runs["$(1)"][0]["files"]))')
 
+# The period of the configuration's first clock goes last, as sign-off adds it.
+NETLIST_EXTRA_PERIOD = $(shell python3 -c 'import json, tomllib; \
+  config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); print(json.load(open(config["design"]))["clocks"][0]["period_ns"])')
+
 # Bad input: the ORDER_ERR bit of IRQ_STATUS with its flop's input tied high
 NETLIST_EXTRA_BAD_RUN := irq_clear
 
@@ -131,10 +135,10 @@ netlist-extra-%: NETLIST_SIM_THREADS := 1
 netlist-extra-%: NETLIST_SIM_TIMEOUT := $(NETLIST_EXTRA_TIMEOUT)
 netlist-extra-%: $(NETLIST_SIM_DIR)/cells.v
 	@test -n "$(call netlist_extra_args,$*)" || { echo "extra_$*: no such run in $(SIGNOFF_CONFIG)"; exit 1; }
-	$(call netlist_sim,extra_$*,sbec_tb,$(NETLIST_SIM_NETLIST),$(call netlist_extra_args,$*),,$(call netlist_extra_files,$*),$(NETLIST_EXTRA_OPTIONS))
+	$(call netlist_sim,extra_$*,sbec_tb,$(NETLIST_SIM_NETLIST),$(call netlist_extra_args,$*) +period_ns=$(NETLIST_EXTRA_PERIOD),,$(call netlist_extra_files,$*),$(NETLIST_EXTRA_OPTIONS))
 
 netlist-extra-bad: $(NETLIST_SIM_DIR)/cells.v
 	@mkdir -p $(NETLIST_SIM_DIR)/extra_bad
 	sed "/u_apb\.irq_copy\[0\]._DFF_P_ /,/;/ s/\.D([^)]*)/.D(1'b1)/" $(NETLIST_SIM_NETLIST) > $(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v
 	test "$$(diff $(NETLIST_SIM_NETLIST) $(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v | grep -c '^>')" = 1
-	$(call netlist_sim,extra_bad,sbec_tb,$(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v,$(call netlist_extra_args,$(NETLIST_EXTRA_BAD_RUN)),before any event: IRQ_STATUS 0001,$(call netlist_extra_files,$(NETLIST_EXTRA_BAD_RUN)),$(NETLIST_EXTRA_OPTIONS))
+	$(call netlist_sim,extra_bad,sbec_tb,$(NETLIST_SIM_DIR)/extra_bad/$(DESIGN_NAME).v,$(call netlist_extra_args,$(NETLIST_EXTRA_BAD_RUN)) +period_ns=$(NETLIST_EXTRA_PERIOD),before any event: IRQ_STATUS 0001,$(call netlist_extra_files,$(NETLIST_EXTRA_BAD_RUN)),$(NETLIST_EXTRA_OPTIONS))
