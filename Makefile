@@ -154,11 +154,13 @@ SIGNOFF_ARGS :=
 signoff:
 	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "release_1g=$(MAKE) signoff-1g" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco")
 
-# The 1 GHz grade judges the same layout with its own limits, and reads its own views back. The project's other checks
-# are the same for both grades, and the clock trees are held to the 1 GHz period, the tighter of the two.
+# The 1 GHz grade judges the same layout with its own limits, runs its extra bench on the netlist at its own period
+# and reads its own views back. The project's other checks are the same for both grades, and the clock trees are held
+# to the 1 GHz period, the tighter of the two.
 signoff-1g: $(BUILD)/views/views.done
 	STEP_LOG_DIR=$(SIGNOFF_OUT)_1g_steps python3 scripts/run_steps.py \
 	  "signoff=signoff run $(SIGNOFF_CONFIG_1G) --out $(SIGNOFF_OUT)_1g $(SIGNOFF_ARGS)" \
+	  "netlist_extra=$(MAKE) netlist-extra SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_1G) NETLIST_SIM_DIR=build/tb/netlist_1g NETLIST_EXTRA_JOBS=4" \
 	  "views_check=$(MAKE) views-check VIEW_NAME=$(DESIGN_NAME)_1g SIGNOFF_OUT=$(SIGNOFF_OUT)_1g"
 
 # One database's sign-off and own checks; an ECO's runs on its own database, configuration and folder.

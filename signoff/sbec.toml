@@ -30,3 +30,12 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# DRIFTING PCLK
+# The crossing runs again on a 10.020 ns pclk, whose phase drifts against the 1.25 ns clk and
+# whose edges never meet a clk edge.
+[[extra_bench]]
+top = "sbec_tb"
+defines = ["SCAN_TIED"]
+files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
+plusargs = ["+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020", "+test=snap_reset +pclk_ns=10.020"]

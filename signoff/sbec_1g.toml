@@ -32,3 +32,13 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# DRIFTING PCLK
+# The crossing runs again on a 10.030 ns pclk, whose phase drifts against the 1.0 ns clk and
+# whose edges never meet a clk edge. A 10.020 ns pclk meets one every 50 pclk cycles there,
+# which the bench's crossing model cannot order.
+[[extra_bench]]
+top = "sbec_tb"
+defines = ["SCAN_TIED"]
+files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
+plusargs = ["+test=irq_clear +pclk_ns=10.030", "+test=irq_reset +pclk_ns=10.030", "+test=snap_reset +pclk_ns=10.030"]
