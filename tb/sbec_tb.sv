@@ -2055,6 +2055,12 @@ module sbec_tb;
     return k;
   endfunction
 
+  // Clk cycles in the time that 'cycles' take at 8 to a pclk cycle. The sweeps across a crossing
+  // are written for 8, and a crossing takes its time mostly in pclk cycles.
+  function automatic int span(int cycles);
+    return cycles * clk_phases / 8;
+  endfunction
+
   function automatic real idle_bound();
     return (INTAKE_CYCLES + 1) * period_ns + 3 * pclk_ns;
   endfunction
@@ -2880,7 +2886,7 @@ module sbec_tb;
       absorb_start();
     fork
       begin
-        repeat (82 - offset) @(posedge clk);
+        repeat (span(80) + 2 - offset) @(posedge clk);
         push_bad_row(4, (second < 0) ? -1 : 4 + second, 3);
         case_row = last_bad_row;
       end
@@ -2889,16 +2895,16 @@ module sbec_tb;
         apb_write(A_CTRL, 32'h2);
       end
       begin
-        // the resets fall 80 clk cycles, or at the 10th pclk edge, after the start
+        // the resets fall 10 pclk cycles after the start, at a clk edge and at the 10th pclk edge
         if (core)
           expect_core_set(apb ? dset : decode(committed, engines));
         fork
           if (core) begin
-            repeat (80) @(posedge clk);
+            repeat (span(80)) @(posedge clk);
             core_reset(8);
           end
           if (core) begin
-            repeat (84) @(posedge clk);
+            repeat (span(80) + 4) @(posedge clk);
             push_bad_row(0, -1, 3);
             next_row = last_bad_row;
             early_ok = 1;
@@ -3071,13 +3077,13 @@ module sbec_tb;
     xm_calibrate();
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= 80; offset++)
+      for (int offset = 0; offset <= span(80); offset++)
         reset_case(kind, offset, dset);
       $display("%s: %s sweep, sent before and arrived once %0d, dropped in core_flags %0d, in flight and dropped %0d, held and sent after %0d, arrived before and cleared %0d, raised after %0d, flushed %0d",
                test_name, kind_name(kind), outcomes[kind][OUT_SENT_BEFORE], outcomes[kind][OUT_DROPPED], outcomes[kind][OUT_CUT],
                outcomes[kind][OUT_HELD], outcomes[kind][OUT_CLEARED], outcomes[kind][OUT_AFTER], outcomes[kind][OUT_NONE]);
     end
-    for (int gap = 18; gap <= 50; gap += 4)
+    for (int gap = span(18); gap <= span(50); gap += 4)
       for (int phase = 0; phase < clk_phases; phase++)
         closing_case(phase, gap, dset);
     $display("%s: presetn as a handshake closes, second order error raised 0, 1, 2 and 3 clk edges before presetn fell in %0d, %0d, %0d and %0d cases, of which %0d dropped in flight and %0d held and sent after",
@@ -3212,7 +3218,7 @@ module sbec_tb;
     if (!$value$plusargs("race_max=%d", length_max))
       length_max = 31;
     if (!$value$plusargs("race_offsets=%d", offset_max))
-      offset_max = 32;
+      offset_max = span(32);
     replay = 0;
     apb_read(A_ID, v);
     id_check(test_name, v);
@@ -3308,7 +3314,7 @@ module sbec_tb;
 
     // a second event k clk cycles after the first, while the first set is in flight
     same_cycle = 0;
-    for (int k = 1; k <= 96; k++) begin
+    for (int k = 1; k <= span(96); k++) begin
       string where;
       int arrival;
       int first_arrival;
@@ -3352,7 +3358,7 @@ module sbec_tb;
       repeat (12) @(posedge pclk);
       expect_status({where, ", no further set"}, 4'b0000);
     end
-    $display("irq_clear: second events arrived in the cycle of the write of 1 in %0d of 96 runs", same_cycle);
+    $display("irq_clear: second events arrived in the cycle of the write of 1 in %0d of %0d runs", same_cycle, span(96));
 
     // a write of 1 in the pclk cycle in which a set arrives
     begin
@@ -3488,7 +3494,7 @@ module sbec_tb;
     // once whenever the reset comes, and an order error still in core_flags is dropped.
     kept = 0;
     dropped = 0;
-    for (int j = 0; j < 96; j++) begin
+    for (int j = 0; j < span(96); j++) begin
       string where;
       int first_id;
       int next_id;
@@ -3599,7 +3605,7 @@ module sbec_tb;
     kept = 0;
     dropped = 0;
     again = 0;
-    for (int o = 0; o <= 90; o += 2) begin
+    for (int o = 0; o <= span(90); o += 2) begin
       string where;
       int seen;
       int applied;
@@ -3704,7 +3710,7 @@ module sbec_tb;
     // both resets in each part of a set's crossing: nothing of the set is left after them
     kept = 0;
     dropped = 0;
-    for (int j = 0; j < 96; j += 6) begin
+    for (int j = 0; j < span(96); j += 6) begin
       string where;
       realtime due;
       bit seen;
@@ -4081,9 +4087,9 @@ module sbec_tb;
 
     // rst_n from before the request to 50 ns after the capture, at every clk edge
     if (!$value$plusargs("snap_first=%d", snap_core_first))
-      snap_core_first = 28;
+      snap_core_first = span(28);
     if (!$value$plusargs("snap_last=%d", snap_core_last))
-      snap_core_last = 92;
+      snap_core_last = span(92);
     for (int offset = snap_core_first; offset <= snap_core_last; offset++)
       snap_core_case(offset);
     $display("%s: rst_n from %0.3f ns before the request to %0.3f ns after the capture; captured and taken before the reset %0d, taken in the reset %0d, taken after it %0d, request waiting through the reset %0d, request after it %0d",
