@@ -1344,6 +1344,19 @@ def run_target_power():
 # repeated to the row's end. Slice 0's coder then stalls among these groups, where the coded
 # group flags of the last zero group and of the next group are bins of one context with
 # opposite values, one after the other.
+STALL_PREFIXES = (18, 20)
+STALL_ZERO_GROUPS = (2, 3)
+
+
+def stall_levels(rng, beats, prefix, zero_groups, position):
+    levels = [signed(rng, rng.randint(3000, 32767)) for _ in range(prefix)] + [0] * (32 - prefix)
+    while len(levels) + 16 * (zero_groups + 1) <= 4 * beats:
+        group = [0] * 16
+        group[position] = signed(rng, 1)
+        levels += [0] * (16 * zero_groups) + group
+    return levels + [0] * (4 * beats - len(levels))
+
+
 def run_sink_hold_stall():
     rng = random.Random(1030)
     beats = 256
@@ -1352,15 +1365,10 @@ def run_sink_hold_stall():
     zeros = [0] * (4 * beats)
     case.row(0, zeros)
     case.row(1, zeros)
-    for prefix in (18, 20):
-        for zero_groups in (2, 3):
+    for prefix in STALL_PREFIXES:
+        for zero_groups in STALL_ZERO_GROUPS:
             for position in range(16):
-                levels = [signed(rng, rng.randint(3000, 32767)) for _ in range(prefix)] + [0] * (32 - prefix)
-                while len(levels) + 16 * (zero_groups + 1) <= 4 * beats:
-                    group = [0] * 16
-                    group[position] = signed(rng, 1)
-                    levels += [0] * (16 * zero_groups) + group
-                levels += [0] * (4 * beats - len(levels))
+                levels = stall_levels(rng, beats, prefix, zero_groups, position)
                 case.commit({REG_ROW_TARGET: 1024})
                 case.comment(f"sink held while slice 0 codes {prefix} large levels, then {zero_groups} zero groups "
                              f"and a group with one level at {position}, repeated")
@@ -1372,6 +1380,41 @@ def run_sink_hold_stall():
     return case
 
 
+# Rows of this kind on all three slices at once, with two zero groups before each one-level
+# group. Slice 2's row of zeros holds the sink until STALL_RELEASE cycles after its next row
+# has been sent, so every engine stalls among its groups. Engine 2 starts its row after the
+# row of zeros and stalls about four large levels earlier than engines 0 and 1, so slice 2's
+# rows have four fewer. With the level at position 12 or 13 the stall most often falls on the
+# second zero group, with the next group's flag behind it.
+STALL_RELEASE = 200
+STALL_ENGINE_PREFIXES = (19, 20)
+STALL_ENGINE_POSITIONS = (12, 13)
+
+
+def run_sink_hold_stall_engines():
+    rng = random.Random(1031)
+    beats = 128
+    case = Case("sink_hold_stall_engines", "every slice stalls among repeated zero groups and one-level groups "
+                "while slice 2 holds the sink",
+                base_registers(3, 1, beats, {REG_SLICE_QP: slice_qps(30, 30, 30, 30)}))
+    zeros = [0] * (4 * beats)
+    for slice_index in range(3):
+        case.row(slice_index, zeros)
+    for _ in range(16):
+        for position in STALL_ENGINE_POSITIONS:
+            for prefix in STALL_ENGINE_PREFIXES:
+                case.commit({REG_ROW_TARGET: 1024})
+                case.comment(f"sink held while slices 0 and 1 code {prefix} large levels and slice 2 {prefix - 4}, "
+                             f"then two zero groups and a group with one level at {position}, repeated")
+                case.hold(beats, STALL_RELEASE)
+                case.row(2, zeros)
+                for slice_index in range(3):
+                    count = prefix - 4 if slice_index == 2 else prefix
+                    case.row(slice_index, stall_levels(rng, beats, count, 2, position))
+    case.check()
+    return case
+
+
 RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run_reencode, run_fullness,
         run_reset_core, run_reset_apb, run_settings, run_backpressure, run_random, run_sink_hold,
         run_sink_hold_long, run_boundary_engines, run_boundary_short, run_boundary_one_beat,
@@ -1379,7 +1422,7 @@ RUNS = (run_workload, run_throughput, run_coincident, run_sparse, run_dense, run
         run_snap_err_two_beats, run_order_flags, run_order_long_row, run_reencode_rq_hold,
         run_reencode_queued, run_reencode_queued_flowing, run_reencode_queued_rq_hold,
         run_reencode_queued_three, run_drain_stop, run_target_power,
-        run_sink_hold_stall)
+        run_sink_hold_stall, run_sink_hold_stall_engines)
 
 
 def main():
