@@ -83,12 +83,13 @@ reason = "asynchronous board resets, each into its domain's reset synchronizer"
 # order errors that ERR_COUNT must count, order errors on the row flags and on a row of 16,384
 # beats, a re-encode with rq_ready held low, and re-encodes of two and three slices queued at the
 # requantizer, a set with ROW_TIME 0 and a DRAIN above the fullness that must leave the buffer
-# undrained at its switch, a first ROW_TARGET of 16384, whose logarithm has no fraction, and a slice
-# that stalls among repeated contexts while another holds the sink.
+# undrained at its switch, a first ROW_TARGET of 16384, whose logarithm has no fraction, a slice that
+# stalls among repeated contexts while another holds the sink, and the same stall in all three engines
+# at once.
 # The RTL ties scan_out low; the define asks the bench to hold it there, which sign-off's gate-level runs
 # of the design's bench cannot, since their chains are stitched.
 [[extra_bench]]
 top = "sbec_tb"
 defines = ["SCAN_TIED"]
 files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
-plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=snap_reset", "+test=sink_hold", "+test=sink_hold_long", "+test=sink_hold +case=tests/cases/boundary_engines.txt", "+test=sink_hold +case=tests/cases/boundary_short.txt", "+test=sink_hold +case=tests/cases/boundary_one_beat.txt", "+test=sink_hold +case=tests/cases/boundary_settings.txt", "+test=sink_hold +case=tests/cases/history_switch.txt", "+test=sink_hold +case=tests/cases/boundary_reencode.txt", "+test=sink_hold +case=tests/cases/snap_err_one_beat.txt", "+test=sink_hold +case=tests/cases/snap_err_two_beats.txt", "+test=sink_hold +case=tests/cases/order_flags.txt", "+test=sink_hold +case=tests/cases/order_long_row.txt", "+test=sink_hold +case=tests/cases/reencode_rq_hold.txt", "+test=sink_hold +case=tests/cases/reencode_queued.txt", "+test=sink_hold +case=tests/cases/reencode_queued_flowing.txt", "+test=sink_hold +case=tests/cases/reencode_queued_rq_hold.txt", "+test=sink_hold +case=tests/cases/reencode_queued_three.txt", "+test=sink_hold +case=tests/cases/drain_stop.txt", "+test=sink_hold +case=tests/cases/target_power.txt", "+test=sink_hold +case=tests/cases/sink_hold_stall.txt"]
+plusargs = ["+test=irq_clear", "+test=irq_reset", "+test=irq_reset_race +race_max=12", "+test=snap_reset", "+test=sink_hold", "+test=sink_hold_long", "+test=sink_hold +case=tests/cases/boundary_engines.txt", "+test=sink_hold +case=tests/cases/boundary_short.txt", "+test=sink_hold +case=tests/cases/boundary_one_beat.txt", "+test=sink_hold +case=tests/cases/boundary_settings.txt", "+test=sink_hold +case=tests/cases/history_switch.txt", "+test=sink_hold +case=tests/cases/boundary_reencode.txt", "+test=sink_hold +case=tests/cases/snap_err_one_beat.txt", "+test=sink_hold +case=tests/cases/snap_err_two_beats.txt", "+test=sink_hold +case=tests/cases/order_flags.txt", "+test=sink_hold +case=tests/cases/order_long_row.txt", "+test=sink_hold +case=tests/cases/reencode_rq_hold.txt", "+test=sink_hold +case=tests/cases/reencode_queued.txt", "+test=sink_hold +case=tests/cases/reencode_queued_flowing.txt", "+test=sink_hold +case=tests/cases/reencode_queued_rq_hold.txt", "+test=sink_hold +case=tests/cases/reencode_queued_three.txt", "+test=sink_hold +case=tests/cases/drain_stop.txt", "+test=sink_hold +case=tests/cases/target_power.txt", "+test=sink_hold +case=tests/cases/sink_hold_stall.txt", "+test=sink_hold +case=tests/cases/sink_hold_stall_engines.txt"]
