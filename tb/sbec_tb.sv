@@ -12,6 +12,7 @@ module sbec_tb;
   longint clk_ps;
   longint pclk_ps;
   int clk_phases;                       // clk edges in a pclk cycle
+  real ratio_off;                       // from the nearest whole ratio
   bit drift;
   int errors;
   bit backpressure;
@@ -3378,12 +3379,15 @@ module sbec_tb;
       // On a drifting pclk the phase moves between runs, so the arrival may move by an edge;
       // there the write is retried at the edges around the steered one until it meets the
       // set at the intended distance, which the crossing model tells.
-      // A set that arrives within 3 edges of its row would come before the write one cycle
-      // ahead of it could start, so there the row waits 'lead' edges while that write starts.
-      steered = offset[0] == offset[1] && offset[0] >= 1 && (drift || beat_offset[0] == beat_offset[1]);
+      // The write one cycle ahead of a set at the 3rd edge would start before the row on a
+      // drifting pclk, so there the row waits 'lead' edges while that write starts.
+      steered = offset[0] == offset[1] && (drift || beat_offset[0] == beat_offset[1]);
       if (!steered)
         fail($sformatf("%s: arrival not reproducible, sets arrived %0d and %0d edges after identical rows", test_name, offset[0], offset[1]));
-      else
+      else if (offset[0] < 3) begin
+        fail($sformatf("%s: the set arrived at the %0dth pclk edge after its row, before the synchronizer and IRQ_STATUS could take it", test_name, offset[0]));
+        steered = 0;
+      end else
         $display("irq_clear: steering runs, the set arrives at the %0dth pclk edge after the row is offered", offset[0]);
       for (int d = -1; d <= 1 && steered; d++) begin
         string where;
@@ -3922,7 +3926,7 @@ module sbec_tb;
   endtask
 
   // rst_n for its minimum, falling 'offset' clk edges after the start; SNAP's access phase
-  // ends at the 6th pclk edge after the start, 48 clk cycles on at a pclk of 10 ns.
+  // ends at the 6th pclk edge after the start, 6 pclk cycles of clk edges on.
   task automatic snap_core_case(int offset);
     string where;
     snap_word_t counted;
@@ -4142,6 +4146,10 @@ module sbec_tb;
     endcase
     // the interrupt and snapshot runs make their own rows and read no case
     irq_log = test_name inside {"irq_clear", "irq_reset", "irq_reset_race", "snap_reset"};
+    // the two speed grades: 8 or 10 clk cycles to a pclk cycle, or a pclk drifting close to one
+    ratio_off = real'(pclk_ps) / real'(clk_ps) - clk_phases;
+    if (!(clk_phases inside {8, 10}) || ratio_off > 0.05 || ratio_off < -0.05)
+      fail($sformatf("pclk %0.3f ns to clk %0.3f ns is not a ratio of the speed grades, 8 or 10", pclk_ns, period_ns));
     snap_log = test_name == "snap_reset";
     if (!irq_log)
       read_case();
