@@ -14,6 +14,7 @@ SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv $(wildc
 SIM_FILES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module sbec_tb
 POPPY ?= poppy
 
 .PHONY: sim sim-verilator sim-poppy sim-build proofs
@@ -22,8 +23,7 @@ sim: sim-verilator sim-poppy
 # VERILATOR
 $(SIM_DIR)/verilator/Vsbec_tb: $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)/verilator
-	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module sbec_tb -Mdir $(SIM_DIR)/verilator -o Vsbec_tb $(SIM_FILES) \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator -o Vsbec_tb $(SIM_FILES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
 
 sim-build: $(SIM_DIR)/verilator/Vsbec_tb
@@ -71,6 +71,46 @@ sim-poppy-%: $(SIM_DIR)/poppy/files.f
 
 sim-poppy:
 	@$(MAKE) --no-print-directory -k $(addprefix sim-poppy-,$(SIM_TESTS))
+
+# BAD COPIES
+# Each patch in tests/bad_rtl makes a faulty copy of the RTL, which the interrupt run must reject.
+# A copy passes only when the run reports BENCH FAIL; a copy that the bench accepts, a patch that
+# does not apply exactly and a failed build all fail. The RTL's own assertions are switched off,
+# because a_irq_data_stable stops a copy with a one-flop request synchronizer before the bench
+# has judged it, and the bench alone must catch each copy.
+BAD_DIR := $(SIM_DIR)/bad
+BAD_NAMES := $(basename $(notdir $(wildcard tests/bad_rtl/*.patch)))
+
+.PHONY: sim-bad
+.PRECIOUS: $(BAD_DIR)/%/verilator/Vsbec_tb
+
+$(BAD_DIR)/%/verilator/Vsbec_tb: tests/bad_rtl/%.patch $(SIM_FILES)
+	@rm -rf $(BAD_DIR)/$*
+	@mkdir -p $(BAD_DIR)/$*/verilator
+	@cp -r rtl $(BAD_DIR)/$*/rtl
+	@patch -p1 -f -F 0 -s --no-backup-if-mismatch -d $(BAD_DIR)/$* -i $(abspath $<) > $(BAD_DIR)/$*/patch.log 2>&1 \
+	  || (cat $(BAD_DIR)/$*/patch.log; echo "bad copy $*: the patch does not apply"; exit 1)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BAD_DIR)/$*/verilator -o Vsbec_tb \
+	  $(SIM_MODELS) $(patsubst rtl/%,$(BAD_DIR)/$*/rtl/%,$(SIM_RTL)) $(SIM_BENCH) \
+	  > $(BAD_DIR)/$*/verilator/build.log 2>&1 || (tail -40 $(BAD_DIR)/$*/verilator/build.log; exit 1)
+
+sim-bad-%: $(BAD_DIR)/%/verilator/Vsbec_tb
+	@log=$(BAD_DIR)/$*/irq_clear_$(SIM_PERIOD).log; \
+	/usr/bin/time -f "%e s" -o $(BAD_DIR)/$*/irq_clear_$(SIM_PERIOD).time \
+	  $< +test=irq_clear +scan_tied +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) +verilator+noassert > $$log 2>&1; \
+	if grep -q "BENCH FAIL" $$log; then \
+	  echo "bad copy $*: caught at $(SIM_PERIOD) ns, $$(grep -c "BENCH FAIL" $$log) failures in $$(tail -n 1 $(BAD_DIR)/$*/irq_clear_$(SIM_PERIOD).time)"; \
+	  grep -m 5 "BENCH FAIL" $$log; \
+	else \
+	  echo "bad copy $*: NOT caught at $(SIM_PERIOD) ns (see $$log)"; tail -n 3 $$log; exit 1; \
+	fi
+
+# A bad copy counts as caught only where the RTL itself passes the same run.
+sim-bad:
+	@test -n "$(BAD_NAMES)" || (echo "sim-bad: no patch in tests/bad_rtl"; exit 1)
+	@$(MAKE) --no-print-directory sim-verilator-irq_clear \
+	  || (echo "sim-bad: the RTL fails irq_clear at $(SIM_PERIOD) ns, so no bad copy is judged"; exit 1)
+	@$(MAKE) --no-print-directory -k $(addprefix sim-bad-,$(BAD_NAMES))
 
 # ECO RUNS
 # The bench of a metal-only change, on its patched copy.
