@@ -73,18 +73,18 @@ sim-poppy:
 	@$(MAKE) --no-print-directory -k $(addprefix sim-poppy-,$(SIM_TESTS))
 
 # BAD COPIES
-# Each patch in tests/bad_rtl makes a faulty copy of the RTL, which the interrupt run must reject.
+# Each patch in tests/cases/bad_rtl makes a faulty copy of the RTL, which the interrupt run must reject.
 # A copy passes only when the run reports BENCH FAIL; a copy that the bench accepts, a patch that
 # does not apply exactly and a failed build all fail. The RTL's own assertions are switched off,
 # because a_irq_data_stable stops a copy with a one-flop request synchronizer before the bench
 # has judged it, and the bench alone must catch each copy.
 BAD_DIR := $(SIM_DIR)/bad
-BAD_NAMES := $(basename $(notdir $(wildcard tests/bad_rtl/*.patch)))
+BAD_NAMES := $(basename $(notdir $(wildcard tests/cases/bad_rtl/*.patch)))
 
 .PHONY: sim-bad
 .PRECIOUS: $(BAD_DIR)/%/verilator/Vsbec_tb
 
-$(BAD_DIR)/%/verilator/Vsbec_tb: tests/bad_rtl/%.patch $(SIM_FILES)
+$(BAD_DIR)/%/verilator/Vsbec_tb: tests/cases/bad_rtl/%.patch $(SIM_FILES)
 	@rm -rf $(BAD_DIR)/$*
 	@mkdir -p $(BAD_DIR)/$*/verilator
 	@cp -r rtl $(BAD_DIR)/$*/rtl
@@ -107,7 +107,7 @@ sim-bad-%: $(BAD_DIR)/%/verilator/Vsbec_tb
 
 # A bad copy counts as caught only where the RTL itself passes the same run.
 sim-bad:
-	@test -n "$(BAD_NAMES)" || (echo "sim-bad: no patch in tests/bad_rtl"; exit 1)
+	@test -n "$(BAD_NAMES)" || (echo "sim-bad: no patch in tests/cases/bad_rtl"; exit 1)
 	@$(MAKE) --no-print-directory sim-verilator-irq_clear \
 	  || (echo "sim-bad: the RTL fails irq_clear at $(SIM_PERIOD) ns, so no bad copy is judged"; exit 1)
 	@$(MAKE) --no-print-directory -k $(addprefix sim-bad-,$(BAD_NAMES))
