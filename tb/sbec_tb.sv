@@ -4217,7 +4217,7 @@ module sbec_tb;
         $display("BENCH FAIL");
         $finish;
       end
-      if (cycle > 6000000) begin
+      if (cycle > span(6000000)) begin
         $display("BENCH FAIL watchdog at cycle %0d", cycle);
         $finish;
       end
