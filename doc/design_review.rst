@@ -591,3 +591,44 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
      - The port hold margin is 60 ps: every port keeps +40.4 ps at FF on the closing
        layout.
      - the ports' hold at FF from sign-off's figures, in ``make views-check``
+   * - DR-54
+     - With the write lead added to ``irq_clear``'s steering runs, the runs took a set at
+       any edge from the first after its row. An event synchronizer of one flop makes the
+       set arrive at the 2nd ``pclk`` edge at 1.0 ns, which the earlier floor of 3 had
+       failed; the steering block then passed it.
+     - minor
+     - The floor of 3 edges is back, with a message of its own. The lead is taken only
+       where a drifting ``pclk`` moves the write before the row.
+     - a copy with one synchronizer flop on ``irq_req``, ``irq_clear`` at 1.0 ns: "the set
+       arrived at the 2th pclk edge after its row"; ``make sim-bad``
+   * - DR-55
+     - The bench ran at any ratio of ``pclk`` to ``clk``. Below 8, which the
+       specification does not allow, it passed; at 16 and 20 it failed with messages that
+       blame the design; at 8.33 it swept 8 phases and reported "8 of 8"; below 0.5 its
+       phase count would be 0 and the phase check would pass with 0 of 0.
+     - minor
+     - The bench fails at its start unless ``pclk`` is within 0.05 of 8 or 10 ``clk``
+       periods, the two speed grades.
+     - ``+period_ns=1.2`` and ``1.5``: "is not a ratio of the speed grades, 8 or 10"
+   * - DR-56
+     - The reset, race, snapshot and second-event sweeps counted ``clk`` cycles written for
+       8 to a ``pclk`` cycle, while a crossing takes its time mostly in ``pclk`` cycles. At
+       10 the snapshot sweep ended 31 ns after the capture instead of 50 ns, the reset case
+       let ``rst_n`` fall 2 ``pclk`` cycles before ``presetn`` where both must fall
+       together, and ``irq_reset`` at 10.030 ns on the routed netlist reached no set dropped
+       in flight as a handshake closes ("did not reach every distance from 0 to 3 clk
+       edges and both outcomes").
+     - moderate
+     - Each such bound scales by the ratio, so the sweeps span the same time at both
+       grades; at 8 nothing changes.
+     - ``make netlist-extra`` at 1.0 ns; the sweep counts in the verification plan,
+       "Release 1.6 at both grades"
+   * - DR-57
+     - The twins of the crossing runs on a 10.020 ns ``pclk`` meet a ``clk`` edge every 50
+       ``pclk`` cycles at 1.0 ns, first at 409.51 ns, which the bench's crossing model cannot
+       order. In the first sign-off of the 1 GHz grade they failed at that edge, and the
+       README and the verification plan had reported them passing.
+     - moderate
+     - The 1 GHz configuration runs them on a 10.030 ns ``pclk``, whose edges stay 5 ps off
+       the ``clk`` grid; the 800 MHz configuration keeps 10.020 ns.
+     - the three runs in sign-off of ``sbec_1g``, and on its routed netlist
