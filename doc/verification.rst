@@ -1244,13 +1244,12 @@ third engine: a replay of the accepted beats through the model reproduces every 
 the block sent. A derivative with two engines needs its own cases.
 
 The 1 GHz grade's bench. Sign-off of ``sbec_1g`` runs the same benches at a 1.0 ns
-``clk``. The design's bench passes there, and so does every extra run but one:
-``+test=irq_clear`` places its APB writes and its sweep of ``clk`` phases for 8 ``clk``
-cycles in a ``pclk`` cycle. At 10 a ``pclk`` cycle the set arrives at the third ``pclk``
-edge after its row instead of the fourth, so the write one cycle ahead of it starts late,
-and the sweep reaches 6 of its 8 phases. The same run passes at 1.25 ns, and its twin on
-the drifting ``pclk`` passes at 1.0 ns. The testbench is locked, so the run stays in and
-is listed in ``tb/pending``, and coverage and mutants are judged at the 800 MHz grade.
+``clk``. When release 1.6 first landed, the design's bench passed there, but the bench
+took any ratio other than 8 for a drifting ``pclk`` and swept 8 ``clk`` phases, so
+``+test=irq_clear`` failed ("write started late", "6 of the 8 clk phases"), and the
+three runs on a 10.020 ns ``pclk`` failed at their first edge that meets a ``clk`` edge
+(DR-57). Coverage and mutants were then judged at the 800 MHz grade alone. Section
+"Release 1.6 at both grades" gives the mended runs.
 
 Mutants. Sign-off's draw on the first 1.6 RTL left 3 of 30 and 3 of 20 before the new cases:
 
@@ -1271,7 +1270,7 @@ Mutants. Sign-off's draw on the first 1.6 RTL left 3 of 30 and 3 of 20 before th
      - caught by ``drain_stop``
    * - 103
      - the copy of the state after the bin for the forwarded lookup reloaded while the coder is stalled
-     - survives: it differs when the coder stalls with two bins of one context in the current and next registers and different bins; ``sink_hold_stall`` reaches such stalls in engine 0 and the drawn mutant sits in engine 2
+     - survived this draw: it differs when the coder stalls with two bins of one context in the current and next registers and different bins; ``sink_hold_stall`` reaches such stalls in engine 0 and the drawn mutant sits in engine 2; caught by ``sink_hold_stall_engines`` (section "Release 1.6 at both grades")
    * - 106
      - ``pass_start`` dropped from the clear of the current item
      - equivalent: the engine proof shows the next and current items empty at every pass start
@@ -1283,8 +1282,204 @@ The closing run's draw, on the release RTL with the new cases, catches 28 of 30 
 20, as does the design's own bench alone, which binds at a release (bars 26 and 14). Its
 survivors are 18 (the slot counter, equivalent), 28 (the first cycle of a history read
 dropped from the slice's busy term, mutant 30 of section "Mutants", which no input
-reaches), 102 (mutant 103 above under a new number) and 106 (equivalent, proved).
+reaches), 102 (mutant 103 above under a new number, caught since by the case of section
+"Release 1.6 at both grades") and 106 (equivalent, proved).
 
-What these runs do not reach: a stall with equal contexts in engine 2 (mutant 102);
-``a_qp_latency`` accepts any quantizer of the slice within 8 cycles, so it checks neither
-the 5-cycle figure nor 4 + k, which the port trace above covers for the runs it traced.
+What these runs do not reach: ``a_qp_latency`` accepts any quantizer of the slice within
+8 cycles, so it checks neither the 5-cycle figure nor 4 + k, which the port trace above
+covers for the runs it traced.
+
+Release 1.6 at both grades
+--------------------------
+
+The RTL, constraints and layout are those of release 1.6 (revision 0x06). The testbench
+now follows the ratio R of the ``pclk`` period to the ``clk`` period, so that its crossing
+runs judge the 1 GHz grade (R = 10) as they judge the 800 MHz grade (R = 8).
+
+Clock ratio
+~~~~~~~~~~~
+
+* The bench takes both periods as simulated, in ps. The phase of the two clocks drifts
+  only where ``pclk`` is not a whole number of ``clk`` periods; 10 ns against 1.0 ns is
+  whole, as 10 ns against 1.25 ns is.
+* The idle crossing raises its event at each of the R ``clk`` edges of a ``pclk`` cycle,
+  and the run must see all R phases. The phase sweeps of ``irq_reset``,
+  ``irq_reset_race``, ``snap_reset`` and ``reset_apb``, and the random phase of each
+  reset case, take R phases too.
+* Sweeps across a crossing were written in ``clk`` cycles for R = 8, while a crossing
+  takes its time mostly in ``pclk`` cycles. Each such bound is scaled by R / 8, so the
+  sweeps span the same time at both grades (DR-56): the second event while a set is in
+  flight, the ``rst_n``, ``presetn`` and both-reset sweeps of ``irq_clear``, the reset
+  cases of ``irq_reset`` (both resets still fall together, 10 ``pclk`` cycles after the
+  start), its cases as a handshake closes, the race offsets and the ``rst_n`` sweep of
+  ``snap_reset``.
+* The steering writes of ``irq_clear`` (one ``pclk`` cycle before an arriving set, in
+  its cycle and one after) start at their edge whichever edge the set arrives at. Where
+  the write one cycle ahead would fall before the row, which a drifting ``pclk`` can do
+  at the 3rd edge, the row waits while the write starts. A set before the 3rd edge after
+  its row fails on its own (DR-54).
+* The bench fails at its start unless R is within 0.05 of 8 or 10 (DR-55).
+* Every bound stays in ns as before. No check was dropped or made to depend on the grade.
+
+The drifting twins run on a ``pclk`` of 10.020 ns at 800 MHz and 10.030 ns at 1 GHz. A
+10.020 ns ``pclk`` meets a 1.0 ns ``clk`` edge every 50 ``pclk`` cycles, which the crossing
+model cannot order (DR-57). At 10.030 ns the edges stay 5 ps off the ``clk`` grid and
+fall at 100 distances after a ``clk`` edge, 10 ps apart. At R = 10 on the fixed ratio the
+bench counts 2 distances, because one distance lies on a 10 ps boundary and rounds to
+either side.
+
+At 1.25 ns each of the 27 extra runs of release 1.6 prints exactly what it printed
+before the change, line for line, in Verilator; only the simulator's closing report
+differs. At 1.0 ns all 28 extra runs and the design's twelve runs pass. Sweep counts from
+Verilator, at ``pclk`` 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and sweep
+     - 1.25 ns
+     - 1.0 ns
+   * - ``irq_clear``, idle crossing: latest set (bound), phases
+     - 33.065 ns (35.0), 8 of 8
+     - 32.190 ns (34.0), 10 of 10
+   * - ``irq_clear``, set in flight: latest second set (bound)
+     - 89.315 ns (101.25)
+     - 91.190 ns (99.0)
+   * - ``irq_clear``, steering: edge of the set after its row
+     - 4th
+     - 3rd
+   * - ``irq_clear``, ``rst_n`` sweep: sent and arrived, dropped in ``core_flags``
+     - 51, 45
+     - 64, 56
+   * - ``irq_clear``, ``presetn`` sweep: arrived before, in flight and dropped, held and sent after
+     - 16, 6, 16
+     - 21, 7, 20
+   * - ``irq_reset``, ``presetn`` as a handshake closes: distances 0 to 3, dropped in flight, held
+     - 8, 8, 6, 6; 8; 20
+     - 10, 10, 7, 8; 10; 25
+   * - ``irq_reset_race`` (``rst_n`` of 8 to 12 cycles): cases, old set not once, new set lost
+     - 1,280, 0, 0
+     - 2,000, 0, 0
+   * - ``snap_reset``, ``rst_n`` sweep: from the request to after the capture
+     - 23.065 ns before, 53.750 ns after
+     - 23.190 ns before, 54.000 ns after
+
+Before the scaling, ``snap_reset`` at 1.0 ns reached only 31.0 ns after the capture, and
+``irq_reset`` reached one set dropped in flight as a handshake closes on RTL and none on
+the routed netlist, where the run failed.
+
+Bad copies
+~~~~~~~~~~
+
+Three faulty copies of the RTL, kept as patches in tests/cases/bad_rtl/, each run
+``irq_clear`` in Verilator (``make sim-bad``, at ``SIM_PERIOD`` 1.25 and 1.0). The RTL's
+own assertions are switched off there, so that the bench alone must catch each copy (with
+them on, ``a_irq_data_stable`` stops the one-flop request copy first), and no copy is
+judged unless the RTL passes the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - 1.25 ns
+     - 1.0 ns
+   * - release 1.1's ``IRQ_STATUS`` clear: a write of 1 clears the APB copy only, and
+       ``core_flags`` keep every event until a snapshot takes them
+     - caught, 21 failures: ``irq_clear, order error after a write of 1: IRQ_STATUS set
+       at 1938.700 ns, before the order error at 1963.135 ns``
+     - caught, 21 failures: ``irq_clear, order error after a write of 1: IRQ_STATUS set
+       at 1588.700 ns, before the order error at 1610.510 ns``
+   * - the event request's synchronizer into ``pclk`` cut to one flop
+     - caught, 25 failures: ``crossing model: 0 delays from a bad beat to core_flags
+       explain apb_irq, expected one``
+     - caught, 27 failures: the same line, first mismatch at ``pclk`` edge 32, and
+       ``the set arrived at the 2th pclk edge after its row, before the synchronizer and
+       IRQ_STATUS could take it``
+   * - the acknowledge's synchronizer into ``clk`` cut to one flop
+     - not caught
+     - not caught
+
+The copy of release 1.1 maps its next state of ``core_flags`` exactly; the held flags go
+over again at every idle handshake, in place of 1.1's synchronized flags, so after a
+write of 1 the bit reads 0 for up to one handshake before it comes back, where 1.1 kept
+it at 1.
+
+The acknowledge copy is a listed miss, and ``make sim-bad`` fails on it. It closes each
+handshake one ``clk`` cycle earlier. With 8 or 10 ``clk`` cycles to a ``pclk`` cycle the
+next set still leaves in the same ``pclk`` cycle and arrives at the same edge, so its
+``irq_clear``, ``irq_reset`` and ``snap_reset`` output is line for line the RTL's at both
+grades, and ``irq_clear`` with seeds 2 to 5 passes too. Only an event raised in that one
+``clk`` cycle while other flags wait would change which set carries it, and no run builds
+that case.
+
+Engine 2's stall
+~~~~~~~~~~~~~~~~
+
+Mutant 102 of sign-off's draw reloads engine 2's copy of the state after the bin, kept
+for the forwarded lookup, while the coder is stalled. It shows only when the coder stalls
+with two bins of one context in its current and next items and the bins differ, which
+``sink_hold_stall`` reaches in engine 0 alone.
+
+The case ``sink_hold_stall_engines`` repeats that stall on all three engines. In each of
+its 64 rounds slice 2's row of zeros holds the sink while every slice codes a row of 128
+beats: large levels (19 or 20 on slices 0 and 1, four fewer on slice 2), then two zero
+groups and a group with one level of 1 at position 12 or 13, repeated. Each coder stalls
+among these groups, and in 8 to 12 rounds of each engine the flags of the second zero
+group and of the one-level group, bins 0 and 1 of context 0, are then its current and
+next items. The other cases are unchanged byte for byte. The run takes 0.7 s.
+
+Mutant 102 fails it at both grades, on a copy of the RTL and in sign-off's mutant bench:
+
+* 1.25 ns: ``BENCH FAIL cycle 2730: bs_ slice 2 row 4 word 8: expected 6fe8ae8544058e77
+  keep ff last 0 user 2, seen 6f28af8544058e77 keep ff last 0 user 2``
+* 1.0 ns: ``BENCH FAIL cycle 2884: bs_ slice 2 row 4 word 8``, with the same words.
+
+The same change in engine 0 or engine 1 alone fails it too, while ``sink_hold_stall``
+catches it in engine 0 only.
+
+Results
+~~~~~~~
+
+The closing run at commit f921826 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone, run record "Release 1.6, 1 GHz speed grade", section "Both grades signed off")
+judged both grades with the same benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz (``sbec``)
+     - 1 GHz (``sbec_1g``)
+     - 800 MHz at 17b330b
+   * - coverage, lines and branches
+     - 98.7%, 98.1%
+     - 98.7%, 98.1%
+     - 98.7%, 98.1%
+   * - the design's own bench alone
+     - 98.5%, 96.4%
+     - 98.4%, 96.3%
+     - 98.5%, 96.4%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - the design's own bench alone
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - extra bench on the routed netlist, from X
+     - 28 runs pass at 1.25 ns
+     - 28 runs pass at 1.0 ns
+     - 27 runs at 1.25 ns
+   * - ``bench_bin_rate_pm``
+     - 944
+     - 944
+     - 944
+
+The survivors at both grades are 18 (the slot counter, equivalent), 28 (the first cycle
+of a history read dropped from the slice's busy term, which no input reaches) and 106
+(equivalent, proved). The draw is the same as at 17b330b, since the RTL is.
+
+What these runs do not reach: the acknowledge synchronizer of one flop above; ratios
+other than the two grades, which the bench refuses; an event raised in the one ``clk``
+cycle in which a shorter acknowledge path would change which set carries it.
