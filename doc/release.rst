@@ -38,25 +38,26 @@ What changed:
 Verdict
 ~~~~~~~
 
-The closing run gave::
+Both grades are signed off on the layout of the closing run at commit f921826, ``make
+signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record
+"Release 1.6, 1 GHz speed grade", section "Both grades signed off")::
 
     SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN sbec_1g (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The 800 MHz grade is signed off: all 9 project steps passed (sign-off, clock trees, SLVT
-share, straps, scan shift, reset, the extra bench's 27 runs on the routed netlist from X,
-views read back, spare cells). The release bars on the same layout, ``signoff run
-signoff/sbec.toml --release``::
+All project steps passed at both grades (clock trees, SLVT share, straps, scan shift,
+reset, the extra bench's 28 runs on the routed netlist from X at each grade's period,
+views read back, spare cells). The release bars on the same layout::
 
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS sbec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/sbec.toml --release      SIGNOFF PASS sbec: 29 passed, record 17 of 17 (11 min 54 s)
+    signoff run signoff/sbec_1g.toml --release   SIGNOFF PASS sbec_1g: 29 passed, record 17 of 17 (11 min 46 s)
 
-The 1 GHz grade is not signed off. Its timing, power, drop, layout, equivalence, gate
-simulation and the design's bench pass at 1.0 ns, and its views read back within 10 ps.
-The extra bench's ``irq_clear`` run, which the locked testbench times for 8 ``clk`` cycles
-in a ``pclk`` cycle, fails at 10 a ``pclk`` cycle, so coverage and mutants are not judged
-at that grade; both stand in ``tb/pending``. Its release bars cannot pass while they are
-open.
+The first landing of release 1.6 (closing run at 17b330b) signed off the 800 MHz grade
+only. Its testbench timed the crossing runs for 8 ``clk`` cycles in a ``pclk`` cycle, so
+``irq_clear`` failed at 1.0 ns and coverage and mutants were not judged there. The bench
+now follows the clock ratio, the 1 GHz grade's drifting runs use a 10.030 ns ``pclk``
+(DR-57), and the case ``sink_hold_stall_engines`` catches mutant 102. The layout, its
+netlist and every figure below are the same as at 17b330b.
 
 =================================  ===================  ===================  ===================
 figure                             1.6 at 800 MHz       1.6 at 1 GHz         release 1.5
@@ -80,13 +81,12 @@ views, worst optimistic port       +3.4 / +7.3 ps       +3.4 / +7.3 ps       +3.
 Open items
 ~~~~~~~~~~
 
-* The 1 GHz grade's coverage and mutants, open on the locked testbench's ``irq_clear``
-  run at 1.0 ns (``tb/pending``).
 * The bench does not check which slice's re-encode the requantizer serves first, and
   rows of two slices that end in one cycle are not reached (DR-43).
 * ``a_qp_latency`` checks only the 8-cycle bound; the 5-cycle figure and 4 + k rest on a
   port trace of three runs.
-* Mutant 102 (the forwarded lookup's copy reloaded in a stall, engine 2) survives.
+* A copy of the RTL with one flop in the event acknowledge's synchronizer passes the
+  crossing runs at both grades; ``make sim-bad`` lists it as a miss.
 * A derivative with two engines needs cases with at most two slices.
 * Scan capture patterns were not made (DR-26).
 * Near-coincident clock edges and missed synchronizer edges are not simulated.

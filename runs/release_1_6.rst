@@ -252,3 +252,74 @@ limit: the cells (+1,466 at synthesis from the RTL changes, +3,841 placed with r
 SLVT share (from repair at 1.0 ns), the ``VDD`` drop at 800 MHz (+0.02 points) and the
 views' setup figure (+0.4 ps). The bin rate is one per mille lower, from the next-item
 register at each row's start.
+
+Both grades signed off
+----------------------
+
+The 1 GHz grade stayed open at 17b330b on the testbench, not on the design. The bench
+took any ``pclk`` other than 8 ``clk`` periods for a drifting one, so at 1.0 ns its
+steering runs retried their writes at neighbouring edges and the first of them fell
+before the row ("write started late"), and the idle crossing folded 10 phases into 8 ("6
+of the 8 clk phases"). Sign-off's coverage and mutant logs of that run also show the
+three runs on a 10.020 ns ``pclk`` failing at 409.51 ns, where a ``pclk`` edge meets a
+``clk`` edge (DR-57); they had not passed at 1 GHz.
+
+The bench now follows the clock ratio (verification plan, "Release 1.6 at both grades").
+Its runs at 1.0 ns on the routed netlist then showed the sweeps across a crossing ending
+early: ``irq_reset`` at 10.030 ns failed with "did not reach every distance from 0 to 3
+clk edges and both outcomes" (DR-56), and the sweeps were scaled by the ratio. A review
+of the bench's diff found the steering floor loosened and no check of the ratio (DR-54,
+DR-55), and the full ``irq_reset_race`` run reached the watchdog at 1.0 ns, which now
+scales too. At 1.25 ns each of the 27 extra runs prints what it printed at b40025c. The
+RTL, constraints and flow are unchanged.
+
+A first whole run at 0edfc5d gave ``SIGNOFF PASS`` for both grades; it was repeated after
+the watchdog change, and the closing run is that repeat.
+
+Closing run: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty
+``build/`` at commit f921826, in 37 min 44 s::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project step passed at both grades, the extra bench's 28 runs on the routed netlist
+from X among them, at 1.25 ns and at 1.0 ns, each with its bad netlist failing as it must.
+``runs/signoff.csv`` came out unchanged.
+
+The release bars on the same layout, each with its own output folder::
+
+    signoff run signoff/sbec.toml --release      SIGNOFF PASS sbec: 29 passed (11 min 54 s)
+    signoff run signoff/sbec_1g.toml --release   SIGNOFF PASS sbec_1g: 29 passed (11 min 46 s)
+
+Both passed their record of 17 items.
+
+From ``scripts/release_figures.py`` on the closing run:
+
+===============================  ==================  ==================  =================
+figure                           800 MHz             1 GHz               17b330b
+===============================  ==================  ==================  =================
+cells at synthesis               53,175              53,175              same
+placed cells, utilization        64,460, 65.2%       64,460, 65.2%       same
+setup at SS                      +222.5 ps           +31.6 ps            same
+hold at FF                       +12.0 ps            +12.0 ps            same
+hold at the ports (FF)           +40.4 ps            +40.4 ps            same
+shift setup at SS                +517.2 ps           +267.2 ps           same
+routed wire, vias                335,340 um,         same                same
+                                 594,252
+power on the workload at TT      30.03 mW            37.22 mW            same
+(estimate)
+drop VDD / VSS                   1.4249% / 1.3859%   1.7696% / 1.7251%   same
+``clk`` insertion / skew at SS   254.1 / 41.8 ps     same tree           same
+spares, worst distance           15.9 um             15.9 um             same
+bin rate                         944                 944                 same
+coverage, lines / branches       98.7% / 98.1%       98.7% / 98.1%       800 MHz only
+mutants, all / control           28 / 30, 19 / 20    28 / 30, 19 / 20    28 / 30, 18 / 20
+===============================  ==================  ==================  =================
+
+No layout figure moved, as none could: the layout is built from the same RTL,
+constraints and flow. The control mutants rose by mutant 102, which the case
+``sink_hold_stall_engines`` catches.
+
+Not run or not met: ``make sim-bad`` fails on its acknowledge copy, which the crossing
+runs do not tell apart (a listed miss); the bench refuses ratios other than the two
+grades, so no other ratio is judged.

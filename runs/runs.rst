@@ -320,3 +320,11 @@ the row says 800 MHz.
      - none at route
      - 0
      - 64,460 cells (65.2% placed); wire 335,340 um; drop 1.42% / 1.39% (800), 1.77% / 1.73% (1 GHz); power 30.03 / 37.22 mW
+   * - `release 1.6, both grades <release_1_6.rst>`_
+     - f921826
+     - sign-off, GDS, views of both grades; SIGNOFF PASS sbec and sbec_1g and every project check; the testbench's crossing runs at each clock ratio, mutant 102 caught
+     - +31.6 / 0 (800 MHz: +222.5)
+     - 12.0 (FF); ports 40.4
+     - none at route
+     - 0
+     - same layout as 17b330b; coverage 98.7% / 98.1% and mutants 28 of 30, 19 of 20 at both grades
