@@ -20,20 +20,22 @@ where each unit lies.
 ## Status
 
 Release 1.6 (revision 0x06) was rebuilt from the RTL by one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit 17b330b, in
-35 min 40 s (run record "Release 1.6, 1 GHz speed grade"). The figures below are that run's
-unless the row names another run.
+SIGNOFF_ARGS=--record` from a clean clone with an empty `build/` at commit f921826, in
+37 min 44 s (run record "Release 1.6, 1 GHz speed grade", section "Both grades signed
+off"). The figures below are that run's unless the row names another run. The layout is
+the same as at 17b330b, and so are its figures.
 
 * **800 MHz grade: signed off.** `SIGNOFF PASS sbec: 28 passed`, and every project
   check passed (clock trees, SLVT share, strap shares and top layer, scan shift through all
-  16 chains, four-state reset, the extra bench's 27 runs on the routed netlist from X,
-  views read back, spare cells). The release bars, `signoff run signoff/sbec.toml --release` on that layout, gave `SIGNOFF PASS sbec: 29 passed` with the record 17 of 17.
-* **1 GHz grade: not signed off.** `SIGNOFF OPEN sbec_1g`: timing, power, drop, layout and
-  the design's bench pass at 1.0 ns, and its views read back. The extra bench's
-  `+test=irq_clear` run, which the locked testbench times for 8 `clk` cycles in a `pclk`
-  cycle, fails at 10 a `pclk` cycle, so coverage and mutants are not judged at this grade;
-  both rows stand in `tb/pending` (verification plan, "Release 1.6: the 1 GHz grade").
-  The same run passes at 800 MHz, and its twin on a drifting `pclk` passes at 1 GHz.
+  16 chains, four-state reset, the extra bench's 28 runs on the routed netlist from X,
+  views read back, spare cells). The release bars, `signoff run signoff/sbec.toml
+  --release` on that layout, gave `SIGNOFF PASS sbec: 29 passed` with the record 17 of 17.
+* **1 GHz grade: signed off.** `SIGNOFF PASS sbec_1g: 28 passed`, the extra bench's 28
+  runs passed on the routed netlist at 1.0 ns, and the grade's views read back. Its
+  release bars, `signoff run signoff/sbec_1g.toml --release`, gave `SIGNOFF PASS sbec_1g: 29 passed` with the record 17 of 17.
+  The testbench's crossing runs now follow the ratio of `pclk` to `clk` (10 at this
+  grade), and its drifting runs use a 10.030 ns `pclk` (verification plan, "Release 1.6
+  at both grades").
 
 What release 1.6 changes against release 1.5 (release notes, "Release 1.6, revision 0x06"):
 
@@ -48,20 +50,24 @@ What release 1.6 changes against release 1.5 (release notes, "Release 1.6, revis
 * Three cases join the extra bench; one of them found a carry lost under backpressure in a
   first version of the bit output, which was taken back, as were the west units' changes,
   whose area took the starting utilization over 57%.
+* The testbench's crossing runs follow the ratio of `pclk` to `clk`, so that they judge
+  the 1 GHz grade as they judge the 800 MHz grade, and a fourth case stalls all three
+  engines among bins of one context, which catches the last surviving control mutant.
 
 Release 1.5 stays buildable at commit 732055b, release 1.4 with ECO 2 (revision 0x04) at
 24805db, the release 1.4 base at a6118fd, release 1.3 at d1fd726, 1.2 and its metal
 revision 0x02 at e4edcf1, 1.1 at 18d2bf3 and 1.0 at d0911c3; the release notes give all.
 
-Open: the 1 GHz grade's listed run above; the bench does not check which slice's
+Open: the bench does not check which slice's
 re-encode the requantizer serves first, and rows of two slices that end in one cycle are
 not reached (DR-43); scan capture patterns were not made (DR-26); missed synchronizer
 edges are not simulated; DRC ran on sign-off's sampled windows only; every figure that
 rests on the SRAMs' typical-only view is an estimate; the ECO map shares no terms between
 cones; the crossings' stability assertions see only the two edges before a capture;
-`a_qp_latency` checks only the 8-cycle bound and has no first-reset record; mutant 102 (a
-stall with equal contexts in engine 2) survives; a derivative with two engines needs
-cases with at most two slices. Against release 1.5, the cells at synthesis (+1,466, 2.8%, the register stages and precomputation of the
+`a_qp_latency` checks only the 8-cycle bound and has no first-reset record; a copy of the
+RTL with one flop in the event acknowledge's synchronizer passes the crossing runs, which
+`make sim-bad` lists as a miss; a derivative with two engines needs cases with at most two
+slices. Against release 1.5, the cells at synthesis (+1,466, 2.8%, the register stages and precomputation of the
 RTL changes), the placed cells (+3,841, from those and from repair at 1.0 ns), the vias
 (+0.3%), the power at 800 MHz (+0.20 mW, in the logic) and the SLVT share (3.6% to 8.4%,
 from repair at 1.0 ns) went up, and the `VDD` drop at 800 MHz rose 0.02 points, each within
@@ -94,8 +100,8 @@ its limit; wire, tree skew, ports' hold and shift improved (run record "Release 
 | quantizer latency | at most 8 cycles after a row's last bin | 5 cycles, 4 + k for coincident row ends; RTL assertion holds in every run | same in cycles | sign-off bench; port trace |
 | power | 3 mW an SRAM at 800 MHz, 3.75 mW at 1 GHz (estimates) | 30.03 mW on the workload at TT | 37.22 mW | sign-off power |
 | wire | no target for 1.6 | 335,340 um routed (1.5: 340,526 um) | same | sign-off routing |
-| coverage | 90% lines and branches | 98.7% lines, 98.1% branches (the design's own bench 98.5% and 96.4%) | not judged (listed run) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the survivors are analysed in the verification plan | not judged (listed run) | sign-off mutants |
+| coverage | 90% lines and branches | 98.7% lines, 98.1% branches (the design's own bench 98.5% and 96.4%) | 98.7% lines, 98.1% branches (own bench 98.4% and 96.3%) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the survivors are analysed in the verification plan | 28 of 30, 19 of 20 | sign-off mutants |
 | spare cells | every logic cell within 18 um of each kind | worst distance 15.9 um | same | `make check-spares` |
 
 Figures through the SRAMs (timing, power and drop) rest on a typical-only view that
@@ -107,7 +113,7 @@ sign-off derates by 10%, so they are estimates.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `sbec_pkg.sv` sets `NUM_ENGINES` |
 | `model/` | bit-exact reference model, decoder, its tests and the case generator |
-| `tb/` | self-checking testbench, and `tb/pending` with the open items |
+| `tb/` | self-checking testbench, and `tb/pending` for open sign-off items (empty at release 1.6) |
 | `tests/cases/` | testbench cases written by `model/gen_cases.py`, and the bad cases of the floorplan and spare-cell checks |
 | `constraints/` | SDC for the `func` and `shift` modes, for both speed grades by `SPEED_GRADE` |
 | `flow/` | layout scripts (kit, floorplan, grid, placement, scan, clock tree, routing, views) |
@@ -139,7 +145,7 @@ failed`. From a clean clone with an empty `HOME` it passed 8 of 8 in 8 min 53 s 
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs the
 whole sign-off of the 800 MHz grade and the project's own checks, then the 1 GHz grade's
-sign-off and its views read back. `make signoff SIGNOFF_ARGS=--record` renews
+sign-off, its extra bench on the routed netlist at 1.0 ns and its views read back. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv` for both, and `make signoff ECO_NAME=NAME` signs off a metal change on
 its own database and configuration after the release. Other targets: `make synth`, `make
 floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make fill`, `make gds`,
@@ -152,4 +158,7 @@ tools/sim.mk sim` (every bench run in both simulators), `python3 model/gen_cases
 (rewrites the cases), `python3 scripts/power_split.py --signoff build/signoff/full`,
 `make clock-power`, `make -f tools/sim.mk sim-case-NAME`, `make -f tools/sim.mk proofs`
 (the proofs of the unreachable contexts and of the empty coder at a pass start), `make
-netlist-extra` (the extra bench on the routed netlist).
+netlist-extra` (the extra bench on the routed netlist, at the period of
+`SIGNOFF_CONFIG`'s design), `make -f tools/sim.mk sim-bad SIM_PERIOD=1.0` (the crossing
+run on each bad copy of the RTL in `tests/cases/bad_rtl`; it fails on the acknowledge
+copy, a listed miss).
