@@ -141,7 +141,7 @@ bench checks, a metal change's patched bench when `CI_ECO` names one (release 1.
 none), the flow through placement with scan, the equivalence proof of the placed netlist
 against the RTL, the early sign-off of both grades on the placed layout, the floorplan and
 scan check, the spare-cell check, and the model's tests, and prints a line `N passed, M
-failed`. From a clean clone with an empty `HOME` it passed 8 of 8 in 8 min 53 s on 15 cores at commit 4e5334d.
+failed`. From a clean clone with an empty `HOME` it passed 8 of 8 in 9 min 36 s on 15 cores at commit 3b7152b.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs the
 whole sign-off of the 800 MHz grade and the project's own checks, then the 1 GHz grade's
