@@ -12,7 +12,7 @@ pnr_env = KIT_DIR=$(KIT) FLOW_DIR=flow MACRO_MASTER=$(MACRO_MASTER) LIB_FILES="$
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: FORCE $(KIT)/kit.done
-	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/config.mk "SPEED_GRADE=$(SPEED_GRADE)" $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
+	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(FLOW_CONFIG) "SPEED_GRADE=$(SPEED_GRADE)" $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
@@ -20,15 +20,15 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
 	  DESIGN_NAME=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SIGNOFF_SDC_DIR=/opt/signoff SDC_FILE=$(SDC_FUNC) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	python3 flow/units.py --netlist $@ --config flow/config.mk \
+	python3 flow/units.py --netlist $@ --config $(FLOW_CONFIG) \
 	  --lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/$(MACRO_MASTER).lef | tee $(BUILD)/synth/cells_by_unit.rpt
 
 # FLOORPLAN
 $(BUILD)/floorplan/inputs.sha: FORCE $(BUILD)/synth/synth.v
-	@python3 flow/stamp.py $@ $(BUILD)/synth/synth.v flow/floorplan.py flow/settings.py flow/floorplan.tcl flow/read_design.tcl flow/config.mk $(SDC_FUNC) $(KIT)/kit.done
+	@python3 flow/stamp.py $@ $(BUILD)/synth/synth.v flow/floorplan.py flow/settings.py flow/floorplan.tcl flow/read_design.tcl $(FLOW_CONFIG) $(SDC_FUNC) $(KIT)/kit.done
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha
-	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --config flow/config.mk \
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --config $(FLOW_CONFIG) \
 	  --lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/$(MACRO_MASTER).lef \
 	  --tcl $(BUILD)/floorplan/floorplan_setup.tcl --json $(BUILD)/floorplan/floorplan.json
 	$(pnr_env) NETLIST=$(BUILD)/synth/synth.v FLOORPLAN_TCL=$(BUILD)/floorplan/floorplan_setup.tcl \
@@ -38,7 +38,7 @@ $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha
 
 # POWER GRID
 $(BUILD)/pdn/inputs.sha: FORCE $(BUILD)/floorplan/floorplan.def
-	@python3 flow/stamp.py $@ $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/read_design.tcl flow/config.mk $(SDC_FUNC)
+	@python3 flow/stamp.py $@ $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/read_design.tcl $(FLOW_CONFIG) $(SDC_FUNC)
 
 $(BUILD)/pdn/pdn.def: $(BUILD)/pdn/inputs.sha
 	$(pnr_env) IN_DB=$(BUILD)/floorplan/floorplan.odb OUT_DIR=$(BUILD)/pdn \
@@ -48,7 +48,7 @@ $(BUILD)/pdn/pdn.def: $(BUILD)/pdn/inputs.sha
 
 # PLACEMENT AND SCAN
 $(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/pdn.def
-	@python3 flow/stamp.py $@ $(BUILD)/pdn/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/read_design.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT)
+	@python3 flow/stamp.py $@ $(BUILD)/pdn/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/read_design.tcl $(FLOW_CONFIG) $(SDC_FUNC) $(SDC_SHIFT)
 
 $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 	$(pnr_env) IN_DB=$(BUILD)/pdn/pdn.odb OUT_DIR=$(BUILD)/place SDC_SHIFT=$(SDC_SHIFT) \
@@ -114,7 +114,7 @@ $(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/inputs.sha
 # HAND-OFF VIEWS
 # One extraction in openroad, then one layout session for each grade and corner. Each grade's SDCs name the grade
 # on their first line and drop set_driving_cell. LEF, netlist, GDS and SPEF serve both grades.
-VIEW_GRADES = 800:$(DESIGN_NAME) 1000:$(DESIGN_NAME)_1g
+VIEW_GRADES ?= 800:$(DESIGN_NAME) 1000:$(DESIGN_NAME)_1g
 grade_mhz = $(firstword $(subst :, ,$(1)))
 grade_name = $(lastword $(subst :, ,$(1)))
 corner_name = $(firstword $(subst :, ,$(1)))
@@ -142,7 +142,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_DONT_USE = $(shell python3 scripts/eco_cells.py --except $(ECO_MAP_CELLS) -- $(SYNTH_LIBS))
 
 $(ECO)/synth/inputs.sha: FORCE $(ECO)/design.json $(KIT)/kit.done
-	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/config.mk flow/eco.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
+	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) $(FLOW_CONFIG) flow/eco.mk $(SYNTH_LIBS) $(KIT)/lib/$(MACRO_MASTER).lib
 
 $(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
 	rm -rf $(ECO)/synth/stages

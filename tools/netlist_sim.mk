@@ -1,7 +1,7 @@
 # NETLIST SIMULATION
 # The final netlist runs in Poppy with the kit's cell models and without their specify blocks, in four
 # states from X but for the extra bench. Each check also runs once on a bad input and must fail there.
-NETLIST_SIM_DIR := build/tb/netlist
+NETLIST_SIM_DIR := build/tb/netlist$(if $(LEVEL_CONFIG),_$(LEVEL))
 NETLIST_SIM_NETLIST := $(BUILD)/final/$(DESIGN_NAME).v
 NETLIST_SIM_THREADS := 4
 NETLIST_SIM_TIMEOUT := 1800
