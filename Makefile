@@ -1,7 +1,15 @@
 include flow/config.mk
+# LEVEL names the layout. A derivative outline of the same RTL (make LEVEL=sbec_wide) takes its differences
+# from its own settings file and builds in its own folder.
+LEVEL := $(DESIGN_NAME)
+LEVEL_CONFIG := $(if $(filter-out $(DESIGN_NAME),$(LEVEL)),flow/$(LEVEL).mk)
+ifneq ($(LEVEL_CONFIG),)
+include $(LEVEL_CONFIG)
+endif
+FLOW_CONFIG := flow/config.mk $(LEVEL_CONFIG)
 include flow/eco.mk
 
-BUILD := build/$(DESIGN_NAME)
+BUILD := build/$(LEVEL)
 ECO_BASE := build/$(DESIGN_NAME)
 # A metal-only change is named on the command line (make eco-layout ECO_NAME=NAME); its patches are
 # eco/ECO_NAME_rtl.patch and eco/ECO_NAME_tests.patch, and its sign-off configuration signoff/sbec_ECO_NAME.toml.
@@ -14,7 +22,7 @@ DESIGN_JSON := design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC := constraints/$(DESIGN_NAME)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1G := signoff/$(DESIGN_NAME)_1g.toml
 
 vt_libs = $(foreach vt,$(1),$(wildcard $(KIT)/lib/asap7sc7p5t_*_$(vt)_$(2)_nldm_*.lib))
@@ -56,7 +64,7 @@ $(KIT)/kit.done: $(KIT)/inputs.sha
 
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD)/place/place.def
-	python3 scripts/check_floorplan.py --config flow/config.mk \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/place/place.def \
 	  --lef $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
 	python3 scripts/check_floorplan.py --config tests/cases/floorplan/config.mk \
@@ -66,8 +74,8 @@ check-floorplan: $(BUILD)/place/place.def
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/place/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
-	signoff run $(SIGNOFF_CONFIG_1G) --early $(BUILD)/place/place.def --out build/signoff/early_1g
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def $(if $(LEVEL_CONFIG),--out build/signoff/early_$(LEVEL))
+	$(if $(LEVEL_CONFIG),,signoff run $(SIGNOFF_CONFIG_1G) --early $(BUILD)/place/place.def --out build/signoff/early_1g)
 
 # CONTINUOUS INTEGRATION
 # A metal change in force (CI_ECO=NAME) runs its patched bench against its patched RTL; release 1.5 has none yet.
@@ -82,6 +90,11 @@ ci:
 	  "signoff_early=$(MAKE) early" \
 	  "floorplan_check=$(MAKE) check-floorplan" \
 	  "spares_check=$(MAKE) check-spares" \
+	  "flow_wide=$(MAKE) place LEVEL=sbec_wide" \
+	  "equivalence_wide=$(MAKE) equivalence LEVEL=sbec_wide" \
+	  "signoff_early_wide=$(MAKE) early LEVEL=sbec_wide" \
+	  "floorplan_check_wide=$(MAKE) check-floorplan LEVEL=sbec_wide" \
+	  "spares_check_wide=$(MAKE) check-spares LEVEL=sbec_wide" \
 	  "model_tests=python3 -m unittest discover -s model/tests"
 
 clean-flow:
@@ -124,7 +137,7 @@ check-clocks: $(CLOCK_REPORTS)
 # model of one corner and the views' functional SDC, with propagated clocks and the port budgets counted from the
 # registers' mean clock arrival that the views give. Port slack is held against sign-off's, setup at SS and hold at FF.
 VIEWS_DIR = $(BUILD)/views
-VIEW_NAME := $(DESIGN_NAME)
+VIEW_NAME := $(LEVEL)
 VIEWS_CHECK_DIR = $(BUILD)/views_check/$(VIEW_NAME)
 PORT_DRIVER = $(word 3,$(shell grep -m1 '^set_driving_cell' $(SDC_FUNC)))
 views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.py scripts/compare_port_slack.py
@@ -149,10 +162,11 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 # SIGN-OFF
 # The command runs first; the project's own checks run after it whatever its verdict, and each miss fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_OUT := build/signoff/full
+SIGNOFF_OUT := build/signoff/$(if $(LEVEL_CONFIG),$(LEVEL),full)
 SIGNOFF_ARGS :=
 signoff:
-	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "release_1g=$(MAKE) signoff-1g" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco")
+	python3 scripts/run_steps.py "release=$(MAKE) signoff-one" "release_1g=$(MAKE) signoff-1g" $(if $(ECO_NAME),"$(ECO_NAME)=$(MAKE) signoff-eco") \
+	  "wide=$(MAKE) signoff-one LEVEL=sbec_wide"
 
 # The 1 GHz grade judges the same layout with its own limits, runs its extra bench on the netlist at its own period
 # and reads its own views back. The project's other checks are the same for both grades, and the clock trees are held
@@ -171,7 +185,7 @@ signoff-eco: $(ECO)/final/$(DESIGN_NAME).def
 # The spare distribution holds on the release and on each ECO's layout. The ECO's check reads its DEF directly,
 # since a make of the final stage under the ECO's folder would rebuild it from the release's RTL.
 SPARES_STEP = "spares=$(MAKE) check-spares STAGE=final"
-ECO_SPARES_STEP = '"spares=python3 scripts/check_spares.py --config flow/config.mk --def $(ECO)/final/$(DESIGN_NAME).def --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)"'
+ECO_SPARES_STEP = '"spares=python3 scripts/check_spares.py --config $(FLOW_CONFIG) --def $(ECO)/final/$(DESIGN_NAME).def --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)"'
 
 # Each database's step logs stay beside its sign-off folder, which the command empties.
 signoff-one: $(BUILD)/views/views.done
@@ -185,6 +199,7 @@ signoff-one: $(BUILD)/views/views.done
 	  "reset_sim=$(MAKE) reset-sim" \
 	  "netlist_extra=$(MAKE) netlist-extra NETLIST_EXTRA_JOBS=4" \
 	  "views_check=$(MAKE) views-check" \
+	  "floorplan=$(MAKE) check-floorplan" \
 	  $(SPARES_STEP)
 
 # CLOCK POWER
@@ -233,7 +248,7 @@ path-classes: $(STAGE_DEF) flow/path_report.tcl scripts/path_classes.py
 # The spares of the DEF of STAGE (place by default, final for the routed one), then the bad case, which must fail.
 SPARE_CHECK_LEFS = $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef
 check-spares: $(STAGE_DEF) scripts/check_spares.py
-	python3 scripts/check_spares.py --config flow/config.mk --def $(STAGE_DEF) --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)
+	python3 scripts/check_spares.py --config $(FLOW_CONFIG) --def $(STAGE_DEF) --sdc $(SDC_FUNC) --lef $(SPARE_CHECK_LEFS)
 	python3 scripts/check_spares.py --config tests/cases/spares/config.mk --def tests/cases/spares/placed.def --sdc $(SDC_FUNC) \
 	  --lef $(SPARE_CHECK_LEFS) --expect-failures tests/cases/spares/expected.txt
 
@@ -242,13 +257,13 @@ picture-units: $(BUILD)/final/$(DESIGN_NAME).def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/final/$(DESIGN_NAME).def IMAGE=$(realpath $(BUILD))/final/units.png \
 	  openroad -no_splash -exit -gui flow/picture_units.tcl > $(BUILD)/final/picture_units.log 2>&1
 	grep '^UNIT' $(BUILD)/final/picture_units.log
-	cp $(BUILD)/final/units.png doc/images/sbec_units.png
+	cp $(BUILD)/final/units.png doc/images/$(LEVEL)_units.png
 
 # ROUTED LAYOUT PICTURE
 picture-route: $(BUILD)/route/route.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) DEF=$(BUILD)/route/route.def IMAGE=$(realpath $(BUILD))/route/route.png \
 	  openroad -no_splash -exit -gui flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
-	cp $(BUILD)/route/route.png doc/images/sbec_routed.png
+	cp $(BUILD)/route/route.png doc/images/$(LEVEL)_routed.png
 
 # METAL-ONLY CHANGE
 # The frozen release's database, patched by a script; its RTL and test changes are patches applied to a copy.

@@ -23,6 +23,8 @@ CORE_MARGIN_X = 1.728
 CORE_MARGIN_Y = 2.16
 # The die is 1.5:1; its extra width goes to the east margin.
 DIE_ASPECT_RATIO = 1.5
+# The die area goal of both outlines, the 1.5:1 part's die.
+DIE_AREA_MAX = 25405
 # Core outline fixed at RTL freeze (commit 570678e), from the 56% sizing of that netlist.
 CORE_SIZE = 188.838 125.820
 MACRO_MASTER = fakeram_256x64

@@ -31,7 +31,7 @@ def snap_up(value, grid, origin=0.0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
@@ -54,33 +54,54 @@ def main():
     macro_w, macro_h = sizes[macro_master]
     macro_area = len(macros) * macro_w * macro_h
     utilization = float(settings["CORE_UTILIZATION"]) / 100
-    aspect = float(settings["CORE_ASPECT_RATIO"])
     target = (cell_area + macro_area) / utilization
 
+    margin_x = float(settings["CORE_MARGIN_X"])
+    margin_y = float(settings["CORE_MARGIN_Y"])
+    die_aspect = float(settings["DIE_ASPECT_RATIO"])
+    die_area_max = float(settings.get("DIE_AREA_MAX") or "inf")
+
     # OUTLINE
-    # Rows and sites fix the grid; of the four neighbouring sizes the one nearest the target area is taken.
-    width0 = math.sqrt(target * aspect)
-    choices = []
-    for width in (math.floor(width0 / SITE_W) * SITE_W, math.ceil(width0 / SITE_W) * SITE_W):
-        for height in (math.floor(width / aspect / ROW_H) * ROW_H, math.ceil(width / aspect / ROW_H) * ROW_H):
-            choices.append((abs(width * height - target), width, height))
+    # Rows and sites fix the grid. With a core aspect ratio, of the four neighbouring sizes the one nearest the
+    # target area is taken. Without one, the die keeps its own ratio on whole rows with the margins round the core,
+    # the core takes the whole sites inside it, and of the row counts whose die meets the area goal the one
+    # nearest the target is taken.
+    if settings.get("CORE_ASPECT_RATIO"):
+        aspect = float(settings["CORE_ASPECT_RATIO"])
+        width0 = math.sqrt(target * aspect)
+        choices = []
+        for width in (math.floor(width0 / SITE_W) * SITE_W, math.ceil(width0 / SITE_W) * SITE_W):
+            for height in (math.floor(width / aspect / ROW_H) * ROW_H, math.ceil(width / aspect / ROW_H) * ROW_H):
+                choices.append((abs(width * height - target), width, height))
+    else:
+        choices = []
+        for rows in range(1, 2000):
+            height = rows * ROW_H
+            die_h = height + 2 * margin_y
+            die_w = snap(die_aspect * die_h, SITE_W)
+            width = math.floor((die_w - 2 * margin_x) / SITE_W + 1e-9) * SITE_W
+            if die_w * die_h <= die_area_max + 1e-6:
+                choices.append((abs(width * height - target), width, height))
+    if not choices:
+        sys.exit(f"floorplan: no outline meets the die area goal of {die_area_max} um2")
     _, core_w, core_h = min(choices)
+    print(f"floorplan: {target:.1f} um2 of core at {100 * utilization:.0f}% sizes the core {core_w:.3f} x {core_h:.3f} um "
+          f"({round(core_w / SITE_W)} sites by {round(core_h / ROW_H)} rows)")
     # The outline is fixed at RTL freeze; later netlists keep it and only the utilization moves.
     if settings.get("CORE_SIZE"):
         core_w, core_h = (float(value) for value in settings["CORE_SIZE"].split())
-    margin_x = float(settings["CORE_MARGIN_X"])
-    margin_y = float(settings["CORE_MARGIN_Y"])
     core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
 
     # DIE
     # The die, which is the outline that the chip sees, keeps the aspect ratio. Its height is the core's
     # plus both margins, and the width left over goes to the east margin, so the core origin and the
     # bump lattice stay where the integration notes put them.
-    die_aspect = float(settings["DIE_ASPECT_RATIO"])
     die_h = core[3] + margin_y
     die_w = snap(die_aspect * die_h, SITE_W)
     if die_w - core[2] < margin_x - 1e-9:
         sys.exit(f"floorplan: a {die_aspect}:1 die of height {die_h:.3f} um leaves less than the east margin")
+    if die_w * die_h > die_area_max + 1e-6:
+        sys.exit(f"floorplan: the die of {die_w:.3f} x {die_h:.3f} um takes {die_w * die_h:.1f} um2, over {die_area_max} um2")
     die = (0.0, 0.0, die_w, die_h)
 
     # SRAM ROW

@@ -2,10 +2,12 @@ import re
 from pathlib import Path
 
 
-def read_settings(path):
-    """Variables of a make include, as strings, in the order written."""
+def read_settings(paths):
+    """Variables of one or more make includes, as strings; a later file's value wins."""
+    if isinstance(paths, (str, Path)):
+        paths = [paths]
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in (line for path in paths for line in Path(path).read_text().splitlines()):
         line = line.split("#", 1)[0].strip()
         match = re.match(r"^(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)$", line)
         if match:

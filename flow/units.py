@@ -29,7 +29,7 @@ def unit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     settings = read_settings(args.config)

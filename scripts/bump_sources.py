@@ -46,15 +46,21 @@ def main():
         x0 = (origin_x + args.shift[0]) % PITCH
         y0 = (origin_y + args.shift[1]) % PITCH
         y = y0
+        reach = min(abs(a[0] - b[0]) for a in straps for b in straps if a is not b) / 2 if len(straps) > 1 else 0.0
+        skipped = 0
         while y <= die[3]:
             x = x0
             while x <= die[2]:
+                # A bump feeds the grid only where it stands over one of its own straps.
                 strap_x, low, high = min(straps, key=lambda strap: abs(strap[0] - x))
-                points.append(f'["M7", {strap_x:.3f}, {min(max(y, low), high):.3f}]')
+                if abs(strap_x - x) <= reach and low <= y <= high:
+                    points.append(f'["M7", {strap_x:.3f}, {y:.3f}]')
+                else:
+                    skipped += 1
                 x += PITCH
             y += PITCH
         lines.append(f"sources.{net} = [{', '.join(points)}]")
-        print(f"{net}: {len(points)} feed points")
+        print(f"{net}: {len(points)} feed points, {skipped} bumps off the straps")
     args.out.write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}")
 

@@ -145,7 +145,7 @@ def finish(check, failures, expect_failures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

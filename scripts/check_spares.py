@@ -24,7 +24,7 @@ def kind_of(master):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="a placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sdc", required=True, help="constraints whose create_clock lines name the clock ports")

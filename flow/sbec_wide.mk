@@ -1,0 +1,26 @@
+# LEVEL
+# The 2:1 derivative outline of the same RTL, sold at 800 MHz only. Only its differences from the
+# released part's settings stand here.
+SPEED_GRADE = 800
+export SPEED_GRADE
+
+# FLOORPLAN
+# The die is 2:1 on whole rows with the released margins, within the released part's die area. The core is
+# the one that the floorplan script sizes from the first synthesis of this level at 56%.
+CORE_ASPECT_RATIO =
+DIE_ASPECT_RATIO = 2
+CORE_SIZE = 221.724 108.27
+# Pairs spaced to the engine columns, engine 2's against the east edge. The gaps between pairs give each
+# column its engine's area at 56%, and engine 2's column the merge's square as well.
+SRAM_PAIR_CENTRES = 79.014 136.956 198.894
+
+# POWER GRID
+# The SRAM band covers 39% of the core height here, so it takes 13 straps of each net a bump pitch to keep M6
+# within its share. The north edge lies 48 um from the nearest VDD bump row and 23 um from the nearest VSS row,
+# so VDD takes the wider straps north of the band.
+PDN_M6_SRAM_LINES = 13
+PDN_M6_VDD_WIDTH = 0.544
+PDN_M6_VSS_WIDTH = 0.288
+
+# VIEWS
+VIEW_GRADES = 800:sbec_wide

@@ -1,0 +1,42 @@
+include = ["signoff/sbec_wide.limits.toml", "signoff/sbec_wide_bumps_$bumps.toml", "signoff/sbec_common.toml"]
+name = "sbec_wide"
+design = "design.json"
+
+# Bump alignment: "aligned" as the integration notes fix it, "worst" for the drop at the worst alignment.
+[vars]
+bumps = "aligned"
+
+[files]
+synth = "build/sbec_wide/synth/synth.v"
+def = "build/sbec_wide/final/sbec.def"
+gds = "build/sbec_wide/final/sbec.gds"
+
+# MODES
+# The derivative is sold at 800 MHz only.
+[[mode]]
+name = "func"
+sdc = ["constraints/sbec_func.sdc"]
+vars = { SPEED_GRADE = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbec_shift.sdc"]
+vars = { SPEED_GRADE = "800" }
+
+# Scan ports in functional mode: scan_en is held low, and the chains' ports keep half a core period.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# DRIFTING PCLK
+# The crossing runs again on a 10.020 ns pclk, whose phase drifts against the 1.25 ns clk and
+# whose edges never meet a clk edge.
+[[extra_bench]]
+top = "sbec_tb"
+defines = ["SCAN_TIED"]
+files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
+plusargs = ["+test=irq_clear +pclk_ns=10.020", "+test=irq_reset +pclk_ns=10.020", "+test=snap_reset +pclk_ns=10.020"]
