@@ -67,6 +67,7 @@ write_timing_model -library_name $env(VIEW_NAME)_$env(VIEW_CORNER) $env(OUT_DIR)
 if {$env(VIEW_CORNER) eq "slow"} {
   write_sdc $env(OUT_DIR)/$env(VIEW_NAME).sdc
 }
-if {$env(VIEW_CORNER) eq "slow" && $env(VIEW_NAME) eq $env(DESIGN_NAME)} {
+# One abstract serves every grade of the layout.
+if {$env(VIEW_CORNER) eq "slow" && $env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $env(OUT_DIR)/$env(DESIGN_NAME).lef
 }
