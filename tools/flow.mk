@@ -129,6 +129,7 @@ $(BUILD)/views/views.done: $(BUILD)/final/layout.sha $(BUILD)/final/$(DESIGN_NAM
 	$(foreach grade,$(VIEW_GRADES),$(foreach corner,slow:SS typical:TT fast:FF,\
 	  $(pnr_env) LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(lastword $(subst :, ,$(corner)))) $(KIT)/lib/$(MACRO_MASTER).lib" \
 	  IN_DB=$(BUILD)/final/$(DESIGN_NAME).odb OUT_DIR=$(BUILD)/views VIEW_NAME=$(call grade_name,$(grade)) \
+	  VIEW_LEF=$(if $(filter $(grade),$(firstword $(VIEW_GRADES))),1,0) \
 	  VIEW_SDC=$(BUILD)/views/$(call grade_name,$(grade))_func.sdc VIEW_CORNER=$(call corner_name,$(corner)) \
 	  $(PNR) -log $(BUILD)/views/views_$(call grade_name,$(grade))_$(call corner_name,$(corner)).log flow/views.tcl > /dev/null && \
 	  ! grep -E $(PNR_FAILURES) $(BUILD)/views/views_$(call grade_name,$(grade))_$(call corner_name,$(corner)).log &&)) true
