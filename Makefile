@@ -71,6 +71,10 @@ check-floorplan: $(BUILD)/place/place.def
 	  --floorplan tests/cases/floorplan/floorplan.def --placed tests/cases/floorplan/placed.def \
 	  --lef $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef \
 	  --expect-failures tests/cases/floorplan/expected.txt
+	python3 scripts/check_floorplan.py --config tests/cases/floorplan_wide/config.mk \
+	  --floorplan tests/cases/floorplan_wide/floorplan.def --placed tests/cases/floorplan_wide/placed.def \
+	  --lef $(KIT)/lef/tech_m7.lef $(KIT)/lef/cells_lvt.lef $(KIT)/lef/cells_rvt.lef $(KIT)/lef/cells_slvt.lef $(KIT)/lef/$(MACRO_MASTER).lef \
+	  --expect-failures tests/cases/floorplan_wide/expected.txt
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/place/place.def

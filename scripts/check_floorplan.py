@@ -194,6 +194,58 @@ def main():
     if abs(die_w - aspect * die_h) > SITE_W + 1e-6 or abs(die_h - die_w / aspect) > ROW_H + 1e-6:
         fail("outline", f"die {die_w:.3f} x {die_h:.3f} um is {die_w / die_h:.4f}:1, not {aspect}:1")
 
+    # DIE AREA, MARGINS AND GRID
+    def number(name):
+        if name not in settings:
+            fail("outline", f"no {name} setting")
+            return None
+        try:
+            return float(settings[name])
+        except ValueError:
+            fail("outline", f"{name} = {settings[name]} is not a number")
+            return None
+
+    die_area = die_w * die_h
+    area_max = number("DIE_AREA_MAX")
+    if area_max is not None and die_area > area_max:
+        fail("outline", f"die {die_w:.3f} x {die_h:.3f} um takes {die_area:.1f} um2, over {area_max:g} um2")
+    margin_x = number("CORE_MARGIN_X")
+    margin_y = number("CORE_MARGIN_Y")
+    if core is None:
+        fail("outline", "the placed layout has no rows")
+    else:
+        site = round(SITE_W * placed.units)
+        row = round(ROW_H * placed.units)
+
+        # Def.core() ends at the last row's origin, so the core's top is one row higher.
+        core_w = core[2] - core[0]
+        core_h = core[3] + row - core[1]
+        margins = {
+            "west": core[0] - die[0],
+            "east": die[2] - core[2],
+            "south": core[1] - die[1],
+            "north": die[3] - core[3] - row,
+        }
+        print(f"outline: die {die_w:.3f} x {die_h:.3f} um, {die_area:.1f} um2 (at most {settings.get('DIE_AREA_MAX')}), "
+              f"core {core_w / placed.units:.3f} x {core_h / placed.units:.3f} um, "
+              f"{core_h / row:g} rows of {core_w / site:g} sites, margins "
+              + ", ".join(f"{side} {value / placed.units:.3f}" for side, value in margins.items()) + " um")
+        for side, least in (("west", margin_x), ("east", margin_x), ("south", margin_y), ("north", margin_y)):
+            if least is not None and margins[side] < round(least * placed.units):
+                fail("outline", f"the {side} margin is {margins[side] / placed.units:.3f} um, under {least:g} um")
+
+        # Measured from the die origin, so the die's lower left corner is on the grid by definition.
+        for label, value, step, unit in (
+            ("die width", die[2] - die[0], site, "sites"),
+            ("die height", die[3] - die[1], row, "rows"),
+            ("core x origin", core[0] - die[0], site, "sites"),
+            ("core y origin", core[1] - die[1], row, "rows"),
+            ("core width", core_w, site, "sites"),
+            ("core height", core_h, row, "rows"),
+        ):
+            if value % step:
+                fail("outline", f"{label} {value / placed.units:.3f} um is {value / step:.2f} {unit}, not a whole number")
+
     # MACROS
     macro_master = settings["MACRO_MASTER"]
     macros = {name: comp for name, comp in placed.components.items() if comp["master"] == macro_master}

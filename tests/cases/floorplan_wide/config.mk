@@ -1,0 +1,15 @@
+# A deliberately wrong outline: a core of 402 rows in a 2:1 die of 225.72 x 112.86 um, over the die area goal.
+DESIGN_NAME = sbec
+CORE_UTILIZATION = 56
+DIE_ASPECT_RATIO = 2
+DIE_AREA_MAX = 25405
+CORE_MARGIN_X = 1.728
+CORE_MARGIN_Y = 2.16
+MACRO_MASTER = fakeram_256x64
+SRAM_PAIR_PINS = inward
+SRAM_CONTROLLER_PINS = west
+IO_PLACER_H = M4
+IO_PLACER_V = M5
+MAX_ROUTING_LAYER = M7
+SCAN_CHAINS = 16
+REGION_MIN_SHARE = 90
