@@ -60,7 +60,10 @@ writes equal; the same bench fails with the two-ahead forwarding removed), expan
 SDCs at each grade (with ``SPEED_GRADE`` unset or 800 both give release 1.5's 83 commands
 exactly), and found no new exception. It found no fault that it could show. It noted that
 ``a_qp_latency`` accepts any quantizer of the slice within 8 cycles and so checks neither
-the 5-cycle figure nor 4 + k; its trace covered those figures instead.
+the 5-cycle figure nor 4 + k; its trace covered those figures instead. DR-58 to DR-61
+come from a review of the plan for the 2:1 derivative outline of release 1.7, made from
+the requirements, the plan and the draft limits before any layout of it, with the
+outline, column, strap and feed-point budgets recomputed.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +635,57 @@ the 5-cycle figure nor 4 + k; its trace covered those figures instead.
      - The 1 GHz configuration runs them on a 10.030 ns ``pclk``, whose edges stay 5 ps off
        the ``clk`` grid; the 800 MHz configuration keeps 10.020 ns.
      - the three runs in sign-off of ``sbec_1g``, and on its routed netlist
+   * - DR-58
+     - The plan gave the 2:1 derivative a 221.8 x 108.3 um core, which falls between
+       sites and rows. Snapped to them, 402 rows make the die 225.72 x 112.86 um
+       (25,475 um2), above the 25,405 um2 goal. Sizing for release 1.6's 13,457 um2 at
+       56% calls for 24,031 um2 of core, more than the 24,006 um2 of the biggest core
+       that meets the goal. A core sized by an aspect ratio ends up either with an east
+       margin below 1.728 um or with a 25,597 um2 die.
+     - serious
+     - Without a core aspect ratio the floorplan script keeps the die 2:1 on whole rows
+       with the margins round the core, and takes the row count nearest the 56% target
+       among those whose die meets the goal. It refuses a die over the goal or an east
+       margin under 1.728 um. On the derivative's first synthesis (13,428.8 um2) that is
+       4,106 sites by 401 rows, 221.724 x 108.27 um, in a 225.18 x 112.59 um die of
+       25,353.0 um2, at 55.94%.
+     - the floorplan stage and ``make check-floorplan`` of ``sbec_wide``, in CI and in
+       ``make signoff``; sign-off's die-area goal of ``sbec_wide``
+   * - DR-59
+     - The SRAM band covers 39% of the derivative's 108.27 um core height (42 um),
+       where it covers 33% on the 1.5:1 part. With the released 15 straps of each net a
+       pitch, M6 straps would cover 356 of the 1,692 tracks, 21.0%, over the 20% at
+       which the grid stage stops (M7 17.9%). Cutting the band to 13 a pitch gives
+       about 18.7%, and narrowing it to 0.416 um about 18.0%.
+     - serious
+     - The band has 13 straps of each net a pitch (3.846 um pitch, 0.544 um). The grid
+       stage reports M6 310 of 1,692 tracks (18.3%) and M7 618 of 3,465 (17.8%).
+     - the grid stage's share check, in CI; the strap check
+       (``scripts/check_straps.py``) and sign-off's static IR drop of ``sbec_wide``, in
+       ``make signoff``
+   * - DR-60
+     - The plan made engine 2's column 51 um wide. Over its 65.73 um it holds
+       3,352 um2, and taking out the merge's 161 um2 square leaves 3,191 um2. An engine
+       of 1,830 um2 at 56% needs 3,268 um2, so the floorplan script refuses the column.
+       The plan's areas were also low: release 1.6's engines exceed 1,830 um2, and its
+       west units come to about 2,800 um2 rather than 2,000.
+     - moderate
+     - The pair gaps are set from the engine areas of the derivative's own synthesis,
+       14.502 and 18.498 um against at least 13.7 and 17.9 um. Engine 2's column
+       (x = 169.668 to 223.398 um) less the merge's 12.96 um square has 3,364.4 um2
+       against 3,346.8 um2 at 56%, engine 0's 3,403.9 against 3,376.8 and engine 1's
+       3,939.9 against 3,372.9. The plan's figures were corrected.
+     - the floorplan script's region check; ``make check-floorplan`` of ``sbec_wide``
+       (at least 90% of each engine's cells in its region)
+   * - DR-61
+     - The third ``VDD`` bump row, at y = 112 um, sits 1.57 um beyond the core's top
+       edge (110.43 um) and meets no strap. That leaves ``VDD`` 10 feed points, two
+       fewer than on the 1.5:1 part, with ``VSS`` at 8, and the nearest ``VDD`` row is
+       about 48 um south of the north edge. No drop figure had been computed for this
+       grid.
+     - moderate
+     - ``scripts/bump_sources.py`` places a feed point only where a bump stands over one
+       of its own net's M7 straps inside the core (10 on ``VDD``, 8 on ``VSS``). North
+       of the band ``VDD`` takes the 0.544 um M6 straps and ``VSS`` the 0.288 um ones.
+     - sign-off's static IR drop of ``sbec_wide`` at the fixed bump alignment, in
+       ``make signoff``; the run with the bump grid moved 36 um north, for information

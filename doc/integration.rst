@@ -47,7 +47,8 @@ Clocks and resets
   0x03      releases 1.3 and 1.4            8 ``clk`` cycles     4 ``pclk`` cycles
   0x04      release 1.4 with ECO 2          8 ``clk`` cycles     4 ``pclk`` cycles
   0x05      release 1.5                     8 ``clk`` cycles     4 ``pclk`` cycles
-  0x06      release 1.6, both grades        8 ``clk`` cycles     4 ``pclk`` cycles
+  0x06      release 1.6, both grades, and   8 ``clk`` cycles     4 ``pclk`` cycles
+            the 2:1 layout of release 1.7
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -97,6 +98,69 @@ grade  ``clk``      sign-off                                views
   figures of each grade are in "Power and bump alignment".
 * The minimum reset lengths count ``clk`` cycles, so ``rst_n`` at least 8 cycles is 8 ns
   at the 1 GHz grade.
+
+2:1 derivative (release 1.7)
+----------------------------
+
+Release 1.7 lays the same RTL out a second time, as ``sbec_wide``, for slots of 2:1
+landscape shape. It reads ``ID[7:0]`` 0x06 like release 1.6 and is sold at 800 MHz only,
+with the 800 MHz grade's clocks, port budgets, reset lengths and SRAM budget. The cell
+is named ``sbec`` in both layouts, since the module is ``sbec``, so a chip takes one
+layout or the other. The 1.5:1 part stays as released. The specification's section
+"Derivative outline (release 1.7)" derives the sizes below.
+
+Outline. The die is 225.18 x 112.59 um (25,353.0 um2), with its origin at the south-west
+corner. The core is 221.724 x 108.270 um at (1.728, 2.160) um, so the margins are 2.16
+um north and south and 1.728 um west and east. The bump grid keeps the same offsets from
+the block's origin as on the 1.5:1 part (see "Power and bump alignment"). ``VDD`` bumps
+fall at (15 + 50 *i*, 12 + 50 *j*) um and ``VSS`` bumps at (40 + 50 *i*, 37 + 50 *j*)
+um, so the rows at *y* = 12 and 37 um lie over the SRAM row. The third ``VDD`` row (*y*
+= 112 um) falls in the die's north margin, outside the core, and feeds nothing.
+
+SRAMs. The seven ``fakeram_256x64`` stand in one row on the core's south edge, from *y*
+= 2.16 to 44.16 um, in the released order and orientations. The engine pairs are spread
+to the engine columns. Positions are of the lower left corner in block coordinates:
+
+===================================  ===========  ===========
+SRAM                                 x (um)       orientation
+===================================  ===========  ===========
+``u_rc.u_ram.u_macro``               31.644       R0
+``g_eng[0].u_eng.u_store.u_ram_lo``  59.022       MY
+``g_eng[0].u_eng.u_store.u_ram_hi``  85.752       R0
+``g_eng[1].u_eng.u_store.u_ram_lo``  116.964      MY
+``g_eng[1].u_eng.u_store.u_ram_hi``  143.694      R0
+``g_eng[2].u_eng.u_store.u_ram_lo``  178.902      MY
+``g_eng[2].u_eng.u_store.u_ram_hi``  205.632      R0
+===================================  ===========  ===========
+
+Pins. The pins keep their edges and layers and are ordered by bus bit:
+
+=====  =====  ===============================================  ========================
+edge   layer  ports                                            span (um)
+=====  =====  ===============================================  ========================
+west   M4     ``lv_``, ``qp_`` and ``rq_`` (211 pins)          *y* = 46.188 to 109.452
+east   M4     ``bs_`` (79 pins)                                *y* = 46.188 to 109.452
+north  M5     ``apb_`` (82 pins)                               *x* = 23.900 to 103.721
+north  M5     ``clk``, ``rst_n``, ``pclk`` and ``presetn``     *x* = 108.156 to 117.024
+north  M5     ``scan_`` (33 pins)                              *x* = 121.459 to 179.107
+=====  =====  ===============================================  ========================
+
+Views. ``make views LEVEL=sbec_wide`` writes the derivative's views into
+``build/sbec_wide/views``, for 800 MHz only. The layout, abstract, netlist and
+parasitics keep the names of the module (``sbec.gds``, ``sbec.lef``, ``sbec.v`` and
+``sbec.spef``). The timing models and constraints carry ``sbec_wide``:
+``sbec_wide_slow.lib``, ``sbec_wide_typical.lib`` and ``sbec_wide_fast.lib`` at SS, TT
+and FF, each with its ``_reference.tsv``, the constraints ``sbec_wide_func.sdc`` and
+``sbec_wide_shift.sdc``, and the timed SDC ``sbec_wide.sdc``. They are made and read as
+in "Hand-off views". The sign-off configuration is ``signoff/sbec_wide.toml``, with the
+limits of ``sbec`` and the die-area goal.
+
+Power. The grid has the released layers and structure, with 13 M6 straps of each net a
+bump pitch over the SRAM row in place of 15, and feed points on M7 where a bump stands
+over one of its own net's straps inside the core: 10 on ``VDD`` and 8 on ``VSS``,
+against 12 and 8 on the 1.5:1 part. The derivative's power and static drop come from its
+own sign-off run, at the fixed alignment and, for information, with the bump grid moved
+36 um north. They are recorded in the run record "Release 1.7, 2:1 derivative".
 
 Power and bump alignment
 ------------------------
@@ -368,7 +432,8 @@ reads     build                                   what a driver must assume
 0x03      release 1.3 or the release 1.4 base     release 1.3, with DR-31 and DR-35
 0x04      release 1.4 with ECO 2                  release 1.4
 0x05      release 1.5                             release 1.4; no register or port differs
-0x06      release 1.6, at either speed grade      release 1.4; no register or port differs
+0x06      release 1.6, at either speed grade,     release 1.4; no register or port differs
+          or the 2:1 layout of release 1.7
 ========  ======================================  ==========================================
 
 Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register shows, so a

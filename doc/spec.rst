@@ -9,7 +9,8 @@ model past its overflow mark is re-quantized at double step, re-coded and sent b
 upstream, so reconstruction rebuilds the same reference as the decoder.
 
 The block is one flat level, ``sbec``, on ASAP7 with M1 to M7, clocked at 1.25 ns or, in
-the 1 GHz speed grade, at 1.0 ns.
+the 1 GHz speed grade, at 1.0 ns. From release 1.7 the same RTL also has a 2:1 layout,
+``sbec_wide``, at 1.25 ns (see "Derivative outline (release 1.7)").
 Ports, registers and everything seen at them are in "Storksbill-EC interface". This document defines the
 function, the bit-exact formats and the micro-architecture that the RTL, the
 reference model and the testbench share.
@@ -1019,6 +1020,152 @@ would serve only changes there. Doubling the groups in the four tiles beside the
 would cost 4 groups, about 8 um2 and 60 cells, and a change of ECO 1's size would still
 reach the next column of tiles. Release 1.3 folds ECO 1 into its RTL, which restores
 every spare, and its groups are placed by the rule above.
+
+Derivative outline (release 1.7)
+--------------------------------
+
+Release 1.7 lays the same RTL (revision 0x06) out a second time, for a slot of 2:1
+landscape shape. This layout is the level ``sbec_wide``. It is sold at 800 MHz only, so
+it has its own synthesis at 1.25 ns, its own build folder (``build/sbec_wide``) and its
+own sign-off configuration (``signoff/sbec_wide.toml``). It keeps every limit of
+``sbec`` and adds a die-area goal of at most 25,405 um2, the die of the 1.5:1 part. The
+same scripts build it with ``make LEVEL=sbec_wide``, which reads the derivative's
+differences from ``flow/sbec_wide.mk`` over ``flow/config.mk``. The 1.5:1 part
+(``sbec``, with its 1 GHz grade ``sbec_1g``) stays as released. The figures in this
+section come from the derivative's first synthesis and floorplan (commit e40592d).
+
+Netlist. Synthesis at 1.25 ns gives 53,033 cells with 8,513.1 um2 of cells, against
+53,175 cells and 8,541.6 um2 for the 1.5:1 part at 1.0 ns (run record "Release 1.6,
+1 GHz speed grade"). With the seven SRAMs (7 x 16.72 x 42 um, 4,915.7 um2) the block
+takes 13,428.8 um2, which asks for 23,979.9 um2 of core at 56%. By unit:
+
+=====================================  ============
+unit                                   cells (um2)
+=====================================  ============
+engine 0                               1,891.0
+engine 1                               1,888.8
+engine 2                               1,874.2
+intake                                 1,068.9
+rate controller                        657.4
+requantizer                            470.5
+settings crossing                      318.9
+APB bank                               223.3
+merge                                  90.8
+store bus                              17.7
+synchronizers                          1.2
+top                                    10.4
+=====================================  ============
+
+Outline. The die is 2:1 and keeps the released part's margins, 1.728 um on the west and
+east sides and 2.16 um on the south and north. Every size snaps to the 0.054 um site and
+the 0.270 um row. The die's height is the core's plus 4.32 um, its width is twice that,
+and the core takes the die's width less both 1.728 um margins. With *n* rows the core is
+therefore (0.54 *n* + 5.184) x 0.27 *n* um, which is always a whole number of sites. The
+floorplan script takes the row count nearest the 56% target among those whose die meets
+the goal:
+
+=====  ===================  ==========  ===========  =================  ==========
+rows   core (um)            core        utilization  die (um)           die
+                            (um2)                                       (um2)
+=====  ===================  ==========  ===========  =================  ==========
+400    221.184 x 108.000    23,887.9    56.22%       224.64 x 112.32    25,231.6
+401    221.724 x 108.270    24,006.1    55.94%       225.18 x 112.59    25,353.0
+402    222.264 x 108.540    24,124.5    55.66%       225.72 x 112.86    25,474.8
+=====  ===================  ==========  ===========  =================  ==========
+
+At 401 rows the core lies 26 um2 from the target, against 92 um2 at 400 rows, so the
+core is 4,106 sites by 401 rows and the die 225.18 x 112.59 um. 402 rows would take the
+die over the goal, so here the 56% size is also the biggest core that meets the
+goal. ``CORE_SIZE`` in ``flow/sbec_wide.mk`` fixes this outline for later netlists, and
+the floorplan measures 55.94%. The core's origin stays at (1.728, 2.160) um, where the
+integration notes put the bump grid.
+
+SRAM row. The SRAMs keep their order, orientations, 10 um channels, halos and channel
+mouth blockages. The controller's SRAM stays under the ``VSS`` bump column at x = 40 um
+with its pins west. The engine pairs (43.44 um each, face to face) are spread to the
+engine columns instead of packed against the east edge. ``SRAM_PAIR_CENTRES`` puts their
+centres at 79.014, 136.956 and 198.894 um from the core's west edge, which leaves
+14.502 um between the pairs of engines 0 and 1 and 18.498 um between those of 1 and 2.
+Engine 2's pair ends 1.11 um from the core's east edge, just outside its 1.08 um halo.
+Positions are in um from the die's origin:
+
+=======================  ===================  ===========  ===================
+SRAM                     x (um)               orientation  channel x (um)
+=======================  ===================  ===========  ===================
+``u_rc.u_ram``           31.644               R0           21.600 to 31.644
+``g_eng[0]`` low, high   59.022, 85.752       MY, R0       75.742 to 85.752
+``g_eng[1]`` low, high   116.964, 143.694     MY, R0       133.684 to 143.694
+``g_eng[2]`` low, high   178.902, 205.632     MY, R0       195.622 to 205.632
+=======================  ===================  ===========  ===================
+
+Columns. Each engine is placed in a region above its pair that reaches from the SRAM
+halo's top edge (y = 44.7 um) to the core's top edge (y = 110.43 um), 65.73 um. The
+gaps between pairs are set from the synthesized engine areas at 56%. Engine 0's column
+needs a gap of at least 13.7 um to engine 1's pair, and engine 2's column, which also
+loses the merge's square, at least 17.9 um. We took 14.5 and 18.5 um, and engine 1's
+column keeps the rest:
+
+==========  ====================================  =========  =========  ==========
+region      x (um)                                width      area       need at
+                                                  (um)       (um2)      56% (um2)
+==========  ====================================  =========  =========  ==========
+engine 0    57.942 to 109.728                     51.786     3,403.9    3,376.8
+engine 1    109.728 to 169.668                    59.940     3,939.9    3,372.9
+engine 2    169.668 to 223.398, less the merge    53.730     3,364.4    3,346.8
+merge       210.492 to 223.452, y = 71.28 to      12.960     168.0      162.1
+            84.24 um
+==========  ====================================  =========  =========  ==========
+
+The west strip (x = 1.728 to 57.942 um, 56.2 um wide) holds the intake, requantizer,
+rate controller, APB bank, settings crossing and the store bus head, about 2,770 um2 of
+cells, and the controller's SRAM.
+
+Power grid. The grid keeps the released layers and structure (M1 rails, M5 stitches,
+M6 horizontal and M7 vertical straps on the 50 um bump lattice). The SRAM row takes
+42 um of the 108.27 um core height, 39% against 33% on the 1.5:1 part. At the released
+15 straps of each net per bump pitch, the M6 band over the row would take 356 of 1,692
+M6 tracks (21.0%), and the share check in the grid stage ends the flow above 20%. The
+band therefore has 13 straps of each net per pitch (3.846 um pitch, 0.544 um wide).
+North of the band M6 keeps 5 straps of each net per pitch, but VDD takes the 0.544 um
+straps and VSS the 0.288 um ones, the other way round from the released part, because
+the nearest ``VDD`` bump row is 48 um south of the north edge and the nearest ``VSS``
+row only 23 um. M7 keeps 7 straps of each net per pitch, 0.544 um wide. The grid stage
+reports these shares:
+
+=====  =========================  =========================
+layer  ``sbec_wide``              ``sbec`` (release 1.6)
+=====  =========================  =========================
+M6     310 of 1,692, 18.3%        386 of 1,966, 19.6%
+M7     618 of 3,465, 17.8%        529 of 2,951, 17.9%
+=====  =========================  =========================
+
+Bumps and feed points. Pitch and offsets of the bump lattice are those of the 1.5:1
+part, counted from the block's origin, so the ``VDD`` lattice starts at (15, 12) um and
+the ``VSS`` lattice at (40, 37) um. ``scripts/bump_sources.py`` places a feed point only
+where a bump stands over one of its own net's M7 straps inside the core. The third
+``VDD`` row (y = 112 um) falls beyond the core's top edge (110.43 um) and feeds nothing:
+
+======  ========================  ==============  ===========  ===========
+rail    bump columns x (um)       rows y (um)     feed points  on ``sbec``
+======  ========================  ==============  ===========  ===========
+VDD     15, 65, 115, 165, 215     12, 62          10           12
+VSS     40, 90, 140, 190          37, 87          8            8
+======  ========================  ==============  ===========  ===========
+
+Sign-off feeds the grid at these points (``signoff/sbec_wide_bumps_aligned.toml``). For
+information, the drop is also taken with the lattice moved 36 um north, as for the
+released part, which puts the nearest ``VDD`` bumps about 4 um clear of the SRAM row's
+top (``signoff/sbec_wide_bumps_worst.toml``).
+
+Timing. The wider core lengthens three kinds of path, which the plan estimated from
+these positions:
+
+* The row-end path from engine 2 to the rate controller is about 175 um long, where
+  the 1.5:1 part has about 130 um, and it still has one cycle.
+* The store buses reach further east, since engine 2's pair stands 33 um further east
+  than on the 1.5:1 part. They stay registered at each column, in hops of 54 to 59 um.
+* The clock pin to the farthest sink is about 216 um. Skew must stay within 62.5 ps,
+  5% of 1.25 ns.
 
 Limits of this design
 ---------------------
