@@ -42,6 +42,8 @@ TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 TAPCELL_DISTANCE = 25
 IO_PLACER_H = M4
 IO_PLACER_V = M5
+# North pins as shares of the core width: APB, then clock and resets in the middle, then scan.
+NORTH_PIN_SPANS = 0.10 0.46 0.48 0.52 0.54 0.80
 
 # POWER GRID
 PDN_STRAP_SHARE = 20

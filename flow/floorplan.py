@@ -185,16 +185,18 @@ def main():
 
     # PINS
     # West pins stand above the SRAM row, and so do east pins where an SRAM reaches the east edge.
-    # North pins are split round the middle.
+    # North pins are split round the middle: APB, then clock and resets, then scan, as shares of the core width.
     pin_low = snap_up(row_top + 2.0, M4_PITCH, M4_OFFSET)
     pin_high = snap(core[3] - 1.0, M4_PITCH, M4_OFFSET)
     spans = {
         "west": (pin_low, pin_high),
         "east": (pin_low if slots[-1][0] + macro_w + channel + halo_x > core[2] - 1e-9 else core[1] + 2.0, pin_high),
-        "north_west": (core[0] + 0.10 * core_w, core[0] + 0.46 * core_w),
-        "north_middle": (core[0] + 0.48 * core_w, core[0] + 0.52 * core_w),
-        "north_east": (core[0] + 0.54 * core_w, core[0] + 0.80 * core_w),
     }
+    north = [float(value) for value in settings["NORTH_PIN_SPANS"].split()]
+    if len(north) != 6 or north != sorted(north):
+        sys.exit(f"floorplan: NORTH_PIN_SPANS needs three ordered spans, not {settings['NORTH_PIN_SPANS']}")
+    for index, key in enumerate(("north_west", "north_middle", "north_east")):
+        spans[key] = (core[0] + north[2 * index] * core_w, core[0] + north[2 * index + 1] * core_w)
 
     # PLACEMENT REGIONS
     # An engine's region is the column over its own pair: the pair's width and half the gap to each neighbour,

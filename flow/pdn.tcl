@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $env(PDN_M
 # So every M6 and M7 pitch divides the bump pitch, and a strap of each net runs through every row and column
 # of its own bumps. An odd count per pitch puts the VSS lines halfway between the VDD lines.
 # M6 is densest over the SRAM row, where most of the current is drawn.
-# VSS has fewer bumps in the block than VDD, so its M6 straps north of the SRAM row are wider.
+# North of the SRAM row the wider M6 straps go to the rail that the drop map shows weaker there.
 proc first_line {origin pitch low} {
   expr {$origin - floor(($origin - $low) / $pitch) * $pitch}
 }

@@ -13,11 +13,15 @@ CORE_SIZE = 221.724 108.27
 # Pairs spaced to the engine columns, engine 2's against the east edge. The gaps between pairs give each
 # column its engine's area at 56%, and engine 2's column the merge's square as well.
 SRAM_PAIR_CENTRES = 79.014 136.956 198.894
+# The APB pins stay over the west strip, 0.25 of this core's width, so the APB bank and its pclk spare
+# flops stay there too. Spread to the released 0.46, its registers followed the pins over engine 0's column.
+NORTH_PIN_SPANS = 0.03 0.24 0.48 0.52 0.54 0.80
 
 # POWER GRID
 # The SRAM band covers 39% of the core height here, so it takes 13 straps of each net a bump pitch to keep M6
-# within its share. The north edge lies 48 um from the nearest VDD bump row and 23 um from the nearest VSS row,
-# so VDD takes the wider straps north of the band.
+# within its share. North of the band VDD takes the wider straps: the drop map of the first layout put both
+# rails' worst points there, VDD at 1.76% and VSS at 1.57% this way round against 2.05% and 1.52% the
+# released way.
 PDN_M6_SRAM_LINES = 13
 PDN_M6_VDD_WIDTH = 0.544
 PDN_M6_VSS_WIDTH = 0.288
