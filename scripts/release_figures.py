@@ -26,6 +26,8 @@ def figures_of(signoff, build, steps):
     out["cells at synthesis"] = f"{figures['synth_cells']:,.0f}"
     out["placed cells, utilization"] = f"{figures['placed_cells']:,.0f}, {figures['utilisation_pct']:.1f}%"
     out["setup at SS (func)"] = f"{figures['setup_slack_func_SS_ns'] * 1000:+.1f} ps"
+    out["setup at FF (func)"] = f"{figures['setup_slack_func_FF_ns'] * 1000:+.1f} ps"
+    out["hold at SS (func)"] = f"{figures['hold_slack_func_SS_ns'] * 1000:+.1f} ps"
     out["hold at FF (func)"] = f"{figures['hold_slack_func_FF_ns'] * 1000:+.1f} ps"
 
     # PORT HOLD
@@ -65,8 +67,25 @@ def figures_of(signoff, build, steps):
         fields = line.split()
         if fields[:3] == ["func", "slow", "clk"]:
             out["clk insertion / skew at SS"] = f"{fields[5]} / {fields[7]} ps"
+    # OUTLINE AND SHARES
+    floorplan = (steps / "floorplan.log").read_text()
+    outline = re.search(r"outline: die ([\d.]+) x ([\d.]+) um, ([\d.]+) um2", floorplan)
+    start = re.search(r"utilization at the floorplan: ([\d.]+)%", floorplan)
+    if not outline or not start:
+        fail(f"no outline or utilization in {steps / 'floorplan.log'}")
+    out["die"] = f"{outline.group(1)} x {outline.group(2)} um, {float(outline.group(3)):,.1f} um2"
+    out["utilization at the floorplan"] = f"{start.group(1)}%"
+    vt = re.search(r"SLVT ([\d.]+)%", (steps / "vt_share.log").read_text())
+    if not vt:
+        fail(f"no SLVT share in {steps / 'vt_share.log'}")
+    out["SLVT share"] = f"{vt.group(1)}%"
+    shares = dict(re.findall(r"^(M[67]): \d+ straps take \d+ of \d+ tracks, ([\d.]+)%", (steps / "straps.log").read_text(), re.MULTILINE))
+    if set(shares) != {"M6", "M7"}:
+        fail(f"no M6 and M7 strap shares in {steps / 'straps.log'}")
+    out["M6 / M7 strap share"] = f"{shares['M6']}% / {shares['M7']}%"
+
     # ENGINES
-    means = re.findall(r"engine (\d): cell mean x ([\d.]+) um", (steps / "floorplan.log").read_text())
+    means = re.findall(r"engine (\d): cell mean x ([\d.]+) um", floorplan)
     if len(means) < 3:
         fail(f"no engine means in {steps / 'floorplan.log'}")
     out["engine means (placement)"] = ", ".join(value for _, value in means[:3]) + " um"
