@@ -1086,7 +1086,7 @@ with its pins west. The engine pairs (43.44 um each, face to face) are spread to
 engine columns instead of packed against the east edge. ``SRAM_PAIR_CENTRES`` puts their
 centres at 79.014, 136.956 and 198.894 um from the core's west edge, which leaves
 14.502 um between the pairs of engines 0 and 1 and 18.498 um between those of 1 and 2.
-Engine 2's pair ends 1.11 um from the core's east edge, just outside its 1.08 um halo.
+Engine 2's high SRAM ends 1.10 um from the core's east edge, just outside its 1.08 um halo.
 Positions are in um from the die's origin:
 
 =======================  ===================  ===========  ===================
@@ -1116,9 +1116,22 @@ merge       210.492 to 223.452, y = 71.28 to      12.960     168.0      162.1
             84.24 um
 ==========  ====================================  =========  =========  ==========
 
-The west strip (x = 1.728 to 57.942 um, 56.2 um wide) holds the intake, requantizer,
-rate controller, APB bank, settings crossing and the store bus head, about 2,770 um2 of
-cells, and the controller's SRAM.
+The west strip (x = 1.728 to 57.942 um, 56.2 um wide) holds the intake, rate
+controller, APB bank and settings crossing, and the controller's SRAM. The gaps between
+the pairs lie under the columns but outside every region, and the placer fills them
+with the units that read all three stores: in the closing layout 2,232 of the
+requantizer's 2,861 cells and 97 of the store bus's 150 stand there, next to the stores
+that they read, and 5,670 of the intake's 6,009 cells stand in the west strip. Engine 1's
+column takes half of each gap and so has 567 um2 more than it needs.
+
+Pins. The pins keep their edges, layers and order by bus bit. The west and east spans
+run from y = 46.188 to 109.452 um, 63.3 um for the 211 ``lv_``, ``qp_`` and ``rq_`` pins
+and for the 79 ``bs_`` pins. On the north edge the APB pins take 0.03 to 0.24 of the core
+width (x = 8.38 to 54.94 um), over the west strip, instead of the released 0.10 to 0.46.
+Spread to 0.46 of this wider core they reached x = 103.7 um, the APB registers followed
+them over engine 0's column, and the worst ``pclk`` register lay 27.9 um from a spare
+flop on ``pclk`` against the 18 um rule (DR-62). The clock and reset pins stay in the
+middle (0.48 to 0.52) and the scan pins at 0.54 to 0.80.
 
 Power grid. The grid keeps the released layers and structure (M1 rails, M5 stitches,
 M6 horizontal and M7 vertical straps on the 50 um bump lattice). The SRAM row takes
@@ -1127,9 +1140,11 @@ M6 horizontal and M7 vertical straps on the 50 um bump lattice). The SRAM row ta
 M6 tracks (21.0%), and the share check in the grid stage ends the flow above 20%. The
 band therefore has 13 straps of each net per pitch (3.846 um pitch, 0.544 um wide).
 North of the band M6 keeps 5 straps of each net per pitch, but VDD takes the 0.544 um
-straps and VSS the 0.288 um ones, the other way round from the released part, because
-the nearest ``VDD`` bump row is 48 um south of the north edge and the nearest ``VSS``
-row only 23 um. M7 keeps 7 straps of each net per pitch, 0.544 um wide. The grid stage
+straps and VSS the 0.288 um ones, the other way round from the released part. The nearest
+``VDD`` bump row is 48 um south of the north edge and the nearest ``VSS`` row only 23 um,
+and the drop map of the first layout put both rails' worst points north of the band.
+That layout gave 1.76% on ``VDD`` and 1.57% on ``VSS`` this way round, and 2.05% and
+1.52% with the released widths, so ``VDD`` keeps the wide straps (DR-65). M7 keeps 7 straps of each net per pitch, 0.544 um wide. The grid stage
 reports these shares:
 
 =====  =========================  =========================
@@ -1153,9 +1168,11 @@ VSS     40, 90, 140, 190          37, 87          8            8
 ======  ========================  ==============  ===========  ===========
 
 Sign-off feeds the grid at these points (``signoff/sbec_wide_bumps_aligned.toml``). For
-information, the drop is also taken with the lattice moved 36 um north, as for the
-released part, which puts the nearest ``VDD`` bumps about 4 um clear of the SRAM row's
-top (``signoff/sbec_wide_bumps_worst.toml``).
+information, the drop is also taken at three other alignments: the lattice moved 36 um
+north, as for the released part, which puts the nearest ``VDD`` bumps about 4 um clear
+of the SRAM row's top (``worst``); moved 25 um east, which takes the ``VSS`` column off
+the controller's SRAM (``east``); and both, where ``VDD`` has its fewest feed points, 8
+(``east_north``, DR-64). The run record "Release 1.7, 2:1 derivative" gives the drops.
 
 Timing. The wider core lengthens three kinds of path, which the plan estimated from
 these positions:
