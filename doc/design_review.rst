@@ -63,7 +63,10 @@ exactly), and found no new exception. It found no fault that it could show. It n
 the 5-cycle figure nor 4 + k; its trace covered those figures instead. DR-58 to DR-61
 come from a review of the plan for the 2:1 derivative outline of release 1.7, made from
 the requirements, the plan and the draft limits before any layout of it, with the
-outline, column, strap and feed-point budgets recomputed.
+outline, column, strap and feed-point budgets recomputed. DR-62 to DR-65 come from a
+review of the derivative's first layout by a reviewer with no part in it, who read its
+floorplan, pictures, regions, pins, grid, constraints and worst paths against the plan
+and the requirements and ran the project's checks and scripts on it.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +692,51 @@ outline, column, strap and feed-point budgets recomputed.
        of the band ``VDD`` takes the 0.544 um M6 straps and ``VSS`` the 0.288 um ones.
      - sign-off's static IR drop of ``sbec_wide`` at the fixed bump alignment, in
        ``make signoff``; the run with the bump grid moved 36 um north, for information
+   * - DR-62
+     - On the first layout of ``sbec_wide`` the north pin span of the APB bank was the
+       released 0.10 to 0.46 of the core width, x = 23.9 to 103.7 um on the wider core.
+       The APB registers followed their pins over engine 0's column, 25 of them east of
+       the west strip up to x = 119.4 um, and a tile there held only 4 ``pclk``
+       registers, below the 10 that earn a ``pclk`` spare flop. ``u_apb.apb_prdata[23]``
+       lay 27.9 um from the nearest spare flop on ``pclk``, over the 18 um rule, so the
+       spare check failed in CI and in ``make signoff``.
+     - moderate
+     - The north spans are a setting (``NORTH_PIN_SPANS``, released values unchanged),
+       and the derivative puts its APB pins at 0.03 to 0.24 of the core width, over the
+       west strip. The worst ``pclk`` register is then 13.5 um from a spare flop.
+     - ``make check-spares`` of ``sbec_wide`` on the placed DEF in CI, and on the final
+       DEF in ``make signoff``
+   * - DR-63
+     - The specification put the requantizer and the store bus's head in the west strip.
+       In the first layout 2,144 of the requantizer's 2,902 cells and 150 of the store
+       bus's 151 lay east of it, most in the 14.5 and 18.5 um gaps between the pairs,
+       below the columns and outside every region. Engine 1's column, which takes half
+       of each gap, had 567 um2 more than it needs.
+     - minor
+     - No fault in the layout: the units that read all three stores sit beside them,
+       and their paths keep +222 ps or more at SS. The specification now describes
+       the placement as built, with the closing layout's counts.
+     - ``make unit-report STAGE=final LEVEL=sbec_wide``; the run record "Release 1.7,
+       2:1 derivative"
+   * - DR-64
+     - The derivative's drop "at the worst alignment" used the released part's shift of
+       36 um north, which is not the worst for this lattice. With the lattice also
+       moved 25 to 35 um east ``VDD`` has 8 feed points, against 10 at the 36 um shift,
+       and the released part's east-shift run had no counterpart.
+     - minor
+     - Feed-point files for 25 um east and for 25 um east with 36 um north join the
+       36 um north one, and all three run for information. The highest drop is 3.77% on
+       ``VDD`` at 25 um east and 36 um north (release 1.6's worst alignment, 6.65%).
+     - ``signoff run signoff/sbec_wide.toml -D bumps=worst``, ``-D bumps=east`` and
+       ``-D bumps=east_north`` with ``--only power,ir``, in the run record
+   * - DR-65
+     - The grid script's comment gave ``VSS`` the wide north M6 straps for having fewer
+       bumps, while the derivative gives them to ``VDD``, which has more. The reason
+       written for ``VDD`` (48 um from the north edge to its nearest bump row) does not
+       hold by itself, since M6 straps run east and west and the path north to south is
+       on M7. No drop figure supported the choice.
+     - minor
+     - The choice is made from the drop map. The first layout built both ways gave
+       1.76% on ``VDD`` and 1.57% on ``VSS`` with ``VDD`` wide, against 2.05% and 1.52%
+       with the released widths, so ``VDD`` keeps the wide straps. The comments say so.
+     - sign-off's static IR drop of ``sbec_wide``; the comparison in the run record

@@ -133,14 +133,16 @@ SRAM                                 x (um)       orientation
 ``g_eng[2].u_eng.u_store.u_ram_hi``  205.632      R0
 ===================================  ===========  ===========
 
-Pins. The pins keep their edges and layers and are ordered by bus bit:
+Pins. The pins keep their edges and layers and are ordered by bus bit. The APB pins
+stand over the west strip, where the APB bank is placed, so they end about 49 um further
+west than the released span's share of this core would put them:
 
 =====  =====  ===============================================  ========================
 edge   layer  ports                                            span (um)
 =====  =====  ===============================================  ========================
 west   M4     ``lv_``, ``qp_`` and ``rq_`` (211 pins)          *y* = 46.188 to 109.452
 east   M4     ``bs_`` (79 pins)                                *y* = 46.188 to 109.452
-north  M5     ``apb_`` (82 pins)                               *x* = 23.900 to 103.721
+north  M5     ``apb_`` (82 pins)                               *x* = 8.380 to 54.942
 north  M5     ``clk``, ``rst_n``, ``pclk`` and ``presetn``     *x* = 108.156 to 117.024
 north  M5     ``scan_`` (33 pins)                              *x* = 121.459 to 179.107
 =====  =====  ===============================================  ========================
@@ -160,7 +162,8 @@ bump pitch over the SRAM row in place of 15, and feed points on M7 where a bump 
 over one of its own net's straps inside the core: 10 on ``VDD`` and 8 on ``VSS``,
 against 12 and 8 on the 1.5:1 part. The derivative's power and static drop come from its
 own sign-off run, at the fixed alignment and, for information, with the bump grid moved
-36 um north. They are recorded in the run record "Release 1.7, 2:1 derivative".
+36 um north, 25 um east, and both. They are recorded in the run record "Release 1.7,
+2:1 derivative".
 
 Power and bump alignment
 ------------------------
