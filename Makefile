@@ -144,7 +144,11 @@ VIEWS_DIR = $(BUILD)/views
 VIEW_NAME := $(LEVEL)
 VIEWS_CHECK_DIR = $(BUILD)/views_check/$(VIEW_NAME)
 PORT_DRIVER = $(word 3,$(shell grep -m1 '^set_driving_cell' $(SDC_FUNC)))
-views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.py scripts/compare_port_slack.py
+# A group whose ports start or end no path of sign-off's table is held against a flat session of its own, on
+# sign-off's database, parasitics and written constraints of the corner, with the kit's Liberty of that corner.
+PORT_FLAT_THREADS := 4
+flat_corner = $(firstword $(subst :, ,$(1)))
+views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl flow/port_flat.tcl scripts/views_wrapper.py scripts/compare_port_slack.py
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/views_wrapper.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --module $(DESIGN_NAME) \
 	  --top $(DESIGN_NAME)_top --instance u_$(DESIGN_NAME) --out $(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_top.v
@@ -157,10 +161,20 @@ views-check: $(VIEWS_DIR)/views.done flow/views_check.tcl scripts/views_wrapper.
 	  REPORT=$(VIEWS_CHECK_DIR)/ports_$(firstword $(subst :, ,$(corner))).tsv \
 	  openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log 2>&1 && \
 	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/$(firstword $(subst :, ,$(corner))).log &&) true
+	$(foreach corner,SS:max FF:min,\
+	  (LIB_FILES="$(call vt_libs,$(ROUTE_VT),$(call flat_corner,$(corner))) $(KIT)/lib/$(MACRO_MASTER).lib" \
+	  ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(call flat_corner,$(corner)).spef \
+	  SDC_FILE=$(SIGNOFF_OUT)/timing/func/$(call flat_corner,$(corner))/effective.sdc PATH_DELAY=$(lastword $(subst :, ,$(corner))) \
+	  REPORT=$(VIEWS_CHECK_DIR)/flat_$(call flat_corner,$(corner)).tsv \
+	  openroad -threads $(PORT_FLAT_THREADS) -no_splash -exit flow/port_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$(call flat_corner,$(corner)).log 2>&1 \
+	    || (tail -3 $(VIEWS_CHECK_DIR)/flat_$(call flat_corner,$(corner)).log; exit 1)) && \
+	  ! grep -E $(PNR_FAILURES) $(VIEWS_CHECK_DIR)/flat_$(call flat_corner,$(corner)).log &&) true
 	python3 scripts/compare_port_slack.py --check setup --view $(VIEWS_CHECK_DIR)/ports_slow.tsv --reference $(VIEWS_DIR)/$(VIEW_NAME)_slow_reference.tsv \
-	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_setup_SS.tsv > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
+	  --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --async-inputs $(ASYNC_INPUTS) --flat $(VIEWS_CHECK_DIR)/flat_SS.tsv \
+	  --ports $(VIEWS_CHECK_DIR)/ports_setup_SS.tsv > $(VIEWS_CHECK_DIR)/setup_SS.txt; setup=$$?; \
 	python3 scripts/compare_port_slack.py --check hold --view $(VIEWS_CHECK_DIR)/ports_fast.tsv --reference $(VIEWS_DIR)/$(VIEW_NAME)_fast_reference.tsv \
-	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) --ports $(VIEWS_CHECK_DIR)/ports_hold_FF.tsv > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
+	  --signoff $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --async-inputs $(ASYNC_INPUTS) --flat $(VIEWS_CHECK_DIR)/flat_FF.tsv \
+	  --ports $(VIEWS_CHECK_DIR)/ports_hold_FF.tsv > $(VIEWS_CHECK_DIR)/hold_FF.txt; hold=$$?; \
 	cat $(VIEWS_CHECK_DIR)/setup_SS.txt $(VIEWS_CHECK_DIR)/hold_FF.txt; [ $$setup -eq 0 ] && [ $$hold -eq 0 ]
 
 # SIGN-OFF

@@ -9,8 +9,10 @@ from pathlib import Path
 # between the views' parasitics and sign-off's own extraction.
 OPTIMISTIC_LIMIT_PS = 10.0
 PESSIMISTIC_NOTE_PS = 10.0
+AGREEMENT_PS = 1.0
 SIDES = {"setup": ("max", 2, "late_ps"), "hold": ("min", 3, "early_ps")}
 REFERENCE_HEADER = ["clock", "registers", "mean_ps", "late_ps", "early_ps"]
+FLAT_HEADER = ["port", "direction", "delay", "slack_ps", "startpoint", "endpoint"]
 LISTED = 5
 
 
@@ -75,6 +77,7 @@ def signoff_report(path, side):
     delay = SIDES[side][0]
     ports = {}
     worst = {}
+    ends = {}
     for count, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         where = f"{path}:{count}"
@@ -90,16 +93,93 @@ def signoff_report(path, side):
             slack = number(fields[4], where) * 1000.0
             for pin in (fields[5], fields[6]):
                 worst.setdefault(pin, []).append(slack)
+            if fields[5] not in ends or slack < ends[fields[5]][0]:
+                ends[fields[5]] = (slack, fields[6])
     if not ports:
         fail(f"{path} lists no ports")
     # Sign-off keeps the worst path of each endpoint, so an input's figure is the worst of those paths that start
     # at it. A path hidden behind a worse one at its endpoint can only be tighter, so a view figure above this one
     # is above the true worst as well. A view figure below it need not be pessimistic.
-    return ports, {pin: min(slacks) for pin, slacks in worst.items() if pin in ports}
+    return ports, {pin: min(slacks) for pin, slacks in worst.items() if pin in ports}, ends
+
+
+def flat_report(path, side):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != FLAT_HEADER:
+        fail(f"unread header in {path}")
+    delay = SIDES[side][0]
+    ports = {}
+    for count, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        where = f"{path}:{count}"
+        if len(fields) != len(FLAT_HEADER) or fields[1] not in ("input", "output", "clock"):
+            fail(f"unread line at {where}: {line!r}")
+        if fields[1] != "clock" and fields[2] != delay:
+            fail(f"{where} gives {fields[2]} slack where the {side} check needs {delay}")
+        slack = None if fields[3] in ("none", "-") else number(fields[3], where)
+        ports[fields[0]] = (fields[1], slack, fields[4], fields[5])
+    if not ports:
+        fail(f"{path} lists no ports")
+    return ports
+
+
+def calibrate(flat, signoff_ports, signoff, ends):
+    # The flat session reads sign-off's own database, parasitics and written constraints, port budgets on the same
+    # reference pins included, so where both time a port they must agree: an output exactly, an input at or below
+    # sign-off's figure (the flat figure is the port's own worst path, sign-off's the worst of the endpoint worst
+    # paths that start at it). Every flat path must also end where sign-off's table holds that endpoint at the
+    # same slack or worse.
+    problems = []
+    outputs = []
+    inputs = []
+    hidden = []
+    for name in sorted(set(flat) ^ set(signoff_ports)):
+        side = "the flat session" if name not in flat else "sign-off"
+        problems.append(f"{name}: missing from {side}")
+    for name, (direction, slack, start, end) in sorted(flat.items()):
+        if direction == "clock" or name not in signoff_ports:
+            continue
+        theirs = signoff.get(name)
+        if slack is None:
+            if theirs is not None:
+                problems.append(f"{name}: sign-off times it ({theirs:.1f} ps) and the flat session does not")
+            continue
+        if end not in ends:
+            problems.append(f"{name}: the flat path ends at {end}, which sign-off's table does not hold")
+            continue
+        if ends[end][0] > slack + AGREEMENT_PS:
+            problems.append(f"{name}: the flat path to {end} has {slack:.1f} ps, sign-off's worst there {ends[end][0]:.1f} ps")
+        if theirs is None:
+            if direction == "output":
+                problems.append(f"{name}: the flat session times it ({slack:.1f} ps) and sign-off has no figure")
+            hidden.append(name)
+            continue
+        difference = slack - theirs
+        if difference > AGREEMENT_PS or (direction == "output" and difference < -AGREEMENT_PS):
+            problems.append(f"{name}: flat {slack:.1f} ps, sign-off {theirs:.1f} ps, {difference:+.1f} ps apart")
+        if abs(difference) <= AGREEMENT_PS:
+            (outputs if direction == "output" else inputs).append((abs(difference), name))
+        else:
+            hidden.append(name)
+    return problems, outputs, inputs, hidden
 
 
 def group(name):
     return name.split("_")[0] + "_" if "_" in name else name
+
+
+def compare(row, differences, problems, name, direction, clock, slack, theirs, source):
+    difference = slack - theirs
+    differences.append((difference, name, direction, clock, slack, theirs, source))
+    row["view"] = slack if row["view"] is None else min(row["view"], slack)
+    row["signoff"] = theirs if row["signoff"] is None else min(row["signoff"], theirs)
+    row["high"] = difference if row["high"] is None else max(row["high"], difference)
+    row["low"] = difference if row["low"] is None else min(row["low"], difference)
+    row["compared"] += 1
+    if difference > OPTIMISTIC_LIMIT_PS:
+        problems.append(f"{name}: view {slack:.1f} ps, {source} {theirs:.1f} ps, {difference:+.1f} ps optimistic, over {OPTIMISTIC_LIMIT_PS:.0f} ps")
 
 
 def main():
@@ -109,14 +189,19 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--check", choices=sorted(SIDES), default="setup")
     parser.add_argument("--async-inputs", nargs="*", default=[], help="ports bounded only by set_max_delay -ignore_clock_latency")
+    parser.add_argument("--flat", type=Path, help="port_flat.tcl's report on sign-off's inputs of the same corner")
     parser.add_argument("--ports", type=Path, help="a table of every compared port to write")
     args = parser.parse_args()
 
     clocks, view = view_report(args.view)
     reference = reference_file(args.reference)
-    signoff_ports, signoff = signoff_report(args.signoff, args.check)
+    signoff_ports, signoff, ends = signoff_report(args.signoff, args.check)
     column = SIDES[args.check][1]
     problems = []
+    flat = flat_report(args.flat, args.check) if args.flat else {}
+    if args.flat:
+        calibration, agreed_outputs, agreed_inputs, hidden = calibrate(flat, signoff_ports, signoff, ends)
+        problems.extend(calibration)
 
     for clock in sorted(set(clocks) - set(reference)):
         problems.append(f"clock {clock}: no reference in {args.reference}")
@@ -124,7 +209,8 @@ def main():
         side = "the view" if name not in view else "sign-off"
         problems.append(f"{name}: missing from {side}")
 
-    rows = defaultdict(lambda: {"view": None, "signoff": None, "compared": 0, "timed": 0, "high": None, "low": None})
+    rows = defaultdict(lambda: {"view": None, "signoff": None, "compared": 0, "timed": 0, "high": None, "low": None,
+                                "unfigured": []})
     differences = []
     untimed = []
     skipped = []
@@ -151,16 +237,23 @@ def main():
         if theirs is None:
             if direction == "output":
                 problems.append(f"{name}: the view times it ({slack:.1f} ps) and sign-off has no figure")
+            row["unfigured"].append((name, slack))
             continue
-        difference = slack - theirs
-        differences.append((difference, name, direction, clock, slack, theirs))
-        row["view"] = slack if row["view"] is None else min(row["view"], slack)
-        row["signoff"] = theirs if row["signoff"] is None else min(row["signoff"], theirs)
-        row["high"] = difference if row["high"] is None else max(row["high"], difference)
-        row["low"] = difference if row["low"] is None else min(row["low"], difference)
-        row["compared"] += 1
-        if difference > OPTIMISTIC_LIMIT_PS:
-            problems.append(f"{name}: view {slack:.1f} ps, sign-off {theirs:.1f} ps, {difference:+.1f} ps optimistic, over {OPTIMISTIC_LIMIT_PS:.0f} ps")
+        compare(row, differences, problems, name, direction, clock, slack, theirs, "sign-off")
+
+    # A group that no path of sign-off's table starts or ends is held against the flat session's figures.
+    flat_ports = []
+    for (prefix, direction, clock), row in sorted(rows.items()):
+        if row["signoff"] is not None or not flat:
+            continue
+        row["flat"] = True
+        for name, slack in row["unfigured"]:
+            theirs = flat[name][1] if name in flat else None
+            if theirs is None:
+                problems.append(f"{name}: the view times it ({slack:.1f} ps) and neither sign-off's table nor the flat session does")
+                continue
+            compare(row, differences, problems, name, direction, clock, slack, theirs, "flat")
+            flat_ports.append((name, direction, clock, slack, theirs))
 
     side_key = SIDES[args.check][2]
     print(f"{args.check} slack in ps, view {args.view} against sign-off {args.signoff}")
@@ -176,33 +269,65 @@ def main():
     for (prefix, direction, clock), row in sorted(rows.items()):
         ports = f"{row['compared']}/{row['timed']}"
         if row["signoff"] is None:
-            problems.append(f"group {prefix} {direction} {clock}: no sign-off figure")
+            missing = "no figure in sign-off's table or the flat session" if flat else "no sign-off figure"
+            problems.append(f"group {prefix} {direction} {clock}: {missing}")
             print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {'':>8} {'none':>8} {'':>10} {'':>8} {'':>8}  MISSING")
             continue
         difference = row["view"] - row["signoff"]
-        result = "FAIL" if difference > OPTIMISTIC_LIMIT_PS or row["high"] > OPTIMISTIC_LIMIT_PS else "ok"
+        result = "FAIL" if difference > OPTIMISTIC_LIMIT_PS or row["high"] > OPTIMISTIC_LIMIT_PS else "flat" if row.get("flat") else "ok"
         if difference > OPTIMISTIC_LIMIT_PS:
-            problems.append(f"group {prefix} {direction} {clock}: worst view {difference:+.1f} ps over sign-off's worst")
+            source = "the flat session" if row.get("flat") else "sign-off"
+            problems.append(f"group {prefix} {direction} {clock}: worst view {difference:+.1f} ps over {source}'s worst")
         print(f"{prefix:<6} {direction:<9} {clock:<5} {ports:>7} {row['view']:>8.1f} {row['signoff']:>8.1f} {difference:>+10.1f} {row['low']:>+8.1f} {row['high']:>+8.1f}  {result}")
     print()
     print("ports: compared of those the view times. An input that starts no endpoint's worst path at sign-off has no figure there.")
     print("port min, port max: the most pessimistic and the most optimistic port of the group, view less sign-off.")
+    if flat_ports:
+        print("flat: no path of sign-off's table starts or ends at a port of the group, so the group is held against the")
+        print("flat session's figures, timed on sign-off's database, parasitics, Liberty and constraints of the corner.")
+    for name, direction, clock, slack, theirs in flat_ports:
+        start, end = flat[name][2:]
+        worst, source = ends[end]
+        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} flat {theirs:8.1f} {slack - theirs:+7.1f}, path {start} to {end}")
+        print(f"  {'':<16} {'':<6} {'':<5} sign-off's worst at that endpoint {worst:.1f} ps, from {source}")
+    if flat:
+        print()
+        print(f"flat session against sign-off's table, where both time a port (agreement within {AGREEMENT_PS:.0f} ps):")
+        largest = max([entry[0] for entry in agreed_outputs] or [0.0])
+        print(f"  outputs within {AGREEMENT_PS:.0f} ps: {len(agreed_outputs)}, largest difference {largest:.2f} ps")
+        largest = max([entry[0] for entry in agreed_inputs] or [0.0])
+        print(f"  inputs within {AGREEMENT_PS:.0f} ps: {len(agreed_inputs)}, largest difference {largest:.2f} ps")
+        print(f"  inputs whose worst path sign-off's table hides behind a worse one at its endpoint: {len(hidden)}")
+        print("  worst port of each group:")
+        for (prefix, direction, clock), row in sorted(rows.items()):
+            if row.get("flat") or row["signoff"] is None:
+                continue
+            named = [name for name, figure in signoff.items() if figure == row["signoff"] and group(name) == prefix
+                     and signoff_ports[name] == direction and flat.get(name, (None, None))[1] is not None]
+            if named:
+                name = named[0]
+                mine = flat[name][1]
+                note = ", behind a worse path at its endpoint in sign-off's table" if mine < row["signoff"] - AGREEMENT_PS else ""
+                print(f"    {name:<16} {direction:<6} {clock:<5} flat {mine:8.2f} sign-off {row['signoff']:8.2f} {mine - row['signoff']:+6.2f}{note}")
     differences.sort()
     if args.ports:
-        lines = [f"# {args.check} slack in ps of every compared port; the difference is the view less sign-off",
-                 "port\tdirection\tclock\tview_ps\tsignoff_ps\tdifference_ps"]
-        for difference, name, direction, clock, slack, theirs in sorted(differences, key=lambda entry: entry[1]):
-            lines.append(f"{name}\t{direction}\t{clock}\t{slack:.1f}\t{theirs:.1f}\t{difference:+.1f}")
+        lines = [f"# {args.check} slack in ps of every compared port; the difference is the view less sign-off, or less the flat session where sign-off has none",
+                 "port\tdirection\tclock\tview_ps\tsignoff_ps\tflat_ps\tdifference_ps"]
+        for difference, name, direction, clock, slack, theirs, source in sorted(differences, key=lambda entry: entry[1]):
+            figure = signoff.get(name)
+            mine = flat[name][1] if name in flat else None
+            lines.append(f"{name}\t{direction}\t{clock}\t{slack:.1f}\t{'none' if figure is None else f'{figure:.1f}'}"
+                         f"\t{'none' if mine is None else f'{mine:.1f}'}\t{difference:+.1f}")
         args.ports.write_text("\n".join(lines) + "\n")
     print()
     print("most optimistic ports:")
-    for difference, name, direction, clock, slack, theirs in reversed(differences[-LISTED:]):
-        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} sign-off {theirs:8.1f} {difference:+7.1f}")
+    for difference, name, direction, clock, slack, theirs, source in reversed(differences[-LISTED:]):
+        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} {source} {theirs:8.1f} {difference:+7.1f}")
     pessimistic = [entry for entry in differences if entry[0] < -PESSIMISTIC_NOTE_PS]
     print(f"ports more than {PESSIMISTIC_NOTE_PS:.0f} ps pessimistic: {len(pessimistic)}")
-    for difference, name, direction, clock, slack, theirs in pessimistic[:LISTED]:
-        hidden = ", sign-off's figure may not be the port's worst path" if direction == "input" else ""
-        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} sign-off {theirs:8.1f} {difference:+7.1f}{hidden}")
+    for difference, name, direction, clock, slack, theirs, source in pessimistic[:LISTED]:
+        note = ", sign-off's figure may not be the port's worst path" if direction == "input" and source == "sign-off" else ""
+        print(f"  {name:<16} {direction:<6} {clock:<5} view {slack:8.1f} {source} {theirs:8.1f} {difference:+7.1f}{note}")
     if len(pessimistic) > LISTED:
         print(f"  ... and {len(pessimistic) - LISTED} more")
     if untimed:
