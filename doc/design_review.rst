@@ -66,7 +66,8 @@ the requirements, the plan and the draft limits before any layout of it, with th
 outline, column, strap and feed-point budgets recomputed. DR-62 to DR-65 come from a
 review of the derivative's first layout by a reviewer with no part in it, who read its
 floorplan, pictures, regions, pins, grid, constraints and worst paths against the plan
-and the requirements and ran the project's checks and scripts on it.
+and the requirements and ran the project's checks and scripts on it. DR-66 comes from the
+project's views check in the first sign-off of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -740,3 +741,17 @@ and the requirements and ran the project's checks and scripts on it.
        1.76% on ``VDD`` and 1.57% on ``VSS`` with ``VDD`` wide, against 2.05% and 1.52%
        with the released widths, so ``VDD`` keeps the wide straps. The comments say so.
      - sign-off's static IR drop of ``sbec_wide``; the comparison in the run record
+   * - DR-66
+     - The views check of the derivative's first layout failed with ``FAIL group bs_ input
+       clk: no sign-off figure``. Sign-off's timing table keeps each endpoint's worst path
+       only, and at FF no worst hold path started at ``bs_tready``, so the hold of that
+       group could not be compared with anything. On the 1.5:1 part the same group had a
+       figure only because one of its paths happened to be an endpoint's worst.
+     - moderate
+     - Where sign-off's table times no port of a group, the check times the port in a
+       flat session of its own on sign-off's database, parasitics and written constraints
+       of the corner, and holds the view to that figure by the same 10 ps rule. Wherever
+       both time a port, the flat figure must agree with sign-off's within 1 ps (0.55 ps
+       at most on the derivative), and a port that neither times still fails.
+     - ``make views-check`` at each level in ``make signoff``; a flat figure edited by
+       15 ps fails it
