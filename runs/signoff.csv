@@ -59,3 +59,18 @@ sbec_eco2,setup_slack_ns,0.108112
 sbec_eco2,synth_cells,97610
 sbec_eco2,timed_endpoints,67294
 sbec_eco2,wire_length_um,357924
+sbec_wide,bench_bin_rate_pm,944
+sbec_wide,bench_cycles,11214
+sbec_wide,cell_area_um2,10313.3
+sbec_wide,core_area_um2,24006.1
+sbec_wide,die_area_um2,25353
+sbec_wide,excepted_endpoints,1948
+sbec_wide,exceptions,14
+sbec_wide,hold_slack_ns,0.012144
+sbec_wide,max_delays_ns,1.25
+sbec_wide,period_ns,1.25
+sbec_wide,power_mw,30.1665
+sbec_wide,setup_slack_ns,0.09976
+sbec_wide,synth_cells,53033
+sbec_wide,timed_endpoints,69114
+sbec_wide,wire_length_um,363019
