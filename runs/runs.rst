@@ -16,7 +16,9 @@ Release 1.5 lifts it for the unused context flops, the assertions' first reset a
 revision 0x05, and places the engines by regions, with the same outline. Release 1.6 lifts
 it for the 1 GHz grade's RTL changes and revision 0x06, with the same outline. From
 release 1.6 the layout is built at 1.0 ns; slack of a run of 1.6 is at 1.0 ns unless
-the row says 800 MHz.
+the row says 800 MHz. Release 1.7 adds the 2:1 derivative ``sbec_wide`` of the same RTL,
+built and signed off at 800 MHz (1.25 ns) in a 225.18 x 112.59 um die, whose rows give
+its slack at 1.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +330,35 @@ the row says 800 MHz.
      - none at route
      - 0
      - same layout as 17b330b; coverage 98.7% / 98.1% and mutants 28 of 30, 19 of 20 at both grades
+   * - `derivative A0 <release_1_7.rst>`_
+     - e40592d
+     - ``sbec_wide``: first 2:1 layout to GDS and views, sign-off; SIGNOFF FAIL on ``record`` alone (no row yet), spare and views checks failed (DR-62, DR-66)
+     - +146.3 / 0
+     - 11.4 (FF)
+     - none at route
+     - 0
+     - 62,100 cells (63.9% placed); wire 366,680 um; drop 1.76% / 1.57%; power 30.03 mW
+   * - `derivative A0v <release_1_7.rst>`_
+     - e40592d
+     - ``sbec_wide`` with the released north strap widths, to GDS, sign-off's power and ir only
+     - not run
+     - not run
+     - none at route
+     - not run
+     - drop 2.05% / 1.52%, so ``VDD`` keeps the wide north straps (DR-65)
+   * - `derivative A1 <release_1_7.rst>`_
+     - 20c79d6
+     - ``sbec_wide`` with the APB pins over the west strip; sign-off passed but ``record``, every project check passed
+     - +99.8 / 0
+     - 12.1 (FF)
+     - none at route
+     - 0
+     - 62,100 cells (63.9% placed); wire 363,019 um; drop 1.71% / 1.57%; power 30.17 mW; drop at other alignments up to 3.77% (information)
+   * - `release 1.7, three levels <release_1_7.rst>`_
+     - 8b29f55
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone: SIGNOFF PASS sbec, sbec_1g and sbec_wide, every project check at each level
+     - ``sbec_wide`` +99.8 / 0; ``sbec`` as at f921826
+     - 12.1 (FF); ports 45.7
+     - none at route
+     - 0
+     - ``sbec_wide`` as A1; ``sbec`` and ``sbec_1g`` unchanged
