@@ -1,6 +1,88 @@
 Storksbill-EC releases
 ======================
 
+Release 1.7, 2:1 derivative
+---------------------------
+
+Release 1.7 adds ``sbec_wide``, a second layout of the release 1.6 RTL for a 2:1
+landscape slot, sold at 800 MHz only. It reads ``ID[7:0]`` 0x06, and its ports,
+registers, clocks, port budgets and SRAM budget are those of ``sbec`` at 800 MHz. The
+cell is named ``sbec`` in both layouts, so a chip takes one or the other. The 1.5:1
+layout and its two grades are release 1.6's, rebuilt unchanged. The derivative is built
+by ``make LEVEL=sbec_wide`` and signed off by ``signoff/sbec_wide.toml``, which adds a
+die-area goal of at most 25,405 um2 to the limits of ``sbec`` (integration notes, "2:1
+derivative (release 1.7)"). Release 1.6 stays buildable at 3d8acbe.
+
+What changed:
+
+* Flow. ``make`` takes ``LEVEL``; a derivative's settings file overlays
+  ``flow/config.mk``, and its stamps, build folder, netlist runs, views and sign-off
+  folder are its own. The floorplan script sizes a core without a core aspect ratio from
+  the die's ratio on whole rows, and refuses a die over the area goal. The north pin
+  spans are a setting. Feed points come only from bumps over the core's straps. The
+  views write their abstract once a layout, for its first grade.
+* Derivative. Die 225.18 x 112.59 um (25,353.0 um2), core 4,106 sites by 401 rows
+  (221.724 x 108.27 um) at 55.94%, engine pairs spread under their columns, 13 M6
+  straps of each net a pitch over the SRAM row, ``VDD``'s wide straps north of it, and
+  the APB pins over the west strip (specification, "Derivative outline (release 1.7)").
+* Checks. The floorplan check holds the die area, the margins and the site and row grid,
+  with a bad 2:1 case of 402 rows. The views check times a port group that sign-off's
+  table misses in a flat session on sign-off's own database, parasitics and constraints
+  (DR-66). CI takes the derivative through placement, equivalence, its early sign-off
+  and its floorplan and spare checks, and ``make signoff`` signs off all three levels.
+
+Verdict
+~~~~~~~
+
+All three levels are signed off by the closing run at commit 8b29f55, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record "Release
+1.7, 2:1 derivative")::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed at each level. The release bars on those layouts, each with
+its own output folder::
+
+    signoff run signoff/sbec.toml --release       SIGNOFF PASS sbec: 29 passed, record 17 of 17 (12 min 39 s)
+    signoff run signoff/sbec_1g.toml --release    SIGNOFF PASS sbec_1g: 29 passed, record 17 of 17 (12 min 26 s)
+    signoff run signoff/sbec_wide.toml --release  SIGNOFF PASS sbec_wide: 29 passed, record 17 of 17 (12 min 1 s)
+
+The 1.5:1 part's final DEF is byte for byte that of f921826, and its figures are release
+1.6's. The derivative against it at 800 MHz:
+
+=================================  ===================  ===================
+figure                             ``sbec``             ``sbec_wide``
+=================================  ===================  ===================
+die                                195.21 x 130.14 um   225.18 x 112.59 um
+utilization at the floorplan       56.64%               55.94%
+cells at synthesis, placed         53,175, 64,460       53,033, 62,100
+setup slack at SS / FF             +222.5 / +418.2 ps   +99.8 / +381.3 ps
+hold slack at SS / FF              +33.5 / +12.0 ps     +32.3 / +12.1 ps
+hold at the ports (FF)             +40.4 ps             +45.7 ps
+routed wire, vias                  335,340 um, 594,252  363,019 um, 609,141
+power on the workload at TT        30.03 mW (estimate)  30.17 mW (estimate)
+drop VDD / VSS                     1.42% / 1.39%        1.71% / 1.57%
+``clk`` skew / insertion at SS     41.8 / 254.1 ps      29.8 / 249.1 ps
+SLVT share                         8.4%                 1.9%
+M6 / M7 strap share                19.6% / 17.9%        18.3% / 17.8%
+bin rate                           944                  944
+=================================  ===================  ===================
+
+Open items
+~~~~~~~~~~
+
+``tb/pending`` is empty, and every item of release 1.6 stays open as listed there. For
+the derivative:
+
+* The drop with the bump lattice off the fixed alignment reaches 3.77% on ``VDD`` (25 um
+  east and 36 um north), over 3%, for information; the integration notes fix the
+  alignment.
+* The choice of the wide north straps rests on a comparison made on the first layout,
+  before the APB pins moved.
+* A chip that uses both outlines needs two cell names; both are ``sbec`` here.
+
 Release 1.6, revision 0x06
 --------------------------
 
