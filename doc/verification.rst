@@ -1483,3 +1483,46 @@ of a history read dropped from the slice's busy term, which no input reaches) an
 What these runs do not reach: the acknowledge synchronizer of one flop above; ratios
 other than the two grades, which the bench refuses; an event raised in the one ``clk``
 cycle in which a shorter acknowledge path would change which set carries it.
+
+Release 1.7: the 2:1 derivative
+-------------------------------
+
+The derivative ``sbec_wide`` is the release 1.6 RTL with the same testbench, cases and
+extra bench. Only its netlist is new: its own synthesis at 1.25 ns and its own layout.
+So the RTL runs repeat what ``sbec`` proves, and the netlist runs are the new evidence.
+
+Where the derivative's netlist runs:
+
+* Sign-off's gate-level runs (``gatesim``) take the design's twelve case runs on the
+  derivative's synthesized and final netlists, from three random starts and from all
+  ones. Sign-off's ``equiv`` proves the final netlist equal to the synthesized one, and
+  ``rtl`` holds it to the RTL.
+* CI proves the derivative's placed netlist equal to the RTL (``make equivalence
+  LEVEL=sbec_wide``).
+* ``make signoff`` runs the project's netlist checks on the derivative's routed netlist:
+  the scan shift through all 16 chains, the four-state reset simulation, and the extra
+  bench's 28 runs from X at 1.25 ns, each with its bad input.
+* Coverage, mutants and the throughput run are judged on the RTL again in the
+  derivative's sign-off, with the configuration's extra bench. They give the figures of
+  ``sbec``, since the RTL and the benches are the same.
+
+The closing run at commit 8b29f55 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone, run record "Release 1.7, 2:1 derivative") gave at ``sbec_wide``:
+
+==================================================  ===============================
+figure                                              ``sbec_wide``
+==================================================  ===============================
+coverage, lines and branches                        98.7%, 98.1%
+mutants, all and control                            28 of 30, 19 of 20
+``bench_bin_rate_pm``                               944
+gate-level runs, synthesized and final netlists     24 of 24
+extra bench on the routed netlist, from X           28 runs pass at 1.25 ns
+scan shift, 16 chains                               pass; the cut chain fails
+four-state reset                                    pass; the short reset fails
+==================================================  ===============================
+
+The survivors are those of ``sbec`` (18, 28 and 106), as the RTL is the same. The bad
+netlists fail with the lines of the 1.5:1 part (``BENCH FAIL cycle 119: irq_clear,
+before any event: IRQ_STATUS 0001, expected 0000`` for the extra bench). Nothing in the
+testbench, the cases or the extra bench changed for release 1.7, and the open items of
+"Release 1.6 at both grades" stand for the derivative too.
