@@ -1032,7 +1032,9 @@ own sign-off configuration (``signoff/sbec_wide.toml``). It keeps every limit of
 same scripts build it with ``make LEVEL=sbec_wide``, which reads the derivative's
 differences from ``flow/sbec_wide.mk`` over ``flow/config.mk``. The 1.5:1 part
 (``sbec``, with its 1 GHz grade ``sbec_1g``) stays as released. The figures in this
-section come from the derivative's first synthesis and floorplan (commit e40592d).
+section come from the derivative's first synthesis and floorplan (commit e40592d),
+whose netlist and outline the closing layout at 8b29f55 keeps, and the placement counts
+and pin spans from that closing layout.
 
 Netlist. Synthesis at 1.25 ns gives 53,033 cells with 8,513.1 um2 of cells, against
 53,175 cells and 8,541.6 um2 for the 1.5:1 part at 1.0 ns (run record "Release 1.6,
@@ -1142,10 +1144,11 @@ band therefore has 13 straps of each net per pitch (3.846 um pitch, 0.544 um wid
 North of the band M6 keeps 5 straps of each net per pitch, but VDD takes the 0.544 um
 straps and VSS the 0.288 um ones, the other way round from the released part. The nearest
 ``VDD`` bump row is 48 um south of the north edge and the nearest ``VSS`` row only 23 um,
-and the drop map of the first layout put both rails' worst points north of the band.
+and the drop map of the first layout put the worst ``VDD`` point north of the band, at a
+clock buffer in engine 0's column (the worst ``VSS`` point is engine 2's high SRAM).
 That layout gave 1.76% on ``VDD`` and 1.57% on ``VSS`` this way round, and 2.05% and
-1.52% with the released widths, so ``VDD`` keeps the wide straps (DR-65). M7 keeps 7 straps of each net per pitch, 0.544 um wide. The grid stage
-reports these shares:
+1.52% with the released widths, so ``VDD`` keeps the wide straps (DR-65). M7 keeps 7 straps of each net per pitch,
+0.544 um wide. The grid stage reports these shares:
 
 =====  =========================  =========================
 layer  ``sbec_wide``              ``sbec`` (release 1.6)
@@ -1183,6 +1186,10 @@ these positions:
   than on the 1.5:1 part. They stay registered at each column, in hops of 54 to 59 um.
 * The clock pin to the farthest sink is about 216 um. Skew must stay within 62.5 ps,
   5% of 1.25 ns.
+
+In the closing layout the worst path from engine 2 to the controller keeps +222.4 ps at
+SS, the worst path overall +99.8 ps (inside engine 2's bit output), and the ``clk`` tree's
+skew is 29.8 ps (run record "Release 1.7, 2:1 derivative").
 
 Limits of this design
 ---------------------
