@@ -339,7 +339,10 @@ Integration clocks the model as follows.
   pin (``-reference_pin`` on the instance's ``clk`` or ``pclk``), adds the late figure
   to an input's ``-max`` delay and the early figure to its ``-min`` delay, and takes them
   off an output's. ``make views-check`` reads the views so, and the run record "Hand-off
-  views read back at the top" gives what it reads against sign-off.
+  views read back at the top" gives what it reads against sign-off. Where sign-off's
+  table holds no path from or to any port of a group, the check times those ports in a
+  flat session on sign-off's own database, parasitics and written constraints, which
+  must agree with sign-off's table wherever both time a port (DR-66).
 * The figures hold for a sharp edge at the clock pin. A slower edge delays the block's
   registers alike, by as much as the clock tree tables rise along their slew axis
   (release 1.1, ``clk`` at SS: 168.0 ps at a sharp edge, 176.9 ps at 40 ps), and the figures move with
@@ -367,8 +370,9 @@ stack-reduction script          ``flow/kit.py``
 constraints                     ``constraints/sbec_func.sdc``, ``constraints/sbec_shift.sdc``
 floorplan and pin order         ``flow/floorplan.py``, ``flow/floorplan.tcl``, settings in
                                 ``flow/config.mk``
-sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec_common.toml``,
-                                ``sbec.limits.toml``, the bump alignments and ``pending``)
+sign-off configuration          ``signoff/`` (``sbec.toml``, ``sbec_1g.toml``,
+                                ``sbec_wide.toml``, ``sbec_common.toml``, the limits, the
+                                bump alignments and ``pending``)
 metal-change stage              ``flow/eco.tcl``, ``flow/eco.mk``, ``scripts/eco_map.py``;
                                 ``make eco-layout ECO_NAME=...`` (section "Spare cells and
                                 metal changes")
