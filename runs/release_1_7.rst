@@ -211,6 +211,8 @@ Why each figure moved:
 CI
 --
 
-From a clean clone with an empty ``HOME``, ``.ci/run`` passed 13 of 13 in 11 min 57 s at
-commit 78a5a87 (``make ci``, with the derivative through placement, equivalence, its early
-sign-off and its floorplan and spare checks), while other runs shared the machine.
+From a clean clone with an empty ``HOME``, ``.ci/run`` (``make ci``, with the derivative
+through placement, equivalence, its early sign-off and its floorplan and spare checks)
+passed 13 of 13 in 13 min 14 s at commit d132115, on a machine otherwise idle. An earlier
+run at 78a5a87, with other runs beside it, passed 13 of 13 in 11 min 57 s. The
+derivative's steps take about 2 min 40 s of it, most of that its early sign-off.
