@@ -58,19 +58,20 @@ module sbec
   );
 
   // PORTS IN RESET
-  // The handshake outputs come straight from their registers, which the synchronized
-  // reset clears; the raw resets reach no output, so no path runs from a reset pin to a port.
+  // The synchronized reset clears the handshake registers only at the edge where it applies,
+  // so each port is also gated with it and refuses a transfer at that edge. The gate takes the
+  // synchronizer's flop, never the reset pin, so no path runs from a reset pin to a port.
   logic lv_ready_q;
   logic qp_valid_q;
   logic rq_valid_q;
   logic bs_tvalid_q;
   logic apb_pready_q;
 
-  assign lv_ready = lv_ready_q;
-  assign qp_valid = qp_valid_q;
-  assign rq_valid = rq_valid_q;
-  assign bs_tvalid = bs_tvalid_q;
-  assign apb_pready = apb_pready_q;
+  assign lv_ready = lv_ready_q && !rst;
+  assign qp_valid = qp_valid_q && !rst;
+  assign rq_valid = rq_valid_q && !rst;
+  assign bs_tvalid = bs_tvalid_q && !rst;
+  assign apb_pready = apb_pready_q && !prst;
 
   // SCAN
   // chains are stitched after placement
@@ -128,7 +129,7 @@ module sbec
   logic [FULL_W-1:0] mark_three_quarters;
   logic [FULL_W-1:0] pending_mark_half;
   logic [FULL_W-1:0] pending_mark_three_quarters;
-  logic [N-1:0] frame_end;
+  logic [N-1:0] slice_switch;
   logic event_accept;
   logic event_reencode;
   logic event_still_over;
@@ -156,7 +157,7 @@ module sbec
     .event_big_row(event_big_row),
     .event_order_error(event_order_error),
     .fullness(fullness),
-    .frame_end(frame_end),
+    .slice_switch(slice_switch),
     .have_settings(have_settings),
     .active(active),
     .pending(pending),
@@ -333,7 +334,7 @@ module sbec
     .pending_mark_three_quarters(pending_mark_three_quarters),
     .verdict_valid(verdict_valid),
     .verdict_reencode(verdict_reencode),
-    .frame_end(frame_end),
+    .slice_switch(slice_switch),
     .event_accept(event_accept),
     .event_reencode(event_reencode),
     .event_still_over(event_still_over),
