@@ -31,7 +31,7 @@ module sbec_cfg
   input  logic [FULL_W-1:0] fullness,
 
   // slice switching
-  input  logic [NUM_ENGINES-1:0] frame_end,
+  input  logic [NUM_ENGINES-1:0] slice_switch,
 
   // settings to the core
   output logic have_settings,
@@ -97,7 +97,7 @@ module sbec_cfg
   settings_t pending_raw;
   settings_t committed_clip;
   logic capture;
-  logic [NUM_ENGINES-1:0] switched_next;
+  logic [NUM_ENGINES-1:0] switch_record;
   logic all_switched;
   logic [NUM_ENGINES-1:0] inactive_now;
   logic [NUM_ENGINES-1:0] inactive_next;
@@ -106,8 +106,12 @@ module sbec_cfg
   assign pending = settings_clip(pending_raw);
   assign committed_clip = settings_clip(committed);
   assign capture = req_sync && apb_alive && !set_ack && !pending_valid;
-  assign switched_next = switched | (pending_valid ? frame_end : '0);
-  assign all_switched = pending_valid && (&switched_next);
+
+  // The controller decides each slice's switch at the row's judgement and reports it from its
+  // judge register a cycle later. Every unit takes the switch from that report, so the
+  // controller's next judgement and the slice views see it in the same cycle as the record here.
+  assign switched = switch_record | (pending_valid ? slice_switch : '0);
+  assign all_switched = pending_valid && (&switched);
 
   always_comb begin
     for (int s = 0; s < NUM_ENGINES; s++) begin
@@ -121,7 +125,7 @@ module sbec_cfg
       active_raw <= SETTINGS_RESET;
       pending_raw <= SETTINGS_RESET;
       pending_valid <= 1'b0;
-      switched <= '0;
+      switch_record <= '0;
       have_settings <= 1'b0;
       set_ack <= 1'b0;
       set_need <= 1'b1;
@@ -148,7 +152,7 @@ module sbec_cfg
         end else begin
           pending_raw <= committed;
           pending_valid <= 1'b1;
-          switched <= inactive_now;
+          switch_record <= inactive_now;
           geometry_clear <= committed_clip.slices != active.slices
                          || committed_clip.rows != active.rows
                          || committed_clip.beats != active.beats;
@@ -156,10 +160,10 @@ module sbec_cfg
       end else if (all_switched) begin
         active_raw <= pending_raw;
         pending_valid <= 1'b0;
-        switched <= '0;
+        switch_record <= '0;
         first_qp_mask <= inactive_now & ~inactive_next;
       end else if (pending_valid) begin
-        switched <= switched_next;
+        switch_record <= switched;
       end
     end
   end

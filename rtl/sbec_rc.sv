@@ -32,7 +32,7 @@ module sbec_rc
   // verdicts
   output logic [NUM_ENGINES-1:0] verdict_valid,
   output logic [NUM_ENGINES-1:0] verdict_reencode,
-  output logic [NUM_ENGINES-1:0] frame_end,
+  output logic [NUM_ENGINES-1:0] slice_switch,
   output logic event_accept,
   output logic event_reencode,
   output logic event_still_over,
@@ -337,6 +337,7 @@ module sbec_rc
   logic [5:0] hold_qp_max;
   logic [5:0] hold_slice_qp;
   logic [6:0] hold_target_log;
+  logic hold_switch;
   logic hold_global;
 
   always_ff @(posedge clk) begin
@@ -363,6 +364,7 @@ module sbec_rc
       hold_qp_max <= '0;
       hold_slice_qp <= '0;
       hold_target_log <= '0;
+      hold_switch <= 1'b0;
       hold_global <= 1'b0;
     end else begin
       judge_hold_valid <= judge_any;
@@ -387,6 +389,7 @@ module sbec_rc
       hold_qp_max <= judge_qp_max;
       hold_slice_qp <= judge_slice_qp;
       hold_target_log <= judge_target_log;
+      hold_switch <= judge_switch;
       hold_global <= judge_global;
     end
   end
@@ -395,11 +398,11 @@ module sbec_rc
   always_comb begin
     verdict_valid = '0;
     verdict_reencode = '0;
-    frame_end = '0;
+    slice_switch = '0;
     if (judge_hold_valid && !hold_first) begin
       verdict_valid[hold_slice] = 1'b1;
       verdict_reencode[hold_slice] = hold_reencode;
-      frame_end[hold_slice] = hold_accept && (hold_last_row || hold_cut);
+      slice_switch[hold_slice] = hold_accept && hold_switch;
     end
   end
 
