@@ -215,8 +215,9 @@ words are released at its accept verdict (``free_ptr`` and ``row_ptr`` move to t
 row's end). When the intake needs a word while the store is full and the full row
 is the one being coded, the row is marked not re-encodable and ``free_ptr`` follows
 ``rd_ptr`` from then on, so the intake waits on the engine's reads. Such a row codes
-correctly and is counted in ``BIG_ROWS``. A row of up to 2,048 records (256 words)
-is always re-encodable.
+correctly. It counts in ``BIG_ROWS`` only where a re-encodable row would be re-encoded,
+a first pass with F0 <= MARK < F0 + *b* (see "Rate controller"). A row of up to 2,048
+records (256 words) is always re-encodable.
 
 Port and arbitration. The store has one port. Each cycle it serves one of: a command
 from the store bus (intake write, requantizer write, requantizer read), or the
@@ -630,9 +631,9 @@ slice switches to it at its own frame boundary, and slices not active under the 
 set switch at once. ``SLICES``, ``ROW_TIME``, ``DRAIN`` and ``MARK`` take effect
 when the last slice switches. Only then can the core capture another set.
 
-Status counters live in the core. The APB side reads them as a snapshot: a read of
-``SNAP`` requests one by a four-phase handshake, and the counters registers then
-show the values at the capture. ``STATUS.SNAP_BUSY`` is high until the snapshot has
+Status counters live in the core. The APB side reads them as a snapshot. A write of
+1 to ``CTRL.SNAP`` requests one by a four-phase handshake, and the counter registers
+then show the values at the capture. No read requests a snapshot. ``STATUS.SNAP_BUSY`` is high until the snapshot has
 arrived.
 
 The snapshot handshake belongs to the APB reset, as the event handshake does. The core's
@@ -1194,8 +1195,9 @@ skew is 29.8 ps (run record "Release 1.7, 2:1 derivative").
 Limits of this design
 ---------------------
 
-* A row of more than 2,048 records codes correctly but is never re-encoded; it
-  counts in ``BIG_ROWS``, and the controller answers with higher quantizers.
+* A row of more than 2,048 records codes correctly but is never re-encoded. Where a
+  re-encodable row would be re-encoded, it is accepted and counts in ``BIG_ROWS``, and
+  the controller answers with higher quantizers.
 * During a change of geometry no history is used until each slice has coded a frame
   on the new settings.
 * A source that sends a slice's next row before that slice's quantizer holds up the
