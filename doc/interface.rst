@@ -65,20 +65,23 @@ gives ``apb_pslverr``. Every access takes two ``pclk`` cycles (no wait state).
 
 Settings (staging set, read back as written, fields clipped where used):
 
-=======  ==============  ==========  =========  ==============================================
-addr     name            bits        reset      meaning
-=======  ==============  ==========  =========  ==============================================
-0x020    ``SLICES``      [2:0]       3          active slices, 1 to ``NUM_ENGINES`` (0 is 1)
-0x024    ``ROWS``        [8:0]       16         rows per slice in a frame, 1 to 256 (0 is 1)
-0x028    ``BEATS``       [14:0]      480        beats per row, 1 to 16384 (0 is 16384)
-0x02C    ``ROW_TIME``    [23:0]      0          ``clk`` cycles per row time, 0 stops the drain
-0x030    ``DRAIN``       [23:0]      0          bits drained each row time
-0x034    ``MARK``        [23:0]      0xFFFFFF   overflow mark in bits
-0x038    ``ROW_TARGET``  [15:0]      1024       target payload bytes per row (0 is 1)
-0x03C    ``QP_LIMITS``   [5:0]       0          ``QP_MIN``
-                         [13:8]      51         ``QP_MAX`` (values above 51 are 51)
-0x040    ``SLICE_QP``    [5:0]       26         slice 0 quantizer; [13:8], [21:16], [29:24] slices 1 to 3
-=======  ==============  ==========  =========  ==============================================
+=======  ==============  ==========  ============  ==============================================
+addr     name            bits        reset         meaning
+=======  ==============  ==========  ============  ==============================================
+0x020    ``SLICES``      [2:0]       3             active slices, 1 to ``NUM_ENGINES`` (0 is 1)
+0x024    ``ROWS``        [8:0]       16            rows per slice in a frame, 1 to 256 (0 is 1), with
+                                                   ``SLICES`` x ``ROWS`` at most 256
+0x028    ``BEATS``       [14:0]      480           beats per row, 1 to 16384 (0 is 16384)
+0x02C    ``ROW_TIME``    [23:0]      0             ``clk`` cycles per row time, 0 stops the drain
+0x030    ``DRAIN``       [23:0]      0             bits drained each row time
+0x034    ``MARK``        [23:0]      0xFFFFFF      overflow mark in bits
+0x038    ``ROW_TARGET``  [15:0]      1024          target payload bytes per row (0 is 1)
+0x03C    ``QP_LIMITS``   [5:0]       0             ``QP_MIN``
+                         [13:8]      51            ``QP_MAX`` (values above 51 are 51)
+0x040    ``SLICE_QP``    [5:0]       26 in each    slice 0 quantizer; [13:8], [21:16], [29:24] slices 1 to 3
+                                     field
+                                     (0x1A1A1A1A)
+=======  ==============  ==========  ============  ==============================================
 
 Control and status:
 

@@ -529,7 +529,9 @@ settings take effect (``qp_valid`` 3 cycles later).
 History. ``u_rc.u_ram`` (``fakeram_256x64``) keeps, for each row of the frame, one
 64-bit word: bits [31:0] for frame slot 0 and [63:32] for slot 1, each
 ``{10'b0, qp[5:0], bytes[15:0]}`` (payload bytes, saturating at 65535). Slice *s*'s
-row *r* is at address (*s* x ``ROWS`` + *r*) mod 256. A slice's frames alternate
+row *r* is at address (*s* x ``ROWS`` + *r*) mod 256. Software keeps ``SLICES`` x ``ROWS``
+at or below 256. Above it slices share history words, so a slice's quantizers can follow
+another slice's rows, while every payload stays correct. A slice's frames alternate
 between slot 0 and slot 1, starting with slot 0 after ``rst_n``. Valid flags
 ``V[s][k]`` for each slice and slot are flops: set when the slice's last row of a
 frame in slot *k* is accepted, cleared by ``rst_n``, by the capture of settings whose
