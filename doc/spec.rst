@@ -513,8 +513,18 @@ A first-pass row with F0 <= MARK and F0 + b > MARK that is not re-encodable coun
 
 The row timer counts ``clk`` cycles and ticks every ``ROW_TIME`` cycles, the first
 tick ``ROW_TIME`` cycles after the cycle in which the first settings after ``rst_n``
-arrive, and afresh whenever a new ``ROW_TIME`` takes effect. ``ROW_TIME`` = 0 stops
-the drain.
+arrive, and afresh whenever a set takes effect, even with the same ``ROW_TIME``.
+``ROW_TIME`` = 0 stops the drain.
+
+A later set takes effect in the judge cycle *J* of the accept that completes its switch
+(see "Frame boundaries" below). Counted from *J*:
+
+* the new row time starts at *J*, so its first tick comes in *J* + ``ROW_TIME``, or in
+  *J* + 2 with ``ROW_TIME`` = 1,
+* a tick in *J* + 1 drains with the old ``DRAIN``, and a judgement in *J* + 1 uses the
+  old ``DRAIN`` and ``MARK``,
+* every judgement from *J* + 2 uses the new ``DRAIN`` and ``MARK``,
+* the next quantizer of the slice judged in *J* takes its step phi from the new ``MARK``.
 
 Latency. With the terminating bin coded in cycle *t*, the engine's ``end_valid`` is
 high in *t* + 1, the controller's input register holds the event in *t* + 2 (the judge
@@ -535,8 +545,10 @@ another slice's rows, while every payload stays correct. A slice's frames altern
 between slot 0 and slot 1, starting with slot 0 after ``rst_n``. Valid flags
 ``V[s][k]`` for each slice and slot are flops: set when the slice's last row of a
 frame in slot *k* is accepted, cleared by ``rst_n``, by the capture of settings whose
-geometry (``SLICES``, ``ROWS``, ``BEATS``) differs from the active one, and again
-when each slice switches to such settings.
+geometry (``SLICES``, ``ROWS``, ``BEATS``) differs from the active one, again
+when each slice switches to such settings, and both of a slice at the accept of a row
+with ``frame_first`` that ends a frame early (see "Frame boundaries" below). The
+slice's next quantizers then take ``SLICE_QP`` as their base until it completes a frame.
 
 Next quantizer. While a row of slice *s* codes, the controller reads the history word
 of the slice's next row *r'* (the next row index, or 0 in the next frame) and reduces
@@ -555,6 +567,9 @@ At the accept of the row, with F the new fullness::
     phi = 0 if F <= MARK/2, 1 if F <= MARK/2 + MARK/4, 3 if F <= MARK, else 6
     qp  = clip(QP_MIN, QP_MAX, base + phi)                (MARK/2 = MARK >> 1)
 
+Where ``QP_MIN`` is above ``QP_MAX``, clip(``QP_MIN``, ``QP_MAX``, *x*) gives ``QP_MAX``
+for every *x*, here and for the first quantizers below, so ``qp_value`` stays within 0 to 51.
+
 The accepted row's entry (its qp and bytes) is written to its own slot at the accept,
 and the next quantizer is computed after that write, after the valid flag of a
 completed frame is set and after a settings switch. With ``ROWS`` = 1 the next row's
@@ -569,9 +584,12 @@ change of ``SLICES`` gets its first quantizer the same way when the change takes
 effect.
 
 Frame boundaries. The controller counts each slice's rows. An accepted row with
-index ``ROWS``-1, or the row before a row with ``frame_first``, ends the slice's
-frame: the slot flips and, if a new set is pending, the slice switches to it before
-its next quantizer is computed. A row with ``frame_first`` sets the row count to 0.
+index ``ROWS``-1 ends the slice's frame: the slot flips and, if a new set is pending,
+the slice switches to it before its next quantizer is computed. A row with
+``frame_first`` sets the row count to 0. Where it comes while the count is not 0, the
+frame has ended early, and the controller learns it only at that row. The slot then
+flips and the slice switches at the accept of the ``frame_first`` row, which is written
+to the new slot but coded on the old set.
 
 Re-encode
 ---------
