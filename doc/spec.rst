@@ -617,10 +617,13 @@ Merge
 -----
 
 ``u_merge`` serves the engines' FIFOs round-robin, one word a cycle, starting after
-the engine last served. ``bs_tid`` is the engine (slice). Words of different slices
-may interleave; the words of one slice come in order. ``bs_tvalid`` never falls
-without a handshake and ``bs_tdata`` is stable while ``bs_tvalid`` is high and
-``bs_tready`` low.
+the engine last served. It chooses each word as the word enters its two-word output
+register (the ``bs_`` register and one word behind it), from the FIFOs that hold a word
+in that cycle. A word is therefore chosen while at most one word waits ahead of it for a
+handshake, and a FIFO that fills later waits for the next choice. ``bs_tid`` is the
+engine (slice). Words of different slices may interleave; the words of one slice come
+in order. ``bs_tvalid`` never falls without a handshake and ``bs_tdata`` is stable
+while ``bs_tvalid`` is high and ``bs_tready`` low.
 
 Settings and status crossings
 -----------------------------
