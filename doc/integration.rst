@@ -59,6 +59,9 @@ Clocks and resets
 * The resets are independent. After ``rst_n`` alone the block fetches the committed
   settings itself and sends the first quantizer of every active slice on ``qp_``;
   reconstruction must wait for it before sending the first row.
+* ``pclk`` may stop while ``presetn`` is high. The core keeps coding, and settings
+  transfers, events and snapshots complete once ``pclk`` runs again. After ``rst_n``
+  the core takes no beat until its settings have arrived, which needs ``pclk``.
 
 Programming sequence
 --------------------
