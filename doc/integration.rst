@@ -66,12 +66,31 @@ Clocks and resets
 Programming sequence
 --------------------
 
-#. Write the settings registers, then ``CTRL.COMMIT``.
+After both resets the core takes the reset values as its first set, at once. A set
+committed later waits for frame ends. Each slice takes it at its own frame boundary,
+and ``SLICES``, ``ROW_TIME``, ``DRAIN`` and ``MARK`` follow once every active slice has
+ended a frame.
+
+#. To start on other settings, wait for ``STATUS.BUSY`` low, write the settings
+   registers and ``CTRL.COMMIT``, and wait for ``BUSY`` low again. Then reset the core
+   alone with ``rst_n``. The core fetches the committed copy and takes it at once.
+#. To change settings later, write the settings registers, then ``CTRL.COMMIT``.
 #. Poll ``STATUS.BUSY`` until it is low before the next commit; a commit while it is
    high is refused with ``apb_pslverr``.
-#. Settings take effect for each slice at its own frame boundary. A change of
-   ``ROWS``, ``BEATS`` or ``SLICES`` discards the rate-control history, so the first
-   frames after it are coded at the slice quantizers.
+#. ``BUSY`` low after a commit shows that the core has captured the set. The set
+   applies to a slice from the slice's first frame end judged after the capture, so for
+   a frame that ends near the commit the next frame's set depends on timing. Where
+   reconstruction must know it, it holds back each slice's last row of a frame (at least
+   its ``row_end`` beat) and waits for the ``qp_`` results of the last rows already sent
+   before software commits. Once ``BUSY`` is low it sends the held rows, and each slice
+   takes the set from the frame after its next last row. Software commits again only
+   after every active slice has ended a frame since ``BUSY`` fell, because the core
+   captures no further set before this one has taken effect, so ``BUSY`` would stay
+   high over the held rows. A frame that ends early
+   ends at its ``frame_first`` row, which is still coded on the old set (specification,
+   "Rate controller").
+#. A change of ``ROWS``, ``BEATS`` or ``SLICES`` discards the rate-control history, so
+   the first frames after it are coded at the slice quantizers.
 #. Write ``CTRL.SNAP`` and poll ``STATUS.SNAP_BUSY`` to read the counters.
 
 Speed grades
