@@ -48,7 +48,7 @@ port                dir    width   meaning
 ``apb_paddr``       in     12      byte address, bits [1:0] ignored
 ``apb_pwdata``      in     32      write data
 ``apb_prdata``      out    32      read data
-``apb_pready``      out    1       high but while ``presetn`` is in effect
+``apb_pready``      out    1       high but while ``presetn`` is in effect (specification, "Clocks and resets")
 ``apb_pslverr``     out    1       error response
 ``apb_irq``         out    1       interrupt, level, on ``pclk``
 ``scan_en``         in     1       scan shift enable
@@ -116,7 +116,8 @@ revision  build                                ``IRQ_STATUS``                ``r
 0x03      releases 1.3 and 1.4                 APB side alone                8 ``clk`` cycles
 0x04      release 1.4 with ECO 2 (metal only)  APB side alone                8 ``clk`` cycles
 0x05      release 1.5                          APB side alone                8 ``clk`` cycles
-0x06      release 1.6, both speed grades       APB side alone                8 ``clk`` cycles
+0x06      releases 1.6 and 1.7                 APB side alone                8 ``clk`` cycles
+0x07      release 1.8                          APB side alone                8 ``clk`` cycles
 ========  ===================================  ============================  =====================
 
 Release 1.4 fixes the engine stop of design review DR-31 and gates the SRAMs' clocks.
@@ -133,7 +134,19 @@ Its RTL adds register stages off the bin loop for the 1 GHz grade. Against a row
 levels, its first bin comes one cycle later and its payload words two cycles later,
 and the quantizer still follows the row's last bin after 5 cycles. A part that reads
 0x06 behaves as one that reads 0x05, and its speed grade is the part's marking, not a
-register.
+register. Release 1.7 adds a second layout of the same RTL, which also reads 0x06.
+
+Release 1.8 keeps every register, interrupt behaviour and payload bit of 1.7, in every
+layout. A part that reads 0x07 differs from 0x06 in two cases at the ports:
+
+* In a reset, ``lv_ready``, ``qp_valid``, ``rq_valid``, ``bs_tvalid`` and
+  ``apb_pready`` fall one edge earlier, so no transfer completes at the edge where the
+  synchronized reset applies. On 0x06 a transfer at that edge was lost.
+* A set whose switch completes one cycle after another slice's switch restarts the row
+  time and gives the completing slice's next quantizer the new ``MARK``, and a set
+  captured in the judge cycle of a slice's last row applies from that slice's next
+  frame end. On 0x06 the first took effect without the restart and the old ``MARK``,
+  and the second switched the slice after the first row of its next frame.
 
 Interrupt, revision 0x03. ``IRQ_STATUS`` is held on the APB side alone. The core
 collects its events and sends them across as a set by a four-phase handshake, one set

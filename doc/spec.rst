@@ -79,7 +79,8 @@ is low. With ``clk`` stopped through ``presetn`` the core keeps an open request,
 set that had already arrived before the reset arrives again after it.
 
 Revision 0x02 (ECO 1 on release 1.2) cleared its event handshake with ``rst_n`` and so
-needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03, 0x04, 0x05 and 0x06 need 8.
+needed ``rst_n`` for 32 ``clk`` cycles. Revisions 0x01, 0x03, 0x04, 0x05, 0x06 and 0x07
+need 8.
 
 The two resets are independent. What each does alone:
 
@@ -88,10 +89,11 @@ The two resets are independent. What each does alone:
   core side of the settings crossing. Data in flight is lost. A snapshot or an event
   set that the core has already sent still arrives. The core is in reset from the
   first ``clk`` edge at which the synchronized reset applies (the third edge with
-  ``rst_n`` low) until 2 edges after ``rst_n`` rises; ``lv_ready``, ``rq_valid``,
-  ``qp_valid`` and ``bs_tvalid`` are low throughout. A transfer in the two edges
-  before is taken by logic that the reset then clears, so it is lost like any data
-  in flight. After reset the
+  ``rst_n`` low) until 2 edges after ``rst_n`` rises. ``lv_ready``, ``rq_valid``,
+  ``qp_valid`` and ``bs_tvalid`` are low from the second edge with ``rst_n`` low, when
+  the synchronized reset goes high, so no transfer completes at the applying edge or
+  during the reset. A transfer at either of the first two edges is taken by logic that
+  the reset then clears, so it is lost like any data in flight. After reset the
   core asks for settings (see Settings crossing). ``lv_ready`` stays low until a
   complete set has arrived. The first quantizer of each active slice is then sent
   on ``qp_``.
@@ -99,8 +101,10 @@ The two resets are independent. What each does alone:
   defaults, status holding registers clear, the interrupt is deasserted. Once out of
   reset the APB side sends the default committed set to the core as a new commit,
   which takes effect slice by slice at frame boundaries. The core keeps coding.
-  No APB transfer completes (``apb_pready`` low) from the first ``pclk`` edge at which
-  the synchronized reset applies until 2 edges after ``presetn`` rises.
+  ``apb_pready`` is low from the second ``pclk`` edge with ``presetn`` low, so no APB
+  transfer completes from the third edge, where the synchronized reset applies. It is
+  high again after the third ``pclk`` edge after ``presetn`` rises, so an access that
+  waited completes at the fourth.
 
 Data path overview
 ------------------
@@ -652,7 +656,11 @@ The core captures a set only when no earlier set is still pending. The first set
 after ``rst_n`` takes effect at once for every slice. Any later set is pending: each
 slice switches to it at its own frame boundary, and slices not active under the old
 set switch at once. ``SLICES``, ``ROW_TIME``, ``DRAIN`` and ``MARK`` take effect
-when the last slice switches. Only then can the core capture another set.
+when the last slice switches. Only then can the core capture another set. The
+controller decides a slice's switch at the judgement of the row that ends its frame,
+if the set is pending in that cycle, and ``u_cfg`` records that decision from the
+judge register. A set captured in the judge cycle or later waits for the slice's next
+frame end.
 
 Status counters live in the core. The APB side reads them as a snapshot. A write of
 1 to ``CTRL.SNAP`` requests one by a four-phase handshake, and the counter registers
