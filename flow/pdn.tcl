@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 if {$unconnected} { error "$unconnected supply pins unconnected" }
 
 # STRAP TRACK SHARE
-# A track is taken where a strap, widened by the layer's spacing and half a wire, covers its centre line.
+# A track is taken where a strap, widened by its spacing and half a wire, covers its centre line.
 proc strap_share {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -91,17 +91,29 @@ proc strap_share {layer_name} {
   } else {
     set tracks [lmap t [$grid getGridX] { expr {$t >= [$core xMin] && $t <= [$core xMax] ? $t : [continue]} }]
   }
-  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  # A wide strap needs more room than the layer's single SPACING. Each strap's spacing is read from the
+  # parallel run table at its width and length, and a layer without that table stops the stage.
+  if {![$layer hasV55SpacingRules]} {
+    error "$layer_name has no parallel run spacing table"
+  }
+  set wire [$layer getWidth]
   set spans {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
         if {$horizontal} {
-          lappend spans [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+          set low [$box yMin]
+          set high [$box yMax]
+          set length [$box getDX]
         } else {
-          lappend spans [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+          set low [$box xMin]
+          set high [$box xMax]
+          set length [$box getDY]
         }
+        set width [expr {max($high - $low, $wire)}]
+        set reach [expr {[$layer findV55Spacing $width $length] + $wire / 2.0}]
+        lappend spans [list [expr {$low - $reach}] [expr {$high + $reach}]]
       }
     }
   }
@@ -115,10 +127,12 @@ proc strap_share {layer_name} {
   puts [format "STRAPS %s: %d of %d tracks, %.1f%%" $layer_name $taken [llength $tracks] $share]
   return $share
 }
+set over {}
 foreach layer {M6 M7} {
-  if {[strap_share $layer] > $env(PDN_STRAP_SHARE)} {
-    error "straps take more than $env(PDN_STRAP_SHARE)% of $layer tracks"
-  }
+  if {[strap_share $layer] > $env(PDN_STRAP_SHARE)} { lappend over $layer }
+}
+if {[llength $over]} {
+  error "straps take more than $env(PDN_STRAP_SHARE)% of [join $over { and }] tracks"
 }
 
 # NOTHING ABOVE M7

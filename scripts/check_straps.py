@@ -15,11 +15,37 @@ def lef_layer(tech, name):
     block = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}", tech, re.MULTILINE | re.DOTALL)
     if not block:
         sys.exit(f"straps: no layer {name} in the technology LEF")
-    body = block.group(1)
+    # Comments and LEF58 properties out, so that only the layer's own statements are read.
+    body = re.sub(r'"[^"]*"', "", re.sub(r"#[^\n]*", "", block.group(1)))
     direction = re.search(r"DIRECTION\s+(\w+)", body).group(1)
-    width = float(re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.MULTILINE).group(1))
-    spacing = float(re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.MULTILINE).group(1))
-    return direction, width, spacing
+    width = float(re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.MULTILINE).group(1))
+    return direction, width, spacing_table(body, name)
+
+
+def spacing_table(body, name):
+    table = re.search(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body)
+    if not table:
+        sys.exit(f"straps: {name} has no SPACINGTABLE PARALLELRUNLENGTH in the technology LEF")
+    head, *rows = re.split(r"\bWIDTH\b", table.group(1))
+    lengths = [float(value) for value in head.split()]
+    widths = []
+    for row in rows:
+        width, *spacings = [float(value) for value in row.split()]
+        if len(spacings) != len(lengths):
+            sys.exit(f"straps: {name} spacing table row WIDTH {width} has {len(spacings)} entries for {len(lengths)} lengths")
+        widths.append((width, spacings))
+    if not lengths or not widths:
+        sys.exit(f"straps: {name} spacing table is empty")
+    return lengths, widths
+
+
+def table_spacing(table, width, length, name):
+    lengths, widths = table
+    rows = [spacings for low, spacings in widths if width > low or low == 0]
+    columns = [index for index, low in enumerate(lengths) if length > low or low == 0]
+    if not rows or not columns:
+        sys.exit(f"straps: {name} spacing table has no entry for width {width} and run length {length}")
+    return rows[-1][columns[-1]]
 
 
 def core_box(text):
@@ -40,23 +66,24 @@ def tracks(text, layer, axis, low, high):
     return sorted(track for track in set(found) if low <= track <= high)
 
 
-def strap_spans(text, layer, horizontal, reach):
+def straps(text, layer, horizontal):
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.MULTILINE | re.DOTALL)
     if not section:
         sys.exit("straps: no SPECIALNETS in the DEF")
-    spans = []
+    found = []
     pattern = rf"(?:ROUTED|NEW) {layer} (\d+)(?: \+ SHAPE \w+)? \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
     for width, x1, y1, x2, y2 in re.findall(pattern, section.group(1)):
-        half = int(width) / 2
         if horizontal:
             if y2 != "*" and y2 != y1:
                 continue
-            spans.append((int(y1) - half - reach, int(y1) + half + reach))
+            length = abs(int(x2) - int(x1)) if x2 != "*" else 0
+            found.append((int(y1), int(width), length))
         else:
             if x2 != "*" and x2 != x1:
                 continue
-            spans.append((int(x1) - half - reach, int(x1) + half + reach))
-    return spans
+            length = abs(int(y2) - int(y1)) if y2 != "*" else 0
+            found.append((int(x1), int(width), length))
+    return found
 
 
 def main():
@@ -75,16 +102,20 @@ def main():
     failures = []
 
     # STRAP TRACK SHARE
-    # A track is taken where a strap, widened by the layer's spacing and half a wire, covers its centre line.
+    # A track is taken where a strap, widened by its spacing and half a wire, covers its centre line.
+    # The spacing is the layer's table entry for the strap's width and length, not the single SPACING.
     for layer in args.layers:
-        direction, width, spacing = lef_layer(tech, layer)
+        direction, width, table = lef_layer(tech, layer)
         horizontal = direction == "HORIZONTAL"
-        reach = (spacing + width / 2) * dbu
         centres = tracks(text, layer, "Y" if horizontal else "X", y_low if horizontal else x_low,
                          y_high if horizontal else x_high)
         if not centres:
             sys.exit(f"straps: no {layer} tracks in the core")
-        spans = strap_spans(text, layer, horizontal, reach)
+        spans = []
+        for centre, strap_width, length in straps(text, layer, horizontal):
+            spacing = table_spacing(table, max(strap_width / dbu, width), length / dbu, layer)
+            reach = strap_width / 2 + (spacing + width / 2) * dbu
+            spans.append((centre - reach, centre + reach))
         if not spans:
             sys.exit(f"straps: no {layer} straps found")
         taken = sum(1 for track in centres if any(low < track < high for low, high in spans))
