@@ -44,7 +44,7 @@ foreach net {VDD VSS} {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $env(PDN_M6_${net}_WIDTH) -pitch $m6_pitch \
     -offset [expr {$m6_first - $core_y}]
   set m7_first [first_line $bump_x $m7_pitch [expr {$core_x + 0.4}]]
-  add_pdn_stripe -grid core -layer M7 -nets $net -width $env(PDN_M7_WIDTH) -pitch $m7_pitch \
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $env(PDN_M7_${net}_WIDTH) -pitch $m7_pitch \
     -offset [expr {$m7_first - $core_x}]
 }
 add_pdn_connect -grid core -layers {M1 M5}
