@@ -53,14 +53,18 @@ PDN_VDD_BUMP = 15 12
 PDN_VSS_BUMP = 40 37
 PDN_M5_PITCH = 5.4
 # Straps of each net per bump pitch, odd counts.
-PDN_M6_SRAM_LINES = 15
+PDN_M6_SRAM_LINES = 11
 PDN_M6_LINES = 5
 PDN_M7_LINES = 7
+# Strap widths come from the layers' width table. A strap keeps signal wires 0.072 um off, so it takes its
+# width and 0.176 um of tracks, and fewer wide straps carry more metal for the same share than more narrow ones.
+# Widths at an even multiple of 0.032 um, such as 0.448 um, break rules M6.W.3 and M7.W.3 of the DRC deck.
 PDN_M6_SRAM_WIDTH = 0.544
-PDN_M6_VDD_WIDTH = 0.288
+PDN_M6_VDD_WIDTH = 0.416
 PDN_M6_VSS_WIDTH = 0.544
+# The narrower M7 straps go to VSS: narrowing them raised the worse rail's drop less than narrowing VDD's.
 PDN_M7_VDD_WIDTH = 0.544
-PDN_M7_VSS_WIDTH = 0.544
+PDN_M7_VSS_WIDTH = 0.416
 PDN_SRAM_M5_WIDTH = 0.408
 PDN_SRAM_M5_PITCH = 1.08
 

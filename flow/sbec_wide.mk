@@ -18,10 +18,8 @@ SRAM_PAIR_CENTRES = 79.014 136.956 198.894
 NORTH_PIN_SPANS = 0.03 0.24 0.48 0.52 0.54 0.80
 
 # POWER GRID
-# The SRAM band covers 39% of the core height here, so it takes 13 straps of each net a bump pitch to keep M6
-# within its share. North of the band VDD takes the wider straps: the drop map of the first layout put VDD's
-# worst point there, and read VDD 1.76% and VSS 1.57% this way round against 2.05% and 1.52% the released way.
-PDN_M6_SRAM_LINES = 13
+# North of the band VDD takes the wider straps: the drop map of the first layout put VDD's worst point there,
+# and read VDD 1.76% and VSS 1.57% this way round against 2.05% and 1.52% the released way.
 PDN_M6_VDD_WIDTH = 0.544
 PDN_M6_VSS_WIDTH = 0.288
 
