@@ -24,6 +24,7 @@ module sbec_tb;
   int rq_hold;                          // cycles of rq_ready low from a re-encoded row's first rq_valid
   int rq_hold_last;                     // and before its last rq_ beat
   bit irq_log = 1'b0;
+  bit own_rows = 1'b0;                  // a directed run that makes its own rows and reads no case
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -420,6 +421,7 @@ module sbec_tb;
   bit flag_reenc;
   longint judge_lo;
   longint settings_cycle;
+  longint switch_at = -1;               // judge cycle of the last switch that took effect
 
   // intake order check
   localparam int MAX_ROW_BEATS = 16384;
@@ -549,6 +551,7 @@ module sbec_tb;
     end
     g_set = pend;
     t0 = j;
+    switch_at = j;
     pend_valid = 0;
     for (int i = old_slices; i < g_set.slices; i++) begin
       first_q.push_back(i);
@@ -685,6 +688,102 @@ module sbec_tb;
     hyp_still = ns;
     hyp_big = nb;
     return 1;
+  endfunction
+
+  // CAPTURE IN AN OPEN WINDOW
+  // The ports do not show the cycle in which the core captures a set, so while a directed run's
+  // commit is open each frame end is tried with the set captured before its judgement, and else
+  // after it. The quantizers that follow must then agree with the choice.
+  bit capture_open = 1'b0;
+  set_t capture_set;
+
+  set_t saved_g_set;
+  set_t saved_act [4];
+  bit saved_pend_valid;
+  set_t saved_pend;
+  bit saved_pend_done [4];
+  bit saved_outstanding_valid;
+  set_t saved_outstanding;
+  longint saved_t0;
+  longint saved_hyp_f [$];
+  longint saved_hyp_ticks [$];
+  int saved_hyp_still [$];
+  int saved_hyp_big [$];
+  int saved_hist_qp [256][2];
+  int saved_hist_bytes [256][2];
+  bit saved_hv [4][2];
+  int saved_slot [4];
+  int saved_rowcnt [4];
+  int saved_qp_row [4];
+  int saved_first_q [$];
+  int saved_cnt_rows;
+
+  function automatic void model_save();
+    saved_g_set = g_set;
+    saved_act = act;
+    saved_pend_valid = pend_valid;
+    saved_pend = pend;
+    saved_pend_done = pend_done;
+    saved_outstanding_valid = outstanding_valid;
+    saved_outstanding = outstanding;
+    saved_t0 = t0;
+    saved_hyp_f = hyp_f;
+    saved_hyp_ticks = hyp_ticks;
+    saved_hyp_still = hyp_still;
+    saved_hyp_big = hyp_big;
+    saved_hist_qp = hist_qp;
+    saved_hist_bytes = hist_bytes;
+    saved_hv = hv;
+    saved_slot = slot;
+    saved_rowcnt = rowcnt;
+    saved_qp_row = qp_row;
+    saved_first_q = first_q;
+    saved_cnt_rows = cnt_rows;
+  endfunction
+
+  function automatic void model_restore();
+    g_set = saved_g_set;
+    act = saved_act;
+    pend_valid = saved_pend_valid;
+    pend = saved_pend;
+    pend_done = saved_pend_done;
+    outstanding_valid = saved_outstanding_valid;
+    outstanding = saved_outstanding;
+    t0 = saved_t0;
+    hyp_f = saved_hyp_f;
+    hyp_ticks = saved_hyp_ticks;
+    hyp_still = saved_hyp_still;
+    hyp_big = saved_hyp_big;
+    hist_qp = saved_hist_qp;
+    hist_bytes = saved_hist_bytes;
+    hv = saved_hv;
+    slot = saved_slot;
+    rowcnt = saved_rowcnt;
+    qp_row = saved_qp_row;
+    first_q = saved_first_q;
+    cnt_rows = saved_cnt_rows;
+  endfunction
+
+  function automatic bit accept_open_capture(tb_row row, int pass, longint lo, longint hi, int seen_qp, output string why);
+    int s;
+    bit ends;
+    string why_before;
+    s = row.slice;
+    ends = (row.first && rowcnt[s] != 0) || ((row.first ? 0 : rowcnt[s]) >= act[s].rows - 1);
+    if (!capture_open || !ends || pend_valid)
+      return model_accept(row, pass, lo, hi, seen_qp, why);
+    model_save();
+    model_capture(capture_set);
+    if (model_accept(row, pass, lo, hi, seen_qp, why_before)) begin
+      capture_open = 0;
+      why = why_before;
+      return 1;
+    end
+    model_restore();
+    if (model_accept(row, pass, lo, hi, seen_qp, why))
+      return 1;
+    why = {why, "; with the set captured before the judgement, ", why_before};
+    return 0;
   endfunction
 
   // Re-encode verdict seen at the ports (judged somewhere in lo..hi).
@@ -979,6 +1078,14 @@ module sbec_tb;
   int rq_last_held;
   int rq_early_words;                   // re-encoded words out before the row's first rq_ beat
   int rq_first_word_beats = -1;         // fewest rq_ beats of a row before its first re-encoded word
+  bit exact_judge = 1'b0;               // qp_ready never falls, so each result's judge cycle is known
+  bit qp_stall = 1'b0;                  // sinks held low by a directed run, until the given clk edge
+  bit rq_stall = 1'b0;
+  bit bs_stall = 1'b0;
+  longint qp_stall_release = -1;
+  longint rq_stall_release = -1;
+  longint bs_stall_release = -1;
+  tb_row reset_offer;                   // offered again from the first edge of a core reset
   longint lv_wait [$];
   longint last_progress;
   longint sum_n;
@@ -1020,6 +1127,11 @@ module sbec_tb;
         rq_cur = -1;
         rq_hold_end = -1;
         rq_last_hold_end = -1;
+        if (reset_offer != null) begin
+          todo[reset_offer.slice].push_back(reset_offer);
+          early_ok = 1;
+          reset_offer = null;
+        end
       end
       core_in_reset = 1;
       core_reset_edges++;
@@ -1093,9 +1205,10 @@ module sbec_tb;
       cands_s.delete();
       pick = -1;
       for (int s = 0; s < 4; s++) begin
-        if (open_row[s] != null)
-          cands_s.push_back(s);
-        else if (todo[s].size() != 0 && (credit[s] > 0 || early_ok))
+        if (open_row[s] != null) begin
+          if (cycle >= open_row[s].not_before + longint'(open_row[s].beats_sent) * open_row[s].beat_gap)
+            cands_s.push_back(s);
+        end else if (todo[s].size() != 0 && (credit[s] > 0 || early_ok) && cycle >= todo[s][0].not_before)
           cands_s.push_back(s);
       end
       if (cands_s.size() != 0 && ($urandom % 100) >= gap_pct) begin
@@ -1148,7 +1261,7 @@ module sbec_tb;
       longint hi;
       hi = cycle - 3;
       qp_appear = cycle;
-      if (!qp_valid_d)
+      if (!qp_valid_d || exact_judge)
         qp_lo = hi;
       else
         qp_lo = (judge_lo + 1 < hi) ? judge_lo + 1 : hi;
@@ -1211,11 +1324,12 @@ module sbec_tb;
             fail($sformatf("slice %0d re-encoded row accepted before its last rq_ beat", s));
           if (qp_lo < r.t_last + 3)
             qp_lo = (r.t_last + 3 < qp_appear - 3) ? r.t_last + 3 : qp_appear - 3;
-          if (!model_accept(r, pass, qp_lo, qp_appear - 3, int'(qp_value), why))
+          if (!accept_open_capture(r, pass, qp_lo, qp_appear - 3, int'(qp_value), why))
             fail($sformatf("qp_ for slice %0d row %0d pass %0d (judge %0d..%0d): seen %0d; %s", s, r.id, pass, qp_lo, qp_appear - 3, qp_value, why));
           judge_lo = qp_lo;
           r.accepted = 1;
           r.t_qp = cycle;
+          r.qp_seen = int'(qp_value);
           r.t_accept = $realtime;
           if (pass == 1)
             r.verdict = 1;
@@ -1368,6 +1482,14 @@ module sbec_tb;
       else
         rq_last_hold_end = -1;
     end
+
+    // sinks of the directed reset runs
+    if (qp_stall && (qp_stall_release < 0 || cycle + 1 < qp_stall_release))
+      qp_ready <= 1'b0;
+    if (rq_stall && (rq_stall_release < 0 || cycle + 1 < rq_stall_release))
+      rq_ready <= 1'b0;
+    if (bs_stall && (bs_stall_release < 0 || cycle + 1 < bs_stall_release))
+      bs_tready <= 1'b0;
   end
 
   // APB MONITOR
@@ -4118,6 +4240,581 @@ module sbec_tb;
     snapshot_check(test_name);
   endtask
 
+  // DIRECTED ROWS AND SETTINGS
+  // A row whose levels are all nonzero, magnitudes up to 'size', the same for every slice.
+  function automatic tb_row row_fixed(int s, int beats, bit first, int row_index, int size);
+    tb_row r;
+    logic [127:0] d;
+    r = row_generated(s, beats, first, row_index, 0);
+    for (int b = 0; b < beats; b++) begin
+      d = r.lv[b];
+      for (int l = 0; l < 4; l++) begin
+        int v;
+        v = 1 + ((4 * b + l) * 37 + 11) % size;
+        if ((b + l) % 2)
+          v = -v;
+        d[16*l +: 16] = 16'(v);
+      end
+      r.lv[b] = d;
+    end
+    return r;
+  endfunction
+
+  // Writes the staging registers that differ from r.
+  task automatic write_changes(regs_t r);
+    for (int i = 0; i < SET_REGS; i++)
+      if (staging[i] != r[i])
+        apb_write(A_SLICES + 12'(4 * i), r[i]);
+  endtask
+
+  // The core restarts on r, its first set after rst_n.
+  longint release_cycle;                // clk edge that raised rst_n
+
+  task automatic restart_on(regs_t r, int phase);
+    write_changes(r);
+    apb_commit();
+    wait_not_busy(400);
+    expect_core_set(decode(committed, engines));
+    repeat (phase) @(posedge clk);
+    core_reset(8);
+    release_cycle = cycle;
+    wait_settled(4000);
+  endtask
+
+  function automatic string bit_text(logic [3:0] v [11], int b, int first, int last);
+    string text;
+    text = "";
+    for (int k = first; k <= last; k++)
+      text = {text, $sformatf("%b", v[k][b])};
+    return text;
+  endfunction
+
+  // RESET EDGES
+  // A core reset falls while one port's handshake is active. The synchronized reset applies at
+  // the third clk edge with rst_n low (E3), so every handshake output must be low after E2 and no
+  // port may complete a transfer from E3 until the reset ends, 2 edges after rst_n rises (E10).
+  task automatic reset_edge_core(string port);
+    logic [3:0] after [11];             // {lv_ready, qp_valid, rq_valid, bs_tvalid} after E0 to E10
+    logic [3:0] moved [11];             // transfers at E1 to E10
+    string names [4];
+    tb_row r;
+    longint c0;
+    int n;
+    int b;
+    bit low;
+    string text;
+    names = '{"bs_tvalid", "rq_valid", "qp_valid", "lv_ready"};
+    wait_idle(20);
+    r = row_fixed(0, act[0].beats, 1, 0, 200);
+
+    // the port busy, its sink held low where it has one
+    n = 0;
+    case (port)
+      "qp_": begin
+        qp_stall = 1;
+        qp_stall_release = -1;
+        todo[0].push_back(r);
+        while (qp_valid !== 1'b1 && n < 4000) begin
+          @(posedge clk);
+          n++;
+        end
+      end
+      "rq_": begin
+        rq_stall = 1;
+        rq_stall_release = -1;
+        todo[0].push_back(r);
+        while (rq_valid !== 1'b1 && n < 4000) begin
+          @(posedge clk);
+          n++;
+        end
+      end
+      "bs_": begin
+        bs_stall = 1;
+        bs_stall_release = -1;
+        todo[0].push_back(r);
+        while (n < 4000 && !(bs_tvalid === 1'b1 && r.beats_sent == r.beats)) begin
+          @(posedge clk);
+          n++;
+        end
+      end
+      default: ;
+    endcase
+    repeat (8) @(posedge clk);
+
+    // the level port offers a row's first beat at the reset, and again from its first edge
+    @(negedge clk);
+    if (port == "lv_") begin
+      todo[0].push_back(r);
+      reset_offer = row_fixed(0, act[0].beats, 1, 0, 200);
+    end
+    expect_core_set(decode(committed, engines));
+    @(posedge clk);
+    c0 = cycle;
+    rst_n <= 1'b0;
+    qp_stall_release = c0 + 3;
+    rq_stall_release = c0 + 3;
+    bs_stall_release = c0 + 3;
+    for (int k = 0; k <= 10; k++) begin
+      @(negedge clk);
+      after[k] = {lv_ready, qp_valid, rq_valid, bs_tvalid};
+      if (k < 10)
+        moved[k + 1] = {lv_valid_pin === 1'b1 && lv_ready === 1'b1, qp_valid === 1'b1 && qp_ready_pin === 1'b1,
+                        rq_valid === 1'b1 && rq_ready_pin === 1'b1, bs_tvalid === 1'b1 && bs_tready_pin === 1'b1};
+      @(posedge clk);
+      if (k == 7)
+        rst_n <= 1'b1;
+    end
+    qp_stall = 0;
+    rq_stall = 0;
+    bs_stall = 0;
+
+    text = "";
+    for (int i = 3; i >= 0; i--)
+      text = {text, $sformatf(" %s %s", names[i], bit_text(after, i, 1, 4))};
+    $display("reset_edge %s: after E1..E4%s; transfers at E1..E4 lv_ %s qp_ %s rq_ %s bs_ %s", port, text,
+             bit_text(moved, 3, 1, 4), bit_text(moved, 2, 1, 4), bit_text(moved, 1, 1, 4), bit_text(moved, 0, 1, 4));
+
+    // the case: the handshake active when rst_n fell
+    case (port)
+      "lv_": b = 3;
+      "qp_": b = 2;
+      "rq_": b = 1;
+      default: b = 0;
+    endcase
+    if (port == "lv_" ? moved[1][3] !== 1'b1 : (after[0][b] !== 1'b1 || moved[1][b] !== 1'b0))
+      fail($sformatf("reset_edge %s: case not reached, the handshake was not active when rst_n fell (%s after E0 %b)", port, names[b], after[0][b]));
+
+    // every handshake output low from the applying edge, and no transfer
+    low = 1;
+    for (int k = 2; k <= 10; k++)
+      if (after[k] !== 4'b0000)
+        low = 0;
+    if (!low)
+      fail($sformatf("reset_edge %s: handshake outputs after E1..E4%s, every one must be low after E2, where the reset applies at E3", port, text));
+    for (int k = 3; k <= 10; k++)
+      for (int i = 0; i < 4; i++)
+        if (moved[k][i] !== 1'b0)
+          fail($sformatf("reset_edge %s: %s transfer completed at E%0d, in the core reset", port, names[i].substr(0, 2), k));
+
+    wait_settled(4000);
+    wait_idle(50);
+  endtask
+
+  // An APB write to ROW_TIME whose access phase falls at pclk edge 'access' of a presetn that is
+  // low for 6 edges (P1 to P6, then R1 is the first edge with presetn high). The synchronized
+  // reset applies from P3, so apb_pready must read 1 after P1 and 0 after P2 to P6. It must stay
+  // low through R2. The block raises it after R3, so an access held across the release completes
+  // at R4, and the run holds it to both edges.
+  localparam int APB_RELEASE = 6;       // R1 is edge 7
+
+  task automatic reset_edge_apb(int access);
+    logic pready_after [int];
+    int done [$];
+    bit hs_next;
+    bit second;
+    int write_done;
+    int first_done;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    string text_low;
+    string text_high;
+    string text_done;
+    data = 32'h0000_0123 + 32'(access);
+    hs_next = 0;
+    second = 0;
+    rdata = '0;
+    first_done = -1;
+    write_done = -1;
+    for (int i = -3; i <= APB_RELEASE + 7; i++) begin
+      @(posedge pclk);
+      if (hs_next) begin
+        done.push_back(i);
+        if (apb_pwrite)
+          write_done = i;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+      if (i == 0)
+        presetn <= 1'b0;
+      if (i == APB_RELEASE)
+        presetn <= 1'b1;
+
+      // the write, then a read of ID when the write was answered before the reset applied
+      if (i + 1 == access - 1) begin
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b1;
+        apb_paddr <= A_SLICES + 12'h00C;
+        apb_pwdata <= data;
+      end
+      if (i + 1 == access)
+        apb_penable <= 1'b1;
+      if (i + 1 == 4 && done.size() != 0)
+        second = 1;
+      if (second && i + 1 == 4) begin
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+        apb_paddr <= A_ID;
+      end
+      if (second && i + 1 == 5)
+        apb_penable <= 1'b1;
+
+      @(negedge pclk);
+      pready_after[i] = apb_pready;
+      hs_next = apb_psel_pin === 1'b1 && apb_penable_pin === 1'b1 && apb_pready === 1'b1;
+      if (hs_next && apb_pwrite_pin === 1'b0)
+        rdata = apb_prdata;
+    end
+    apb_pwdata <= {$urandom};
+
+    text_low = "";
+    for (int i = 1; i <= 5; i++)
+      text_low = {text_low, $sformatf("%b", pready_after[i])};
+    text_high = "";
+    for (int i = 1; i <= 4; i++)
+      text_high = {text_high, $sformatf("%b", pready_after[APB_RELEASE + i])};
+    text_done = "";
+    foreach (done[k])
+      text_done = {text_done, (done[k] <= APB_RELEASE) ? $sformatf(" P%0d", done[k]) : $sformatf(" R%0d", done[k] - APB_RELEASE)};
+    $display("reset_edge APB write with its access phase at P%0d: apb_pready after P1..P5 %s, after R1..R4 %s, transfers completed at%s",
+             access, text_low, text_high, text_done);
+
+    if (text_low != "10000" || pready_after[APB_RELEASE] !== 1'b0)
+      fail($sformatf("reset_edge APB, access at P%0d: apb_pready after P1..P6 %s%b, expected 100000 (no transfer completes from P3, where the APB reset applies)",
+                     access, text_low, pready_after[APB_RELEASE]));
+    if (text_high != "0011")
+      fail($sformatf("reset_edge APB, access at P%0d: apb_pready after R1..R4 %s, expected 0011 (high again after R3)", access, text_high));
+    foreach (done[k])
+      if (done[k] >= 3 && done[k] <= APB_RELEASE + 3)
+        fail($sformatf("reset_edge APB, access at P%0d: a transfer completed at %s, in the APB reset", access,
+                       (done[k] <= APB_RELEASE) ? $sformatf("P%0d", done[k]) : $sformatf("R%0d", done[k] - APB_RELEASE)));
+    foreach (done[k])
+      if (done[k] > APB_RELEASE && first_done < 0)
+        first_done = done[k] - APB_RELEASE;
+    if (first_done != 4)
+      fail($sformatf("reset_edge APB, access at P%0d: the access held across the release completed at R%0d, expected R4", access, first_done));
+    if (access <= 2 && (done.size() == 0 || done[0] != access))
+      fail($sformatf("reset_edge APB, access at P%0d: the write was not answered at P%0d, before the reset applies", access, access));
+    if (second)
+      id_check($sformatf("reset_edge APB, access at P%0d, read held across the release", access), rdata);
+
+    // a write answered after the release stands, one answered before it is lost with the reset
+    staging = defaults;
+    committed = defaults;
+    if (write_done > APB_RELEASE)
+      staging[3] = data;
+    repeat (4) @(posedge pclk);
+    readback_check($sformatf("reset_edge APB, access at P%0d", access), staging);
+  endtask
+
+  task automatic run_reset_edge();
+    regs_t short_rows;
+    set_t dset;
+    dset = decode(defaults, engines);
+
+    // one slice of short rows
+    short_rows = defaults;
+    short_rows[0] = 32'd1;
+    short_rows[1] = 32'd4;
+    short_rows[2] = 32'd8;
+    restart_on(short_rows, 0);
+    reset_edge_core("lv_");
+    reset_edge_core("bs_");
+    reset_edge_core("qp_");
+
+    // a mark that every first pass crosses, so the row is re-encoded
+    short_rows[5] = 32'd16;
+    restart_on(short_rows, 0);
+    reset_edge_core("rq_");
+    snapshot_check("reset_edge after the core resets");
+
+    // APB reset with a write in each phase
+    // The default set that each presetn sends, and any still in flight, reach the core after rst_n.
+    for (int access = 1; access <= 4; access++) begin
+      reset_edge_apb(access);
+      expect_core_set(dset);
+      core_reset(8);
+      wait_settled(6000);
+      wait_not_busy(400);
+    end
+    $display("reset_edge APB: apb_pready is high again after R3 and the first transfer completes at R4 (R1 is the first pclk edge with presetn high)");
+
+    // the core on a set of its own after the APB resets
+    short_rows[5] = 32'hFF_FFFF;
+    restart_on(short_rows, 0);
+    one_row_each(8, 50);
+    snapshot_check("reset_edge at the end");
+  endtask
+
+  // SWITCH AT THE LAST SLICE
+  // Slice 1 ends its frame first, then slices 2 and 0 in consecutive judge cycles, so the pending
+  // set takes effect at slice 0's judgement, one cycle after slice 2 switched. A result leaves
+  // 3 cycles after its judgement (qp_ready stays high), which places each judgement.
+  localparam int LATE_SIZE = 600;       // level magnitudes of the first rows
+  localparam int LAST_SIZE = 8;         // and of the last rows, which code in fewer cycles
+
+  // Slice 2's last row starts at a fixed phase of the store's slot counter, which rst_n clears.
+  task automatic late_frame(int lag, int phase, output longint judges [3]);
+    tb_row last [3];
+    longint c;
+    for (int s = 0; s < 3; s++)
+      todo[s].push_back(row_fixed(s, act[s].beats, 1, 0, LATE_SIZE));
+    while (cnt_rows < 3)
+      @(posedge clk);
+    c = cycle + 24;
+    while ((c - release_cycle) % 4 != phase)
+      c++;
+    for (int s = 0; s < 3; s++) begin
+      last[s] = row_fixed(s, act[s].beats, 0, 1, LAST_SIZE);
+      last[s].beat_gap = 2;
+    end
+    last[2].not_before = c;
+    last[0].not_before = c + lag;
+    todo[1].push_back(last[1]);
+    todo[2].push_back(last[2]);
+    todo[0].push_back(last[0]);
+    wait_idle(20);
+    for (int s = 0; s < 3; s++)
+      judges[s] = last[s].t_qp - 3;
+  endtask
+
+  function automatic bit late_reached(longint judges [3]);
+    return judges[1] < judges[2] && judges[2] + 1 == judges[0];
+  endfunction
+
+  task automatic run_switch_late();
+    regs_t set_a;
+    regs_t set_c;
+    regs_t set_m;
+    tb_row probe;
+    tb_coder scratch;
+    longint judges [3];
+    bit reached;
+    int reached_lag [$];
+    int reached_phase [$];
+    int reached_delay [$];
+    exact_judge = 1;
+    oldest_first = 1;
+
+    // ROW_TARGET as the first row's bytes, so slice 0's base after the frame is SLICE_QP
+    probe = row_fixed(0, 3, 1, 0, LATE_SIZE);
+    scratch = new;
+    foreach (probe.lv[b])
+      for (int l = 0; l < 4; l++)
+        probe.lev.push_back(int'($signed(probe.lv[b][16*l +: 16])));
+    scratch.init(26);
+    scratch.code_row(probe.lev);
+
+    set_a = defaults;
+    set_a[0] = 32'd3;
+    set_a[1] = 32'd2;
+    set_a[2] = 32'd3;
+    set_a[3] = 32'd31;
+    set_a[4] = 32'd112;
+    set_a[5] = 32'hFF_FFFF;
+    set_a[6] = 32'(scratch.bytes.size());
+    set_c = set_a;
+    set_c[3] = 32'd0;
+    set_c[4] = 32'd7;
+    set_m = set_a;
+    set_m[5] = 32'd300;
+
+    // The switching set repeats the active one, and the set behind it stops the drain once it
+    // takes effect a frame later, so SNAP_FULLNESS shows the ticks after the switch exactly.
+    for (int phase = 0; phase < 4; phase++)
+      for (int lag = -2; lag <= 4; lag++) begin
+        int delay;
+        longint first_switch;
+        delay = (7 * (7 * phase + lag + 2)) % 31;
+        restart_on(set_a, 0);
+        apb_commit();
+        wait_not_busy(400);
+        model_capture(decode(committed, engines));
+        write_changes(set_c);
+        apb_commit();
+        outstanding = decode(committed, engines);
+        outstanding_valid = 1;
+        repeat (delay) @(posedge clk);
+        late_frame(lag, phase, judges);
+        first_switch = switch_at;
+        if (late_reached(judges)) begin
+          reached_lag.push_back(lag);
+          reached_phase.push_back(phase);
+          reached_delay.push_back(delay);
+          $display("switch_late phase %0d, lag %0d, delay %0d: last rows judged in cycles %0d (slice 1), %0d (slice 2) and %0d (slice 0), the first set in force from %0d",
+                   phase, lag, delay, judges[1], judges[2], judges[0], settings_cycle);
+        end
+        for (int s = 0; s < 3; s++) begin
+          todo[s].push_back(row_fixed(s, 3, 1, 0, LATE_SIZE));
+          todo[s].push_back(row_fixed(s, 3, 0, 1, LATE_SIZE));
+        end
+        wait_idle(20);
+        if (pend_valid || outstanding_valid)
+          fail($sformatf("switch_late phase %0d, lag %0d: the set with ROW_TIME 0 is not in force after a second frame", phase, lag));
+        $display("switch_late phase %0d, lag %0d: the repeated set in force from cycle %0d (first tick in %0d), the set with ROW_TIME 0 from cycle %0d",
+                 phase, lag, first_switch, first_switch + longint'(set_a[3]), switch_at);
+        snapshot_check($sformatf("switch_late phase %0d, lag %0d", phase, lag));
+      end
+    $display("switch_late: %0d trials put slice 2's and slice 0's last judgements in consecutive cycles", reached_lag.size());
+    if (reached_lag.size() == 0) begin
+      fail("switch_late: no trial judged slice 2's and slice 0's last rows in consecutive cycles after slice 1's");
+      return;
+    end
+
+    // the switching set lowers MARK to 300; slice 0's next quantizer takes it
+    reached = 0;
+    for (int k = 0; k < reached_lag.size() && !reached; k++) begin
+      restart_on(set_a, 0);
+      write_changes(set_m);
+      apb_commit();
+      wait_not_busy(400);
+      model_capture(decode(committed, engines));
+      repeat (reached_delay[k]) @(posedge clk);
+      late_frame(reached_lag[k], reached_phase[k], judges);
+      reached = late_reached(judges);
+      if (reached) begin
+        // the model keeps its fullness from before a row whose quantizer it rejects
+        if (hyp_f.size() == 0 || hyp_f[0] <= 150)
+          fail("switch_late with MARK 300: fullness after the frame at most MARK/2, so the mark would not change the quantizer");
+        else
+          $display("switch_late with MARK 300: last rows judged in cycles %0d, %0d and %0d (slices 1, 2, 0), slice 0's next quantizer %0d, fullness in the model %0d",
+                   judges[1], judges[2], judges[0], qp_row[0], hyp_f[0]);
+      end
+      snapshot_check("switch_late with MARK 300");
+    end
+    if (!reached)
+      fail("switch_late with MARK 300: no trial repeated the consecutive judgements");
+  endtask
+
+  // CAPTURE AT A FRAME END
+  // One slice of one-beat rows, two to a frame. A set is committed so that the core captures it
+  // around the judge cycle of frame 2's last row. If captured before that judgement the set is
+  // in force from it, with its row timer from that cycle, and the next two quantizers are its
+  // QP_MIN. If after, the set waits for frame 3's end and both are the old QP_MIN. A ROW_TARGET
+  // of 0xFFFF pulls every quantizer from history to QP_MIN.
+  task automatic capture_trial(int offset, int row_time, int phase, output longint x, output int outcome);
+    regs_t set_a;
+    regs_t set_s;
+    tb_row rows [10];
+    longint c_ref;
+    logic [31:0] rdata;
+    bit err;
+    set_t old_set;
+    set_t new_set;
+    int want;
+    set_a = defaults;
+    set_a[0] = 32'd1;
+    set_a[1] = 32'd2;
+    set_a[2] = 32'd1;
+    set_a[3] = 32'(row_time);
+    set_a[4] = 32'd5;
+    set_a[5] = 32'hFF_FFFF;
+    set_a[6] = 32'h0000_FFFF;
+    set_a[7] = 32'h0000_3300;
+    set_s = set_a;
+    set_s[3] = 32'd10;
+    set_s[4] = 32'd9;
+    set_s[7] = 32'h0000_3330;
+    restart_on(set_a, phase);
+    write_changes(set_s);
+    for (int i = 0; i < 10; i++)
+      rows[i] = row_fixed(0, 1, i % 2 == 0, i % 2, 700);
+
+    // frame 1 and frame 2's first row
+    for (int i = 0; i < 3; i++)
+      todo[0].push_back(rows[i]);
+    while (!rows[2].accepted)
+      @(posedge clk);
+
+    // frame 2's last row, offset from a pclk edge; the commit's setup phase follows 5 pclk
+    // cycles later, as the row takes about that long to code
+    @(posedge pclk);
+    c_ref = cycle;
+    rows[3].not_before = c_ref + offset;
+    for (int i = 3; i < 8; i++)
+      todo[0].push_back(rows[i]);
+    repeat (5) @(posedge pclk);
+    capture_set = decode(staging, engines);
+    capture_open = 1;
+    apb_access(1, A_CTRL, 32'h1, rdata, err);
+    if (err)
+      fail("switch_capture: COMMIT refused");
+    committed = staging;
+    wait_not_busy(400);
+    if (capture_open) begin
+      capture_open = 0;
+      model_capture(capture_set);
+    end
+    wait_idle(20);
+    x = rows[3].t_qp - 3 - c_ref;
+    outcome = (switch_at == rows[3].t_qp - 3) ? 1 : 0;
+    $display("switch_capture offset %0d: frame 2's last row judged in cycle %0d, frame 3's in %0d, the set in force from cycle %0d",
+             offset, rows[3].t_qp - 3, rows[5].t_qp - 3, switch_at);
+    old_set = decode(set_a, engines);
+    new_set = decode(set_s, engines);
+    want = outcome ? new_set.qp_min : old_set.qp_min;
+    if (switch_at != rows[3].t_qp - 3 && switch_at != rows[5].t_qp - 3)
+      fail($sformatf("switch_capture offset %0d: the set took effect in cycle %0d, at neither frame 2's nor frame 3's end", offset, switch_at));
+    if (rows[3].qp_seen != want || rows[4].qp_seen != want) begin
+      outcome = -1;
+      fail($sformatf("switch_capture offset %0d: quantizers %0d and %0d after frame 2's last row (judged %0d cycles after the reference pclk edge), expected %0d and %0d (set in force from that judgement) or %0d and %0d (from frame 3's end)",
+                     offset, rows[3].qp_seen, rows[4].qp_seen, x, new_set.qp_min, new_set.qp_min, old_set.qp_min, old_set.qp_min));
+    end
+
+    // a set with ROW_TIME 0 stops the drain at frame 5's end, so SNAP_FULLNESS counts every tick
+    apb_write(A_SLICES + 12'h00C, 32'd0);
+    apb_commit();
+    wait_not_busy(400);
+    model_capture(decode(committed, engines));
+    for (int i = 8; i < 10; i++)
+      todo[0].push_back(rows[i]);
+    wait_idle(20);
+    if (pend_valid)
+      fail($sformatf("switch_capture offset %0d: the set with ROW_TIME 0 is not in force after frame 5", offset));
+    snapshot_check($sformatf("switch_capture offset %0d, %s", offset, outcome_text(outcome)));
+  endtask
+
+  function automatic string outcome_text(int outcome);
+    if (outcome == 1)
+      return "set in force from that judgement";
+    if (outcome == 0)
+      return "set in force from frame 3's end";
+    return "neither outcome";
+  endfunction
+
+  task automatic run_switch_capture();
+    longint x;
+    int outcome;
+    bit judged_after [longint];
+    bit judged_before [longint];
+    bit found;
+    longint at;
+    exact_judge = 1;
+    for (int offset = 0; offset <= 3 * clk_phases; offset++) begin
+      capture_trial(offset, 20 + (7 * offset) % 21, offset % 4, x, outcome);
+      $display("switch_capture offset %0d: frame 2's last row judged %0d cycles after the reference pclk edge, %s", offset, x, outcome_text(outcome));
+      if (outcome == 0)
+        judged_after[x] = 1;
+      if (outcome == 1)
+        judged_before[x] = 1;
+    end
+
+    // The capture's cycle is fixed against the reference pclk edge. A judgement that falls after it
+    // in one trial and one cycle later that falls before it in another bracket the capture, so
+    // one of the two trials had the capture in the judge cycle.
+    found = 0;
+    foreach (judged_after[k])
+      if (judged_before.exists(k + 1)) begin
+        found = 1;
+        at = k;
+      end
+    if (found)
+      $display("switch_capture: the capture falls in the judge cycle %0d or %0d cycles after the reference pclk edge, both reached", at, at + 1);
+    else
+      fail("switch_capture: no two trials judged frame 2's last row in consecutive cycles on either side of the capture, so none was shown to capture in the judge cycle");
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -4144,25 +4841,31 @@ module sbec_tb;
       "dense", "throughput": oldest_first = 1;
       default: ;
     endcase
-    // the interrupt and snapshot runs make their own rows and read no case
+    // the interrupt, snapshot and directed runs make their own rows and read no case
     irq_log = test_name inside {"irq_clear", "irq_reset", "irq_reset_race", "snap_reset"};
+    own_rows = test_name inside {"reset_edge", "switch_late", "switch_capture"};
     // the two speed grades: 8 or 10 clk cycles to a pclk cycle, or a pclk drifting close to one
     ratio_off = real'(pclk_ps) / real'(clk_ps) - clk_phases;
     if (!(clk_phases inside {8, 10}) || ratio_off > 0.05 || ratio_off < -0.05)
       fail($sformatf("pclk %0.3f ns to clk %0.3f ns is not a ratio of the speed grades, 8 or 10", pclk_ns, period_ns));
     snap_log = test_name == "snap_reset";
-    if (!irq_log)
+    if (!irq_log && !own_rows)
       read_case();
     if (errors == 0) begin
       replay = 1;
       bring_up();
-      if (!irq_log)
+      if (!irq_log && !own_rows)
         program_case();
+      if (own_rows)
+        replay = 0;
       case (test_name)
         "irq_clear": run_irq_clear();
         "irq_reset": run_irq_reset();
         "irq_reset_race": run_irq_reset_race();
         "snap_reset": run_snap_reset();
+        "reset_edge": run_reset_edge();
+        "switch_late": run_switch_late();
+        "switch_capture": run_switch_capture();
         "throughput": run_throughput();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();

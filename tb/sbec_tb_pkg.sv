@@ -495,6 +495,9 @@ package sbec_tb_pkg;
     int state2 [CONTEXTS];
     int mps2 [CONTEXTS];
 
+    longint not_before;                 // clk edge before which the row's first beat waits
+    int beat_gap;                       // and each later beat this many edges more
+
     // progress
     int beats_sent;
     int verdict;                        // 0 open, 1 accepted first pass, 2 re-encode
@@ -506,6 +509,7 @@ package sbec_tb_pkg;
     longint t_first;
     longint t_last;
     longint t_qp;
+    int qp_seen;                        // qp_value of the accept
     realtime t_end;                     // last lv_ beat
     realtime t_verdict;                 // first sign of a re-encode at the ports
     realtime t_accept;                  // qp_ transfer of the accept
