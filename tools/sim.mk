@@ -1,7 +1,7 @@
 # TESTBENCH RUNS
 # Every bench run in Verilator (as sign-off builds it) and in Poppy, from the project root.
 SIM_DIR := build/tb
-SIM_TESTS := workload throughput coincident sparse dense reencode fullness reset_core reset_apb settings backpressure random irq_clear irq_reset irq_reset_race snap_reset sink_hold sink_hold_long
+SIM_TESTS := workload throughput coincident sparse dense reencode fullness reset_core reset_apb settings backpressure random irq_clear irq_reset irq_reset_race snap_reset sink_hold sink_hold_long reset_edge switch_late switch_capture
 SIM_CASES := boundary_engines boundary_short boundary_one_beat boundary_settings boundary_reencode history_switch snap_err_one_beat snap_err_two_beats order_flags order_long_row reencode_rq_hold reencode_queued reencode_queued_flowing reencode_queued_rq_hold reencode_queued_three drain_stop target_power sink_hold_stall sink_hold_stall_engines
 SIM_PERIOD := 1.25
 SIM_SEED := 1
