@@ -33,12 +33,16 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# DRIFTING PCLK
+# DRIFTING PCLK AND DIRECTED RUNS
 # The crossing runs again on a 10.030 ns pclk, whose phase drifts against the 1.0 ns clk and
 # whose edges never meet a clk edge. A 10.020 ns pclk meets one every 50 pclk cycles there,
 # which the bench's crossing model cannot order.
+# The directed runs keep the whole ratio of pclk to clk, because each places an event in a
+# chosen cycle: a transfer offered at the edge where each reset applies, a pending set whose
+# last slice switches one cycle after another slice, and a capture in the judge cycle of a
+# slice's last row.
 [[extra_bench]]
 top = "sbec_tb"
 defines = ["SCAN_TIED"]
 files = ["tb/sbec_tb_pkg.sv", "tb/sbec_tb.sv"]
-plusargs = ["+test=irq_clear +pclk_ns=10.030", "+test=irq_reset +pclk_ns=10.030", "+test=snap_reset +pclk_ns=10.030"]
+plusargs = ["+test=irq_clear +pclk_ns=10.030", "+test=irq_reset +pclk_ns=10.030", "+test=snap_reset +pclk_ns=10.030", "+test=reset_edge", "+test=switch_late", "+test=switch_capture"]
