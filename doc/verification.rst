@@ -1526,3 +1526,142 @@ netlists fail with the lines of the 1.5:1 part (``BENCH FAIL cycle 119: irq_clea
 before any event: IRQ_STATUS 0001, expected 0000`` for the extra bench). Nothing in the
 testbench, the cases or the extra bench changed for release 1.7, and the open items of
 "Release 1.6 at both grades" stand for the derivative too.
+
+Reset edges and switches at frame ends
+--------------------------------------
+
+Three directed runs hold the RTL to rules of the specification that matter in one cycle
+only, which no case file places. Each makes its own rows and reads no case file. They run
+in Verilator and in the four-state simulator (``make sim``), and in the extra bench of the
+three sign-off configurations at the grade's own ``clk``. There they keep the whole ratio
+of ``pclk`` to ``clk``, because ``switch_capture`` brackets a capture by its distance from
+a ``pclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``reset_edge``
+     - ``rst_n`` falls with one handshake active: ``lv_ready`` with a row's first beat
+       offered, or ``bs_tvalid``, ``qp_valid`` or ``rq_valid`` (a re-encode) held by its
+       ready low. The ready rises for E3, the third ``clk`` edge with ``rst_n`` low, where the
+       reset applies. All four outputs must be low after E2, and no transfer may complete
+       from E3 until 2 edges after ``rst_n`` rises. Then ``presetn`` falls for 6 ``pclk`` edges
+       with a write to ``ROW_TIME`` in its access phase at P1, P2, P3 or P4, and an access is
+       held across the release.
+   * - ``switch_late``
+     - three slices, 2 rows of 3 beats, ``ROW_TIME`` 31 and ``DRAIN`` 112. A copy of the
+       active set is pending and a set with ``ROW_TIME`` 0 and ``DRAIN`` 7 waits behind it.
+       Slice 1 ends its frame first, then slices 2 and 0 in consecutive judge cycles, so the
+       copy takes effect at slice 0's judgement and its row timer starts there. A second
+       frame brings in the set with ``ROW_TIME`` 0, which stops the drain, so
+       ``SNAP_FULLNESS`` counts every tick. A last trial repeats the case with ``MARK`` 300
+       in the pending set, and slice 0's next quantizer must take it.
+   * - ``switch_capture``
+     - one slice, 2 rows of 1 beat, ``ROW_TARGET`` 0xFFFF (every quantizer from history is
+       ``QP_MIN``), ``QP_MIN`` 0 and ``ROW_TIME`` 20 to 40. A set with ``QP_MIN`` 48,
+       ``ROW_TIME`` 10 and ``DRAIN`` 9 is committed around the judge cycle of frame 2's last
+       row, over 25 trials (31 at 1.0 ns) one ``clk`` cycle apart. The next two quantizers
+       must be 48 and 48 with the row timer from that judgement, or 0 and 0 with the set in
+       force from frame 3's end. A set with ``ROW_TIME`` 0 then stops the drain, so
+       ``SNAP_FULLNESS`` shows which.
+
+How the cases are reached
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench does not look inside the block, so it places every judgement from the ports. With
+``qp_ready`` held high the quantizer queue falls through, and a result leaves 3 cycles after
+its judgement. The two switch runs take each judge cycle from that, and the model then knows
+the cycle in which each set takes effect and its row timer starts.
+
+* ``switch_late`` starts slice 2's last row at each phase of the store's slot counter, and
+  slice 0's 2 cycles before to 4 cycles after it, with the beats of both rows two cycles
+  apart (28 trials). Three trials end slice 2's and slice 0's frames in consecutive judge
+  cycles after slice 1's. The run fails when none does, and the ``MARK`` 300 trial repeats
+  the first that does.
+* In ``switch_capture`` the capture's cycle is fixed against a ``pclk`` edge, which the
+  bench takes as its reference, and frame 2's last row starts 0 to 3 ``pclk`` cycles after
+  it. A trial in which the set waits for frame 3's end and a trial judged one cycle later
+  in which it takes effect at frame 2's end bracket the capture, which then fell in the
+  judge cycle of one of them. The run fails when no such pair exists.
+* The ports cannot show in which cycle a set is captured. While the commit is open the
+  model tries each frame end with the set captured before its judgement, and else after it.
+  The quantizers that follow must agree with its choice.
+
+We confirmed both cases once with probes bound into the block in a simulation outside the
+project. In ``switch_late`` the three reached trials judge slices 2 and 0 in consecutive
+cycles, and in ``switch_capture`` at 1.25 ns the core captures the set in the judge cycle
+of the trial 58 cycles after the reference edge.
+
+APB reset edges
+~~~~~~~~~~~~~~~
+
+The specification bounds ``apb_pready`` from both sides of the reset. It must be low from
+P3, the first ``pclk`` edge at which the synchronized reset applies, until 2 edges after
+``presetn`` rises (R2, where R1 is the first edge with ``presetn`` high). The block raises
+it after R3, so an access held across the release completes at R4. The run holds the block
+to those edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen
+     - required
+     - RTL at 9d8535c
+   * - ``apb_pready`` after P1 to P5
+     - 1 0 0 0 0
+     - 1 1 0 0 0
+   * - ``apb_pready`` after R1 to R4
+     - 0 0 1 1
+     - 0 0 1 1
+   * - an access held across the release
+     - completes at R4
+     - completes at R4
+   * - a write in its access phase at P3
+     - waits, completes at R4
+     - completes at P3
+
+Results
+~~~~~~~
+
+The three runs fail on the RTL at 9d8535c, and the 37 runs of ``make sim-verilator`` before
+them pass with their logs unchanged. First lines at 1.25 ns in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``reset_edge``
+     - 13 failures, 0.05 s. ``reset_edge lv_: handshake outputs after E1..E4 lv_ready
+       1100 ...``, the same for ``bs_tvalid``, ``qp_valid`` and ``rq_valid`` (each 1100),
+       ``lv_ transfer completed at E3, in the core reset`` and the like for each port, and
+       ``apb_pready after P1..P6 110000, expected 100000`` in each APB case
+   * - ``switch_late``
+     - 6 failures, 0.51 s. ``SNAP_FULLNESS 944, expected 1032 less the drain`` in two of
+       the three reached trials, and with ``MARK`` 300 ``qp_ for slice 0 ... seen 26;
+       base 26, expected qp 32 (F 536)``
+   * - ``switch_capture``
+     - 4 failures, 0.40 s. ``quantizers 0 and 48 after frame 2's last row (judged 58 cycles
+       after the reference pclk edge)``, and no bracketing pair
+
+A further fault shows in trials that do not reach the cases. When a set takes effect at a
+judgement the RTL restarts its row timer one cycle later, and a tick of the old timer that
+falls in that cycle still drains. In ``switch_late`` the trial at phase 2 and lag 4 has
+slices 2 and 0 judged 4 cycles apart, and the probes show the old timer's tick in the
+cycle after slice 0's judgement (``SNAP_FULLNESS 944, expected 1032``). At 1.0 ns seven
+trials of ``switch_capture`` fail the same way, at the switch to the new set or to the set
+with ``ROW_TIME`` 0 (offsets 6, 7, 8, 14, 18, 24 and 29, short by one old ``DRAIN`` of 5
+or new one of 9). The trial of ``switch_late`` at phase 2 and lag 1 judges slice 0 one
+cycle before slice 2, the late switch in the other order (``SNAP_FULLNESS 920``).
+
+What these runs leave open:
+
+* A drifting ``pclk`` moves the capture against the reference edge, so ``switch_capture``
+  brackets it only at the whole ratios of the two grades.
+* One of the three reached trials of ``switch_late`` (phase 0, lag 1) passes on the RTL,
+  because no tick of the old timer falls between the judgement and the next tick of the
+  restarted one. The late switch shows in the other two and in the ``MARK`` 300 trial.
+* ``reset_edge`` checks the edges around ``rst_n`` rising only as every run does (outputs
+  low until 2 edges after it rises).
