@@ -523,11 +523,9 @@ arrive, and afresh whenever a set takes effect, even with the same ``ROW_TIME``.
 A later set takes effect in the judge cycle *J* of the accept that completes its switch
 (see "Frame boundaries" below). Counted from *J*:
 
-* the new row time starts at *J*, so its first tick comes in *J* + ``ROW_TIME``, or in
-  *J* + 2 with ``ROW_TIME`` = 1,
-* a tick in *J* + 1 drains with the old ``DRAIN``, and a judgement in *J* + 1 uses the
-  old ``DRAIN`` and ``MARK``,
-* every judgement from *J* + 2 uses the new ``DRAIN`` and ``MARK``,
+* the new row time starts at *J*, so its first tick comes in *J* + ``ROW_TIME``, and no
+  tick of the old row time follows *J*,
+* every tick and judgement from *J* + 1 uses the new ``DRAIN`` and ``MARK``,
 * the next quantizer of the slice judged in *J* takes its step phi from the new ``MARK``.
 
 Latency. With the terminating bin coded in cycle *t*, the engine's ``end_valid`` is

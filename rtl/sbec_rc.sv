@@ -83,15 +83,21 @@ module sbec_rc
   end
 
   // ROW TIMER
-  // A set that completes its switch at a judgement starts its row time in that judge cycle.
-  // The restart is seen one cycle later, so the first tick is loaded one cycle short.
+  // A set that completes its switch at a judgement starts its row time in that judge cycle, so no
+  // tick of the old row time follows. In the cycle after, the set is in force here while u_cfg
+  // still shows it as pending.
   logic [23:0] timer_count;
   logic timer_running;
   logic tick;
+  logic restart;
   logic restart_late;
-  logic [23:0] restart_time;
+  logic [23:0] row_time_now;
+  logic [23:0] drain_now;
+  logic [23:0] mark_now;
 
-  assign restart_time = pending.row_time;
+  assign row_time_now = restart_late ? pending.row_time : active.row_time;
+  assign drain_now = restart_late ? pending.drain : active.drain;
+  assign mark_now = restart_late ? pending.mark : active.mark;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,20 +108,15 @@ module sbec_rc
       timer_running <= 1'b1;
       timer_count <= active.row_time - 24'd1;
       tick <= active.row_time == 24'd1;
-    end else if (restart_late) begin
+    end else if (restart) begin
       timer_running <= 1'b1;
-      if (restart_time <= 24'd2) begin
-        timer_count <= restart_time;
-        tick <= restart_time != 24'd0;
-      end else begin
-        timer_count <= restart_time - 24'd2;
-        tick <= 1'b0;
-      end
-    end else if (timer_running && active.row_time != 24'd0) begin
-      if (active.row_time == 24'd1) begin
+      timer_count <= pending.row_time - 24'd1;
+      tick <= pending.row_time == 24'd1;
+    end else if (timer_running && row_time_now != 24'd0) begin
+      if (row_time_now == 24'd1) begin
         tick <= 1'b1;
       end else if (timer_count == 24'd1) begin
-        timer_count <= active.row_time;
+        timer_count <= row_time_now;
         tick <= 1'b1;
       end else begin
         timer_count <= timer_count - 24'd1;
@@ -219,12 +220,12 @@ module sbec_rc
   logic judge_accept;
   logic [FULL_W-1:0] full_next;
 
-  assign drained = {1'b0, full} - {1'b0, active.drain};
+  assign drained = {1'b0, full} - {1'b0, drain_now};
   assign full_start = tick ? (drained[FULL_W] ? '0 : drained[FULL_W-1:0]) : full;
   assign full_sum = {2'b00, full_start} + {2'b00, event_bytes[judge_slice], 3'b000};
   assign full_sum_sat = (full_sum > {2'b00, FULL_MAX}) ? FULL_MAX : full_sum[FULL_W-1:0];
-  assign start_under = full_start <= active.mark;
-  assign sum_over = full_sum > {2'b00, active.mark};
+  assign start_under = full_start <= mark_now;
+  assign sum_over = full_sum > {2'b00, mark_now};
   assign judge_event = judge_any && !judge_is_first;
   assign judge_reencode = judge_event && !event_second[judge_slice] && event_fits[judge_slice] && start_under && sum_over;
   assign judge_accept = judge_event && !judge_reencode;
@@ -426,6 +427,7 @@ module sbec_rc
   logic [FULL_W-1:0] phi_mark;
 
   // the next quantizer sees the mark of a set that this row brings into force
+  assign restart = judge_global && judge_accept;
   assign restart_late = judge_hold_valid && hold_accept && hold_global;
   assign phi_half = restart_late ? pending_mark_half : mark_half;
   assign phi_three_quarters = restart_late ? pending_mark_three_quarters : mark_three_quarters;
