@@ -1597,27 +1597,24 @@ of the trial 58 cycles after the reference edge.
 APB reset edges
 ~~~~~~~~~~~~~~~
 
-The specification bounds ``apb_pready`` from both sides of the reset. It must be low from
-P3, the first ``pclk`` edge at which the synchronized reset applies, until 2 edges after
-``presetn`` rises (R2, where R1 is the first edge with ``presetn`` high). The block raises
-it after R3, so an access held across the release completes at R4. The run holds the block
-to those edges.
+The specification bounds ``apb_pready`` on both sides of the reset. It is low from the
+second ``pclk`` edge with ``presetn`` low, so nothing completes from P3, where the
+synchronized reset applies, and it is high again after R3 (R1 is the first edge with
+``presetn`` high), so an access held across the release completes at R4. The run holds
+the block to those edges.
 
 .. list-table::
    :header-rows: 1
 
    * - seen
-     - required
-     - RTL at 9d8535c
+     - required, revision 0x07
+     - revision 0x06
    * - ``apb_pready`` after P1 to P5
      - 1 0 0 0 0
      - 1 1 0 0 0
    * - ``apb_pready`` after R1 to R4
      - 0 0 1 1
      - 0 0 1 1
-   * - an access held across the release
-     - completes at R4
-     - completes at R4
    * - a write in its access phase at P3
      - waits, completes at R4
      - completes at P3
@@ -1625,42 +1622,38 @@ to those edges.
 Results
 ~~~~~~~
 
-The three runs fail on the RTL at 9d8535c, and the 37 runs of ``make sim-verilator`` before
-them pass with their logs unchanged. First lines at 1.25 ns in Verilator:
+On revision 0x07 the three runs pass in Verilator at 1.25 ns and 1.0 ns, with the 37
+other runs of ``make sim-verilator``. On the RTL of release 1.7 (revision 0x06) they fail,
+which shows that each reaches its case. First lines at 1.25 ns in Verilator:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - result
+     - result on revision 0x06
    * - ``reset_edge``
-     - 13 failures, 0.05 s. ``reset_edge lv_: handshake outputs after E1..E4 lv_ready
+     - 13 failures. ``reset_edge lv_: handshake outputs after E1..E4 lv_ready
        1100 ...``, the same for ``bs_tvalid``, ``qp_valid`` and ``rq_valid`` (each 1100),
        ``lv_ transfer completed at E3, in the core reset`` and the like for each port, and
        ``apb_pready after P1..P6 110000, expected 100000`` in each APB case
    * - ``switch_late``
-     - 6 failures, 0.51 s. ``SNAP_FULLNESS 944, expected 1032 less the drain`` in two of
-       the three reached trials, and with ``MARK`` 300 ``qp_ for slice 0 ... seen 26;
-       base 26, expected qp 32 (F 536)``
+     - 6 failures. ``SNAP_FULLNESS 944, expected 1032 less the drain`` in two of the three
+       reached trials, and with ``MARK`` 300 ``qp_ for slice 0 ... seen 26; base 26,
+       expected qp 32 (F 536)``
    * - ``switch_capture``
-     - 4 failures, 0.40 s. ``quantizers 0 and 48 after frame 2's last row (judged 58 cycles
-       after the reference pclk edge)``, and no bracketing pair
+     - 4 failures. ``quantizers 0 and 48 after frame 2's last row (judged 58 cycles after
+       the reference pclk edge)``, and no bracketing pair
 
-A further fault shows in trials that do not reach the cases. When a set takes effect at a
-judgement the RTL restarts its row timer one cycle later, and a tick of the old timer that
-falls in that cycle still drains. In ``switch_late`` the trial at phase 2 and lag 4 has
-slices 2 and 0 judged 4 cycles apart, and the probes show the old timer's tick in the
-cycle after slice 0's judgement (``SNAP_FULLNESS 944, expected 1032``). At 1.0 ns seven
-trials of ``switch_capture`` fail the same way, at the switch to the new set or to the set
-with ``ROW_TIME`` 0 (offsets 6, 7, 8, 14, 18, 24 and 29, short by one old ``DRAIN`` of 5
-or new one of 9). The trial of ``switch_late`` at phase 2 and lag 1 judges slice 0 one
-cycle before slice 2, the late switch in the other order (``SNAP_FULLNESS 920``).
+The same runs fail where a tick of the old row timer falls in the cycle after the
+judgement that completes a switch, because revision 0x06 restarted the timer one cycle
+late. In ``switch_late`` the trial at phase 2 and lag 4 shows it, and at 1.0 ns seven
+trials of ``switch_capture`` do. Revision 0x07 restarts the timer in the judge cycle.
 
 What these runs leave open:
 
 * A drifting ``pclk`` moves the capture against the reference edge, so ``switch_capture``
   brackets it only at the whole ratios of the two grades.
-* One of the three reached trials of ``switch_late`` (phase 0, lag 1) passes on the RTL,
+* One of the three reached trials of ``switch_late`` (phase 0, lag 1) passes on revision 0x06,
   because no tick of the old timer falls between the judgement and the next tick of the
   restarted one. The late switch shows in the other two and in the ``MARK`` 300 trial.
 * ``reset_edge`` checks the edges around ``rst_n`` rising only as every run does (outputs
