@@ -67,7 +67,9 @@ outline, column, strap and feed-point budgets recomputed. DR-62 to DR-65 come fr
 review of the derivative's first layout by a reviewer with no part in it, who read its
 floorplan, pictures, regions, pins, grid, constraints and worst paths against the plan
 and the requirements and ran the project's checks and scripts on it. DR-66 comes from the
-project's views check in the first sign-off of that layout.
+project's views check in the first sign-off of that layout. DR-67 to DR-70 are faults of
+release 1.7, at the handshake ports in a reset, in the settings switch and in the count of
+strap tracks. Revision 0x07 and release 1.8 mend them.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +757,48 @@ project's views check in the first sign-off of that layout.
        at most on the derivative), and a port that neither times still fails.
      - ``make views-check`` at each level in ``make signoff``; a flat figure edited by
        15 ps fails it
+   * - DR-67
+     - ``rst_n`` falls with ``lv_ready`` high and a beat offered. After the 1st to 4th
+       ``clk`` edges ``lv_ready`` reads 1, 1, 0, 0, so the beat is transferred at the third
+       edge, where the synchronized reset clears the intake, and is lost. ``bs_tvalid``,
+       ``qp_valid`` and ``rq_valid`` do the same, and a write whose access phase meets the
+       third ``pclk`` edge with ``presetn`` low completes there and is lost, because each
+       output came straight from a register that the reset clears only at that edge.
+     - moderate
+     - Each handshake output is gated with its domain's synchronized reset, a flop, so it
+       is low from the second edge. The specification gives the edges on both sides of
+       each reset.
+     - ``reset_edge`` in the bench and in the extra bench of every sign-off configuration
+   * - DR-68
+     - The controller judged a slice's switch with the settings unit's record of earlier
+       switches, which the unit updated a cycle after each judgement, and the unit counted
+       every frame end as a switch. A set completed by a judgement one cycle after another
+       slice's switch took effect without the row-time restart and gave the old ``MARK`` to
+       the next quantizer (``SNAP_FULLNESS`` 944 against 1032, a quantizer of 26 against
+       32), and a set captured in the judge cycle of a slice's last row switched that slice
+       after the first row of its next frame.
+     - moderate
+     - The controller decides each switch once, at the judgement, and reports it from its
+       judge register. The settings unit records that report, and the controller and the
+       slice views take the switches from it in the same cycle.
+     - ``switch_late`` and ``switch_capture`` in the bench and the extra bench
+   * - DR-69
+     - The grid stage's share check and the sign-off step's strap check widened each strap
+       by the layer's ``SPACING`` of 0.032 um, but the kit's parallel run table asks
+       0.072 um beside a shape wider than 0.033 um. Counted with it, the released grid took
+       22.3% of the M6 and 20.2% of the M7 tracks on ``sbec``, and 20.9% and 20.1% on
+       ``sbec_wide``, over the 20% share.
+     - serious
+     - Both checks read the spacing table at each strap's width and length, and stop on
+       a layer without it. The grid has 11 straps of each net a pitch over the SRAM row
+       on both outlines, and narrower straps where the drop allows (specification, "Power
+       grid"). The static drop was run again at each level.
+     - the grid stage's share check in CI, failing on the release 1.7 grid; the strap
+       check and sign-off's static IR drop in ``make signoff``
+   * - DR-70
+     - When a set took effect at a judgement, the row timer restarted a cycle later, and a
+       tick of the old row time in that cycle still drained with the old ``DRAIN``.
+     - minor
+     - The timer restarts in the judge cycle, and the cycle after takes the new
+       ``ROW_TIME``, ``DRAIN`` and ``MARK``. The specification gives the cycles.
+     - ``switch_late`` (one trial) and ``switch_capture`` at 1.0 ns
