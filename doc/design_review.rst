@@ -793,8 +793,9 @@ strap tracks. Revision 0x07 and release 1.8 mend them.
        a layer without it. The grid has 11 straps of each net a pitch over the SRAM row
        on both outlines, and narrower straps where the drop allows (specification, "Power
        grid"). The static drop was run again at each level.
-     - the grid stage's share check in CI, failing on the release 1.7 grid; the strap
-       check and sign-off's static IR drop in ``make signoff``
+     - the grid stage's share check (CI and ``make signoff``), which stops on the release
+       1.7 grid with ``straps take more than 20% of M6 and M7 tracks`` at both levels;
+       the strap check and sign-off's static IR drop in ``make signoff``
    * - DR-70
      - When a set took effect at a judgement, the row timer restarted a cycle later, and a
        tick of the old row time in that cycle still drained with the old ``DRAIN``.
