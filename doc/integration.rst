@@ -179,8 +179,9 @@ and FF, each with its ``_reference.tsv``, the constraints ``sbec_wide_func.sdc``
 in "Hand-off views". The sign-off configuration is ``signoff/sbec_wide.toml``, with the
 limits of ``sbec`` and the die-area goal.
 
-Power. The grid has the released layers and structure, with 13 M6 straps of each net a
-bump pitch over the SRAM row in place of 15, and feed points on M7 where a bump stands
+Power. The grid has the layers, structure and M7 straps of the 1.5:1 part, with its 11
+M6 straps of each net a bump pitch over the SRAM row, ``VDD``'s 0.544 um M6 straps and
+``VSS``'s 0.288 um ones north of it, and feed points on M7 where a bump stands
 over one of its own net's straps inside the core: 10 on ``VDD`` and 8 on ``VSS``,
 against 12 and 8 on the 1.5:1 part. The derivative's power and static drop come from its
 own sign-off run, at the fixed alignment and, for information, with the bump grid moved

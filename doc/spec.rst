@@ -937,10 +937,15 @@ Power grid. M1 rails under the rows, M5 stitches (0.12 um at 5.4 um) that bring 
 rails up below the M6 straps, M6 straps east-west and M7 straps north-south. The M6
 and M7 pitches divide the 50 um bump pitch, and a strap of each net runs through every
 row and column of that net's bumps, so every feed point is a strap crossing. Over the
-SRAM row M6 has 15 straps of each net per bump pitch (0.544 um), elsewhere 5 (VDD
-0.288 um, VSS 0.544 um, since VSS has fewer bumps in the block); M7 has 7 of each net
-per pitch (0.544 um). A local M5 grid (0.408 um at 1.08 um) crosses the SRAMs' M4 supply
-stripes and reaches M6. The straps take at most 20% of the M6 and of the M7 tracks.
+SRAM row M6 has 11 straps of each net per bump pitch (0.544 um), elsewhere 5 (VDD
+0.416 um, VSS 0.544 um); M7 has 7 of each net per pitch (VDD 0.544 um, VSS 0.416 um).
+A local M5 grid (0.408 um at 1.08 um) crosses the SRAMs' M4 supply stripes and reaches
+M6. The straps take at most 20% of the M6 and of the M7 tracks. A track counts as taken
+where a signal wire on it would stand closer to a strap than the kit allows, which is
+0.072 um beside any shape wider than 0.033 um. A strap therefore takes its width and
+0.176 um of tracks, and a few wide straps carry more metal for a given share than many
+narrow ones. The grid stage reports 382 of 1,966 M6 tracks (19.4%) and 542 of 2,951 M7
+tracks (18.4%).
 
 Clock trees. ``clk`` and ``pclk`` each get a tree built with M5 wire estimates, a
 BUFx12f root and LVT buffers (BUFx4, BUFx8, BUFx12f), with gated branches behind the
@@ -1167,24 +1172,23 @@ middle (0.48 to 0.52) and the scan pins at 0.54 to 0.80.
 
 Power grid. The grid keeps the released layers and structure (M1 rails, M5 stitches,
 M6 horizontal and M7 vertical straps on the 50 um bump lattice). The SRAM row takes
-42 um of the 108.27 um core height, 39% against 33% on the 1.5:1 part. At the released
-15 straps of each net per bump pitch, the M6 band over the row would take 356 of 1,692
-M6 tracks (21.0%), and the share check in the grid stage ends the flow above 20%. The
-band therefore has 13 straps of each net per pitch (3.846 um pitch, 0.544 um wide).
+42 um of the 108.27 um core height, 39% against 33% on the 1.5:1 part. The band has 11
+straps of each net per pitch (4.545 um pitch, 0.544 um wide), as on the 1.5:1 part.
 North of the band M6 keeps 5 straps of each net per pitch, but VDD takes the 0.544 um
-straps and VSS the 0.288 um ones, the other way round from the released part. The nearest
+straps and VSS the 0.288 um ones. The nearest
 ``VDD`` bump row is 48 um south of the north edge and the nearest ``VSS`` row only 23 um,
 and the drop map of the first layout put the worst ``VDD`` point north of the band, at a
 clock buffer in engine 0's column (the worst ``VSS`` point is engine 2's high SRAM).
 That layout gave 1.76% on ``VDD`` and 1.57% on ``VSS`` this way round, and 2.05% and
-1.52% with the released widths, so ``VDD`` keeps the wide straps (DR-65). M7 keeps 7 straps of each net per pitch,
-0.544 um wide. The grid stage reports these shares:
+1.52% with the released widths, so ``VDD`` keeps the wide straps (DR-65). M7 has 7
+straps of each net per pitch, ``VDD`` 0.544 um and ``VSS`` 0.416 um wide, as on the
+1.5:1 part. The grid stage reports these shares:
 
 =====  =========================  =========================
-layer  ``sbec_wide``              ``sbec`` (release 1.6)
+layer  ``sbec_wide``              ``sbec``
 =====  =========================  =========================
-M6     310 of 1,692, 18.3%        386 of 1,966, 19.6%
-M7     618 of 3,465, 17.8%        529 of 2,951, 17.9%
+M6     326 of 1,692, 19.3%        382 of 1,966, 19.4%
+M7     635 of 3,465, 18.3%        542 of 2,951, 18.4%
 =====  =========================  =========================
 
 Bumps and feed points. Pitch and offsets of the bump lattice are those of the 1.5:1
