@@ -729,7 +729,8 @@ strap tracks. Revision 0x07 and release 1.8 mend them.
      - minor
      - Feed-point files for 25 um east and for 25 um east with 36 um north join the
        36 um north one, and all three run for information. The highest drop is 3.77% on
-       ``VDD`` at 25 um east and 36 um north (release 1.6's worst alignment, 6.65%).
+       ``VDD`` at 25 um east and 36 um north (the 1.5:1 part's worst alignment at its first
+       closing run, 6.65%).
      - ``signoff run signoff/sbec_wide.toml -D bumps=worst``, ``-D bumps=east`` and
        ``-D bumps=east_north`` with ``--only power,ir``, in the run record
    * - DR-65

@@ -49,6 +49,7 @@ Clocks and resets
   0x05      release 1.5                     8 ``clk`` cycles     4 ``pclk`` cycles
   0x06      release 1.6, both grades, and   8 ``clk`` cycles     4 ``pclk`` cycles
             the 2:1 layout of release 1.7
+  0x07      release 1.8, every layout       8 ``clk`` cycles     4 ``pclk`` cycles
   ========  ==============================  ===================  ====================
 
   A chip that may carry either 0x02 or 0x03 silicon can hold ``rst_n`` for 32 cycles,
@@ -185,8 +186,8 @@ M6 straps of each net a bump pitch over the SRAM row, ``VDD``'s 0.544 um M6 stra
 over one of its own net's straps inside the core: 10 on ``VDD`` and 8 on ``VSS``,
 against 12 and 8 on the 1.5:1 part. The derivative's power and static drop come from its
 own sign-off run, at the fixed alignment and, for information, with the bump grid moved
-36 um north, 25 um east, and both. They are recorded in the run record "Release 1.7,
-2:1 derivative".
+36 um north, 25 um east, and both. They are recorded in the run record "Release 1.8,
+revision 0x07".
 
 Power and bump alignment
 ------------------------
@@ -205,34 +206,36 @@ lie over the SRAM row, which spans *y* = 2.2 to 44.2 um. Sign-off feeds the grid
 these points; the drop at the worst alignment is reported in runs/ for information.
 
 The block holds its static drop against these feed points to the specification's 3%
-of the supply on each rail. In the release 1.6 closing run the drop is 1.42% on ``VDD``
-and 1.39% on ``VSS`` at 800 MHz, and 1.77% and 1.73% at 1 GHz with that grade's workload
-power and 3.75 mW an SRAM, so the margin to 3% is at least 1.23% of the supply at either
-grade. Release 1.5 dropped 1.41% and 1.42%. Release 1.4 dropped 1.48% and 1.41%, and release 1.3 2.30%
+of the supply on each rail. In the release 1.8 closing run the drop is 1.49% on ``VDD``
+and 1.61% on ``VSS`` at 800 MHz, and 1.85% and 2.00% at 1 GHz with that grade's workload
+power and 3.75 mW an SRAM, so the margin to 3% is at least 1.00% of the supply at either
+grade. With the bump grid moved 36 um north it is 3.71% on ``VDD`` and 1.71% on ``VSS``,
+and moved 25 um east 1.37% and 1.77%, for information. Release 1.7, with a denser grid
+that took more than its share of tracks, dropped 1.42% and 1.39%, and release 1.5 1.41% and 1.42%. Release 1.4 dropped 1.48% and 1.41%, and release 1.3 2.30%
 and 1.85%, before the SRAMs' clocks were gated. In release 1.1 (run record "Closing run, release 1.1") the drop was 2.29% and
 1.75%, and with the bump grid moved 36 um north it was 6.81% on ``VDD`` and 2.12% on
 ``VSS``, over the limit on ``VDD``, which is why the origin is fixed. Moved 25 um east it
 was 1.79% and 2.27%. Both are for information.
 The chip's own drop up to the bumps comes on top of the block's and is not part of them.
 
-Power. Sign-off's power figure is the sum of four parts. In the release 1.6 closing run
-(run record "Release 1.6, 1 GHz speed grade") on the workload at TT, with the workload run
+Power. Sign-off's power figure is the sum of four parts. In the release 1.8 closing run
+(run record "Release 1.8, revision 0x07") on the workload at TT, with the workload run
 at each grade's clock:
 
 =====================================  =========  =========  ================================
 part                                   800 MHz    1 GHz      source
                                        (mW)       (mW)
 =====================================  =========  =========  ================================
-logic (registers, their clock pins     3.21       3.97       switching activity of the
+logic (registers, their clock pins     3.21       3.96       switching activity of the
 included, and gates)                                         workload
-clock tree and gates                   4.47       5.55       the same
+clock tree and gates                   4.39       5.46       the same
 SRAM views                             1.35       1.45       each SRAM's typical Liberty
                                                              view at each edge of its gated
                                                              clock, and 0.13 mW of leakage
 SRAM budget                            21.00      26.25      3 mW an SRAM at full load at
                                                              800 MHz and 3.75 mW at 1 GHz,
                                                              added by sign-off to each SRAM
-total                                  30.03      37.22
+total                                  29.95      37.12
 =====================================  =========  =========  ================================
 
 Release 1.5 took 29.83 mW at 800 MHz (logic 2.93, clock tree and gates 4.56).
@@ -464,6 +467,9 @@ reads     build                                   what a driver must assume
 0x05      release 1.5                             release 1.4; no register or port differs
 0x06      release 1.6, at either speed grade,     release 1.4; no register or port differs
           or the 2:1 layout of release 1.7
+0x07      release 1.8, in every layout            release 1.4; no register differs, and no
+                                                  port completes a transfer at the edge
+                                                  where a reset applies
 ========  ======================================  ==========================================
 
 Release 1.3 and the 1.4 base differ in DR-31 and DR-35, which no register shows, so a

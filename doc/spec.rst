@@ -1221,9 +1221,9 @@ these positions:
 * The clock pin to the farthest sink is about 216 um. Skew must stay within 62.5 ps,
   5% of 1.25 ns.
 
-In the closing layout the worst path from engine 2 to the controller keeps +222.4 ps at
-SS, the worst path overall +99.8 ps (inside engine 2's bit output), and the ``clk`` tree's
-skew is 29.8 ps (run record "Release 1.7, 2:1 derivative").
+In the closing layout of release 1.8 the worst path from engine 2 to the controller keeps
++344.5 ps at SS, the worst path overall +81.1 ps (inside engine 1's bit output), and the
+``clk`` tree's skew is 34.2 ps (run record "Release 1.8, revision 0x07").
 
 Limits of this design
 ---------------------
