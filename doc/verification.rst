@@ -1658,3 +1658,23 @@ What these runs leave open:
   restarted one. The late switch shows in the other two and in the ``MARK`` 300 trial.
 * ``reset_edge`` checks the edges around ``rst_n`` rising only as every run does (outputs
   low until 2 edges after it rises).
+
+Release 1.8 at every level
+--------------------------
+
+The closing run of release 1.8 (commit db98c7b, run record "Release 1.8, revision 0x07")
+judged revision 0x07 at each level with the bench, its cases and the three runs above:
+
+========================================  ==================  ==================  ==================
+check                                     ``sbec``            ``sbec_1g``         ``sbec_wide``
+========================================  ==================  ==================  ==================
+coverage, lines / branches                98.8% / 98.2%       98.8% / 98.2%       98.8% / 98.2%
+the design's own bench alone              98.7% / 96.5%       98.6% / 96.4%       98.7% / 96.5%
+mutants, all / control                    28 of 30, 19 of 20  28 of 30, 19 of 20  28 of 30, 19 of 20
+gate-level runs of the design's bench     24 of 24            24 of 24            24 of 24
+extra bench on routed netlist, from X     31 runs pass        31 runs pass        31 runs pass
+========================================  ==================  ==================  ==================
+
+The survivors are 18 (the slot counter, equivalent), 28 (the first cycle of a history read
+dropped from the slice's busy term, which no input reaches) and 106 (equivalent, proved),
+as in release 1.7.
