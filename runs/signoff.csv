@@ -1,34 +1,34 @@
 name,figure,value
 sbec,bench_bin_rate_pm,944
 sbec,bench_cycles,11214
-sbec,cell_area_um2,10466.3
+sbec,cell_area_um2,10446.2
 sbec,core_area_um2,23759.6
 sbec,die_area_um2,25404.6
 sbec,excepted_endpoints,1948
 sbec,exceptions,14
-sbec,hold_slack_ns,0.01198
+sbec,hold_slack_ns,0.011654
 sbec,max_delays_ns,1.25
 sbec,period_ns,1.25
-sbec,power_mw,30.0332
-sbec,setup_slack_ns,0.22245
-sbec,synth_cells,53175
+sbec,power_mw,29.9498
+sbec,setup_slack_ns,0.201195
+sbec,synth_cells,53154
 sbec,timed_endpoints,69062
-sbec,wire_length_um,335340
+sbec,wire_length_um,333625
 sbec_1g,bench_bin_rate_pm,944
 sbec_1g,bench_cycles,11226
-sbec_1g,cell_area_um2,10466.3
+sbec_1g,cell_area_um2,10446.2
 sbec_1g,core_area_um2,23759.6
 sbec_1g,die_area_um2,25404.6
 sbec_1g,excepted_endpoints,1948
 sbec_1g,exceptions,14
-sbec_1g,hold_slack_ns,0.01198
+sbec_1g,hold_slack_ns,0.011654
 sbec_1g,max_delays_ns,1
 sbec_1g,period_ns,1
-sbec_1g,power_mw,37.2194
-sbec_1g,setup_slack_ns,0.031638
-sbec_1g,synth_cells,53175
+sbec_1g,power_mw,37.1185
+sbec_1g,setup_slack_ns,0.013086
+sbec_1g,synth_cells,53154
 sbec_1g,timed_endpoints,69062
-sbec_1g,wire_length_um,335340
+sbec_1g,wire_length_um,333625
 sbec_eco1,bench_bin_rate_pm,945
 sbec_eco1,bench_cycles,11206
 sbec_eco1,cell_area_um2,10157.2
@@ -61,16 +61,16 @@ sbec_eco2,timed_endpoints,67294
 sbec_eco2,wire_length_um,357924
 sbec_wide,bench_bin_rate_pm,944
 sbec_wide,bench_cycles,11214
-sbec_wide,cell_area_um2,10313.3
+sbec_wide,cell_area_um2,10337.1
 sbec_wide,core_area_um2,24006.1
 sbec_wide,die_area_um2,25353
 sbec_wide,excepted_endpoints,1948
 sbec_wide,exceptions,14
-sbec_wide,hold_slack_ns,0.012144
+sbec_wide,hold_slack_ns,0.011327
 sbec_wide,max_delays_ns,1.25
 sbec_wide,period_ns,1.25
-sbec_wide,power_mw,30.1665
-sbec_wide,setup_slack_ns,0.09976
-sbec_wide,synth_cells,53033
-sbec_wide,timed_endpoints,69114
-sbec_wide,wire_length_um,363019
+sbec_wide,power_mw,30.0819
+sbec_wide,setup_slack_ns,0.081115
+sbec_wide,synth_cells,53230
+sbec_wide,timed_endpoints,69106
+sbec_wide,wire_length_um,363266
