@@ -18,7 +18,9 @@ it for the 1 GHz grade's RTL changes and revision 0x06, with the same outline. F
 release 1.6 the layout is built at 1.0 ns; slack of a run of 1.6 is at 1.0 ns unless
 the row says 800 MHz. Release 1.7 adds the 2:1 derivative ``sbec_wide`` of the same RTL,
 built and signed off at 800 MHz (1.25 ns) in a 225.18 x 112.59 um die, whose rows give
-its slack at 1.25 ns.
+its slack at 1.25 ns. Release 1.8 lifts the freeze for revision 0x07 (the ports in reset,
+the settings switch and the row timer) and lays every level out again on a new grid, with
+the same outlines.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +364,27 @@ its slack at 1.25 ns.
      - none at route
      - 0
      - ``sbec_wide`` as A1; ``sbec`` and ``sbec_1g`` unchanged
+   * - `release 1.8, released grid recounted <release_1_8.rst>`_
+     - c27bd0e
+     - grid stage with the spacing table on the release 1.7 grid: stops at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``sbec`` M6 22.3%, M7 20.2%; ``sbec_wide`` M6 20.9%, M7 20.1%
+   * - `release 1.8, first mended layout <release_1_8.rst>`_
+     - 57a15cf
+     - ``sbec`` with revision 0x07's port gates and switch, release 1.7 grid, to fill; sign-off slack at 1 GHz
+     - +24.2 / 0 (1 GHz)
+     - 10.8 (FF)
+     - none at route
+     - 0
+     - gated ports keep +167.6 to +265.3 ps at 1 GHz
+   * - `release 1.8, three levels <release_1_8.rst>`_
+     - db98c7b
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone: SIGNOFF PASS sbec, sbec_1g and sbec_wide, every project check at each level
+     - ``sbec`` +201.2 / 0, at 1 GHz +13.1 / 0; ``sbec_wide`` +81.1 / 0
+     - 11.7 (FF), ``sbec_wide`` 11.3; ports 43.7 and 47.7
+     - none at route
+     - 0
+     - 63,438 and 62,092 cells; wire 333,625 and 363,266 um; drop 1.49 / 1.61% (1 GHz 1.85 / 2.00%) and 1.62 / 1.96%; M6 / M7 19.4 / 18.4% and 19.3 / 18.3%
