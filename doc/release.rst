@@ -1,6 +1,87 @@
 Storksbill-EC releases
 ======================
 
+Release 1.8, revision 0x07
+--------------------------
+
+Release 1.8 is a new base for every layout: ``sbec`` at both grades and ``sbec_wide``.
+``ID[7:0]`` reads 0x07. Registers, interrupt behaviour, payload bits, clocks and port
+budgets are release 1.7's, and a part differs from 0x06 at its ports in two cases only
+(interface, "Registers"). Release 1.7 stays buildable at 9d8535c.
+
+What changed:
+
+* RTL. ``lv_ready``, ``qp_valid``, ``rq_valid``, ``bs_tvalid`` and ``apb_pready`` are gated
+  with their domain's synchronized reset, so none completes a transfer at the edge where
+  the reset applies (DR-67). The controller decides each slice's switch at its judgement,
+  and the settings unit and the slice views take the switches from its judge register
+  (DR-68). A set that completes its switch restarts the row timer in the judge cycle
+  (DR-70).
+* Grid. The share checks count each strap with the kit's spacing for its width (DR-69).
+  Both outlines have 11 M6 straps of each net a bump pitch over the SRAM row, and the
+  ``VSS`` M7 straps are 0.416 um wide. North of the band ``sbec``'s ``VDD`` straps are
+  0.416 um wide (specification, "Power grid").
+* Testbench. ``reset_edge``, ``switch_late`` and ``switch_capture`` join ``make sim`` and
+  the extra bench of every sign-off configuration. Each fails on revision 0x06
+  (verification plan, "Reset edges and switches at frame ends").
+
+Verdict
+~~~~~~~
+
+All three levels are signed off by the closing run at commit db98c7b, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone with an empty ``build/`` (run record "Release
+1.8, revision 0x07")::
+
+    SIGNOFF PASS sbec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sbec_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed at each level, with the extra bench's 31 runs on the routed
+netlist. The release bars on those layouts, each with its own output folder::
+
+    signoff run signoff/sbec.toml --release       SIGNOFF PASS sbec: 29 passed, record 17 of 17 (16 min 16 s)
+    signoff run signoff/sbec_1g.toml --release    SIGNOFF PASS sbec_1g: 29 passed, record 17 of 17 (17 min 27 s)
+    signoff run signoff/sbec_wide.toml --release  SIGNOFF PASS sbec_wide: 29 passed, record 17 of 17 (15 min 59 s)
+
+
+=================================  ===================  ===================  ===================
+figure                             ``sbec`` 800 MHz     ``sbec`` 1 GHz       ``sbec_wide``
+=================================  ===================  ===================  ===================
+``ID[7:0]``                        0x07                 0x07                 0x07
+die                                195.21 x 130.14 um   same                 225.18 x 112.59 um
+utilization at the floorplan       56.75%               same                 56.01%
+cells at synthesis, placed         53,154, 63,438       same                 53,230, 62,092
+setup slack at SS / FF             +201.2 / +411.2 ps   +13.1 / +172.8 ps    +81.1 / +413.7 ps
+hold slack at SS / FF              +30.5 / +11.7 ps     same                 +39.5 / +11.3 ps
+hold at the ports (FF)             +43.7 ps             same                 +47.7 ps
+routed wire, vias                  333,625 um, 592,276  same                 363,266 um, 607,934
+power on the workload at TT        29.95 mW (estimate)  37.12 mW (estimate)  30.08 mW (estimate)
+drop VDD / VSS                     1.49% / 1.61%        1.85% / 2.00%        1.62% / 1.96%
+``clk`` insertion / skew at SS     254.2 / 29.8 ps      same tree            264.9 / 34.2 ps
+SLVT share                         7.8%                 same                 1.7%
+M6 / M7 strap share                19.4% / 18.4%        same                 19.3% / 18.3%
+bin rate                           944                  944                  944
+=================================  ===================  ===================  ===================
+
+Against release 1.7 the 1 GHz setup slack fell from +31.6 to +13.1 ps (the ``bs_tready``
+port into the merge), and the ``VSS`` drop rose by 0.22 points on ``sbec`` and 0.39 on
+``sbec_wide``, each within its limit. The run record compares every figure.
+
+Open items
+~~~~~~~~~~
+
+Every item of release 1.7 stays open, and these are new:
+
+* ``switch_capture`` brackets the capture only at the whole clock ratios of the two
+  grades, not on a drifting ``pclk``.
+* The grid stage's input stamp does not see ``PDN_`` settings given on the make command
+  line, so such an override does not rebuild the grid.
+* The step that moves cells off the grid's V1 cuts reports the cells it leaves and does
+  not fail. Sign-off's routing and DRC checks judge the result.
+* Release 1.7's run record gives 6.65% as release 1.6's drop at the worst alignment.
+  That figure comes from the first closing run (run record "Closing run: 1.5:1 die,
+  fullness case, SIGNOFF PASS"). On release 1.8's layout it is 3.71% on ``VDD``.
+
 Release 1.7, 2:1 derivative
 ---------------------------
 
