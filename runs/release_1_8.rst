@@ -24,7 +24,9 @@ The gate puts the reset flop on four ``clk`` output paths. On the first layout o
 mended RTL, at 1.0 ns and SS, those ports kept +167.6 ps (``bs_tvalid``, whose worst path
 still starts at the merge's register), +215.0 ps (``rq_valid``), +262.5 ps
 (``lv_ready``) and +265.3 ps (``qp_valid``), the last three from
-``u_rst_core.stage2``.
+``u_rst_core.stage2``. On the closing layout every one of the four starts at the reset
+flop and keeps +172.2 ps (``bs_tvalid``), +248.2 ps (``rq_valid``), +254.7 ps
+(``qp_valid``) and +297.5 ps (``lv_ready``) at 1.0 ns, and ``apb_pready`` +5,093 ps.
 
 Settings switch
 ---------------
