@@ -157,8 +157,8 @@ against the RTL, the early sign-off of both grades on the placed layout, the flo
 scan check, the spare-cell check, the same flow, proof, early sign-off, floorplan and
 spare checks for the 2:1 derivative (`LEVEL=sbec_wide`), and the model's tests, and
 prints a line `N passed, M failed`. From a clean clone with an empty `HOME` it passed
-13 of 13 in 20 min 23 s on 15 cores at commit db98c7b, beside the closing run (the
-commits after it change only documents, pictures and the sign-off record).
+13 of 13 in 19 min 9 s on 15 cores at commit c47fef3 (the commits after it change only
+documents).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, runs the
 whole sign-off of the 800 MHz grade and the project's own checks, then the 1 GHz grade's
